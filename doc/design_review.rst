@@ -1,0 +1,232 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone,
+by working concrete cases through it and recomputing its budgets. Each case
+below was fixed in the plan (rows R1 to R13). A second pass over the detailed
+rules for resets, packets, the period and the fit then found five more cases
+(rows S1 to S5), which changed the plan and the interface specification
+as shown.
+
+The last column names the test or run meant to cover each case. Runs are named
+as the testbench names them (``test=NAME``), ``tests/model`` holds the
+reference model's tests, and sign-off checks are named as the sign-off command
+names them. Results are recorded in ``runs/`` and summarized with the targets
+as the runs are made. The results are summarized at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - A 64-beat block sent at one beat a cycle runs into 16 of the capture
+       buffer's read slots. With ``mon_tready`` high there, 16 beats are lost
+       or the FFT misses samples.
+     - ``mon_tready`` is low in all read slots, and the stream moves three
+       beats in four cycles while a block is processed. It is a register set
+       one cycle ahead from the slot counter.
+     - ``test=workload`` (scoreboard on all symbols, RTL assertion that no
+       transfer falls in a read slot, ``round_cycles`` at most 4,096),
+       ``test=stalls +seed=1``
+   * - R2
+     - high
+     - With a 16-round period and a fit only at the end of a period, rounds 1
+       to 15 give no NCO words. Round 1's last bin waits 61,740 cycles for new
+       words, against a limit of 1,024.
+     - Peak, interpolation and fit run after every round on the running sums.
+       The period only decides when the sums restart.
+     - ``test=workload`` with a four-round period, latency taken after each
+       round (``nco_latency_cycles`` is the largest)
+   * - R3
+     - medium
+     - A parabola through unwindowed power bins puts a tone at 0.25 bin at
+       0.019 bin. The error reaches about 0.28 bin across a bin and tilts the
+       fitted spacing.
+     - Hann window on *y*\ :sup:`4` before the FFT and a parabola on
+       log\ :sub:`2` of the bins, in the RTL and the model.
+     - ``tests/model`` tone sweep against the true offset (sets the limit of
+       the interface specification, section Accuracy), ``test=tone_sweep``
+   * - R4
+     - medium
+     - Full-scale QPSK fills a 32-bit bin in round 34 of a 256-round period.
+       A clipped peak and neighbour then give δ = +0.5 wherever the tone
+       lies.
+     - Block power is shifted right (half-up) by an amount derived from the
+       period, latched with it. A status bit reports a saturated peak.
+     - ``test=fullscale`` (longest period, tones at 0.4 bin, no bin reaches
+       2\ :sup:`32` − 1, estimates match the model)
+   * - R5
+     - medium
+     - At a *y*\ :sup:`4` shift of 14, full-scale QPSK near 45° passes
+       unclipped and a 45° twiddle turns it past 32,767. An FFT stage then
+       wraps.
+     - Shift of 15, so that no sample clips, and saturating twiddle
+       products. The window's headroom keeps all stages within
+       2\ :sup:`14`.
+     - ``test=fullscale`` with peaks at *k* mod 4 of 1, 2 and 3 and the RTL
+       assertion on FFT overflow, ``tests/model``
+   * - R6
+     - high
+     - ``las_ready`` is low after word 0 of a request, then ``rst_n`` falls.
+       The fabric side drops word 1, and each later request pairs an origin
+       with the wrong spacing.
+     - FIFO entries are whole requests. The two-transfer output stage is
+       reset by ``fab_rst_n`` alone and always finishes a request it has
+       started.
+     - ``test=backpressure`` (``rst_n`` pulses at each ``fab_clk`` phase of a
+       held request), ``test=core_reset``
+   * - R7
+     - high
+     - A core reset pulse shorter than a ``fab_clk`` period clears the write
+       pointer while the fabric side does not see the reset. With pointers at 3
+       and 2 the read side then sends six stale requests.
+     - The FIFO is reset by a handshake that completes whatever the pulse
+       width, and the specification states minimum reset widths. Refined by
+       S1.
+     - ``test=short_resets``
+   * - R8
+     - high
+     - A synchronous reset needs a clock edge. Registers behind a closed
+       clock gate (NCO lanes, peak and fit state, registers block) keep old
+       values, and ``nco_valid`` and ``ret_tvalid`` start unknown.
+     - The clock-gate wrapper opens its gate while its domain is in reset.
+     - Four-state simulation from all X (no control output unknown after
+       reset), ``test=core_reset`` on RTL and netlists (sign-off gatesim)
+   * - R9
+     - high
+     - The equalizer is at beat 20 of a block when ``rst_n`` falls. After
+       release, capture takes beat 20 as beat 0 and all later blocks mix
+       two carriers.
+     - A block is committed only when ``mon_tlast`` comes with its 64th beat,
+       and short or long blocks are dropped whole and counted. The first fix
+       also discarded everything up to the next ``mon_tlast`` after a reset,
+       which S2 removed.
+     - ``test=packets``, ``test=core_reset``
+   * - R10
+     - medium
+     - Weights (0, 0, 0, 200, 0, 0, 0, 0) or all zero make the fit's
+       determinant zero, and a restoring divider returns all ones for 0/0.
+     - Weights are latched at the round's last bin. With one weight the fit
+       keeps the last spacing and solves for the origin. With none it keeps
+       the words, sends no request and sets a status bit.
+     - ``test=weights``, ``tests/model``
+   * - R11
+     - high
+     - Four 256x64 banks abutted two by two in R0: the pins of banks 1 and 3
+       face the M1 to M4 obstruction of banks 0 and 2. That leaves 278 pins
+       without access and without rows for hold buffers.
+     - Two columns facing each other across a channel of about 10 um, banks 0
+       and 2 in MY and 1 and 3 in R0. The channel holds the bank-side
+       registers, the read multiplexer and the hold buffers.
+     - ``scripts/check_floorplan.py`` (free rows in front of each macro pin
+       edge), sign-off routing (all bank pins connected)
+   * - R12
+     - high
+     - With only M9 straps at the pitch the static drop allows (about 50 um),
+       an 8.36 um two-port macro catches a strap of one net or none, and a
+       macro supply is left unconnected.
+     - Each macro gets a grid first, with a VDD and a VSS strap within
+       its width, joined to its M4 supply stripes and up to M8 and M9. The M9
+       pitch is set afterwards.
+     - The CI flow's supply check (no unconnected supply), sign-off macros,
+       grid and ir with the SRAM powers of the specification
+   * - R13
+     - medium
+     - A hand-built clock trunk with gated branches for the port registers
+       gives about 84 ps of skew at the ports, outside the port-skew window
+       (at most 47 ps), and the same skew breaks scan shift hold at FF
+       between chains.
+     - The tree builder builds the whole tree from the west pin, each
+       interface's port registers sit behind one gate or none, and gated
+       branches are balanced before repair.
+     - Sign-off clocks and slack at SS and FF in ``func`` and ``shift``,
+       scan shift simulation through all eight chains
+   * - S1
+     - high
+     - Core reset alone with both FIFO pointers at 1 and the FIFO empty. If
+       the core side clears its write pointer at once, the read side sees the
+       cleared pointer early (write 0 against read 1) and sends a request the
+       fit did not make.
+     - The side in reset keeps its pointer and data until the other side
+       acknowledges, and the other side resumes only once the first side's
+       pointer reads zero through its synchronizer. The handshake is the same
+       in both directions.
+     - ``test=short_resets`` and the bridge's unit bench. The simulations give
+       all synchronizers the same two-cycle delay. A crossing that resolves a
+       cycle later than another rests on the argument in the interface
+       specification (section Resets) and is not simulated.
+   * - S2
+     - high
+     - The discard-after-reset rule of R9 threw away the first complete
+       packet after a reset taken while the stream was idle: a configuration
+       write, a read whose reply then does not come, or carrier 0's block,
+       which loses a round.
+     - No discard rule. Configuration packets are single beats, and the
+       64-beat rule alone drops the remainder of a block cut by a reset.
+     - ``test=packets``, ``test=core_reset``
+   * - S3
+     - medium
+     - A dark carrier gives log\ :sub:`2`\ (0) and 0/0 in the interpolation,
+       and its false estimate pulls the fit. With equal weights, an estimate
+       0.10 of the symbol rate off on carrier 7 moves carrier 6 by
+       0.10 × (1/8 + 2.5 × 3.5/42), about 0.033 of the symbol rate.
+     - A zero peak gives the carrier weight 0 for that round, log\ :sub:`2`\ (0)
+       is 0 and a zero denominator gives no correction, in the RTL and the
+       model.
+     - ``test=weights``, ``tests/model``
+   * - S4
+     - medium
+     - A PERIOD write during traffic changed the power shift within a period,
+       and an end-of-period test for equality with the new round count missed
+       the restart.
+     - PERIOD and its shift are latched together at the first bin of carrier
+       0 in the first round of a new period, and stay fixed for the period.
+     - ``test=config``, ``tests/model``
+   * - S5
+     - medium
+     - Behaviour with a full laser FIFO was undefined, and a fit that waited
+       for space would stop the NCO updates.
+     - The fit does not wait. A request that finds the FIFO full is dropped
+       whole and counted in LASER_DROPS, and the NCO words still update.
+     - ``test=backpressure``
+
+The first review also recomputed, and found consistent, the macro area and core
+size, the south pin count, the bank slot parity and the pairing of bins *k* and
+*k* + 128, the four-cycle turnaround, the 300-cycle fit budget, and the port
+budgets against the macros' 218 ps clock-to-output and 50 ps setup.
+
+Results
+=======
+
+Every covering test and run named above passes at the RTL freeze (commit 94d49a1). The eleven
+testbench runs pass in Verilator within sign-off's bench, coverage and mutant checks, and on the
+synthesized and final netlists from random and all-ones starts (gate simulation of run full3).
+The model's tests in ``tests/model`` pass in CI. For the layout rows, the routed run ``route9``
+and its whole sign-off ``full3`` give the figures:
+
+======  ==========================================================================
+Row     Result
+======  ==========================================================================
+R1      round_cycles 4,096 in ``test=workload``, no handshake in a read slot
+R2      nco_latency_cycles 111 against 1,024, measured after every round
+R3      worst tone-sweep error 0.0186 bin against the limit of 0.02 bin
+R11     every bank pin routed, 0 router violations, free rows checked by the
+        floorplan check
+R12     grid and drop checks pass on both nets, drop 1.55% VDD and 2.07% VSS
+R13     port skew 12.4 ps of 47.1 ps, hold met at FF in both modes (+8.5 ps),
+        scan shift simulated through all eight chains
+======  ==========================================================================
+
+Two limits remain. The testbench cannot make one synchronizer resolve a cycle later than its
+partner, so S1 rests on the laser bridge's unit bench, whose synchronizer model spreads
+arrivals over two cycles, and on the argument in the interface specification. The plan's M8
+straps for R12 could not be built (see ``runs/pdn_m8.rst``), and the macro grids reach M9
+directly.
+

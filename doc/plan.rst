@@ -1,0 +1,778 @@
+=====================
+rebab_foe design plan
+=====================
+
+rebab_foe estimates the frequency offset of each of the eight carriers of a
+comb-sourced superchannel, and from those the comb's origin and spacing. The
+chip has one instance, fed by the equalizer's monitor stream with 256-symbol
+blocks of one carrier at a time. For each round of eight blocks it writes
+eight 24-bit NCO frequency words and sends a laser-tuning request to the laser
+controller. It is one flat hard macro on ASAP7, top module ``rebab_foe``,
+signed off as one level at 1.0625 GHz (941 ps). The plan is about 52,000
+placed cells and seven SRAM macros. What the ports and registers show is
+specified in the interface specification.
+
+Method
+======
+
+We use the blind estimator of "Accurate Digital Frequency Offset Estimator for
+Coherent PolMux QAM Transmission Systems" (section "Frequency estimator
+description"). Raising each symbol to the fourth power strips the QPSK or QAM
+modulation and leaves a tone at four times the frequency offset plus
+zero-mean noise. The periodograms of the X and Y polarizations are added, the
+coarse estimate is the largest FFT bin, and a fine step then refines the peak
+between bins. The paper's fine step is an iterative search. We replace it by
+a parabola through the logarithm of the peak bin and its two neighbours, which
+takes a fixed number of cycles and needs no loop. Summing both polarizations is
+what keeps outliers rare at low OSNR in the paper's section "Numerical
+results", and we also sum over a configurable number of rounds (the period).
+
+A parabola through plain power bins is a poor fit to the peak of a rectangular
+window. On unwindowed bins it leaves up to about 0.28 bin of error across a
+bin. A Hann window on *y*\ :sup:`4` makes the peak close to Gaussian, and the
+logarithm of a Gaussian is a parabola. The same three-point fit then comes
+within 0.02 bin, the limit that the interface specification (section Accuracy)
+sets from the reference model's tone sweep.
+
+The fourth power folds each offset into [−1/8, 1/8) of the symbol rate. We
+undo the fold by adding a multiple of 1/4 that brings the estimate closest to
+the comb of the last fit (or the configured start comb before the first fit).
+Since the carriers come from one comb, their offsets lie on a line
+*f* = *A* + *B*\ ·\ *c*. A weighted least-squares fit of that line averages the
+carriers' errors, gives each lane an NCO word on the line, and gives the
+laser controller the origin and spacing errors it needs.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 47 22 9 9
+
+   * - Unit
+     - Job
+     - Memories
+     - Cells, plan
+     - Cells, synthesis
+   * - Capture
+     - Monitor-stream slave. Sorts packets, writes symbol blocks into a ring
+       of four block slots, passes configuration beats on and sequences the
+       block reads.
+     - 256x128 single-port
+     - 1,500
+     -
+   * - Registers
+     - Configuration, status and counters. Read replies on the return stream.
+     -
+     - 2,000
+     -
+   * - Fourth power
+     - Reads a block twice (X, then Y), one symbol per cycle. Computes
+       *y*\ :sup:`4`, rounds it to 16 bits and applies the Hann window.
+     -
+     - 5,500
+     -
+   * - FFT
+     - 256-point radix-2\ :sup:`2` single-path delay feedback, four stages,
+       twiddle multipliers after the first three.
+     - 128x64 and 64x64 two-port for the delays of 128 and 64
+     - 22,000
+     -
+   * - Accumulator
+     - \|X\|\ :sup:`2` + \|Y\|\ :sup:`2` of each bin, shifted by the period's
+       power shift and added into 32-bit saturating bins.
+     - four 256x64 single-port
+     - 4,000
+     -
+   * - Peak
+     - Largest bin of each carrier, its neighbours, log\ :sub:`2` of the
+       three, parabolic interpolation and the unwrap.
+     -
+     - 5,000
+     -
+   * - Fit
+     - Weighted least-squares line, eight NCO words and the laser request.
+     -
+     - 5,000
+     -
+   * - Laser bridge
+     - FIFO of four requests into ``fab_clk`` and the laser port.
+     -
+     - 1,000
+     -
+
+The plan column adds up to about 46,000 synthesized cells, which scan, repair
+and the clock tree should take to about 52,000 placed. The synthesis column is
+filled in from the first full synthesis run, as recorded in ``runs/``. The
+sizing parameter is ``FFT_POINTS``. We design for 256 points. If the first
+synthesis lands far from the plan, 128 points halves the block time (256
+cycles a block, 2,048 a round) and shrinks the FFT and the banks, but it changes
+the bin width and all schedule constants. It would therefore be an
+architecture change, with a review of its own and a new revision of the
+interface specification.
+
+A block flows through the units as follows. Capture writes the 64 beats into a
+free ring slot and commits the block on its 64th beat. The sequencer then reads
+the slot twice, one 128-bit word every fourth cycle, and serializes the X
+symbols of the first pass and the Y symbols of the second, one per cycle. The
+fourth-power unit and the FFT run at that rate, X pass and then Y pass, with no
+gap between blocks. The FFT's output is in bit-reversed order, in which bins *k* and
+*k* + 128 leave in consecutive cycles, and the accumulator keeps that pair in
+one 64-bit word. The peak unit watches the Y-pass write-backs to find
+each carrier's largest bin, reads the neighbours back from the bank once the
+carrier's pair is done, and hands the eight estimates to the fit.
+
+Schedules
+=========
+
+Capture and the ring
+--------------------
+
+The ring buffer is a single-port 256x128 macro. Processing a block needs 64
+words read twice, 128 reads in 512 cycles, which is one cycle in four. Those
+cycles are the read slots, and ``mon_tready`` is low in each of them. The
+writer gets the other three, and a block of 64 beats arrives in 64 × 4/3 ≈ 86
+cycles, well inside the 512 cycles it takes to process one. The stream is
+therefore limited by processing, and the ring of four slots stays full in
+steady state: one block in process and up to three waiting. Because ``mon_tready``
+is a register, the sequencer computes it one cycle ahead from the next cycle's
+phase and ring count.
+
+When no block is waiting at the end of a run, the processor runs one more
+512-cycle period without reading. That drain run pushes the last block
+through the FFT and the accumulator, whose pipeline advances only while the
+processor runs (their clock gate is enabled by ``run``). The exact start rule
+is in the interface specification, section Block schedule, together with the
+two offsets from a run's start that the testbench needs.
+
+Those offsets follow from the pipeline depths in the RTL. The first ring read
+of a run is issued in phase 1 and its first symbol reaches the fourth power in
+phase 3. The fourth power takes 6 cycles and the FFT 272 from its first input
+to its first output, so the first bin of a block reaches the accumulator about
+280 cycles into the run (*T*\ :sub:`FIRST`). The last Y-pass bin follows 511
+cycles later and passes the accumulator's square, shift, read, add and write
+stages before the pair is reported done, which puts *T*\ :sub:`LAST` near 800.
+Both must stay below 1,024, the length of a run plus its drain run. The values
+that count are those measured on the RTL and entered in the interface
+specification.
+
+Accumulator banks
+-----------------
+
+Carrier *c* uses bank *c*/2, words 128(*c* mod 2) to 128(*c* mod 2) + 127. The
+word for output positions 2\ *i* and 2\ *i* + 1 is word *i*, with the bin of
+the even position (*k* = bitrev8(2\ *i*)) in the low 32 bits and *k* + 128 in
+the high 32 bits. A bank therefore sees one word every two cycles. Its
+read-modify-write takes four cycles: read issued in cycle *t*, data registered
+in *t* + 1, added and saturated in *t* + 2 and written in *t* + 3. Reads fall in
+even cycles of a pass and writes in odd ones. A bank thus sees no read and
+write in the same cycle, and the single-port macro sustains one bin per cycle.
+Consecutive words of a pass are distinct, and the X and Y passes of a block
+touch the same word 256 cycles apart, which rules out a read-after-write
+hazard. A fifth cycle in the turnaround would put a write on a read slot, and
+the turnaround therefore has no slack. RTL assertions hold the four-cycle turnaround and
+the slot pattern.
+
+The peak unit reads a carrier's neighbours through a separate read port of the
+accumulator, and only while the accumulator does not use that bank. Bank
+*c*/2 is free from the end of carrier 2(*c*/2) + 1's Y pass until the same pair
+comes round again, more than 2,500 cycles later. The peak read path runs on
+the ungated clock and works after the processor has stopped.
+
+Peak and fit budget
+-------------------
+
+The new NCO words must appear within 1,024 cycles of the round's last bin, and
+we plan for 300. Carriers 0 to 5 are interpolated while the round is still
+running, as soon as their pair is done. What remains after the last bin is
+carriers 6 and 7 and the fit. The estimate below assumes the two sequential
+dividers (one quotient bit a cycle) are used in parallel, for the two carriers
+and then for *A* and *B*.
+
+=======================================================  ==============
+Step after the last bin                                  Cycles, plan
+=======================================================  ==============
+Four neighbour reads from bank 3 (two-cycle latency)     6
+log\ :sub:`2` of three bins per carrier                  4
+Interpolation divide, 15 quotient bits                   17
+Unwrap of carriers 6 and 7                               4
+Weighted sums over eight carriers                        10
+Determinant and numerators (pipelined multipliers)       8
+Divides for *A* and *B*, 28 quotient bits                30
+Eight lane words and the laser request                   10
+Result registers and ``nco_valid``                       2
+Total                                                    about 91
+=======================================================  ==============
+
+That leaves a margin of three over the plan and ten over the limit. The bench
+measures the real figure (``nco_latency_cycles`` of ``test=workload``).
+
+Arithmetic
+==========
+
+Rounding is half-up, rnd(*x*, *s*) = ⌊(*x* + 2\ :sup:`s−1`)/2\ :sup:`s`⌋ with
+rnd(*x*, 0) = *x*, and division truncates toward zero. The reference model
+(``model/kernels.py``) implements the steps below, and the RTL must
+match it bit for bit. sat16 clamps to [−32768, 32767] and wrap24 keeps 24 bits
+as two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Format
+   * - Input sample
+     - 8-bit signed I and Q
+   * - *y*\ :sup:`2`
+     - 17-bit signed I and Q, exact
+   * - *y*\ :sup:`4` to FFT
+     - 16-bit signed I and Q after rounding and window
+   * - FFT data, twiddles
+     - 16-bit signed I and Q, twiddles with 15 fractional bits
+   * - Block power
+     - 32-bit unsigned, shifted by the period's power shift
+   * - Bin
+     - 32-bit unsigned, saturating
+   * - log\ :sub:`2` of a bin
+     - 16-bit unsigned, 10 fractional bits
+   * - Frequency
+     - 24-bit signed, units of 2\ :sup:`−24` of the symbol rate
+   * - Weight
+     - 8-bit unsigned per carrier
+   * - NCO word
+     - 24 bits, the negated fitted offset of the lane
+   * - Laser request
+     - two 32-bit signed words
+
+Fourth power and window
+-----------------------
+
+For a sample *y* = *I* + j\ *Q*, *a* = *I*\ :sup:`2` − *Q*\ :sup:`2` and
+*b* = 2\ *IQ*, and *y*\ :sup:`4` = (*a*\ :sup:`2` − *b*\ :sup:`2`, 2\ *ab*)
+exactly. Each component becomes *v* = sat16(rnd(·, 15)). The window is
+*u* = rnd(*v*\ ·\ *W*\ [*n*], 15) per component, with the 16-bit unsigned
+table *W*\ [*n*] = ⌊32768(0.5 − 0.5 cos(2π\ *n*/256)) + 0.5⌋ for symbol *n* of
+the block.
+
+Why a shift of 15: \|*y*\|\ :sup:`2` ≤ 2 × 128\ :sup:`2` = 2\ :sup:`15`, and
+only the corner sample (−128, −128) reaches it. Hence \|*y*\ :sup:`4`\| ≤
+2\ :sup:`30`, and each component of *v* lies within ±2\ :sup:`15`. Rounding to
++32768 would need a component of at least 2\ :sup:`30` − 2\ :sup:`14`, which
+only the corner could give, and its *y*\ :sup:`4` is −2\ :sup:`30` + 0j. So
+the corner lands on −32768 exactly, and sat16 does not act for any input (the
+RTL leaves it out). A shift of 14 would clip full-scale QPSK.
+
+FFT
+---
+
+The FFT is decimation in frequency, natural order in and bit-reversed order
+out. Stage *s* = 0 to 3 works on groups of *L* = 256/4\ :sup:`s` positions:
+
+1. BF2I: for *m* < *L*/2, with *p* = *x*\ [*m*] and *q* = *x*\ [*m* + *L*/2],
+   *x*\ [*m*] = rnd(*p* + *q*, 1) and *x*\ [*m* + *L*/2] = rnd(*p* − *q*, 1)
+   per component, from a 17-bit sum.
+2. BF2II: the same on each half with span *L*/4, except that in the second
+   half *q* is first multiplied by −j, (re, im) → (im, −re).
+3. Twiddle, stages 0 to 2: position *m* = *g*\ ·\ *L*/4 + *r* of a group (quarter *g*) is
+   multiplied by *TW*\ [*e*\ ·\ 256/*L* mod 256] with *e* = *r*\ ·\ (0, 2, 1, 3)[*g*],
+   and passes unchanged where *e* = 0. *TW*\ [*k*] is
+   (clamp(⌊32768 cos(2π\ *k*/256) + 0.5⌋), clamp(⌊−32768 sin(2π\ *k*/256) + 0.5⌋)).
+   Each product component is sat16(rnd(·, 15)).
+
+Output position *p* holds bin bitrev8(*p*). The delays of 128 and 64 (the
+BF2I and BF2II of stage 0) are the two-port macros, and the delays of 32 down
+to 1 are flops.
+
+Headroom: *W*\ [*m*] + *W*\ [*m* + 128] = 32768 for all *m*, because the two
+halves of a Hann window add to one. So the first BF2I averages two samples
+whose magnitudes add to at most 2\ :sup:`15`, and its outputs stay within
+2\ :sup:`14` in magnitude. Later butterflies average and twiddles only rotate.
+No stage goes beyond about 2\ :sup:`14` + 4, and no twiddle product
+saturates. The model still reports a wrap or a saturation if one occurs, and
+the ``test=fullscale`` run asserts that none does. The saturating twiddle
+products are kept as a guard.
+
+Power and bins
+--------------
+
+Each output gives *pw* = re\ :sup:`2` + im\ :sup:`2` ≤ 2\ :sup:`28` (about,
+from the headroom above), and the accumulator adds rnd(*pw*, *sh*) with the
+power shift *sh* of the interface specification, section Period and power
+shift. A round adds two passes, at most 2\ :sup:`29 − sh` per bin. The shift
+rule gives *R* ≤ 2\ :sup:`sh + 2` for all periods, and a full period adds
+at most 2\ :sup:`31`. A bin therefore cannot saturate, with a factor of two to
+spare, and the saturated-peak status bit is a guard. Without the shift, a
+tone at the corner amplitude would fill a bin in eight rounds.
+
+The cost of the shift is resolution at long periods. With *sh* = 6, a pass
+adds nothing to a bin whose power is below 32, which is about 69 dB under a
+full-scale tone. A carrier weaker than that reads as dark (see the fit
+below).
+
+Peak and interpolation
+----------------------
+
+For each carrier, *V*\ :sub:`0` is the largest bin of the round and *k*\ :sub:`0`
+its index (the lowest index on a tie). *V*\ :sub:`−` and *V*\ :sub:`+` are bins
+*k*\ :sub:`0` − 1 and *k*\ :sub:`0` + 1, modulo 256.
+
+log\ :sub:`2` approximation: *L*\ (0) = 0. Otherwise, with *e* the index of the
+leading one (0 to 31) and *f* the 7 bits below it (zero-padded on the right
+when *e* < 7), *L* = 1024\ *e* + *T*\ [*f*] and
+*T*\ [*f*] = ⌊1024 log\ :sub:`2`\ (1 + (*f* + 0.5)/128) + 0.5⌋.
+
+*N* = *L*\ (*V*\ :sub:`+`) − *L*\ (*V*\ :sub:`−`) and
+*D* = 2(2\ *L*\ (*V*\ :sub:`0`) − *L*\ (*V*\ :sub:`−`) − *L*\ (*V*\ :sub:`+`)).
+The correction is δ = trunc(*N*\ ·\ 2\ :sup:`14`/*D*), or 0 when *D* = 0 (which
+includes a dark carrier, where all three bins are 0). Since *L* is monotonic
+and *V*\ :sub:`0` is the largest, *D* ≥ 2\|*N*\|, which bounds \|δ\| by
+2\ :sup:`13` (half a bin). Note the sign: δ moves the peak toward the larger neighbour.
+
+With *k*\ :sub:`s` = *k*\ :sub:`0` for *k*\ :sub:`0` < 128 and *k*\ :sub:`0` − 256
+otherwise, *f*\ :sub:`raw` = *k*\ :sub:`s`\ ·\ 2\ :sup:`14` + δ. One bin of the
+fourth-power spectrum is 1/256 of the symbol rate, a quarter of that in offset,
+which is 2\ :sup:`14` units. For example, a peak at bin 250 with δ = 4,096
+gives *f*\ :sub:`raw` = −6 × 16,384 + 4,096 = −94,208, an offset of −5.75/1024
+of the symbol rate.
+
+Unwrap
+------
+
+The reference for carrier *c* is wrap24(*A* + *B*\ ·\ *c*), from the last fit,
+or from START_ORIGIN and START_SPACING while no fit has happened since reset.
+For *m* = −2, −1, 0, 1, *d*\ :sub:`m` = wrap24(*f*\ :sub:`raw` + *m*\ ·\ 2\ :sup:`22`
+− reference). The unwrap takes the *m* with the smallest \|*d*\ :sub:`m`\|
+(the lowest *m* on a tie) and gives *f*\ :sub:`c` = wrap24(*f*\ :sub:`raw` +
+*m*\ ·\ 2\ :sup:`22`). 2\ :sup:`22` units are a quarter of the symbol rate.
+
+Fit
+---
+
+The fit latches the weights and targets at the round's last bin. A carrier's
+effective weight *w*\ :sub:`c` is its configured weight, or 0 when its peak
+*V*\ :sub:`0` is 0. A dark carrier otherwise gives log\ :sub:`2`\ (0) and 0/0 in
+the interpolation and pulls the line with an estimate that means nothing. With
+equal weights, an error *ε* on carrier 7 moves the fitted value of carrier 6 by
+*ε*\ (1/8 + 2.5 × 3.5/42). For a false estimate 0.10 of the symbol rate off,
+that is about 0.033 of the symbol rate.
+
+With *n* carriers of nonzero weight and *n* ≥ 2:
+
+* *S* = Σ\ *w*, *S*\ :sub:`x` = Σ\ *w*\ *c*, *S*\ :sub:`xx` = Σ\ *w*\ *c*\ :sup:`2`,
+  *S*\ :sub:`y` = Σ\ *w*\ *f*, *S*\ :sub:`xy` = Σ\ *w*\ *c*\ *f*,
+* det = *S*\ ·\ *S*\ :sub:`xx` − *S*\ :sub:`x`\ :sup:`2`, which is positive,
+* *B* = trunc((*S*\ ·\ *S*\ :sub:`xy` − *S*\ :sub:`x`\ ·\ *S*\ :sub:`y`)/det),
+  *A* = trunc((*S*\ :sub:`xx`\ ·\ *S*\ :sub:`y` − *S*\ :sub:`x`\ ·\ *S*\ :sub:`xy`)/det).
+
+With *n* = 1 (carrier *j*), *B* is the last fitted spacing (START_SPACING
+before any fit) and *A* = *f*\ :sub:`j` − *B*\ ·\ *j*. With *n* = 0 nothing is
+fitted. *A* and *B* are wrapped to 24 bits and become the comb for the next
+unwrap. Lane *c* gets wrap24(−(*A* + *B*\ ·\ *c*)), and the laser words are
+sext32(*A*) − TARGET_ORIGIN and sext32(*B*) − TARGET_SPACING, wrapped to 32
+bits.
+
+Widths follow from *w* ≤ 255, *c* ≤ 7 and \|*f*\| ≤ 2\ :sup:`23`: *S* ≤ 2,040,
+*S*\ :sub:`xx` ≤ 35,700, det < 2\ :sup:`27`, \|*S*\ :sub:`y`\| < 2\ :sup:`34`,
+\|*S*\ :sub:`xy`\| < 2\ :sup:`36`, and both numerators fit in 52-bit signed.
+Before wrapping, \|*B*\| ≤ 2\ :sup:`24` and \|*A*\| < 2\ :sup:`27`. A divider
+of 28 quotient bits is enough. In the interpolation \|*N*\| < 2\ :sup:`15` and
+the quotient needs 15 bits with its sign.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 22 22 36
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty
+     - Used by
+   * - ``clk``
+     - ``clk``
+     - 0.941 ns
+     - 28 ps setup, 8 ps hold
+     - everything but the fabric side of the laser bridge
+   * - ``fab_clk``
+     - ``fab_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 120 ps setup, 8 ps hold
+     - the read side of the laser FIFO and the output stage
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+on cells and nets. The block has two modes. In ``func`` both clocks run at
+their functional periods and ``scan_en`` is 0. In ``shift`` both run at 10 ns
+(100 MHz) and ``scan_en`` is 1.
+
+Each reset pin passes a two-stage reset synchronizer (``foe_reset_sync``) in
+its domain and one more register, whose output is a plain synchronous reset for
+all registers of the domain. The ports' ready and valid registers take the
+synchronizer's output and so fall a cycle earlier, which keeps every port from
+taking a transfer in the first cycle of the reset. There are no asynchronous resets, because the
+kit's scan flops have none. A synchronous reset needs a clock edge. The
+clock-gate wrapper (``foe_clock_gate``) therefore enables its gate while its domain is in
+reset, and registers behind a closed gate are reset like the others. The laser
+FIFO is reset by a req/ack handshake between the two sides. Its rules, the
+minimum reset widths and what a reset of each domain does at the ports are in
+the interface specification, section Resets.
+
+Timing exceptions
+-----------------
+
+The design has no multicycle path and no false path inside one clock. The only
+exceptions are these, each with its reason in the constraints:
+
+* ``rst_n`` and ``fab_rst_n`` are asynchronous inputs into the first stage of
+  their synchronizers. They are bounded by ``set_max_delay -ignore_clock_latency``
+  of 0.941 ns and have no hold check.
+* The Gray pointers and the req/ack levels of the laser FIFO cross between the
+  clocks through two-flop synchronizers. Each crossing is bounded by
+  ``set_max_delay -ignore_clock_latency`` of 0.941 ns, with its hold check
+  removed. The bits of a pointer then arrive within one core cycle of each
+  other.
+* The FIFO entries are core-domain flops read by the fabric side. They are
+  written at least two ``fab_clk`` cycles before the synchronized write
+  pointer shows them, and get the same 0.941 ns bound.
+* ``scan_en`` is set by case analysis to 0 in ``func`` and to 1 in
+  ``shift``.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers, and each port is
+registered next to its pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Interface
+     - Outside
+     - Left inside (period − outside − uncertainty)
+   * - Monitor stream and ``ret_tready`` in
+     - 376 ps
+     - 537 ps for the pin buffer, wire and setup
+   * - NCO words and return stream out
+     - 423 ps
+     - 490 ps for clock-to-output, wire and buffer
+   * - Laser port, each way
+     - 2.0 ns
+     - 1.88 ns
+   * - Scan in, shift mode
+     - 40% (4.0 ns)
+     - 5.97 ns
+   * - Scan out, shift mode
+     - 45% (4.5 ns)
+     - 5.47 ns
+
+A port register a few micrometres from its pin leaves most of those budgets
+unused. The real constraint is the skew of the port registers against the
+mean arrival. Sign-off holds those registers within a window of at most 47 ps
+(5% of the period), which is why each interface's port registers sit behind one
+clock gate or none. No port path touches a macro. Inside, a path from a macro
+output starts 218 ps late (the SRAM's clock-to-output) and a path into a macro
+ends 50 ps early (its setup).
+
+Scan and clock gating
+=====================
+
+Every register is a scan flop with a synchronous reset. The flops are swapped
+to scan flops after the floorplan, and the chains are stitched by location
+after the first global placement. The RTL therefore ties ``scan_out`` low. There
+are eight chains. Chains 0 to 6 hold the core domain and are balanced to within
+one flop, and chain 7 holds the fabric domain. No chain crosses a clock, and no
+chain ends on the first stage of a synchronizer. The scan shift
+simulation shifts a pattern through all eight chains.
+
+Clock gates use the wrapper ``foe_clock_gate`` around the kit's
+``ICGx2_ASAP7_75t_L``, with enable = en or reset and the test enable on
+``scan_en``. SRAM clocks are ungated and use the macros' enables.
+
+===================================  ===============================================
+Gated group                          Enable
+===================================  ===============================================
+Capture input registers              a beat is accepted
+Fourth power, FFT, accumulator path  ``run``
+Peak and fit state                   busy, or an update
+Registers block                      a configuration access, a status update, a waiting reply
+NCO lane registers                   a new set of words
+===================================  ===============================================
+
+The reset synchronizers and the laser bridge's control are not gated.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a 5:2 rectangle with the long side south, at 54% starting
+utilization (cells and macros over the core area). The macros add up to
+4,728 um\ :sup:`2`:
+
+================================  =====  ===============  ===============
+Macro                             Count  Size (um)        Area (um\ :sup:`2`)
+================================  =====  ===============  ===============
+fakeram_256x128 (capture ring)    1      16.72 × 84.0     1,404.5
+fakeram_256x64 (banks)            4      16.72 × 42.0     2,809.0
+fakeregfile_128x64 (delay 128)    1      8.36 × 33.6      280.9
+fakeregfile_64x64 (delay 64)      1      8.36 × 28.0      234.1
+Total                             7                       4,728.4
+================================  =====  ===============  ===============
+
+With about 8,000 um\ :sup:`2` of cells (52,000 placed cells at about
+0.15 um\ :sup:`2` each) the core needs (8,000 + 4,728)/0.54 ≈ 23,570 um\ :sup:`2`.
+A 5:2 core of height *h* has area 2.5\ *h*\ :sup:`2`, which gives *h* ≈ 97.1 um. On
+the 0.27 um rows and 0.054 um sites, a 5:2 core of 2\ *k* rows is 1.35\ *k* by
+0.54\ *k* um, and *k* = 180 gives 243.0 by 97.2 um (360 rows, 23,620
+um\ :sup:`2`, 53.9% utilization). The die adds 1.08 um (four rows) on each
+side for the pins and end caps, 245.16 by 99.36 um.
+
+These were the estimates. The first full synthesis gave 5,561 um\ :sup:`2` of
+cells, 6,126 um\ :sup:`2` after the scan swap, so the core needs
+(6,126 + 4,728)/0.54 ≈ 20,100 um\ :sup:`2`. With *k* = 166 the core is 224.10 by
+89.64 um (332 rows, 20,088 um\ :sup:`2`, 54.4% at the floorplan of run ``place2``)
+and the die 226.26 by 91.80 um. This outline is frozen with the RTL
+(``runs/rtl_freeze.rst``).
+
+Regions
+-------
+
+Data flows west to east, and the regions follow it. The x ranges below were
+the starting points for the estimated 243 um core, each unit's share of 8,000
+um\ :sup:`2` taken from the plan column of the unit table. The built core is
+224.10 um wide and the placer spreads the logic within the same order.
+
+::
+
+  north
+  +--------+---------+--------------+----------------------+-------------+----------------------+
+  | laser  | capture | fourth  +--+ | FFT slices           | accumulator | bank 0 |chan| bank 1 |
+  | bridge | 256x128 | power   |de| | I0..I15, Q0..Q15     | slices      | MY     | nel| R0     |
+  | reset  | MY,     |         |la| | stage 0 north        | b0..b31     |--------|    |--------|
+  | syncs, | pins    |         |y | | stage 3 south        | peak, fit,  | bank 2 |    | bank 3 |
+  | scan   | east    |         +--+ | twiddle rows between | registers   | MY     |    | R0     |
+  +--------+---------+--------------+----------------------+-------------+----------------------+
+  | monitor input registers         | NCO lane registers 0..7                          | return |
+  +---------------------------------+--------------------------------------------------+--------+
+  south: mon_tdata[0..127], mon control | nco_word[0..191], nco_valid | ret_*
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 22 22
+
+   * - Region
+     - x (um)
+     - Cells (um\ :sup:`2`)
+     - Density
+   * - Laser bridge, synchronizers, scan
+     - 0 to 18.0
+     - about 200
+     - low
+   * - Capture macro
+     - 18.0 to 34.7
+     -
+     -
+   * - Fourth power and delay macros
+     - 34.7 to 64
+     - about 1,200
+     - about 55%
+   * - FFT slices
+     - 64 to 146
+     - about 3,800
+     - about 55%
+   * - Accumulator, peak, fit, registers
+     - 146 to 199.6
+     - about 2,500
+     - about 55%
+   * - Banks and channel
+     - 199.6 to 243.0
+     - about 270
+     - channel only
+   * - South strip, full width
+     - 0 to 243.0
+     - about 300
+     - low
+
+The capture buffer is 84 um tall. In a 97.2 um core it would stand flush with
+the north edge, 18 um from the west edge, and leave a 13.2 um strip below it
+for the monitor input registers. The built core is 89.64 um tall, which would
+leave 5.6 um, too thin for those registers. The macro script therefore decides
+by the core height, and here places the capture buffer in the south-west
+corner, flush with the west edge, in MY so that its pins face east. The input
+registers sit east of it, and the west-edge pins beside it are raised to M6,
+above the macro's M1 to M4 obstruction.
+
+The two delay macros stand in MY at the east side of the fourth-power region,
+flush with the north edge and stacked (128x64 above 64x64), their pins facing
+the first FFT stage.
+
+The FFT's delay-line, butterfly and twiddle registers are placed by our slice
+script in 32 columns, I0 to I15 and then Q0 to Q15, LSB to MSB from west to
+east, in the same order as the pins. That gives columns of about 2.56 um
+(82 um/32). A column holds about 63 delay flops of bit *b* (the delays of 32
+down to 1) plus the pipeline registers of the butterflies and twiddles, about
+80 scan flops or 29 um\ :sup:`2` out of 215 um\ :sup:`2`, and the adders and
+multiplier cells fill the rest. Stages stack from north (stage 0, beside the
+delay macros) to south (stage 3), and the columns end 12 um above the south
+edge of the core. The accumulator's 32-bit registers follow the same rule in
+columns b0 to b31 (about 1.7 um each), with the peak, fit and register logic
+placed around them. The script fixes the slice registers before repair and the
+clock tree, and each must be within 1 um of its site after detailed
+placement and repair.
+
+Bank columns
+------------
+
+The four 256x64 banks stand in two columns against the east edge, banks 0 and
+1 flush with the north edge and 2 and 3 below them. Banks 0 and 2 are in MY
+and banks 1 and 3 in R0, and their pins face each other across a channel. A
+bank has 139 signal pins on M4 along one long edge, under an M1 to M4
+obstruction over the whole macro. Two abutted banks would bury the pins of
+one of them. The channel width is set by pin access. Each half of the channel
+faces 2 × 139 = 278 pins, and 10 um gives 277 M3 tracks and 208 M5 tracks
+across it, about one vertical escape track per pin with M5 left for the routes
+along the channel. The channel also holds the bank-side registers (write data,
+address and read data, about 140 flops a bank), the read multiplexer and the
+hold buffers that the macros' 50 ps hold requirement calls for, about
+270 um\ :sup:`2` in 840 um\ :sup:`2`. The accumulator slices west of the banks
+reach the channel over banks 0 and 2 on M5 to M7.
+
+All macros keep a 1.08 um halo, and the 4.32 um of rows in front of each pin
+edge are limited to half density so that pin access and hold buffers find room.
+
+Pins
+----
+
+The three wide interfaces (364 pins) are on the south edge, on M5, in the
+equalizer's order. The laser port, clocks, resets and scan (55 pins) are on the
+west edge, on M4, with ``clk`` at the middle. The order and the pin-order file
+are described in the integration notes, section Pins. 364 pins over 224 um are
+0.62 um apart, about 14 M5 tracks per pin, which leaves room at the edge itself. The
+congestion risk is the fan-in behind it, which is why the FFT columns stop
+12 um short of the edge and the strip holds only port registers and their
+buffers.
+
+Power grid
+----------
+
+Signals route on M2 to M7 and power uses M1, M2 and M9 (the plan's M8 straps
+are missing, see below). The grid has M1 and M2 rails on the rows, vertical M9
+straps and via stacks from M9 down to the rails. M9 carries the block's supply
+pins.
+
+Static drop is limited to 3% per rail. Sign-off takes it at the typical corner
+(0.7 V), which gives each rail 21 mV. The rails dominate, because a rail
+segment is fed only at the via stacks under the M9 straps of its net. A rail of
+pitch 0.54 um carries the current of a 0.54 um band of cells. With a current
+density *J* and a rail resistance *r* per micrometre (M1 and M2 in parallel,
+about 28 Ω/um from the platform's layer resistances), the drop at the middle of
+a segment of length *P* is *J*\ ·\ 0.54\ ·\ *r*\ ·\ *P*\ :sup:`2`/8.
+
+We took 50 mW of logic power as a working figure until the first power check,
+which gives *J* ≈ 3.0 µA/um\ :sup:`2` over the core. A pitch of 40 um per net
+then gives about 9 mV (1.3%) on the rails and leaves 12 mV for the via stacks
+and straps, which is why the stacks use cut arrays rather than single cuts. The
+SRAM powers of the specification (5 mW for the 256x128, 3 mW per 256x64, 2 mW
+per two-port, 21 mW in all) enter through the macro grids.
+
+The built grid differs from this plan in two ways, found in the routed runs
+(``runs/route3.rst`` to ``runs/route9.rst``, ``runs/pdn_m8.rst``). It has no M8
+straps, because pdngen would not build them over the M1 and M2 rails on any
+variant we tried. And rails fed from one end beside the macro columns dropped
+up to 7.4%, so the M9 straps are spread over each stretch of rails between two
+macro columns, at most 15 um apart, each macro column is covered by 0.9 um
+straps of alternating nets 2 um apart, and each via stack keeps six columns of
+cuts, the widest pad that the deck allows on M7. Sign-off of run ``route9``
+read 1.55% drop on VDD and 2.07% on VSS at 67.2 mW.
+
+A two-port macro is only 8.36 um wide, and a 40 um strap pitch could miss it
+or give it one net only. Each macro therefore gets a separate grid first, with
+VDD and VSS M9 straps within its width, joined down to its M4 supply
+stripes.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the west edge, and the tree builder builds the
+whole tree from that pin. Gated branches are balanced before timing repair,
+and each interface's port registers sit behind one gate or none, to keep them
+in the port-skew window. The SRAM clock pins hang on the register tree, and the
+macros are clocked with their registers. ``fab_clk`` drives only the
+laser bridge's fabric side in the west column and gets a small separate
+tree.
+
+Sign-off plan
+=============
+
+One configuration, ``signoff/rebab_foe.toml``, includes the locked limits
+``signoff/rebab_foe.limits.toml``. The modes are ``func`` and ``shift``, the
+clocks ``clk`` and ``fab_clk``, and there is one level, ``rebab_foe``. The
+testbench is written from the interface specification by someone other than the
+RTL's author, checks all outputs against the reference model, and has these
+runs:
+
+==========================  ==============================================================
+Run                         Checks
+==========================  ==============================================================
+``test=workload``           Eight carriers, a four-round period, a source that always has
+                            a beat ready. All NCO sets, laser requests and replies
+                            against the model. Prints ``round_cycles`` and
+                            ``nco_latency_cycles``, and gives the activity for power.
+``test=core_reset``         Core resets in mid-packet at several beats and in mid-round,
+                            an access in the first cycle after release, ``nco_word`` and
+                            ``nco_valid`` right after release.
+``test=fab_reset``          Fabric resets in mid-traffic and between word 0 and word 1.
+                            NCO words go on, the controller sees whole requests only.
+``test=short_resets``       ``rst_n`` pulses of one to four cycles at stepped ``fab_clk``
+                            phases, with a request pending and ``las_ready`` low. Nothing
+                            stale is sent.
+``test=backpressure``       ``las_ready`` held low (five requests kept, the rest dropped
+                            and counted), ``ret_tready`` low (read drops), ``las_ready``
+                            low after word 0 with ``rst_n`` pulses at stepped phases.
+``test=config``             Weight and target writes around the last bin, PERIOD changes
+                            in traffic, readback of all registers.
+``test=packets``            Short and long blocks, carriers out of turn, two-beat
+                            configuration packets, type 3, the first packet after reset.
+``test=fullscale``          Full-scale QPSK on all carriers, the longest period, peaks at
+                            *k* mod 4 of 1, 2 and 3. No FFT overflow, no saturated bin.
+``test=tone_sweep``         Offsets from 0 to 0.45 bin, against the model bit for bit.
+``test=weights``            All weights zero, one weight on carrier 0 or 7, a dark carrier,
+                            a weight write during a fit.
+``test=stalls +seed=1``     Random gaps on the monitor stream and random ready on the
+                            return stream and laser port.
+==========================  ==============================================================
+
+The reference model is tested in ``tests/model``, including the tone
+sweep against the true offset that sets the accuracy limit.
+
+CI runs on every landing:
+
+* ``signoff run --only lock,design,bench``, with mutants from the first landing
+  whose testbench passes, and coverage from RTL freeze on,
+* the flow through global placement, which fails on an unconstrained endpoint,
+  a constraint that matches nothing, an illegal macro or an unconnected supply,
+* equivalence of the last netlist of that flow with the RTL,
+* ``signoff run --early`` on the placed design,
+* ``scripts/check_floorplan.py``, which holds the placed design and the flow's
+  settings to the floorplan and scan targets: utilization, keep-outs, pin sides
+  and order, macro orientation, chains and routing layers.
+
+``make signoff`` rebuilds the block from a clean checkout to GDS and runs the
+whole sign-off and our scripts. It runs outside CI. Our scripts cover
+what the sign-off command does not measure:
+
+* the scan shift simulation through all eight chains,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* the SLVT share (at most 25% of cells), slice placement (each scripted
+  register within 1 um of its site, slice order following pin order), clock
+  skew and insertion delay.
+
+Flat timing across a hierarchy needs no separate script, because the block is
+one flat level and sign-off's timing check already times it flat. Each of our
+scripts is shown to fail once on a bad input before it is trusted. Until the
+block is signed off, each miss stands in ``signoff/pending`` with its figure.
