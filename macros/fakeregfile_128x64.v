@@ -1,0 +1,36 @@
+// Simulation model of the kit's fakeregfile_128x64 (one read port, one masked write port)
+module fakeregfile_128x64 (
+    rdata_out,
+    raddr_in,
+    ren_in,
+    rclk,
+    waddr_in,
+    wdata_in,
+    wmask_in,
+    wen_in,
+    wclk
+);
+    output reg [63:0] rdata_out;
+    input [6:0] raddr_in;
+    input ren_in;
+    input rclk;
+    input [6:0] waddr_in;
+    input [63:0] wdata_in;
+    input [63:0] wmask_in;
+    input wen_in;
+    input wclk;
+
+    reg [63:0] mem [0:127];
+
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= mem[raddr_in];
+        end
+    end
+
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+endmodule
