@@ -1,0 +1,199 @@
+# Layout stages: OpenROAD-flow-scripts run on laypnr
+
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= $(shell command -v openroad)
+LAYOUT_THREADS ?= 4
+SYNTH_NETLIST ?= build/synth/rebab_foe.v
+LAYOUT_SDC ?= constraints/rebab_foe.sdc
+LAYOUT_WORK ?= build/layout/flow
+PLACED_DEF ?= build/layout/rebab_foe.placed.def
+LAYOUT_FLAGS ?=
+
+LAYOUT_CONFIG := $(abspath flow/config.mk)
+LAYOUT_WORK_DIR = $(abspath $(LAYOUT_WORK))
+LAYOUT_RESULTS = $(LAYOUT_WORK_DIR)/results/asap7/rebab_foe/base
+LAYOUT_LOGS = $(LAYOUT_WORK_DIR)/logs/asap7/rebab_foe/base
+LAYOUT_REPORTS = $(LAYOUT_WORK_DIR)/reports/asap7/rebab_foe/base
+LAYOUT_HANDOVER = $(PLACED_DEF:.placed.def=)
+LAYOUT_FINAL = $(LAYOUT_HANDOVER)
+
+LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+	WORK_HOME=$(LAYOUT_WORK_DIR) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(LAYOUT_THREADS) \
+	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+	$(LAYOUT_FLAGS)
+
+.PHONY: layout-floorplan layout-place layout-image layout-report placed-check layout-clean \
+	layout-cts layout-grt layout-route layout-final layout-route-image
+
+layout-floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/2_floorplan.def
+layout-place: $(PLACED_DEF)
+layout-image: $(LAYOUT_REPORTS)/3_place.png
+layout-cts: $(LAYOUT_RESULTS)/4_cts.odb
+layout-grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+layout-route: $(LAYOUT_RESULTS)/5_route.odb
+layout-final: $(PLACED_DEF) $(LAYOUT_FINAL).def $(LAYOUT_FINAL).gds $(LAYOUT_FINAL).v \
+	$(LAYOUT_FINAL).synth.v
+layout-route-image: $(LAYOUT_FINAL).png
+
+# Netlist and constraints
+# Each stage keeps its own database and is redone only when its input database or its own
+# script changed. ORFS's do- targets run one step without looking at dependencies, so the
+# rules below supply them.
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_ORFS) do-1_synth
+
+# Floorplan: outline, pins and scan flops, macros, taps, grid
+$(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb flow/config.mk \
+		flow/pins.tcl flow/rebab_foe.pins flow/scan_swap.tcl
+	$(LAYOUT_ORFS) do-2_1_floorplan
+
+$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_RESULTS)/2_1_floorplan.odb flow/macros.tcl
+	$(LAYOUT_ORFS) do-2_2_floorplan_macro
+
+$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+	$(LAYOUT_ORFS) do-2_3_floorplan_tapcell
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(LAYOUT_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Placement: slices, global placement with scan stitching, repair, detailed placement
+$(LAYOUT_RESULTS)/3_2_place_iop.odb: $(LAYOUT_RESULTS)/2_floorplan.odb flow/slices.tcl
+	$(LAYOUT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl
+	$(LAYOUT_ORFS) do-3_3_place_gp
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	$(LAYOUT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree, then repair against the constraints read again behind the tree
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/route.mk flow/cts_prepare.tcl \
+		flow/cts_repair.tcl $(LAYOUT_SDC)
+	$(LAYOUT_ORFS) do-4_1_cts do-4_cts
+
+# Global route with repair on its parasitics
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/route_prepare.tcl
+	$(LAYOUT_ORFS) do-5_1_grt
+
+# Detailed route and filler cells
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report with extracted parasitics, the final DEF and netlist, then the GDS
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb flow/final_layers.tcl flow/final_timing.tcl
+	$(LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
+	$(LAYOUT_ORFS) do-gds
+
+# Hand-over: routed DEF, GDS and netlist, and the synthesized netlist that the layout was built
+# from, so that sign-off compares the two that belong together
+$(LAYOUT_FINAL).def: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+$(LAYOUT_FINAL).gds: $(LAYOUT_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LAYOUT_FINAL).v: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(LAYOUT_RESULTS)/6_final.v $@
+
+$(LAYOUT_FINAL).synth.v: $(LAYOUT_RESULTS)/1_2_yosys.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LAYOUT_REPORTS)/6_final.png: $(LAYOUT_FINAL).def flow/layout_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+		$(OPENROAD) -no_init -exit flow/layout_image.tcl > $(LAYOUT_LOGS)/6_final_image.log 2>&1
+
+# A small copy of the picture for the run records
+$(LAYOUT_FINAL).png: $(LAYOUT_REPORTS)/6_final.png
+	convert $< -resize 1000x -colors 64 $@
+
+# DEF for openroad and the checks, which can't read laypnr's database
+$(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(LAYOUT_LOGS)/$*_def.log
+
+# Hand-over: the placed DEF, with the floorplan DEF, slice sites and scan chains beside it
+$(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_RESULTS)/2_floorplan.def
+	mkdir -p $(@D)
+	cp $(LAYOUT_RESULTS)/2_floorplan.def $(LAYOUT_HANDOVER).floorplan.def
+	cp $(LAYOUT_RESULTS)/slices.txt $(LAYOUT_HANDOVER).slices.txt
+	cp $(LAYOUT_RESULTS)/scan_chains.txt $(LAYOUT_HANDOVER).scan_chains.txt
+	cp $(LAYOUT_RESULTS)/3_place.def $@
+
+$(LAYOUT_REPORTS)/3_place.png: $(LAYOUT_RESULTS)/3_place.def flow/layout_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+		$(OPENROAD) -no_init -exit flow/layout_image.tcl > $(LAYOUT_LOGS)/3_place_image.log 2>&1
+
+# Legal placement, connected supplies, and constraints that all match and cover every endpoint
+placed-check: $(LAYOUT_RESULTS)/3_place.odb
+	mkdir -p $(LAYOUT_WORK_DIR)/check
+	ODB_FILE=$< SDC_FILE=$(abspath $(LAYOUT_SDC)) CHECK_DIR=$(LAYOUT_WORK_DIR)/check \
+		$(LAYPNR) -exit flow/placed_check.tcl > $(LAYOUT_WORK_DIR)/check/placed_check.log 2>&1 \
+		|| { tail -5 $(LAYOUT_WORK_DIR)/check/placed_check.log; exit 1; }
+	@if grep -E 'not found|does nothing' $(LAYOUT_WORK_DIR)/check/placed_check.log; then \
+		echo "placed-check: a constraint matches nothing"; exit 1; fi
+	@tail -1 $(LAYOUT_WORK_DIR)/check/placed_check.log
+
+# Area, slack at the slow corner and a global-route estimate of the placed design
+layout-report: $(LAYOUT_RESULTS)/3_place.odb
+	mkdir -p $(LAYOUT_WORK_DIR)/check
+	ODB_FILE=$< SDC_FILE=$(abspath $(LAYOUT_SDC)) CHECK_DIR=$(LAYOUT_WORK_DIR)/check \
+		$(LAYPNR) -exit -threads $(LAYOUT_THREADS) flow/place_report.tcl > $(LAYOUT_WORK_DIR)/check/place_report.log 2>&1 \
+		|| { tail -5 $(LAYOUT_WORK_DIR)/check/place_report.log; exit 1; }
+	@grep -E '^Design area|^wns|^tns|GRT-9010|overflow' $(LAYOUT_WORK_DIR)/check/place_report.log
+
+layout-clean:
+	rm -rf $(LAYOUT_WORK_DIR)
+
+# Hand-off views for chip integration from the routed DEF
+# Each timing model is written by a session of its own, with only its corner's Liberty loaded.
+# The hand-over files are named by absolute path, which no layout rule matches, so that the
+# views take them as they stand and never rebuild a layout stage.
+VIEWS_DIR ?= build/views
+VIEWS_LAYOUT = $(abspath $(LAYOUT_FINAL))
+VIEWS_THREADS ?= 2
+VIEWS_RUN = FLOW_DIR=$(abspath flow) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	DEF_FILE=$(VIEWS_LAYOUT).def SDC_FILE=$(abspath $(LAYOUT_SDC))
+
+.PHONY: layout-views
+
+layout-views: $(VIEWS_DIR)/rebab_foe_slow.lib $(VIEWS_DIR)/rebab_foe_fast.lib \
+		$(VIEWS_DIR)/rebab_foe.gds $(VIEWS_DIR)/rebab_foe.v
+	$(VIEWS_RUN) $(OPENROAD) -no_init -exit flow/views_check.tcl > $(VIEWS_DIR)/views_check.log 2>&1 \
+		|| { grep -E 'FAIL|Error' $(VIEWS_DIR)/views_check.log; exit 1; }
+	@grep -E '^(DEF|LEF|slow|fast|clock|views)' $(VIEWS_DIR)/views_check.log
+
+$(VIEWS_DIR)/rebab_foe.spef: $(VIEWS_LAYOUT).def $(LAYOUT_SDC) flow/views.tcl flow/final_layers.tcl
+	mkdir -p $(@D)
+	$(VIEWS_RUN) VIEW_STEP=layout $(LAYPNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
+		> $(VIEWS_DIR)/layout.log 2>&1 || { tail -5 $(VIEWS_DIR)/layout.log; exit 1; }
+
+$(VIEWS_DIR)/rebab_foe_%.lib: $(VIEWS_DIR)/rebab_foe.spef
+	$(VIEWS_RUN) VIEW_STEP=$* $(LAYPNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
+		> $(VIEWS_DIR)/$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/rebab_foe.gds: $(VIEWS_LAYOUT).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/rebab_foe.v: $(VIEWS_LAYOUT).v
+	mkdir -p $(@D)
+	cp $< $@
