@@ -1,0 +1,63 @@
+# rebab_foe on ASAP7, layout settings by stage of the flow
+
+LAYOUT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(LAYOUT_DIR)))
+
+export DESIGN_NAME = rebab_foe
+export PLATFORM = asap7
+
+# Netlist and constraints
+# The netlist comes from synthesis; the flow mode of the constraints leaves scan_en free so
+# that the shift paths get hold repair too.
+export SDC_FILE = $(PROJECT_DIR)/constraints/rebab_foe.sdc
+export VERILOG_FILES =
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Outline
+# Core 224.10 x 89.64 um (5:2, long side south). Synthesis gives 5,561 um2 of cells, the scan
+# swap adds 565 um2 (0.27 um on each of 7,755 flops) and the macros take 4,728 um2, so 54%
+# asks for 20,100 um2. A 5:2 core of k row pairs is 1.35k by 0.54k um, which keeps it on the
+# 0.054 um site and 0.27 um row grid, and k = 166 gives 54.0%. The die adds 1.08 um (four
+# rows) on every side for the pins and the endcaps.
+export DIE_AREA = 0 0 226.26 91.80
+export CORE_AREA = 1.08 1.08 225.18 90.72
+
+# Floorplan
+export FOOTPRINT_TCL = $(LAYOUT_DIR)/pins.tcl
+export PIN_ORDER_FILE = $(LAYOUT_DIR)/rebab_foe.pins
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+export TAPCELL_TCL = $(LAYOUT_DIR)/tapcell.tcl
+export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+
+# Macro keep-outs
+# A 1.08 um halo on every side, and rows out to 4.32 um in front of each pin edge kept free of
+# placed logic for pin access and the hold buffers. Five BUFx2 (0.073 um2) for each of the
+# capture ring's 139 inputs take 51 um2 of the 272 um2 of rows in front of it, and a bank's 75
+# inputs 27 um2 of 136 um2.
+export MACRO_HALO = 1.08
+export MACRO_PIN_STRIP = 4.32
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/slices.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export SLICE_BOTTOM_MARGIN = 12
+
+# Clock tree, repair, routing and the final stages
+include $(LAYOUT_DIR)/route.mk

@@ -1,0 +1,30 @@
+# Figures of the placed design at the slow corner: area, slack and a global-route estimate
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach vt {L R SL} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $::env(ODB_FILE)
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Area
+report_design_area
+report_cell_usage
+
+# Setup at the slow corner, ideal clocks, placement parasitics
+estimate_parasitics -placement
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 3
+
+# Global-route estimate
+global_route -allow_congestion -congestion_report_file $::env(CHECK_DIR)/congestion.rpt

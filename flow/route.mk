@@ -1,0 +1,23 @@
+# rebab_foe on ASAP7, settings from the clock tree to the final layout
+
+# Clock tree
+# One tree from the clk pin, gated branches balanced into it, of BUFx12 and smaller LVT buffers.
+# The skew bound keeps the port registers inside the port-skew window.
+export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+	-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# Repair after the tree
+# The flow's own repair runs before the constraints see the tree, so it is skipped and the
+# hook reads them again and repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_DIR)/cts_repair.tcl
+export LAYOUT_SDC_FILE = $(PROJECT_DIR)/constraints/rebab_foe.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route_prepare.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_timing.tcl
