@@ -1,0 +1,69 @@
+# rebab_foe: synthesis, layout, equivalence and sign-off
+
+DESIGN := rebab_foe
+CONFIG := signoff/$(DESIGN).toml
+
+# Hand-over points between the stages
+SYNTH_NETLIST := build/synth/$(DESIGN).v
+PLACED_DEF := build/layout/$(DESIGN).placed.def
+
+include tools/tools.mk
+-include tools/layout.mk
+-include tools/checks.mk
+
+.PHONY: all test ci synth place equiv early early-synth signoff views function model floorplan-check
+
+all: synth
+
+synth: $(SYNTH_NETLIST)
+
+place: layout-place
+
+equiv: equiv-synth equiv-placed
+
+# Sign-off checks that need only the sources
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+model:
+	python3 -m pytest -q tests/model
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff/early_synth
+
+floorplan-check: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --self-test $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# Whole flow to GDS, then every sign-off check
+signoff: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory layout-final
+	signoff run $(CONFIG)
+	python3 scripts/check_floorplan.py build/layout/$(DESIGN).def \
+		--floorplan build/layout/$(DESIGN).floorplan.def --slices build/layout/$(DESIGN).slices.txt
+	$(MAKE) --no-print-directory checks CHECK_DEF=build/layout/$(DESIGN).def
+
+views:
+	$(MAKE) --no-print-directory layout-views
+
+# What CI runs on every landing. Each step runs even when an earlier one failed, and a step
+# whose input is missing fails.
+CI_STEPS := function model synth place placed-check equiv-placed early floorplan-check \
+	checks-selftest scan-shift reset-xcheck vt-share
+
+test ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "=== $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step failed"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
