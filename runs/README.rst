@@ -1,0 +1,52 @@
+Runs
+====
+
+Each layout run is a work folder under ``build/layout`` (``LAYOUT_WORK``), built by the layout
+targets of the Makefile with eight threads (``LAYOUT_THREADS=8``) from a copy of the synthesized
+netlist kept in the run folder. The routed runs end with the DEF, GDS and netlists handed over as
+``build/layout/<run>/rebab_foe.*``, which sign-off reads with ``-D layout=build/layout/<run>/rebab_foe``.
+
+Slack is the worst over both corners, in ps. Figures come from sign-off where it ran, else from
+the flow's final report on its own extraction, else from global routing, as the last column says.
+Overflow is the global router's, in tracks; the number in brackets counts the gcell edges above
+the router's adjusted capacity, which all still had free tracks. DRC counts the router's
+violations and then the markers of the failed deck rules. Area is cells and macros, with the
+core utilization.
+
+=======  ========================  ========  ======  ========  =========  ==============  ===============  ===========
+Run      Stage reached             WNS       TNS     Hold      Overflow   DRC             Area (um2)       Figures
+=======  ========================  ========  ======  ========  =========  ==============  ===============  ===========
+synth1   synthesis                 -118.6    --      --        --         --              10,265           synthesis
+place2   detailed placement        -8.0      -13.2   --        --         --              (55.8%)          placement
+route1   detailed route            +9.9      0       +10.0     0 (127)    268             11,641 (58.0%)   global route
+route2   GDS                       +17.7     0       -25.5     0 (95)     0               11,698 (58.2%)   final report
+route3   timing, layout sign-off   +23.5     0       +9.1      0 (109)    0               11,551 (57.5%)   sign-off
+route4   layout sign-off           +36.0     0       +8.6      0 (77)     0               11,556 (57.5%)   final report
+route5   GDS                       +8.8      0       +9.0      0 (68)     0               11,502 (57.3%)   final report
+route6   whole sign-off            +37.8     0       +7.1      0 (59)     0, 679          11,505 (57.3%)   sign-off
+route7   whole sign-off            +27.9     0       +5.9      0 (1)      0, 1,305        11,511 (57.3%)   sign-off
+route8   drop and deck sign-off    +16.2     0       +7.9      0 (17)     0, 0            11,502 (57.3%)   final report
+route9   whole sign-off            +28.4     0       +8.5      0 (13)     0, 0            11,481 (57.2%)   sign-off
+full4    whole sign-off, PASS      +28.4     0       +8.5      0 (13)     0, 0            11,481 (57.2%)   sign-off
+=======  ========================  ========  ======  ========  =========  ==============  ===============  ===========
+
+What each run decided:
+
+- synth1, place2: the first full synthesis and the placed trial netlist.
+- route1: scan ports get buffers, the delay macros' pin edge gets an M5 blockage and the lower
+  banks stand four tracks apart from the upper ones.
+- route2: each memory gets a clock buffer of its own at the level of the register leaves.
+- route3 and route4: the M9 straps are spread over each stretch of rails between macro columns,
+  and no two straps stand closer than 4 um.
+- route5 and route6: the netlist of the current RTL, and the first whole sign-off (M7 pad width).
+- route7 and route8: the width of the supply via stacks against the deck and the drop at the
+  macros, which led to six columns of cuts and narrow straps over the macros.
+- route9: every sign-off check met, with the stale pending rows left to remove.
+- full4: the whole sign-off of route9's layout again, with only the project's own pending rows:
+  SIGNOFF PASS.
+- rtl_freeze: the RTL freeze and the outline.
+- pdn_m8: M8 straps tried once more, and left out.
+
+``runs/signoff.csv`` holds the figures of the whole sign-off full4 of route9, written by
+``signoff run ... --record``. ``route9/layout.png`` is the routed layout, drawn by
+``make layout-route-image``.
