@@ -16,7 +16,7 @@ checks: scan-shift reset-xcheck vt-share clock-report
 checks-selftest: scan-shift-selftest reset-xcheck-selftest vt-share-selftest clock-report-selftest
 
 # Netlist of the layout, with the stitched chains
-$(CHECK_NETLIST): $(CHECK_DEF) tools/def_netlist.tcl
+$(CHECK_NETLIST): $(CHECK_DEF) $(call stamped,tools/def_netlist.tcl)
 	@mkdir -p $(@D)
 	NETLIST_DEF=$< NETLIST_OUT=$@ laypnr -exit -no_init tools/def_netlist.tcl > $@.log 2>&1 \
 		|| { tail -20 $@.log; rm -f $@; exit 1; }

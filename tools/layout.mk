@@ -47,44 +47,44 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(call stamped,$(LAYOUT_SDC))
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(LAYOUT_SDC) $@
 
 $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_ORFS) do-1_synth
 
 # Floorplan: outline, pins and scan flops, macros, taps, grid
-$(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb flow/config.mk \
-		flow/pins.tcl flow/rebab_foe.pins flow/scan_swap.tcl
+$(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(call stamped,flow/config.mk) \
+		$(call stamped,flow/pins.tcl) $(call stamped,flow/rebab_foe.pins) $(call stamped,flow/scan_swap.tcl)
 	$(LAYOUT_ORFS) do-2_1_floorplan
 
-$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_RESULTS)/2_1_floorplan.odb flow/macros.tcl
+$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_RESULTS)/2_1_floorplan.odb $(call stamped,flow/macros.tcl)
 	$(LAYOUT_ORFS) do-2_2_floorplan_macro
 
-$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_RESULTS)/2_2_floorplan_macro.odb $(call stamped,flow/tapcell.tcl)
 	$(LAYOUT_ORFS) do-2_3_floorplan_tapcell
 
-$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb $(call stamped,flow/pdn.tcl)
 	$(LAYOUT_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # Placement: slices, global placement with scan stitching, repair, detailed placement
-$(LAYOUT_RESULTS)/3_2_place_iop.odb: $(LAYOUT_RESULTS)/2_floorplan.odb flow/slices.tcl
+$(LAYOUT_RESULTS)/3_2_place_iop.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(call stamped,flow/slices.tcl)
 	$(LAYOUT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(call stamped,flow/scan_stitch.tcl)
 	$(LAYOUT_ORFS) do-3_3_place_gp
 
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	$(LAYOUT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, then repair against the constraints read again behind the tree
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/route.mk flow/cts_prepare.tcl \
-		flow/cts_repair.tcl $(LAYOUT_SDC)
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(call stamped,flow/route.mk) $(call stamped,flow/cts_prepare.tcl) \
+		$(call stamped,flow/cts_repair.tcl) $(call stamped,$(LAYOUT_SDC))
 	$(LAYOUT_ORFS) do-4_1_cts do-4_cts
 
 # Global route with repair on its parasitics
-$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/route_prepare.tcl
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(call stamped,flow/route_prepare.tcl)
 	$(LAYOUT_ORFS) do-5_1_grt
 
 # Detailed route and filler cells
@@ -92,7 +92,7 @@ $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report with extracted parasitics, the final DEF and netlist, then the GDS
-$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb flow/final_layers.tcl flow/final_timing.tcl
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(call stamped,flow/final_layers.tcl) $(call stamped,flow/final_timing.tcl)
 	$(LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
@@ -116,7 +116,7 @@ $(LAYOUT_FINAL).synth.v: $(LAYOUT_RESULTS)/1_2_yosys.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(LAYOUT_REPORTS)/6_final.png: $(LAYOUT_FINAL).def flow/layout_image.tcl
+$(LAYOUT_REPORTS)/6_final.png: $(LAYOUT_FINAL).def $(call stamped,flow/layout_image.tcl)
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
 		$(OPENROAD) -no_init -exit flow/layout_image.tcl > $(LAYOUT_LOGS)/6_final_image.log 2>&1
@@ -137,7 +137,7 @@ $(PLACED_DEF): $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_RESULTS)/2_floorplan.def
 	cp $(LAYOUT_RESULTS)/scan_chains.txt $(LAYOUT_HANDOVER).scan_chains.txt
 	cp $(LAYOUT_RESULTS)/3_place.def $@
 
-$(LAYOUT_REPORTS)/3_place.png: $(LAYOUT_RESULTS)/3_place.def flow/layout_image.tcl
+$(LAYOUT_REPORTS)/3_place.png: $(LAYOUT_RESULTS)/3_place.def $(call stamped,flow/layout_image.tcl)
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
 		$(OPENROAD) -no_init -exit flow/layout_image.tcl > $(LAYOUT_LOGS)/3_place_image.log 2>&1
@@ -181,7 +181,7 @@ layout-views: $(VIEWS_DIR)/rebab_foe_slow.lib $(VIEWS_DIR)/rebab_foe_fast.lib \
 		|| { grep -E 'FAIL|Error' $(VIEWS_DIR)/views_check.log; exit 1; }
 	@grep -E '^(DEF|LEF|slow|fast|clock|views)' $(VIEWS_DIR)/views_check.log
 
-$(VIEWS_DIR)/rebab_foe.spef: $(VIEWS_LAYOUT).def $(LAYOUT_SDC) flow/views.tcl flow/final_layers.tcl
+$(VIEWS_DIR)/rebab_foe.spef: $(VIEWS_LAYOUT).def $(call stamped,$(LAYOUT_SDC)) $(call stamped,flow/views.tcl) $(call stamped,flow/final_layers.tcl)
 	mkdir -p $(@D)
 	$(VIEWS_RUN) VIEW_STEP=layout $(LAYPNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
 		> $(VIEWS_DIR)/layout.log 2>&1 || { tail -5 $(VIEWS_DIR)/layout.log; exit 1; }

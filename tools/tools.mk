@@ -6,12 +6,24 @@ MEMORIES := fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/rebab_foe.sdc
 
+# Content stamps
+# A stage depends on the stamps of its sources, which are rewritten only when a source's
+# content changes, so a checkout or a copy that only touches dates redoes nothing.
+STAMP_DIR := build/stamps
+stamped = $(patsubst %,$(STAMP_DIR)/%.md5,$(1))
+
+$(STAMP_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+
 # Synthesis
 SYNTH_NETLIST ?= build/synth/$(DESIGN).v
 SYNTH_DIR := $(patsubst %/,%,$(dir $(SYNTH_NETLIST)))
 SYNTH_VT ?= LVT
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(SDC)
+$(SYNTH_NETLIST): $(call stamped,tools/synth.tcl) $(call stamped,$(RTL)) $(call stamped,$(SDC))
 	@mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(DESIGN) $(SYNTH_DIR) $(SDC) "$(SYNTH_VT)" $(RTL) \
@@ -58,7 +70,7 @@ equiv-synth: $(SYNTH_NETLIST)
 
 # The placed netlist has scan flops and stitched chains. The scan outputs are taken off both
 # sides, and scan_en is held low by the job.
-$(PLACED_NETLIST): $(PLACED_DEF) tools/def_netlist.tcl
+$(PLACED_NETLIST): $(PLACED_DEF) $(call stamped,tools/def_netlist.tcl)
 	@mkdir -p $(dir $@)
 	NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$@.full laypnr -exit -no_init tools/def_netlist.tcl > $(EQ_DIR)/placed/netlist.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/placed/netlist.log; exit 1; }
