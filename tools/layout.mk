@@ -2,7 +2,7 @@
 
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 SYNTH_NETLIST ?= build/synth/rebab_foe.v
 LAYOUT_SDC ?= constraints/rebab_foe.sdc
 LAYOUT_WORK ?= build/layout/flow
