@@ -11,7 +11,8 @@ include tools/tools.mk
 -include tools/layout.mk
 -include tools/checks.mk
 
-.PHONY: all test ci synth place equiv early early-synth signoff views function model floorplan-check
+.PHONY: all test ci synth place equiv early early-synth signoff views function model laser-bridge \
+	floorplan-check
 
 all: synth
 
@@ -27,6 +28,10 @@ function:
 
 model:
 	python3 -m pytest -q tests/model
+
+# The laser bridge alone, with synchronizers that may settle a cycle late, and its mutants
+laser-bridge:
+	python3 tests/unit/front/run.py --bench laser --bench laser_jitter
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
@@ -52,7 +57,7 @@ views:
 
 # What CI runs on every landing. Each step runs even when an earlier one failed, and a step
 # whose input is missing fails.
-CI_STEPS := function model synth place placed-check equiv-placed early floorplan-check \
+CI_STEPS := function model laser-bridge synth place placed-check equiv-placed early floorplan-check \
 	checks-selftest scan-shift reset-xcheck vt-share
 
 test ci:

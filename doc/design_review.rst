@@ -158,10 +158,11 @@ as the runs are made. The results are summarized at the end.
        acknowledges, and the other side resumes only once the first side's
        pointer reads zero through its synchronizer. The handshake is the same
        in both directions.
-     - ``test=short_resets`` and the bridge's unit bench. The simulations give
-       all synchronizers the same two-cycle delay. A crossing that resolves a
-       cycle later than another rests on the argument in the interface
-       specification (section Resets) and is not simulated.
+     - ``test=short_resets``, where every synchronizer takes two cycles, and
+       the laser bridge's unit bench (``tests/unit/front``, run
+       ``laser_jitter``, in CI as ``make laser-bridge``), whose synchronizer
+       model lets each bit settle a cycle late, so one pointer can arrive
+       before the other.
    * - S2
      - high
      - The discard-after-reset rule of R9 threw away the first complete
