@@ -47,7 +47,7 @@ floorplan-check: $(PLACED_DEF)
 # Whole flow to GDS, then every sign-off check
 signoff: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory layout-final
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	python3 scripts/check_floorplan.py build/layout/$(DESIGN).def \
 		--floorplan build/layout/$(DESIGN).floorplan.def --slices build/layout/$(DESIGN).slices.txt
 	$(MAKE) --no-print-directory checks CHECK_DEF=build/layout/$(DESIGN).def
