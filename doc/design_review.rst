@@ -206,7 +206,7 @@ budgets against the macros' 218 ps clock-to-output and 50 ps setup.
 Results
 =======
 
-Every covering test and run named above passes at the RTL freeze (commit 94d49a1). The eleven
+Every covering test and run named above passes at the RTL freeze (commit 2370a67). The eleven
 testbench runs pass in Verilator within sign-off's bench, coverage and mutant checks, and on the
 synthesized and final netlists from random and all-ones starts (gate simulation of run full3).
 The model's tests in ``tests/model`` pass in CI. For the layout rows, the routed run ``route9``

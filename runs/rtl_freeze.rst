@@ -1,7 +1,10 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 94d49a1, the last commit that changed ``rtl/`` or ``macros/``.
+The RTL is frozen at commit 2370a67, the last commit that changed ``rtl/`` or ``macros/``. The runs
+before full5 were made in an earlier history of the repository, in which the freeze was commit
+94d49a1. Run full5 rebuilt the layout from the RTL of commit 2370a67 and matched their figures
+exactly.
 From here on an RTL change needs a reason from a report, a review or a failing test, and the
 outline below stays as it is.
 

@@ -1,5 +1,5 @@
 name,figure,value
-rebab_foe,bench_nco_latency_cycles,112
+rebab_foe,bench_nco_latency_cycles,111
 rebab_foe,bench_round_cycles,4096
 rebab_foe,cell_area_um2,6674.27
 rebab_foe,core_area_um2,20088.3
