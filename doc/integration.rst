@@ -206,17 +206,18 @@ Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, on the M9 straps that run the full
-height of the block, at 40 um per net, plus the macro straps over each SRAM.
-The chip grid must connect to all of them.
+height of the block, at most 15 um apart with the nets alternating, on the
+narrow straps over each macro column, and on the short pieces in the channel
+between the banks. The chip grid must connect to all of them. Horizontal M8
+straps inside the block join the M9 straps of each net.
 
 The block's static drop limit is 3% per rail, at the typical corner (21 mV at
 0.7 V), measured from its M9 pins. The drop of the chip grid up to those
 pins adds to it, and the chip's limit is shared out between the two levels.
 For example, a chip limit of 5% leaves the chip grid at most 2% at the block's pins. For the
 drop analysis the SRAMs are taken at the specification's powers (5 mW for the
-256x128, 3 mW per 256x64 and 2 mW per two-port, 21 mW in all). The logic
-power comes from the sign-off power check on the workload run, and is not
-known until the first routed run.
+256x128, 3 mW per 256x64 and 2 mW per two-port, 21 mW in all). The power
+check of sign-off on the workload run gives 67.2 mW in all (run full5).
 
 What the block needs around it
 ==============================

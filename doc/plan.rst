@@ -659,10 +659,10 @@ buffers.
 Power grid
 ----------
 
-Signals route on M2 to M7 and power uses M1, M2 and M9 (the plan's M8 straps
-are missing, see below). The grid has M1 and M2 rails on the rows, vertical M9
-straps and via stacks from M9 down to the rails. M9 carries the block's supply
-pins.
+Signals route on M2 to M7 and power uses M1, M2, M8 and M9. The grid has M1
+and M2 rails on the rows, vertical M9 straps, via stacks from M9 down to the
+rails, and narrow horizontal M8 straps joined to the M9 straps of their net.
+M9 carries the block's supply pins.
 
 Static drop is limited to 3% per rail. Sign-off takes it at the typical corner
 (0.7 V), which gives each rail 21 mV. The rails dominate, because a rail
@@ -680,14 +680,17 @@ SRAM powers of the specification (5 mW for the 256x128, 3 mW per 256x64, 2 mW
 per two-port, 21 mW in all) enter through the macro grids.
 
 The built grid differs from this plan in two ways, found in the routed runs
-(``runs/route3.rst`` to ``runs/route9.rst``, ``runs/pdn_m8.rst``). It has no M8
-straps, because pdngen would not build them over the M1 and M2 rails on any
-variant we tried. And rails fed from one end beside the macro columns dropped
-up to 7.4%, so the M9 straps are spread over each stretch of rails between two
-macro columns, at most 15 um apart, each macro column is covered by 0.9 um
-straps of alternating nets 2 um apart, and each via stack keeps six columns of
-cuts, the widest pad that the deck allows on M7. Sign-off of run ``route9``
-read 1.55% drop on VDD and 2.07% on VSS at 67.2 mW.
+(``runs/route3.rst`` to ``runs/route9.rst``, ``runs/pdn_m8.rst``). The M8
+straps are 0.15 um wide, one every 2.7 um with the nets alternating, each in
+the gap between a rail of its own net and the next rail. Each rail's via stack
+has a pad on M8, and pdngen drops the stack of any rail whose pad a strap
+covers, so a wider strap cuts the rails under it off the grid. And rails fed
+from one end beside the macro columns dropped up to 7.4%, so the M9 straps are
+spread over each stretch of rails between two macro columns, at most 15 um
+apart, each macro column is covered by 0.9 um straps of alternating nets 2 um
+apart, and each via stack keeps six columns of cuts, the widest pad that the
+deck allows on M7. Sign-off of run ``full5``, before the M8 straps, read 1.55%
+drop on VDD and 2.07% on VSS at 67.2 mW.
 
 A two-port macro is only 8.36 um wide, and a 40 um strap pitch could miss it
 or give it one net only. Each macro therefore gets a separate grid first, with

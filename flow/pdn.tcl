@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M9 straps as block pins, and a grid of its own for each macro
+# Power grid: M1 and M2 rails, M8 and M9 straps, M9 as block pins, and a grid of its own for each macro
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -107,6 +107,30 @@ foreach strap [lsort -real -index 1 $straps] {
   add_pdn_stripe -grid core -layer M9 -width $width -pitch $core_width -offset $x \
     -nets $net -number_of_straps 1
 }
+
+# M8 straps
+# Each rail's via stack has a 0.04 um pad on M8, and pdngen drops the stack of any rail whose pad
+# an M8 strap covers, of either net. So a strap lies in the gap between a rail of its own net and
+# the rail above, 0.04 um from both pads, and joins only its own M9 straps. The gaps are below
+# the deck's spacing for long M8 edges (M8.S.7, M8.S.8), rules that stock blocks break too and
+# sign-off does not judge. The offset is the strap's centre line, and the bottom rail is VSS, so
+# the VDD rails are the odd ones.
+set m8_width 0.15
+set m8_pitch 5.4
+set row_height 0.27
+set core_height [expr {[$core dy] / double($dbu)}]
+set index 0
+for {set y [expr {2 * $row_height}]} {$y < $core_height - 1.0} {set y [expr {$y + $m8_pitch / 2}]} {
+  set net [expr {$index % 2 ? "VSS" : "VDD"}]
+  set rail [expr {round($y / $row_height)}]
+  if {$rail % 2 != ($net eq "VDD")} {
+    incr rail
+  }
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $core_height \
+    -offset [expr {($rail + 0.5) * $row_height}] -nets $net -number_of_straps 1
+  incr index
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 
 # The deck allows an M7 shape at most 640 nm wide across its direction, and a via stack that
@@ -114,6 +138,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 # cuts, 0.6 um wide. Five columns (run route7) made the M5 pads 0.48 um, an even multiple of
 # the 24 nm minimum width, which the deck refuses too.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 6
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
 # The core straps run on over the macros, and each macro joins its M4 supply stripes to the
