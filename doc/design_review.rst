@@ -208,9 +208,9 @@ Results
 
 Every covering test and run named above passes at the RTL freeze (commit 2370a67). The eleven
 testbench runs pass in Verilator within sign-off's bench, coverage and mutant checks, and on the
-synthesized and final netlists from random and all-ones starts (gate simulation of run full3).
-The model's tests in ``tests/model`` pass in CI. For the layout rows, the routed run ``route9``
-and its whole sign-off ``full3`` give the figures:
+synthesized and final netlists from random and all-ones starts (gate simulation of run full6).
+The model's tests in ``tests/model`` and the laser bridge's unit bench pass in CI. For the layout
+rows, the whole sign-off of run ``full6`` gives the figures:
 
 ======  ==========================================================================
 Row     Result
@@ -220,14 +220,13 @@ R2      nco_latency_cycles 111 against 1,024, measured after every round
 R3      worst tone-sweep error 0.0186 bin against the limit of 0.02 bin
 R11     every bank pin routed, 0 router violations, free rows checked by the
         floorplan check
-R12     grid and drop checks pass on both nets, drop 1.55% VDD and 2.07% VSS
-R13     port skew 12.4 ps of 47.1 ps, hold met at FF in both modes (+8.5 ps),
+R12     grid and drop checks pass on both nets, drop 1.92% VDD and 1.82% VSS
+R13     port skew 17.1 ps of 47.1 ps, hold met at FF in both modes (+9.2 ps),
         scan shift simulated through all eight chains
 ======  ==========================================================================
 
-Two limits remain. The testbench cannot make one synchronizer resolve a cycle later than its
-partner, so S1 rests on the laser bridge's unit bench, whose synchronizer model spreads
-arrivals over two cycles, and on the argument in the interface specification. The plan's M8
-straps for R12 could not be built (see ``runs/pdn_m8.rst``), and the macro grids reach M9
-directly.
-
+Two limits remain. The top-level testbench cannot make one synchronizer resolve a cycle later
+than its partner, so S1 rests on the laser bridge's unit bench, whose synchronizer model lets
+each bit settle a cycle late, and on the argument in the interface specification. The M8 straps
+of R12 are 0.15 um wide between the rails, and the macro grids join M4 to M9 directly
+(see ``runs/pdn_m8.rst``).
