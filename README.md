@@ -69,6 +69,19 @@ The FFT length stays at 256 points: the placed design comes to about 45,000 cell
 Placed at SS before the clock tree (run place2), the trial netlist had WNS -8.03 ps and
 TNS -13.21 ps at 54.4% utilization at the floorplan and 55.8% after detailed placement.
 
+![Placed trial layout, run place2](runs/place2/layout.png)
+
+### RTL freeze and outline
+
+The RTL is frozen at commit 2370a67 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), and later RTL
+changes need a reason from a report, a review or a failing test. The outline that 54% starting
+utilization gave is:
+
+| Outline | Width x height (um) | Area (um2) |
+|---|---|---|
+| Die | 226.26 x 91.80 | 20,770.7 |
+| Core | 224.10 x 89.64 | 20,088.3 |
+
 ## What is closed and what is open
 
 Closed: the specification and its review, the bit-exact reference model, the whole RTL at full
