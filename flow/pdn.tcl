@@ -102,9 +102,10 @@ foreach stretch $stretches {
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# The straps above are placed by their west edges, and pdngen takes an offset as the centre line
 foreach strap [lsort -real -index 1 $straps] {
   lassign $strap net x width
-  add_pdn_stripe -grid core -layer M9 -width $width -pitch $core_width -offset $x \
+  add_pdn_stripe -grid core -layer M9 -width $width -pitch $core_width -offset [expr {$x + $width / 2}] \
     -nets $net -number_of_straps 1
 }
 
