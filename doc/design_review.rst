@@ -208,9 +208,9 @@ Results
 
 Every covering test and run named above passes at the RTL freeze (commit 2370a67). The eleven
 testbench runs pass in Verilator within sign-off's bench, coverage and mutant checks, and on the
-synthesized and final netlists from random and all-ones starts (gate simulation of run full6).
+synthesized and final netlists from random and all-ones starts (gate simulation of run full7).
 The model's tests in ``tests/model`` and the laser bridge's unit bench pass in CI. For the layout
-rows, the whole sign-off of run ``full6`` gives the figures:
+rows, the whole sign-off of run ``full7`` gives the figures:
 
 ======  ==========================================================================
 Row     Result
@@ -220,8 +220,8 @@ R2      nco_latency_cycles 111 against 1,024, measured after every round
 R3      worst tone-sweep error 0.0186 bin against the limit of 0.02 bin
 R11     every bank pin routed, 0 router violations, free rows checked by the
         floorplan check
-R12     grid and drop checks pass on both nets, drop 1.92% VDD and 1.82% VSS
-R13     port skew 17.1 ps of 47.1 ps, hold met at FF in both modes (+9.2 ps),
+R12     grid and drop checks pass on both nets, drop 1.97% VDD and 2.08% VSS
+R13     port skew 5.8 ps of 47.1 ps, hold met at FF in both modes (+9.1 ps),
         scan shift simulated through all eight chains
 ======  ==========================================================================
 

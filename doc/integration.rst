@@ -217,7 +217,7 @@ pins adds to it, and the chip's limit is shared out between the two levels.
 For example, a chip limit of 5% leaves the chip grid at most 2% at the block's pins. For the
 drop analysis the SRAMs are taken at the specification's powers (5 mW for the
 256x128, 3 mW per 256x64 and 2 mW per two-port, 21 mW in all). The power
-check of sign-off on the workload run gives 67.2 mW in all (run full5).
+check of sign-off on the workload run gives 67.3 mW in all (run full7).
 
 What the block needs around it
 ==============================

@@ -30,6 +30,7 @@ route9   whole sign-off            +28.4     0       +8.5      0 (13)     0, 0  
 full4    whole sign-off, PASS      +28.4     0       +8.5      0 (13)     0, 0            11,481 (57.2%)   sign-off
 full5    whole sign-off, PASS      +28.4     0       +8.5      --         0, 0            11,403 (57.2%)   sign-off
 full6    whole sign-off, PASS      +28.3     0       +9.2      0 (15)     0, 0            11,419 (57.2%)   sign-off
+full7    whole sign-off, PASS      +40.6     0       +9.1      0 (8)      0, 0            11,430 (57.3%)   sign-off
 =======  ========================  ========  ======  ========  =========  ==============  ===============  ===========
 
 What each run decided:
@@ -49,13 +50,14 @@ What each run decided:
 - full5: the layout rebuilt by ``make signoff`` from an empty build folder, with the same figures
   as full4, and a first try that failed because the bench reached inside the design.
 - full6: M8 straps in the grid, and SIGNOFF PASS with the project's own checks on the same layout.
+- full7: the M9 straps at the positions the grid script computes, SIGNOFF PASS again.
 - rtl_freeze: the RTL freeze and the outline.
 - pdn_m8: M8 straps, first left out, then built between the rails (full6).
 
 The runs up to full4 were made in an earlier history of the repository, whose commits they name.
-Runs full5 and full6 were built by ``make signoff`` in this one and name its commits; full5
+Runs full5 to full7 were built by ``make signoff`` in this one and name its commits; full5
 reproduced full4's figures exactly, and its global-route log was not kept.
 
-``runs/signoff.csv`` holds the figures of the whole sign-off full6, written by
-``make signoff SIGNOFF_FLAGS=--record``. ``full6/layout.png`` is the routed layout, drawn by
+``runs/signoff.csv`` holds the figures of the whole sign-off full7, written by
+``make signoff SIGNOFF_FLAGS=--record``. ``full7/layout.png`` is the routed layout, drawn by
 ``make layout-route-image``.

@@ -44,8 +44,7 @@ own net gave PDN-0179 with 87 channels, each the rail under a strap. A strap the
 between two pads, which leaves 0.15 um. The pass also found that the ``-offset`` of
 ``add_pdn_stripe`` is a strap's centre line, so the M9 straps, whose positions the grid script
 computes as left edges, stand half their width west of the intended place (over bank 0 they leave
-0.46 um to the macro's west edge and 1.36 um to its east edge). The grid passes its checks as it
-is, and that was left.
+0.46 um to the macro's west edge and 1.36 um to its east edge). That was mended later (run full7).
 
 Three layouts went through the whole flow on four threads from the same netlist, and sign-off
 ran ``--only drc,ir,slack`` on each: the grid without M8 (b0, which reproduced route9 exactly),

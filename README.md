@@ -9,7 +9,7 @@ carrier's peak and refines it by a parabola on log₂ of the bins, unwraps the q
 ambiguity and fits a weighted least-squares line through the eight offsets. It returns eight 24-bit
 NCO words every round and sends the comb's origin and spacing errors to the laser controller.
 
-![Routed layout, run full6](runs/full6/layout.png)
+![Routed layout, run full7](runs/full7/layout.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip
@@ -17,38 +17,38 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The figures come from run full6, the whole sign-off of the layout that `make signoff` built at
-commit 909a09d from the RTL of the freeze (commit 2370a67), and from the bench and model runs
+The figures come from run full7, the whole sign-off of the layout that `make signoff` built at
+commit a67d3de from the RTL of the freeze (commit 2370a67), and from the bench and model runs
 named in the last column. The project's own checks ran on the same routed layout in the same
 `make signoff`. [runs/](runs/) has a record of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps | slack +28.3 ps, TNS 0 | full6 |
-| Hold at SS and FF | met | worst slack +9.2 ps (FF) | full6 |
-| Fabric clock, laser port | 4 ns, 2.0 ns budgets | met, in the same slack check | full6 |
-| Port skew at the port registers | within 47.1 ps | 17.1 ps | full6 |
-| Clock tree | | 242 ps insertion and 32.1 ps skew (SS), 26.3 ps slew (TT) | full6 |
+| Core clock, setup at SS with 5% OCV | 941 ps | slack +40.6 ps, TNS 0 | full7 |
+| Hold at SS and FF | met | worst slack +9.1 ps (FF) | full7 |
+| Fabric clock, laser port | 4 ns, 2.0 ns budgets | met, in the same slack check | full7 |
+| Port skew at the port registers | within 47.1 ps | 5.8 ps | full7 |
+| Clock tree | | 232 ps insertion and 34.5 ps skew (SS), 26.8 ps slew (TT) | full7 |
 | Sustained round | at most 4,096 cycles | 4,096 | bench test=workload |
 | New NCO words after a round's last bin | at most 1,024 cycles | 111 (from the last bin at *S* + 800) | bench test=workload |
 | Bank turnaround | at most 4 cycles | 4, held by an RTL assertion in every bench run | bench, all runs |
 | Tone-sweep accuracy (R3) | 0.02 bin | worst 0.0186 bin over 368 tones | tests/model |
-| Outline | 5:2, long side south, 54% | core 224.10 x 89.64 um, 54.4% at the floorplan, 57.2% routed | place2, full6 |
-| Cells | about 52,000 placed | 39,740 synthesized, 45,512 placed | full6 |
-| SLVT share | at most 25% of cells | 4.72% | full6, scripts/vt_share.py |
-| Slice registers within 1 um of their sites, in pin order | all | 2,752 of 2,752 at 0.00 um | full6, scripts/check_floorplan.py |
-| Pins | 364 on the south edge in the equalizer's order | side and order checked | full6, scripts/check_floorplan.py |
-| Scan | full scan, 8 chains | 7,755 scan flops, 8 chains shift and capture | full6, scripts/scan_shift.py |
-| Routing layers | signal M1 to M7, power M8 and M9 | signal M2 to M7, supply straps on M8 and M9 | full6, scripts/check_floorplan.py |
-| Static IR drop per rail | at most 3% | VDD 1.92%, VSS 1.82% | full6 |
-| DRC, LVS | clean | 0 router violations, 0 judged deck markers (46 of 230 windows), LVS clean | full6 |
-| Power (workload, TT) | | 67.2 mW | full6 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | full6 |
+| Outline | 5:2, long side south, 54% | core 224.10 x 89.64 um, 54.4% at the floorplan, 57.3% routed | place2, full7 |
+| Cells | about 52,000 placed | 39,740 synthesized, 45,549 placed | full7 |
+| SLVT share | at most 25% of cells | 9.02% | full7, scripts/vt_share.py |
+| Slice registers within 1 um of their sites, in pin order | all | 2,752 of 2,752 at 0.00 um | full7, scripts/check_floorplan.py |
+| Pins | 364 on the south edge in the equalizer's order | side and order checked | full7, scripts/check_floorplan.py |
+| Scan | full scan, 8 chains | 7,755 scan flops, 8 chains shift and capture | full7, scripts/scan_shift.py |
+| Routing layers | signal M1 to M7, power M8 and M9 | signal M2 to M7, supply straps on M8 and M9 | full7, scripts/check_floorplan.py |
+| Static IR drop per rail | at most 3% | VDD 1.97%, VSS 2.08% | full7 |
+| DRC, LVS | clean | 0 router violations, 0 judged deck markers (46 of 230 windows), LVS clean | full7 |
+| Power (workload, TT) | | 67.3 mW | full7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | full7 |
 
 ### Size by unit
 
 Cells by unit from the synthesis of run synth1, the first full synthesis, made before the RTL
-freeze (the frozen RTL synthesizes to 39,740 cells in full6), and the trial placement that
+freeze (the frozen RTL synthesizes to 39,740 cells in full7), and the trial placement that
 judged the timing target of the trial netlist (WNS no worse than -47 ps):
 
 | Unit | Cells | Area (um2) |
@@ -89,18 +89,18 @@ size and its freeze ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), the self-check
 (eleven runs, all passing in Verilator and in the team's simulator, with coverage and mutants
 in CI), the constraints of both modes, synthesis, the floorplan, the grid with M8 and M9 straps,
 bit-sliced placement, scan swap and stitching, the clock tree, routing and GDS, the hand-off
-views, and a whole sign-off run that ended SIGNOFF PASS ([runs/full6.rst](runs/full6.rst)), with
+views, and a whole sign-off run that ended SIGNOFF PASS ([runs/full7.rst](runs/full7.rst)), with
 the project's own checks passing on the same routed layout.
 
 The block is signed off. Open, each listed in [signoff/pending](signoff/pending) under a key of
 the project's own:
 
 - The M8 straps stand 0.04 um from the other net's stack pads, below the deck's spacing for
-  long M8 edges (254 markers each of M8.S.7 and M8.S.8 in the sampled windows). Sign-off does
+  long M8 edges (292 markers each of M8.S.7 and M8.S.8 in the sampled windows of full7). Sign-off does
   not judge these rules, because stock blocks break them too. A variant with 0.5 um straps and
   no such markers needed supply bars on M7 and failed the layer rule
   ([runs/pdn_m8.rst](runs/pdn_m8.rst)).
-- Four mutants survive the bench in full6, and the mutant bars are met. The fit's clock-gate
+- Four mutants survive the bench in full7, and the mutant bars are met. The fit's clock-gate
   enable stuck open and the 64-deep delay memory's write clock inverted change no port in a
   simulation without delays. Checks bound into the cells caught both, but sign-off refuses a
   bench that reaches inside the design, so they were taken back
@@ -111,8 +111,6 @@ the project's own:
   cells. It is kept as locked and listed.
 - The deck checks a sample of 46 of the die's 230 windows. The memories have typical timing
   views only, so paths through them are estimates.
-- The M9 straps stand half their width west of the positions that the grid script computes,
-  because pdngen takes an offset as a strap's centre line. The grid passes its checks as built.
 
 ## Building and testing
 
