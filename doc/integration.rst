@@ -76,15 +76,13 @@ if any of these fails:
   ports of the DEF,
 - every clock-to-output arc is faster in the FF model than in the SS model.
 
-On the route9 layout the check passed. Clock-to-output spanned 221 to 483 ps
-in the SS model and 127 to 256 ps in the FF model, over 1,076 table entries
-(smallest load and slew of each arc).
+On the layout of run full7 the check passed (``make views``). Clock-to-output
+spanned 234 to 493 ps in the SS model and 134 to 258 ps in the FF model, over
+1,076 table entries (smallest load and slew of each arc).
 
 The SRAM macros are the kit's fakeram and fakeregfile abstracts, which have a
 typical timing view only. Timing through them carries an extra 10% derate, and
-figures that rest on them are estimates. The block is not signed off
-until one ``make signoff`` run passes at its level. Until then the figures in
-``runs/`` are those of the last run, and the open items stand in
+figures that rest on them are estimates. Run full7 gave SIGNOFF PASS at the block's level, and the open items stand in
 ``signoff/pending``.
 
 Pins
