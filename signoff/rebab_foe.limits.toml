@@ -83,3 +83,8 @@ max = 4096
 [[goal]]
 figure = "bench_nco_latency_cycles"
 max = 1024
+
+# Outline fixed at RTL freeze: 5:2 core at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20771
