@@ -28,9 +28,11 @@ export GDS_ALLOW_EMPTY = fake.*
 # swap adds 565 um2 (0.27 um on each of 7,755 flops) and the macros take 4,728 um2, so 54%
 # asks for 20,100 um2. A 5:2 core of k row pairs is 1.35k by 0.54k um, which keeps it on the
 # 0.054 um site and 0.27 um row grid, and k = 166 gives 54.0%. The die adds 1.08 um (four
-# rows) on every side for the pins and the endcaps.
+# rows) on every side for the pins and the endcaps. The core then gives up its top row, so that
+# it has an odd number of rows and ends on a VDD rail, and the 1.35 um above that rail hold
+# the VDD strap on M8 (flow/m8_straps.tcl).
 export DIE_AREA = 0 0 226.26 91.80
-export CORE_AREA = 1.08 1.08 225.18 90.72
+export CORE_AREA = 1.08 1.08 225.18 90.45
 
 # Floorplan
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/pins.tcl
@@ -39,6 +41,7 @@ export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
 export TAPCELL_TCL = $(LAYOUT_DIR)/tapcell.tcl
 export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_DIR)/m8_straps.tcl
 
 # Macro keep-outs
 # A 1.08 um halo on every side, and rows out to 4.32 um in front of each pin edge kept free of

@@ -1,4 +1,5 @@
-# Power grid: M1 and M2 rails, M8 and M9 straps, M9 as block pins, and a grid of its own for each macro
+# Power grid: M1 and M2 rails, M9 straps, M9 as block pins, and a grid of its own for each macro
+# (flow/m8_straps.tcl adds the M8 straps afterwards)
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -98,6 +99,27 @@ foreach stretch $stretches {
   }
 }
 
+# Channels between two macro columns whose pin strips meet hold no stretch, but their rails
+# still need straps. Left to itself, pdngen put its own pair there 0.54 um apart, below the
+# deck's spacing for long M9 edges, so each such channel gets a strap pair 4 um apart.
+set halo $::env(MACRO_HALO)
+set ordered [lsort -real -index 0 $columns]
+for {set i 1} {$i < [llength $ordered]} {incr i} {
+  set a [expr {[lindex $ordered [expr {$i - 1}] 1] + $halo}]
+  set b [expr {[lindex $ordered $i 0] - $halo}]
+  set covered 0
+  foreach stretch $stretches {
+    if {[lindex $stretch 0] < $b && [lindex $stretch 1] > $a} {
+      set covered 1
+    }
+  }
+  if {!$covered && $b - $a >= 2 * $macro_strap_width + $strap_gap} {
+    set middle [expr {($a + $b) / 2}]
+    lappend straps [list VDD [expr {$middle - $strap_gap / 2 - $macro_strap_width}] $macro_strap_width]
+    lappend straps [list VSS [expr {$middle + $strap_gap / 2}] $macro_strap_width]
+  }
+}
+
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -109,29 +131,6 @@ foreach strap [lsort -real -index 1 $straps] {
     -nets $net -number_of_straps 1
 }
 
-# M8 straps
-# Each rail's via stack has a 0.04 um pad on M8, and pdngen drops the stack of any rail whose pad
-# an M8 strap covers, of either net. So a strap lies in the gap between a rail of its own net and
-# the rail above, 0.04 um from both pads, and joins only its own M9 straps. The gaps are below
-# the deck's spacing for long M8 edges (M8.S.7, M8.S.8), rules that stock blocks break too and
-# sign-off does not judge. The offset is the strap's centre line, and the bottom rail is VSS, so
-# the VDD rails are the odd ones.
-set m8_width 0.15
-set m8_pitch 5.4
-set row_height 0.27
-set core_height [expr {[$core dy] / double($dbu)}]
-set index 0
-for {set y [expr {2 * $row_height}]} {$y < $core_height - 1.0} {set y [expr {$y + $m8_pitch / 2}]} {
-  set net [expr {$index % 2 ? "VSS" : "VDD"}]
-  set rail [expr {round($y / $row_height)}]
-  if {$rail % 2 != ($net eq "VDD")} {
-    incr rail
-  }
-  add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $core_height \
-    -offset [expr {($rail + 0.5) * $row_height}] -nets $net -number_of_straps 1
-  incr index
-}
-
 add_pdn_connect -grid core -layers {M1 M2}
 
 # The deck allows an M7 shape at most 640 nm wide across its direction, and a via stack that
@@ -139,7 +138,6 @@ add_pdn_connect -grid core -layers {M1 M2}
 # cuts, 0.6 um wide. Five columns (run route7) made the M5 pads 0.48 um, an even multiple of
 # the 24 nm minimum width, which the deck refuses too.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 6
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
 # The core straps run on over the macros, and each macro joins its M4 supply stripes to the

@@ -234,8 +234,10 @@ def check_outline(ctx, errors):
         errors.append("rows span %s, CORE_AREA is %s" % (" ".join("%.3f" % v for v in core), settings["CORE_AREA"]))
     width, height = core[2] - core[0], core[3] - core[1]
     ctx["figures"]["core_um"] = "%.2f x %.2f" % (width, height)
-    if abs(width / height - 2.5) > 0.005:
-        errors.append("core %.3f x %.3f um is not 5:2" % (width, height))
+    # 5:2 less the top row, so that the core ends on a VDD rail with the M8 strap above it
+    rows = round(height / ROW_HEIGHT)
+    if rows % 2 != 1 or abs(width / (height + ROW_HEIGHT) - 2.5) > 0.005:
+        errors.append("core %.3f x %.3f um is not 5:2 less one row" % (width, height))
     area = 0.0
     for component in start["components"].values():
         master = ctx["masters"][component["master"]]
