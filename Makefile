@@ -12,7 +12,7 @@ include tools/tools.mk
 -include tools/checks.mk
 
 .PHONY: all test ci synth place equiv early early-synth signoff views function model laser-bridge \
-	floorplan-check
+	floorplan-check grid-deck
 
 all: synth
 
@@ -40,6 +40,10 @@ early: $(PLACED_DEF)
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff/early_synth
 
+# M8 and M9 spacing of the supply grid over the whole die, with the platform's deck
+grid-deck: $(PLACED_DEF)
+	python3 scripts/grid_deck.py $(LAYOUT_RESULTS)/2_floorplan.def
+
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --self-test $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
@@ -57,7 +61,7 @@ views:
 
 # What CI runs on every landing. Each step runs even when an earlier one failed, and a step
 # whose input is missing fails.
-CI_STEPS := function model laser-bridge synth place placed-check equiv-placed early floorplan-check \
+CI_STEPS := function model laser-bridge synth place placed-check equiv-placed early floorplan-check grid-deck \
 	checks-selftest scan-shift reset-xcheck vt-share
 
 test ci:
