@@ -165,31 +165,56 @@ layout-clean:
 	rm -rf $(LAYOUT_WORK_DIR)
 
 # Hand-off views for chip integration from the routed DEF
-# Each timing model is written by a session of its own, with only its corner's Liberty loaded.
-# The hand-over files are named by absolute path, which no layout rule matches, so that the
-# views take them as they stand and never rebuild a layout stage.
+# openroad extracts the SPEF: laypnr's extraction of full7's layout put the timing model's port
+# slacks up to 14 ps from sign-off's, while openroad's, with the kit's via resistances, gives
+# sign-off's parasitics. laypnr writes the abstract, the constraints of each mode and the
+# timing models, each model in a session of its own with only its corner's Liberty loaded. The
+# hand-over files are named by absolute path, which no layout rule matches, so that the views
+# take them as they stand and never rebuild a layout stage.
 VIEWS_DIR ?= build/views
+VIEWS_SIGNOFF ?= build/signoff/rebab_foe
 VIEWS_LAYOUT = $(abspath $(LAYOUT_FINAL))
 VIEWS_THREADS ?= 2
+STA ?= $(shell command -v sta)
 VIEWS_RUN = FLOW_DIR=$(abspath flow) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 	DEF_FILE=$(VIEWS_LAYOUT).def SDC_FILE=$(abspath $(LAYOUT_SDC))
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/rebab_foe,.gds .lef .v .spef _func.sdc _shift.sdc _slow.lib _fast.lib)
+VIEWS_TIMING = $(foreach corner,SS FF,$(VIEWS_DIR)/timing/layout_$(corner).tsv $(VIEWS_DIR)/timing/model_$(corner).tsv)
+VIEWS_STEP_INPUTS = $(VIEWS_DIR)/rebab_foe.spef $(call stamped,$(LAYOUT_SDC)) $(call stamped,flow/views.tcl) \
+	$(call stamped,flow/final_layers.tcl)
 
-.PHONY: layout-views
+define views_step
+	$(VIEWS_RUN) VIEW_STEP=$(1) $(LAYPNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
+		> $(VIEWS_DIR)/$(1).log 2>&1 || { tail -5 $(VIEWS_DIR)/$(1).log; exit 1; }
+endef
 
-layout-views: $(VIEWS_DIR)/rebab_foe_slow.lib $(VIEWS_DIR)/rebab_foe_fast.lib \
-		$(VIEWS_DIR)/rebab_foe.gds $(VIEWS_DIR)/rebab_foe.v
-	$(VIEWS_RUN) $(OPENROAD) -no_init -exit flow/views_check.tcl > $(VIEWS_DIR)/views_check.log 2>&1 \
-		|| { grep -E 'FAIL|Error' $(VIEWS_DIR)/views_check.log; exit 1; }
-	@grep -E '^(DEF|LEF|slow|fast|clock|views)' $(VIEWS_DIR)/views_check.log
+.PHONY: layout-views layout-views-check
 
-$(VIEWS_DIR)/rebab_foe.spef: $(VIEWS_LAYOUT).def $(call stamped,$(LAYOUT_SDC)) $(call stamped,flow/views.tcl) $(call stamped,flow/final_layers.tcl)
+layout-views: layout-views-check
+
+# The views as they stand: pins against the DEF and the pin-order file, then the constraints and
+# the port timing of the models against sign-off's reports of the same layout
+layout-views-check: $(VIEWS_FILES) $(VIEWS_TIMING)
+	@status=0; \
+	$(VIEWS_RUN) PIN_ORDER_FILE=$(abspath flow/rebab_foe.pins) $(OPENROAD) -no_init -exit flow/views_check.tcl \
+		> $(VIEWS_DIR)/views_check.log 2>&1 || status=1; \
+	grep -E '^(FAIL|Error|DEF|LEF|pin order|slow|fast|clock|views)' $(VIEWS_DIR)/views_check.log; \
+	python3 scripts/compare_views.py --views $(VIEWS_DIR) --signoff $(VIEWS_SIGNOFF) || status=1; \
+	exit $$status
+
+$(VIEWS_DIR)/rebab_foe.spef: $(VIEWS_LAYOUT).def $(call stamped,flow/views.tcl)
 	mkdir -p $(@D)
-	$(VIEWS_RUN) VIEW_STEP=layout $(LAYPNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
-		> $(VIEWS_DIR)/layout.log 2>&1 || { tail -5 $(VIEWS_DIR)/layout.log; exit 1; }
+	$(VIEWS_RUN) VIEW_STEP=parasitics $(OPENROAD) -no_init -exit -threads $(VIEWS_THREADS) flow/views.tcl \
+		> $(VIEWS_DIR)/parasitics.log 2>&1 || { tail -5 $(VIEWS_DIR)/parasitics.log; exit 1; }
 
-$(VIEWS_DIR)/rebab_foe_%.lib: $(VIEWS_DIR)/rebab_foe.spef
-	$(VIEWS_RUN) VIEW_STEP=$* $(LAYPNR) -exit -threads $(VIEWS_THREADS) flow/views.tcl \
-		> $(VIEWS_DIR)/$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/$*.log; exit 1; }
+# The func step writes the abstract beside its constraints.
+$(VIEWS_DIR)/rebab_foe.lef: $(VIEWS_DIR)/rebab_foe_func.sdc
+
+$(VIEWS_DIR)/rebab_foe_%.sdc: $(VIEWS_STEP_INPUTS)
+	$(call views_step,$*)
+
+$(VIEWS_DIR)/rebab_foe_%.lib: $(VIEWS_STEP_INPUTS)
+	$(call views_step,$*)
 
 $(VIEWS_DIR)/rebab_foe.gds: $(VIEWS_LAYOUT).gds
 	mkdir -p $(@D)
@@ -198,3 +223,20 @@ $(VIEWS_DIR)/rebab_foe.gds: $(VIEWS_LAYOUT).gds
 $(VIEWS_DIR)/rebab_foe.v: $(VIEWS_LAYOUT).v
 	mkdir -p $(@D)
 	cp $< $@
+
+# Worst setup and hold slack at every port: the routed layout with the views' SPEF in openroad,
+# and each timing model alone in sta
+$(VIEWS_DIR)/timing/layout_%.tsv: $(VIEWS_DIR)/rebab_foe.spef $(call stamped,$(LAYOUT_SDC)) \
+		$(call stamped,scripts/port_timing.tcl)
+	mkdir -p $(@D)
+	$(VIEWS_RUN) CORNER=$* SPEF_FILE=$(abspath $<) PORTS_OUT=$(abspath $@) \
+		$(OPENROAD) -no_init -exit -threads $(VIEWS_THREADS) scripts/port_timing.tcl > $(@:.tsv=.log) 2>&1 \
+		|| { tail -5 $(@:.tsv=.log); rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/timing/model_SS.tsv: $(VIEWS_DIR)/rebab_foe_slow.lib
+$(VIEWS_DIR)/timing/model_FF.tsv: $(VIEWS_DIR)/rebab_foe_fast.lib
+$(VIEWS_DIR)/timing/model_%.tsv: $(call stamped,$(LAYOUT_SDC)) $(call stamped,scripts/port_timing.tcl)
+	mkdir -p $(@D)
+	CORNER=$* MODEL_LIB=$(abspath $(filter %.lib,$^)) SDC_FILE=$(abspath $(LAYOUT_SDC)) PORTS_OUT=$(abspath $@) \
+		$(STA) -no_init -exit scripts/port_timing.tcl > $(@:.tsv=.log) 2>&1 \
+		|| { tail -5 $(@:.tsv=.log); rm -f $@; exit 1; }
