@@ -1,9 +1,12 @@
-# Hand-off views of the routed block: VIEW_STEP is layout, slow or fast
+# Hand-off views of the routed block: VIEW_STEP is parasitics, func, shift, slow or fast
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views $::env(VIEWS_DIR)
 set step $::env(VIEW_STEP)
 set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+if {$step ni {parasitics func shift slow fast}} {
+  error "views.tcl: unknown step $step"
+}
 
 # Physical libraries
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -14,15 +17,37 @@ foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 
-# Timing libraries of one corner
-# With both corners loaded, the fast model takes the slow clock-to-output, so each corner gets
-# a session of its own. The layout step reads the slow one.
-set process [dict get {layout SS slow SS fast FF} $step]
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_2*.lib*] {
-      read_liberty $lib
+# Parasitics
+# The technology LEF gives the cuts no resistance, so each via layer takes the platform's value
+# (kilohm in its RC script, ohm in the database) before the routed DEF is extracted. The
+# platform's rules hold one extraction corner, so both timing models share one SPEF.
+if {$step eq "parasitics"} {
+  read_def $::env(DEF_FILE)
+  set rc_script [open $platform/setRC.tcl]
+  set vias 0
+  foreach line [split [read $rc_script] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohm]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohm * 1000.0}]
+      incr vias
     }
+  }
+  close $rc_script
+  if {$vias == 0} {
+    error "views.tcl: no via resistance in $platform/setRC.tcl"
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/rebab_foe.spef
+  exit
+}
+
+# Timing libraries of one corner
+# With both corners loaded, the fast model takes the slow clock-to-output, so each model gets a
+# session of its own. The abstract and the constraints are written at the slow corner.
+set process [dict get {func SS shift SS slow SS fast FF} $step]
+foreach vt {L R SL} {
+  foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$version
   }
 }
 foreach macro $macros {
@@ -32,32 +57,27 @@ foreach macro $macros {
 read_def $::env(DEF_FILE)
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/final_layers.tcl
-
-# Parasitics
-# The platform rules hold one extraction corner, so both timing models share one SPEF.
-if {$step eq "layout"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views/rebab_foe.spef
-}
 read_spef $views/rebab_foe.spef
-
-# Functional constraints behind the clock tree
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
 
-# Abstract and constraints as the layout reads them
-if {$step eq "layout"} {
-  write_abstract_lef -bloat_occupied_layers $views/rebab_foe.lef
+# Abstract, and the constraints of each mode as the layout reads them
+# The port budgets come out with their reference register resolved, so the files need no
+# helper script.
+if {$step in {func shift}} {
+  if {$step eq "func"} {
+    write_abstract_lef -bloat_occupied_layers $views/rebab_foe.lef
+  }
+  set ::env(SIGNOFF_MODE) $step
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $views/rebab_foe.sdc
+  write_sdc -no_timestamp $views/rebab_foe_$step.sdc
   exit
 }
 
 # Constraints without the port drivers
 # write_timing_model counts an input's driving cell into every arc from that port, the clock
 # port too, so the model is written from a copy without set_driving_cell.
+set ::env(SIGNOFF_MODE) func
 set source [open $::env(SDC_FILE)]
 set lines [split [read $source] "\n"]
 close $source
