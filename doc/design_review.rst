@@ -223,6 +223,10 @@ R11     every bank pin routed, 0 router violations, free rows checked by the
 R12     grid and drop checks pass on both nets, drop 1.97% VDD and 2.08% VSS
 R13     port skew 5.8 ps of 47.1 ps, hold met at FF in both modes (+9.1 ps),
         scan shift simulated through all eight chains
+Size    39,740 synthesized and 45,549 placed cells with the FFT at 256 points,
+        against the estimate of about 52,000 placed. The specification's
+        limit of 104,000 cells is a ceiling on the planned size, twice that
+        estimate.
 ======  ==========================================================================
 
 Two limits remain. The top-level testbench cannot make one synchronizer resolve a cycle later

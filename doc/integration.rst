@@ -7,115 +7,211 @@ equalizer, which feeds it the monitor stream and takes its NCO words, and the
 laser controller on the fabric clock. The block is one flat level on ASAP7.
 The die is 226.26 by 91.80 um, a 224.10 by 89.64 um core with 1.08 um around
 it for pins and end caps. The outline was sized from the first full synthesis
-and is frozen with the RTL (design plan, section Floorplan). What
-the ports do is specified in the interface specification.
+and is frozen with the RTL (design plan, section Floorplan). What the ports do
+is specified in the interface specification.
+
+All pins are on two edges. The south edge faces the equalizer and carries the
+monitor stream, the NCO words and the return stream. The west edge faces the
+laser controller and the clock and reset sources, and carries the laser port,
+both clocks, both resets and scan. The north and east edges have no pins. The
+figures below are from run full7, the last whole run, and each table names
+its run so that it can be brought up to date after the next closing run.
 
 Views
 =====
 
 ``make views`` builds the hand-off views from the routed layout into
-``build/views``. It reads the routed DEF and never reruns a layout stage.
-Extraction, the abstract and the constraints come from one session with the
-slow Liberty loaded. Each timing model is then written in a session of its own
-with only its corner's Liberty, because with both corners loaded the fast model
-takes the slow clock-to-output.
+``build/views``. It reads the routed DEF, GDS and netlist as the layout left
+them and never reruns a layout stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 14 22 50 14
 
    * - View
      - File
-     - Contents and how it is made
+     - Made by
+     - Run
    * - GDS
      - ``rebab_foe.gds``
-     - Full layout with the macros merged, copied from the layout
+     - The layout flow's GDS merge, with the macros, copied
+     - full7
    * - LEF
      - ``rebab_foe.lef``
-     - Abstract with the outline, pins on their layers, VDD and VSS, and
-       obstructions (``write_abstract_lef -bloat_occupied_layers``)
-   * - Liberty, SS
-     - ``rebab_foe_slow.lib``
-     - Timing model at the slow corner (``write_timing_model``), with the
-       clock tree's insertion delay inside the arcs
-   * - Liberty, FF
-     - ``rebab_foe_fast.lib``
-     - The same at the fast corner
+     - ``write_abstract_lef -bloat_occupied_layers``: outline, pins on their
+       layers, VDD and VSS on M9, obstructions
+     - full7
    * - Netlist
      - ``rebab_foe.v``
-     - Final Verilog netlist with the scan chains stitched, copied from the
-       layout
+     - The layout's final Verilog netlist, scan chains stitched, copied
+     - full7
    * - SPEF
      - ``rebab_foe.spef``
-     - Parasitics of the routed DEF, extracted with the platform's rules
-   * - SDC
-     - ``rebab_foe.sdc``
-     - The ``func`` mode constraints as the layout reads them, written back
-       with the port budgets resolved to their reference pins
+     - OpenROAD's ``extract_parasitics`` with the platform's rules, the via
+       layers given the platform's resistances
+     - full7
+   * - Liberty, SS
+     - ``rebab_foe_slow.lib``
+     - ``write_timing_model`` at SS in mode ``func``, clock insertion delay
+       inside the arcs
+     - full7
+   * - Liberty, FF
+     - ``rebab_foe_fast.lib``
+     - The same at FF
+     - full7
+   * - SDC, ``func``
+     - ``rebab_foe_func.sdc``
+     - The block's constraints in mode ``func``, written back with the
+       register that the port budgets count from resolved (``write_sdc``)
+     - full7
+   * - SDC, ``shift``
+     - ``rebab_foe_shift.sdc``
+     - The same in mode ``shift`` (scan shift at 100 MHz)
+     - full7
    * - Pin-order file
      - ``flow/rebab_foe.pins``
-     - The pin order and sides below
+     - Written by hand. The pin script places the pins from it
+     -
    * - Slice script
      - ``flow/slices.tcl``
-     - Places the FFT and accumulator registers in their bit columns
+     - Places the FFT and accumulator registers in bit columns and writes
+       their sites to ``rebab_foe.slices.txt`` beside the routed DEF
+     - full7
 
-The timing models are written from a copy of the constraints without the
-``set_driving_cell`` line. With it, the port driver's delay would be counted
-into every arc, the clock port's too, and the top would see that delay twice.
-The chip supplies its own drivers. The platform's extraction rules hold a
-single corner, so both models share one SPEF. The models leave out the
-bounds on the clock-domain crossings (``set_max_delay -from clk -to
-fab_clk`` and back), which are internal to the block.
+``flow/views.tcl`` holds every step. Each timing model is written in a session
+of its own with only its corner's Liberty loaded, because with both corners
+loaded the fast model takes the slow clock-to-output. The models are written
+from a copy of the constraints without ``set_driving_cell``, since the port
+driver would otherwise be counted into every arc, the clock port's too, and
+the chip would count it a second time. The platform's extraction rules hold a
+single corner, so both models share one SPEF. The two SDC files are the modes
+that sign-off times, with the same file and ``SIGNOFF_MODE`` set to ``func``
+or ``shift``.
 
-After the build, a check reads the views back in OpenSTA and stops the target
-if any of these fails:
+The timing models carry nominal delays. Time them with the specification's 5%
+OCV on cell delays (``set_timing_derate -cell_delay``), as the block's own
+constraints do, and with no derate on timing checks. Their setup and hold
+values at the inputs already hold the block's own derates.
 
-- the LEF has 364 pins on the south edge, 55 on the west edge, VDD and VSS,
-  and the same signal pins as the routed DEF,
-- each Liberty file reads back and its cell ``rebab_foe`` has the 419 signal
-  ports of the DEF,
-- every clock-to-output arc is faster in the FF model than in the SS model.
+Checks of the views
+-------------------
 
-On the layout of run full7 the check passed (``make views``). Clock-to-output
-spanned 234 to 493 ps in the SS model and 134 to 258 ps in the FF model, over
-1,076 table entries (smallest load and slew of each arc).
+``make views`` ends with two checks, and the target fails if either fails.
+``flow/views_check.tcl`` compares the views with the routed DEF and the
+pin-order file, and ``scripts/compare_views.py`` compares them with sign-off's
+reports of the same layout (``build/signoff/rebab_foe/timing``). A missing view
+or report, or a line that either check does not understand, fails the target.
 
-The SRAM macros are the kit's fakeram and fakeregfile abstracts, which have a
-typical timing view only. Timing through them carries an extra 10% derate, and
-figures that rest on them are estimates. Run full7 gave SIGNOFF PASS at the block's level, and the open items stand in
-``signoff/pending``.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Compared
+     - Rule
+     - full7
+   * - LEF pins and DEF pins
+     - Same 419 signal pins, each with the DEF's layer and rectangle, VDD and
+       VSS present
+     - equal
+   * - LEF pins and the pin-order file
+     - Each pin on its edge, the pins of each edge in the file's order, a
+       pin with a position within 0.1 um of it
+     - 364 south, 55 west in order, ``clk`` at 50%
+   * - Liberty ports
+     - Both models read back with the DEF's 419 ports, every clock-to-output
+       arc faster at FF than at SS
+     - 1,076 arcs, 235 to 481 ps at SS, 136 to 256 ps at FF
+   * - Each mode's SDC and the constraints sign-off read in that mode, at SS
+       and FF
+     - Every constraint equal, times to 1 fs, and the register that the
+       budgets count from within 2 ps of sign-off's mean clock arrival
+     - 1,272 of 1,272 equal, register 0.02 ps (SS) and 1.66 ps (FF) off
+   * - The routed layout timed with the views' SPEF and the ``func``
+       constraints, and sign-off's slack at each port
+     - Within 0.5 ps at every port check that sign-off's endpoint table shows
+     - 826 of 828 checks a corner shown by sign-off, 0.001 ps at most
+   * - Each timing model, timed alone with the same constraints, and the
+       layout at each port
+     - At most 5 ps more slack and 20 ps less, setup and hold, SS and FF
+     - 826 of 828 within 2 ps, ``las_ready`` below
+
+The model has no register of its own for the budgets to count from, so its
+slacks count from the clock edge at the pin. The layout's slacks are brought to
+the same edge by the early or late clock arrival of the register that its
+budgets count from, which the check confirms is sign-off's. A difference in
+slack is then a difference in arrival at an output or in required time at an
+input. Sign-off's endpoint
+table gives each endpoint's worst path only, so an input whose worst path ends
+where another start is worse is not shown there (``mon_tlast`` setup and
+``las_ready`` hold). The layout alone times those two. The ports without a
+port delay in ``func``, the clocks, ``rst_n``, ``fab_rst_n`` and ``scan_en``,
+are not compared.
+
+One port differs by more than 2 ps. The model of ``las_ready`` lumps the
+port's long net inside the block into one pin capacitance. It gives setup
+14.1 ps less slack than the layout at SS (9.8 ps at FF) and hold 2.5 ps more
+at both corners, against 1,433 ps of setup slack and 125 ps of hold slack at
+SS.
+
+The check was seen to fail on a copy of the full7 views with two south pins
+swapped in the LEF and one clock-to-output arc of the SS model made 5%
+faster. It reported both pins against the DEF and the pin order, and
+``nco_word[100]`` with 15.6 ps more setup slack than the layout. Timed without
+the 5% derate, the models gave the outputs up to 27 ps more slack than the
+layout, which is why the chip must apply it.
+
+What the timing models leave out
+--------------------------------
+
+* Mode ``shift``. The models are written in ``func``, where ``scan_en`` is held
+  at 0 and has no arc. Time scan shift with the netlist, the SPEF and
+  ``rebab_foe_shift.sdc``. OpenSTA passes no rising edge through a clock gate
+  whose test enable is held at 1, so such a run in OpenSTA leaves the gated
+  registers untimed. Sign-off's shift timing covers them.
+* The bounds inside the block on the clock-domain crossings
+  (``set_max_delay -from clk -to fab_clk`` and back) and from ``rst_n`` and
+  ``fab_rst_n`` to their synchronizers. The models give each reset a setup arc
+  to its own clock only.
+* Memory corners. The SRAM macros are the kit's fakeram and fakeregfile
+  abstracts, which have a typical timing view only. Paths through them carry an
+  extra 10% derate in both models, and every figure that rests on them is an
+  estimate.
+* Parasitic corners. One extraction corner serves both models.
 
 Pins
 ====
 
-The block has 419 signal pins on two edges, none on the north or east edges.
-South pins are on M5 and west pins on M4, each 0.024 by 0.2 um at the die
-edge. Pins are spread evenly along their edge between fixed points. Positions
-below are in um from the south-west corner of the core.
+``flow/rebab_foe.pins`` is the pin-order file. It lists every pin by edge, in
+order from west to east on the south edge and from south to north on the west
+edge. Pins are spread evenly between fixed points, and only ``clk`` has a fixed
+position, at 50% of the west edge. South pins are on M5, 0.024 by 0.2 um at the
+die edge, 0.624 um apart. West pins are on M6, raised above the capture
+memory's M1 to M4 obstruction beside them, except the four northmost on M4.
+Positions are in um from the south-west corner of the core (run full7).
 
-South edge, west to east, 364 pins about 0.67 um apart:
+South edge, west to east, 364 pins:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 46
+   :widths: 50 12 38
 
    * - Pins, in order
      - Count
      - Position (um)
    * - ``mon_tdata[0]`` to ``mon_tdata[127]``
      - 128
-     - 0.7 to 85.2
+     - 0.61 to 78.61
    * - ``mon_tuser[0]`` to ``mon_tuser[4]``, ``mon_tvalid``, ``mon_tlast``,
        ``mon_tready``
      - 8
-     - 85.9 to 90.5
+     - 79.19 to 83.51
    * - ``nco_word[0]`` to ``nco_word[191]``, ``nco_valid``
      - 193
-     - 91.2 to 219.0
+     - 84.13 to 202.02
    * - ``ret_tdata[0]`` to ``ret_tdata[31]``, ``ret_tvalid``, ``ret_tlast``,
        ``ret_tready``
      - 35
-     - 219.7 to 242.3
+     - 202.60 to 223.48
 
 ``mon_tdata`` follows the equalizer's order (symbol, then polarization, then I
 before Q, LSB first). Bit *b* of component *q* of polarization *p* of symbol
@@ -128,45 +224,91 @@ West edge, south to north, 55 pins:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 12 38
 
    * - Pins, in order
-     - Position
+     - Count
+     - Position (um)
    * - ``scan_en``, then ``scan_in[c]`` and ``scan_out[c]`` for chains 0 to 6
-     - spread from the south end up to ``rst_n``
-   * - ``rst_n``
-     - just south of ``clk``
-   * - ``clk``
-     - 48.6 um, the middle of the edge
-   * - ``fab_clk``, ``fab_rst_n``, ``scan_in[7]``, ``scan_out[7]``,
-       ``las_ready``, ``las_valid``, ``las_data[0]`` to ``las_data[31]``
-     - spread from ``clk`` up to the north end
+     - 15
+     - 2.65 to 39.51
+   * - ``rst_n``, ``clk``, ``fab_clk``, ``fab_rst_n``
+     - 4
+     - 42.20, 44.82, 45.98, 47.13
+   * - ``scan_in[7]``, ``scan_out[7]``, ``las_ready``, ``las_valid``
+     - 4
+     - 48.28 to 51.74
+   * - ``las_data[0]`` to ``las_data[31]``
+     - 32
+     - 52.89 to 88.50 (bits 28 to 31 on M4)
 
-The block uses all routing layers from M1 to M9 over its area. Chip wiring
-must go around it.
+``flow/slices.tcl`` is the slice script. It places the FFT's delay-line,
+butterfly and twiddle registers in 32 columns (I0 to I15, then Q0 to Q15) and
+the accumulator's registers in columns b0 to b31, LSB to MSB from west to east,
+in the order of the pins they serve. Its sites, 2,752 registers in full7, are
+written beside the routed DEF as ``rebab_foe.slices.txt``, and the floorplan
+check found every register on its site.
+
+Layers
+======
+
+The block owns every layer over its outline. Signals are routed on M2 to M7
+(M1 inside the cells), and the supply grid uses M1 and M2 rails and straps on
+M8 and M9. The LEF obstructs M1 to M9 over the whole outline. The chip must
+route its signals around the block and draw nothing over it, except VDD and
+VSS on M9 exactly over the block's M9 straps of the same net, which is how its
+grid joins them.
+
+Power
+=====
+
+The supply pins are ``VDD`` and ``VSS``, the block's M9 straps. They run the
+full height of the block at most 15 um apart with the nets alternating, 1.6 um
+wide over the logic and 0.9 um wide over the macro columns, with short pieces
+in the channel between the banks (100 VDD and 101 VSS pin shapes in full7). The
+chip must feed every one of them. Horizontal M8 straps inside the block join
+the M9 straps of each net.
+
+The specification allows a static drop of 3% per rail (21 mV at 0.7 V, the
+typical corner) from the chip's supply to the cells, so the block and the chip
+grid share it. Sign-off's ir check measures the block's own drop with ideal
+supplies at its M9 pins, at the workload's power (67.3 mW) and the
+specification's SRAM powers (5 mW for the 256x128, 3 mW per 256x64, 2 mW per
+two-port). What is left is the chip grid's share up to the block's pins:
+
+======  =====================  ================================
+Rail    Block's drop (full7)   Left to the chip grid at M9 pins
+======  =====================  ================================
+VDD     1.97%, 13.8 mV         1.03%, 7.2 mV
+VSS     2.08%, 14.6 mV         0.92%, 6.4 mV
+======  =====================  ================================
 
 Clocks and budgets
 ==================
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 66
+   :widths: 12 22 20 46
 
    * - Clock
      - Period
-     - Notes
+     - Uncertainty
+     - Insertion delay to the registers, mean (full7)
    * - ``clk``
-     - 941 ps (func), 10 ns (shift)
-     - Setup uncertainty 28 ps, hold 8 ps. Clocks all ports except the
-       laser port.
+     - 941 ps (``func``), 10 ns (``shift``)
+     - 28 ps setup, 8 ps hold
+     - 232.2 ps at SS, 137.2 ps at FF, 171.9 ps at TT
    * - ``fab_clk``
-     - 4 ns (func), 10 ns (shift)
-     - Asynchronous to ``clk``. Setup uncertainty 120 ps, hold 8 ps. Clocks
-       the laser port only.
+     - 4 ns (``func``), 10 ns (``shift``)
+     - 120 ps setup, 8 ps hold
+     - 117.6 ps at SS, 72.7 ps at FF, 89.3 ps at TT
+
+``fab_clk`` is asynchronous to ``clk`` and clocks the laser port, the fabric
+side of the laser bridge and scan chain 7. ``clk`` clocks every other port.
 
 The block was timed with these delays outside it, counted from the mean clock
-arrival at its port registers. The chip's paths to and from the pins must fit
-in them at SS, and meet hold at FF with the minimum delays of 0.
+arrival at its registers in the table above. The chip's paths to and from the
+pins must fit in them at SS, and meet hold at FF with minimum delays of 0.
 
 .. list-table::
    :header-rows: 1
@@ -184,38 +326,64 @@ in them at SS, and meet hold at FF with the minimum delays of 0.
    * - ``las_*``
      - 2.0 ns
      - 2.0 ns
-   * - Scan ports, shift mode
+   * - Scan ports, ``func``
+     - 376 ps
+     - 423 ps
+   * - Scan ports, ``shift``
      - 40% of 10 ns
      - 45% of 10 ns
 
 All ports were timed with a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load.
-Since the budgets count from the block's clock arrival, the chip must
-balance its ``clk`` tree to the equalizer's registers against the block's
-insertion delay, which the Liberty views give. Sign-off holds the port
-registers of each interface within its port-skew window (at most 47 ps) of that
-mean.
+Since the budgets count from the block's clock arrival, the chip must balance
+its ``clk`` tree to the equalizer's registers against the block's insertion
+delay. Sign-off holds the port registers of each interface within its
+port-skew window of that mean (47 ps for ``clk``), and full7 has them within
+5.8 ps.
 
-``rst_n`` and ``fab_rst_n`` are asynchronous and synchronized inside. The
-minimum widths are two cycles of the domain clock. Assert both resets at
-power-up: the laser FIFO's reset handshake starts from both sides, and until
-each side has been reset once its state is undefined.
+Resets
+======
 
-Power
-=====
+``rst_n`` resets the core domain on ``clk`` and ``fab_rst_n`` the fabric
+domain on ``fab_clk``. Each is asynchronous, active low, and passes a
+two-stage synchronizer and one more register in its own domain, so each
+domain's clock must run while its reset is asserted. The interface
+specification (section Resets) gives the cycle-by-cycle behaviour. In short,
+counting from the first clock edge that samples the pin:
 
-The supply pins are ``VDD`` and ``VSS``, on the M9 straps that run the full
-height of the block, at most 15 um apart with the nets alternating, on the
-narrow straps over each macro column, and on the short pieces in the channel
-between the banks. The chip grid must connect to all of them. Horizontal M8
-straps inside the block join the M9 straps of each net.
+* Assertion: ``mon_tready``, ``ret_tvalid`` and ``las_valid`` are low from edge
+  3, and every other register of the domain takes its reset value at edge 4.
+* Release: the domain leaves reset after edge 3. The monitor stream can take a
+  beat from cycle 6.
+* Each pin must stay low for at least two cycles of its domain's clock.
 
-The block's static drop limit is 3% per rail, at the typical corner (21 mV at
-0.7 V), measured from its M9 pins. The drop of the chip grid up to those
-pins adds to it, and the chip's limit is shared out between the two levels.
-For example, a chip limit of 5% leaves the chip grid at most 2% at the block's pins. For the
-drop analysis the SRAMs are taken at the specification's powers (5 mW for the
-256x128, 3 mW per 256x64 and 2 mW per two-port, 21 mW in all). The power
-check of sign-off on the workload run gives 67.3 mW in all (run full7).
+Assert both resets at power-up, with both clocks running. The laser FIFO's
+reset handshake starts from either side, and until each side has been reset
+once its state is undefined. After a core reset alone the FIFO is out of use
+until the handshake completes, about eight ``fab_clk`` cycles after the reset
+ends. A fabric reset alone cuts a laser request after word 0, so the laser
+controller must be reset by the same ``fab_rst_n``. The resets may be released
+in either order. After every core reset, the configuration agent must write
+the weights before the block makes a fit.
+
+Scan
+====
+
+Every flop is a scan flop. There are eight chains, stitched by location after
+placement in bands from south to north, with ``scan_in[c]`` and
+``scan_out[c]`` on the west edge beside their band:
+
+=======  ===========  =============  ================================
+Chain    Clock        Flops, full7   Ports
+=======  ===========  =============  ================================
+0        ``clk``      1,095          ``scan_in[0]``, ``scan_out[0]``
+1 to 6   ``clk``      1,096 each     ``scan_in[c]``, ``scan_out[c]``
+7        ``fab_clk``  84             ``scan_in[7]``, ``scan_out[7]``
+=======  ===========  =============  ================================
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens
+every clock gate, so a full load takes 1,096 cycles. The kit's scan flops have
+an inverted output only, and the data inverts at every flop of a chain.
+``scan_en`` must be held at 0 in operation.
 
 What the block needs around it
 ==============================
@@ -232,5 +400,3 @@ What the block needs around it
   from word 1 by counting transfers from its reset.
 * A sink for the return stream. While it holds ``ret_tready`` low, further
   reads are dropped and counted.
-* Scan: eight chains, chain 7 on ``fab_clk``. ``scan_en`` must be held at 0 in
-  operation, since it also opens all clock gates.

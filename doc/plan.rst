@@ -8,9 +8,10 @@ chip has one instance, fed by the equalizer's monitor stream with 256-symbol
 blocks of one carrier at a time. For each round of eight blocks it writes
 eight 24-bit NCO frequency words and sends a laser-tuning request to the laser
 controller. It is one flat hard macro on ASAP7, top module ``rebab_foe``,
-signed off as one level at 1.0625 GHz (941 ps). The plan is about 52,000
-placed cells and seven SRAM macros. What the ports and registers show is
-specified in the interface specification.
+signed off as one level at 1.0625 GHz (941 ps). With the FFT at its full
+length of 256 points, run full7 has 39,740 cells from synthesis, 45,549 placed
+cells and seven SRAM macros. What the ports and registers show is specified in
+the interface specification.
 
 Method
 ======
@@ -53,61 +54,74 @@ Units and pipeline
      - Job
      - Memories
      - Cells, plan
-     - Cells, synthesis
+     - Cells, full7
    * - Capture
      - Monitor-stream slave. Sorts packets, writes symbol blocks into a ring
        of four block slots, passes configuration beats on and sequences the
        block reads.
      - 256x128 single-port
      - 1,500
-     -
+     - 795
    * - Registers
      - Configuration, status and counters. Read replies on the return stream.
      -
      - 2,000
-     -
+     - 2,260
    * - Fourth power
      - Reads a block twice (X, then Y), one symbol per cycle. Computes
        *y*\ :sup:`4`, rounds it to 16 bits and applies the Hann window.
      -
      - 5,500
-     -
+     - 3,764
    * - FFT
      - 256-point radix-2\ :sup:`2` single-path delay feedback, four stages,
        twiddle multipliers after the first three.
      - 128x64 and 64x64 two-port for the delays of 128 and 64
      - 22,000
-     -
+     - 16,880
    * - Accumulator
      - \|X\|\ :sup:`2` + \|Y\|\ :sup:`2` of each bin, shifted by the period's
        power shift and added into 32-bit saturating bins.
      - four 256x64 single-port
      - 4,000
-     -
+     - 2,830
    * - Peak
      - Largest bin of each carrier, its neighbours, log\ :sub:`2` of the
        three, parabolic interpolation and the unwrap.
      -
      - 5,000
-     -
+     - 5,462
    * - Fit
      - Weighted least-squares line, eight NCO words and the laser request.
      -
      - 5,000
-     -
+     - 6,515
    * - Laser bridge
      - FIFO of four requests into ``fab_clk`` and the laser port.
      -
      - 1,000
-     -
+     - 1,214
 
-The plan column adds up to about 46,000 synthesized cells, which scan, repair
-and the clock tree should take to about 52,000 placed. The synthesis column is
-filled in from the first full synthesis run, as recorded in ``runs/``. The
-sizing parameter is ``FFT_POINTS``. We design for 256 points. If the first
-synthesis lands far from the plan, 128 points halves the block time (256
-cycles a block, 2,048 a round) and shrinks the FFT and the banks, but it changes
-the bin width and all schedule constants. It would therefore be an
+The plan column was our estimate before any synthesis, about 46,000 cells,
+which scan, repair and the clock tree were expected to take to the
+requirements' estimate of 52,000 placed cells. The full7 column counts the
+standard cells of each unit in the synthesized netlist of run full7, memories
+left out.
+With the reset synchronizers (6 cells) and the top level (14) the netlist has
+39,740 cells, and scan, timing repair and the clock tree take it to 45,549
+placed cells in full7. The FFT came out smaller than planned (16,880 against
+22,000) because its short delays keep only the bits that reach a result and the
+twiddle table holds only the coefficients a stage can address.
+
+The specification's size limit of 104,000 cells is a ceiling on the planned
+size, not a target. It is set at twice the estimate because synthesis settings
+alone move a cell count by half. The measured figures above are the block as
+built, with every unit at full function and nothing added to reach a size.
+
+The FFT length moves the size most. We build 256 points, the largest length,
+and the RTL carries no length parameter. 128 points would halve the block time
+(256 cycles a block, 2,048 a round) and shrink the FFT and the banks, but it
+changes the bin width and all schedule constants. It would therefore be an
 architecture change, with a review of its own and a new revision of the
 interface specification.
 
@@ -536,7 +550,8 @@ cells, 6,126 um\ :sup:`2` after the scan swap, so the core needs
 (6,126 + 4,728)/0.54 ≈ 20,100 um\ :sup:`2`. With *k* = 166 the core is 224.10 by
 89.64 um (332 rows, 20,088 um\ :sup:`2`, 54.4% at the floorplan of run ``place2``)
 and the die 226.26 by 91.80 um. This outline is frozen with the RTL
-(``runs/rtl_freeze.rst``).
+(``runs/rtl_freeze.rst``). Routed, run full7 has 6,701 um\ :sup:`2` in its 45,549
+placed cells, and sign-off reads 57.3% utilization.
 
 Regions
 -------
