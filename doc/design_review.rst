@@ -232,5 +232,5 @@ Size    39,740 synthesized and 45,549 placed cells with the FFT at 256 points,
 Two limits remain. The top-level testbench cannot make one synchronizer resolve a cycle later
 than its partner, so S1 rests on the laser bridge's unit bench, whose synchronizer model lets
 each bit settle a cycle late, and on the argument in the interface specification. The M8 straps
-of R12 are 0.15 um wide between the rails, and the macro grids join M4 to M9 directly
-(see ``runs/pdn_m8.rst``).
+of R12 run in the margins below and above the rows, since among the rows they would face the
+via stack pads of both nets, and the macro grids join M4 to M9 directly (see ``runs/pdn_m8.rst``).

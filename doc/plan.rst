@@ -550,7 +550,9 @@ cells, 6,126 um\ :sup:`2` after the scan swap, so the core needs
 (6,126 + 4,728)/0.54 ≈ 20,100 um\ :sup:`2`. With *k* = 166 the core is 224.10 by
 89.64 um (332 rows, 20,088 um\ :sup:`2`, 54.4% at the floorplan of run ``place2``)
 and the die 226.26 by 91.80 um. This outline is frozen with the RTL
-(``runs/rtl_freeze.rst``). Routed, run full7 has 6,701 um\ :sup:`2` in its 45,549
+(``runs/rtl_freeze.rst``). The core later gave up its top row for the VDD strap on
+M8 (see Power grid), so the built core is 224.10 by 89.37 um (331 rows,
+20,028 um\ :sup:`2`) inside the same die. Routed, run full7 has 6,701 um\ :sup:`2` in its 45,549
 placed cells, and sign-off reads 57.3% utilization.
 
 Regions
@@ -676,8 +678,8 @@ Power grid
 
 Signals route on M2 to M7 and power uses M1, M2, M8 and M9. The grid has M1
 and M2 rails on the rows, vertical M9 straps, via stacks from M9 down to the
-rails, and narrow horizontal M8 straps joined to the M9 straps of their net.
-M9 carries the block's supply pins.
+rails, and horizontal M8 straps in the margins below and above the rows, joined
+to the M9 straps of their net. M9 carries the block's supply pins.
 
 Static drop is limited to 3% per rail. Sign-off takes it at the typical corner
 (0.7 V), which gives each rail 21 mV. The rails dominate, because a rail
@@ -695,11 +697,14 @@ SRAM powers of the specification (5 mW for the 256x128, 3 mW per 256x64, 2 mW
 per two-port, 21 mW in all) enter through the macro grids.
 
 The built grid differs from this plan in two ways, found in the routed runs
-(``runs/route3.rst`` to ``runs/route9.rst``, ``runs/pdn_m8.rst``). The M8
-straps are 0.15 um wide, one every 2.7 um with the nets alternating, each in
-the gap between a rail of its own net and the next rail. Each rail's via stack
-has a pad on M8, and pdngen drops the stack of any rail whose pad a strap
-covers, so a wider strap cuts the rails under it off the grid. And rails fed
+(``runs/route3.rst`` to ``runs/route9.rst``, ``runs/pdn_m8.rst``). Each rail's
+via stack has a pad on M8 under every M9 strap of its net, and the pads of a
+column stand 0.54 um apart. The deck wants 1 um between a long M8 edge and any
+shape facing it, so an M8 strap among the rows would face pads of both nets.
+The M8 straps therefore run outside the rows, a VSS strap below the bottom rail
+and a VDD strap above the top rail, each 1 um from the next rail's pads and
+plugged to the end rail's pads. The core has an odd number of rows, so that it
+ends on a VDD rail. And rails fed
 from one end beside the macro columns dropped up to 7.4%, so the M9 straps are
 spread over each stretch of rails between two macro columns, at most 15 um
 apart, each macro column is covered by 0.9 um straps of alternating nets 2 um

@@ -75,3 +75,65 @@ channel between the banks rail by rail, so each supply net has 100 pin shapes in
 Sign-off takes every M9 pin as an ideal supply, so the straps can't lower its drop figure. What
 they add is a path between the M9 straps of one net for a parent grid that feeds only some of
 them. Sign-off of the whole block with a2 is run full6.
+
+Third attempt: straps in the edge margins
+-----------------------------------------
+
+The markers of full7 come from the deck's rule for long edges, which it applies to every M8 shape
+whatever its net: an M8 edge of 1 um or more needs 1 um to any M8 shape facing it, and an edge of
+0.5 to 1 um needs 0.5 um. Every rail has a stack with an M8 pad (0.624 by 0.04 um) under each M9
+strap of its own net, so the pads of one column stand 0.54 um apart, 0.5 um of space, exactly
+what the rule allows between two pads. A strap among the rows faces pads of both nets within
+0.5 um at every M9 strap, and pieces that stop short of the other net's pads can't reach a
+second M9 strap of their own net, because the nets' M9 straps alternate. Passing a column would
+cost the stacks of the two rails beside the strap there, and those rails would then be fed from
+M9 straps 60 um apart instead of 30.
+
+So the straps now run outside the rows, where no pad faces them:
+
+- The grid tool builds the rails and the M9 straps only, and ``flow/m8_straps.tcl`` draws the M8
+  after it, as special wiring of each net.
+- A VSS strap (0.15 um) runs below the bottom rail, which is VSS, 1 um from the pads of the
+  first VDD rail. Under each VSS strap of M9 a plug 0.1 um wider than the column joins it to the
+  end rail's pad. The plug's far edge stands 0.5 um from the next pad of the column, as the pads
+  do among themselves.
+- The core gives up its top row (331 rows, 224.10 by 89.37 um), so that it ends on a VDD rail,
+  and a VDD strap runs in the 1.35 um above it in the same way. The die keeps its 226.26 by
+  91.80 um outline.
+- Each strap covers the pieces of its end rail between macro columns and joins every M9 strap
+  of its net over them (18 for VSS, 5 and 6 over the two pieces of the top rail).
+
+Without M8 in the grid, the grid tool put a strap pair of its own into the channel between the
+two bank columns, where the pin strips meet and the grid script had no stretch, 0.54 um apart:
+an M9.S.8 marker over the channel's whole height, which the sampled windows of earlier runs had
+missed. The grid script now puts a pair 4 um apart into such a channel itself.
+
+The layout m8f went from the synthesized netlist through the whole flow with these changes, and
+sign-off ran ``--only drc`` and ``--only ir,grid,slack,electrical,placement`` on it, each with
+its own folder. The grid check (``make grid-deck``, the platform deck on the M7 to M9 shapes of
+the whole die at the grid step) fails on full7's grid and passes on this one.
+
+========================================  ==============  ==============
+Figure                                    full7           m8f
+========================================  ==============  ==============
+M8.S.7 / M8.S.8, sampled windows          292 / 292       0 / 0
+M8.S.7 / M8.S.8, whole die (grid check)   920 / 922       0 / 0
+M9 spacing markers, whole die             0               0
+Judged deck markers, sampled windows      0               0
+IR drop VDD / VSS (sign-off)              1.97% / 2.08%   2.02% / 2.32%
+Setup / hold slack (ps)                   +40.6 / +9.1    +23.2 / +8.4
+M9 pin shapes, VDD / VSS                  100 / 100       22 / 23
+Core (um), placed cells                   89.64, 45,549   89.37, 45,399
+========================================  ==============  ==============
+
+Sign-off takes every M9 pin as an ideal supply, so M8 straps can't lower its drop figure. The
+worst VSS point moved up by 0.24 points at the same place, the rows at the south-west corner of
+bank 0, where the straps between the rails of full7 had joined the bank column's M9 straps to the
+last strap of the stretch. The drop stays within the specification's 3%. What the edge straps
+give the chip is a path along the bottom and top of the block between M9 straps of one net.
+
+The three attempts, for the record. The first put M8 straps into the grid tool's own grid and
+ended in PDN-0179 without a layout. The second put 0.15 um straps between the rails (full6 and
+full7, 292 markers each of M8.S.7 and M8.S.8 in the sampled windows), with a variant of 0.5 um
+straps over the other net's stacks cut to M7 and joined by M7 bars (e2, no markers, but supply
+wiring on M7). The third, above, has no markers and keeps supply wiring on M1, M2, M8 and M9.
