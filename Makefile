@@ -12,7 +12,7 @@ include tools/tools.mk
 -include tools/checks.mk
 
 .PHONY: all test ci synth place equiv early early-synth signoff views function model laser-bridge \
-	floorplan-check grid-deck
+	floorplan-check grid-deck formal
 
 all: synth
 
@@ -32,6 +32,10 @@ model:
 # The laser bridge alone, with synchronizers that may settle a cycle late, and its mutants
 laser-bridge:
 	python3 tests/unit/front/run.py --bench laser --bench laser_jitter
+
+# Mutant 97 of the sign-off draw changes no output (tests/formal/README.rst)
+formal:
+	$(MAKE) -C tests/formal
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
@@ -61,7 +65,7 @@ views:
 
 # What CI runs on every landing. Each step runs even when an earlier one failed, and a step
 # whose input is missing fails.
-CI_STEPS := function model laser-bridge synth place placed-check equiv-placed early floorplan-check grid-deck \
+CI_STEPS := function model laser-bridge formal synth place placed-check equiv-placed early floorplan-check grid-deck \
 	checks-selftest scan-shift reset-xcheck vt-share
 
 test ci:

@@ -46,6 +46,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the eight chains are stitched by location after global placement"
 
+# The laser drop counter past 1,024 drops (about 4.2 million cycles), for coverage and mutants
+# only: at gate level the run would take about 25 minutes a start
+[[extra_bench]]
+top = "rebab_foe_tb"
+files = ["tb/tb_laser_controller.sv", "tb/tb_return_sink.sv", "tb/rebab_foe_tb.sv"]
+plusargs = ["+test=laser_drops"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"

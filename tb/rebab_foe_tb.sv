@@ -138,6 +138,10 @@ module rebab_foe_tb;
     int    errors;
     int    printed;
 
+    // Runs that make their own stimulus leave the scenario monitors off
+    logic   own_stimulus = 1'b0;
+    longint watchdog_cycles = WATCHDOG_CYCLES;
+
     // Scenario data of the current segment
     logic [135:0] stim_mem [0:STIM_DEPTH-1];
     logic [191:0] nco_mem [0:NCO_DEPTH-1];
@@ -576,7 +580,7 @@ module rebab_foe_tb;
 
         last_nco_valid = nco_valid;
         last_nco_word = nco_word;
-        if (reset_seen && cycle >= 4) begin
+        if (reset_seen && cycle >= 4 && !own_stimulus) begin
             armed = 1'b1;
         end
     end
@@ -851,6 +855,203 @@ module rebab_foe_tb;
         finish_run();
     endtask
 
+    // Laser drops. The controller holds las_ready low while the fit makes more than 1,024
+    // requests, one per round, and LASER_DROPS is read back at quiet points. Each carrier
+    // sends the same tone in every block, so every round must give the same NCO words.
+    // +rounds=N sets the number of rounds. Saturation needs 65,541 of them (about 270
+    // million cycles), far beyond the default.
+    localparam int KEPT_REQUESTS = 5;
+    localparam int DROP_ROUNDS = 1030;
+    localparam int SATURATED_DROPS = 65535;
+    localparam longint QUIET_POINT_CYCLES = 5000;
+    localparam real TONE_AMPLITUDE = 90.0;
+    localparam real TONE_ORIGIN_BINS = 10.3;
+    localparam real TONE_SPACING_BINS = 3.1;
+    localparam logic [31:0] DROP_TARGET_ORIGIN = 32'h0002_0000;
+    localparam logic [31:0] DROP_TARGET_SPACING = 32'hFFFF_F000;
+    localparam logic [1:0] LASER_READY_HIGH = 2'd0;
+    localparam logic [1:0] LASER_READY_LOW = 2'd2;
+
+    localparam logic [7:0] ADDR_WEIGHT_LO = 8'h02;
+    localparam logic [7:0] ADDR_WEIGHT_HI = 8'h03;
+    localparam logic [7:0] ADDR_TARGET_ORIGIN = 8'h06;
+    localparam logic [7:0] ADDR_TARGET_SPACING = 8'h07;
+    localparam logic [7:0] ADDR_OTHER_DROPS = 8'h0A;
+    localparam logic [7:0] ADDR_ROUNDS = 8'h0B;
+
+    logic [127:0] tone_beat [0:511];
+    logic         counting_fits = 1'b0;
+    int           fits_seen = 0;
+    logic [191:0] first_words;
+    logic [63:0]  kept_requests [0:KEPT_REQUESTS-1];
+
+    // Request of a fit as the laser port must send it, from the NCO words of the same fit
+    function automatic logic [63:0] laser_request(input logic [191:0] words);
+        logic [23:0] origin;
+        logic [23:0] spacing;
+        origin = -words[23:0];
+        spacing = words[23:0] - words[47:24];
+        return {32'($signed(origin)) - DROP_TARGET_ORIGIN, 32'($signed(spacing)) - DROP_TARGET_SPACING};
+    endfunction
+
+    always @(posedge clk) begin
+        if (counting_fits && nco_valid === 1'b1) begin
+            if (fits_seen == 0) begin
+                first_words = nco_word;
+            end else if (nco_word !== first_words) begin
+                fail($sformatf("NCO event %0d: words %h, the first round gave %h", fits_seen + 1, nco_word,
+                               first_words));
+            end
+            if (fits_seen < KEPT_REQUESTS) begin
+                kept_requests[fits_seen] = laser_request(nco_word);
+            end
+            fits_seen++;
+        end
+    end
+
+    // Carrier c at TONE_ORIGIN_BINS + c * TONE_SPACING_BINS, the same on both polarizations
+    function automatic void make_tones();
+        real offset_bins;
+        real angle;
+        int  i_value;
+        int  q_value;
+        for (int c = 0; c < 8; c++) begin
+            offset_bins = TONE_ORIGIN_BINS + TONE_SPACING_BINS * real'(c);
+            for (int k = 0; k < 64; k++) begin
+                tone_beat[64 * c + k] = '0;
+                for (int s = 0; s < 4; s++) begin
+                    angle = 2.0 * 3.141592653589793 * offset_bins * real'(4 * k + s) / 1024.0;
+                    i_value = int'(TONE_AMPLITUDE * $cos(angle));
+                    q_value = int'(TONE_AMPLITUDE * $sin(angle));
+                    for (int p = 0; p < 2; p++) begin
+                        tone_beat[64 * c + k][32 * s + 16 * p +: 8] = 8'(i_value);
+                        tone_beat[64 * c + k][32 * s + 16 * p + 8 +: 8] = 8'(q_value);
+                    end
+                end
+            end
+        end
+    endfunction
+
+    task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+        send_beat({BEAT, 1'b1, 2'd1, 3'd0, 64'd0, value, 24'd0, address}, 1'b1);
+    endtask
+
+    task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+        int waited;
+        send_beat({BEAT, 1'b1, 2'd2, 3'd0, 64'd0, 32'd0, 24'd0, address}, 1'b1);
+        waited = 0;
+        while (!(ret_tvalid === 1'b1 && ret_tready === 1'b1)) begin
+            @(negedge clk);
+            waited++;
+            if (waited > HANDSHAKE_TIMEOUT) begin
+                fail($sformatf("no reply to the read of register %h", address));
+                finish_run();
+            end
+        end
+        value = ret_tdata;
+        @(negedge clk);
+    endtask
+
+    task automatic check_register(input logic [7:0] address, input logic [31:0] expected, input string name);
+        logic [31:0] value;
+        read_register(address, value);
+        if (value !== expected) begin
+            fail($sformatf("%s reads %h after %0d fits, expected %h", name, value, fits_seen, expected));
+        end else begin
+            $display("rebab_foe_tb: %s %h after %0d fits", name, value, fits_seen);
+        end
+    endtask
+
+    task automatic send_round();
+        for (int c = 0; c < 8; c++) begin
+            for (int k = 0; k < 64; k++) begin
+                send_beat({BEAT, k == 63, 2'd0, 3'(c), tone_beat[64 * c + k]}, k == 0);
+            end
+        end
+    endtask
+
+    task automatic run_laser_drops();
+        int     rounds;
+        int     sent;
+        int     drops;
+        int     points [$];
+        int     candidates [$];
+        longint begin_cycle;
+        if (!$value$plusargs("rounds=%d", rounds)) begin
+            rounds = DROP_ROUNDS;
+        end
+
+        // Quiet points around the first drop, bit 10 of the count and saturation, and the end
+        candidates = '{KEPT_REQUESTS, KEPT_REQUESTS + 1, KEPT_REQUESTS + 1023, KEPT_REQUESTS + 1024,
+                       KEPT_REQUESTS + 1025, KEPT_REQUESTS + SATURATED_DROPS - 1,
+                       KEPT_REQUESTS + SATURATED_DROPS, KEPT_REQUESTS + SATURATED_DROPS + 1};
+        foreach (candidates[i]) begin
+            if (candidates[i] < rounds) begin
+                points.push_back(candidates[i]);
+            end
+        end
+        points.push_back(rounds);
+        watchdog_cycles = longint'(rounds) * (ROUND_CYCLES + 64) + longint'(points.size()) * QUIET_POINT_CYCLES
+                        + QUIET_CYCLES;
+        $display("rebab_foe_tb: %0d rounds with las_ready low, %0d quiet points", rounds, points.size());
+
+        // Outputs count once the power-on reset has acted
+        counting_fits = 1'b1;
+        make_tones();
+        write_register(ADDR_WEIGHT_LO, 32'h0101_0101);
+        write_register(ADDR_WEIGHT_HI, 32'h0101_0101);
+        write_register(ADDR_TARGET_ORIGIN, DROP_TARGET_ORIGIN);
+        write_register(ADDR_TARGET_SPACING, DROP_TARGET_SPACING);
+
+        sent = 0;
+        foreach (points[i]) begin
+            while (sent < points[i]) begin
+                send_round();
+                sent++;
+            end
+
+            // Every round has made its request once its NCO words are out
+            begin_cycle = cycle;
+            while (fits_seen < sent) begin
+                @(negedge clk);
+                if (cycle - begin_cycle > 2 * ROUND_CYCLES) begin
+                    fail($sformatf("%0d NCO events after %0d rounds", fits_seen, sent));
+                    finish_run();
+                end
+            end
+            repeat (16) @(negedge clk);
+            if (fits_seen != sent) begin
+                fail($sformatf("%0d NCO events after %0d rounds", fits_seen, sent));
+            end
+            drops = sent - KEPT_REQUESTS;
+            if (drops < 0) begin
+                drops = 0;
+            end else if (drops > SATURATED_DROPS) begin
+                drops = SATURATED_DROPS;
+            end
+            check_register(ADDR_OTHER_DROPS, {16'd0, 16'(drops)}, "OTHER_DROPS");
+            check_register(ADDR_ROUNDS, 32'(sent), "ROUNDS");
+        end
+
+        // Released, the port sends the five kept requests and nothing else
+        if (las_valid !== 1'b1) begin
+            fail("no laser request is waiting at the end");
+        end
+        for (int i = 0; i < KEPT_REQUESTS; i++) begin
+            las_expected.push_back(kept_requests[i]);
+        end
+        laser_mode = LASER_READY_HIGH;
+        repeat (400) @(negedge clk);
+        if (las_seen != KEPT_REQUESTS || las_valid !== 1'b0) begin
+            fail($sformatf("%0d laser requests after the release (las_valid %b), expected %0d",
+                           las_seen, las_valid, KEPT_REQUESTS));
+        end
+        check_register(ADDR_OTHER_DROPS, {16'd0, 16'(drops)}, "OTHER_DROPS");
+        $display("rebab_foe_tb: %0d clk cycles, %0d NCO events, %0d laser requests in %0d words, %0d dropped",
+                 cycle, fits_seen, las_seen, laser_words, drops);
+        $display("rebab_foe_tb: NCO words of every round %h, kept request %h", first_words, kept_requests[0]);
+    endtask
+
     // Main sequence
     initial begin
         logic more;
@@ -884,8 +1085,13 @@ module rebab_foe_tb;
         $display("rebab_foe_tb: test %s, seed %0d, clk period %0.3f ns, cases in %s", test_name, seed,
                  period_ns, cases);
 
-        segment = 0;
-        load_segment(segment);
+        if (test_name == "laser_drops") begin
+            own_stimulus = 1'b1;
+            laser_mode = LASER_READY_LOW;
+        end else begin
+            segment = 0;
+            load_segment(segment);
+        end
 
         // Power-on reset of both domains
         repeat (10) @(negedge clk);
@@ -894,55 +1100,59 @@ module rebab_foe_tb;
         @(negedge clk);
         rst_n = 1'b1;
 
-        forever begin
-            run_segment(more);
-            if (!more) begin
-                break;
-            end
-            segment++;
-            load_segment(segment);
-        end
-
-        // Final counts
-        if (nco_seen != nco_count) begin
-            fail($sformatf("%0d NCO events in the last segment, the model has %0d", nco_seen, nco_count));
-        end
-        if (ret_seen != ret_count) begin
-            fail($sformatf("%0d replies in the last segment, the model has %0d", ret_seen, ret_count));
-        end
-
-        $display("rebab_foe_tb: %0d clk cycles, %0d NCO events, %0d laser requests in %0d words, largest NCO latency %0d cycles (T_LAST %0d)",
-                 cycle, events_total, las_seen, laser_words, latency_max, T_LAST);
-        if (rate_cycles > 0) begin
-            $display("rebab_foe_tb: stream took %0d beats in %0d offered cycles (%0d stretches) while a block was processed",
-                     rate_beats, rate_cycles, rate_stretches);
-        end
-        $display("rebab_foe_tb: the processor stopped %0d times", stops);
-        if (test_name == "stalls" && stops < 2) begin
-            fail("the gaps did not let the processor drain and stop twice");
-        end
-        if (test_name == "workload") begin
-            // Three beats in four cycles, give or take one beat at the ends of each stretch
-            if (rate_cycles < 1000 || 4 * rate_beats < 3 * rate_cycles - 4 * rate_stretches
-                || 4 * rate_beats > 3 * rate_cycles + 4 * rate_stretches) begin
-                fail($sformatf("the stream took %0d beats in %0d cycles, not three in four", rate_beats, rate_cycles));
-            end
-            if (interval_max > ROUND_CYCLES) begin
-                fail($sformatf("NCO events are up to %0d cycles apart in sustained traffic", interval_max));
-            end
-            // Commit-to-commit of carrier 0 over rounds 1 onwards, for comparison
-            for (int r = 1; 8 * r + 8 < committed; r++) begin
-                if (commit_cycle[8 * r + 8] - commit_cycle[8 * r] > commit_interval_max) begin
-                    commit_interval_max = commit_cycle[8 * r + 8] - commit_cycle[8 * r];
+        if (own_stimulus) begin
+            run_laser_drops();
+        end else begin
+            forever begin
+                run_segment(more);
+                if (!more) begin
+                    break;
                 end
+                segment++;
+                load_segment(segment);
             end
-            $display("rebab_foe_tb: NCO events %0d to %0d cycles apart, carrier 0 commits at most %0d apart",
-                     interval_min, interval_max, commit_interval_max);
-            if (intervals == 0) begin
-                fail("fewer than two NCO events, so round_cycles and nco_latency_cycles are not measured");
-            end else begin
-                $display("FIGURE round_cycles %0d", interval_max);
-                $display("FIGURE nco_latency_cycles %0d", latency_max);
+
+            // Final counts
+            if (nco_seen != nco_count) begin
+                fail($sformatf("%0d NCO events in the last segment, the model has %0d", nco_seen, nco_count));
+            end
+            if (ret_seen != ret_count) begin
+                fail($sformatf("%0d replies in the last segment, the model has %0d", ret_seen, ret_count));
+            end
+
+            $display("rebab_foe_tb: %0d clk cycles, %0d NCO events, %0d laser requests in %0d words, largest NCO latency %0d cycles (T_LAST %0d)",
+                     cycle, events_total, las_seen, laser_words, latency_max, T_LAST);
+            if (rate_cycles > 0) begin
+                $display("rebab_foe_tb: stream took %0d beats in %0d offered cycles (%0d stretches) while a block was processed",
+                         rate_beats, rate_cycles, rate_stretches);
+            end
+            $display("rebab_foe_tb: the processor stopped %0d times", stops);
+            if (test_name == "stalls" && stops < 2) begin
+                fail("the gaps did not let the processor drain and stop twice");
+            end
+            if (test_name == "workload") begin
+                // Three beats in four cycles, give or take one beat at the ends of each stretch
+                if (rate_cycles < 1000 || 4 * rate_beats < 3 * rate_cycles - 4 * rate_stretches
+                    || 4 * rate_beats > 3 * rate_cycles + 4 * rate_stretches) begin
+                    fail($sformatf("the stream took %0d beats in %0d cycles, not three in four", rate_beats, rate_cycles));
+                end
+                if (interval_max > ROUND_CYCLES) begin
+                    fail($sformatf("NCO events are up to %0d cycles apart in sustained traffic", interval_max));
+                end
+                // Commit-to-commit of carrier 0 over rounds 1 onwards, for comparison
+                for (int r = 1; 8 * r + 8 < committed; r++) begin
+                    if (commit_cycle[8 * r + 8] - commit_cycle[8 * r] > commit_interval_max) begin
+                        commit_interval_max = commit_cycle[8 * r + 8] - commit_cycle[8 * r];
+                    end
+                end
+                $display("rebab_foe_tb: NCO events %0d to %0d cycles apart, carrier 0 commits at most %0d apart",
+                         interval_min, interval_max, commit_interval_max);
+                if (intervals == 0) begin
+                    fail("fewer than two NCO events, so round_cycles and nco_latency_cycles are not measured");
+                end else begin
+                    $display("FIGURE round_cycles %0d", interval_max);
+                    $display("FIGURE nco_latency_cycles %0d", latency_max);
+                end
             end
         end
         finish_run();
@@ -950,8 +1160,8 @@ module rebab_foe_tb;
 
     // Watchdog
     initial begin
-        wait (cycle >= WATCHDOG_CYCLES);
-        fail($sformatf("watchdog: the run is still going after %0d cycles", WATCHDOG_CYCLES));
+        wait (cycle >= watchdog_cycles);
+        fail($sformatf("watchdog: the run is still going after %0d cycles", watchdog_cycles));
         finish_run();
     end
 
