@@ -36,13 +36,21 @@ if {![regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> dbu]
 }
 set core_x ""
 set core_y ""
-foreach {-> x y} [regexp -all -inline -line {^ROW \S+ \S+ (-?\d+) (-?\d+) } $def_text] {
+set core_x1 ""
+set row_ys {}
+foreach {-> x y count step} [regexp -all -inline -line {^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) } $def_text] {
   if {$core_x eq "" || $x < $core_x} { set core_x $x }
   if {$core_y eq "" || $y < $core_y} { set core_y $y }
+  if {$core_x1 eq "" || $x + $count * $step > $core_x1} { set core_x1 [expr {$x + $count * $step}] }
+  lappend row_ys $y
 }
-if {$core_x eq ""} {
+set row_ys [lsort -integer -unique $row_ys]
+if {[llength $row_ys] < 2} {
   error "views_check: no rows in $::env(DEF_FILE)"
 }
+set core_y1 [expr {[lindex $row_ys end] + [lindex $row_ys 1] - [lindex $row_ys 0]}]
+set core_width [expr {($core_x1 - $core_x) / double($dbu)}]
+set core_height [expr {($core_y1 - $core_y) / double($dbu)}]
 set core_x [expr {($core_x - $die_x) / double($dbu)}]
 set core_y [expr {($core_y - $die_y) / double($dbu)}]
 
@@ -130,8 +138,8 @@ if {[lsort [dict keys $lef_pins]] ne $def_names} { fail "LEF signal pins differ 
 # Pin-order file: each edge's pins in the file's order, and pins with a position where it says
 # Positions count from the core's south-west corner, in um or in percent of the edge.
 set core_length [dict create]
-dict set core_length south [expr {($die_x1 - $die_x) / double($dbu) - 2 * $core_x}]
-dict set core_length west [expr {($die_y1 - $die_y) / double($dbu) - 2 * $core_y}]
+dict set core_length south $core_width
+dict set core_length west $core_height
 set order [dict create south {} west {}]
 set placed {}
 set line_number 0
