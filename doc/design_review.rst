@@ -7,7 +7,8 @@ by working concrete cases through it and recomputing its budgets. Each case
 below was fixed in the plan (rows R1 to R13). A second pass over the detailed
 rules for resets, packets, the period and the fit then found five more cases
 (rows S1 to S5), which changed the plan and the interface specification
-as shown.
+as shown. Sign-off's mutant check later showed three gaps in the testbench
+(rows V1 to V3).
 
 The last column names the test or run meant to cover each case. Runs are named
 as the testbench names them (``test=NAME``), ``tests/model`` holds the
@@ -197,6 +198,34 @@ as the runs are made. The results are summarized at the end.
      - The fit does not wait. A request that finds the FIFO full is dropped
        whole and counted in LASER_DROPS, and the NCO words still update.
      - ``test=backpressure``
+   * - V1
+     - low
+     - No bench run drops more than a few laser requests, so bit 10 and up of
+       LASER_DROPS are never checked (sign-off's mutant 109 survived).
+     - A run holds ``las_ready`` low for 1,030 rounds and reads LASER_DROPS at
+       0x3FF, 0x400 and 0x401. At 4.2 million cycles it runs beside the bench,
+       for coverage and mutants only. Saturation at 0xFFFF was run once by
+       hand (65,545 rounds, 1,393 s).
+     - ``test=laser_drops`` (``[[extra_bench]]``), sign-off's ``mutants``
+   * - V2
+     - low
+     - The peak's ``est_zero`` store with its condition stuck on (mutant 97)
+       changes no output in any run.
+     - No run can show it. ``est_zero`` is read within 111 cycles of a
+       round's last pair and rewritten no sooner than 255 cycles after it.
+       The peak, fit and registers with and without the mutant give equal
+       outputs in every cycle (k-induction), under that quiet time, and the
+       round is proved to end within 111 cycles. The 255 quiet cycles are
+       argued from the FFT's X and Y passes, not proved.
+     - ``make formal`` (``tests/formal``)
+   * - V3
+     - low
+     - The fit's clock-gate enable stuck on and the 64x64 delay memory's
+       write clock inverted (mutants 22 and 24) change no port in a
+       simulation without delays.
+     - Checks bound into the cells caught both, but sign-off refuses a bench
+       that reaches inside the design, so they stay listed as survivors.
+     - listed in ``signoff/pending``
 
 The first review also recomputed, and found consistent, the macro area and core
 size, the south pin count, the bank slot parity and the pairing of bins *k* and
@@ -208,9 +237,9 @@ Results
 
 Every covering test and run named above passes at the RTL freeze (commit 2370a67). The eleven
 testbench runs pass in Verilator within sign-off's bench, coverage and mutant checks, and on the
-synthesized and final netlists from random and all-ones starts (gate simulation of run full7).
+synthesized and final netlists from random and all-ones starts (gate simulation of run full8).
 The model's tests in ``tests/model`` and the laser bridge's unit bench pass in CI. For the layout
-rows, the whole sign-off of run ``full7`` gives the figures:
+rows, the whole sign-off of run ``full8``, the closing run of release 1.0, gives the figures:
 
 ======  ==========================================================================
 Row     Result
@@ -220,10 +249,11 @@ R2      nco_latency_cycles 111 against 1,024, measured after every round
 R3      worst tone-sweep error 0.0186 bin against the limit of 0.02 bin
 R11     every bank pin routed, 0 router violations, free rows checked by the
         floorplan check
-R12     grid and drop checks pass on both nets, drop 1.97% VDD and 2.08% VSS
-R13     port skew 5.8 ps of 47.1 ps, hold met at FF in both modes (+9.1 ps),
+R12     grid and drop checks pass on both nets, drop 2.02% VDD and 2.32% VSS,
+        no M8 or M9 spacing marker over the whole die (``make grid-deck``)
+R13     port skew 7.1 ps of 47.1 ps, hold met at FF in both modes (+8.4 ps),
         scan shift simulated through all eight chains
-Size    39,740 synthesized and 45,549 placed cells with the FFT at 256 points,
+Size    39,740 synthesized and 45,399 placed cells with the FFT at 256 points,
         against the estimate of about 52,000 placed. The specification's
         limit of 104,000 cells is a ceiling on the planned size, twice that
         estimate.

@@ -5,17 +5,19 @@ Integration notes
 rebab_foe is a hard macro for the chip's coherent line DSP. It sits between the
 equalizer, which feeds it the monitor stream and takes its NCO words, and the
 laser controller on the fabric clock. The block is one flat level on ASAP7.
-The die is 226.26 by 91.80 um, a 224.10 by 89.64 um core with 1.08 um around
-it for pins and end caps. The outline was sized from the first full synthesis
-and is frozen with the RTL (design plan, section Floorplan). What the ports do
-is specified in the interface specification.
+The die is 226.26 by 91.80 um. The core is 224.10 by 89.37 um and stands
+1.08 um in from the west, east and south edges and 1.35 um from the north edge.
+The margins hold the pins, the end caps and two M8 supply straps. The outline
+was sized from the first full synthesis and is frozen with the RTL (design
+plan, section Floorplan). What the ports do is specified in the interface
+specification.
 
 All pins are on two edges. The south edge faces the equalizer and carries the
 monitor stream, the NCO words and the return stream. The west edge faces the
 laser controller and the clock and reset sources, and carries the laser port,
 both clocks, both resets and scan. The north and east edges have no pins. The
-figures below are from run full7, the last whole run, and each table names
-its run so that it can be brought up to date after the next closing run.
+figures below are from run full8, the closing run, which passed sign-off, and
+each table names its run.
 
 Views
 =====
@@ -35,39 +37,39 @@ them and never reruns a layout stage.
    * - GDS
      - ``rebab_foe.gds``
      - The layout flow's GDS merge, with the macros, copied
-     - full7
+     - full8
    * - LEF
      - ``rebab_foe.lef``
      - ``write_abstract_lef -bloat_occupied_layers``: outline, pins on their
        layers, VDD and VSS on M9, obstructions
-     - full7
+     - full8
    * - Netlist
      - ``rebab_foe.v``
      - The layout's final Verilog netlist, scan chains stitched, copied
-     - full7
+     - full8
    * - SPEF
      - ``rebab_foe.spef``
      - OpenROAD's ``extract_parasitics`` with the platform's rules, the via
        layers given the platform's resistances
-     - full7
+     - full8
    * - Liberty, SS
      - ``rebab_foe_slow.lib``
      - ``write_timing_model`` at SS in mode ``func``, clock insertion delay
        inside the arcs
-     - full7
+     - full8
    * - Liberty, FF
      - ``rebab_foe_fast.lib``
      - The same at FF
-     - full7
+     - full8
    * - SDC, ``func``
      - ``rebab_foe_func.sdc``
      - The block's constraints in mode ``func``, written back with the
        register that the port budgets count from resolved (``write_sdc``)
-     - full7
+     - full8
    * - SDC, ``shift``
      - ``rebab_foe_shift.sdc``
      - The same in mode ``shift`` (scan shift at 100 MHz)
-     - full7
+     - full8
    * - Pin-order file
      - ``flow/rebab_foe.pins``
      - Written by hand. The pin script places the pins from it
@@ -76,7 +78,7 @@ them and never reruns a layout stage.
      - ``flow/slices.tcl``
      - Places the FFT and accumulator registers in bit columns and writes
        their sites to ``rebab_foe.slices.txt`` beside the routed DEF
-     - full7
+     - full8
 
 ``flow/views.tcl`` holds every step. Each timing model is written in a session
 of its own with only its corner's Liberty loaded, because with both corners
@@ -108,7 +110,7 @@ or report, or a line that either check does not understand, fails the target.
 
    * - Compared
      - Rule
-     - full7
+     - full8
    * - LEF pins and DEF pins
      - Same 419 signal pins, each with the DEF's layer and rectangle, VDD and
        VSS present
@@ -116,42 +118,56 @@ or report, or a line that either check does not understand, fails the target.
    * - LEF pins and the pin-order file
      - Each pin on its edge, the pins of each edge in the file's order, a
        pin with a position within 0.1 um of it
-     - 364 south, 55 west in order, ``clk`` at 50%
+     - 364 south and 55 west in order, ``clk`` at 44.70 um, 50% of the core
    * - Liberty ports
      - Both models read back with the DEF's 419 ports, every clock-to-output
        arc faster at FF than at SS
-     - 1,076 arcs, 235 to 481 ps at SS, 136 to 256 ps at FF
+     - 1,076 arcs, 251 to 501 ps at SS, 143 to 268 ps at FF
    * - Each mode's SDC and the constraints sign-off read in that mode, at SS
        and FF
      - Every constraint equal, times to 1 fs, and the register that the
        budgets count from within 2 ps of sign-off's mean clock arrival
-     - 1,272 of 1,272 equal, register 0.02 ps (SS) and 1.66 ps (FF) off
+     - 1,272 of 1,272 equal, register 0.01 ps (SS) and 0.63 ps (FF) off
    * - The routed layout timed with the views' SPEF and the ``func``
        constraints, and sign-off's slack at each port
      - Within 0.5 ps at every port check that sign-off's endpoint table shows
-     - 826 of 828 checks a corner shown by sign-off, 0.001 ps at most
+     - 825 of 828 checks shown by sign-off at SS and 826 at FF, 0.001 ps
+       at most
    * - Each timing model, timed alone with the same constraints, and the
        layout at each port
      - At most 5 ps more slack and 20 ps less, setup and hold, SS and FF
-     - 826 of 828 within 2 ps, ``las_ready`` below
+     - 827 of 828 within 2 ps at SS and 828 at FF, ``las_ready`` below
+
+The first ``make views`` on full8 failed the pin-order row, because the check
+took the core as centred in the die and put 50% of the west edge at 44.82 um.
+The check now reads the core's extent from the DEF's rows, and ``make views``
+at commit fb1bc31 rebuilt the views from full8's layout and passed every row.
 
 The model has no register of its own for the budgets to count from, so its
 slacks count from the clock edge at the pin. The layout's slacks are brought to
 the same edge by the early or late clock arrival of the register that its
 budgets count from, which the check confirms is sign-off's. A difference in
 slack is then a difference in arrival at an output or in required time at an
-input. Sign-off's endpoint
-table gives each endpoint's worst path only, so an input whose worst path ends
-where another start is worse is not shown there (``mon_tlast`` setup and
-``las_ready`` hold). The layout alone times those two. The ports without a
+input. Sign-off's endpoint table gives each endpoint's worst path only, so an
+input whose worst path ends where another start is worse is not shown there. In
+full8 these are ``mon_tlast`` setup and ``las_ready`` hold at both corners, and
+``ret_tready`` setup at SS. The layout alone times them. The ports without a
 port delay in ``func``, the clocks, ``rst_n``, ``fab_rst_n`` and ``scan_en``,
 are not compared.
 
 One port differs by more than 2 ps. The model of ``las_ready`` lumps the
-port's long net inside the block into one pin capacitance. It gives setup
-14.1 ps less slack than the layout at SS (9.8 ps at FF) and hold 2.5 ps more
-at both corners, against 1,433 ps of setup slack and 125 ps of hold slack at
-SS.
+port's long net inside the block into one pin capacitance. In full8 it gives
+setup 9.1 ps less slack than the layout at SS (1.4 ps less at FF), against
+1,451 ps of setup slack in the layout at SS, which only costs the chip margin.
+
+Its hold is optimistic. The model gives ``las_ready`` 1.1 ps more hold slack
+than the layout at SS and 1.0 ps more at FF, against 88 ps of hold slack in the
+layout at SS. In full7 the same port was 2.5 ps optimistic at both corners, and
+the check's limit of 5 ps on optimism was chosen after that figure had been
+seen. The limit therefore rests on this one port and was not derived from a
+margin. A chip that needs the last picoseconds of hold at ``las_ready`` should
+take 1.1 ps off the model's slack there, or time the port with the netlist and
+the SPEF.
 
 The check was seen to fail on a copy of the full7 views with two south pins
 swapped in the LEF and one clock-to-output arc of the SS model made 5%
@@ -184,10 +200,12 @@ Pins
 ``flow/rebab_foe.pins`` is the pin-order file. It lists every pin by edge, in
 order from west to east on the south edge and from south to north on the west
 edge. Pins are spread evenly between fixed points, and only ``clk`` has a fixed
-position, at 50% of the west edge. South pins are on M5, 0.024 by 0.2 um at the
-die edge, 0.624 um apart. West pins are on M6, raised above the capture
-memory's M1 to M4 obstruction beside them, except the four northmost on M4.
-Positions are in um from the south-west corner of the core (run full7).
+position, at 50% of the core's height. South pins are on M5, 0.024 by 0.2 um at
+the die edge, 0.576 or 0.624 um apart on the track grid. West pins are on M6,
+raised above the capture memory's M1 to M4 obstruction beside them, except the
+three northmost on M4. Because the west pins are spread over the core's
+height, they moved when the core gave up its top row. Positions are in um from
+the south-west corner of the core (run full8).
 
 South edge, west to east, 364 pins:
 
@@ -231,21 +249,21 @@ West edge, south to north, 55 pins:
      - Position (um)
    * - ``scan_en``, then ``scan_in[c]`` and ``scan_out[c]`` for chains 0 to 6
      - 15
-     - 2.65 to 39.51
+     - 2.65 to 39.45
    * - ``rst_n``, ``clk``, ``fab_clk``, ``fab_rst_n``
      - 4
-     - 42.20, 44.82, 45.98, 47.13
+     - 42.01, 44.70, 45.85, 47.00
    * - ``scan_in[7]``, ``scan_out[7]``, ``las_ready``, ``las_valid``
      - 4
-     - 48.28 to 51.74
+     - 48.15 to 51.54
    * - ``las_data[0]`` to ``las_data[31]``
      - 32
-     - 52.89 to 88.50 (bits 28 to 31 on M4)
+     - 52.70 to 88.21 (bits 29 to 31 on M4)
 
 ``flow/slices.tcl`` is the slice script. It places the FFT's delay-line,
 butterfly and twiddle registers in 32 columns (I0 to I15, then Q0 to Q15) and
 the accumulator's registers in columns b0 to b31, LSB to MSB from west to east,
-in the order of the pins they serve. Its sites, 2,752 registers in full7, are
+in the order of the pins they serve. Its sites, 2,752 registers in full8, are
 written beside the routed DEF as ``rebab_foe.slices.txt``, and the floorplan
 check found every register on its site.
 
@@ -253,34 +271,44 @@ Layers
 ======
 
 The block owns every layer over its outline. Signals are routed on M2 to M7
-(M1 inside the cells), and the supply grid uses M1 and M2 rails and straps on
-M8 and M9. The LEF obstructs M1 to M9 over the whole outline. The chip must
-route its signals around the block and draw nothing over it, except VDD and
-VSS on M9 exactly over the block's M9 straps of the same net, which is how its
-grid joins them.
+(M1 inside the cells). The supply grid uses M1 and M2 rails on the rows,
+vertical straps on M9, and two horizontal straps on M8 in the margins outside
+the rows. A VSS strap runs below the bottom rail, 0.18 to 0.33 um above the
+die's south edge, and a VDD strap above the top rail, 0.45 to 0.60 um below
+the north edge. Each is 0.15 um wide and joins the M9 straps of its net
+through plugs to the end rail's via stacks. There is no M8 among the rows.
+
+The LEF obstructs M1 to M9 over the whole outline. The chip must route its
+signals around the block and draw nothing over it, except VDD and VSS on M9
+exactly over the block's M9 straps of the same net, which is how its grid
+joins them. The deck asks for 1 um between a long M8 edge and any M8 shape
+facing it, so chip M8 that runs along the block must keep 0.82 um clear of
+the south edge and 0.55 um clear of the north edge.
 
 Power
 =====
 
-The supply pins are ``VDD`` and ``VSS``, the block's M9 straps. They run the
-full height of the block at most 15 um apart with the nets alternating, 1.6 um
-wide over the logic and 0.9 um wide over the macro columns, with short pieces
-in the channel between the banks (100 VDD and 101 VSS pin shapes in full7). The
-chip must feed every one of them. Horizontal M8 straps inside the block join
-the M9 straps of each net.
+The supply pins are ``VDD`` and ``VSS``, the block's M9 straps (22 VDD and 23
+VSS pin shapes in full8). They run the height of the core at most 15 um apart,
+1.6 um wide over the logic and 0.9 um wide over the macro columns, and the
+nets alternate. The one exception is a shorter VSS strap beside the capture
+memory, from 26.96 to 86.98 um above the die's south edge. A VDD and VSS pair
+4 um apart covers the channel between the two bank columns. The chip must feed
+every one of them. The M8 straps in the margins join the M9 straps of each net
+along the bottom and top of the block, but they carry no pins.
 
 The specification allows a static drop of 3% per rail (21 mV at 0.7 V, the
 typical corner) from the chip's supply to the cells, so the block and the chip
 grid share it. Sign-off's ir check measures the block's own drop with ideal
-supplies at its M9 pins, at the workload's power (67.3 mW) and the
+supplies at its M9 pins, at the workload's power (67.1 mW) and the
 specification's SRAM powers (5 mW for the 256x128, 3 mW per 256x64, 2 mW per
 two-port). What is left is the chip grid's share up to the block's pins:
 
 ======  =====================  ================================
-Rail    Block's drop (full7)   Left to the chip grid at M9 pins
+Rail    Block's drop (full8)   Left to the chip grid at M9 pins
 ======  =====================  ================================
-VDD     1.97%, 13.8 mV         1.03%, 7.2 mV
-VSS     2.08%, 14.6 mV         0.92%, 6.4 mV
+VDD     2.02%, 14.1 mV         0.98%, 6.9 mV
+VSS     2.32%, 16.3 mV         0.68%, 4.7 mV
 ======  =====================  ================================
 
 Clocks and budgets
@@ -293,22 +321,30 @@ Clocks and budgets
    * - Clock
      - Period
      - Uncertainty
-     - Insertion delay to the registers, mean (full7)
+     - Mean clock arrival at the port registers, sign-off (full8)
    * - ``clk``
      - 941 ps (``func``), 10 ns (``shift``)
      - 28 ps setup, 8 ps hold
-     - 232.2 ps at SS, 137.2 ps at FF, 171.9 ps at TT
+     - 243.7 ps at SS, 143.9 ps at FF, 180.2 ps at TT
    * - ``fab_clk``
      - 4 ns (``func``), 10 ns (``shift``)
      - 120 ps setup, 8 ps hold
-     - 117.6 ps at SS, 72.7 ps at FF, 89.3 ps at TT
+     - 119.4 ps at SS, 74.2 ps at FF, 90.8 ps at TT
 
 ``fab_clk`` is asynchronous to ``clk`` and clocks the laser port, the fabric
 side of the laser bridge and scan chain 7. ``clk`` clocks every other port.
 
-The block was timed with these delays outside it, counted from the mean clock
-arrival at its registers in the table above. The chip's paths to and from the
-pins must fit in them at SS, and meet hold at FF with minimum delays of 0.
+Our own clock report of the same layout uses its own extraction and nominal
+delays. It reads about 6 ps later than sign-off at SS and within 1 ps of it at
+FF. At SS it puts the ``clk`` port registers at 247.9 to 254.5 ps, all 7,671
+``clk`` registers at 240.5 to 264.4 ps (mean 249.4 ps) and the SRAM clock pins
+at 272.6 ps on average. At FF the ``clk`` registers are at 136.4 to 151.0 ps
+(mean 142.2 ps).
+
+The block was timed with these delays outside it, counted from sign-off's
+mean clock arrival at its port registers in the table above. The chip's paths
+to and from the pins must fit in them at SS, and meet hold at FF with minimum
+delays of 0.
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +373,8 @@ All ports were timed with a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load.
 Since the budgets count from the block's clock arrival, the chip must balance
 its ``clk`` tree to the equalizer's registers against the block's insertion
 delay. Sign-off holds the port registers of each interface within its
-port-skew window of that mean (47 ps for ``clk``), and full7 has them within
-5.8 ps.
+port-skew window of that mean (47 ps for ``clk``), and full8 has them within
+7.1 ps.
 
 Resets
 ======
@@ -373,7 +409,7 @@ placement in bands from south to north, with ``scan_in[c]`` and
 ``scan_out[c]`` on the west edge beside their band:
 
 =======  ===========  =============  ================================
-Chain    Clock        Flops, full7   Ports
+Chain    Clock        Flops, full8   Ports
 =======  ===========  =============  ================================
 0        ``clk``      1,095          ``scan_in[0]``, ``scan_out[0]``
 1 to 6   ``clk``      1,096 each     ``scan_in[c]``, ``scan_out[c]``

@@ -9,7 +9,7 @@ blocks of one carrier at a time. For each round of eight blocks it writes
 eight 24-bit NCO frequency words and sends a laser-tuning request to the laser
 controller. It is one flat hard macro on ASAP7, top module ``rebab_foe``,
 signed off as one level at 1.0625 GHz (941 ps). With the FFT at its full
-length of 256 points, run full7 has 39,740 cells from synthesis, 45,549 placed
+length of 256 points, run full8 has 39,740 cells from synthesis, 45,399 placed
 cells and seven SRAM macros. What the ports and registers show is specified in
 the interface specification.
 
@@ -54,7 +54,7 @@ Units and pipeline
      - Job
      - Memories
      - Cells, plan
-     - Cells, full7
+     - Cells, full8
    * - Capture
      - Monitor-stream slave. Sorts packets, writes symbol blocks into a ring
        of four block slots, passes configuration beats on and sequences the
@@ -104,12 +104,12 @@ Units and pipeline
 
 The plan column was our estimate before any synthesis, about 46,000 cells,
 which scan, repair and the clock tree were expected to take to the
-requirements' estimate of 52,000 placed cells. The full7 column counts the
-standard cells of each unit in the synthesized netlist of run full7, memories
+requirements' estimate of 52,000 placed cells. The full8 column counts the
+standard cells of each unit in the synthesized netlist of run full8, memories
 left out.
 With the reset synchronizers (6 cells) and the top level (14) the netlist has
-39,740 cells, and scan, timing repair and the clock tree take it to 45,549
-placed cells in full7. The FFT came out smaller than planned (16,880 against
+39,740 cells, and scan, timing repair and the clock tree take it to 45,399
+placed cells in full8. The FFT came out smaller than planned (16,880 against
 22,000) because its short delays keep only the bits that reach a result and the
 twiddle table holds only the coefficients a stage can address.
 
@@ -552,8 +552,8 @@ cells, 6,126 um\ :sup:`2` after the scan swap, so the core needs
 and the die 226.26 by 91.80 um. This outline is frozen with the RTL
 (``runs/rtl_freeze.rst``). The core later gave up its top row for the VDD strap on
 M8 (see Power grid), so the built core is 224.10 by 89.37 um (331 rows,
-20,028 um\ :sup:`2`) inside the same die. Routed, run full7 has 6,701 um\ :sup:`2` in its 45,549
-placed cells, and sign-off reads 57.3% utilization.
+20,028 um\ :sup:`2`) inside the same die. Routed, run full8 has 6,703 um\ :sup:`2` in its 45,399
+placed cells, and sign-off reads 57.5% utilization.
 
 Regions
 -------
@@ -616,8 +616,8 @@ um\ :sup:`2` taken from the plan column of the unit table. The built core is
 
 The capture buffer is 84 um tall. In a 97.2 um core it would stand flush with
 the north edge, 18 um from the west edge, and leave a 13.2 um strip below it
-for the monitor input registers. The built core is 89.64 um tall, which would
-leave 5.6 um, too thin for those registers. The macro script therefore decides
+for the monitor input registers. The built core is 89.37 um tall, which would
+leave 5.4 um, too thin for those registers. The macro script therefore decides
 by the core height, and here places the capture buffer in the south-west
 corner, flush with the west edge, in MY so that its pins face east. The input
 registers sit east of it, and the west-edge pins beside it are raised to M6,
