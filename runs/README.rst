@@ -31,6 +31,8 @@ full4    whole sign-off, PASS      +28.4     0       +8.5      0 (13)     0, 0  
 full5    whole sign-off, PASS      +28.4     0       +8.5      --         0, 0            11,403 (57.2%)   sign-off
 full6    whole sign-off, PASS      +28.3     0       +9.2      0 (15)     0, 0            11,419 (57.2%)   sign-off
 full7    whole sign-off, PASS      +40.6     0       +9.1      0 (8)      0, 0            11,430 (57.3%)   sign-off
+m8f      drc, ir and slack checks  +23.2     0       +8.4      0 (11)     0, 0            11,432 (57.5%)   sign-off
+full8    whole sign-off, PASS      +23.2     0       +8.4      0 (11)     0, 0            11,432 (57.5%)   sign-off
 =======  ========================  ========  ======  ========  =========  ==============  ===============  ===========
 
 What each run decided:
@@ -51,11 +53,16 @@ What each run decided:
   as full4, and a first try that failed because the bench reached inside the design.
 - full6: M8 straps in the grid, and SIGNOFF PASS with the project's own checks on the same layout.
 - full7: the M9 straps at the positions the grid script computes, SIGNOFF PASS again.
+- m8f: M8 straps in the margins outside the rows and a core one row shorter, judged by sign-off's
+  drc (five draws of windows) and ir checks before the whole flow (``pdn_m8.rst``).
+- full8: the closing run and release 1.0, ``make signoff`` in a fresh clone with an empty build
+  folder, SIGNOFF PASS, the release bars, the hand-off views and four more deck draws.
 - rtl_freeze: the RTL freeze and the outline.
-- pdn_m8: M8 straps, first left out, then built between the rails (full6).
+- pdn_m8: M8 straps, first left out, then built between the rails (full6), then in the margins
+  outside the rows (m8f, full8).
 
 The runs up to full4 were made in an earlier history of the repository, whose commits they name.
-Runs full5 to full7 were built by ``make signoff`` in this one and name its commits; full5
+Runs full5 to full8 were built by ``make signoff`` in this one and name its commits; full5
 reproduced full4's figures exactly, and its global-route log was not kept.
 
 ``runs/signoff.csv`` holds the figures of the whole sign-off full7, written by

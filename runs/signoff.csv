@@ -1,16 +1,16 @@
 name,figure,value
 rebab_foe,bench_nco_latency_cycles,111
 rebab_foe,bench_round_cycles,4096
-rebab_foe,cell_area_um2,6701.36
-rebab_foe,core_area_um2,20088.3
+rebab_foe,cell_area_um2,6703.39
+rebab_foe,core_area_um2,20027.8
 rebab_foe,die_area_um2,20770.7
 rebab_foe,excepted_endpoints,304
 rebab_foe,exceptions,8
-rebab_foe,hold_slack_ns,0.009142
+rebab_foe,hold_slack_ns,0.008406
 rebab_foe,max_delays_ns,0.941
 rebab_foe,period_ns,0.941
-rebab_foe,power_mw,67.2595
-rebab_foe,setup_slack_ns,0.040562
+rebab_foe,power_mw,67.1312
+rebab_foe,setup_slack_ns,0.023188
 rebab_foe,synth_cells,39740
 rebab_foe,timed_endpoints,32616
-rebab_foe,wire_length_um,258818
+rebab_foe,wire_length_um,258551
