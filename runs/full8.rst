@@ -100,15 +100,15 @@ Deck draws
 Sign-off's deck runs on a draw of 46 of the die's 230 windows. Four more draws ran on this
 layout, each ``--only drc --seed N -j 2`` with its own folder, side by side:
 
-======  ===========  ==============  ===========================
-Draw    Windows      Judged markers  Stock markers (not judged)
-======  ===========  ==============  ===========================
-default 46           0               27,868
-seed 1  46           0               29,835
-seed 2  46           0               26,826
-seed 3  46           0               26,066
-seed 4  46           0               26,251
-======  ===========  ==============  ===========================
+=======  ===========  ==============  ===========================
+Draw     Windows      Judged markers  Stock markers (not judged)
+=======  ===========  ==============  ===========================
+default  46           0               27,868
+seed 1   46           0               29,835
+seed 2   46           0               26,826
+seed 3   46           0               26,066
+seed 4   46           0               26,251
+=======  ===========  ==============  ===========================
 
 The five draws cover about 130 of the 230 windows, counted by the window grid cell in which the
 centre of each window's short M3 shapes falls, since the reports do not name the windows. No
