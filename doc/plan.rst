@@ -728,6 +728,61 @@ macros are clocked with their registers. ``fab_clk`` drives only the
 laser bridge's fabric side in the west column and gets a small separate
 tree.
 
+Spare cells
+-----------
+
+From release 1.1 the base layers carry spare gates, so that a logic fix found
+after masks costs metal only. The spares come in clusters of 20 cells, all LVT,
+from the cells the design already uses:
+
+=====================  =====================  =====
+Function               Cell                   Count
+=====================  =====================  =====
+Scan flip-flop         SDFHx1_ASAP7_75t_L     2
+XOR                    XOR2x2_ASAP7_75t_L     1
+AOI and OAI            AOI21x1, OAI21x1       1 + 1
+NAND2 and NOR2         NAND2x1, NOR2x1        2 + 2
+AND2 and OR2           AND2x2, OR2x2          2 + 2
+Buffer                 BUFx2_ASAP7_75t_L      3
+Inverter               INVx1_ASAP7_75t_L      3
+Tie low                TIELOx1_ASAP7_75t_L    1
+=====================  =====================  =====
+
+A cluster takes about 8.2 um\ :sup:`2`, three rows of at most 2.9 um. The
+spare script (``flow/spares.tcl``) puts the clusters on a grid of 8 columns by
+3 rows over the core, 28.0 by 29.5 um apart, and moves each grid point to the
+nearest spot within 12 um whose footprint, with 1 um on either side for the
+detailed placer, stays clear of the macros, their halos and pin strips (5.4 um
+in all) and the bands of fixed slice registers. Five grid points find no such
+spot and are dropped: three inside the bank columns, and two in the 4.4 um
+gap between the capture buffer's pin strip and the delay macros, which is
+narrower than a cluster. The grid gives 19 clusters, and five more sit at the
+centres of the units where a late fix is most likely: the fit, the peak, the
+registers, the laser bridge and the capture sequencer. That gives 24 clusters
+and 480 cells, about 1% of the placed cells. The clusters are placed after
+global placement and scan stitching, left to the detailed placer once, and
+fixed where it put them.
+
+Each spare input is tied to its cluster's tie-low cell on the net
+``spare_NN_low``, and each output is left open. All instances share the name
+pattern ``spare_NN_FUNCTION_N`` (for example ``spare_07_buf_1``). The gates and
+tie cells carry a dont-touch mark, so repair never resizes, buffers or removes
+them. The flip-flops are left without it, because the tree builder refuses a
+dont-touch flop, but they are fixed in place and clocked by the tie net, so the
+tree and repair never see them. Scan stitching runs before the spares exist,
+and filler cells only fill around them. ``scripts/spare_cells.py`` checks the
+routed DEF (mix, ties, open outputs, fixed status, keep-outs) and writes the
+list for integration.
+
+A metal-only change takes a spare into service by clearing its dont-touch
+mark, taking its inputs off the tie net and wiring it in. A spare flip-flop
+gets its clock from the nearest leaf net of the register tree (a new clock
+sink, which the change's sign-off must allow), keeps SE on the tie net and
+SI on the tie net or on the cut of a chain hop, and gets a reset through a
+spare AND2 in front of D, since no scan flop has an asynchronous reset. A flop
+added to a chain must also be added to the scan chain file that the scan shift
+check reads.
+
 Sign-off plan
 =============
 

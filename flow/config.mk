@@ -59,7 +59,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/slices.tcl
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place_post.tcl
 export SLICE_BOTTOM_MARGIN = 12
 
 # Clock tree, repair, routing and the final stages
