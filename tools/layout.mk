@@ -73,10 +73,11 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb $
 $(LAYOUT_RESULTS)/3_2_place_iop.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(call stamped,flow/slices.tcl)
 	$(LAYOUT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(call stamped,flow/scan_stitch.tcl)
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(call stamped,flow/scan_stitch.tcl) \
+		$(call stamped,flow/spares.tcl) $(call stamped,flow/global_place_post.tcl)
 	$(LAYOUT_ORFS) do-3_3_place_gp
 
-$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb $(call stamped,flow/detail_place_post.tcl)
 	$(LAYOUT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, then repair against the constraints read again behind the tree
