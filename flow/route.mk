@@ -13,7 +13,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts_repair.tcl
 export LAYOUT_SDC_FILE = $(PROJECT_DIR)/constraints/rebab_foe.sdc
-export HOLD_SLACK_MARGIN = 10
+
+# Margins
+# Repair aims 45 ps past setup, which swaps the FFT twiddle multipliers' carry chains to faster
+# flavours, and 18 ps past hold, since hold at FF lost 4 to 6 ps between global and detailed
+# routing on the scan hops from ungated to gated leaves and the memory inputs.
+export SETUP_SLACK_MARGIN = 45
+export HOLD_SLACK_MARGIN = 18
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route_prepare.tcl
