@@ -504,7 +504,15 @@ def check_chains(ctx, errors):
             return None
         return root(pin_net.get((driver[0], through)), depth + 1)
 
-    flops = [n for n, c in design["components"].items() if c["master"].startswith("SDF")]
+    # An idle spare flop is clocked by its cluster's tie net and belongs to no chain
+    flops = []
+    for name, component in design["components"].items():
+        if not component["master"].startswith("SDF"):
+            continue
+        spare = re.fullmatch(r"spare_(\d+)_dff_\d+", name)
+        if spare and pin_net.get((name, "CLK")) == "spare_%s_low" % spare.group(1):
+            continue
+        flops.append(name)
     domain = {n: root(pin_net.get((n, "CLK"))) for n in flops}
     for name, clock in domain.items():
         if clock not in inputs:

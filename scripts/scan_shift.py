@@ -46,19 +46,26 @@ def read_chains(path):
 
 # Instances of a flat netlist written by write_verilog: master, name, then the pin list
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+ |\w+)\s*\((.*?)\);", re.M | re.S)
+SPARE_FLOP = re.compile(r"spare_(\d+)_dff_\d+")
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)?\s*\)")
 
 
 def read_flops(netlist_text):
     flops = {}
+    spares = []
     for match in INSTANCE.finditer(netlist_text):
         master = match.group(1)
         if not master.startswith("SDF"):
             continue
         name = match.group(2).strip().lstrip("\\")
         pins = {pin: (net or "").strip() for pin, net in PIN.findall(match.group(3))}
+        # An idle spare flop is clocked by its cluster's tie net and belongs to no chain
+        spare = SPARE_FLOP.fullmatch(name)
+        if spare and pins.get("CLK") == f"spare_{spare.group(1)}_low":
+            spares.append(name)
+            continue
         flops[name] = {"master": master, "pins": pins, "span": match.span(3)}
-    return flops
+    return flops, spares
 
 
 def escaped(name):
@@ -198,7 +205,9 @@ def main():
             fail(f"{path} is missing")
     chains = read_chains(args.chains)
     text = Path(args.netlist).read_text()
-    flops = read_flops(text)
+    flops, spares = read_flops(text)
+    if spares:
+        print(f"scan_shift: {len(spares)} idle spare flops left out")
     if not flops:
         fail(f"{args.netlist} has no scan flops")
 
