@@ -10,9 +10,10 @@ PLACED_DEF := build/layout/$(DESIGN).placed.def
 include tools/tools.mk
 -include tools/layout.mk
 -include tools/checks.mk
+-include tools/eco.mk
 
 .PHONY: all test ci synth place equiv early early-synth signoff views function model laser-bridge \
-	floorplan-check grid-deck formal
+	floorplan-check grid-deck formal spare-cells
 
 all: synth
 
@@ -48,6 +49,11 @@ early-synth: $(SYNTH_NETLIST)
 grid-deck: $(PLACED_DEF)
 	python3 scripts/grid_deck.py $(LAYOUT_RESULTS)/2_floorplan.def
 
+# Spare cells: the plan's mix, tied inputs, open outputs, fixed places clear of the keep-outs
+spare-cells: $(PLACED_DEF)
+	python3 scripts/spare_cells.py --self-test
+	python3 scripts/spare_cells.py $(PLACED_DEF) --slices build/layout/$(DESIGN).slices.txt
+
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --self-test $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
@@ -59,13 +65,15 @@ signoff: $(SYNTH_NETLIST)
 	python3 scripts/check_floorplan.py build/layout/$(DESIGN).def \
 		--floorplan build/layout/$(DESIGN).floorplan.def --slices build/layout/$(DESIGN).slices.txt
 	$(MAKE) --no-print-directory checks CHECK_DEF=build/layout/$(DESIGN).def
+	$(MAKE) --no-print-directory build/layout/$(DESIGN).spares.csv
+	$(MAKE) --no-print-directory grid-deck
 
 views:
 	$(MAKE) --no-print-directory layout-views
 
 # What CI runs on every landing. Each step runs even when an earlier one failed, and a step
 # whose input is missing fails.
-CI_STEPS := function model laser-bridge formal synth place placed-check equiv-placed early floorplan-check grid-deck \
+CI_STEPS := function model laser-bridge formal synth place placed-check equiv-placed early floorplan-check spare-cells grid-deck \
 	checks-selftest scan-shift reset-xcheck vt-share
 
 test ci:

@@ -10,5 +10,10 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x
 }
 read_def $::env(DEF_FILE)
 
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# The die fills the picture exactly, so that marks can be drawn over it by coordinates
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+save_image -width 1600 -area $area -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
