@@ -123,9 +123,14 @@ $(LAYOUT_REPORTS)/6_final.png: $(LAYOUT_FINAL).def $(call stamped,flow/layout_im
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
 		$(OPENROAD) -no_init -exit flow/layout_image.tcl > $(LAYOUT_LOGS)/6_final_image.log 2>&1
 
-# A small copy of the picture for the run records
-$(LAYOUT_FINAL).png: $(LAYOUT_REPORTS)/6_final.png
-	convert $< -resize 1000x -colors 64 $@
+# A small copy of the picture for the run records, with the spare clusters outlined
+$(LAYOUT_FINAL).png: $(LAYOUT_REPORTS)/6_final.png $(LAYOUT_FINAL).spares.csv $(call stamped,scripts/spare_overlay.py)
+	python3 scripts/spare_overlay.py $< $(LAYOUT_FINAL).spares.csv $(LAYOUT_FINAL).def $(LAYOUT_REPORTS)/6_final_spares.png
+	convert $(LAYOUT_REPORTS)/6_final_spares.png -resize 1000x -colors 64 $@
+
+# The spare list for integration, checked on its way
+$(LAYOUT_FINAL).spares.csv: $(LAYOUT_FINAL).def $(call stamped,scripts/spare_cells.py)
+	python3 scripts/spare_cells.py $< --slices $(LAYOUT_HANDOVER).slices.txt --list $@ || { rm -f $@; exit 1; }
 
 # DEF for openroad and the checks, which can't read laypnr's database
 $(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb
