@@ -1,17 +1,14 @@
 # rebab_foe sign-off configuration
 
-include = "signoff/rebab_foe.limits.toml"
+include = ["signoff/rebab_foe.limits.toml", "signoff/rebab_foe.$variant.toml"]
 design = "design.json"
 
-# The routed layout; -D layout=PREFIX points the checks at another one
+# Variants: base, the routed layout, and eco, the metal-only change on it (-D variant=eco).
+# -D layout=PREFIX points the checks at another routed base, and -D eco=PREFIX at another change.
 [vars]
+variant = "base"
 layout = "build/layout/rebab_foe"
-
-# The layout hands over the synthesized netlist that it was built from beside the routed DEF
-[files]
-synth = "$layout.synth.v"
-def = "$layout.def"
-gds = "$layout.gds"
+eco = "build/layout/eco/rebab_foe"
 
 [timing]
 max_delay_ns = 0.941
