@@ -1,0 +1,62 @@
+# Metal-only change: eco/metal_change.tcl run by laypnr on the base's routed database, as the
+# ORFS flow variant eco, then ORFS's final report and GDS merge in that variant
+
+ECO_CHANGES ?= eco/rehearsal.txt
+ECO_THREADS ?= 4
+ECO_WORK ?= $(LAYOUT_WORK)
+ECO_HANDOVER ?= build/layout/eco/rebab_foe
+
+# The base is named by a relative path, which no layout rule matches, so that the change
+# never redoes a base stage. Its routed database and constraints are taken as they stand.
+ECO_BASE ?= $(LAYOUT_WORK)/results/asap7/rebab_foe/base
+
+ECO_WORK_DIR = $(abspath $(ECO_WORK))
+ECO_RESULTS = $(ECO_WORK_DIR)/results/asap7/rebab_foe/eco
+ECO_LOGS = $(ECO_WORK_DIR)/logs/asap7/rebab_foe/eco
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+	WORK_HOME=$(ECO_WORK_DIR) \
+	FLOW_VARIANT=eco \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(ECO_THREADS) \
+	SDC_FILE=$(abspath $(LAYOUT_SDC))
+
+.PHONY: eco
+
+eco: $(ECO_HANDOVER).def $(ECO_HANDOVER).gds $(ECO_HANDOVER).v $(ECO_HANDOVER).synth.v
+
+# Edits and the route of the touched nets, written as the variant's fill stage
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(call stamped,eco/metal_change.tcl) \
+		$(call stamped,$(ECO_CHANGES))
+	rm -f $@
+	ECO_BASE_DB=$(abspath $(ECO_BASE))/6_final.odb ECO_BASE_SDC=$(abspath $(ECO_BASE))/6_final.sdc \
+		ECO_CHANGES=$(abspath $(ECO_CHANGES)) \
+		$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/metal_change.tcl) RUN_LOG_NAME_STEM=6_1_eco > /dev/null \
+		|| { tail -5 $(ECO_LOGS)/6_1_eco.log; rm -f $@; exit 1; }
+	@grep '^ECO:' $(ECO_LOGS)/6_1_eco.log
+
+# Final report with extracted parasitics, then the GDS
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(call stamped,flow/final_layers.tcl) $(call stamped,flow/final_timing.tcl)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
+# Hand-over beside the base's, with the base's synthesized netlist
+$(ECO_HANDOVER).def: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_HANDOVER).gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOVER).v: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.v $@
+
+$(ECO_HANDOVER).synth.v: $(ECO_BASE)/1_2_yosys.v
+	mkdir -p $(@D)
+	cp $< $@
