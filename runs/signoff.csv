@@ -1,16 +1,16 @@
 name,figure,value
 rebab_foe,bench_nco_latency_cycles,111
 rebab_foe,bench_round_cycles,4096
-rebab_foe,cell_area_um2,6703.39
+rebab_foe,cell_area_um2,7080.33
 rebab_foe,core_area_um2,20027.8
 rebab_foe,die_area_um2,20770.7
 rebab_foe,excepted_endpoints,304
 rebab_foe,exceptions,8
-rebab_foe,hold_slack_ns,0.008406
+rebab_foe,hold_slack_ns,0.014047
 rebab_foe,max_delays_ns,0.941
 rebab_foe,period_ns,0.941
-rebab_foe,power_mw,67.1312
-rebab_foe,setup_slack_ns,0.023188
+rebab_foe,power_mw,67.8453
+rebab_foe,setup_slack_ns,0.062358
 rebab_foe,synth_cells,39740
 rebab_foe,timed_endpoints,32616
-rebab_foe,wire_length_um,258551
+rebab_foe,wire_length_um,267442
