@@ -58,6 +58,9 @@ def parse_report(report):
             if stripped.startswith("Startpoint: "):
                 path = Path_(report, index + 1)
                 path.start = stripped[len("Startpoint: "):]
+                inline = re.fullmatch(r"(\S+) \((.+)\)", path.start)
+                if inline:
+                    path.start, path.start_kind = inline.groups()
                 section = "header"
             elif stripped and not re.match(r"\[(WARNING|INFO) ", stripped):
                 raise Refused(f"{where}: line not understood outside a path: {stripped}")
@@ -72,6 +75,9 @@ def parse_report(report):
                     path.start_kind = stripped[1:-1]
             elif stripped.startswith("Endpoint: "):
                 path.end = stripped[len("Endpoint: "):]
+                inline = re.fullmatch(r"(\S+) \((.+)\)", path.end)
+                if inline:
+                    path.end, path.end_kind = inline.groups()
             elif stripped.startswith("Path Group: "):
                 path.group = stripped[len("Path Group: "):]
             elif stripped.startswith("Path Type: "):
