@@ -16,8 +16,8 @@ All pins are on two edges. The south edge faces the equalizer and carries the
 monitor stream, the NCO words and the return stream. The west edge faces the
 laser controller and the clock and reset sources, and carries the laser port,
 both clocks, both resets and scan. The north and east edges have no pins. The
-figures below are from run full8, the closing run, which passed sign-off, and
-each table names its run.
+figures below are from run full9, the release 1.1 run, which passed sign-off,
+and each table names its run.
 
 Views
 =====
@@ -37,39 +37,39 @@ them and never reruns a layout stage.
    * - GDS
      - ``rebab_foe.gds``
      - The layout flow's GDS merge, with the macros, copied
-     - full8
+     - full9
    * - LEF
      - ``rebab_foe.lef``
      - ``write_abstract_lef -bloat_occupied_layers``: outline, pins on their
        layers, VDD and VSS on M9, obstructions
-     - full8
+     - full9
    * - Netlist
      - ``rebab_foe.v``
      - The layout's final Verilog netlist, scan chains stitched, copied
-     - full8
+     - full9
    * - SPEF
      - ``rebab_foe.spef``
      - OpenROAD's ``extract_parasitics`` with the platform's rules, the via
        layers given the platform's resistances
-     - full8
+     - full9
    * - Liberty, SS
      - ``rebab_foe_slow.lib``
      - ``write_timing_model`` at SS in mode ``func``, clock insertion delay
        inside the arcs
-     - full8
+     - full9
    * - Liberty, FF
      - ``rebab_foe_fast.lib``
      - The same at FF
-     - full8
+     - full9
    * - SDC, ``func``
      - ``rebab_foe_func.sdc``
      - The block's constraints in mode ``func``, written back with the
        register that the port budgets count from resolved (``write_sdc``)
-     - full8
+     - full9
    * - SDC, ``shift``
      - ``rebab_foe_shift.sdc``
      - The same in mode ``shift`` (scan shift at 100 MHz)
-     - full8
+     - full9
    * - Pin-order file
      - ``flow/rebab_foe.pins``
      - Written by hand. The pin script places the pins from it
@@ -78,7 +78,7 @@ them and never reruns a layout stage.
      - ``flow/slices.tcl``
      - Places the FFT and accumulator registers in bit columns and writes
        their sites to ``rebab_foe.slices.txt`` beside the routed DEF
-     - full8
+     - full9
 
 ``flow/views.tcl`` holds every step. Each timing model is written in a session
 of its own with only its corner's Liberty loaded, because with both corners
@@ -110,7 +110,7 @@ or report, or a line that either check does not understand, fails the target.
 
    * - Compared
      - Rule
-     - full8
+     - full9
    * - LEF pins and DEF pins
      - Same 419 signal pins, each with the DEF's layer and rectangle, VDD and
        VSS present
@@ -122,12 +122,12 @@ or report, or a line that either check does not understand, fails the target.
    * - Liberty ports
      - Both models read back with the DEF's 419 ports, every clock-to-output
        arc faster at FF than at SS
-     - 1,076 arcs, 251 to 501 ps at SS, 143 to 268 ps at FF
+     - 1,076 arcs, 240 to 474 ps at SS, 138 to 261 ps at FF
    * - Each mode's SDC and the constraints sign-off read in that mode, at SS
        and FF
      - Every constraint equal, times to 1 fs, and the register that the
        budgets count from within 2 ps of sign-off's mean clock arrival
-     - 1,272 of 1,272 equal, register 0.01 ps (SS) and 0.63 ps (FF) off
+     - 1,272 of 1,272 equal, register 0.00 ps (SS) and 1.52 ps (FF) off
    * - The routed layout timed with the views' SPEF and the ``func``
        constraints, and sign-off's slack at each port
      - Within 0.5 ps at every port check that sign-off's endpoint table shows
@@ -136,12 +136,11 @@ or report, or a line that either check does not understand, fails the target.
    * - Each timing model, timed alone with the same constraints, and the
        layout at each port
      - At most 5 ps more slack and 20 ps less, setup and hold, SS and FF
-     - 827 of 828 within 2 ps at SS and 828 at FF, ``las_ready`` below
+     - 826 of 828 within 2 ps at SS and at FF, ``las_ready`` and
+       ``ret_tready`` below
 
-The first ``make views`` on full8 failed the pin-order row, because the check
-took the core as centred in the die and put 50% of the west edge at 44.82 um.
-The check now reads the core's extent from the DEF's rows, and ``make views``
-at commit fb1bc31 rebuilt the views from full8's layout and passed every row.
+``make views`` rebuilt the views from full9's layout in the clean clone of
+commit 491727f that built it, and passed every row.
 
 The model has no register of its own for the budgets to count from, so its
 slacks count from the clock edge at the pin. The layout's slacks are brought to
@@ -150,24 +149,24 @@ budgets count from, which the check confirms is sign-off's. A difference in
 slack is then a difference in arrival at an output or in required time at an
 input. Sign-off's endpoint table gives each endpoint's worst path only, so an
 input whose worst path ends where another start is worse is not shown there. In
-full8 these are ``mon_tlast`` setup and ``las_ready`` hold at both corners, and
+full9 these are ``mon_tlast`` setup and ``las_ready`` hold at both corners, and
 ``ret_tready`` setup at SS. The layout alone times them. The ports without a
 port delay in ``func``, the clocks, ``rst_n``, ``fab_rst_n`` and ``scan_en``,
 are not compared.
 
-One port differs by more than 2 ps. The model of ``las_ready`` lumps the
-port's long net inside the block into one pin capacitance. In full8 it gives
-setup 9.1 ps less slack than the layout at SS (1.4 ps less at FF), against
-1,451 ps of setup slack in the layout at SS, which only costs the chip margin.
+Two ports differ by more than 2 ps. The model of ``las_ready`` lumps the
+port's long net inside the block into one pin capacitance. In full9 it gives
+setup 12.5 ps less slack than the layout at SS (7.3 ps less at FF), against
+more than a nanosecond of setup slack in the layout, which only costs the chip
+margin. ``ret_tready`` setup is 2.2 ps pessimistic at SS.
 
-Its hold is optimistic. The model gives ``las_ready`` 1.1 ps more hold slack
-than the layout at SS and 1.0 ps more at FF, against 88 ps of hold slack in the
-layout at SS. In full7 the same port was 2.5 ps optimistic at both corners, and
-the check's limit of 5 ps on optimism was chosen after that figure had been
-seen. The limit therefore rests on this one port and was not derived from a
-margin. A chip that needs the last picoseconds of hold at ``las_ready`` should
-take 1.1 ps off the model's slack there, or time the port with the netlist and
-the SPEF.
+The hold of ``las_ready`` is optimistic. The model gives it 1.9 ps more hold
+slack than the layout at SS and 2.1 ps more at FF. In full7 the same port was
+2.5 ps optimistic and in full8 1.1 ps, and the check's limit of 5 ps on
+optimism was chosen after full7's figure had been seen. The limit therefore
+rests on this one port and was not derived from a margin. A chip that needs the
+last picoseconds of hold at ``las_ready`` should take 2.1 ps off the model's
+slack there, or time the port with the netlist and the SPEF.
 
 The check was seen to fail on a copy of the full7 views with two south pins
 swapped in the LEF and one clock-to-output arc of the SS model made 5%
@@ -205,7 +204,7 @@ the die edge, 0.576 or 0.624 um apart on the track grid. West pins are on M6,
 raised above the capture memory's M1 to M4 obstruction beside them, except the
 three northmost on M4. Because the west pins are spread over the core's
 height, they moved when the core gave up its top row. Positions are in um from
-the south-west corner of the core (run full8).
+the south-west corner of the core (runs full8 and full9).
 
 South edge, west to east, 364 pins:
 
@@ -263,7 +262,7 @@ West edge, south to north, 55 pins:
 ``flow/slices.tcl`` is the slice script. It places the FFT's delay-line,
 butterfly and twiddle registers in 32 columns (I0 to I15, then Q0 to Q15) and
 the accumulator's registers in columns b0 to b31, LSB to MSB from west to east,
-in the order of the pins they serve. Its sites, 2,752 registers in full8, are
+in the order of the pins they serve. Its sites, 2,752 registers in full9, are
 written beside the routed DEF as ``rebab_foe.slices.txt``, and the floorplan
 check found every register on its site.
 
@@ -289,7 +288,7 @@ Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, the block's M9 straps (22 VDD and 23
-VSS pin shapes in full8). They run the height of the core at most 15 um apart,
+VSS pin shapes in full9). They run the height of the core at most 15 um apart,
 1.6 um wide over the logic and 0.9 um wide over the macro columns, and the
 nets alternate. The one exception is a shorter VSS strap beside the capture
 memory, from 26.96 to 86.98 um above the die's south edge. A VDD and VSS pair
@@ -300,15 +299,15 @@ along the bottom and top of the block, but they carry no pins.
 The specification allows a static drop of 3% per rail (21 mV at 0.7 V, the
 typical corner) from the chip's supply to the cells, so the block and the chip
 grid share it. Sign-off's ir check measures the block's own drop with ideal
-supplies at its M9 pins, at the workload's power (67.1 mW) and the
+supplies at its M9 pins, at the workload's power (67.8 mW) and the
 specification's SRAM powers (5 mW for the 256x128, 3 mW per 256x64, 2 mW per
 two-port). What is left is the chip grid's share up to the block's pins:
 
 ======  =====================  ================================
-Rail    Block's drop (full8)   Left to the chip grid at M9 pins
+Rail    Block's drop (full9)   Left to the chip grid at M9 pins
 ======  =====================  ================================
-VDD     2.02%, 14.1 mV         0.98%, 6.9 mV
-VSS     2.32%, 16.3 mV         0.68%, 4.7 mV
+VDD     2.31%, 16.2 mV         0.69%, 4.8 mV
+VSS     2.03%, 14.2 mV         0.97%, 6.8 mV
 ======  =====================  ================================
 
 Clocks and budgets
@@ -321,25 +320,25 @@ Clocks and budgets
    * - Clock
      - Period
      - Uncertainty
-     - Mean clock arrival at the port registers, sign-off (full8)
+     - Mean clock arrival at the port registers, sign-off (full9)
    * - ``clk``
      - 941 ps (``func``), 10 ns (``shift``)
      - 28 ps setup, 8 ps hold
-     - 243.7 ps at SS, 143.9 ps at FF, 180.2 ps at TT
+     - 238.3 ps at SS, 140.3 ps at FF, 175.9 ps at TT
    * - ``fab_clk``
      - 4 ns (``func``), 10 ns (``shift``)
      - 120 ps setup, 8 ps hold
-     - 119.4 ps at SS, 74.2 ps at FF, 90.8 ps at TT
+     - 121.7 ps at SS, 75.0 ps at FF, 92.2 ps at TT
 
 ``fab_clk`` is asynchronous to ``clk`` and clocks the laser port, the fabric
 side of the laser bridge and scan chain 7. ``clk`` clocks every other port.
 
 Our own clock report of the same layout uses its own extraction and nominal
-delays. It reads about 6 ps later than sign-off at SS and within 1 ps of it at
-FF. At SS it puts the ``clk`` port registers at 247.9 to 254.5 ps, all 7,671
-``clk`` registers at 240.5 to 264.4 ps (mean 249.4 ps) and the SRAM clock pins
-at 272.6 ps on average. At FF the ``clk`` registers are at 136.4 to 151.0 ps
-(mean 142.2 ps).
+delays. It reads about 9 ps later than sign-off at SS and 1.5 ps later at FF.
+At SS it puts the ``clk`` port registers at 241.6 to 249.1 ps, all 7,671
+``clk`` registers at 238.0 to 262.4 ps (mean 243.9 ps) and the SRAM clock pins
+at 277.6 ps on average. At FF the ``clk`` registers are at 133.2 to 149.2 ps
+(mean 138.7 ps).
 
 The block was timed with these delays outside it, counted from sign-off's
 mean clock arrival at its port registers in the table above. The chip's paths
@@ -373,8 +372,8 @@ All ports were timed with a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load.
 Since the budgets count from the block's clock arrival, the chip must balance
 its ``clk`` tree to the equalizer's registers against the block's insertion
 delay. Sign-off holds the port registers of each interface within its
-port-skew window of that mean (47 ps for ``clk``), and full8 has them within
-7.1 ps.
+port-skew window of that mean (47 ps for ``clk``), and full9 has them within
+16.2 ps.
 
 Resets
 ======
@@ -409,7 +408,7 @@ placement in bands from south to north, with ``scan_in[c]`` and
 ``scan_out[c]`` on the west edge beside their band:
 
 =======  ===========  =============  ================================
-Chain    Clock        Flops, full8   Ports
+Chain    Clock        Flops, full9   Ports
 =======  ===========  =============  ================================
 0        ``clk``      1,095          ``scan_in[0]``, ``scan_out[0]``
 1 to 6   ``clk``      1,096 each     ``scan_in[c]``, ``scan_out[c]``
@@ -420,6 +419,50 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` high, which also opens
 every clock gate, so a full load takes 1,096 cycles. The kit's scan flops have
 an inverted output only, and the data inverts at every flop of a chain.
 ``scan_en`` must be held at 0 in operation.
+
+Spare cells
+===========
+
+From release 1.1 the base layers hold 24 clusters of 20 spare cells (480 in
+all), so that a logic fix found after masks needs new metal masks only. Each
+cluster has two scan flip-flops (SDFHx1), one XOR2, one AOI21, one OAI21, two
+each of NAND2, NOR2, AND2 and OR2, three buffers, three inverters and a tie-low
+cell, all LVT. The clusters stand on a grid of about 28 by 30 um over the
+standard-cell area, with one more beside each of the fit, the peak, the
+registers, the laser bridge and the capture sequencer, and none inside a macro
+keep-out or a band of slice registers (design plan, section Spare cells).
+
+Every spare is named ``spare_NN_FUNCTION_N``, where ``NN`` is the cluster. Its
+inputs are on the cluster's tie net ``spare_NN_low`` and its outputs are open,
+so the spares take leakage only. ``make signoff`` checks them on the routed
+DEF (``scripts/spare_cells.py``) and writes ``build/layout/rebab_foe.spares.csv``,
+one line per spare with its cell, cluster, position and orientation. The list
+of the release run is kept as ``runs/full9/spares.csv``.
+
+The spare flip-flops are not on a scan chain and have their clock pin on the
+tie net, so the chains, the clock tree and the scan ports are the same as
+without them.
+
+Metal-only changes
+==================
+
+A change list (``eco/rehearsal.txt`` shows the format) names the spares taken
+into service, the nets to create and the pins to take off a net and put on
+another. ``make eco`` applies it to the routed database of the base, routes
+only the touched nets again and writes the result as a flow variant of its
+own, with its DEF, GDS and netlist in ``build/layout/eco``. The base's build is
+left as it is. The change is signed off with the ECO variant of the
+configuration, ``signoff run signoff/rebab_foe.toml -D variant=eco``, which
+freezes the base layers, the logic apart from buffers and inverter pairs, the
+pins, their order, the outline and the clock tree, and allows no added,
+removed, moved or resized cell.
+
+A spare flip-flop taken into service gets its clock from the nearest leaf net
+of the register tree, which adds a sink to the tree, so that change must list
+it as an exception to the frozen clock tree. Its SE and SI stay on the tie net
+unless it is put into a chain, and then the scan chain file must list it.
+A reset comes through a spare AND2 in front of D, since the scan flops have no
+asynchronous reset.
 
 What the block needs around it
 ==============================

@@ -848,7 +848,10 @@ what the sign-off command does not measure:
   reset,
 * the SLVT share (at most 25% of cells), slice placement (each scripted
   register within 1 um of its site, slice order following pin order), clock
-  skew and insertion delay.
+  skew and insertion delay,
+* the spare cells (each cluster's mix, tied inputs, open outputs, fixed places
+  clear of the keep-outs), and the M8 and M9 spacing of the supply grid over
+  the whole die.
 
 Flat timing across a hierarchy needs no separate script, because the block is
 one flat level and sign-off's timing check already times it flat. Each of our
