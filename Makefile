@@ -13,7 +13,7 @@ include tools/tools.mk
 -include tools/eco.mk
 
 .PHONY: all test ci synth place equiv early early-synth signoff views function model laser-bridge \
-	floorplan-check grid-deck formal spare-cells
+	floorplan-check grid-deck formal spare-cells eco-deck
 
 all: synth
 
@@ -53,6 +53,10 @@ grid-deck: $(PLACED_DEF)
 spare-cells: $(PLACED_DEF)
 	python3 scripts/spare_cells.py --self-test
 	python3 scripts/spare_cells.py $(PLACED_DEF) --slices build/layout/$(DESIGN).slices.txt
+
+# The platform deck on the area of a metal-only change, in the base's GDS and the change's
+eco-deck:
+	python3 scripts/eco_deck.py build/layout/$(DESIGN).gds $(ECO_HANDOVER).gds $(ECO_HANDOVER).def $(ECO_CHANGES)
 
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --self-test $(PLACED_DEF)

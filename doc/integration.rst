@@ -455,7 +455,10 @@ left as it is. The change is signed off with the ECO variant of the
 configuration, ``signoff run signoff/rebab_foe.toml -D variant=eco``, which
 freezes the base layers, the logic apart from buffers and inverter pairs, the
 pins, their order, the outline and the clock tree, and allows no added,
-removed, moved or resized cell.
+removed, moved or resized cell. Sign-off's deck samples windows and may miss the
+change, so ``make eco-deck`` runs the platform's deck on the area around the
+instances that the change list names, in the base's GDS and the change's, and
+fails on any marker the change adds.
 
 A spare flip-flop taken into service gets its clock from the nearest leaf net
 of the register tree, which adds a sink to the tree, so that change must list
