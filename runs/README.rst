@@ -33,6 +33,13 @@ full6    whole sign-off, PASS      +28.3     0       +9.2      0 (15)     0, 0  
 full7    whole sign-off, PASS      +40.6     0       +9.1      0 (8)      0, 0            11,430 (57.3%)   sign-off
 m8f      drc, ir and slack checks  +23.2     0       +8.4      0 (11)     0, 0            11,432 (57.5%)   sign-off
 full8    whole sign-off, PASS      +23.2     0       +8.4      0 (11)     0, 0            11,432 (57.5%)   sign-off
+spare1   slack and logic checks    +27.0     0       +8.6      --         0               11,561 (58%)     sign-off, area final report
+exp_mar  slack check               +63.2     0       +6.6      --         0               11,565 (58%)     sign-off, area final report
+exp_m2   slack check               +58.5     0       +8.5      --         0               11,621 (58%)     sign-off, area final report
+exp_m3   slack check               +62.4     0       +14.0     --         0               11,887 (59%)     sign-off, area final report
+base3    whole sign-off            +67.4     0       +14.4     --         0, 0            11,739 (59.0%)   sign-off
+full9    whole sign-off, PASS      +62.4     0       +14.0     0 (2)      0, 0            11,809 (59.4%)   sign-off
+eco1     metal-only change checks  +62.4     0       +14.0     --         0, 0            11,809 (59.4%)   sign-off
 =======  ========================  ========  ======  ========  =========  ==============  ===============  ===========
 
 What each run decided:
@@ -57,14 +64,28 @@ What each run decided:
   drc (five draws of windows) and ir checks before the whole flow (``pdn_m8.rst``).
 - full8: the closing run and release 1.0, ``make signoff`` in a fresh clone with an empty build
   folder, SIGNOFF PASS, the release bars, the hand-off views and four more deck draws.
+- spare1: the first layout with the 24 spare clusters (26 before the clusters kept 1 um from the
+  keep-outs), with the repair margins of full8; sign-off's slack, structure, equivalence, rtl,
+  placement and crossing checks passed with no entry for the spares.
+- exp_mar (exp_margin), exp_m2, exp_m3: trial layouts with repair margins of 45/10, 45/14 and
+  45/18 ps for setup/hold, which set the margins of release 1.1 (``full9.rst``, section Margins).
+- base3: the working build with those margins, whole sign-off failing only on the record. Its
+  floorplan was older than the setup margin, which the floorplan's repair also reads, so it
+  differs from a clean build; the make include now redoes the floorplan when the margins change.
+- full9: release 1.1, ``make signoff --record`` in a fresh clone with an empty build folder,
+  SIGNOFF PASS, the release bars, the hand-off views and four more deck draws. Its routed DEF is
+  byte for byte exp_m3's.
+- eco1: the metal-only change rehearsed on full9, one spare buffer put into a fit register's
+  input; frozen, equivalence, rtl, LVS, deck, routing and slack checks (``eco1.rst``).
 - rtl_freeze: the RTL freeze and the outline.
 - pdn_m8: M8 straps, first left out, then built between the rails (full6), then in the margins
   outside the rows (m8f, full8).
 
 The runs up to full4 were made in an earlier history of the repository, whose commits they name.
-Runs full5 to full8 were built by ``make signoff`` in this one and name its commits; full5
-reproduced full4's figures exactly, and its global-route log was not kept.
+Runs full5 to full9 were built by ``make signoff`` in this one and name its commits; full5
+reproduced full4's figures exactly, and its global-route log was not kept. The trial layouts
+from spare1 on were built in scratch folders (``LAYOUT_WORK``) at four or eight threads.
 
-``runs/signoff.csv`` holds the figures of the whole sign-off full7, written by
-``make signoff SIGNOFF_FLAGS=--record``. ``full7/layout.png`` is the routed layout, drawn by
-``make layout-route-image``.
+``runs/signoff.csv`` holds the figures of the whole sign-off full9, written by
+``make signoff SIGNOFF_FLAGS=--record``. ``full9/layout.png`` is the routed layout with the spare
+clusters outlined, drawn by ``make layout-route-image``.

@@ -9,7 +9,7 @@ carrier's peak and refines it by a parabola on log₂ of the bins, unwraps the q
 ambiguity and fits a weighted least-squares line through the eight offsets. It returns eight 24-bit
 NCO words every round and sends the comb's origin and spacing errors to the laser controller.
 
-![Routed layout, run full8](runs/full8/layout.png)
+![Routed layout of release 1.1, run full9, with the spare clusters outlined in red](runs/full9/layout.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip
@@ -17,57 +17,85 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The figures come from run full8, the closing run: `make signoff` in a fresh clone of commit
-9a9d672 with an empty build folder, from the RTL of the freeze (commit 2370a67), and from the
+The figures come from run full9, the release 1.1 run: `make signoff` in a fresh clone of commit
+491727f with an empty build folder, from the RTL of the freeze (commit 2370a67), and from the
 bench and model runs named in the last column. The project's own checks ran on the same routed
 layout in the same `make signoff`. [runs/](runs/) has a record of each run, and
-[runs/full8.rst](runs/full8.rst) this one's.
+[runs/full9.rst](runs/full9.rst) this one's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps | slack +23.2 ps, TNS 0 | full8 |
-| Hold at SS and FF | met | worst slack +8.4 ps (FF) | full8 |
-| Fabric clock, laser port | 4 ns, 2.0 ns budgets | met, in the same slack check | full8 |
-| Port skew at the port registers | within 47.1 ps | 7.1 ps | full8 |
-| Clock tree | | 244 ps insertion and 23.0 ps skew (SS), 28.0 ps slew (TT) | full8 |
+| Core clock, setup at SS with 5% OCV | 941 ps | slack +62.4 ps, TNS 0 | full9 |
+| Hold at SS and FF | met | worst slack +14.0 ps (FF) | full9 |
+| Fabric clock, laser port | 4 ns, 2.0 ns budgets | met, in the same slack check | full9 |
+| Port skew at the port registers | within 47.1 ps | 16.2 ps | full9 |
+| Clock tree | | 238 ps insertion and 25.0 ps skew (SS), 27.1 ps slew (TT) | full9 |
 | Sustained round | at most 4,096 cycles | 4,096 | bench test=workload |
 | New NCO words after a round's last bin | at most 1,024 cycles | 111 (from the last bin at *S* + 800) | bench test=workload |
 | Bank turnaround | at most 4 cycles | 4, held by an RTL assertion in every bench run | bench, all runs |
 | Tone-sweep accuracy (R3) | 0.02 bin | worst 0.0186 bin over 368 tones | tests/model |
-| Outline | 5:2, long side south, 54% | die 226.26 x 91.80 um (20,770.7 um², goal at most 20,771), core 224.10 x 89.37 um, 57.5% routed | full8 |
-| Cells | estimate 52,000 placed; planned ceiling 104,000 | 39,740 synthesized, 45,399 placed | full8 |
-| SLVT share | at most 25% of cells | 7.31% | full8, scripts/vt_share.py |
-| Slice registers within 1 um of their sites, in pin order | all | 2,752 of 2,752 at 0.00 um | full8, scripts/check_floorplan.py |
-| Pins | 364 on the south edge in the equalizer's order | side and order checked | full8, scripts/check_floorplan.py |
-| Scan | full scan, 8 chains | 7,755 scan flops, 8 chains shift and capture | full8, scripts/scan_shift.py |
-| Routing layers | signal M1 to M7, power M8 and M9 | signal M2 to M7, supply straps on M8 and M9, M8 and M9 spacing clean over the whole die | full8, scripts/check_floorplan.py, scripts/grid_deck.py |
-| Static IR drop per rail | at most 3% | VDD 2.02%, VSS 2.32% | full8 |
-| DRC, LVS | clean | 0 router violations, 0 judged deck markers in 5 draws of 46 windows, LVS clean | full8 |
-| Power (workload, TT) | | 67.1 mW | full8 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | full8 |
+| Outline | 5:2, long side south, 54% | die 226.26 x 91.80 um (20,770.7 um², goal at most 20,771), core 224.10 x 89.37 um, 59.4% routed | full9 |
+| Cells | estimate 52,000 placed; planned ceiling 104,000 | 39,740 synthesized, 50,190 placed, 480 of them spares | full9 |
+| SLVT share | at most 25% of cells | 8.03% | full9, scripts/vt_share.py |
+| Slice registers within 1 um of their sites, in pin order | all | 2,752 of 2,752 at 0.00 um | full9, scripts/check_floorplan.py |
+| Pins | 364 on the south edge in the equalizer's order | side and order checked | full9, scripts/check_floorplan.py |
+| Scan | full scan, 8 chains | 7,755 scan flops, 8 chains shift and capture | full9, scripts/scan_shift.py |
+| Routing layers | signal M1 to M7, power M8 and M9 | signal M2 to M7, supply straps on M8 and M9, M8 and M9 spacing clean over the whole die | full9, scripts/check_floorplan.py, scripts/grid_deck.py |
+| Static IR drop per rail | at most 3% | VDD 2.31%, VSS 2.03% | full9 |
+| DRC, LVS | clean | 0 router violations, 0 judged deck markers in 5 draws of 46 windows, LVS clean | full9 |
+| Power (workload, TT) | | 67.8 mW | full9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | full9 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run full8. Signed off: every sign-off check of the block, ending
-SIGNOFF PASS in `make signoff` from a clean clone and an empty build folder, and the release
-bars of `signoff run signoff/rebab_foe.toml --release`, which also pass
-([runs/full8.rst](runs/full8.rst)). The project's own checks pass on the same layout: floorplan
+Release 1.1 is the layout of run full9. It keeps the function, the ports and their order, the
+outline, the slices and every target of release 1.0, and adds spare cells to the base layers
+so that a logic fix found after masks costs metal only.
+
+What changed from 1.0, and why:
+
+- Spare cells: 24 clusters of 20 LVT cells (two scan flip-flops, XOR2, AOI21, OAI21, two each
+  of NAND2, NOR2, AND2 and OR2, three buffers, three inverters and a tie-low cell), 480 in all,
+  on a grid of about 28 by 30 um with one more cluster beside each of the fit, peak, registers,
+  laser bridge and capture sequencer. They are placed by the flow after global placement and
+  scan stitching, fixed after legalisation and kept off the macro keep-outs and the slice bands
+  (design plan, section Spare cells). Equivalence and the RTL check pass on the final netlist
+  with no sign-off entry for the spares. `scripts/spare_cells.py` checks them and writes the
+  list, [runs/full9/spares.csv](runs/full9/spares.csv).
+- A metal-only change path: `make eco` applies a change list to the routed base, routes only the
+  touched nets and writes its own variant, and `signoff run signoff/rebab_foe.toml -D
+  variant=eco` signs it off against the base with a frozen table (base layers, logic, pins, pin
+  order, outline, clock tree) and no added, removed, moved or resized cell. Rehearsed once on
+  the release layout with a spare buffer put into a register input of the fit
+  ([runs/eco1.rst](runs/eco1.rst)). The rehearsal is not released.
+- Margins: the repair now aims 45 ps past setup and 18 ps past hold. Setup went from +23.2 to
+  +62.4 ps and hold from +8.4 to +14.0 ps, for about 4,400 more hold buffers and 0.7 mW
+  ([runs/full9.rst](runs/full9.rst), section Margins).
+
+| Figure | 1.0 (full8, commit 9a9d672) | 1.1 (full9, commit 491727f) |
+|---|---|---|
+| Setup slack, func SS | +23.2 ps | +62.4 ps |
+| Hold slack, FF | +8.4 ps | +14.0 ps |
+| Port skew, clk SS | 7.1 ps | 16.2 ps |
+| IR drop VDD / VSS | 2.02% / 2.32% | 2.31% / 2.03% |
+| Placed cells, utilization | 45,399, 57.5% | 50,190, 59.4% |
+| Spare cells | none | 480 in 24 clusters |
+| SLVT share | 7.31% | 8.03% |
+| Power (workload, TT) | 67.1 mW | 67.8 mW |
+| Die | 20,770.7 um² | 20,770.7 um² |
+
+Signed off: every sign-off check of the block, ending SIGNOFF PASS in `make signoff` from a
+clean clone and an empty build folder, and the release bars of `signoff run
+signoff/rebab_foe.toml --release`, which also pass (29 checks, lock and record among them,
+[runs/full9.rst](runs/full9.rst)). The project's own checks pass on the same layout: floorplan
 and slices, scan shift through all eight chains, the four-state reset check, the SLVT share,
-the clock report, and the whole-die check of the grid's M8 and M9 spacing.
-
-The hand-off views (GDS, LEF, routed netlist, Liberty at SS and FF, SPEF, and the SDC of modes
-`func` and `shift`) are built by `make views` from the routed layout into `build/views/`, and
-checked there against the DEF, the pin order file and sign-off's timing. The integration notes
-in [doc/integration.rst](doc/integration.rst) list each view with its generator, the pin order
-file `flow/rebab_foe.pins` and the slice script `flow/slices.tcl`. The figures of this page
-come from run full8 at commit 9a9d672, and the views from `make views` on its layout at commit
-fb1bc31 (the commits between them change the views check and the tool notes only).
-
-Closed with it: the specification and its review, the bit-exact reference model, the whole RTL
-at full size and its freeze, the self-checking testbench (eleven runs, and the laser-drop run
-beside them), the constraints of both modes, synthesis, the floorplan, the grid with M8 and M9
-straps, bit-sliced placement, scan swap and stitching, the clock tree, routing and GDS, and the
-hand-off views.
+the clock report, the spare check and the whole-die check of the grid's M8 and M9 spacing. The
+hand-off views are rebuilt by `make views` from this layout and checked: pins against the DEF
+and the pin order, each mode's SDC against sign-off's constraints, and the models' port timing
+against the layout and sign-off. The integration notes list each view, the spares and the
+metal-only procedure. The figures of this page come from run full9 at commit 491727f. The
+commits after it change records, documents, the worst-path report, the change-area deck check
+and one make dependency, and no input of the layout.
 
 Open, each with its figure:
 
@@ -82,12 +110,25 @@ Open, each with its figure:
   22.8 s in Verilator and would take about 25 minutes a start at gate level, so it runs for
   coverage and mutants only and not in the gate-level simulation, and it does not count at a
   release.
-- The deck checks a draw of 46 of the die's 230 windows. Five draws on the closing layout
-  covered about 130 of the 230, with no judged marker ([runs/full8.rst](runs/full8.rst)). The memories have typical timing views
-  only, so paths through them are estimates.
-- The `las_ready` timing model lumps the port's long net into one pin capacitance. In full8's
-  views it is 9.1 ps pessimistic on setup at SS and 1.1 ps optimistic on hold, and every other
-  port check agrees with the layout within 2 ps.
+- The deck checks a draw of 46 of the die's 230 windows. Five draws on the release layout
+  covered 124 of the 230, with no judged marker ([runs/full9.rst](runs/full9.rst)). The
+  memories have typical timing views only, so paths through them are estimates.
+- The `las_ready` timing model lumps the port's long net into one pin capacitance. In full9's
+  views it is 12.5 ps pessimistic on setup at SS and 2.1 ps optimistic on hold at FF, and every
+  other port check agrees with the layout within 2 ps but `ret_tready` setup at SS (2.2 ps
+  pessimistic).
+- The metal-only rehearsal put in one buffer. A spare flip-flop taken into service (a new clock
+  sink, which the frozen clock tree would have to allow) was not tried. No window of sign-off's
+  deck draw on the change covered it, so the change's area was checked by our own run of the
+  platform's deck (`make eco-deck`, no marker added). Power, drop, mutants, coverage and the
+  crossing and clock checks were not run on the change.
+
+## Release 1.0
+
+Release 1.0 is the layout of run full8 at commit 9a9d672 ([runs/full8.rst](runs/full8.rst)):
+SIGNOFF PASS in `make signoff` from a clean clone and the release bars, with setup +23.2 ps,
+hold +8.4 ps, 45,399 placed cells and no spare cells. Its views were built by `make views` at
+commit fb1bc31.
 
 ## Size by unit
 
@@ -109,7 +150,7 @@ judged the timing target of the trial netlist (WNS no worse than -47 ps):
 | Total | 39,747 | 10,264.5 |
 
 The FFT length stays at 256 points, the largest the specification allows. With it the block
-comes to 45,399 placed cells (full8). The requirements' 52,000 placed cells was an estimate, and
+comes to 45,399 placed cells (full8), and to 50,190 with the spares and the wider repair margins (full9). The requirements' 52,000 placed cells was an estimate, and
 the locked limit of 104,000 is a ceiling on the planned size, twice that estimate
 ([runs/synth1.rst](runs/synth1.rst)).
 Placed at SS before the clock tree (run place2), the trial netlist had WNS -8.03 ps and
@@ -146,11 +187,14 @@ It runs the sign-off checks that need only the sources (lock, design, bench, cov
 the model's tests, the laser bridge's unit bench with synchronizers that may settle a cycle late
 (and its mutants), the proof about mutant 97 (`make formal`), synthesis, the flow through
 detailed placement, the placed-design checks, equivalence of the placed netlist with the RTL,
-the early sign-off on the placed DEF, the floorplan check with its self-test, the whole-die
-check of the grid's M8 and M9 spacing, and the project's own checks (scan shift through all
+the early sign-off on the placed DEF, the floorplan check with its self-test, the spare check
+with its self-test, the whole-die check of the grid's M8 and M9 spacing, and the project's own checks (scan shift through all
 eight chains, the four-state reset check, the SLVT share, and their self-tests). It ends with a line
 "N passed, N failed". `make signoff` takes the design through every stage to GDS and runs the
-whole sign-off, and `make views` writes the hand-off views.
+whole sign-off, and `make views` writes the hand-off views. `make eco` applies the change list
+`eco/rehearsal.txt` (or `ECO_CHANGES=FILE`) to the routed base as a variant of its own, which
+`signoff run signoff/rebab_foe.toml -D variant=eco` signs off, and `make eco-deck` runs the
+platform's deck on the change's area in the base's GDS and the change's.
 
 One flat level is signed off, so no script for flat timing across levels is needed: sign-off's
 own timing is already flat.
