@@ -787,7 +787,9 @@ Sign-off plan
 =============
 
 One configuration, ``signoff/rebab_foe.toml``, includes the locked limits
-``signoff/rebab_foe.limits.toml``. The modes are ``func`` and ``shift``, the
+``signoff/rebab_foe.limits.toml``. It has two variants: ``base``, the routed
+layout, and ``eco``, a metal-only change on it, which adds a frozen table
+against the base and goals of its own (see Spare cells). The modes are ``func`` and ``shift``, the
 clocks ``clk`` and ``fab_clk``, and there is one level, ``rebab_foe``. The
 testbench is written from the interface specification by someone other than the
 RTL's author, checks all outputs against the reference model, and has these

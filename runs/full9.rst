@@ -7,8 +7,8 @@ the clock tree and at global route aims 45 ps past setup and 18 ps past hold, wh
 aimed 0 and 10. The RTL, constraints, outline, pins and slices are the freeze's, unchanged.
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 491727f beside the
-project, with an empty build folder, on eight layout threads. It took 26 minutes from
-synthesis to the last own check, and ended:
+project, with an empty build folder, on eight layout threads. It took 30 minutes from
+synthesis to the last own check, beside the metal-only trials, and ended:
 
 .. code-block:: text
 
@@ -160,7 +160,10 @@ Spares
 ------
 
 ``runs/full9/spares.csv`` is the list that ``scripts/spare_cells.py`` wrote from this run's
-routed DEF, and ``full9/layout.png`` outlines each cluster in red. The metal-only change path
+routed DEF, and ``full9/layout.png`` outlines each cluster in red. Each cluster's tie-low cell
+drives 38 inputs. The repair after placement, after the tree and at global route reports the
+tie nets as holding many pins and leaves them, since the tie cells carry dont-touch. No Liberty
+or SDC limit applies to them, and sign-off's electrical check passed. The metal-only change path
 was rehearsed on this layout (``runs/eco1.rst``).
 
 Unchecked: memory timing beyond the typical views, and the deck outside its sampled windows.
