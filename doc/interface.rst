@@ -4,14 +4,20 @@ rebab_foe interface specification
 
 rebab_foe takes 256-symbol blocks of the eight carriers of a superchannel from
 the equalizer's monitor stream. Once per round of eight blocks it returns eight
-NCO frequency words and sends a laser-tuning request. Configuration arrives as
-packets on the same stream, and register reads are answered on a 32-bit return
-stream. All ports are on ``clk`` (941 ps) except the laser port, which is on
+NCO frequency words and, when it fits two or more carriers, sends a
+laser-tuning request. Configuration arrives as packets on the same stream, and
+register reads are answered on a 32-bit return stream. All ports are on ``clk`` (941 ps) except the laser port, which is on
 ``fab_clk`` (4 ns, asynchronous to ``clk``).
 
 The values on ``nco_word``, ``las_data`` and the result registers are
 computed bit for bit as the design plan (section Arithmetic) defines them, and
 the reference model in ``model/`` computes the same numbers.
+
+This specification describes release 1.2, which reads 0x464F4502 in the ID
+register. Release 1.2 is a metal-only change of release 1.1 (ID 0x464F4501)
+and differs from it in one point only: a fit with *n* = 1 makes no laser
+request (Results and Laser port). Where 1.1 behaves otherwise, the section
+says so. Everything else, ports and timing included, is the same in both.
 
 Conventions
 ===========
@@ -335,8 +341,8 @@ saturate at all ones and are cleared only by a core reset.
    * - 0x00
      - ID
      - RO
-     - 0x464F4501
-     - Constant
+     - 0x464F4502
+     - Constant. Release 1.1 reads 0x464F4501
    * - 0x01
      - PERIOD
      - RW
@@ -494,8 +500,11 @@ that round whatever its configured weight, and its STATUS zero bit is set. Let
        updated.
    * - 1
      - *B* keeps the last fitted spacing (START_SPACING before any fit), and
-       *A* is solved from the one carrier. Outputs as for *n* ≥ 2, and STATUS
-       bit 9 is set.
+       *A* is solved from the one carrier. New NCO words with one
+       ``nco_valid`` pulse, FIT_ORIGIN and FIT_SPACING updated, the comb used
+       by the next unwrap updated, and STATUS bit 9 set, as for *n* ≥ 2, but
+       no laser request: LASER_DROPS does not count the withheld request.
+       Release 1.1 makes a laser request here as for *n* ≥ 2.
    * - 0
      - No new words, no ``nco_valid``, no laser request. FIT_ORIGIN,
        FIT_SPACING and the comb used by the next unwrap keep their values.
@@ -533,7 +542,7 @@ against the model bit for bit.
 Laser port
 ==========
 
-Each fit with *n* ≥ 1 makes one laser request of two 32-bit signed words:
+Each fit with *n* ≥ 2 makes one laser request of two 32-bit signed words:
 
 * word 0, the origin error *A* − TARGET_ORIGIN,
 * word 1, the spacing error *B* − TARGET_SPACING,
@@ -545,6 +554,14 @@ high until ``las_ready`` takes it, and ``las_data`` does not change while
 no framing signal. The laser controller tells the words apart by counting
 transfers from its reset, which must be ``fab_rst_n`` (a fabric reset is the
 only event that can cut a request after word 0).
+
+A fit with *n* = 1 makes no request. Its *B* is the spacing of an earlier fit,
+so its word 1 would repeat that fit's spacing error round after round for as
+long as one carrier is lit, and a controller that integrates the errors it
+receives would apply the same correction again each time. Rounds with *n* = 1
+or *n* = 0 therefore leave the laser port silent, and the controller's word
+count stays even across them. Release 1.1 (ID 0x464F4501) sends a request for
+each fit with *n* ≥ 1, with the repeated spacing error in word 1 when *n* = 1.
 
 Requests cross to ``fab_clk`` through a FIFO of four whole requests, followed
 by an output stage that holds the request being sent. The fit does not wait for

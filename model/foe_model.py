@@ -31,6 +31,10 @@ LASER_DROPS and READ_DROPS depend on port timing (laser FIFO full or in
 reset, reply register still waiting) and are not modelled. They read 0
 here. The laser FIFO, the fabric reset and the return-stream handshake are
 outside the model, and laser_requests lists every request the fit makes.
+
+The model computes release 1.1 by default. FoeModel(release="1.2") computes
+release 1.2, which reads its own ID and makes no laser request for a fit of
+one carrier (interface specification, sections Results and Laser port).
 """
 
 from .kernels import (BIN_MAX, POINTS, bitrev8, div_trunc, fft, fit, fourth_power,  # noqa: F401
@@ -40,6 +44,8 @@ from .kernels import (BIN_MAX, POINTS, bitrev8, div_trunc, fft, fit, fourth_powe
 CARRIERS = 8
 BLOCK_BEATS = 64
 ID_VALUE = 0x464F4501
+# ID register of each release
+RELEASES = {"1.1": 0x464F4501, "1.2": 0x464F4502}
 
 # Packet types in tuser[4:3]
 SYMBOLS = 0
@@ -118,7 +124,10 @@ class FoeModel:
                       twiddle saturation or butterfly wrap
     """
 
-    def __init__(self):
+    def __init__(self, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release!r}")
+        self.release = release
         self.nco_events = []
         self.laser_requests = []
         self.replies = []
@@ -187,7 +196,7 @@ class FoeModel:
 
     def read_register(self, address):
         if address == ID:
-            return ID_VALUE
+            return RELEASES[self.release]
         if address in WRITE_MASKS:
             return self.registers[address]
         if address == STATUS:
@@ -276,8 +285,11 @@ class FoeModel:
             self.fit_spacing = fit_spacing
             self.nco_events.append([wrap24(-(fit_origin + fit_spacing * c)) & 0xFFFFFF
                                     for c in range(CARRIERS)])
-            self.laser_requests.append(((fit_origin - target_origin) & MASK32,
-                                        (fit_spacing - target_spacing) & MASK32))
+            # Release 1.2 sends no request for a fit of one carrier, whose spacing is an
+            # earlier fit's
+            if count >= 2 or self.release == "1.1":
+                self.laser_requests.append(((fit_origin - target_origin) & MASK32,
+                                            (fit_spacing - target_spacing) & MASK32))
 
         status = sum(1 << c for c in range(CARRIERS) if sat_flags[c])
         status |= sum(1 << (16 + c) for c in range(CARRIERS) if zero_flags[c])

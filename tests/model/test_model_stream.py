@@ -339,3 +339,63 @@ def test_period_change_takes_effect_at_the_next_period():
     shifts = [power_shift(2)] * 4 + [power_shift(5)] * 7
     expected = expected_estimates(rounds, {0, 2, 4, 9}, shifts)
     assert model.estimates == expected
+
+
+# Release 1.2: a fit of one carrier makes no laser request
+
+def test_release_1_2_reads_its_id():
+    assert FoeModel().read_register(ID) == 0x464F4501
+    assert FoeModel(release="1.1").read_register(ID) == 0x464F4501
+    assert FoeModel(release="1.2").read_register(ID) == 0x464F4502
+
+
+def test_unknown_release_is_refused():
+    try:
+        FoeModel(release="1.3")
+    except ValueError:
+        return
+    raise AssertionError("release 1.3 was taken")
+
+
+def test_release_1_2_single_carrier_round_makes_no_laser_request():
+    """The n = 1 round: NCO words, FIT_*, STATUS bit 9 as in 1.1, and no request."""
+    results = {}
+    for release in ("1.1", "1.2"):
+        model = FoeModel(release=release)
+        set_weights(model, [1] * 8)
+        model.beats(write_beats(TARGET_SPACING, 5))
+        model.beats(round_beats(sources()))
+        spacing = signed32(model.read_register(FIT_SPACING))
+        set_weights(model, [0] * 7 + [200])
+        model.beats(round_beats(sources(seed=10)))
+        origin = model.estimates[-1][7] - 7 * spacing
+        assert model.read_register(STATUS) == 1 << 9
+        assert model.nco_events[-1] == lanes(origin, spacing)
+        assert len(model.nco_events) == 2
+        assert signed32(model.read_register(FIT_ORIGIN)) == origin
+        assert signed32(model.read_register(FIT_SPACING)) == spacing
+        assert model.read_register(OTHER_DROPS) == 0
+        results[release] = model
+    old, new = results["1.1"], results["1.2"]
+    assert len(old.laser_requests) == 2
+    assert old.laser_requests[-1] == ((old.fit_origin - 0) & MASK32, (old.fit_spacing - 5) & MASK32)
+    assert len(new.laser_requests) == 1
+    assert new.laser_requests == old.laser_requests[:1]
+    assert new.nco_events == old.nco_events
+    assert new.estimates == old.estimates
+
+
+def test_release_1_2_sequence_of_fit_sizes():
+    """n >= 2, then 1, then 0, then >= 2 again: requests only for the two wide fits."""
+    model = FoeModel(release="1.2")
+    weights = [[1] * 8, [200] + [0] * 7, [0] * 8, [1] * 8]
+    statuses = [0, 1 << 9, 1 << 8, 0]
+    requests = [1, 1, 1, 2]
+    nco = [1, 2, 2, 3]
+    for seed, (w, status, count, events) in enumerate(zip(weights, statuses, requests, nco)):
+        set_weights(model, w)
+        model.beats(round_beats(sources(seed=10 * seed)))
+        assert model.read_register(STATUS) == status
+        assert len(model.laser_requests) == count
+        assert len(model.nco_events) == events
+    assert model.read_register(ROUNDS) == 4
