@@ -92,3 +92,33 @@ test ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release 1.2
+# The RTL and testbench of release 1.1 stay as they are. Their changes are patches in eco/,
+# applied here to copies, and a copy is rewritten only where its content changes.
+ECO_DIR := build/eco
+ECO_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
+ECO_TB := $(patsubst tb/%,$(ECO_DIR)/tb/%,$(sort $(wildcard tb/*.sv)))
+
+define eco_copy
+	rm -rf $(ECO_DIR)/new/$(1) && mkdir -p $(ECO_DIR)/new $(ECO_DIR)/$(1)
+	cp -r $(1) $(ECO_DIR)/new/
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_DIR)/new < $(2)
+	cd $(ECO_DIR)/new && find $(1) -type f | while read -r file; do \
+		cmp -s "$$file" "../$$file" || { mkdir -p "../$$(dirname "$$file")"; cp "$$file" "../$$file"; }; done
+	rm -rf $(ECO_DIR)/new/$(1)
+	touch $@
+endef
+
+$(ECO_DIR)/rtl.done: $(call stamped,$(RTL) eco/rtl.patch)
+	$(call eco_copy,rtl,eco/rtl.patch)
+
+$(ECO_DIR)/tb.done: $(call stamped,$(wildcard tb/*.sv tb/*.sh) eco/tb.patch)
+	$(call eco_copy,tb,eco/tb.patch)
+
+$(ECO_RTL): $(ECO_DIR)/rtl.done ;
+$(ECO_TB): $(ECO_DIR)/tb.done ;
+
+.PHONY: eco-rtl eco-tb
+eco-rtl: $(ECO_DIR)/rtl.done
+eco-tb: $(ECO_DIR)/tb.done
