@@ -1,6 +1,9 @@
-# rebab_foe sign-off, the metal-only change on the routed base
+# rebab_foe sign-off, release 1.2: the metal-only change on release 1.1's routed layout
 
-# The change keeps the base's synthesized netlist, since it only rewires spares
+# The patched RTL and testbench are copies that make writes under build/eco
+design = "eco/design.json"
+
+# Equivalence compares the changed layout with the patched RTL synthesized again
 [files]
 synth = "$eco.synth.v"
 def = "$eco.def"
@@ -8,8 +11,13 @@ gds = "$eco.gds"
 
 [frozen]
 start = "$layout.def"
-keep = ["base_layers", "logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a metal-only change: spare cells already placed in the base are rewired, so every cell, fill cell, pin and clock-tree cell stays where the base put it and only the wiring above the cells may change"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "a metal-only change of function: spare cells already placed in the base are wired into the logic, so every cell, fill cell, pin and clock-tree cell stays where the base put it and only the wiring above the cells changes; logic is not kept because the function changes, and equiv proves the new logic against the patched RTL"
+
+[[extra_bench]]
+top = "rebab_foe_tb"
+files = ["build/eco/tb/tb_laser_controller.sv", "build/eco/tb/tb_return_sink.sv", "build/eco/tb/rebab_foe_tb.sv"]
+plusargs = ["+test=laser_drops"]
 
 # Metal-only change
 [[goal]]

@@ -1,9 +1,9 @@
 # rebab_foe sign-off configuration
 
 include = ["signoff/rebab_foe.limits.toml", "signoff/rebab_foe.$variant.toml"]
-design = "design.json"
 
-# Variants: base, the routed layout, and eco, the metal-only change on it (-D variant=eco).
+# Variants: base, release 1.1's routed layout, and eco, release 1.2's metal-only change on it
+# (-D variant=eco).
 # -D layout=PREFIX points the checks at another routed base, and -D eco=PREFIX at another change.
 [vars]
 variant = "base"
@@ -42,13 +42,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the eight chains are stitched by location after global placement"
-
-# The laser drop counter past 1,024 drops (about 4.2 million cycles), for coverage and mutants
-# only: at gate level the run would take about 25 minutes a start
-[[extra_bench]]
-top = "rebab_foe_tb"
-files = ["tb/tb_laser_controller.sv", "tb/tb_return_sink.sv", "tb/rebab_foe_tb.sv"]
-plusargs = ["+test=laser_drops"]
 
 # Clock-domain crossings
 [[crossing]]
