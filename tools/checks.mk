@@ -6,7 +6,9 @@ CHECK_DEF ?= $(PLACED_DEF)
 ROUTED_DEF ?= $(PLACED_DEF:.placed.def=.def)
 SCAN_CHAINS ?= $(PLACED_DEF:.placed.def=.scan_chains.txt)
 CLOCK_SPEF ?=
-CHECK_NETLIST := $(CHECK_DIR)/netlist/$(notdir $(basename $(CHECK_DEF))).v
+CHECK_NETLIST = $(CHECK_DIR)/netlist/$(notdir $(basename $(CHECK_DEF))).v
+CHECK_RTL ?= rtl
+CHECK_SYNTH ?= $(SYNTH_NETLIST)
 
 .PHONY: checks checks-selftest scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest \
 	vt-share vt-share-selftest clock-report clock-report-selftest
@@ -30,9 +32,9 @@ scan-shift-selftest: $(CHECK_NETLIST) $(SCAN_CHAINS)
 
 # Four-state reset check of the RTL, the synthesized netlist and the layout's netlist, each run
 # even when an earlier one failed
-reset-xcheck: $(SYNTH_NETLIST) $(CHECK_NETLIST)
+reset-xcheck: $(CHECK_SYNTH) $(CHECK_NETLIST)
 	@status=0; \
-	for design in rtl $(SYNTH_NETLIST) $(CHECK_NETLIST); do \
+	for design in $(CHECK_RTL) $(CHECK_SYNTH) $(CHECK_NETLIST); do \
 		python3 scripts/reset_xcheck.py $$design --out $(CHECK_DIR)/xcheck || status=1; \
 	done; \
 	exit $$status

@@ -1,7 +1,7 @@
 # Metal-only change: eco/metal_change.tcl run by laypnr on the base's routed database, as the
 # ORFS flow variant eco, then ORFS's final report and GDS merge in that variant
 
-ECO_CHANGES ?= eco/rehearsal.txt
+ECO_CHANGES ?= eco/release_1_2.txt
 ECO_THREADS ?= 4
 ECO_WORK ?= $(LAYOUT_WORK)
 ECO_HANDOVER ?= build/layout/eco/rebab_foe
@@ -44,7 +44,14 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(call stamped,flow/fina
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
-# Hand-over beside the base's, with the base's synthesized netlist
+# The patched RTL synthesized again, the reference of the change's equivalence
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+$(ECO_SYNTH): $(call stamped,tools/synth.tcl) $(call stamped,$(ECO_RTL)) $(call stamped,$(SDC))
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL))
+
+# Hand-over beside the base's, with the patched RTL's netlist
 $(ECO_HANDOVER).def: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.def $@
@@ -57,6 +64,22 @@ $(ECO_HANDOVER).v: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.v $@
 
-$(ECO_HANDOVER).synth.v: $(ECO_BASE)/1_2_yosys.v
+$(ECO_HANDOVER).synth.v: $(ECO_SYNTH)
 	mkdir -p $(@D)
 	cp $< $@
+
+# The spare list with the spares in service, and the picture with them marked
+ECO_REPORTS = $(ECO_WORK_DIR)/reports/asap7/rebab_foe/eco
+
+$(ECO_HANDOVER).spares.csv: $(ECO_HANDOVER).def $(call stamped,scripts/spare_cells.py) $(call stamped,$(ECO_CHANGES))
+	python3 scripts/spare_cells.py $< --slices $(LAYOUT_HANDOVER).slices.txt --changes $(ECO_CHANGES) --list $@ \
+		|| { rm -f $@; exit 1; }
+
+$(ECO_REPORTS)/6_final.png: $(ECO_HANDOVER).def $(call stamped,flow/layout_image.tcl)
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+		$(OPENROAD) -no_init -exit flow/layout_image.tcl > $(ECO_LOGS)/6_final_image.log 2>&1
+
+$(ECO_HANDOVER).png: $(ECO_REPORTS)/6_final.png $(ECO_HANDOVER).spares.csv $(call stamped,scripts/spare_overlay.py)
+	python3 scripts/spare_overlay.py $< $(ECO_HANDOVER).spares.csv $(ECO_HANDOVER).def $(ECO_REPORTS)/6_final_spares.png
+	convert $(ECO_REPORTS)/6_final_spares.png -resize 1000x -colors 64 $@

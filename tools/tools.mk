@@ -23,15 +23,20 @@ SYNTH_NETLIST ?= build/synth/$(DESIGN).v
 SYNTH_DIR := $(patsubst %/,%,$(dir $(SYNTH_NETLIST)))
 SYNTH_VT ?= LVT
 
-$(SYNTH_NETLIST): $(call stamped,tools/synth.tcl) $(call stamped,$(RTL)) $(call stamped,$(SDC))
-	@mkdir -p $(SYNTH_DIR)
+# $(call synthesize,FOLDER,SOURCES) writes $@ in FOLDER
+define synthesize
+	@mkdir -p $(1)
 	rm -f $@
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(DESIGN) $(SYNTH_DIR) $(SDC) "$(SYNTH_VT)" $(RTL) \
-		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E '^(Warning|Note): \[(SDC-00[0-9]|FLOW-04[0-2]|OUT-0[0-9]+)\]' $(SYNTH_DIR)/synth.log || true
-	@if grep -q '\[SDC-002\]' $(SYNTH_DIR)/synth.log; then \
+	gatesyn --run-record $(1)/run.json tools/synth.tcl $(DESIGN) $(1) $(SDC) "$(SYNTH_VT)" $(2) \
+		> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -E '^(Warning|Note): \[(SDC-00[0-9]|FLOW-04[0-2]|OUT-0[0-9]+)\]' $(1)/synth.log || true
+	@if grep -q '\[SDC-002\]' $(1)/synth.log; then \
 		echo "synthesis: a constraint failed or matched nothing"; rm -f $@; exit 1; fi
-	@cat $(SYNTH_DIR)/units.txt
+	@cat $(1)/units.txt
+endef
+
+$(SYNTH_NETLIST): $(call stamped,tools/synth.tcl) $(call stamped,$(RTL)) $(call stamped,$(SDC))
+	$(call synthesize,$(SYNTH_DIR),$(RTL))
 
 synth-netlist: $(SYNTH_NETLIST)
 
