@@ -8,12 +8,18 @@ SYNTH_NETLIST := build/synth/$(DESIGN).v
 PLACED_DEF := build/layout/$(DESIGN).placed.def
 
 include tools/tools.mk
+
+# Release 1.2's patched copies of the frozen RTL and testbench
+ECO_DIR := build/eco
+ECO_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
+ECO_TB := $(patsubst tb/%,$(ECO_DIR)/tb/%,$(sort $(wildcard tb/*.sv)))
+
 -include tools/layout.mk
 -include tools/checks.mk
 -include tools/eco.mk
 
 .PHONY: all test ci synth place equiv early early-synth signoff views function model laser-bridge \
-	floorplan-check grid-deck formal spare-cells eco-deck
+	floorplan-check grid-deck formal spare-cells signoff-eco eco-checks views-eco
 
 all: synth
 
@@ -54,15 +60,11 @@ spare-cells: $(PLACED_DEF)
 	python3 scripts/spare_cells.py --self-test
 	python3 scripts/spare_cells.py $(PLACED_DEF) --slices build/layout/$(DESIGN).slices.txt
 
-# The platform deck on the area of a metal-only change, in the base's GDS and the change's
-eco-deck:
-	python3 scripts/eco_deck.py build/layout/$(DESIGN).gds $(ECO_HANDOVER).gds $(ECO_HANDOVER).def $(ECO_CHANGES)
-
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --self-test $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
-# Whole flow to GDS, then every sign-off check
+# Whole flow to GDS, then every sign-off check: release 1.1's layout, then release 1.2's change
 signoff: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory layout-final
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
@@ -71,9 +73,31 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory checks CHECK_DEF=build/layout/$(DESIGN).def
 	$(MAKE) --no-print-directory build/layout/$(DESIGN).spares.csv
 	$(MAKE) --no-print-directory grid-deck
+	$(MAKE) --no-print-directory signoff-eco
+
+# Release 1.2: the change on the base's routed database, its sign-off and the own checks
+ECO_SIGNOFF := build/signoff/$(DESIGN)_eco
+
+signoff-eco: eco-rtl eco-tb
+	$(MAKE) --no-print-directory eco
+	signoff run $(CONFIG) -D variant=eco --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-checks
+
+eco-checks:
+	python3 scripts/check_floorplan.py $(ECO_HANDOVER).def \
+		--floorplan build/layout/$(DESIGN).floorplan.def --slices build/layout/$(DESIGN).slices.txt
+	$(MAKE) --no-print-directory checks CHECK_DIR=build/checks/eco CHECK_DEF=$(ECO_HANDOVER).def \
+		ROUTED_DEF=$(ECO_HANDOVER).def CHECK_RTL=$(ECO_DIR)/rtl CHECK_SYNTH=$(ECO_SYNTH) \
+		SCAN_CHAINS=build/layout/$(DESIGN).scan_chains.txt
+	$(MAKE) --no-print-directory $(ECO_HANDOVER).spares.csv $(ECO_HANDOVER).png
 
 views:
 	$(MAKE) --no-print-directory layout-views
+
+# Release 1.2's views, from the changed layout
+views-eco:
+	$(MAKE) --no-print-directory layout-views LAYOUT_FINAL=$(ECO_HANDOVER) VIEWS_DIR=build/views/eco \
+		VIEWS_SIGNOFF=$(ECO_SIGNOFF)
 
 # What CI runs on every landing. Each step runs even when an earlier one failed, and a step
 # whose input is missing fails.
@@ -96,10 +120,6 @@ test ci:
 # Release 1.2
 # The RTL and testbench of release 1.1 stay as they are. Their changes are patches in eco/,
 # applied here to copies, and a copy is rewritten only where its content changes.
-ECO_DIR := build/eco
-ECO_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
-ECO_TB := $(patsubst tb/%,$(ECO_DIR)/tb/%,$(sort $(wildcard tb/*.sv)))
-
 define eco_copy
 	rm -rf $(ECO_DIR)/new/$(1) && mkdir -p $(ECO_DIR)/new $(ECO_DIR)/$(1)
 	cp -r $(1) $(ECO_DIR)/new/

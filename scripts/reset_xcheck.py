@@ -22,12 +22,13 @@ def fail(message):
 
 def sources(design, out):
     macros = [ROOT / f"macros/{macro}.v" for macro in MACROS]
-    if design == "rtl":
+    if design == "rtl" or Path(design).is_dir():
+        folder = ROOT / "rtl" if design == "rtl" else Path(design)
         icg = out / "icg_lvt.v"
         subprocess.run(["sh", str(ROOT / "scripts/icg_model.sh"), str(icg)], check=True)
-        rtl = sorted((ROOT / "rtl").glob("*.sv"))
+        rtl = sorted(folder.glob("*.sv"))
         if not rtl:
-            fail("no RTL in rtl/")
+            fail(f"no RTL in {folder}")
         return "rtl", macros + [icg] + rtl + [BENCH]
     cells = out / "cells.v"
     subprocess.run([sys.executable, str(ROOT / "scripts/cell_models.py"), design, "-o", str(cells),
@@ -54,7 +55,7 @@ def run(kind, files, log, inject=None):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", help="'rtl' or a netlist")
+    parser.add_argument("design", help="'rtl', a folder of RTL or a netlist")
     parser.add_argument("--out", default="build/checks/xcheck")
     parser.add_argument("--self-test", action="store_true",
                         help="force X on each control output and nco_word in turn and require the check to fail")
@@ -63,7 +64,7 @@ def main():
     for path in (BENCH, RUNNER):
         if not path.is_file():
             fail(f"{path} is missing")
-    if args.design != "rtl" and not Path(args.design).is_file():
+    if args.design != "rtl" and not Path(args.design).exists():
         fail(f"{args.design} is missing")
     name = "rtl" if args.design == "rtl" else f"{Path(args.design).parent.name}_{Path(args.design).stem}"
     out = Path(args.out) / name

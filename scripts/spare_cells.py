@@ -76,7 +76,21 @@ def read_def(path):
     return units, components, connections
 
 
-def check(path, slices_path=None, listing=None):
+def read_changes(path):
+    """Spares that a change list takes into service (its use lines)."""
+    used = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if words and words[0] == "use":
+            if len(words) != 2:
+                raise Unreadable(f"{path}: unreadable use line: {line}")
+            used.add(words[1])
+    if not used:
+        raise Unreadable(f"{path}: takes no spare into service")
+    return used
+
+
+def check(path, slices_path=None, listing=None, in_service=frozenset()):
     units, components, connections = read_def(path)
     problems = []
     clusters = defaultdict(Counter)
@@ -105,8 +119,18 @@ def check(path, slices_path=None, listing=None):
     for (instance, pin), net in connections.items():
         if instance.startswith("spare_"):
             pins[instance][pin] = net
+    for name in sorted(in_service - {spare[0] for spare in spares}):
+        problems.append(f"{name}: named by the change list, but no such spare")
     for name, master, cluster, function, x, y, orient in spares:
         tie = f"spare_{cluster}_low"
+        if name in in_service:
+            # In service: every pin on a net of the logic, none left on the tie net
+            if not any(pin in OUTPUTS for pin in pins[name]):
+                problems.append(f"{name}: in service, but its output drives nothing")
+            for pin, net in pins[name].items():
+                if net == tie:
+                    problems.append(f"{name}/{pin}: in service, but still on {tie}")
+            continue
         for pin, net in pins[name].items():
             if function == "tielo" and pin == "L":
                 if net != tie:
@@ -146,11 +170,14 @@ def check(path, slices_path=None, listing=None):
         with open(listing, "w", newline="") as stream:
             stream.write(f"# Spare cells of {Path(path).name}, written by scripts/spare_cells.py\n")
             writer = csv.writer(stream, lineterminator="\n")
-            writer.writerow(["instance", "cell", "cluster", "x_um", "y_um", "orientation"])
+            header = ["instance", "cell", "cluster", "x_um", "y_um", "orientation"]
+            writer.writerow(header + (["in_service"] if in_service else []))
             for name, master, cluster, function, x, y, orient in spares:
-                writer.writerow([name, master, cluster, f"{x:.3f}", f"{y:.3f}", orient])
+                row = [name, master, cluster, f"{x:.3f}", f"{y:.3f}", orient]
+                writer.writerow(row + (["yes" if name in in_service else "no"] if in_service else []))
 
-    print(f"spare_cells: {path}: {len(spares)} spare cells in {len(clusters)} clusters")
+    print(f"spare_cells: {path}: {len(spares)} spare cells in {len(clusters)} clusters"
+          + (f", {len(in_service)} in service by the change list" if in_service else ""))
     for problem in problems[:20]:
         print(f"  {problem}")
     if len(problems) > 20:
@@ -186,9 +213,13 @@ def sample_def(folder, name, fault=None):
                 pins.append(f"( {instance} A ) ( {instance} B )")
             else:
                 pins.append(f"( {instance} A )")
+    if fault in ("used", "listed"):
+        pins = [pin for pin in pins if "spare_00_buf_0" not in pin]
+        pins.append("( spare_00_buf_1 A )")
     nets = [f"    - spare_00_low {' '.join(pins[:5])}\n      {' '.join(pins[5:])}\n      + USE SIGNAL ;\n"]
-    if fault == "used":
+    if fault in ("used", "listed"):
         nets.append("    - data ( spare_00_buf_0 Y ) ( u_logic A ) + USE SIGNAL ;\n")
+        nets.append("    - logic ( u_other Y ) ( spare_00_buf_0 A ) + USE SIGNAL ;\n")
     path = Path(folder) / name
     path.write_text(SAMPLE.format(count=len(components), components="".join(components),
                                   nets=len(nets), net_lines="".join(nets)))
@@ -199,15 +230,20 @@ def self_test():
     """Cases whose verdict is known: the check must pass and fail exactly on them."""
     failures = []
     with tempfile.TemporaryDirectory() as folder:
-        for fault, expected in ((None, True), ("placed", False), ("keepout", False), ("used", False)):
+        cases = ((None, set(), True), ("placed", set(), False), ("keepout", set(), False),
+                 ("used", set(), False), ("listed", {"spare_00_buf_0"}, True),
+                 (None, {"spare_00_buf_0"}, False), ("listed", {"spare_00_buf_0", "spare_00_and2_0"}, False))
+        for fault, listed, expected in cases:
             path = sample_def(folder, f"{fault}.def", fault)
-            result = check(path)
+            result = check(path, in_service=frozenset(listed))
+            fault = f"{fault} with {sorted(listed)} in service" if listed else fault
             if result != expected:
                 failures.append(str(fault))
             print(f"spare_cells: self-test {fault}: {'as expected' if result == expected else 'WRONG'}")
     if failures:
         sys.exit("spare_cells: FAIL: self-test gave the wrong verdict on " + ", ".join(failures))
-    print("spare_cells: self-test passed, a moved, unfixed or used spare fails the check")
+    print("spare_cells: self-test passed, a moved, unfixed or unlisted used spare fails the check, "
+          "and so does a listed spare left idle")
 
 
 def main():
@@ -215,6 +251,7 @@ def main():
     parser.add_argument("design", nargs="?", help="routed DEF")
     parser.add_argument("--slices", help="slice sites of the layout")
     parser.add_argument("--list", help="CSV of the spare cells to write")
+    parser.add_argument("--changes", help="change list whose use lines name the spares in service")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
@@ -223,7 +260,8 @@ def main():
     if not args.design or not Path(args.design).is_file():
         sys.exit(f"spare_cells: FAIL: {args.design} is missing")
     try:
-        passed = check(args.design, args.slices, args.list)
+        in_service = frozenset(read_changes(args.changes)) if args.changes else frozenset()
+        passed = check(args.design, args.slices, args.list, in_service)
     except Unreadable as error:
         sys.exit(f"spare_cells: FAIL: {error}")
     sys.exit(0 if passed else 1)

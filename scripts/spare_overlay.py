@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Outline the spare clusters on a picture of the whole die."""
+"""Outline the spare clusters on a picture of the whole die, and mark the spares in service."""
 
 import argparse
 import csv
@@ -11,6 +11,7 @@ from collections import defaultdict
 MARGIN_UM = 1.0
 WIDEST_SPARE_UM = 1.35
 ROW_UM = 0.27
+MARKER_UM = 1.0
 
 
 def die_area(def_path):
@@ -40,10 +41,13 @@ def main():
     scale = width / (x1 - x0)
 
     clusters = defaultdict(list)
+    in_service = []
     with open(args.spares) as stream:
         rows = [line for line in stream if not line.startswith("#")]
     for row in csv.DictReader(rows):
         clusters[row["cluster"]].append((float(row["x_um"]), float(row["y_um"])))
+        if row.get("in_service") == "yes":
+            in_service.append((float(row["x_um"]), float(row["y_um"])))
     if not clusters:
         sys.exit(f"spare_overlay: no spare cells in {args.spares}")
 
@@ -54,9 +58,17 @@ def main():
         top = height - (max(y for x, y in origins) + ROW_UM + MARGIN_UM - y0) * scale
         bottom = height - (min(y for x, y in origins) - MARGIN_UM - y0) * scale
         draw += ["-draw", f"rectangle {left:.0f},{top:.0f} {right:.0f},{bottom:.0f}"]
+    # Spares in service as rings that stay visible when the picture is scaled down
+    marks = []
+    for x, y in in_service:
+        cx = (x + WIDEST_SPARE_UM / 2 - x0) * scale
+        cy = height - (y + ROW_UM / 2 - y0) * scale
+        marks += ["-draw", f"circle {cx:.0f},{cy:.0f} {cx + 4 * MARKER_UM * scale:.0f},{cy:.0f}"]
     subprocess.run(["convert", args.image, "-fill", "none", "-stroke", "white", "-strokewidth", "7", *draw,
-                    "-stroke", "red", "-strokewidth", "3", *draw, args.out], check=True)
-    print(f"spare_overlay: {args.out}: {len(clusters)} clusters outlined")
+                    "-stroke", "red", "-strokewidth", "3", *draw,
+                    "-stroke", "black", "-strokewidth", "9", *marks,
+                    "-stroke", "yellow", "-strokewidth", "5", *marks, args.out], check=True)
+    print(f"spare_overlay: {args.out}: {len(clusters)} clusters outlined, {len(in_service)} spares in service marked")
 
 
 if __name__ == "__main__":
