@@ -17,17 +17,18 @@
     "data": ["eco/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=core_reset",
-      "+test=fab_reset",
-      "+test=short_resets",
-      "+test=backpressure",
-      "+test=config",
-      "+test=packets",
-      "+test=fullscale",
-      "+test=tone_sweep",
-      "+test=weights",
-      "+test=stalls +seed=1"
+      "+test=workload +cases=eco/cases",
+      "+test=core_reset +cases=eco/cases",
+      "+test=fab_reset +cases=eco/cases",
+      "+test=short_resets +cases=eco/cases",
+      "+test=backpressure +cases=eco/cases",
+      "+test=config +cases=eco/cases",
+      "+test=packets +cases=eco/cases",
+      "+test=fullscale +cases=eco/cases",
+      "+test=tone_sweep +cases=eco/cases",
+      "+test=weights +cases=eco/cases",
+      "+test=stalls +seed=1 +cases=eco/cases",
+      "+test=single_fit,fit_sizes,single_fit_drops,identity +cases=eco/cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the top-level testbench scenarios under tests/cases from the reference model."""
+"""Writes the top-level testbench scenarios from the reference model, release 1.1 into tests/cases and
+release 1.2 into eco/cases."""
 
 import argparse
 import pathlib
@@ -9,14 +10,14 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.foe_model import (BLOCK_DROPS, CARRIERS, COUNTER_MAX, ESTIMATE, FIT_ORIGIN,  # noqa: E402
-                             FIT_SPACING, ID, OTHER_DROPS, PERIOD, POINTS, ROUNDS, START_ORIGIN,
-                             START_SPACING, STATUS, TARGET_ORIGIN, TARGET_SPACING, WEIGHT_HI,
-                             WEIGHT_LO, FoeModel, pass_power)
+from model.foe_model import (BLOCK_DROPS, CARRIERS, CONFIG_READ, COUNTER_MAX, ESTIMATE,  # noqa: E402
+                             FIT_ORIGIN, FIT_SPACING, ID, OTHER_DROPS, PERIOD, POINTS, ROUNDS,
+                             START_ORIGIN, START_SPACING, STATUS, TARGET_ORIGIN, TARGET_SPACING,
+                             WEIGHT_HI, WEIGHT_LO, FoeModel, pass_power, signed, wrap24)
 from model.signals import (Carrier, bin_offset, block_beats, frequency_units,  # noqa: E402
                            pack_beat, packet_beats, read_beats, write_beats)
 
-CASES = ROOT / "tests" / "cases"
+FOLDERS = {"1.1": ROOT / "tests" / "cases", "1.2": ROOT / "eco" / "cases"}
 
 # Entry kinds in stim.hex bits [135:134]
 BEAT = 0
@@ -32,6 +33,7 @@ IDLE = 0x04
 FAB_RESET = 0x05
 LASER_CHECK = 0x06
 SYNC_LAST_BIN = 0x07
+LASER_WORDS = 0x08
 
 # Ready and valid policies
 READY_HIGH = 0
@@ -79,6 +81,7 @@ class LaserBridge:
         self.delivered = 0
         self.uncertain = 0
         self.fabric_reset = False
+        self.cut = False
         self.drops = 0
         self.since_quiet = 0
         self.delivered_since_quiet = 0
@@ -125,6 +128,13 @@ class LaserBridge:
     def fab_reset(self):
         self.fifo = []
         self.stage = False
+        self.cut = True
+
+    def words(self):
+        # Word 0 of the request in the output stage has gone out when the controller takes one word
+        if self.cut or self.uncertain:
+            raise SystemExit("the laser word count is not known after a fabric reset or a reset in traffic")
+        return 2 * self.delivered + (1 if self.stage and self.mode == READY_ONE_WORD else 0)
 
 
 class ReturnPort:
@@ -146,8 +156,9 @@ class ReturnPort:
 
 
 class Scenario:
-    def __init__(self, name, laser_check_subsequence=False):
+    def __init__(self, name, release="1.1", laser_check_subsequence=False):
         self.name = name
+        self.release = release
         self.segments = []
         self.laser = LaserBridge()
         self.ret = ReturnPort()
@@ -160,7 +171,7 @@ class Scenario:
     # Segments
 
     def start_segment(self):
-        self.model = FoeModel()
+        self.model = FoeModel(release=self.release)
         self.entries = []
         self.ret.reset()
 
@@ -261,6 +272,9 @@ class Scenario:
     def sync_last_bin(self, cycles):
         self.action(SYNC_LAST_BIN, 0, 0, cycles)
 
+    def laser_words(self):
+        self.action(LASER_WORDS, 0, 0, self.laser.words())
+
     def quiet(self, laser_max_extra=0):
         delivered = len(self.model.replies) - (1 if self.ret.waiting else 0)
         low = self.laser.delivered
@@ -271,8 +285,8 @@ class Scenario:
 
     # Output
 
-    def write_files(self):
-        folder = CASES / self.name
+    def write_files(self, cases):
+        folder = cases / self.name
         if folder.exists():
             shutil.rmtree(folder)
         for index, (entries, model) in enumerate(self.segments):
@@ -291,7 +305,7 @@ class Scenario:
         events = sum(len(model.nco_events) for _, model in self.segments)
         requests = sum(len(model.laser_requests) for _, model in self.segments)
         replies = sum(len(model.replies) for _, model in self.segments)
-        return ("%-13s %d segments, %3d symbol packets, %2d NCO events, %2d laser requests, "
+        return ("%-16s %d segments, %3d symbol packets, %2d NCO events, %2d laser requests, "
                 "%3d replies" % (self.name, len(self.segments), blocks, events, requests, replies))
 
 
@@ -345,8 +359,8 @@ def target_for(index):
 
 # Scenarios
 
-def workload():
-    s = Scenario("workload")
+def workload(release):
+    s = Scenario("workload", release)
     sources = comb(ORIGIN_BINS, SPACING_BINS, seed=1)
     s.configure(4, WEIGHTS, target_for(0), START)
     for _ in range(9):
@@ -358,8 +372,8 @@ def workload():
     return s
 
 
-def core_reset():
-    s = Scenario("core_reset", laser_check_subsequence=True)
+def core_reset(release):
+    s = Scenario("core_reset", release, laser_check_subsequence=True)
 
     def full_round(index, seed):
         s.configure(2, WEIGHTS, target_for(index), START)
@@ -426,8 +440,8 @@ def core_reset():
     return s
 
 
-def fab_reset():
-    s = Scenario("fab_reset", laser_check_subsequence=True)
+def fab_reset(release):
+    s = Scenario("fab_reset", release, laser_check_subsequence=True)
     sources = comb(ORIGIN_BINS, SPACING_BINS, seed=20)
     s.configure(2, WEIGHTS, target_for(0), START)
     s.round(sources)
@@ -459,8 +473,8 @@ def fab_reset():
     return s
 
 
-def short_resets():
-    s = Scenario("short_resets", laser_check_subsequence=True)
+def short_resets(release):
+    s = Scenario("short_resets", release, laser_check_subsequence=True)
     plan = [
         # kind, pulse width in clk cycles, fab_clk phase step
         ("held_pair_and_queued", 2, 0),
@@ -503,8 +517,8 @@ def short_resets():
     return s
 
 
-def backpressure():
-    s = Scenario("backpressure", laser_check_subsequence=True)
+def backpressure(release):
+    s = Scenario("backpressure", release, laser_check_subsequence=True)
     sources = comb(ORIGIN_BINS, SPACING_BINS, seed=40)
     s.laser_mode(READY_RANDOM)
     s.return_mode(READY_RANDOM)
@@ -541,8 +555,8 @@ def backpressure():
     return s
 
 
-def config():
-    s = Scenario("config")
+def config(release):
+    s = Scenario("config", release)
     patterns = [0xA5C3F00F, 0x5A3C0FF0, 0xFFFFFFFF, 0x00000000]
 
     # Reset values
@@ -610,8 +624,8 @@ def config():
     return s
 
 
-def packets():
-    s = Scenario("packets")
+def packets(release):
+    s = Scenario("packets", release)
     sources = comb(ORIGIN_BINS, SPACING_BINS, seed=60)
     s.configure(1, WEIGHTS, target_for(0), START)
 
@@ -654,8 +668,8 @@ def packets():
     return s
 
 
-def fullscale():
-    s = Scenario("fullscale")
+def fullscale(release):
+    s = Scenario("fullscale", release)
     # Peaks at bins -27, -18, -9, 0, 9, 18, 27 and 36: k mod 4 of 1, 2, 3 and 0
     sources = comb(-26.6, 9.0, amplitude=127, noise=0.0, seed=70)
     s.configure(256, WEIGHTS, target_for(0), (units(-26.6), units(9.0)))
@@ -673,8 +687,8 @@ def fullscale():
     return s
 
 
-def tone_sweep():
-    s = Scenario("tone_sweep")
+def tone_sweep(release):
+    s = Scenario("tone_sweep", release)
     s.configure(1, WEIGHTS, target_for(0), (units(-21.0), units(6.0)))
     for sweep in range(2):
         fractions = [(0.45 * c / 7) if sweep == 0 else (0.03 + 0.06 * c) for c in range(CARRIERS)]
@@ -697,8 +711,8 @@ def tone_sweep():
     return s
 
 
-def weights():
-    s = Scenario("weights")
+def weights(release):
+    s = Scenario("weights", release)
     sources = comb(ORIGIN_BINS, SPACING_BINS, seed=90)
     s.configure(1, [0] * CARRIERS, target_for(0), START)
     s.round(sources)
@@ -754,8 +768,8 @@ def weights():
     return s
 
 
-def stalls():
-    s = Scenario("stalls")
+def stalls(release):
+    s = Scenario("stalls", release)
     sources = comb(ORIGIN_BINS, SPACING_BINS, seed=100)
     s.source_mode(SOURCE_GAPS)
     s.configure(2, WEIGHTS, target_for(0), START)
@@ -777,6 +791,229 @@ def stalls():
     return s
 
 
+# Release 1.2: a fit of one carrier makes no laser request
+
+SINGLE_WEIGHT = 200
+NO_WEIGHTS = [0] * CARRIERS
+
+
+def single(carrier):
+    return [SINGLE_WEIGHT if c == carrier else 0 for c in range(CARRIERS)]
+
+
+def set_weights(s, weights):
+    low, high = pack_weights(weights)
+    s.write(WEIGHT_LO, low)
+    s.write(WEIGHT_HI, high)
+
+
+def fit_round(s, sources, fitted, between=None):
+    """A round whose fit must use exactly `fitted` carriers, with the outcome of that fit size in
+    release 1.2 checked on the model."""
+    model = s.model
+    events = len(model.nco_events)
+    requests = len(model.laser_requests)
+    origin = model.fit_origin
+    if model.fitted:
+        spacing = model.comb_spacing
+    else:
+        spacing = signed(model.registers[START_SPACING], 24)
+
+    s.round(sources, between)
+
+    weights = model.weights()
+    dark = [(model.status >> (16 + c)) & 1 for c in range(CARRIERS)]
+    used = [c for c in range(CARRIERS) if weights[c] and not dark[c]]
+    new_events = len(model.nco_events) - events
+    new_requests = len(model.laser_requests) - requests
+    flags = (model.status >> 8) & 3
+    problems = []
+    if len(used) != fitted:
+        problems.append("carriers %s fitted" % used)
+    if fitted >= 2 and (new_events, new_requests, flags) != (1, 1, 0):
+        problems.append("%d NCO events, %d requests, STATUS[9:8] %d" % (new_events, new_requests, flags))
+    if fitted == 1:
+        if (new_events, new_requests, flags) != (1, 0, 2):
+            problems.append("%d NCO events, %d requests, STATUS[9:8] %d" % (new_events, new_requests, flags))
+        lit = used[0] if used else 0
+        lit_origin = wrap24(model.estimates[-1][lit] - spacing * lit)
+        lanes = [wrap24(-(lit_origin + spacing * c)) & 0xFFFFFF for c in range(CARRIERS)]
+        if (model.fit_origin, model.fit_spacing) != (lit_origin, spacing) or model.nco_events[-1] != lanes:
+            problems.append("the fit is not carrier %d's estimate on the last spacing" % lit)
+    if fitted == 0:
+        if (new_events, new_requests, flags) != (0, 0, 1):
+            problems.append("%d NCO events, %d requests, STATUS[9:8] %d" % (new_events, new_requests, flags))
+        if model.fit_origin != origin:
+            problems.append("FIT_ORIGIN changed")
+    if problems:
+        raise SystemExit("%s: round %d, fit of n = %d: %s"
+                         % (s.name, model.rounds, fitted, "; ".join(problems)))
+
+
+def settle(s, estimates=False):
+    s.quiet()
+    s.laser_words()
+    s.readback(estimates)
+
+
+def dark_except(lit, sources, seed):
+    """Every carrier but `lit` at an amplitude whose fourth-power bins are all zero."""
+    return [sources[c] if c == lit else
+            Carrier(bin_offset(ORIGIN_BINS + c * SPACING_BINS), "qpsk", 4, seed=seed + c, noise=0.0)
+            for c in range(CARRIERS)]
+
+
+def single_fit(release):
+    s = Scenario("single_fit", release)
+
+    # The first fit after reset has one carrier, so its spacing is START_SPACING
+    s.configure(1, single(2), target_for(0), START)
+    fit_round(s, comb(ORIGIN_BINS, SPACING_BINS, seed=110), 1)
+    settle(s, estimates=True)
+
+    set_weights(s, WEIGHTS)
+    sources = comb(ORIGIN_BINS + 0.4, SPACING_BINS, seed=111)
+    fit_round(s, sources, 8)
+    settle(s)
+
+    # One carrier at either end of the comb, on combs moved by a fraction of a bin
+    for carrier, shift in ((0, 0.25), (7, -0.3)):
+        set_weights(s, single(carrier))
+        fit_round(s, comb(ORIGIN_BINS + shift, SPACING_BINS, seed=112 + carrier), 1)
+        settle(s, estimates=True)
+
+    # Every weight set and all carriers but one dark
+    set_weights(s, WEIGHTS)
+    fit_round(s, dark_except(4, comb(ORIGIN_BINS + 0.1, SPACING_BINS, seed=120), 121), 1)
+    settle(s, estimates=True)
+
+    fit_round(s, sources, 8)
+    settle(s)
+    s.quiet()
+    s.finish()
+    return s
+
+
+def fit_sizes(release):
+    s = Scenario("fit_sizes", release)
+    sources = comb(ORIGIN_BINS, SPACING_BINS, seed=130)
+    s.configure(2, WEIGHTS, target_for(0), START)
+
+    # Quiet after each round
+    for weights, fitted in ((WEIGHTS, 8), (single(5), 1), (NO_WEIGHTS, 0), (WEIGHTS, 8)):
+        set_weights(s, weights)
+        fit_round(s, sources, fitted)
+        settle(s)
+
+    # Word 0 of a request taken and word 1 held while fits of one carrier and of none pass
+    s.laser_mode(READY_ONE_WORD)
+    for weights, fitted in ((WEIGHTS, 8), (single(1), 1), (NO_WEIGHTS, 0)):
+        set_weights(s, weights)
+        fit_round(s, sources, fitted)
+        settle(s)
+    s.laser_mode(READY_HIGH)
+    s.quiet()
+    s.laser_words()
+    set_weights(s, WEIGHTS)
+    fit_round(s, sources, 8)
+    settle(s)
+
+    # Back to back with las_ready random, the weights written between carriers 5 and 6
+    s.laser_mode(READY_RANDOM)
+    plan = [(WEIGHTS, 8), (single(6), 1), (NO_WEIGHTS, 0), ([0, 0, 1, 0, 0, 0, 1, 0], 2),
+            (single(0), 1), (single(3), 1), (NO_WEIGHTS, 0), (WEIGHTS, 8)]
+    for weights, fitted in plan:
+        fit_round(s, sources, fitted, between=lambda c, w=weights: set_weights(s, w) if c == 5 else None)
+    s.quiet()
+    s.laser_words()
+    s.readback()
+    s.quiet()
+    s.finish()
+    return s
+
+
+def single_fit_drops(release):
+    s = Scenario("single_fit_drops", release, laser_check_subsequence=True)
+    sources = comb(ORIGIN_BINS, SPACING_BINS, seed=140)
+    s.configure(1, WEIGHTS, target_for(0), START)
+
+    # One request in the output stage, four in the FIFO, and the sixth dropped
+    s.laser_mode(READY_LOW)
+    for _ in range(FIFO_DEPTH + 2):
+        fit_round(s, sources, 8)
+    settle(s)
+
+    # Fits of one carrier and of none against the full FIFO, then a wide one that is dropped
+    for weights, fitted in ((single(3), 1), (single(3), 1), (NO_WEIGHTS, 0), (WEIGHTS, 8)):
+        set_weights(s, weights)
+        fit_round(s, sources, fitted)
+        settle(s)
+    if s.laser.drops != 2:
+        raise SystemExit("single_fit_drops: %d requests dropped, expected 2" % s.laser.drops)
+
+    # Released, the port sends the five kept requests, then one per wide fit
+    s.laser_mode(READY_HIGH)
+    s.quiet()
+    s.laser_words()
+    for weights, fitted in ((single(3), 1), (WEIGHTS, 8)):
+        fit_round(s, sources, fitted, between=lambda c, w=weights: set_weights(s, w) if c == 5 else None)
+    settle(s)
+    s.quiet()
+    s.finish()
+    return s
+
+
+def identity(release):
+    s = Scenario("identity", release)
+
+    # First packet after reset, then writes to the read-only register
+    s.read(ID)
+    for value in (0xFFFFFFFF, 0):
+        s.write(ID, value)
+        s.read(ID)
+
+    # Replies before and after the ID reply with every value of bits 1 and 0
+    for value in (0x00, 0x01, 0x02, 0x03, 0xFE, 0xFD):
+        s.write(PERIOD, value)
+        s.read(PERIOD)
+        s.read(ID)
+        s.read(PERIOD)
+
+    # An unlisted address, then ID with address bits above [7:0] set
+    s.read(0x80)
+    s.beats([(0x5A5A_0000_0000_0F00 | ID, CONFIG_READ << 3, True)])
+    s.read(WEIGHT_HI)
+
+    # ID reads dropped behind a waiting reply, and reads dropped behind a waiting ID reply
+    s.write(PERIOD, 0x01)
+    s.write(WEIGHT_LO, 0x0000_0003)
+    for first, later in ((PERIOD, (ID, ID)), (ID, (PERIOD, WEIGHT_LO))):
+        s.return_mode(READY_LOW)
+        s.read(first)
+        for address in later:
+            s.read(address)
+        s.idle(20)
+        s.return_mode(READY_HIGH)
+        s.read(ID)
+        s.idle(20)
+    s.read(OTHER_DROPS)
+
+    # ID reads between the blocks of a round
+    s.configure(1, WEIGHTS, target_for(0), START)
+    s.round(comb(ORIGIN_BINS, SPACING_BINS, seed=150), between=lambda c: s.read(ID) if c in (2, 6) else None)
+    s.quiet()
+    s.readback(estimates=False)
+    s.quiet()
+
+    # After a core reset
+    s.end_segment(reset_cycles=4)
+    s.read(ID)
+    s.read(PERIOD)
+    s.quiet()
+    s.finish()
+    return s
+
+
 SCENARIOS = {
     "workload": workload,
     "core_reset": core_reset,
@@ -791,17 +1028,30 @@ SCENARIOS = {
     "stalls": stalls,
 }
 
+# Release 1.2 adds its own runs to those of release 1.1
+RELEASE_SCENARIOS = {
+    "1.1": SCENARIOS,
+    "1.2": dict(SCENARIOS, single_fit=single_fit, fit_sizes=fit_sizes, single_fit_drops=single_fit_drops,
+                identity=identity),
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="scenarios to write (default: all)")
+    parser.add_argument("--release", choices=sorted(RELEASE_SCENARIOS), default="1.1",
+                        help="release of the model (default 1.1)")
+    parser.add_argument("--out", type=pathlib.Path,
+                        help="folder to write into (default tests/cases for 1.1, eco/cases for 1.2)")
     args = parser.parse_args()
-    names = args.names or list(SCENARIOS)
+    scenarios = RELEASE_SCENARIOS[args.release]
+    cases = args.out or FOLDERS[args.release]
+    names = args.names or list(scenarios)
     for name in names:
-        if name not in SCENARIOS:
-            raise SystemExit("unknown scenario %s" % name)
-        scenario = SCENARIOS[name]()
-        scenario.write_files()
+        if name not in scenarios:
+            raise SystemExit("unknown scenario %s for release %s" % (name, args.release))
+        scenario = scenarios[name](args.release)
+        scenario.write_files(cases)
         print(scenario.summary())
 
 

@@ -1,0 +1,8 @@
+7
+05b901041393026a7d00c520ff1da2fd7580fbd058fa2753
+05b90d0413ba026a9300c4eaff1da3fd7580fbd051fa276f
+05b9050413c8026a6400c4b6ff1dc6fd75a2fbd0d0fa2743
+05b8e0041388026a4500c4c4ff1de7fd75a2fbd0a0fa274b
+05b93f04138e026aed00c4deff1da6fd75a6fbd008fa2793
+05b93c0413b2026a9300c4fbff1dc5fd75c9fbd055fa2771
+05b8e504136e026a8800c509ff1e0dfd75dafbd076fa27b2

@@ -1,0 +1,8 @@
+7
+fa461dfbed35fd944dff3b6500e27d0289950430ad05d7c5
+fa4634fbed4afd9460ff3b7600e28c0289a20430b805d7ce
+fa4692fbed8efd948aff3b8600e28202897e04307a05d776
+fa469dfbed94fd948bff3b8200e27902897004306705d75e
+fa460cfbed2afd9448ff3b6600e2840289a20430c005d7de
+fa4639fbed46fd9453ff3b6000e26d02897a04308705d794
+fa465ffbed5afd9455ff3b5000e24b02894604304105d73c

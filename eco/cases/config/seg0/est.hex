@@ -1,0 +1,5 @@
+4
+05b92804137a026a6c00c4f2ff1da5fd7578fbd069fa2784
+05b938041365026a9d00c4feff1dc8fd7599fbd03cfa2776
+05b8af04133d026a8600c50bff1e09fd7610fbd049fa275b
+05b8f6041391026a6800c4faff1e07fd75c8fbd055fa2758

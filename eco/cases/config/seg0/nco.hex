@@ -1,0 +1,5 @@
+4
+fa4650fbed5efd946cff3b7a00e2880289960430a405d7b2
+fa45eafbed1ffd9454ff3b8900e2be0289f304312805d85d
+fa4638fbed4dfd9462ff3b7700e28c0289a10430b605d7cb
+fa45affbecf0fd9431ff3b7200e2b30289f404313505d876

@@ -1,0 +1,2 @@
+1
+ffffe3de000000f1

@@ -1,0 +1,537 @@
+218
+2800000000000000000000000b00000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa43e800000006
+2800000000000000000001a61900000007
+002417f829d8f0d7fc0cd80129fb2b2bf8
+0013271fe4e7dd19dc1c1fdaeb201bf027
+0002d50b29ffd6f0d8f8d6db142af2de1a
+00e1e4f128ddea0ad927112b03d8f6042a
+00d80e22e8eeda20e3e8dde0e81fe315db
+00f529fbd6d5f929f62c0028f2f8d624ec
+00e01c2415e622d9f0eb25f62a0fd9fb2b
+00062bd91528f4192126eee220dd161bde
+00ef29d6fcd5f4022afa2a2af80128f3d9
+0022eae720de1a2515dee40fd918dc2a09
+00002a0d280529132629f2182426ef1ce2
+002317f529daeffb2b280bfed7d6f9d80a
+00eddc1d20e9db1ade1c202516e321f127
+00f92af9d6002af1d7062a27eb2af223e8
+00e1e5ee29dde9f52a2711d5fa290cd601
+00d80c22e7d911e11e24e92219e5dddceb
+00290d022b2a052cf8ff2af2d92afa1226
+00e7dd15dbdfe4daef2417f62912da05d4
+00062a13260a28df181227e11edc16e620
+00daee2a06f528d401d6fa092a2b00f3d6
+0025ebdfe620e624171de0f026dfe92909
+00d6000c29d6061325d709dd17d91220e3
+002217d7f52713fb2b280efed52a07f9d5
+0027f21c1fdb17e5211d2317dce1e42711
+002a08d60800d50d2829fa27eef4d7e9dd
+001de2d9eeddead7f412d805d60dd9002a
+002af61823eed7e3e0dc17e421df1adbea
+00d7f4d40007d70729ff2a28f3fbd6efdb
+001b21e9241e1d27102217d8f4dbecd6f9
+00052ad8130b2ae8dd27f1e3e016231de0
+00dbeefb2ad9f2fed5d8f729fb2a03f4d7
+00ecdae320de1b2417e31f271319df280c
+002b01d90dfcd4edd9f7d622ea27f0e5e1
+00dfe82a0c2613f92cf227ffd5d8f9f9d6
+001127e11c14241f1be6df16dce1e0d9ef
+00f72afad602d60e280429eed90a29dc18
+001f1ed9ee19def6292514d8f9270eff29
+0029f71626d80e1c2015241f1e22e618dc
+000dd8002ad7f8072bd6fdf4d92cfc1027
+00df18dce91fe0dbed19de270ddaeb05d6
+00fcd4d811f7d725ea1127e11b23ec1e1b
+0016d92b0710d8002bd7f60529d6fe29f4
+0027ece3e41924e723e31f12d9211bd9f5
+0029030b2803291127d60917210f28df1c
+001cddd5f3dcecd7f8f328ff2bd7f7d504
+00f1d9e8deecdb1e1ee6dedee81fe12712
+0009d72bf92b03f4d8fed4f0da092a1425
+00e41d2713dfe70dd92514f92a270f2a01
+00f8d724e9f3d7e6deda121f1cdf18e922
+00d9f101d6d6f729fcfc2a29f72b0026f2
+00de1919dd1e1f12d9e622f226dbea2707
+00012af1d829f824eaf4d91821da141f1d
+00dcebd8f90fd8fe280ad82afdd7fdf4d7
+00d812e0e41821231a1e1e2614e0e6f328
+00fc2bf8d7022a2af129f8da13f1d71920
+00e422f228dce908d7d8f0d6fdd7f5fdd6
+000d2822e6ebda1de11922e722e11d2614
+0009d7d60205d7d70a2afe27f1052aecda
+00e3e2ea25201bf128dcea2908ef27fe2c
+000729db152af3e7dfdb13e21ee9dc2118
+00271201d6290ad5032a040b28ffd528f2
+0016241adee11ceb24211bf12a24152908
+002affd91029f81525f4d821e6da131f1e
+20e925f728ee272904f62bffd506d529f6
+011adfd7f4ddea08d62711d7fb0fd8fed5
+01dc15201b1923dee81b2224141f1d2711
+01062a1127082cdc170b2a23e51126e2e1
+010ed6fcd6d5f8d50606d60b2901d6f1d7
+01e31ff028dee8f529dbeb07d612dad6fd
+01da12201edd16e0e6dd1b25181c2014da
+012aff10272afbebda092823e928f2e5e2
+01daf002d42a0b2cfd2a072cf62c040c2a
+01e2dfdaee201cd8f318dcd7f713da05d7
+01d9111c1fd914e31edc18dfe6e5dedcea
+012a0228f3012ad8110729dc14d70adc17
+0127122b03d8efffd6270cfcd6d6fa28f8
+01e5e0dcea1ee02811e3210cd818dbf72a
+01d70ce7dd0f27e4e2eeda1f1c23e818dd
+0109d8d70a2c0226f1fcd7f0d9082cdc16
+01daecf8292714fe2bd8f2fed5d8f80529
+01df1a18dde4dfdbec1ce210da19ddd8f4
+01f9d624e8d70e1b211228e21f1424e520
+012c082bf92905d90a2900d90f04291326
+01e724f62916da2c06ef2700d80dd62afd
+01dd14dde623e6eb24e3e113d91ce0f229
+012afa25edd60b19230d29df1edb13e2e3
+01f32a2bfcd7f829f8fe2b29f5022b27f1
+01dfe60ed8dce92708daed29052710d7ff
+0126ede0e31623e522e01ae9241f1d2613
+01fdd328ef2af9dc1528f3e5df11261d1e
+01d9f2d6010ad6d506d6fb082afe2dd80d
+01e0e3daeee523f32a2618d5f7ee25d7fa
+0127ee20e215261bdfdb18dee81e2016db
+0129000f292afc13272bf924ec0c28e6de
+0112d92c04290f2afe290a062bfb2b2bf5
+01e01c2515dfe311d8dee7d6f42314d6f9
+0129f322e7da111e1d25ece521de17dde9
+012904d70bd50026f02afb132529f7e8dc
+01ea25fb29d8ef02d4f32b0429f72ad607
+011a23231620e2ee27e51e2710dfe6d6f6
+0128f5dc19d91020e31027e3e3da16201a
+01f82a082afe2d0d28012b122629f91526
+01e923f62814dcd6fad9f2d500f52bfbd5
+01de18dde8df1a15dae3e112d81cdff429
+0128f8ebdbf6d6e8df29f0e11d1526201c
+012909fad7f92a0a2ad6fff3d72cfdd910
+01e5220cd815db08d62611fd282510ff2a
+011524e62124e918de1d202415e1e1f027
+01fcd6d813f7d7e9dcd90ce6dff0d91ee3
+010dd6fcd7290afad52a050929d600d80e
+01e21ff2272418f427eb2408d7ef28d600
+01da121ce2db1421191822e825e3e015da
+012a00d90ed70527ec29f8e9dcf3d722e7
+01f2272a02f529d505f829082a2b04d90b
+01e21eed27e0e6f229dcea2908d9ecd6fa
+01d80e1b21eedbe31f24e919db1a21dbea
+01d8ff28f2022d1228fbd9ecdad609dc19
+012514d5fa11d901d70bd7fed605d50829
+0122e52613e0e311d9e321f4292317d8f8
+01d60a21e71027e21d16251cdf23e919dc
+0105d5d809d5ffd60e03291225f9d7ecdc
+0118db2a0811d9fd2ad9f2fed60bd82afa
+011821e82421e32713e1e42810dde7f429
+0129f81724f3d71920edda1e1eebdd1be1
+01f72929f72904d70a2aff26f1d6051228
+01e922290ced2406d528132c03290dd502
+011524e72323e718dc1de211da1ce12710
+21fad726ecf7d81923da0f1b20d912e1e2
+0214ddeedad9edda142612dd15d8f123e6
+02e31ed6061f1c0b2919ddf4d7dee9d90b
+0218222a0422e92b031a22fed6e6defcd5
+020c28d8f21027f328d911d6f613262a07
+02ffd417dcd504eb252dfa14db092bd8ee
+0209d61c202a05e2e4d6fbe0e600d4e822
+02d9ed26ecee27de152a0ddd18d8f521e4
+02211cd70be0e8f5d8dee7f1d72514d812
+02de18002be0192bff1d1dfad7e1e3fad7
+02d810280b1227d8f825ee290725e92b03
+02fbd614db082b13daf6d626110d29280e
+02d6fae1e3ff29e41fd5ff1be02afee925
+02270fe9dcf12822e72a0b1b21d6f6e21c
+02231bf4d717dc27f1daea25ee2711dc14
+02df1a2bfd1fe3052b1f1ff7d6e5210b2a
+021428f829eedb2b06e9dad6fde6dd2c00
+02fad712db0c2a28100d2ad6f4f1d9d6f4
+022b03e51fd501e822fdd7e923fad62514
+020cd61a20f72adf1df7291fe3fc2ae420
+0223151027dbeb142712d9d915280edd17
+021d20d6071e1d072a221b0a2ae824d80e
+02152507d624e92c031a232bfddf1bfbd6
+0229f60fd7d80e280df2dad8f4dc140ad6
+022bfee7240329ea25f9d7ed2629f8d9ee
+0209d720e52d071fe2d6fc201e01d7201b
+02ec2513252812db15f327dd192a0cde19
+02201b2bf718dfd70cdee80f2924161127
+02e9dbffd7e9e02bfd1e20022be2e0f7d5
+020e28f529eed9d8f7da14290716252905
+022bfe15dc072b27140a28d8ef0b29f228
+02fa2ae11e2a04dfe301d722192c0018dc
+0211d916240fd81721280b1a23f62720e4
+02211b0b2818dd29f1ddea24ed251425ea
+021b232bffe3e20327e2e2fad61ce027f7
+02efd92909db142b051626fe2ae9dd2a00
+02fad713dbd60a2710f2d6270df2d8f529
+0202d5dfe4d6fd22182aff24172afc16db
+02d9f2dd19f72822e62a09e5e3d7fae41e
+02e9240e2812da1226daee25ec270feadb
+02e3e1d506e51ff8d71bded70a221a0d27
+0225ecd6fc25e8fd2c23e7d602e4dd032a
+02d7080fda28f4280d27f02a0926efd5f7
+02d70118dd012adde9fad7dae9052bdaee
+02d7f6df1b2a08e21ed7fbe2e32b02e621
+02daeaedd912db24ea280f1724290d1921
+021de0d8091be0f7d7e621f2dadfeb26f0
+021823d7fb22e62bfde01a2afbe41d29f9
+02f2d8290cd80fd7f5d912f82c1427d5fd
+0203292516062c26150829ef270c2bef28
+022b081c20d6fc1ce02b02dfe400d7e621
+02ef28eadbd6f223e8f32a23e7f52be01b
+021ae029f42417d80e23160f2814db1325
+02e5df02291c1ffdd61fe2d8081ee0d609
+02d911d8f7d813f92b27e82c0425e8d5fc
+022bfa14d90a2811dad70c0dd80e290cd7
+02d4fde520ff2adce4d701dde80529dbe9
+020fd823e7f32821e6f8281fe3fc2a1c1e
+02dde80d26ddecefd814daecdaed29eadb
+02e3e02bfb20e2062be31ff5d81ade0c28
+02d913f82bebdbfc2917212a0122e6032a
+02f9d72811d70cd7f11029280cefd92b08
+022b012018fdd42217d406dbeaf9d5dbef
+02daf421e729081fe22a071d1e2b031de0
+2215dc112727141426ef27db15f129e5dd
+03f8d5d6fb2af6fc2a2af504d52af504d7
+03042af82ad7062a08d5062a07f7d72a08
+032bfef429022af3292afd0ad8fed50bd6
+0304d6d9f0ff2c2911fed4270f2b01f32a
+0306d6eb26d8fb13da2b0513d903d62610
+03d6f6231708d715dc2a0824162b06dced
+030dd72219d8f3e0e6d8f3e9222a0b1adc
+0328111e1d28111ce10fd71de00fd8e821
+0313d81fe2ec251fe1dcef1e1f26131e1c
+03dbea22e616dae11cea2621e625161c1e
+03e621dc1722191925e722dd1917de1923
+03e31eeddbe321da15e3211524e0e426eb
+0320e4efd7e6e2eed9e21d11261f1c26ed
+03e7e1d80d1a21f2dae5de1128e11d1127
+03eadcd40822e90929de13f5d7db16d70d
+03eddafad525ebf8d6db15092b26ead509
+030f25022b1127ffd527ef052a1026032b
+03d70cfe2af4d82c00f5d92a00f2d82c00
+032af604d60b2804d529f505d528f502d5
+032bfaf728042af72ad6062906f8d7d7fb
+03d602d8f32afc0cd7022cf529fcd52909
+03d6feef27d4fed9f02b02280f2a00d8f3
+0307d62714fc28261204d411dbd3fded25
+03d9f7241708d617da2b0816dc2a07dbec
+03d9f4e723f12bdde7280b18dd2809e824
+0311d9201cf128221b0fd9dfe6280e19df
+03ec261c2014d91d1e2711e21e11da1f1b
+0317dd1b22dbe9dd1c17db1a21ec26e11a
+032217de18dde7dd18e8241a22e723de1a
+03e31f27ebe1e525eae41feadc1ae1dc17
+03e3e1eed7e2e1efdae21deed9e31f1427
+031a220d271922f4d71c2227f11c21f1d9
+0323eaf7d6dd18f5d5182629f5e7dfd70f
+03ecdbfbd7da14062a23eb062925eb2bf7
+03d80f29fed90ffdd7d811d80314280529
+0327f52c00f2d8fc2bd710ff2c28f200d5
+03f8d72a062af6d6fb0b29d6fcf4d704d5
+03f9d50ad6062908d5f7d6d5fa2af72905
+032bfdd7f4d7030dd80329f628d605f629
+032a03271001d50cd8002cf12801d60ed7
+03f729daecfb2adbeed7fb281202d40fd8
+03f629e82309d625162a0915dcd6f9ed25
+030cd81bdc0ed6e0e60cd7dee90cd62316
+03270fe51fd9f1dfe510dae620280ce522
+032415e2e0ed261ee312dae1e32511e21f
+0316dde01ddcec21e623161b20d9ece3e1
+0319dd1724e7241825dee81920dee922e6
+03e31f1425e0e31524e0e4eada201924ea
+031fe311271e211127e31d12261e1eecda
+03df1bf1d81b20f3d81b200e28e3e1d810
+03e9dd092a18230c2924e928f5df1827f4
+03edda0829ebdad709da16f8d525ea28f9
+03d9112cfd27f0022beeda2afdeddb29fb
+030c27fe2b29f2ff2a27f2012b10270128
+03f5d704d629f529050d2903d5f6d8d5ff
+03d7062909062bd7f928fad4fb2bf806d5
+03d702d9f3032cf62a2afc0cd6d705d4f6
+03fe2a0fd8ff2c0cd901d60ed9ffd6d8f4
+032a0513d9fc28ee27d6fcdaeffc2cd9f1
+03d6f6dbe9f62915dbd5fadaecd5fbdaec
+03d7f519df0cd719dd290cdde90ad42416
+030edae41ff1281ade270f2119daf4e720
+0315dae21cd9ee1de1d8ee1f1e27111be1
+23e925e5dfdcea1e2014da20e52514e2e0
+04f4d9e7dfd70d19230c2ade1729f51724
+04f1d81de4d90f1a220f28e4e0da0e1a23
+0426ec1de21226e2e2d91120e5f0d8df1d
+041625e0e3dc151ce024eb1ce026eb1de3
+041922e723e8dce72118221bdfdc16dfe4
+04de1cdde823e5e824df1adde8de1be722
+041e1e2614e31d26141d20ec2621e42216
+041ce1f126201dd9eee21eee271ce213d9
+04e5210ed6211af227211910d6201cf228
+04ea25f52ae824d8f52317280de7230bd7
+04251308d8ec2529092316d7f617dd09d5
+04daeffc2a10d8fa28ee27d7fadaec08d7
+04f128d6fe10dafd2cf126fd2ad8f0d6fd
+040dd90228f4282aff0cd7d5ff0fd7d601
+042b092afc280a29fcd6f6fdd60bd70329
+04f92ad508d5fad507d5f729fa2807fbd7
+04d5fc29f4fe2a0b2703d6f6d806d4d80a
+04022bd810d60027f4fe2af2d501d4d70a
+04fad6efd9032a25f0d7041027d40125f3
+04d70727ecd60714252bfbeed9d70525ed
+04d80beadcd80ce9dcd70adc16d708edda
+04d90dde19f4d7de1a0d28dd1a2af51623
+0426ee20e529f21a20efd81fe40e28df1a
+0427ed1e1e26ed1ee2edd9e21e28ef1c20
+041723211ceada1ae0dc161de126ece41e
+0422e8221823e7231add182119de18dfe5
+041c1f2517e4e018dce6e0ea22e01a17df
+041f1e13da201ded261c1fea261ee32417
+041ce2daefe421ef281f1b27131fe22615
+04e7240cd9dee72710e620270f201bd9ef
+04eb260cd7dce90cd62516d6f21addf329
+0425142b0826162a0726142b0aea23d5f6
+04d9effe2bee282a05dcec2a05dbec2a07
+040ed92b000ed92c05280e04d6d9f0fd29
+040cd7ffd5d7f400d5f42bffd60dd8002b
+042b06032b09d629fd2b09fdd7d7f52cfd
+042a06082a07d8f6d62a08d80706d6fad6
+04d3fe0b28d6fd29f501d729f605d7d80a
+042affefd700d50f28d5020c28d5ff27f4
+04fbd71328d504eed92bfdf0d9d50327f1
+04f8d724edd70726ee052bedd9fad7da12
+0429f3df16d908dd17d80adc15f7d61724
+04f1d620e8d70d1821d70ce5de0e28e9dc
+041126e21bd613e3e0efd920e5da0ee4e0
+0427ecdfe21528e1e3d9151fe413261c20
+0424eae220db17e1e6db151de1ecdbe1e2
+04df1a19de1b22231916231ae124e8231b
+041fe4251720e52218e11b17dd21e519dd
+04e21d12da1fe326131fe2eb241c20eb25
+041be0f128e31f2710e1e32613e2e32613
+0417de280d2219d8f3e52110d7e0e72810
+042416f62817ddd5f6e7240cd718de2b0f
+04ed27d7f9251308d72614f62adbecd6f7
+0410d92b05dbeffc28daec2a06ed25f82b
+04290c01d5270eff2b270f01d6d8f12b02
+0409d5fdd6f428012a280c002af42701d4
+04d6f9d3052908d60508d7fcd6d5f5032a
+04d7fdd70ad6fb28f82a06d50729052afa
+04002bf4d7fd2cf4d8fe2a2af52a032af6
+04d60128f0d602f4d9002a0e27d700f3d8
+042bfcd912fbd726effdd6f1dbfdd6da11
+04f7d41425d7071324f9d61427fcd6d912
+0429f5db17d90a17240c2817242bf826ea
+24f3d9e01827f3e5ded70d18200b2823e6
+05201df92ae2e309d8e01ed6f420e4d8f2
+05d9ed032c2415d601dde801d7dee705d7
+05d6f6d80ff5280a2910d8d60728110428
+05d700db172b041327fd2ad811fa2ad90f
+0529f6e21ed806e2e029fce6e0042924e7
+05db1215dbda11e623d811dfe828f2e0e4
+051c20d8f21a2110d919232611db17ec26
+0519de04d6dfe4fa2ae31e08d5e11ff529
+05ef272af912da2cfb2614d40117db0129
+052a07da1007d629f2f529f3d6d8f2f7d6
+05d50419232afe182202d6dc16fb2a1428
+050e28201a28f7e31fd60920e40429e6e1
+0523e813d8da15dbeceddadde90f2819df
+051ce209d7e3e1290adf1c280e192310d8
+05ea25012b2117ff2b231cfb2ce0e62a06
+052a0d0c28280f29f9f027d70614da052a
+0502d726ecfc2a1127d4fa1129f72a28f3
+0528f81d1e042b1b202bfde8db29ff24eb
+05db12e82029f1211ad70ce51f0a27e21d
+05e4ded8f122e9281123ec14db14262415
+05e621d6fb1ce0f92be31ef6281d21280e
+052712fbd6daea022b2518002b18dc2902
+05d8f726f10ad628f6f42a0b29f02728fa
+052bfedc19012beadbd5feda1407d727f1
+05f4d6e0e328f71d1ff8d6e11c032adf1a
+051623ec241227e92428f018de0e281ae0
+05e01e280ade1a260de7ded8efdc162711
+052215002ae622d6fbe522f92ae2e5f729
+05d8f2f8d7d8f1f9d7ef26042a2514d501
+05fc2b122606d6f2d7d8f729f2290bd80a
+05d50521e62affe7e0d8001523d6ff25ec
+0526f0e6220d28201c27f61de2082b1c1e
+051923281225e825151524ea25d912e922
+05e61ef82ae11dd7f71fe3280c1a1fd9f0
+05ed242bfdea2600d72218d5fc18df2805
+052b0b29f3d9f3f6d7250ff7d6d9effbd6
+05012cdb1705d51326fb29da10d6f727f0
+050a2ae4e2f8d7e4e1fcd4e7df29fe23e9
+05d914e82411262219d70fe421d80c1ce2
+05e3e02b0f1923ef25de1612dbebdc2513
+05dce604d6dfe52908e22007d6e3e1290a
+050fd8072912d9fdd7ed25d400e826d600
+05d6fbd911290ad60ef529f2d60fd8f5d6
+05022ce8de2bffde16002a132505d625ef
+05d80e1bdf2af61e1cf8d71b1fd7051c22
+05eadaee2626ecec24d8122319f2d9dfe7
+05e2e20ad5e4e0290ee5dff2271a222810
+05eb24d8ff18dcd7ffdde42905dee5fa2b
+05270dd50b280e072926120429ee262bfe
+05fe2a27ed290526eefa29d910f52af3d7
+0528f9e4e003291a212bfd23e7d501ebdc
+05da102319d90ee62129f4e1e4d6091d20
+0522e5d8f0e9dddbeeeadb271325ecea25
+05211ad6f9e1e2d7f91e1f280ae5e0f428
+0513d9d504dbead502e82501d418ddd5fd
+05d6f70f28290bf4d5f227082ad8f0d406
+0529fe182400d3dc15290312262b071329
+05d60a1edff7d41ee22bf822e42afc1a22
+05162315db27eedbe91027e6230d27e521
+05e4e1d7f51b2127101922270f23e9ed27
+05dfe92c02e621fb2b1ade05d51e1c0ad8
+05f1282af82612d70725122bfadaea002a
+05fb2826f2d7faf0d8d7f60e2ad7f40a28
+252bfa23e4032b24e9d5ff142329021426
+061adfeadee11d26eb20e827f0dc170d29
+060bd7e72311d9e0e626141de2dde721e5
+06fcd6d7f8d7ff280bd5fcd9f12b08ed25
+06e9da2af81027d9040d29002bf7d7fd28
+06dfe623e8e421dc1521e4da10e7ddf2d9
+060cd6ddeaf028e62226101de2dcebe01c
+06fad5d5fa032bd8f629000ed82b072712
+06dc15d70c1225f9d70e282afed70a2a01
+06e0e81a21e2e324eae5e2efd8df1a0f29
+0609d62416f229e924ee26e0e5dcede4e1
+06f9d7d5fa2bfd0ad728010ed82907dbee
+061724d60ada14f8d70e29042b0d292a01
+0617dddf1a211ae8dde31c27ea1b2127f2
+0608d4ed24280de7232810e0e6eb26e01d
+060829d5fcd50309d5fed6d7f306d7ee27
+06db180c28eddbd609d611d604d80cd700
+0617dde4e0e622de18201fdc14e5df28f0
+062a082712f52916dd270f221a13d9201c
+060a282a03d606d7f9fed6290dfd2a2710
+0623e70f28dd1529f7eed82afc28f12a00
+0625181fe219dfde191d1eebdd1d211327
+0606d8d8edf629dceaf327dee7daefe1e2
+060b292b03f9d82805012a2b0d02d5d8f0
+0623e60e2824e9f7d812272af927f12afe
+06eb25e21e21171a22e51f24e9e3e21226
+06d7fb12d92a092514d7f1251a27131ce2
+06f3d8ff2a0829fa292bfc270afe2cf128
+06e3e028f0e9dd28f414250829d80f0329
+0627141f1e241721e7e521dc16e11decda
+0604d60ed9f92bec25d7f418ddf027231b
+06f1d7ff29f5d603d6fcd4d7f9d601d6f4
+0620e426efe8ddd80d16230a291027d504
+062513e220241721e41ade22e6201ce9db
+06fe2ad9f1fa2bec25f62915dd290f221a
+06f3d62afef7d601d5062afa29d602290c
+061fe4d81222e828f324ebf6d7eedad706
+06ee281ee0eb26e01c19dc1a21e322da14
+062a01d8f3fa2b12d9f929deebd7f2e721
+061128042ad80bd601fad7fa2ad402d7f6
+06e11eeedbe01929f2dd180d2826ec28fa
+06d8f0e52115db1d1d18dd1a211ce0de18
+06012b290b2904daef2908daeb280d19dc
+0628effdd50c292aff082a04d62aff08d8
+061de2db121fe6da11dd150c29dc13d608
+06d7f2dfe4ed251de2231720e5dee4e9dc
+06d701f6292b0210d929072512280ae823
+061126d7060d2a00d628f702d52bfb07d6
+06e422ebde1b1f1227dd1828f315252af8
+06f028dde412d9201d18da1c21231a23e8
+06d503f729fe2ad8f22b08daedd6f516dd
+06ecd8f7d6d810d502d80afd2bf7d406d5
+06e41fe9db1fe1db13e5dff1d8eadcd70a
+06d7f2231a0fd8e51f25161d1fdee8e5e0
+06d704d7f700d5f3292706ee28d7f72614
+0614262af80f27d50328f4d3fe0829fa2a
+06221adf17e21dda13e01a1026e9da0b28
+06290eea23d9f01cdedbeb1f1e17dee5de
+06d50729072afef52903d5d8ef28092514
+06eade2bf6d9132bfdf2d7ffd6d60afc2a
+062118e9de20e2da16e01b28f1df18f4d7
+06f62ae8240fd9201ad9ede1e417db20e4
+06072b29082afe280b03d62811fb2bdbed
+0613260a291026fbd6d60f0328f7d6d6ff
+26211823e81be1e9dc1d1f26f0de1b27f3
+07eed9062af6d82bfe022bd5fbd7fff529
+0719dc21e5e2e2e7dee5e01427db1729f3
+07d5fe290df6282710f0282516daede0e4
+0726eaf3d6f0d9f9d60a2aff2cd504d6fa
+0714dbe320dde7e2e01de3db19182324ee
+07022a07d6fc29d7f309d6ed26f4282218
+07182228f0dd13f5d80c28062af6d6d6fe
+07290fe723eb25201ee0e520e81c1eebdb
+07082902d5d50208d605d4280df72aee27
+07df20eadb1723d810da12d709f0d7fcd5
+07270cd9ec26122317dde6e31ee1e622e9
+07d70d2afe2afad6fcff2a280704d4d6f1
+07dfe5e5dce4e024ecdd1727f1d813f8d6
+0706d827110cd7daebef27e422dce91fe2
+07f0db0829f4d6012bd508fd2a29fff529
+07e8251b1fe32221e81fe628eddb15d90d
+07d6fd0ad8280711d9280cdbeb2613221b
+07ecdbd60cd80f07290a2900d5d70504d6
+07ed27221b18de1c20e31e24e8df1c25ed
+072bfd07d5d5fd280c0ad7ef250ed8e926
+071922142712260c2af1d92bf9f8d900d5
+07d9f0221515d91ce0dee7e4dee11e25e9
+07092cd501ffd5f92cfb2b270c2b092412
+071ee41525dd18112726eb0a2828f4d605
+07f528daec0fdbe82114dce420e0e622e6
+07d70d2afdfad7fe2ad60107d705d6f328
+07e1e6192120e2ebda1823f0d827ed29f5
+07d6fa0fd8290d14db11d91ade17dd1fe2
+0712250929d80b022ad70604d6022b2a09
+07dee81c1fe1e3e8dde6e0ecd917240f27
+07d701280a2b0813da280d16db12dae420
+0722ed28f326f029f8d6090229fad8d5fc
+072611221ae6231ee4e0e225e7df1a25ec
+0704292b0502d5d5f52a09270f260c15dc
+0721e729eddc170e291027d505d60a002c
+07daf216dc26141f1edee71c201d1fde18
+07d60b02d8012cd6fad5fdd7f2f62a2712
+071e1ee9dddc1af0d8eddbf5d8d80e0329
+0709d62512f027e925eb24e420e7201b23
+0729f4062b062901d52bff06d8d5fb0cd8
+07dfe31a1f1e1e132317230f28edd92af4
+072a06f228d6f613d9ef28e822dce91de1
+07db12d6090e2afcd6f8d6d6fd012bf72b
+0716dd1fe2e1e523e6df1eecdc1923d910
+072a020bd707d6d8ef0bd8ddeb2711e721
+07e8dad80ff0d9d706f7d7d601062d2904
+07daee1bde2516e01ee31fe6de1c21da14
+072afdd8fcfe29290b2b07d8f00ed6ea24
+07e6dfedda23ea0d2a112727faf7d700d5
+07290e16dbed27e0e6dde8e11c1de125e8
+07f8d600d52afc2a06ff29d7f308d6ef26
+07e3e3e8de1923122725ed29f3efd7072b
+070ad712d90fd72416daeb1ce0dee7e3e0
+07f1d8d6050a292a01012a07d6fd2a280b
+07211a1b201de4dc13dd1af0d924ecd70a
+07d5fcf329290adaed11d82218eb261ce1
+07132629f5f3d829fcf8d72a01022bf829
+0724161de2e0e5de1c21e326eadd181225
+07d601f72afc29ef270bd814dad8efe922
+07e9daf1d913272af7f4d7d503f8d62a04
+07ed25231b16de1d1d1e1c18241fe427ea
+07f9d605d601d6280a2b06270e290dd9ec
+0721e6eddadd1729f427f0d80928f5ffd3
+27f228dbebdaede0e5dee9e2e1e2e1de17
+4000000000000000000005000500000001
+3000000000000000000000000000000008
+3000000000000000000000000000000009
+300000000000000000000000000000000a
+300000000000000000000000000000000b
+300000000000000000000000000000000c
+300000000000000000000000000000000d
+3000000000000000000000000000000010
+3000000000000000000000000000000011
+3000000000000000000000000000000012
+3000000000000000000000000000000013
+3000000000000000000000000000000014
+3000000000000000000000000000000015
+3000000000000000000000000000000016
+3000000000000000000000000000000017
+40000000000000000000050005000e0001
+c000000000000000000000000000ff0401

@@ -1,0 +1,2 @@
+1
+ffffe08800000135

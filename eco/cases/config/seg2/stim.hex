@@ -1,0 +1,537 @@
+218
+2800000000000000000000001700000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa47d000000006
+2800000000000000000001a5cc00000007
+00e8ded60c1d1f12261adfebdb25141920
+00d7020dd7f8d8f828d80dfc2bda15fdd6
+00dbeae6deef271de1d8f62118d6fa13da
+0027ed052ae8def6d81fe3da0e221a24ec
+00d9fbdaebd600d8f12bf809d7d70f2b01
+00221a142514dcde1911d91f1ed6f519dd
+00f2d8fe2cdb1429fc172327f51fe328f1
+00f629dfe7f929ed25d501f027d60909d6
+001c1ef0d8e521dd1517dcdd1910d91de2
+002afaf72ad80d02d5152529fe1723f6d8
+0011d91e1ed7f41ae0d6fc13dad6020ed9
+0024e828f61c2026f21ae0142524131922
+0001d60fd6d706d8f6f4d8fd2cefda042b
+00ddea22e6d9f01d1e2a0b1add05d5ea24
+00eddafcd4dd15f8d7e01c0f27201d1225
+00d5faeb2700d5d7f129f908d627f4fe2b
+00211cecda25171a22ef261ee20bd819dd
+00d70bd7fdefda032cdb182bf81c21d90f
+00280ee62104d7eb23d5010ed8fad3d7f6
+00e11af1dadfe2d813dcea182110db1ee4
+00f9d5d6f6d60cfc29efd9032adb19d608
+002614e11ef42be621fb2b251500d60fd7
+00ecdc29f821e4d90ee51e1425dee71824
+0001d6d9ef2bfb280a29f42a0527f02aff
+002317e8dcee28e3e2280c2118d8f9ddea
+00f0dbfed61523d708e4e10d28dee5eadb
+00f92bdce9d600d9efd606d6f4d90b05d5
+00e41e12252417e6dc25111f200cd81adf
+0029f505d626f0022b24e9d508e0190e29
+00d7f3e6202a06ea23fd2b11d8052b2a0b
+001b22d80ee31feed916dde8dcee271d1f
+00062ad7f60929fa2a27f02aff162529f8
+0014dae4e1280de521fa27dde902d4d8ef
+0025e9072921e5d80ce21eeed91adc1723
+00d6ff2812d7030ad8d60af82b28f1ff2c
+00e72322e82712e3e0280de0e6d6fa14dd
+0027f02a001725d607e7de29f41ddf1228
+00d7f8dce8fe2af02628fc290bf5d607d5
+001e1cf0d92217de152711df1bd9f31be0
+002af807d60f2800d624e929fae6e0f5d6
+00f227e0e4f82b231902d52612fdd60cd7
+00e6dd0c291f1f102719de21ea13db20e4
+00d4042a0bd80b06d610262a00d916d606
+0013dbe5df270ce0e42b08dbe7ff29ef27
+00ecdb28fb1a1ff6d7201d27efe923dc16
+00d6fd10da052af329d709d7fa28f2ff2a
+002218eadc2715e3e10ed8211d0bd7dce9
+00d80e2a0212242afcdf1828f41c1e1127
+002a08dce82a0312d929fef4280a272a07
+00e21f26f01add23ea13dbdf1df2271be1
+00f7d5f9290f29fe2adb132af922e627f6
+000fd91f1c2a0919dc2c04daeefcd4d7f4
+001923d80c1e1ed911dde7e9dc261421e4
+00d704f429d70a06d6f2d600d61426d604
+00eb241b200dd8e52029082218fe2a2613
+00d913d604dd1cd70be2e3d912e723ebdb
+00d6fe2915022a0ed929f7290628f0d5ff
+00211b25eb26141a1e10d81f1bd7f62418
+00f2d9d6feedd9032b24e72af61de2f0d9
+00d7f7dde7fc292514fdd7280ff8d6f82b
+001e1f1026221bda1524181c212810e0e4
+002afa09d8f2d9d5ffecdbd6021922d60b
+00daf11f1df429e820fb29ec26032b270f
+20dd18f6d7e11ed811dee727eb16dc1921
+01e11bdee6e0e4231719e0d8ee2419260f
+010e2a1524f0d9e8ddead9dd1b19221e20
+01d5fc032a29fff9d72bfcd70c2af6da10
+01daec270dd9f22909280c2906f72802d6
+0123e6e1e4e21ee8231ce015da24182613
+01f8d6f0db28f1ecdcecd91723dc18e5e0
+01f92bd60002d8fbd72bff092a052a28f2
+012418d7ef12db0ed6f12709d7f629d6fc
+0123ebe1e1e6e0211de3e3e7211bdf15db
+01d706f1d90c29da140f2824eaeddb1a23
+0129092a032a06002a2b02d604d60328f5
+011ade14da16db0ed9eb25f429d8f1d6f9
+01da151a2123e91ee3e01ae6211e1d19dd
+01032a0c2af6d7d70f29f326eb1128e8dd
+01f329f62af828d7fed6fb29fd01d6d607
+01211be924dee92514ec2610daee28270b
+01efd9dd19db16e11c24e7e3e2e11d1bdf
+01d600082a29faf5d9f5d8d812d80eda16
+0112d9f6280cd704d6d6f92a012c04d404
+011de52419201b261618dc10d92614280d
+0127f1da16db1423e823e91fe3e5dce521
+012c02032a012af8d629fad70fd60befd9
+0113dcf429d7efd6f8f528d7fc06d42a00
+01e6e11f1ce1e32318e6212716dbea2810
+0128f3ecd81028da1727ecde18e7dee21f
+01f92cd603d5fefad72afdd90bf8d50d27
+0117dcd8efd8eef3290dd6f928280902d5
+0122e7e11de3e01adf1f1d18dd19de2613
+010629f1d7f3d8ecdaefdadc17dc17e01a
+01270802d504d4032a280029fa2bfcd60d
+01dde82612eb26ef28f026d7f7d7f3d6fa
+01eadcde1c22e61ce221e21bdee51fdbeb
+012cf90a270928f1d9f1d626ec1125de19
+01f529d6fd08d72a00fc2ad605002a2af8
+01e621eb2418dd12d927152a0fd8f208d6
+0126ee1a21dc161e1f21e61f1c1e1fe723
+01032cd7092bf8da0ef7d627ee26f1dd16
+010dd807d80bd803d7fb2900d62c03fad6
+011fe22417dee5261316dcef2a2712280a
+01d80f23e9db13e6dd1820e31c1c1f211a
+012c01072b29fdf5d8d70728f1d70c1427
+0111d8d8f5f229fa28d6f5d6fdd6fb002a
+0121e4e522e1e4dcea18df12da14dcd7f0
+01d80f13281127e9dd24ebdf1de6dde1e3
+012b03022a2901072ad605d70bf7d6d90f
+01dcead8f010d8280ad6f305d62a082a02
+011923e320e11b2219231adbea19ddef26
+01d60d1326d90d1526eed9e8e018241e20
+012a07fe2ad6fe042b29fed708d6072af1
+01dce9ee27eb24d8f510d8d7f7d8f4fd29
+0117231e2021e5dfe2e2e4e9231bddeb23
+012af8f1d50b2bd81128f0db1625ee21e7
+01d7f5fd2a07d6fdd6002bfad6d5010a2b
+01e621eb24ddead8f0d9f0290d280d07d5
+0124ebe3dedc18e11e20e3211a1cdf2318
+012afc0b2a082b29f20d28da13d9111724
+010dd8d4fa0ad602d72b04d602002a072a
+01e32016dce82212db2417d8f112d8f52a
+01edd91925db16e11dde1a1ee01c211bde
+0100d62cf6f9d629f328f711270e291324
+01d7f0270af52afb2b2907d5ff2a03d502
+01e3e1dfe7e42016dae923d7eded24d8f2
+01efdada15edd9e6dc162422e31a211de0
+212b02d804fcd5d608d806f5d7d60ada12
+02f6d6221c0e2a18df26ef16db1127eb27
+022a021a22022a21e529fb20e3d708e21f
+02d8f6d90ff82a122805d614262b021725
+0214dad605ee26082a291029f6f429f2da
+02e0e4d6fb1e1a02d4dee9012d16dcd505
+02e8dc0fdadd1b280de5e0f72c1e1e2906
+02d90de723f1d9dcea1327d9eceadad9ee
+02fdd61b20d5051ee1092b1d1c0b2b1be0
+0208d626edd6faebda02d51a240229de1c
+022711f7d8280ff4d70dd5d60fd7f7efd8
+02e823d6fd241a2bff16db2afceb2529f7
+021822f428e5e1f828e21e2a05e32004d7
+02f0d914db27ee2713ecdb10dadd1710d9
+020729e11dd70be32128f6dde628f317df
+02d4fc25e92a02e8dd2bffde1afbd5e3e0
+02270e29f6290bd80dd5f7da11d8fbecdb
+0218defdd5daec2cfaec262af810d80929
+021f1ff6291ee2d5fae3212b0422182a01
+0226ecee27162414d8de18d9f120e4d7f5
+02d80ae51f29f4dee61127e724d91014dd
+02d7ffe8dd032c1b21d50520e3d406e2e2
+020cd80f26f729da11d6fbecdbfe2a24e9
+0215db29fcd8ee2af810d7f4d6f3270d2a
+021f1fd7f9e420d6fc1addd5fe2517d703
+0223ead8f023e7f12720e60bd8e11df72a
+0228f318de26f1ea2327eeeb2616252611
+02d503de1c052920e4f8d61de00928e61f
+022a081127fa2b26ecd7fedc162a01e4de
+022713f9d7f1262af50dd70e29d7f4f1d9
+02e621d60018dcd7ff16db042cdbedd905
+0219210dd821e3d7f4e3e307d6e0e32806
+0227f1dce7da1116dadb16261017230fd9
+02fad91d1ef7d61f1bd90ae6200b271add
+02d6fc152303d6e9de00d6de1b2afde01d
+02f1280b280ed927f42a0a1128d5f7d912
+022518d60024172afddcec2bfa2613d609
+021a20f529e3e22908e421d6fbe41f2902
+0215262614162412d8eaddd7f021e6280d
+0229f81de20d2a2219d60fe822112818dc
+022901dd192afd1b222bfb1b21d608e2e2
+02f4290e282b0af0d8d5fad813280424eb
+022515032a13dcd708d7f109290fd829f6
+021fe3d7f8e42102d72219ffd4dde8d500
+02dc160fd71a230ed821e5d6f4e01dd6f7
+0226f4dee727f12517132815dddb1313db
+022afee5df2afc1b21d507e21ed70a1edf
+0209d7da12d6f9da132a031624002ae7dd
+0214d9d707ef28d809270e0d280dd60f28
+021cdefc2a221a01d6deea012beb23fcd6
+02dd18d8f3de1cd6f61d20290be3e2d6fa
+02d910dce926ebeb27d915261123e8260e
+022afce2e12af91fe20a2a1be00c28dfe7
+0204d4ecdafd2beadd002b24e62afb20e8
+02d9f10929f327f5d80cd8f1d92a091128
+02e62229fe2318022b25152afb2612d507
+02e4dfd7f6e3e2f829e0e206d5e62003d6
+02da1216db1424daeedc1711d923e8f22a
+02fad6e0e3d70c1bdff4d7dde61028ddea
+0201d525e82a011923032bdf1cd708e21c
+02f22928f3f527efd92c0825edfb2b24ea
+0217dc042b13dafcd6ed28f5d5d8f229f5
+02e11c2808e4202b05e6202b032119ffd4
+02ecda281125e9f129e7ded8f3e4e1d7f6
+2228f4211cf3d8e72326f1dbe8ecdbd9ed
+03efd905d5efd903d5edda02d51424ff2b
+030f272709f1d8d6f827f12b0729eff72b
+03f5d72b0b29f50bd7f4d70ad6f4d80ad7
+03d605f0282af7290f0829f328f8d6f229
+03032b14dbfdd62712d406d9f1d70411d9
+0300d516dc2bff2516d4022614fdd5ec26
+03d5fbdfe6d6fe2517d7fce9212a02dbe9
+03d6f8e41ed5f9e4202a07221c2b05221a
+03280c1ee3f529e4e30bd61f20d7f61de2
+03f4291fe6f12820e5f528df1c280c1c1f
+0313dae8de11dae7de10da1922daee23e6
+03e925132516dcdc14daecdb16ee2624e9
+0320181129e823d8112315da1219dc27ed
+03e41f0d28e62129f1e620d80fe7201128
+03e21e29f5e1e3d80ae4200b28201d0d2a
+03e4ddd5051d220629e01d08291f1ff7d7
+0324e8022b1a232bfc21e80429de1ad404
+03eaddfe2b24e9fed6172500d5dd182afd
+03eed9fb2beed9d6fbedda2b02ebd72d02
+0328f12a07f2d908d6f2d907d7eedbd5fa
+03d70dd8f40c29d7f6f5d909d5f3d82909
+03fad828102af6250d092c0ed7d60bf329
+03032b14d903282612052cef29042a280f
+03d7ffeb2201d6daeb012a16da002a13d9
+03fd2ae622d6ff17dd01d5e723d5ffe824
+03f729e41ff82ae1e5fa2a19e02b051ade
+03270c1fe1f529e2e42b09e2e3d8f6e0e5
+03270e23e5d8f3e4e0f127e11e280de4e1
+0313da22e911da1822d8f01a22f22822e5
+03dbebebdb15dbecdb15da24e926131823
+0319dd11262217d912ddeada14231725ed
+03201b28f4e621d80f1ae010282318eed9
+03e31b29f4e2e50c281de32af41f1d0c29
+03e5e1092a1fe4f8d7e21dd70ae4e00a29
+031925032bde16052b1921072a1924d704
+031524d600152500d524ead5011923d602
+031227d6fdda13d5fbdb14fd2c27ebff2c
+03f2d708d7f1d906d81128d5fbd810fb28
+03f6d7d8f50c282a0a0e27290a0d27d8f6
+032bf810d80929d6f3f7d7280df6d60cd7
+032bfddbedd70427122cfbdaef2cfb11d9
+03d5ff25152b00ea252afed8ea2bfe2514
+0304d6231afb2b18dc02d4e92202d52517
+03f92a1ae1290819e0d5fae720290419df
+03d9f61c1f280ae21f09d5201d2a08dee3
+030fd821e2f327e01b0ed71b1ed8f2e2e1
+03ee26dd1913da22e6d9f121e6d9f2e6de
+03dcececdc2616162314dade16ed26dd18
+0319dd25eedfe9eed8e8241227dcebecdb
+03e0e40f28201b29f2dee7f2dae622edd8
+03e31cd90ce1e1f5d91e1d2af4dee4d80d
+03df1d27fa1a1f28f71e2029f9e3e10b29
+03dd18022b1a21d705e5dd05291a21d306
+0324ead600eadc002cdd16d500dd192bfe
+03da12fc2b12252903db1203d6ecda2902
+0328f0f72af1d706d50f27d6fa1028fd29
+03f6d82a0af4d6f62ad70e09d7d70f09d7
+03072cf0290a290cd70929f3290a290bd8
+03fcd6d8ed2afcee272afad8ef042bf027
+03d601eb262cfe14dd2dffdaee2bfd2615
+03d5fc17df02d62317d5ffe92401d5dde8
+03d7f8e41f07d6e622d7fae521d5fd19dd
+03f529e2e1f52a1de2d7f7201dd8f91ddf
+230ed9e01ad8f31b21f429e11d0cd7e31c
+04d9f10b2a290f29f6d8f12af7dbef092b
+04d7f428f1f429f3d7280cf4d8290e29f6
+042a0829effa2ad910d8f5da100bd6f1d8
+04fa2826ed2b06edd9d7faedd92b08efda
+042a0218242a0216222b0525ea05d5da15
+04ffd522e62c00db18290022e7ff2be7dd
+04fdd61fe3fcd41ee429fd21e6fdd51a21
+0406291c1b072ae21dd505e4e1d6041d1f
+04f6d61f1df7d6201bf6d71ce02bf8e41e
+0428f3dce7f3d8221ad90c211ad509e420
+041025ea24eed918ddf0d916dd0f291adf
+04d9132515112715daeedbdbea25f1eb24
+0424e90fd9eadaee281426ee26db14eb26
+041a23280edd1710d9db18f12823e8d9ef
+0420e5d6f5e11ad7f51c200dd925e5d7f2
+041fe2d6f8e2e2f827e3def7281fe32a09
+04201cfc2a1ce005d5201cd5fa1de108d6
+0419dc02d6dfe6ff2919de2a031ae12805
+04dcea2cfedee9012a221a002be822012a
+04dbecd7052515fcd615dcd603dcead602
+0411dbf7d52711d607dbed0829ed25fad6
+04270cd70cf227d70812d809292513f6d6
+04d7f327f22a0d28f30dd8f3d6d8f32af5
+04d8f928ef09d41126f729f0d9d7f6efd6
+0405d71525fb2ada1308d6edda07d625ee
+04012925e82b03dc1705d4162428061525
+04022bdd1a2bff1725002b22e92a03dc19
+042afb1ee52afb21e228fddf1dd70322e6
+04d5061ddfd608e2e2052a20e3042b1ee1
+040c2a1bdf0929e320d507e0e5f7d7e21e
+04d90e1add0d28221b28f319dd0b29dfe6
+0427f116da28f215dcd80edbe90f282318
+041426daec25ed2513eedadaebd8112515
+04dc1711d925eb2610ebd911d9ebdded26
+04e6de290d1a22d8f2e9dd270e172410d7
+04e4e00ad7e4def52a20e60cd81b22280b
+041e1ef929e2e02909e2df28091d202a0a
+04221b2d041ce0fb2b1ee22b061de22a05
+04221a00d6dfe503d519df2b02221b2b04
+0417da2bfd2316ffd7dce72bff19dcd601
+04dbebfad5dbeb2afa15da2bfc15dbfed5
+042610072a11d9d709ee27d6072612d608
+04f029d70bf028f3d6f127da0911d8f7d8
+0408d527ef0cd8d70d280ef3d8f32829f3
+04d6f81127f62af0daf72a1226d8f829f1
+04d6fb26ec04d4ebdbf92beedb2a061126
+04002ada192a01172303d5eadbfb2b1524
+042afd182229ff23e72a00162300d91722
+04fdd8de1cfcd7e4ded605e5e1d6011b22
+04d707e21ef8d7e1e2062ae11dd604e11d
+04d70b211b29f3e4202bf7221cd508201d
+0428f2dde9f4d8dee7d80ee823d70b18df
+04ecdb2518112613dcd70e17dc28f3e925
+04db15ed27db13ed2526efeb2528ed15db
+041822291018252910152511d924ea2512
+04e5dfdaf524e80fd923e7f12924e9290f
+04e4e02a0921e52b0ae6e1280bde1ad8f5
+04e2e2d6fa1e1e08d5e21bf8281c1ff62a
+04201c2b03dfe503d6211efc2ae220d6f9
+0418df02d8e5232a02dde601d6e420fc2a
+0418ddfdd72417fcd424172aff2417ffd5
+0415dbd60615dad6062514d5072514042c
+0427112bf925100728ef250a29dbee082b
+24f1270c27f328f5d7f22828f6261029f8
+05e7dd290b1725d9f11525270f102613da
+051ee02aff1ce202d7e4e1f92bdf1a07d7
+0515dc29f6dbe9fbd724172cfb1bdf022a
+050cd610260dd8f0d9f026d80eee2729f5
+05d5ff1fe404d522e805d5e8dcd7f723eb
+052af6e622d7081ae0052b1e1e2afee5e0
+05db13f027efd9daedd90f2416d70ce823
+05e5de06d7dd192b0a23e72a0bebddf227
+05dee5d403e0e6d700e31f2a02e31e07d5
+05f128d70d11dad50aeb242af72415f9d8
+0506d61824f829ecd9f429eed9f22a26f2
+05fbd51de328fe1c1f2b0122e5fc2a23e9
+05d80e17dcf6d720182bf7dee7d506e21f
+0523e90dd824eddaf01325daef28f12617
+05e41ffd28df1d2b061a21f72ae7ddd7f5
+0517dcfad524172bfcdee529fe1de000d6
+05f42927f00ed9d80edaefd70b14dbd609
+05d6fee8dd04d623e8290725eb2a0bdb12
+05062ae1e5fcd61f1c03291ee4d601e3dd
+05d91113d81027dcebf3d72417d50bdee8
+0523e72b0722e92a0bdd16f4271425d9ee
+0522192c00221d01d6e1e0d4fcdf1df929
+0526122af6eb26f8d5e923f9d8e82429ff
+05d6f825ec29091027d8f1f2d8d7f2f1d9
+05d8011e20002c20e5d5fc18232a051724
+05d50ddde9d708e72029fae321032ae21d
+05dc16f1291327ef27d8112614f0d82615
+051f2005d6df1bf82ae6de0ad6e8dc290c
+0518dd052adee6032b1cdeff2a1e1d02d4
+050fd9d90eef2828f414da0a2aea25d606
+05fc2bdd162907edda09d710280cd71227
+05f9d5211e2bfc1e1dd500df1b2b001fe7
+0528f0241628f5eb220a2adee7f7d71adf
+0525e8280bdb17270d1427d8ef27ef2813
+05e321fe29e3e12a031e1f29061c212908
+0524130b2adbebfbd72318d5041bdf002a
+05d6f525eed6f3d90f280df3d7ee27d50c
+05d60221e505d6e8de07d6de162b081325
+05f7d61bdfd707e2e4d6051e1fd303e01d
+0528edd9ee1228daedf2d816ddd80c17db
+05e01a2907e6de2a09e9da280debdcf229
+05221afed7201a29ffe31fd5fde3e3fb2a
+05ef2729f2ee26f5d716dcd70618ddfbd5
+0505d824ebd5f7da15f627ecd8d8f328f2
+05d5011c1f012be6e02bffe5defb2ce8dd
+05f3d8e9230c2919ddf7d71bdf052b1ee2
+05e8dbd7f21625ef28d71314da25f2dbeb
+051fe12b04e21e2b061b21f72cdc18f42a
+05daebf8d7e822d504dde82afd1be0ff2a
+05280c10250ed928f329110b29ec2528f8
+05fd2ce6dd2a071723d6f8ebdaf62926ee
+05d507e0e3052be21d2aff20e401d622e5
+051226daeef1d6dbeb0d28ddea0a292018
+051a23f529e8db280ceadc270e26ec2610
+05dfe500d5e31f02d7e21efb2b20e32907
+05eb2628f6ec26082b241829fcdce7d503
+05f62b26edd7f6efd8280df2d80fd9d70d
+05d701e11cd5fee01afc2be8de05d724ea
+05d70b18dcf8d8e71ff9d5201d2afde21e
+051424ef27eedc251126ef2414d70d17dd
+05e2e12a05de19280922e7d6f51525d9f3
+05dee9fcd7e72301d71f1c2c021f1efd2a
+052710f1d711d9f5d5eb2529f62416f8d4
+2505d5172208d41526290927eed8f5efd8
+062c02ed27d6f9ec252a0a221b0fd81cde
+0627ef02d40d27fa29082b2a0afcd6d8f2
+06e2e3da0e21e5f5d724eaf8d313252bfe
+06d8ed1d1eed2422e7e824dc171be11426
+06d70010d905d7eb262b081addf429221e
+06d910ff2bf2d9d8fd0729f62a032ad7f3
+061de127eee5e0f2d7dd17f9d6dd152afc
+0627101d1ed9ec20e62517dd181bde1425
+06fed4f22803d6ee242b072218270c221a
+06eed900d82af203d829f62b09d7050bd6
+06e21fd810e11dd60f1b222cf815262afa
+06f228e1e3dcee20e3ea24de18211924e9
+060429d9f22b03d9ed09d6daecd7f6e0e8
+061327032ad70fd5fff6d72a07062a290a
+06e2e41226e31cf1d8e6ded70adc18d606
+060dd71be0f12720e515da1c212317dc15
+06d603280d002dd8efd7fa18da0ad718dd
+06db13d50427f1d600f5d905d6f8d4f728
+06e72114261ce0f2d7df1bf5d81723f9d4
+06d6f4e52128111ee22514df1b2118dd18
+06fcd60bd5ffd7f1282b02daec2907dce7
+06eadcfdd6eed92cff28f3fc2cf7d5f929
+06e8221426e41f28efe4e0d70a18232af8
+060bd7dfe70fd9201e28121b22e72323e7
+06072b0ad7d701d8f0fd2cdaed2a062517
+06dd17d605efda012a0e28fc29d50afa2a
+06e7221526e31ed814e2e229f323e629f6
+06f42819def326e41f12d91c1fdceb23e5
+062bf9f528fcd7ef2700d5ed28fa2b14db
+0625ea2af7ecdb2bfe12272c030b27d6f9
+062318ebdb211ceddc1ee229f11fe5f7d7
+0608d62318290d1cdfef28e01cdaeb1a21
+06d6090ad7032b0ed9d6012610d7fb13db
+06dd1629f7ebda042b0f26002cf4d52b06
+06e82317231cde14271fe310271b23f6d7
+06d7f9ea22d8f4dee70fd9e1e2dbeddf18
+0629f729092bfbd8f40329f026d5fb2715
+06e01a29f6db162af910262bffd80fd6fc
+06e82519222419dc161ce028eee11d0c29
+062a06dde9d6f61ae00ed9e1e3ee26e3e1
+06092afb282afa0cd7fdd7f12700d72714
+061a22d70b17222afa1328d60127f1fe2b
+06251421e7e922dc16e0e51225e31bf2d9
+06d5fd2515d7f71aded8f1e1e4daef1b1f
+0628f4d7fbd60bf729042bf2282b0111d9
+0621e6f4d722e9062aedda042bf1da01d6
+06261521e5e92322e9dfe8db13e2e2da10
+06fe2b14db07d72519f229201af0261de3
+06f3d705d82af82a08d6060dd8ffd5270f
+061c1fd90de7dd092aeadbd70526effed6
+0613da23e4e924eadde622ecdbe2e31027
+0603d4ef262a062418d7f5221a10d9201c
+06102903d6d70af92b062ad7f3d40010d9
+061c1ef4d71922f6d525ea2afcd712fed5
+0612d81d202415e7dd1bdedc16211c28ec
+0601d611d82c06dbeb09d7dbe6260ee1e4
+06d810d5fd2af405d5f8d5f72a2bfdd7f1
+06e2e028f223e7f5d8e7ddf9d61625ffd4
+0610d7e0e224161921241adc16e41f1225
+0601d6251003d7dceb280716dcd9f5e1e4
+0611282a01d80d04d6d70909d6d504290e
+06e21eefd91b21d80e23e7d509dc14032b
+06d7f1e2e1daea1c21ddea21e8e52226eb
+26d802d8f02a04daec290722150cd6dee4
+0729f329f02af628f5012b2afed4ff03d6
+072318e6211e1fe2e2de1921e61426ebda
+07fe2c2a04290bfa2a10d92710daebddec
+0725ec1525d50fd70ff9d6f6d7022c032a
+07261724151ce0221b1fe21fe3de18e7dd
+07032cffd52c05fd2a0ad8280a11d90ed6
+0722e7e8dceedcecdbf3d90e29f9d80829
+0710daf026ea24daeae0e4231c20e31ee3
+07f9d7d607002cd602280705d6290b0bd8
+07e01b1d2024e9de17da11d91129f5f4d7
+07d8f3d6f613dbee2717ddddeae4201adf
+07d809f4d6fdd8052a00d62bff2b07fb29
+07e420e1e3e01a1c2024ec1723f1d9d812
+07d7f8d6fa280cdaf2ed26daed2319e725
+07f1d8f0d90b28d709fdd62bfa02d52901
+07211b211ae01e1ddfe7de1a22da15e9da
+07d6fd002bd5f82909280fd9f314d92814
+071425142427f1102629f9d70bd6032afc
+07dbea15d9dee4e522e2e3e31c21e823e7
+072bfefdd603d602d4f72bf72af026f227
+07dc18e6deecdb26ecd80f0d26072ad709
+07281310d918db25161ce1201b1fe520e1
+07f9d7f8d6fed60029d5fa2b05d8f40ad6
+07e01be01c16231723db1325ed0c270e29
+070dd7d5f512d9d8efe82426171cdf1cdf
+07d60928f42afa0629ff2b01d62a06fb2a
+071fe1dfe5e01d1fe423eae8ddda0f1227
+072b08d5f9d8f30cd6251211da17dbdbe6
+0727f128ef29f828f4d703d80629032a02
+07221819dce1e3e520de1a1a20162625ea
+07fe2ad600d5f7d6faf228280fec272612
+07edda26ebefd8d510082ad90ad502d705
+072514eb25e72218dde3e5e1e222e61b22
+070329d7042d04d6fd290af82b290fd8f2
+071823de1aeddbdc140f28d90f27fa28f7
+07dbf2f229241616db1adfdee51ee4e2e1
+07fad7f9d6d50129fe03d7fd2a280a2a09
+0720e3e11ddc1724e8eedadb130d28f0d7
+07d7f6f528d8eef227ea25ea251de0e0e5
+07d80d0d27d507d708ffd7d600d8fb03d4
+071e1ce521df1be4e11524e6db1127f0da
+0708d5fa2ad6f30cd7ef262511e823ea24
+0727ef28eef5d60928fcd42bf900d501d5
+07dde92117201edfe1e5e0e5e1eadc24e9
+07fd2bd4fe08d82807d8f2f22adbecd8ef
+0725eb16250f2928ef28f62af5fed429fb
+07dcec27132118e723e120e21fdf19e01a
+0702292afbd5fe03d5f6282b07daf2280d
+07de19e5dddb14ebddf2d8f1d9d70a28f4
+07f228f126ddeb25131bde19df1f1c1be2
+07d607d709fd2b022a2805d4fcf628f82b
+071d1ee3e023e922e6da12142529f1efdb
+07d8f5f62927110fd9ea25deed221be721
+07d80cd70e2bfa0829d601d601fd2afc2b
+071adee1e5e3e11fe51525dd1826ef1426
+072906d6fb0dd7f52ad9f0ee28deebe825
+07112626ee0c292af52af9f7d6002b29fe
+0718de17dedfe4e420e4e1e5e125e9e9dd
+07d5fd01d707d62806d8f3d6f613d92711
+071725e7dcd911da132bf429f4fbd6fcd7
+07dbec13dae7222318201d1be0de19e4e0
+07d605d60402d52b03d7f8d5f9f1290ed6
+07e7dfe5dfebdddb14d80d27f0f8d729f6
+2710d9d8f32414ec28dde72718e1e3e0e2
+4000000000000000000006000600000001
+3000000000000000000000000000000008
+3000000000000000000000000000000009
+300000000000000000000000000000000a
+300000000000000000000000000000000b
+300000000000000000000000000000000c
+300000000000000000000000000000000d
+3000000000000000000000000000000010
+3000000000000000000000000000000011
+3000000000000000000000000000000012
+3000000000000000000000000000000013
+3000000000000000000000000000000014
+3000000000000000000000000000000015
+3000000000000000000000000000000016
+3000000000000000000000000000000017
+40000000000000000000060006000e0001
+c000000000000000000000000000ff0401

@@ -1,0 +1,2 @@
+1
+ffffdcd000000189

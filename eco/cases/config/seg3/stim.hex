@@ -1,0 +1,537 @@
+218
+2800000000000000000000002f00000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa4bb800000006
+2800000000000000000001a57f00000007
+0023e9e621e2e0ed251ee10edae9230ad6
+00002b28f12af924eb29f5e7ddd911e3e3
+0016dcd7f611d902d70dd72bfd06d62af9
+0027ee1ee222ea19dde01ddaebe41ed8f0
+0006d8d70902d60e29d506152527f423e6
+00dfe4270fe824d7f72712fb2a2a0e022a
+000b29de1912261e1ddd181cdde7df13dc
+00f3292bfefa2a072ad4fed90dd606d913
+0020e5eb24e0e20fd9dfead5f52513d7fc
+002afb12252af6e8de27f0e2e0e9dc2019
+00daedd6fcd9f3fed506d529f9d6000d2a
+00ead9e623e01bdaeae0e5d9f016def729
+0003d428f229fb132729f5e8ddd90f1fe2
+0017dcd7f52412fb2bd9f2ffd605d628f9
+0027f020e5ecdddee6df1b2516e1e3daf1
+00f929fad8d6000d282bfbecda2bf3dd19
+001ce12911dde7d7f52512fb2a290dfed7
+0028f5da1627efe0201526201a1c22ea24
+00f429ff2ad8f72af82b030e290528eeda
+00de1c18dbe31e11d918dc0cd813d904d6
+00d6051226d609df17d812df1d24ec1bdf
+0015dafb2af22afed407d6d70503d529f3
+001624e0e522e6ea22e31fd9f1231ad7f4
+00d6fe0e28fed6eed8d70924e71228e3e1
+002218d7f4dced2b06290effd6d5fa2af9
+0028f221e5ebdc1be11920e924e11ef129
+00d7f7052a290229f5d60413270a291722
+00e31e271018df2a0b2614fa2910d900d6
+00092922ea27f01f2025ecdfe421e6e924
+00f027d600d7f629f92c01f2d6d60428ee
+0023e6dee91fe1261218ddf429dcedfa2a
+00d5021327092ae9dd0e281d1febdbe1e4
+0016dbd7fad8f100d5d6f7d50503d728f5
+00ebda1de222e818de1f1ddaee19ddf32a
+002a022af5022cefd929f724eaf1d71a20
+001aded8f416db05d7d8f22b0007d8d607
+00112820e724ecdfe3df1bdde61ee3ed26
+00f62928fbfc2bf4d8fed51228082b24ec
+001f1f27141addf529261606d7250ed6fd
+00092aeada28f1e01925ede51e19222418
+000edad6fc0ad82bfafb2bf4d6d602d811
+00dd19dde81ee3ec2619dc0fd5dbeb08d8
+00fed526efd60bebdc0d26df1bd9141ce1
+0015db06d610d82b010cd6062a2a04f7d8
+0026ede1e2e6dddee8e4df13da1f1ad7f2
+00fb2a0b2b00d5efd62bf924ebf2d823e6
+00e621f22815dcfa2a11da2900d5f7042a
+000f27df19da131fe0e8dddde8e11cee26
+0009d72afcfa2b0928012c0f29d60625eb
+0020e2d9ebdfe6d7f12417d7f8ef2800d6
+00f8d7ebdcd80c1a211428e21edd192219
+00281202d4f52a022bfb28f6d7012a29f1
+001822dee6e4e214da211d0fd9eb24d7f7
+00d6000e28f9d716270e2ade1a1327e220
+00dbeb08d7d9effc2dd6f3062bfc2b0a2a
+0026eee11deadc231a21e4dbede61fd8f1
+002a042bf6d5000f27d50715270b28e7dd
+00211d280e16dcd5f6daf02a01290dfdd6
+00d80c1a211126e11f172419e01d21ed24
+00280d2afc2a0708290029f2d7d6071427
+00e4deea26211b11d819dc2b0913dbfd2c
+00072815240c281a221326e4e1e8dde622
+00d8ecd4fe0bd8d502f8290a28012c0e28
+2024e919dce5e0ddebe1e4ef252317d7f8
+011f1cdb13e62122e8deeb1b2111d91e1e
+0127f1fdd5da130828e9ded90be3df1028
+012b00d9f3d503d8f7092905d40c2b28ff
+01daee1be2280c1aded6f615db05d6ed26
+01e3e0f0da1de1eadadee9182116dc21e6
+010d28022b11262afb25eb29f6dd19d80b
+01d6fb280f022bd7f3d6052b090929fc29
+01dcede01d27111be1d5f218de08d52514
+01df1928f1e11f1225e42118242419e6de
+0129f803d70e27fdd61227fcd6da160b29
+01d7f92617ff2b2710d7030cd6fad62908
+01dce91922dbee1de4f027e6220cd72518
+01de1a28f4e01bf2d91fe2db12e322eadd
+01f9d4fb280d29d3fe1025ffd6d914d607
+010bd6dceb07d6eb2802d5d8f1d603f62b
+0119dd23eaea24e3df26131f1d290e1ae0
+01162529f823e7f4d8e01c11251de3ebdb
+01d603d5f7f9d5fb2a0d29d6010e27052b
+010ed8e72208d52613d5fa2612ff29290d
+01dfe525eadfe81b23dbe9e3df10dbe1e3
+01eedad60525eaf5d821e7d70c1ee31226
+01ffd5d9f3d6062908d70a2b0427f3d501
+01f02919df280c2319f82a2414d6faf027
+011d1eda14e0e524ebdce91b22ea24e4e2
+01d90f2cfe27ecd70718230b29df1bf1d7
+012a02dcf22cfed7f5072a2a06d40bff2b
+01d9eb1de1f2281bdef427e92407d62613
+01e4ded910e2e325ecdfe6da182317e7e0
+01f6d702d5f1d92afd27eb29f9e7ddf3d8
+012a06ee272c00d8f2d704f82a0529fc28
+01e92620e5ee261e1dd7f42218280adbea
+01df18d80de11c26eee0e2dc14dde9e6df
+010929d5fdf4d82a02d811fad5eddcf7d7
+01d6f6eb2705d612d7d600d8f5062af929
+0118df22e6dbede3df10d9e421f429e821
+0123ea0a2823e7f1d8e11d27ee1cdf24ea
+01d505d7f929f4fd2a0e2afdd727f02cfc
+01d7f617ddd7f92514fd2928102a00290c
+01e721df162317dd1b15db20e2f027dde6
+0126ed2af9dd162af61b22da0f1e1e1325
+01d603f529d5092a050c2ad5fd28f10329
+01f228e7220ad8ddebd7fa12dad6fef129
+011be1132618dedf18dcebe3df13dae51e
+0126f0042cebda28f8e9df29f31c21da12
+012a01f4282cfc09d7d509d6fa0c2a2a01
+012611e0e3260e231a08d7dcebd5fb2811
+0121e31228211bebdc231a21e5d9e9e01d
+01da0cffd6d911052924eaf7d81a21d90e
+0103d62710022b0cd8042af92bf6d603d4
+012615e21c2711dfe30bd6e722d7f715d9
+0121e6f0d9e3e4d8121ae0dd18e7241a22
+01f5d9d70029f12cfe27edd706db18f5d7
+0108d62514d5fd2811fed6d8f52afa08d7
+012316df1a2614e0e20fdadee50ad7e823
+01e9def5d5e6de28f1e0e2da131adde9dd
+010829fa2a0b2aff2cda0fd404eddb29fb
+010ad6ddebd7fa2614ff2bf0290229270a
+01e824dd1815db1c2026111e1b270ee723
+011626072b1923f2d81b1ff0d81e1f25eb
+01d503d9f7f6d6fa2a27f501d424ef2cfb
+01d8f122172b08261303d511d82a00f229
+011ee125eae821df1c2415e3e226101ce0
+01edd9d605eddaf5d5e7dd0e28e4df1427
+21fdd50dd6fcd4d5f70a2b280429f2012b
+021824daecdf19d9ec20e527101ee3d8f1
+02d70ce0e428f01ddf11272118ecdb2318
+02ffd824ea072923e7d705de1bd80ce11d
+02d6f80e28d5fbda102b0428f0012ceada
+02daef2aff2711fbd5f12ad508f52a092b
+02e41fd8f9e52405d517ddfc2adbecd500
+02e6df261320e512d8e3df0cd7e51ed7f5
+020e281bdeda10dce7ebda2516dc16ea26
+02052ae7ddd9081c2128f5e31fd60de0e5
+0206d714282a01ebda2a001425d50422e8
+02f32829fbd6f229f72909f6d7f82a28f2
+0218de03d5241829012613d501d9f02afd
+02e5e10fd91d1f0dd81f1d2a0adfe7d6f8
+021326231723ebe824dc19ec2719202611
+02f7d61a20f3d81fe30d27e1e3d910e523
+02d50026eefed526eafad6182307281a23
+02280bd6082a09d70b2a06f2d72a05d812
+0215da03d713d92bfeef26d502d9f32afa
+021f1df4281ce02a0be0e62c0816de05d5
+0215252316192414db22e62710e3e3270e
+0229f41e1ff1d81f1bd8121adeda122319
+02d8021624072be9de28f81a2129f521e4
+0207d60b2806d727f227041227d5001326
+02251300d7270ffcd70ed82bf9280cf6d6
+021ce02a0ae721d8f7e92603d6eb232afe
+02dd182714e6df2511e3e10dd71d1dd9f6
+02f1d91cdf27eee62125ecdde924e9dced
+02fcd51922082adf1cd60b1c20f4d71ee1
+02fa282af203d627efd5ff1425d702ebdc
+02d9f1fcd5f22ad508d7f5f5d609d7f4d6
+02e822d7fb2317d6feed252a01ed25d700
+02e5deee28e21cd9f4e1e3f5281be12a09
+02efd9dee826ebe924db16ec25de19ee27
+022bf9e11bf7d620e40e2a1ce1d90f211b
+022b001127ffd5ebdb032bdd16fad623e9
+02d8f329f7f5290b2809d6d80c2a05f1d9
+0216dc04d714dcffd612d90029d8f00428
+02e21ef229e520280ae522f92adee7d5fd
+02db14dce8db172514e6e02513e4e0f227
+02d80ae11c29f3e5e3f0d81f19eed9dde7
+022aff15262afedb17fad423e728f821e5
+020ad60b29f92a0d282a041027d5feecda
+02dceed60010d90328f328fad6f42729f7
+021f1c09d91adffb29e82329042617ff2b
+02dc16dbecdd1aef2a1a1f290f1c1e0cd5
+02f1da201bedd9dfe5142518dbdb1615de
+02fbd5dc18f8d61a24f7d8df1d29f4e11d
+0207d5efdafc2b28f0d8ff26ebfdd5dc16
+02f026052c281007290dd7f7d5d6f7d50a
+021aded7f9dcebd5fbec2501d6dbecd502
+0221e626101fe4290f1d1cd6f3201bf82a
+0227efe621142517dc152623151822dcec
+0229f722e7d60a1fe42af4e1e1d90d201b
+0203d528ee2a01db13d50125eb042b23e8
+02f228d7070cd5f7d6d7f9d80c2a0526f1
+0217ddfd2adbecff2c10dafed4d9ef2bfa
+02e21df3291ee32a0d1bdfd5f7231bf929
+02db1418dae8dddcece7de27131d20ef26
+020a281b1ed70d1e1ef0dae41f26f017de
+0200d61326fed61823d60523e70a291b20
+02d8f60a28f92a2af32b04d910d7feeedb
+0213dc002b12d9ffd428100529d6f3d707
+021de10bd7201a2b0a18ddfd2a15dcd6fd
+2222e8241722e72713e4dfef261c1f0dd6
+0327eed8f2db13280e26ecd8f425edd8f3
+030d29daee26f3d9ef0e27f028d90ef129
+03092a15daf4d62515f7d7ed25d90c2513
+03072ae822d80917dcd60818de2af62515
+032bfee51efcd6211dfbd4221b0628e622
+032803e1e2d500e41dd801e31e2bfd1de0
+03fc2be01b2b04e01d03d5e1df00d7e11d
+03290724e8d6f81b20d6f91b212905e5df
+03290c24ebd7f4e9dc2b0b16252a0bdc19
+030fd926ec270e27ec0dd8ecdad8f2ebdc
+03d8ecd90edaeed90fdaf02aef28111227
+03ea25f4dadbed29f5ed242af024140e27
+03231c0729e721f7d5deea2bf7ddea29f7
+03e520d605211efad8e0e5072a19ddd606
+03e11e002b1e1f2cfe1d1efcd5e3202bfe
+031a22d6fcdf1b2b021c21d5ffe5e0fe2c
+031421f92bdd182a0621e5fb2be6dfd6fb
+031425290aeada0ad6eaddf72ae9dd08d7
+0327eed7f41127290e1224d7f4ebda280c
+0328f2d9f00d26ef26d81010d70f28290f
+03f6d6daea0b2915da29f514db28f4daee
+03d507e923d507dcead708e925d8092516
+03d401e0e5d504201b2afb19ded6062219
+0300d51e1fff2ae0e32afee31ffdd4e1e3
+03d7fc1a21fd2b21e403d61e1e02d4e3e0
+0309d5192307d6dd1908d821e704d6e6de
+032b0ae9dcd9f6e9db2808dc1808d71922
+03f02628edf326eeda290c25edf428dc16
+0314d929f1ee27f0d9d9ef28edef271025
+03261529f417dc29f314dbd60c2613f2d8
+0318def8d6dee728fadce8f7d515dcd70a
+03e0e4d5051de0052ae1e529fbdde42bf9
+03e2e1002ae3e32cfee21ffed6dfe1032a
+03df1b03d5e11bfe2ce5e000d5e3dfff2a
+03dd182b0523e9fb2a22e62a0520e62a02
+03db152809e8db0ad7db170ad71924d6f9
+0325edd9f1da12280f26eed9f4eddbf528
+03f2d92512f0d9271027f02812db0f0dd7
+03d90b261429f4daec0d29ec27da0d13d9
+03d60619dc0a2c2417d808241628f7dae8
+03d6031bdf042a19df29fc19dcf9d6211a
+032b00e1e2012b1f1cd5001de1fcd6231a
+0329031c1ffd2c1fe22a021d2000281f1f
+032b081921f82922e4d5f923e6d5fa22e4
+03d8f3e7dd280b22e9280ae9ddd6f6dd1a
+03ee27eedad7f2eedb0bd8db16d8f425ec
+032814f0d726131029f026f0da10d81326
+03dbec29f52613d60edaefd70ed9ef0e28
+03dce5f7d7dde8082b18dbd70ae92529f5
+03e1e5d7051adf0529e5210729e0e7fad6
+03e1e0d4ffe0e42aff1ce0d601e31f2afd
+03e6de2b0220e5d6fee01dd7ffe01d2c00
+031722d6f9e7dffa291a23d6fc22e604d5
+0323eb0ad7eadc0ad81623f829e8dcf62b
+03db120fd926ee0fd7ecd9f127db140dd6
+0328f12911102af02728f1d9f226f1270f
+032af62714f6d7271428f4dbee2af2ee27
+03f9d618db082a16dd28f9daea0a29ddee
+03d601e5212afee522032bdde6d8052318
+03002ae21eff2be0e32bfee420d4021de0
+032904e11dd4fee11cfd2ce21eff2ae2e2
+03290820e7f9271b222a07e5e0290620e4
+03f528eadbd6f423e9290adc17fa291823
+230fd61325280e1527d9f3d912280c24e9
+04d702f42ad401d7f12a02daf1ff2af126
+04022ad6f4fed5f4292cff0cd6ffd5d8f2
+04f8d5f92a0629d5f7042a2a09d70407d9
+04f8d6d5fbd80a2904f8d52a07072b06d5
+04d80dd70128f301d629f603d6092a2a04
+040e290129f1d72aff28f300d7d80c2a00
+04db12d507eedb052c27ed2bfbf0d7d603
+04db152af825ea2af9ecda082aedd9062b
+04eadc0b2bdc150a2a25e9f6d5dc1829f5
+041c2229f3dd1c29f222e7f3d6e8def3d6
+04e11fefd8e4e027f0e01cda10df1cf1d9
+04e21fda13e2e124ec201f27ece11ed913
+041be0eadcdee625e9e42227ea1f1c27ea
+04ea221a21231921e519de1823dce8e7de
+0425151c1f15db1b20dcea1b202317e6df
+04ed28e1e32615e01e13da1d1eeb25e3e0
+04f125201b2710e62028111f1def261de1
+040cd7dde7d8f2dfe70ed8211bf329dfe7
+04f72bea2308d6dce90bd72417f5282316
+04d5faed2629072515d5f5ec262a08dbe9
+0403d4d9f0d7fcee27d7fdd8ed2b06dbef
+04d500f327d400280d2902d7f22900d9ef
+042bfc2a0bd7030bd7032a0cd9d701270b
+04f9d6d7f8082bf829fcd7d5f7042a0ad7
+04d80bd8fc082a05d6d6062a062cf7fb2b
+0428f4ff2a0d2929030c28fd29092b2904
+04d7102cfe0e2900d7102ad5ff0f28002b
+04ecdad40526eefad526ec042bda11d503
+04db15d60adc142bf9ecdcfad726ed28fa
+0422e7d60be7ddd60ae9dcf3d6eadd092b
+04e6e0f0d91c2126f120e60b28e7def3d6
+04df1d112520e2d8111ee529ee20e4da0f
+04dfe4db15e1e4db13e1e21426e1e1dc13
+04221a22ea1bde1723e0e6ebdadfe525ea
+04221722e7dde9e8e0e92422e6e522dd17
+042614e11a24151c20dbebe11e18dcdf1a
+04ed28201eed27e1e326141e1e15da1d1d
+0411d8201d11d8e1e4ef261f1d2612201e
+04280ae7230cd7e822290ddde70ed8221b
+04d6f8eb26d7fa2615f82b2416d6f32317
+04fa2a13dafa29daecf82a2714f82b15db
+04d7fdf128d6ff12d904d7241028052611
+042b000dd901d70ed801d5d9f12b020ed8
+040429290bd504d6f6d504d7f4d601270b
+04f8d7f829f9d505d5d606d6f7fbd72b0a
+04f6d705d6f6d7d5fa082a03d8082906d5
+040d292b01d80e02d627f32b0129f42b01
+041027d40426f0fed8f2d900d50d2901d6
+041227062beeda0429efda2bfa1224fcd6
+041624d609db150829db142af8db150728
+0423e7f5d81822d70ce8dd2af3eaddf6d7
+04e5e027f1e8df1027e5dff2d9e8de2af2
+04e21eeddae2e011261fe426efe5dfd810
+04dee51625e2e424ebdfe41427201deddc
+04221923e8211b23ea211ae8dcdfe4db15
+04e9241b21dee821e8e823e8e1221922e7
+04ea241fe2eb251b1fdbea20e7dbeae01b
+04daeee0e212d91ee3d8ede21cdbede1e0
+04f3291adeef27201b10d91ce012da1f1c
+040cd817ddd7f418dd0bd6e7230cd8231a
+04d5f9ea2409d716dcf62b16ddf52adce8
+0406d7d9eefa2b13da2b05dbecd7fadbec
+04ff29d8f104d7d8f005d6d9ee05d6d7ef
+24d401270cff2c290dd700f22801d6290f
+05d6020e292bfe0c27d5ffd60c02d6f7d8
+05f1d7192329f51624f7d81326d6071127
+05dd17221cdb151ee2d91322e4da101a22
+05e1e2d9eee11fea24e3de2319de1a221a
+052516d7f6eb22280e19de2810e421ed25
+05d7f42bff0ed8fd2adbf0f82913d8f82a
+05d5fdd60b2a05062906d7032bd7f7d402
+052af9eed9f8d8d9102dfdf3d7012c28f6
+05d91420e4f2da1821d90e23e90c291325
+051a2019de1722e42124e91ee2da151e1f
+05e622280d1e1bec251fe1daec20e2dcea
+05261106d7d9edd8f7ea24f329dee8f229
+05f82929fd290bd601260dd7fed7effc2a
+05002b28f42801d70902d6d709fa28062a
+05f2d7e9dc2af61425f8d6da122cfdf1d8
+0524ece21eda13e01bd811df1b0e2822eb
+05e2e216dcde1cdce91a22221ae6dee321
+0517dd0dd9241a28121bdd2711e1e42615
+05d9f3d4fd10db2904261209d6daed270a
+05fd2c072a2b072afcf529d6010ad7002a
+052bfa1128fcd6f0d8ffd5d80d01d628f7
+05efd922e7f3d8dd1728f5ecdb2bf926ed
+0521e8dee6eadc201f162421e313261a20
+05e52113d9e41f24121c1fdceb21e6dde7
+05dbecd8f6eb25f429dfe9280ee622d9ef
+05d7f72dfe0cd8fe2a0fd8fb2bd8edd6f8
+05d400d50bfd290829fb28fbd52907042a
+05d6091525d708eed92bfcf0d82bfef2d9
+0524ed1fe6d91222e528f2e019f4d81525
+0520e4e824df1be62218241bdf1525e0e1
+05dee8f028e62010dbe51ed9ed20e32516
+0510d8d6fa2612290a13da290b2517f228
+0505d6d505d6f72afed6f600d8280ed5fe
+05d503da0f032b0c292a02d80afd27f9d5
+05d70fdb1829f517240a29eddaf8d61226
+0516241e1ed9161e1ddb13e5e0d80f1923
+051de2eb26e4e1dcea22e418dde9dce520
+05ea23d7f518ddd7f3211b11d81ce12813
+05d9f500d40fd8fc2a25102b0426122909
+05fe2b092afd2ad606d5f8042b09d7032a
+05d609ecdafcd6d8102afc28f500d6f3d8
+0510281a22d710e9dd0d27e8ddd70bdc14
+0522e7221a23e7e0e517251de11524e4e2
+0519e011d8e1e4dbece11eea26df1d2319
+05d9ef2907ed23d8f6ea24f329e823d9f2
+0508d7052cf42affd70dd602d6d8efd6fc
+052afe0e2901d3f7d7d6fe29f8fa2bd606
+050c2915250b29edda08291027d703f1db
+0523eae120eddae3e126f021e528f1dd16
+05e4e3dbea1b21231a19211be0dc18201d
+05e923d9f218dff1271bdfed261e1c15db
+05270ed5fc11d906d714dbf82b15dbf628
+05d5fc0628d5f7042ad7f70329f329fe29
+05fcd5f0d72cfe0d27d7010d2b2b01f7d7
+05d80edd17f3d8dc18f5d726ecf9d6da11
+05db18201deadce3e3da141d20f0d922e5
+05201c14d81ee328171c1fe823df1919dd
+052414f92a16daf428e7210fd81adf11da
+05f629002b0dd9d6fd10d905d5daedf828
+05002a2af62902f9d8d8fa2afbfa2a032a
+05d60ada122afada122afbd8102afe28f3
+05ecdae4ded90f1a2129f0172329f4dc15
+05e5e0dde823e7e6221723e62025eae11e
+25e622d9f1e42111dadfe3dbeb1f202418
+06d507de16032cda13ff2926f12a06d70d
+06e9dde724ecdae3210e281d1ed40bdd1b
+06dce9f62b1ddff22820e3281020e6ea25
+06f92b092ad7f3d50412d8002adaedfa29
+060729e9de0429d913d7ffd91004d50b29
+06dd19dce81326e0e527f1e21fd60de01c
+0617ddd7f9dfe3f32ae31e11d920e4daed
+06d6f9d608f32a29fcd7f02aff13db2903
+06d50b23e7fad6dc162b00db1006d60e29
+06e7dc2318e9db231c1127e41ff1d8e1e1
+06ea24d4fb19db0bd81e1df227e01a2614
+062a08f5d6f5292afa0fd829ff13dad8ff
+0629f6e6df0829dc15d603d711d4fef2d9
+06de1a16dadb151bde1326e61ff2d81b20
+06dceb05d6e722d7f71ae1f1281e1f2712
+0604d628f5f62a072bd7f3d606daf000d7
+06d70ce6df29fb24ea2afd26ed012af0d9
+061c22ed25172317dc26ed201c1028e3e1
+06271404d416ded6f51f1b0dd51c2011da
+06fe2a28f12a092cf70fd7fad6d8ee002a
+0629f2e01b29f6dd172afadb14ffd4d810
+0621e413db22e7ea23da15dee5da10e4e2
+0614d903d72315f72a211a0ad9e420ef26
+06fc2af2d706d40829d5f7fad6270fd702
+06d60e1d210b2a23e5d6061524fed426ef
+06e21def25de1ae924eadb221826ee1ee1
+06251203d5ea252a082218f5271de3f129
+0603d6d80ffc2829f7f72af9d5d6f32cfe
+0611271ee229f5e6de082b24e8042beddc
+06e3e2d9efe01aed25e8dde72427ede421
+0610d92bff24142a0517dd08d6e41fd9f2
+06ffd3da102904d50d0bd80628d8f4d504
+06f1dbe11fd70fdf1a092add1ad705eddb
+061d1d2611e3dfec27e7dddde825efe323
+06290fffd4d9edfb2c2418d6f8e521f32a
+0600d5f0d8d6fcd80d09d8f8d60dd8d504
+06eedb201ed90f1b222af623e6d6041523
+061de0d9f1e01c14da22e72318ebdd231c
+06f327fed613dad5fcdae92b07221a2b0a
+06fed511262b0227f306d5d70b0bd7fbd6
+061325e4200f281c202af620e707271624
+061be1d9f4e21eee271923ea2416252319
+06270e2afbef2802d52516fa2adce60ad9
+06fdd6eedbd6fcd9102a0628f70ad62bf9
+061326201bd90fe3e2f6d7e4ded708ebde
+06dfe8f429e21c0eda1a21ec251923e722
+06280c042bdaf0ffd6ec2604d5dde82b09
+062bfc25ec02d610272905d80ed6f8092b
+0626ee211a28eee2e40e291b23d50ae9dc
+062219290be2e3270fe11c13da22e715db
+060cd6042a0ed729fe12da01d7dce92a07
+06fad51425d6021227d6fc0d29d5f8d80a
+0624e919e1d912e4200f28e01ed809e7dd
+06e6230bd8201c280ee01c2711de1a17db
+060ad7072af12afcd7ee27fe2b16db05d7
+06d6081724032b28ec03d727f22907d70b
+06dd1722191228211c1027e2dfd70ce4df
+06dbe70cd61be00ed8e2e112dc1a21dbeb
+0608d7082ad9f329fb13d9d700dbebfb29
+06d709eadc29fe27ee012a102903d6d70d
+06de1918dc1524231beed8e31e0d271a20
+06e923d7f7dee50cd91ce2d9f01c212714
+0608d6082ad7f4d706f129002adbec03d7
+26f5d9e8ddd607142500d627ee2a0327f4
+07221b270fe6dfe925ebdc2018d913e31f
+0706d6f9d72a0bd603d9edd5fc18dc290a
+071227e11e0c28e7dd072c14262b000d28
+0718dc09d71bdf2710e5df16dbe8dae621
+072a02f3d707d8fad5d7f2ffd4daee2b04
+071624201ad91021e4f4d6172304291326
+07eb25fc28e823f527e1e412d91a22e924
+07022dda112b0328f42a07fad4d9f2ff2b
+07e5de18dddc15e1e4da0e1c2229f51623
+07f1262a0115dbd6fbe522d7f4e21e12da
+07f7d625eaffd80f27d8fef6d6d6f9052a
+07e2e4ec2522e617ddda12201df2d9e7de
+07f62afdd4280f2a0314dcd7f61add290e
+0728f5de19f8d717262bff0e2804d929f5
+07e621f2271e202615e7dddfe727ede11f
+072b05d708280d2affdaf1fd2adaeb2707
+071127e11cd90de5dc29f71326002b29f1
+0717dd0ad71de011d81b1fdceae9de201b
+0701d5f3d7d6fc2af8f629012a2712d6fd
+0716231cdfd911e4e029f5dc17d7071226
+07ee2705d62418f4291de0281220e515dc
+07052adb1202d72bf3d4fb2afad8f22cff
+07dd19dce8eadbe0e5f0dae5e029f8dd16
+070fd9d60013dd08d4dee8280ce0e512db
+070a2a23e9d60528effe29d80b27092dfb
+071e1e26141a222218dd13e421d80fe31c
+07d7f729fbf22600d7dcecfa2a221ad8f4
+07d90ee6df2af825eb2afdd90e04d62af7
+07221b10da1fe3ec271822e622db141be1
+0705d7f8d5d6f4fbd6dbef2c042416f72a
+0726ece21ed80c23e7f9d626ed002c29f1
+0717dc0bd7e4200fd9e2dfec251923e621
+072bff0f27d6f9d6090cd7d602daeed6fc
+07e8db221b1025e01cd70be9dd062a1425
+072713d5fb18dc0bd8211e10d91c2115dc
+07d3041225d500d80fd4f90729280d032b
+0720e5ddea25ebe0e5d911e11c0a2a22ea
+07d8f30029241207d7e824f429e32112db
+070929e8dcfcd4102701d4f5d92b0929fa
+07e41e11dbe5dedae826ebe51f29f01a20
+072a08052af2282c0014dcd6f81adef32a
+07d90ee4e0d708ebdbfdd7da112b04f5d6
+07dce60ed920e3ee26e5de24171425201c
+07d6fdf7d6f529fcd6281002d62515d6f8
+0728ed1e1e29f1e6df082c24e903290f26
+07dcec08d5dee6f127e01dec26e8dee822
+07012a27f12b052af6d7f5032b0fd6fd2c
+07e8de231a112620e3f3d8df192af9eada
+072610290417dcf7271f1b0fd920e4ed24
+072bfa25ed012c29f42b06082bf428ffd5
+0721e4ddebe8dc211aefd81fe529f623e6
+07f427d701ee27fd2cddea2a0c1de0f026
+07d40a1721d5051324fd2c29f509d6f9d8
+071de1d9ee1921241727ea1edf11281c1f
+0709d7fad6f2282bffee24d7fbdee82a0b
+070e26df1b2bf7ebdc2afdefdbd6ff0c29
+07dbe70cd8e21e2712de1a16dfebdddee5
+072b03d80b0ad5fbd6f02900d617dcd6fa
+07ecda1ee1f1d9e4def7d61623002ad712
+0714dd09d6e0e6f228e1dfed2424e82319
+07d402f1d8d7fc092a0ad8052bdaef03d6
+071a241aded912e01e26f4de1c062aebd9
+072610fe292416d5f7211cf0261a2012da
+27062923ed002ad70dfb2c2af5f527042a
+4000000000000000000007000700000001
+3000000000000000000000000000000008
+3000000000000000000000000000000009
+300000000000000000000000000000000a
+300000000000000000000000000000000b
+300000000000000000000000000000000c
+300000000000000000000000000000000d
+3000000000000000000000000000000010
+3000000000000000000000000000000011
+3000000000000000000000000000000012
+3000000000000000000000000000000013
+3000000000000000000000000000000014
+3000000000000000000000000000000015
+3000000000000000000000000000000016
+3000000000000000000000000000000017
+40000000000000000000070007000e0001
+c000000000000000000000000000ff0401

@@ -1,0 +1,2 @@
+1
+ffffd96c000001ba

@@ -1,0 +1,537 @@
+218
+2800000000000000000000006300000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa4fa000000006
+2800000000000000000001a53200000007
+000a2a1e21f0d7e42125ed18dc1b212813
+002710fbd7f729f6d7d6fb27ef042a1525
+00e8dfd9ef1de20bd6e42007d626142b01
+00fdd6eadbf7d81b2129f0e2e524eedce8
+0015ddd6ffdaf2d906d7f4d60b2b041226
+001326e9241b2314da1e1e290be823d7f8
+00d6fc26ef2bfe24ea2af921e40e27e41f
+00211ad6f9eb2501d5f0272bfdf62c29f4
+00d70c1de2eedb2218e7deed261c1d290d
+00290cd70a05d4d813fed51725f7d720e6
+001fe2d7f2221c07d4eb242a030ed8d504
+00d808de1929f3201f27ee17db1723ee26
+00f028fcd7f528f5d706d7d711012a24ea
+0022e9ec251c210ed7e422d5faeb2603d6
+00012b25ea2af9e4def3d8e0e4d813dee8
+00eb2403d610d92afd290ad509d7fb27ef
+0028ec2218dc18ed271e1ed6f11cdff729
+002b03f1d9d702eadaf7d51a20f2d91de0
+00201bf82a16dd2d01250fd5030bd9d608
+00f5d9e1e2dc12dfe8df192413e4e1280e
+00f52a082904d7f0d62bff1625d407de1a
+001ee40fd7e0e5d6f72516d6fe11d8fdd4
+00fad6de19f3d7e21cd81119dd23ebec22
+00d9efd604f629f7d72c061027012a1526
+00172314dbe4e02a10e62109d7241702d4
+00d7ffecdafad7e4ddf6d7e3e2da12dde6
+00dceafe2b2812032b0dd7f6d505d60d27
+00d912e622e9dd14dbe3df0dd71cdf290a
+00fd2a0f27d4011424d705192429f5e220
+00211df729e922d6fb2711fed6d9f4f7d7
+00d70ce11eeedae6211724ed2520e3f029
+00d8f3f5d707d7d80f2a0026edfcd6de18
+00e5dfdaf2e0e3f72bdce92a032711032a
+002bfa1a2128f51e1e10261be1db1615da
+00d9ed022cd7f3d508d6f9f2d8d6ff27ea
+00dc1615db1d21f02adfe4280a2417fd2a
+0000d625ecfcd6dd18f3d7e2e2d60fdfe6
+0019de290512dbffd50cd727f908d729f1
+00efda221becdadce9de1ad9ef1ee10ad6
+002a0728f2d70027ec052c22e6f3d8e11c
+001be0f52918dcd4fb2613d703d8f32bf7
+0029f5e2e4f1db1f1a24eaeb23e11bd7f1
+00280d29f82a08d8102c0312272bfcdd19
+00e6dfdbf0e21ff62bdee9d5fa10db002c
+0029fb1824d60be11defd8e42024ecdceb
+002611d6020ed82bf808d70d2aff2928ed
+00ebdce82520e626121d1e2b0d2418d5fd
+00d5fd1426d605e8dd0d2ae2e1d70ee520
+00dee7260413db2cff0dd828f8d7f8d90e
+001129e6211525dcebe5de28111ee2f629
+0008d3d70d2b01d8132bfcdc17f7d8e2e1
+00e2e3d6f5221a2a0513da2aff0fd8fad6
+00d50a20e30e28e621d916e92321e7d9ef
+00f1272bf9f72929f301d5db10d704de17
+00de1af0271e1ed6f6221afa2b2614d701
+00d703dc17d60b22e40e26dfe5142316dc
+00daecd701260ed706d8f50d27d8fe26f0
+00da152518e7dfee261de3d6f6dde8d7fa
+0028031126fcd717230929e01bf1d9dee4
+00dee5f82a13db012bd9f1062ad8f7f4d9
+00d80ee31fda16dee9e7df2612e21ed7f4
+000ad80c29d5fd0f27d602dd17f6d51b21
+00e11ed8f4e7212b05251302d610d9fbd7
+20f8d6e6e00e28e0e51326dce81a212712
+01201cd6f9221affd517dc2afdee2ad506
+011126241425eaee26dd17f127e01b0cd8
+0100d5dd19032921e5d70720e229f2dfe6
+01f12728f8f32729f4f62810272a04ebdb
+0120202b0ae0e3fb2be624ff2bdbebd505
+01f1d6dee7ecda2415db1412d923e6f129
+01fe2becdcffd5df19062b22e2d70b1e1d
+012415052b270e2bf70dd7f4d707d7da12
+011a20f327e4e22909211c2a03241700d6
+0129f4e52028f1ddea26ec2514dc162611
+012907da122a0025e9fed623e5fbd6e11f
+01dcead70213da072af029092a290ad70e
+0123e8d9f01d22290a1f1e09d6221a2a03
+01fad51c1ff4d7dee725efdce8ecd915da
+012909f0d9d3fa26ec2b0224e8032b1c1f
+01dfe802d6daeb29fe2611f9d5d9f4f5d6
+01eadb11dae9dd0ed71b1f290be1e42806
+01d40422e429f7e2e429f4211aefd82418
+010dd5d80cf62bd911d6fcecdcffd6de18
+011ce02a04e7202c012514032a10d9d608
+01da1315dd25e811dae5dfd8f3e11e08d6
+01fed6e9de052ae01c0928e521d80edfe5
+010ed9d50a0cd829f42b08da122b0125ec
+011f1e29081be1fe2bdbe8d601daec062d
+01da0fdde8ebdaec25ebdb2711e7e0280c
+01ff2ae9dcd402e6dff9d51ee2f4d81be0
+01ee26062adaf3f6d82a0828f02b06d814
+01e01d290be520d7f7221b2c03ea23ffd6
+010f27201af0da18de1524251322e80fd8
+012b0314252bffdc17d6031a2229f91f1f
+0115dad502261027f9280d0b2bd7f70e26
+01e6dd270ee21b0ad8e1e52a05e62400d6
+0129f61ee10d28dfe7da11ea231525d9ee
+012908da13fd2aecdd012adc172cfae3e1
+0118ddfe2bea27fcd5f028d60a0cd629f3
+01eadcd7efde19f2271de207d61be02904
+01082821e40a2ce5200e252219da1315dd
+01f52929f3f9291226d5ffdc150129df1b
+01dde604d6ec2329fdee27f9d5290ed609
+01da15dcede7dd10d7e01bf42b1de2d6f7
+01042a1a212af6e2e2f3d9e421f0d9ddeb
+01d7f129f42909f1d8fc2bdb14d5ffe7dc
+011f1ef92ae62101d6eb242afeed260629
+01efd92416162512dae7de2a0f1d20d8f5
+012aff1923042adf1bf7d91d1d0e27241c
+012910f7d6f12ad80d2b09d71029031424
+011de30ad6e0e606d6ea232b02dbebfbd5
+0129f21adedb1115dcdc17ed2522e60fd9
+0104d6da14002bde1a0729df1bf5d6201d
+012614d706dbefd709d8f429f3d5f9d912
+01de1af328e3e208d7211b2b0318db2a00
+010b2be0e5d80fdee8eedcdcea22e8d9f0
+01d5f926ecd6ff23ea2affdd192bf91e1f
+0116dcd503d9ee062b270ff6d6d6f7d60f
+011823f127e01bd7f5e320f929231ad6ff
+01f7d6e2e0d50be1e5f1db251715272511
+01f7290f28fc2926edff2a1924d303e4e0
+01dfe9ff2b16dcfed6f1272bf9d6f429f5
+01da1325111a220fd91fe32a0ce41f03d6
+01fbd6e01c29f5201c27f3211aefdae824
+01290f0c28f72927f0d4fb1525d602e8de
+011bdffa2ae72400d8ed25d60411d8d507
+011426eb24ebde10da19210fd8e2e2f72a
+21fdd522e62af821e30c28211cf0d91ade
+020b282bf9d80dd70711270928efda27f5
+0200d4fb2bfbd7d6fe0529002ad608032a
+022b0b26112b080ed7d6fbd6f42901d5f8
+02dbed18de10d92218f12913da0dd9ef26
+02e1e5e2e01adde21dddeae31fea23211b
+02e8dd12261b231424df1e25eb1ee21922
+020f29f8d7efd80b271325d80d152426ee
+02d803d6fff9d62b00f7d6fdd50d29fbd6
+0204d5f4292a032a09d6fed8f8ffd4d7fd
+02daefdceaf227dbecd7f4d8f0d7f6d9f2
+0219dfe21fe823e520dbece521ed2619dc
+02e6de23eb22e322ea1f1e24e5e1e21fe6
+0226eed70c12270e2a1625d81023e71327
+02d607d302082a2afcf2d72af9f0d82bf6
+022d03f72a2a0109d6d703fb2cd6032a02
+02f32a14dbf429261208d6280f07d50cd9
+0224171f1cd9eae42227132319f0272615
+021ee323e71de020e4e61fe3e0e720e2e2
+02db1428f1db1727ed23e7d914e6dfdb15
+02d50bd6030d2929f826f00929d9120b2a
+02d5002a062bfed6fbd606002af8d6d6ff
+02f528271108d6f22906d4d7f6fe2c09d6
+022413dfe712d9e724daf2dbe8d6f32515
+02201bdf1b221b1c1fe722e0e2e722e420
+02dd19d9121a2024ed21e4db141e1edc1a
+0228f2052926f0d709da140d291424f0d8
+02fed6d5fbfad801d7f7d7fed4f4d7032a
+02f829d7f32b050ad82a03d8f7fe2904d4
+020fd918db280fdcec280cec2609d6d9f0
+02221ae2e218dd1de0e824e0e2dcebe723
+02192224eb20e41522e1e223e61f1de6dd
+02122628f628eed70e1725d810de15f0d9
+022afa2c01092afdd629f429f90c26082a
+02fc2a2809002c07d4fed4d5fbfcd7fe2a
+02f22914dcf5282711f52c10d8fb2bd8f3
+0218dce32015db1ce0d8ec2319dbefe923
+0220e523e7e3e2e7dd211c19211adee21e
+021425d60f15241227de19db13e5de25ea
+0228f5fdd80c29052910282bf8d811f5d7
+02d6fff9292cff06d4fbd42b0129fa00d5
+02d7f412da290710d9d6fad8f5d6fef52b
+02ec26dce6ee2523180fd92416f22714da
+02e3e2dd19dfe3e6df2119e2e3dde9e41f
+0224e9d80f23e525ede01c16251e1edc18
+02f2d929f928f00a29eeda2af5da152af2
+0229fe05d6fbd602d60a2a022af6d8042b
+022a07f12806d8d9f4fc2ad7f700d6f928
+02ec26dce7f027ec230ed611dbf42adbf0
+02dfe61c1fdee6e21de825e0e525151bdd
+02e7de26eb20e4ebdb1e1fde18e41fe7dd
+021125092b112529f424eb102825e9d911
+02fbd5002bf7d82a00d80b062af3d6062a
+022b04f529d6fd2907002b2907fdd7fb29
+02f1272416290cee24f82a27102a07f32a
+02e922e1e22513221d2613221a0fdae823
+021c1feadb1ee31fe8e31f21e51adfe2e0
+02132727f3ebddd9111724da1122e7ebda
+022af9fed50b2ad405d90e2af9d91029f8
+0202d6d6f8d7032b06d3042a02062901d6
+02f328daee0bd60ed908d60bd803d5d8f4
+02ec24e0e4ddecdee5d9f0e92311d7dceb
+021c1d1a21211b1fe718df20e3dee9e2e4
+021426f0da1823112721e6eadd1c1fe9de
+2228f529faf2d92bf8eeda2bf427ebf4d7
+03e21f250fe1e5f026201bd8f0e523f128
+03e11bdaee1c202613e2e1ee28e2e32910
+031921e92321e7dceadf19dae9df1ddbed
+03da16e522e7dcdfe6182119dde8dee822
+0314231ce126ede0e3ecdae622eadc211d
+0328f1e3dfeed920e4da13e3e3dc141e1d
+03f2d71b21d80fdf1a29f2e01c28f2e5e2
+03f8d7172327f6e8ddf6d8dc1a0c29df1a
+03042bebdaf9d6eddbd408e9dcd60725e9
+030229d710fdd71126d60226edfcd527ee
+032a010d27d500d80e00d5d70ed3020f27
+0305d82af704d40a2803d62af5d6fd0c29
+03d5f6d50609d82af8f72af9d7f92ad60a
+03f329d6020dd729fe0bd7042a0bd7d504
+03daefd8fdd8f002d6daf12cfff227012a
+0316da2b0513db2c05261104d613d903d8
+03e924f72aec232907ee23d5fbec26d7f9
+03dfe6d7f2e6200ad718ded6f4e82309d6
+03e21ed9f0e0e329101ce20ed8211a280e
+031e20ec281e1d2612e21ed9f01de210d9
+031a2017dbe6dedaea1c1f2414e2e2ec25
+03182519dedd1619de24e7dce7e5dd2518
+03eddb1f1c25eb211e1624201c172419e0
+03112820e225eee3e21127e21e14251ee1
+03f2d7e01ada0de5df1126e11bda101b1f
+03082a16240a2923ea0a2819230a281a23
+03d60527eb2bf6eadc2af9da162af81726
+032aff10292afeda12d404efdbd7031227
+0329030d2800d627f129ff29f1d50224f1
+0306d429f506d6f8d52a05f5d8ff2b29f5
+03d8f92afad6f9f9d6f829f9d6d8fbf7d8
+03f327002cd8f4012cd6f5fbd5f62af8d5
+03261101d5d7f2d5fe270dd700290dd501
+03dbedfa2adbedfb2a2810d6fff127fe2c
+03e924d5f8221409d8221408d514dbfa2a
+03221a0ad92319290d2219f629dde9d5f6
+031e1ef0291f1a280cdfe50fda211bf329
+031ee5ed241fe12612e21fee251f1ff027
+03df1a251721e7ec24df1c13db1c202515
+031723e622dc18dde91823e6241b2317dc
+03eedb201eda15211bdb1619e025ea2119
+030f2621e21127e3201227e31eda11e41f
+0329f3df1a0f2820e4d80f21e50f28e21d
+03f7d81923f7d6de18f5d7e7ded80d1a23
+03d706d9150829da16f7d624ead50ae9dd
+032bfeefda012a27eed602ecdafbd61326
+03fd2bd710d50010262a0127f2ffd7efda
+03fb2ad709fb290b2bfe2cf5d72b02d610
+032a0a082c06d8d707f92af7d8f92b0929
+030ed7d701280a032b0ad7d704f628fad8
+03d7f1ffd7d9f22a00daf1d701d8f32afe
+03dcebfa2adbed05d5ee28fd2b2710d6fd
+032417f829ea25d6f8ec22f82a14dc2a06
+031addd8f5dce72a0a2218290bea23f929
+03e52110d722190ed8dfe5d7f2dfe4290f
+031ee326141f1c13dbe31ef026201cdaf0
+031a2215db1c21dcea1c20daebdf1c2415
+03eadbdee8de1ae823e7dde8241721e822
+03db13e1e5da15e0e5dc16e62024e9231a
+0326f0e31e1426e41e11261ee114251cdf
+0328f4e11b0c271b21f2d7e4e20f27e3e2
+030b2be7dff6d7dd1829f5de18f3d81a22
+032bfa27eb2af9eadcd507dc17f6d7eadd
+23d601da11042b25ed052adc13fcd6eddb
+04d6f8092a290ad80af428f8d7f427082a
+04f92928f3f92c0b2ad8f8d60b08d60b2a
+042b0327f22a03d80fd6fb0d28290628f2
+0401d5efdb02d5f0d9d5ff11282b000f27
+042bfcebdbd2021426ffd5132500d525ee
+04fad624e8fcd61625042a17252afcebdd
+04092a1a202af8e6df2af921e7f8d6dc18
+04f4d61fe3d70ae01b0c29e01c28f41c20
+0426f11f1dd70f1ee00d28e220da0d1ee3
+0414261ae028ef1ae0efd8e5201029e31f
+04da15ea2325ebdce8ebdbe72426ec221a
+04de182514dd1817dbebdb2216dc14ddea
+04de1a26131923dcece6de14db1723ed24
+041c1e0dd8e11cef27e11c2810df1bed27
+04e2e3f429e31e290d201e0ed6201e290f
+04e52109d8e0e40cd6201cf6291ddf0cd8
+04ea22fa2a221ad6f9dee82b08e6230ad6
+04ec23fc2bea24d6fe15ddfb29e923fa2a
+0426122a01d8ef2cffee262c02ec25fe29
+042810fbd4d8f00229f027d600daeefed4
+04d6f5072af42ad406d8f22afbf227fcd6
+04d8f90a28f52a29f6290b29f9f52829f8
+0407d627f2d6f9d80dd6f90b2ad6f7f5d7
+04d6fcefdad5fcf3d9fb2ad911fa2a28f1
+0400d626ed002912272900eedaff2aefd9
+04d60524eb032a1325fdd5ebdb29fe1226
+04d6061921d605dd1728fa23e9052ade18
+04d5091b20f7d520e429f7de1a08291924
+04f3d61fe52bf41d1f27f4e01d2af51c21
+04efd81bdf28f1e31f27f0e1e3d70c1e1f
+04d912221aeedbe620db11201ada11e520
+0424ebdde8eadb241a26ede92125ec2319
+04e8dddaed1623dae923e9dbeaebdbe924
+041b20dbefe7dd2713e8dd14da23e72514
+041e1f270ee01dd8f2e01b12d71b222710
+041be1280b1ddf280de3e1280fe3e310d6
+041bdff62adfe32b0ae5220ad8e41ff52a
+04dfe829062318d6fb18ded7f7dee3d5f8
+04d9edfd2c15dbfe29eb27fe29dbe8d6fc
+04daeeff2c2714ffd5ed272a0115d902d7
+04f227fed60fd8fcd72711fdd511d8032b
+04d9f5fad5d9f3f9d70ed6d505f1272afc
+04d7f6f3d6f62a0a29d6f509290bd8f8d6
+04d8fb28f4d5fa0c2708d50b28290829f6
+042a0227effc2aeed9fe2b28f004d62af2
+042affdb132b0113262b02edda02d6efd7
+04022825ec2bfddb16d70423ecfed325ec
+042afa1822072923e92afae8dcd605de16
+04f6d922e5d50921e40828e5de0829e6e0
+04d80be21ef5d8e5e0f4d6e21e092ae11c
+04f1db201c26ef1de128f0e41ed90f1de1
+0427eee72126ed2218d912211b29f01de0
+0416242418eada25171524e7211325dce6
+041a22dbecdc18dce91723dbe9e9dcddea
+041a22270fe6e0ee27de1aed27dd1a2612
+04e3e1d7f1e11bf228e01ef228e01c11d7
+04e0e5d9f41f1dd8f41f1c290ce21dd7f3
+0419df07d5dfe7d6f61adff729e0e40bd8
+04dbe8fb29e822280417dfd5f9dee6fa2b
+0415dc2a0216da05d6e9232c02dce8fc29
+042810fdd62513002b15da2b00231301d4
+04d9f32cfcd9efd5050ed9d70510d9d702
+04290c2af80dd7f9d5d8f4d306d8f22bfa
+2408d7d70d2b08d70cd7f80a29d7f40929
+05f3d9d912f6d7f1d8092a0e27062bd50b
+051624de1bdd141923eed9142428f0d913
+05e3e31cdf1d1fdfe21b221fe2dd1920e4
+052316ef26e92416da1add2216e521e823
+05f529f72bf1280bd611d9270ced26d9f0
+0502d5d60129032a00f92903d7d7f5d7f9
+052af829f52bfd2af92a002af9d4ffd406
+05d80fecdcf0d7eedb0e2928ef0b2a0e27
+05e7dd20e223e9e6e0dc15e4dfeddade16
+05e521dbea201d1adf1d1fe0e7e5e01fe0
+0527130ed9ee252713251513da17dceb24
+052a0805d5f52905d7290cd7f7d9ef280c
+050329d60602d5d503d6fd032a09d603d6
+050c29f1d6f9d7d70d29f9d60afcd72af9
+05da1519241325172429f0da1529f2eed9
+051b1e1ce1e4de1ee1e7dd1fe3e7db1921
+05dce815db18de23171f1bdfe9e1e1dde4
+05d8f20ad6ef260ed7daebd8f1ea252712
+05d5fb02d62c082b02d5f32a07280dd8f8
+052afbd70afdd5d708d401042a2c02fed6
+05d90e12260b2af0d8d7090e2a2bf8d60a
+0521e71b22eadc22e6d9141921122726ec
+05201ce924e3e2201c1b1fe31ede1ae3e0
+0513dc0fd8dceb251318de15dbe521e823
+05f52706d60dd9d6f72811290cee25280e
+05fe29032a03d52cfd2805d5fff72b2b03
+05d40ad80e2cfa28f5d504082a27fefcd7
+05d912e9dd27ee26ed102824ef0b280f28
+0520e71f1d24e61d20e8db19211525e8dd
+0520192414e2e617dfdfe21bdfe2e11f1d
+0510d8d7f313dad9ef16dbef2717dd14db
+052a062a02f828fc2a280cd6fa0fd72809
+05d405d608022b2bfc02d7d502d5fb01d5
+050c27efda0a2a0f27062cf4d6fad727f7
+05eadbdf181325da18efd9db16d710d916
+051d1ddfe6e11e1ce01a21e01e22e7e4de
+05e92513da19deeb261adf2316201ce722
+050ed8f628d8f10bd82612f129daee11d8
+0504d7022afb2a01d5d6f6d5fc09d9d6fb
+05d606f6d6d50529f92afed6082b02d502
+05d810152328f4edd9f4d7d910d80829f3
+051822e5e0e8ddde1c142321e7d9131624
+05dfe5dde8e11e1ade1d1fe5211b221c1c
+05ed250ed92514d9ee16dcd9ef19de16dc
+05d6f6d4fb2b0cf9290fd90ad6d7f0d7f3
+05012c042b2902d602fc2a00d506d5002a
+05f7d6d70f0728d60a2bfa0b2a29fe082a
+0524eadd17f1dadc151028ebdcd80d1126
+0521e21de01920e01dde19e6e2162322e7
+0519dd15dc211aea24e32023171d1d1ade
+05ef27290cd9f0f229dbed260fdce812da
+052b0403d3f72a28052a0a2b08f22af829
+05d506f7d6032ad60703d52bfcfb2b2bff
+05d80e122529f31127f5d629f229f90b29
+051621e5e0d915de1ad913dc17d91225eb
+05e420e6211c1ee1e4e3dee21ee6df1c1e
+05dbeadaf1e924d9ed211a15db221ce922
+050bd707d9270d280911da0dd8ef26f329
+0502d4fed7fb29ffd705d602d4f72906d7
+050a2a28f4fad828f6d604d5082bfe062a
+0526eedc171028ebda0f2aedd90c2b0c2a
+05e7dfe320e8dc1b21152422e6da13e8dd
+051cde17dee42223191f1e221ae4e01f1d
+2510da0dd813dad8efe92512d92317ddeb
+0620e416ddde18e822eadc1ce2db121de1
+06ef2606d5dbe9d7f6dee8290d1de211db
+062b00d70e07d7f9d8d7f7032a0ed8d600
+0628f2df1b29f51724d50725ed2cfe27f0
+06e31e261522e5dce924eae422da11e2e2
+06ef27d6fceb272a0823190cd61e1a2510
+062902d80d04d7f7d6d8f9fad5f528012a
+06102721e5d60d23e62af6ebdcfcd7eedb
+06e2e4daede4df16dc24e91add1324e11d
+06f328d5fded24fa2b2417d8f4201c10d8
+06ffd5f2d701d6f7d8d6f92afbd7f5d501
+06f0d9e4df0e2923e6d80aeaddfbd5da11
+06e1e4daee1fe4dbed1c212319dd14dfe3
+06260fd6ff11db290517dbd7f7dde60ed8
+062dfd28f12a010b27d7fad608290bd403
+0625efe3e2d8101a21f7d724e9fbd6eddc
+06211cef26e01cdcebe6dd231aeadb1ae0
+06270c01d6271105d615db08d5dbe6280e
+06d601f0d802d5f3d72b05082ad6f6d503
+06da13211ed90ee21a28f7172306291625
+061adf270ee31dd9ece01c2417e9dc1bdf
+06f429012af127d6fdeb2608d32418290c
+06fad6efdaffd7d80d04d5d70ad6f82bf9
+06dc15e4201027df1bf3d7de192af7db13
+06e621d9f2201feb281d22ea26e7dfdfe7
+06d6f6d602d8f12b0412dbf929ea23f528
+06f9d7efd9fed80e272b010c29f82bfbd7
+061527dee5d9121e1ff2d921e70a28dc15
+06e625f328e1e512d820e32415dd1ae623
+06290a29fd290f2b02ef26d6fb25152909
+06d707da15fcd60e292900d60dfa2af8d7
+061723dde526ed1f1fd80f1a212af2dc17
+06dde90cd81bdef026e21deb261a212317
+0608d7062af4292a0011d72c04ec252908
+0628f8ecdc0429d80f0129f3d6d6fb092a
+061924e622db141de3f0dae11b0c291822
+06ea25d8f5dfe7f02ae31eed27df1d16da
+06f82b062ad8f50229f127fc2ad9ecf92b
+060829ebdbd7041126d701f3d8fc2b28f4
+06e7dedee5db151ce11126e01dd70de7dd
+06ea25d6f6e621f12ae421271221e415dc
+06290606290cd7fcd4f229d6fef027d5fb
+062bf624e8fbd61425d601efd8290129f5
+0621e5dde71723e420da13e4e20f2723e6
+06dced2a0923190fd81bdf10da1e1fee24
+06fb2bf8d6f729042cf228ffd7d9f0fb29
+060b2918232bfa25ed042cd710d4fe29f3
+061b212418db15221b27ece1e428f220e7
+06dcea290617daf428dfe4d8f01e2014d9
+062c03d70b29072bfb280cd40110d92a04
+0629f4dd18f7d724ebd506eed800d3d70d
+0621e4ed27dd18dfe6db16e21e11261d1f
+0613db07d52317f429201a0fd91f1e10da
+0601d5d50bf92ad707f5292bfed8f22a01
+0627f019210b2adc16fad7da13fed528f1
+06e2e315dce7dedfe81624e0e61325e21c
+06d9eed4fddae8f72ae823d8f1e1e32811
+0602d628f6d6fa092a2909fdd8f3292b02
+0627efdd1ad70ce8dd08291428022b1126
+061c1fdaec1921ea23dd17e42226ee1fe3
+0611da05d62614d8f924170dd7e31f2610
+0600d5d60b03d52af7d8f828fb270e2bff
+06112720e4d80c23e7d80715262bfcf0da
+26e1e3ed251fe52417e8dddfe7db15e41d
+070d2728f6072cfcd7d50200d6fc2a2b07
+07e6231ce01e20e5dfde1923eb26eb27ec
+07d7f9f82a290ad7f2ee27251216dce723
+07eddb0f2a28f327f82bfafcd5280004d7
+07ddebdde71adfe21ce01ddd18dd15db15
+07d5fed4fdf92b2a0a09d82810ef2814d9
+07eadc1423d81328f129f5d6072bf9032b
+0712db16dcdde9e421e520e4e2e01bdf16
+070429fed4d40004d52a04290af328d8f0
+0722e5eadde9daeed928f028f1f7d629f9
+0710d8daefec2623171adee4211e1e21e5
+07d709d705fbd601d602d6d7fa08d508d7
+071f1f1fe6dd1a1724ebdb122729f128f4
+072b08f42a11d913da15d9dce9e0e8231b
+0728f129f4d609042afdd5d70102d4d5f9
+0722191ce1e2e221e41822ecdddb151326
+07d8fed7f8290ad8f1d8efef25dcece924
+07edda0f28d80e28f6fad7d606fed5fe2a
+0716dbe824231be2e21d201c21db1825ed
+07032a2c012b06d7f7290cd9f0f127ec23
+0723e8dc14eed927f3f6d7f7d729f8fed5
+07ed27ddeb19dbe6201be11e1de11b22e8
+072bfa012b00d502d6fa2b2a0a0cd8270f
+0721e5e8de14241226d91028f2f5d7f8d6
+07d8f2d9eeed29dceae723221ae321e3e1
+07f6d8072b052b032b0029d6fc28080bd7
+07e31ee01ce6dedd15eadcd812d811f3d8
+070ad7f428f228271214dbdeeae7221cdf
+07d90e0b29f8d7fad62cfb2b0002d62905
+07e620e41de11d1a211922dd1425ebefd9
+07d7fcd5faf729d6f2f127ef2715da19dd
+07d814f0d9d80c2bf52af72bfdfed7d5ff
+07eb24e822201ae1e31fe3e4de1821db14
+072afdd6fe05d7f7280bd7f22910dadcee
+0723e7ebdbecd927f0f3d7f7d6f8d6fcd4
+0711da2515251723191de1e1e2e3e1e018
+07062a0328ff2a03d5d6fa2b082a0cd9f1
+0720e4de1a23e9edd91326d90ef5d82bf7
+07d7f211d913d92616e9241adee41fe2e2
+07f6d6d607d504022ad700d5fa07d508d7
+07e1e31c20e5deeaddda16eddbd80ed90c
+07f72b2a0a290def28ec2717da17dedfe5
+07efd8d80ed90afbd6fdd601d4d6ffd5fb
+0719dde1e7e41e20e2de19dd1826ec1428
+072a0304d60ad7d6f4daf02712dcecdcea
+071526efdbf0d728f528f7d605032b2900
+0714d9dce7dee7e320e11d22e51922e9dc
+072cff03d62906fa2a0ad8f227f0272513
+0721e7ecdbdc14dc0ff4d7d50ad608d505
+0710da261516dce724221ae31ee01ddf19
+07072b03292c012a042a042a080bd70ed7
+07df1ce7de24eadc15122628f226f2d608
+07280c0fd712d914dc251719dfe520e3e2
+07d80bf8d7fcd62dfe2d01d7fcfb2b0ad6
+07e2e31ee6e6dfdd18182427ebda110c29
+07d8fad6f4f327d9ef13d9ec26e824e0e6
+071028f4d8f6d6fbd7052b2afe2801fa2a
+07e523e41f1ddf1e1f1b22eadd17241325
+0702d406d5d5f80cd6d9f3ef27ec2517dc
+0715241227f3dad80b2af5062a042b01d6
+0716dbe923dee7211b1e1f22e5de1a1722
+07022a03d505d7d7f8f429f227260ded25
+07de17db16eddaf0d828f1f6d72af7fad7
+2711d8271317dce522201b1f1ee2e11b22
+4000000000000000000008000800000001
+3000000000000000000000000000000008
+3000000000000000000000000000000009
+300000000000000000000000000000000a
+300000000000000000000000000000000b
+300000000000000000000000000000000c
+300000000000000000000000000000000d
+3000000000000000000000000000000010
+3000000000000000000000000000000011
+3000000000000000000000000000000012
+3000000000000000000000000000000013
+3000000000000000000000000000000014
+3000000000000000000000000000000015
+3000000000000000000000000000000016
+3000000000000000000000000000000017
+40000000000000000000080008000e0001
+c000000000000000000000000000000000

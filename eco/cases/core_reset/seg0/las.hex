@@ -1,0 +1,2 @@
+1
+ffffe89f00000093

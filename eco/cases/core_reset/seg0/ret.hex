@@ -1,0 +1,3 @@
+2
+00000000
+ffff1dca

@@ -1,0 +1,801 @@
+320
+8000000000000000000000000000000106
+2800000000000000000000000100000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa400000000006
+2800000000000000000001a66600000007
+00684a8fca7138da7c2c85148384e50080
+00ce879343914054649d4bab5da55c94ba
+00e67b80000a800d7e7ff57ae1811cce8c
+00a75a99b99bb2358e723d76202b897d14
+007be486343178426d913d5fb0506657a3
+00d378ec7d7e1d7f040883117e7ff978df
+0067b159a3a95b6a499cb3c774c76d7829
+00f781df8778e7d18b2d78c0918f3db19e
+003f92d57773301a8582e77f020b810d7d
+00c78c994f486aa7a65b5b96b7674b8dca
+000b81f2830b7f83201a7d7ad0d689bd94
+009db4713d92c08ad5782de77f7e1c0480
+0078d5bf913e744e65b29aa5a958ab4999
+0083df7b06f97df5807ffd207ce8853079
+005da5b46ab26491c6bd727c2c8ad01782
+00e6822e798b29c4933d724b6669ba5b58
+0089cd7c1a85e1058080f17ef4fb857ee0
+00b893a55f585cbb679db23c90c0722a8a
+007ef8821b7ae8d68b2b7a903cc48e4e65
+0096bed7788acce57be27e0b81f17c0d7b
+008d3bb59d9849a95aa056674b9eb06d3c
+0081ef067f067ee482147f78d5d888c38f
+00af656f3abb6e89d3318a1d861d8380f8
+007ada3d6dc88e4f64b894a45b565b654d
+007c217e0af3797cf983057ee6157dd485
+005362af66519e8ec140958bd5cb791a85
+00147e8929d7876ec371cb4d6693495ca9
+008bcf2083248108837f0e80098006187b
+009449a7a55ca99ab3529f3e9194c27a30
+00fe847ae57dea7cd576dac98fcd8c9a4e
+00bd6c2f8bcf72e47c20820f847f118005
+0035744969b7975ba6a154ad6a615294c1
+0082ee8309fc807ee5147f2b79dc82903b
+006154c268469389cf73341e8325880d80
+00dc8973c58b3948689448aba3545e4b9d
+00dd79f67f86f07ffa057f841b117c882a
+009f549fb29fae704445952c8d358b83e1
+00ef807ad77bdb3873ce8eb893466a5660
+00368f7c1dd7770d810e84f980fe7e7aea
+00416daca49d51529d52a54092bc6a8bd1
+0082007fe97def8426e1878f3aca8969b4
+006b4c7533cb7488dfdb7983ef7f157ffa
+0072ccb997426d60a89c529eb0ab6093be
+00158400827f007eeb117c7bd7e2818d35
+0055a395bb97bd8ecb6f3986e12585f17f
+00df8774ca8a30ba969443afa5b2a16352
+007729f07fe97cff7f7f03127e800f8727
+00b49f5f4e54a14691b86bcc7690c883dc
+00800f2378217a72c9ce88b996406b5daa
+008bc9e07a2c87f37d83eafc7c0483157f
+006bbf60ae52636255a2a897c069487636
+00f97ded84810ddd87e28836742f76bc95
+006a4676353c8e23882f8a81ef1680fd84
+0077d094433e70a44e64b0614fa4abb86a
+007c1981fff97e117f0c7fde84871bc986
+0055a36c46b866cc736e3bdd7d772c7f16
+007ae177c93073bc93c28f61ae64b5ae61
+007a2c83f1e87b80fe7f06147f7cf32278
+0064b35d575e58b9689bb7c976c8707528
+00f780e084851d76cb77d16bc1c1915fb2
+006f3b7d27d47aee7e7d1684fd84f60d7e
+00913e9f559a4dab5ca7a64897b6653793
+007d078011f7847ade1a7dcd89872e6bbe
+20b467c67091c3d77988d680e9e77d80fb
+015ba5ba949eb1aea34398a35e8cc6b268
+013072157d8f3b247969b5883164aa71c7
+0104807c1d097f7d107fe8fe7e88258208
+0174334e9b8bd86c437c1acd750e84d47a
+015261933f9fa74b68509a9c53694153a3
+0189287ff2ce8e821b70c28722974acb8c
+01f17fd67a8101e57cf38083f3e7857f00
+0190c053a27333b66bd87cc171e97a328f
+0149648a3461aa446f64559c4fb368a7a1
+011d7f047f77d481128f357ae1bc8fd88b
+011983762d81f788de7ffc7b14830ff97f
+0198b75fa890c550a089d299b78bdb3d92
+01476b2d779c51903a5b5b94434f9c9c52
+0185187e05257a80082b7b177e8f3c8620
+0183e38bc61482762e0882e17c7ef880ef
+01634dae9a6a41a4a88dc99cb386d56b42
+018f3d267abb94d28fa0523c72a85b4c68
+010b7b0d83e982ff84841f7ef58b307beb
+0188d840907a1d8acb7f0fd8757f0685e4
+019fab4b654c995eac6f3f57a28bcc4a9b
+01cc8c841b923f7ad79b4a70cb56629340
+018201e97df2827f0a851781028728f482
+013088b76878276e3a1784308a7f082486
+01586096439bad4c67b56ba45c3e92a0ad
+01d289147f9039861e9442852b64b48e37
+017e07df7dfc84eb7d7bed81fa841d057f
+0192c4af62d47bba692089703c7f158bd0
+019e4fc593a55b6ab86151b2a36d48585e
+017bdd7af78a308217c68e79dd67b6ce8a
+017f0e7b2b058080e4820bed7fea810480
+0194bfa2a874354d9b30854697e27b378e
+01b397cc8da35072bfa5a9984a519ca252
+01e881007d85277ef773d184176cc52976
+011e85338bee7fd67a7f027f1d800b80f4
+019db8a058c16ca1aecb71b66928866d3e
+013f6d87294a66c98c61a96fbb625365b2
+010f7e7d0ce688fd8086290e7fcb8de583
+0187dc6c3f1a8277320b81da7cff8186ea
+015f544d646748a25ac76e60542f8cb969
+0137727ee06bbf892c65b0376fa8a69543
+01077f83ee80147f047cdf7ffbd5897fee
+012e87bd65df7b388d85ef792d098186e0
+01a558994a9caf5163be6d5b576f3bb268
+01cd8a137ec68cdc86b6998c2eb19d3e71
+0183fc7d1c810a1082167c80fbde84840a
+018fcb9ab4d87b6c3f86e6ca747e1187d7
+015db0bd92aa5f49664c9b5460bc6f54a2
+018623850e74cde683bd8fda824f6775cb
+0180f5da797f00e77c0c7f0c83831c7e03
+013c939eae8fcd9bb887dbc1731a84cf73
+0166b487375cac416aae5e4c6697b95ba8
+011d7dfc80d789801338727ce3416c297b
+0187eb772f82f87b217cfd83ea107e0b81
+014693a8a8c67464512f8b49972187398f
+01446a8a2c64b08f3ba459bd93644fb19b
+01801308808622f7802d787eeb70c6237e
+017b22368e7c13782c84ff81e2087e82f1
+01644d5fad94bd5c578ccb9eb5d77a6942
+013e6c2578b999ce8e9d5474c259a6b996
+01f2807d107eea80fc8723f483cf8b7ce8
+01d67b7041e57b733310832788fc7fe67a
+015d56b69ab56756614098a85d8acc4a9a
+018b33e5843e6fd4884a663874ac9f416d
+2180007e197ff47c087ce0800277daf281
+0280fa98b3f785bd6c800c6d3d177c8fc6
+021f865061e37ba7a1f17ba4aa82faad63
+02408dcb8e8dc69239ce749443d77ab699
+02a65a1b7b5599dd8a9ab28727694576d3
+02bc9780f64a6a0282af9ff780a3557cee
+0277d8298777d386e08b3684e73e70f27f
+02067f4695ef8290c51a7e75341e7b88d4
+027e18a259ee7fab5b7f08539f80009ab9
+027236417286d4b9952588b49b86e15163
+02519f78e399b9d38497bd76d13b8e3673
+024d65057f5063f682595cf181a4aa78e6
+0278d0e37971ca83eac3917f0c6dbdfd7a
+02127fc66f7de973312276782bd78adf7b
+0284f758a2fa7fb1647fff97b9f98296bb
+02762cb8957d2262b41984545f1785a2a2
+0297b9862a6d428631c5738f378ecfc596
+025fab7ff458a70f7fa0aa81174d9fdc84
+0273c4ef7c406ef47ebb957f054c648202
+02e5837036257987d977d588dc75cc1b85
+0205804e997ffdb8697ef690bf7fee8dc7
+02782664b1e47c53601782a5a883f7ad5f
+0295bd8e383a903b71318a9140d477b697
+025b5c187fab60197fb26582236745852c
+0270c0f57f426701809c4dfb80aea27ff0
+027bd9d57c872d7b2489341a838f38f47d
+02fb8694bc83117142167f723ae4833488
+021c885da9ec7c5aa40a80ae61fa7c9cb4
+02388ec6907730bc9187d869b87b2562b1
+02519d7add99b5277b98bb2e76c26dca8b
+02974a81fd4c6283095ba8127ca95a8212
+022f77df7b8d351684943c84ecb992f97d
+028011c36f7fe9ca727de4d474d9842b84
+027d16585681f86251810096b5f882bd6b
+028ad1bc92d67b9a4d86e45362e77ba355
+02b369d788bd6cd1863e9237748ecb9140
+0265ae8509a9a58113a2a7197e9faf1e7b
+028e347c1973c20c82466f81fa49657ffe
+02e8828dcd7ae1792dd986dd7b32772083
+0205849cae7eff94b9067fbd6a8014c473
+0287d966b081e3ac9d82eca4560f836151
+02c06b3277bf6fc68a89ca3e6dd475944b
+02aaa5137f559fe581604e7bdb49972b79
+0269c480f2b89681fc4d697efc9f51840c
+0283212e8a76d684df883082e672ca7f11
+028102b966820c95be7eed3b8d7de8338c
+027d209d5180eba7a3f37f54a07f039db1
+028fc576c67632934079284b6786db4c64
+02a4ad801a61502576674978d56f428b36
+02b6957f045066047f65ac7ff2a758177f
+02d18bde7a75c91a838d3ded7d6ebf83f5
+02850e6c40ea86c56f1d7b8acfdb84d67a
+02ee7f59a682f4a0ae0980b2667bfb95ba
+027534446e88d44c692086ae9d1b825663
+02664d77dc4497d5873f9489348ac6923a
+029a517ef659ab0f7da859eb82a0ad1e7a
+023672e67e923d7e1095427f07b495fc83
+027fe98acb7ce38bd27bdb86dad38885e4
+02f77e52a17f076b4a8009bc6bf383408e
+028ad79d4c2283b39fe87da8a4ed7e55a5
+0242942a776c3e74ca3a923f6ed273436d
+02a3557ff05c55831aad617ce299b32876
+026fc2f17c436e7d07984900824c65087f
+02e3878cd179d9d973cd8b7b1e367381eb
+227ffd4b98f8846d45f08441937ce7cb74
+03c8906b46c890bb6972c86b409540be70
+0376d79cadcd8a4c9b8d30634936746748
+03237a58a386245b552a775d53862a6452
+038418b0a21c7daba0852257607bde56a4
+030e7eb49b117fb09b7eee9951187cb09d
+037df9be947ffbc093800a6cb5850969b6
+030b808c39fa7fc28d03813e6e017ec192
+037d122f75f07f30757e1170ce7d0c73c9
+0384dfdb85e57dd98be97ddb877a192c78
+0388d48518dd77861adf7d831d7b21e284
+03338d7ff3d1737eef7833147b2a89177f
+0391c581056e3b047f388d7ffa388d7ff2
+03b86e85f7bb6efa7c99c17f0292c20080
+039bb085ec4a9a10804a9d7f0c99ba80f5
+03a85d1e84a0a91d8459a21782ad611581
+0362ab26875dac258859a87922a35b1e89
+03b59789cd66b22e884d62d574525f2788
+039142733c3d6dc76f46663991b7988cca
+0372c5684570c6ba6bbf8e42963f6ec270
+03882e509e8c30b4638e32654b8d38674a
+03247aa4a9277a54a577d79fadd38853a0
+03811ba054e387575b1b7caaa58422a559
+03810f4b68831065b0127f9d537de89c51
+0380053f6a067f6ab87df64969f4809349
+030a8172c5fd7f71c3fd7f3c6f7ffec190
+03158030761283317a0d80c98bf47f8d36
+031e8678dce77dd88584e62977e87e8a2b
+037728197ad97a207d7a2879e282e0de82
+03328b830ece78eb81752e8215d5748615
+038dc3fd828fc6f8878bc67ff28bcd830f
+03b8697e0494bf84fd429580fe40917efd
+0362501081b16181f34a9d0d80b6670882
+0359a284e4ac60e47f62531684519d7814
+034f6184d7a9a17a295ba97d1fa7a8771d
+03b297349064b130874f6486d354642689
+0371c18fc76cbc378e9749733698498dce
+03c88eb46b3c706d468d3d6b416fc26f40
+038d33b0633179684a73ca9bb3c78e6b45
+032479a2a68628a2ab2673559cd289b162
+031c7e62a81d7c585c7ee25ba7de88a3a8
+030e7b68b57fee65af82139d50ea83a154
+03fd80466b087eb8967ff36bb97ef3496a
+03fc7f3b707d043f707d02c19280016dbe
+03ec7e31767b0f73ccf27dce8c0a8474c6
+031e86da83e87f8b297e19277784ed307a
+03da791c7fda797ede22821b7ee67b8423
+038ccd83127130eb82d474167c2d8ae981
+03713cfb83c9728006c9747df4328bf282
+03b86b80fb90bd048393bc840292c28201
+03b16783ef654b7f11b3657f0e4a960982
+03a3a81d8556a1e87fa1af7f179eb080eb
+03ab9e7a28a8a1dd77a7a57c2059a2dd7d
+03b19ad17964b378335066752c5060782c
+036abc3990994690c567b83490964c3588
+033b74bf6b8f3b6f45923ebc6b70c04093
+03d18a634f76cf469b8c3697b78d3897be
+03d987a1a92c7a5e548729529c76d39caf
+03197da9a3e083585b88245a5c8622ac5d
+03f08266b4137e64ad157db2a01a7f525e
+037ffc456d077f9644087eb796800b974c
+03f87fc691fc7f3c70007fc08efe7f913f
+030e83d08981f075cd80f332760b838d37
+037c1bdc871b838828e97dd58a7e152c77
+23d8797ce379231f7c88dcdf877d1e8425
+04cd7682f289ca80ec8dc881ec90c47d16
+04d8787f062b870a802c8a7f0d723280f1
+042283fa8124847f0287d7ff7dda7b85f9
+041a837ff483e5f5821987fa8082e48107
+04f27e157dee7e147d1382840fe97a7ef3
+047f04821e0981e587fb7e81177f0b7ae8
+04fa83d6858003267680017adb0480db82
+04f083ce8d800b3277800d8a2c820472d8
+04197f903a7be73575eb8472c5f0848b35
+0485239145811dc1907de26fc31b7d943d
+04d68966ba2c7448698627bb9478db496e
+0471cdaea1cf89b3a175cfb49bd4874867
+046ec5595bc891a9a790379f558b38afa1
+04b9956053bf92a3aac48f58a13c71a6a7
+0465b6654a68b3b4654d639caf68b854a2
+045faab96dab9e97b9ae9e684968af4997
+04a958408c59586d3d595bc26d565e6d42
+0463538acb569e8bcaa4ad3a8b57a3723d
+0496b889d2684b89d34b99cf73b163318c
+0498bbdd7845922387479585dc96b77827
+0490c883ec8ec37b1b3f8d1f8192c11e83
+048ecd128389d380ee368e7f13743b7a14
+0489d5fc7f742c7e0cd27a0a82743182f3
+041f84057e7d227ffe258585007d257f02
+04eb7c7ff118857df385e77ff77c17f780
+0482f27be57d117ced82f182107f13117e
+0480fd7be50782207c7f09e2877f088318
+047ff8842a800288270083277c7b018421
+047aeeca8b0c7fd28a0b7d87307ff98a2a
+047ee23b707de6c78ee6848e3a127f3973
+048123bc95217ac090811b6fc21f7b3f6d
+042e77b59ad4854c66d987b89add84bc94
+0474cc62ab34769e4e3373b09fd28a9c4c
+04c0925ca24071595c72c6a3583674555f
+0468b89fa9bc93a3a9406f5e57933da45c
+0449679cb64f67674cb596af626bb69eaf
+04566296c05daf459653634a9a9e506849
+04a859703aa65cc671a65b3f91a8a46c43
+049baf328c6155338b529f358ca1a9713a
+04b96a29876949792f664cd172b366368d
+046a417b2244922185429488d9ba67d87a
+0490c986ec38927a173e9082e7c16d84e1
+048cce1185cc790e828ec815803889e77e
+0427857f012a897f08d5797c072e8780f6
+041e827ffae07d7ffa82dd007f25867e03
+041380137d1984f28680e8f7831a85810a
+040b83e78483f31a7e7f10147bed7f7df1
+047d0187210583821d0481e284f37ee783
+04087dd2887dfa297a047fd788fa80267a
+0480128d317df374d0840c7accf68176d4
+04841a933c84183b727bebc98dec84c48b
+04217a6bbbde8292432078913fe4848e3d
+048a2e9a4a2e774966297a65b4267c9343
+046fc960ab8d3460b072cd54628f2cb39c
+043e6fa9ab3c6f5a5d366ea354923ba79f
+046ab6ae62bb96ab5fbd9654a5be965c56
+04506699b8b599b6669a4b664cb697b264
+04565d4193575f94bca1576b42a1536a48
+0456a0743aa3a6c272a557c36fa8a36f41
+049bb37730ab627331ac5e348baa5d3690
+0498b57429b76689d76547792a9db28dcf
+0493c482e191be7b2194c0df7d98ba7c27
+04ca727c166f3983e7723be57e6f3a1d85
+242e8880f3d07610838bcaed7f733585f0
+05ada0c7715064be6e69ba99b8406ab05e
+05684c20859eae87d9a2ac2d89a45a7538
+057830ff7f8ccb7c0b378d80ef429084e6
+057c12e88484e782162385800978298105
+057df0c88dfc808a2e82fb7cd87f07247d
+0578d89d5121794a677ee26cbe7aebc193
+0569ba4d9abf9062518d345c588b34a7a1
+055aa1ce735c5f8ec6b19e95bf984e4994
+0595c1eb7fb6697b1b6848db7d9fac752b
+052089f88387d7800274357f06379084ec
+05f87e267af67e77de7c13187de77d8411
+05157f6fbd840f8f3a81093572fd82d488
+0572c9575c2f775262287b9d5385209948
+05af9c92bb97496a479343509e3d6d54a2
+054b9bd978559f8bd8a4a48dc95dabc673
+057334f97fc471f17d6d401c80b8697b21
+05e47eee8420820a7e2882fc80cf757f04
+05f980893381fd8927088024781184851e
+05dc894a691a7a47697dea6ebbef8073c9
+053e6c9fb071c3a85f8c2f5fa87ad563ad
+055759c870516092be68b842959546654e
+056e447b1c694c85dca0add779ac618ace
+05d578027f338e80fb8acbf67f3f9184e9
+0582f5e584ec7f821784e4137ddd79097f
+05ed8271c5087ecc8f860275cdfb7f8b26
+05d28ea05778d74e6a7ae14769197c9240
+054a6765489243b461913c53a46fcb5da6
+055f53772e5ba48bcc5da93e92b19ebb6c
+056f3b11836d427c16b76a7b234c9b2388
+051f82f38025878009742bfd7f75310a80
+057f022b780880287a0f81881de97f7bec
+05e1826bbae983c29179f33a7180088c33
+0571c59dac3473565f8a2d516279d9b29a
+05535c6d3c63b46d45466bb467c191b060
+05654cdb799ead7d285b56d177a65b398c
+05308b0380c87780f1c07018816f4a85e3
+057f127be787e77cf085def88288d6ff80
+05800ec78cff8179ce7f02d68785f57ce4
+057bd963b3dc859348e682be94137f8c40
+05456db262c08f5d53c98da85c8a305ca9
+055b56cd76565b703962ad6d41b49a6d49
+05bd6f7f17479884e19eb67b274f9f8bd2
+052786f785d6787f02368cf87b71391181
+050787d88af17de183e57d81187b1b830f
+05e6826fbd0d7fc98c7ef731708001d689
+0579cda7a62d794e60227968b477e4b795
+0567b0bb6e6bbbb768be93b26370c857a0
+05b16485d6a85e7134a45ccb745fab90c2
+05ca750e81c071ec7dbc6e7b1c97b7de7b
+0583e882132289820e87dbf882318680fd
+05fe8079d104827cd482f57add15848216
+0584229b4c197f426aec84c48f800b3573
+05c38f9dacc98e5ba2ca8754602c77b0a2
+055660c775515f418e984995b7bf969dae
+05489685e19cb37a25539f85d5a4a87635
+05d17983ff7532fb7f3990f07f3c907d15
+050b841e7aec7deb837e1c0c7c2389087f
+05f08171c3fa8077ce7ffe75d308818923
+052c75525c82289b4a8720bd94e8866bbe
+056ab79bb94271674e6fc260588a32a558
+05a7607330a75b348ca0548fc39e514695
+05723d13824492e77f664784deb0617a2a
+051e837ff67925800589d17c03c9757f0c
+257f04872882f77be21380e68681e77ded
+0611794e668208be9205828d3581ee2b78
+066bbec06c913a9ab3882d5ba1207caca4
+06bb677e129cac7a1f5aa6792650668ccd
+067f1b7edf83d9821675357ffbc37381fc
+06e882b09f7ff46cbf0081c68a0b808b2c
+0668b8c3718f3897b73076539d8625a6a7
+0695bb81f26351e97c5b5b86dbaf9cd075
+0684ecda8677267ee4d177810e8fc60182
+067fe162aa117e964c7ffe3c700c823073
+064a6a388d406d94b93776b16185255b59
+066b457f0bb36815835ca4de7c62abcf75
+061580d6847a1ee483d27a80117137047e
+06841d5eaaec83b9958204973e82f9ce8b
+064f653789c0916b423675b36478d75e57
+0640920785b66683ed55a01d88a555772d
+0685f0d38ae37d831f2787147d7532047f
+0677de585d80179c4ef783954106803874
+06a24dcc71436a91c13b7197b571cc51a0
+0693c4038045937f119db585e3a8a82687
+06f27c873183e9277d86d87fea3088077f
+068924575a871799500f7f6bb58201c18e
+06576276334c6c3c8dc0926b4475d09fb1
+06c771037d6a4382f39cb27f15a55f86da
+0680f6ce8bec7b257721877ee9782a107d
+0679d8a5a8842163ae820f48687ffc6fc5
+06535f86d54c68368b416e449435769cb5
+06338c077d6c407b07b565118060567b21
+06068073cbee7f2c7b19871b7ddb79127c
+0630755e567fdf5fac127bb39b7df98e43
+06a7a12b8766b4cb76456b40933a73674b
+06cd78fa80c1710582bb667f13af6283e5
+06ff7d3a70f27f872d7a1d7bde89da8116
+0677ceaf637cdba5577ce7b29c107f69bb
+06a4a6792760adcd744869c1706fc44895
+06782e7ff28fc40182bc6a81f5539e7b18
+068200c39280f5892fe87d78da26877bea
+06cc8b61508723a65978e25563800d9647
+065aa3218656628cd24d6973396ec24896
+06298a127b8dc9037fbb6cf67b9cb585ec
+0682046fbd7f058d35ed7fd78686e1e585
+0673c6684c2a79595a207baa9df283b899
+06a1ad7a1c5babd5789a4f733a406dbc6a
+06d67af082328b047fc16d7d0a4a99ec7f
+067ff6be93078073c6f47e862a87e47ae1
+063973b869ce88a2acda86a7551677b19a
+069fab83e458a8d5789d507732934791c2
+06288586177633820b3d8b7eff449584ef
+060d7e446d7fff8f3bf37bce897b188723
+068f3ebb69873460538728a7a3871762af
+06635086e85a5686dbad9f308b48683a93
+06e179e381792cf080c570008193ba82f8
+06147eb49a077f407081f6d08c1282d888
+06406d91bb75cb644c78d758a6861dada0
+06b360128053a0dc7ca1587d2f66b87038
+0681e1e0822d897dee8cc87efb6e427e08
+0681149a49f882406bfc7f72cc0f82892c
+06446e6f428f3a99b3d188a1a97be0ada4
+06684a82f1559ee07a5ea889d94e65c976
+06791b7bdc87d78314318bf88292c4fe7f
+067de9505f800a456b017f72c8ef7e76d3
+0697483f943b724b9b76d0af628726a855
+0695bc80f34f9d84e15aa677269f54d075
+06198177dc85dee584d3790b7fc6748101
+26e48150647ff0b69781046ec17f0c3178
+077ce9703d82099db685f35c5c83e564b6
+07aba17ffb69b883f6903583e4d38a7929
+07e17bb99889ce3a6e6e44d3884e9c1b7c
+0775dad1787cef90c17efdb0617e0e5958
+07519f8415ae9e7ff969ba0f80366fe279
+07ed7e5cab7b249644318c73c744947ad7
+07cf8edd7e247bcd7683116a437fffb563
+0746957ed9ab61147e61b100806dbc1280
+0780fb5e517b1861abd87993478fcacb8b
+076dbdee7c31777727dc8174360d7f4794
+073a9073cb4a967ae059a0137d506081ff
+07840b4599fc7faa5eea7e506186d8426d
+0766b284fb3d6f80ea77d2258ae289c874
+078ad1416f8fc18a2fb36b7be2a7a90c7e
+077de5c86f800ab76380f8a4aa1a8360ad
+07a359f781b49c83f5c5907e1a872a2c8d
+07e37b4b6b3089c29593c22c7b9cae197c
+07287a762f8115418efc81b3680b82a8a7
+0762507be85660fc806bb37f0a9133e579
+070e80ada084e0b9968dcd8e3b98bd2979
+078b3687e1257a3287157d91c2028099ae
+076b487ad8a1b01a7e62ad037fb895ef7b
+0701809eafed7f5eab8cdc67b98fcb70cb
+076bbe108671cf2484207b8cce821194bb
+078bcccf8bb768822255a5127e64b081ff
+077ef044920481a0ad83e9af9d87d84369
+07974f7b018f40eb7ed28a7b23821fca73
+0786d59141703dce8a6c4b8820a2a90d79
+07831ac5717ef6479c0780aa5b7c1aa151
+07a9a30c7f50650883c18f1285d58ad978
+0787e167b5d37469c23e912d784a9b2078
+0775d6d579177cc7717ff8684d7e0d5b54
+079db38519a8a3f6804865f77f72c41a82
+071080a9a87b204b6788ce71c2be6c2a73
+076dcae27a85282f87157e90c37efcb164
+0794bd8826ad5f831b5bacff83496880f8
+0780019cb47f11a4572486934fcd778f3b
+07944280ee8c33e479d985d27682134191
+07c8748c3a6a47d985ad637fec9e53007f
+07107cbb68017caf617f13ac9f7c27456d
+07b09e80fe6dbced7dd08785e01f7c8cc9
+07298abf9392c8367093b87bdd56a3f181
+07df848dc8830d4e9583f8a4ac7d169f4f
+075aa50c7e4b6580fec08f1781d78c2886
+0719869e4e88d73d6f6f3d7bd09db21e7c
+07892e2a87821ac56e800849960b83a6a5
+074d9d831ba9a50d7f9d49088370c87f19
+077f0c5aa71f819c4f88d36fc270402a77
+079035e37a78d88cce7fec4093fe859bb5
+074092d586b163e7855aa9077fb7967e0b
+077f004d9d0f8258592187b79a77326ec8
+07964485f5c88d7c1f89262d88137f95bf
+073790337393bb26796356187ca89eff83
+077cf06d44007f62507f0dac9f82de9b48
+07aea1027f446a80f035757a231f7a338e
+072785c0943a9036734797dd88af5d8516
+07e08876367ff495ba7f05a9617f1a5daf
+07a3a7147f68b17f049445158479cfda75
+0785e74f62d778bc94733ad18c49957be0
+0777d52688e188ca75f580489b7f075c56
+07634c86215c5c820e964e0481c4927e19
+07f87ea5a783e39b4ed67570c33c912b75
+07c58f80e678d72c87eb8690c4800898b5
+2793be74d14f9ee8845ba4f1814a667f04
+4000000000000000000001000100000001
+3000000000000000000000000000000008
+3000000000000000000000000000000013
+00d08abf8f3e6c9a4fb2965d5558a3b767
+00e57d81faf47e7fedfb85df82197b882f
+005ca899b6b563733891c12a898dd37b17
+001d7d8d30d38b6dbe70c54d6266b459a7
+00752c7e1786e2048281f5800df882e081
+004c6856a6a65a98b94e9ac86e3f9585da
+00067d1f7d1a7f882d78d73e71c3909b4e
+00c16f2b852d897b187d1e05800783f480
+0071c9b19b4c685aa1a559b6674f9b723a
+00f57f800c8106e48285168a3686266cbf
+004d9c3e9190c12a8888d37d14e37b7f05
+002c7a3f6f3e71a04b67b55ba65ca9b667
+00e27cfb7f0c80f786f980e08484182f77
+00595c4a98b2608fc4713f89d48ad0e87e
+007fe8307786248e3bc590b19aba9b5959
+00328b81e786e1f97f7f107ff08206831f
+0065b8a4a8a7a1674e644e713b7042d377
+008302871aec838c2d79dac19770c6b09a
+006c3e2888732c86e685e17f060d837ff5
+0076c84a69486ca65a565e9cb3af6292c3
+007c0e7ff981077be57ceb2c79247971c7
+00af62c36dbe6c2b8ace76e77d22837e07
+00dc87c2903a739a4b68baa858565d9cb0
+0084df7d0a7f11f78082007ee67ce9d889
+00a8a167509eaf6d3c6e40d375cf741c84
+00831178d5d9848f3b3971b79a456faaa3
+00783287e5dd7a09807f13f982047d1c7b
+0098455c5baca4b160ac61c0714796d575
+00fe82e880137e862c277a903f3774b597
+00bd6e7532348e85e27a27f67b7f147ffc
+0075cc6ab6bf94a6549f514ea061534093
+0082f0fa80fd7d7de8ec8189277ddd71c6
+00a2ab3e93b96d35898bcb791e2283f77f
+00882370c932769b489542a258565e634f
+0023857c0e81eb8007fd7fec828511d588
+0063ae519b529f91bf96b8308c7435791e
+00127f287a8524c68fca8eb7966cbba7a5
+00388ce379258910831082fa8002827dea
+006bbc555db09fa1ac5e536d416b467332
+00fd7ae9820e7f79db842472cd8c326ab8
+0097ba8bceca7385e279247f0e7f16027d
+0079cfb998406b5fa89c51635155a54591
+007c15fd83fa7dea84831179de8620cd8f
+00ab5f6e4169492f8cc97184de86d97c0f
+00df8272c98b319648c092565d4f62644f
+0087d91582eb7b7f027f037fed107fdd86
+009c4eb25fa6a9bb6e684b8ece90c9de7b
+000b7e7bdbe087cd8ed18894446cbe62ab
+00c9702489d87cf17ce57d007c80f87eed
+00c194ae9e4e6354a059a093beb9697534
+00f97f84128310de831d7b76c878cc68bb
+0096b5358a72362687782bef7de77b8000
+008730bb926dc29d509d4dad60a2a797bb
+007e17fd7f7d0aef800d7f86227ae13376
+00a6a496b9674cca70c6722586d67beb7d
+007fe1cc8fd0896bbec09251659c4ca1ad
+0086d780ec7818ff7f7f07f086f381dc88
+0066b2a5a957a36a45b2628ac83a8dd978
+007ff48422e28535748c2bbe9572c1ad9f
+00703d7727d37a80ea1a88048008808311
+006ec19e529e4f9fab5c5c48999ab6388d
+00f77d850ff581881d7de3892e872dbc92
+00b167c8728ec285d88bd6e87a82e40580
+207cd271bfc693b09f66b2a4a6555a96b9
+018cd04c972383c4737f1533857f0edc79
+015fae95426153b69b4997565c713fb15e
+0176d37eef8e387ee393442c754f623775
+0180f887dbfb8283ebee82f77b7adff980
+01713ca0b1742f6a45dc7b398f83e83184
+019b503d71a6a6486b4f9d63af694358a5
+0177dc077e8a307cebc58d247eba958a30
+01f07fd779fa7b7f1c077f80ed127a0280
+0192c0a65c8dc6b368782f41907b2092ca
+01994a77cc545fc193a659486a624da155
+01187bfe807edc7df232728419c2908522
+01e67b74340b83d979037f84e4f6817f0d
+01b868575d95c3ac608dcb9cb4d7773c90
+01416ed38966b88f345dab6fbe529d4d66
+01ee847f0a1c79fc8478d6830d8a351c7b
+01d97cbe6e16847531f37fd9797ffc84ea
+01b064b19b95b5a9a590c49fb389d04796
+018e3b7edf456dd58ab29d8a3a5ca6476c
+01067f7f13147c7f04851c057d2b77ed83
+012c8bc16cdf7bc972ee7d782d078086de
+01a3aab9989cb2aea0bd6d5b588dca9ab2
+01d28a7fea3d6f8725b594d28953643b70
+017d011c827ff480edea817f0585238309
+01c9744a9b2787428f85e474367d117728
+015facc19254a466b8479b9e5393c156a0
+01d7850c7e8c361c7bc1957bd96ab38c35
+017d0f85d8ff80e67bf5827e0c7be581fe
+0191c3b05d743198b688dbbf6ee67c6f32
+01b59b3a74ada2be92ad5f66b6b56ca457
+017ee47ffad6870e7ccc8de1879542d788
+017b14742b0a8286db037a7e14801083f3
+014597a3a48dc3a1af318896bb84db8dbf
+01436b893060aec68ba659436cac6268b4
+0180127f04881f8208882d167b8f38257b
+012184388d7b132d8afb7e7b1e7ffaed7c
+019db5afa197bba0a7733ab467d6786d42
+01c391247c66b576cf9d526ec1ab5d476d
+017ff97f0de5847d018625800a33767ae8
+01d9786f3f7d1b8ccd1285782682fd81e3
+01a85a4c689bb55fad91bfa860cb744795
+017ccc1c7b93428b24b9978f335fa7bf92
+017efde77c820ff47e881c810578d7ef84
+012e8e6946db76c46b85e677317e0c7b26
+01a258466ca1b1af9e97b5a55a3b94549d
+01d4877fee8d39e2826dbe2c764d65c98f
+010e807620077e1387137c0882e384fc80
+01723a4f9b8bd56b471f85733c84e8308a
+0165b171c6a3a598499eada05046935a56
+017bde7ff4d086eb858f3bda8a964a862e
+01ef7e2a8880fce17c087f1281147f7e02
+0194be56a6368969512a8891bf7a1e7536
+01994830755fb06dc05f5a4b674b99a152
+01801a7b0285260a7f3076841cc592862a
+0182e4cb77f57f792a81ffe87c7ef10b83
+019ab5a65792c155a28acc96b57a296f3e
+016ebe2a77b39a37729f596cbfa95e9c4c
+010f7a7f0be68584022b787eee37731b7c
+012186743a1682cd73ef7fde79fb807a17
+019fb1b49e48955ba7743f51a2d0736c47
+0174c6287b466977d1b49b70c35daa466e
+01067b7f1379ec0982e385f680d289eb84
+01d3786c43e27f733683edd67b83f6e07b
+015f5c94484f9bb29c6d45a4a83b8eb064
+218b2ee8838e3c82256bb8317661b2903c
+0285dd5461e57f5ca981eeaa5d80f5509e
+028ec38f34723870c4d373bc942687b597
+0257a47be64e9c84226949882abc6dce8b
+02486c7f05954b8004a052097d5958127f
+02d686d87c74cee27937737d15c0930f82
+027ef6c06d83108ec5e58274338821d279
+02ec7d5aa87f11549f0480b0657eff684a
+02cb74406f792b486adc7c5067e07aaba0
+0267517adab8682c7593c1cb8892c63a72
+0265b701815564f6805ca6157ca2ad861d
+0275cee37b3a717e11406a7a0d67b87f02
+027feb368be28777327cd92a852f7687dc
+020c83ac627f059baf8103bb6bf4807141
+02d57767b82286b39985e25da87d155b58
+024b968a2c91c28c34723a903bcc77bd93
+02ab9f830ea55a83149eb0801a6649db82
+028e3a82ecc095f47f984dfc7f9b508002
+02e482318a8826d97a842d87de32727d1d
+0280fc674cf8834494f0843f93157e8ec7
+0285de9d4d85e4ada27c0f5c57f67db063
+026e3f8e363590c5908ad3436d78294b69
+0259a4177db2627be26448db884790892c
+029443f87f4968007eb19c8206a3587cee
+02247b83d830777a1d36761983903c80ee
+02077f6d430d7fc070147dc9761c782c8a
+02e97ea05bf07ba75e7e0a6352017e99b5
+0235893b6c8bd3be95278465b5e47f9f52
+0255a02278b664d88a9bbf2c78c36b3571
+0267b5017f60b17af85ead830eaa608119
+0232741d8a36717e16c18f87f3ba977f08
+027bee378e177f8cc9e182d57ad788da75
+027f105c5482f6644e007f684e7df66d45
+022c88bc9588dab29b781e5262ea7caaa7
+024a9b7ad7c16a3272c87272c9368c6dc2
+029e54f781a4a6127bac5e1b7e9db2237d
+028d387d1370c181f598447e0a5061017f
+02841a723385227928d58585dc31767f1b
+0280f94f9a7cfb9ab9800941918410c471
+02dd7966b27c1daba3ec7e58a40d846153
+026a3f3377703939738ecd95422a889949
+02a7597aefaa5e7de59db2227db6692e79
+02914581f34569fd7e64b4fc825fac0e7d
+02de87762ad5857c24cc8b7d188d3cef7e
+027f0098b6f482c16f7fea763a861a8ccd
+02e67c5ca985eea5a6f57f51a280fc99b3
+027639c4943289924089d8b69a7721b39c
+029fac207c695085294998872d6d3b8c33
+02496afa7f4d648008a7a281115aa4177d
+0279d283ddc88ee77ec2901082bd9280f8
+027cf06e3d7fec90c77be38ace217a278a
+02ef7f57a47f0b519bfc7b98b4057e96ba
+023089934886d8b5988ae09d53e67ca557
+024f988827bc6b8a306f3d35743a8c4070
+029d4d0a7f565d147f59a3197d9facde89
+02cb8fe77a8f3e7c1497430680b5968101
+02197eca747cdf2b8c872788d7872f7a1f
+0283f6b3647efd6c4a097f6c42117d703f
+027b28b6981d89546081e65ea886f46056
+026a4275cec36dc58e74364071792f9647
+0260a97ff156a37de54ca01e7c96b8d388
+026ec27b0a9244fa7db69d0382b1a07cf6
+0278dd8cd577d82788ca881e853b7481e8
+02fb80b66b800b6f457ded3e9182197635
+22e07a60ac7e16a559108657a1fc7faf64
+037a2d1378ce788412782bec85d3777de8
+03c370047f753b7df9ca76850ccb727ff1
+0397be05838fbf7f0390c07e0391c2fd80
+03af66f07eb764f37bba687d0c6d4680f6
+035f5a7b20559ee67c55a17c16529d7d11
+035ca87a28a35882dc5b5784dda6a67d20
+036ab235879d4e2c895360288a566086d9
+0393463e8c47698ec7bb98328e4b633388
+0370c592b9c38ebf6f923d93c2924495c1
+038d349ab375cb694a8f34b8678e354393
+03247aab5ed885aa5f79d45e518b2ab062
+03841c5eab1c7f5b5ddf855956237ca45a
+037aec9b4d137e65b07beaa14f7ce8aea3
+03097f9744850d97487ef449687fefb698
+03068272c47c013b6ffd80436d7ffe426d
+03f27e31787f0c8b38f47d8e3a0980c68f
+03e47d2878e97e76d6e87c78d410802e76
+03d8787ae323851f7b791e237de47c237a
+0389cf84122d88851889d6167c2885e780
+0390c57ef872360b7f8ecd800f7436f184
+03bb727f02bd708500c66f007f6f3c8002
+03634b7c0eb66b83f46747f57e95bb80f7
+03a2ace57d625584eaad647d13af6182ed
+03aca48adfa8a283de59a483df5ba2e27b
+03b19c31869c4e772aaea087d4ad9f89d9
+03446ec974ba95c972b5988fccb199d076
+03913c4295407242933f6e3e919442398e
+03cf8d4c9ccc8d664d34724599386d4597
+03dc875f5577d75f51892c4d9f872eb063
+03e4875aa7207aa5588520a85b257cad5f
+03117f64b0147baea07ee79f52197f555e
+038403ba967ff646690b7fb599f08369b3
+03f97f8e3b0380c3978003c092fd806dbe
+03118576d00c83c88b08838e37f97fc390
+03e37f257a1681d58980eb3078ee7f75cd
+032689e388de7b851e7c1e872285e6db8b
+03cf7578f0d573ed80d7777ee72a848219
+037035fa8474388309ca73800c308b8014
+0395bc85fb93bdfc7fc070fd7f3c8f037b
+0398b184ef49960f8095b882f894b67f02
+03ab5de77fae611784b06314819bb281f0
+03565fde7ba5581b84a7591d88a3a684e4
+039d532f8862ad782b4e5f792e5fad2a85
+03b9973894b899c8724c68713565b6cd79
+0370c16a41c392bf6f94446c409643c574
+0333754c99d08b4c98c98fb96ac594b86a
+03d984ad628a27ad5d2d78ab642e75b162
+03871aa4597de4a85b2376a65d8029a85e
+03eb814c65e8829a53e9875661197f61a8
+03f7806abbf381b497f1839c480e7f9a4d
+03018073c18102bf9782029340047f67be
+0380ee74ce0a84cc8c80f574c97c053872
+0382e47bdae77bd38ae97d2e757f0f76d0
+032586e18387de227c81e179dce37dd886
+0389d3127d8bd17ceb2b86e6832589e687
+0375377df837910e7e8dccf180cd76f082
+03c26e80fd92c1008490c58001c1757ffe
+034b98ed7db46508836c46f97fbc6d7f06
+0358a17e1a5f4f7f17664feb7a674e7e14
+035aa82786a8a27b225ca484e2a85a7c1a
+03af9bd67460ad772da3558ada5cad2888
+03bc9674369b43358d994974329c4c8ad0
+033e7192bdc39340916cbbc16f9442c26f
+233478664975c96747c9914895913a4693
+04248a017fd97883fb772d0782d779f57e
+041c868206e07c7dfa86de008188df7c00
+04ee7f7ded7d167ff67e150a7f84e7f483
+040b807be981f6841882f384150d857fed
+04017fda86ff7f7ce07f07e0847f06e582
+047ff8d485f9808b2c7ff8d58680028827
+047fec89347deb32780f7f33757ef72c76
+04e18274c67ee5913b197c923c86183a71
+047ad76cba87266bb97ddd426d1d7d3e6f
+048832b29b892fb39b2978b999da89b796
+04c98e5561397561ac3876ada18c33b09b
+04c1905d5570c2a45c6ec6a7588b3c59ab
+04ba9a61526ab65f529244aa5d3f6c6057
+04af9eb767b59db5644c67b2644a67624d
+04a2576f4455614b94506096bb5364ba6b
+045f55783b5d56c66ea85e6f3b5ca794c3
+044c9930884e9f89cb539c368a54a37736
+04479788d64a9784d498b52a874d972f8b
+04c36de3796d411f89bc6982df6e4584dd
+048dcb7f148cc97a168fc582e2703d84e7
+c000000000000000000000000000ff0301

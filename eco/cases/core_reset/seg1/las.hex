@@ -1,0 +1,2 @@
+1
+fffff10d00000100

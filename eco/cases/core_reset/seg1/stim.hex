@@ -1,0 +1,718 @@
+2cd
+04782c7d0d8bd20c82318b7f1074361680
+04dd79820088d7fa7ed9787b042c8b80f9
+0485e97ef51e85f8831e84037be27afd7c
+047f0f137c158080107f187df3e67b0b7f
+0408807ce77f0d7be980f4ea8284f2ec82
+047ff97ae080fe7bdef97f831c81f7e284
+047ff1d38bfd8078d27ef828767ff9da85
+047dec337183118a32810f3377820c74cf
+04832071c17de33a6e167e8b3ceb84c890
+047cd5b59685256cb7821fbc957ce0963d
+048b3167b12e784e66862c4b678929b99a
+043774aca072c79b548b3460afcf8c60ad
+04914255a43e6da6a93f725aa93b70aca4
+049b499eb2b799a1b0466a579e6ebba0ad
+04a35296b84d62664c9a4db464b29aad69
+04a257c26d61a9419358614396ad9d6648
+04af5ecb725b59c675a959c36ea5a63b90
+049ab3cf76b2653089a2b1cd74539e7433
+0495bc298a6946d77a96b42a86664ad177
+04723de67f91c27c21be6e7d2095bbdb7a
+048bd081f0c9767f11c673ec7c91c37f1b
+0489d40b81d0760c8373317f0f8bcd80f1
+04258800802884028084dc81fe288783fa
+041c82067fe57b7ff8de7c047fe17f8007
+04ef7f177d1383127f13830c7c14870b7c
+0405808720f97f87180b8081197d0fe984
+04037e79db8001e184007f852280fb7ee0
+040e7e2d75f4842f77800cd88780062c7a
+04e98135737bea3375f183ce88f18571d0
+048222923e7ce26fc07be73c6d84188f3c
+04d78865b8d78448652479944684226fc1
+04d08ea04f75d063b079d64b65d7869b4b
+043b719e54366f61a78d3b56638a375fad
+04b9966056bb94a2acc28fa55a9340a45b
+044b684c9cb49a9faf4a6c529dbb9753a0
+044e62bc6db19d479961b1b4689f4b654d
+045a58c26fa557ba6a5dab4091ae9dbb6f
+04579f7438a961c8705f573b8fa4a53e8e
+044c9bd2774c9f318aa0af308b61548acb
+044796db7b47967927684b2b87499a782c
+043b90e57bc46f7b1a6e3e86e2bf672484
+04d076ed7fca757e128ec781eb39907a16
+04268704832f88f57fd2787b0c793080f0
+24792400818bd8fe8487da7f02d9760582
+3000000000000000000000000000000000
+3000000000000000000000000000000001
+3000000000000000000000000000000002
+3000000000000000000000000000000003
+3000000000000000000000000000000004
+3000000000000000000000000000000005
+3000000000000000000000000000000006
+3000000000000000000000000000000007
+3000000000000000000000000000000008
+300000000000000000000000000000000a
+300000000000000000000000000000000b
+300000000000000000000000000000000c
+300000000000000000000000000000000d
+3000000000000000000000000000000010
+3000000000000000000000000000000011
+3000000000000000000000000000000012
+3000000000000000000000000000000013
+3000000000000000000000000000000014
+3000000000000000000000000000000015
+3000000000000000000000000000000016
+3000000000000000000000000000000017
+2800000000000000000000000100000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa43e800000006
+2800000000000000000001a61900000007
+00c78e446db699b09ca4545f55b46895b9
+007f0cff7ffa807ff2197d227adb898933
+00b562bc6abf6fc974338c88d91d871980
+007ad832728f3c436d9c4ca251aaa7ac5d
+001e851488f57f80fe82077ff2187d7ae0
+00a7a35e534e976d47713f7537308a7724
+008618802276d6ce8cc2909044b5955163
+00d67585dce27a7c1683f603807ff6ee80
+009749a153a7a056a2634c429694c4338b
+008009f380e78185247cd6cc8e70c68f42
+006d3e74338ad178211e857c107e088200
+006ec86bbb4d655fae5ba755a09cb1bc68
+00088000800d7f117f86192379d3883772
+0098afbc6e90bf743388d079251c851280
+0073d673cac09593474d66aba25ba49fae
+00e47b7d0e088080ff7bf7147e79e6287a
+005b575f5297b394bf3c90328b2b8787df
+001b7cdd842f76c88cc1936cb69c4fada2
+00d6777e227b170e8080f7ff83810b7feb
+009a4fa456a65c635499b56e443b8fcd73
+00f78380121e79da89872f74c94070b993
+00398dcd757a291f877e190b800580057f
+0071bf6ab8994e575c5aa162504a984297
+00fb7d8006f2817fe7207d862677d1c68f
+0098b643916f3a89cddb7ae17983e983f0
+0077d073c5c391b8994d62595ea1ab6351
+007c16f47fff7ff8850c7f1b7f1d79d386
+00a2acae6367474195358fd17286d487e3
+0080222a778b308b39416b4a669d505ba8
+00d776e17b7f167d0e07807ffb0c7f177c
+00a153a45aac5e4d99499a3f8f388dd376
+00127fe5847ade79d98a3570c5406c66b6
+007238d57789dc1d847e150d8180fd067f
+0092414c664e64a75a5f576151ba6697c0
+000180f8800d7d7be98821287672cd923d
+006c456e3d713531852885e17b7e13f47e
+00cd8dc58e6cbdb69ab09d5ca6a3abb367
+001483f67f0082087e8112e584dd872c79
+009dabb067b96990c2ca70792d86db791c
+008625d08a337370c496449b4fa0545c5c
+0085dde67c7d11f77ffe7ff3817eefe482
+00af9ea85e6355b5664698c477369185d6
+00ed86801e84237bd36fcbc292446e9a4c
+00ce74d2797c237b1985ef0a817dfff681
+0095494c685eaca75ca0ad98b16c438ec7
+00ff81820b7dec7fe4872474d472c73e72
+006a4690c4cf748ad6dc7984e6128683fc
+003a77914068b84f6754605ca3a2af99b6
+007e0e84f9fc82f081ea837ee52779d58a
+009dabb76394bf8fc87437772a85de82ea
+0087228b3070c6bd92b79865b15dab5a58
+007a21e87e80f0fa7f81040e7deb847be1
+00a6535aa3af674d986b3cc7708bced875
+00e880e683de862f753974bb9467bc64b1
+00368b7d2480dfe67f7f10f97f8200f482
+006abab49f5ba9a95c549bb66abd6d3b8e
+00017f0e7fe984881d75d98a3070c2be92
+006d40753930882686e0777c1680f27e06
+0074c7bf8f67b35463a455aa5d9cb19ab6
+007c0bfe7a7df97ff68115dd847ad58b30
+00b163b96a713f8fcb89d1d8781e81ec7d
+00d98932733b6d9445994a5460abaaad61
+00e57feb7f84f47f047df7f3827feb871d
+20595d559f9ab2b9698fc271362f8b2785
+01c68f84236cbbcf8aada16dc7a4a76bbe
+01f8840d828613fb7e87210e7f77d37beb
+01752d6c401e83318c80ec2888028187e4
+01a3ab994bb467a9a3bc6da3ab8cca684c
+01c98d7ee3426d78d69a493373535e923e
+01017d1682820c82f6841af980d889ee82
+017330ba6a88dac7727c17328b81f47523
+01a7a6456cad619c53b665585d73406251
+0176d47deb8d3ddf8a94422d7862b46fc4
+0180fc791b067f1680157dfc7f237b077f
+0171379fb386cfbe6d1f838dc97d137a2c
+0164ad8e3f9fa74c68b665a35394bb6058
+01dd830e7ecb88e285c08f832895468e34
+01f57cd87bff7f1681f3847e0be4847fff
+01c66e9fae73339ab92786c36d7d1889d0
+019b4d8f3c5ea86ebd5f5250624897a458
+01df86f7807ad28117c98fe38393442b76
+0182eed5777c0685e2f78380ebea830484
+01439456a3713c684fd278bd6c1f827436
+01b89b8b3462af71bfa1ab4b68b0625fb1
+017ae9027f78dc810ecc8de5834071d886
+01e67a318cf57f792781fa85e60d7f7e08
+014797586092c29eacce73ba6a87d8c171
+01456d7ad24f6576c6aca29444ac6166af
+01127e82fa7fe3f8807ad67ded8c381f7c
+012282358dec7b8acf80f9e07b057eed7b
+019bb09f51459658a47238b0662c8a93bb
+018f3e247a954531795461bf945c59b498
+01f580f47f177c7dfddb850d7d3176831d
+01268ac26ee77e7230f17e76280180e37d
+01655763b5674c5ba7703dad62358a6747
+0173cb831f416d297a64b5387260a7c193
+0180037c16ef817d091b79fb83267a147f
+017d2e4991df7f3c8f81ec89cf80f87b1f
+01a4a8486a9db160af6a44a4a77039614d
+018930137bc79188279349893250643d71
+01038084e77dfa80f6167c7fff7add0e7c
+018bcc6747d6764293e57b7332f17f2586
+01555fbf90ad6149659ab5aaa496c154a1
+0187288412cd8de282954079d14b6775c7
+0181f6de7cfd807b13f0820b807ce48008
+018fc8625487cf95b97c2489c384e7d378
+019b55c48d59a4944861505262b96ca4a3
+01de870a7f2c78871972c62075974674d2
+010f82762b80fa84e5800710837ee70481
+0195beaa60cc7596b7d1778fbd88e27235
+019a4a8f365262923f59a1974a9ab6a9a3
+01e5857ffe86260e7fcb8e1b7c3d6d852a
+01168489d3f47a7a22037d1882830ff87f
+01b76ba4a392c499a9772f97bbdb788cc0
+01b9962d724e6170c7595c9740539d9d50
+017bec7f057cdf0a7f2e7982148c371f76
+01e379338c84ed772c0181e17a0d7f1280
+01b564535fc06c57a18ecab564d877c16d
+01426f297867b776cd52616cbf59a2984e
+010e7c83f51c7dfe80da88811034737be1
+0128868fc11d84743180f42584f9811580
+01549b9d4fb86a5a5b723e6353328bb76b
+01c88e7cda9343d18ab19d913b5a5abb95
+01047e7d118316fa7cdf87f6822e75ea85
+01752892bc7a1c77371387d67582fa1d83
+01ab5bb99c634da055bd6b56a438894c98
+0175cee684c090267897478b31ab9f6dc1
+2180011c837ff3f47dea827f0284250d7f
+02882a7adb79cf892cc88ace8c43718c39
+020a7f027f137b0c7f197c7dee872279e2
+027f1419840e877f1708820a827fff7f06
+0276338bc5772cce737723782a1f822483
+02654dad64469599b3c07095be8fc890c0
+02ae9db69961acafa1a2a55faa9bad5b55
+028936d0883e708a38446c3f6e9a4b6abc
+02e9837eed1f797fe58925e08375d2277a
+02fa7ff47f7f0080fb067c8304127e077f
+02da788ad41e862585ec7a1b85f17f7a15
+028fbc9bb73b9292c1ce757037d67a338c
+0258a5aca0a5ab5c59634fa1af6a45b264
+026ebf6fc549696ebe4d639847ad9d9c53
+02da88e2813177257975cc2e793c728c33
+027ef87fff0f7e0a7f7ce9ef817fe27beb
+02158482e3148482e8f67e80f0840281f7
+028ec9723c2c8e72358bd98dd220842787
+02634fa4ad95b69fb16845b66ac2706b44
+024f6795469f5568b0a757aaa2ab5e5aa7
+028f31d5863874cd8dbe91366eba946bbf
+02ec85800e82198417257d1b7cd683d984
+0281f4158005820b80067ffd7f0d7f7ff9
+02298a782ddc78772684e5dc7d7e137c16
+026d4a6447c07096c38ec9703d8dd0ca72
+02a3579e5154a4aaa164549ea94d984f9e
+02c5918a34bb95953db497476c5164b697
+02207c177f7ad97eda8931d78573ced18c
+027efd7f067bf6fe827dee830e7be78514
+02e67a82dc7f167e1a88f2ec7d07857d0c
+02c972c06f7534378d89d38bcf88dc2885
+026153ac599ab3635297b699b36b404696
+02994c9344b09d994a545e9c5159a4a9a1
+02d58e77dc893777d1903976c96fc08f3e
+02107d7ff8861984111d79831bd9881d7a
+02ef7f85eff97e80f0fd7e068080067ffe
+022c88cc772784d77887e087daea7e791f
+02674a509d6b41b46b8ec570408dcc8fc7
+02aca3b19da9a7a9a2aa5e5b5b9ab09dab
+028f3977c7416d913c6abc6fbbaf989849
+021a7f157b237be084d28688278c31d387
+0280fc7f0a7ff77e02107f7cf9167d7eee
+0286e12384e57ce278128181e780f80b84
+028ec092bb7334c571d077763787d92c89
+02ab5da85baf5c56a0b166624e94bc4b9a
+024869944064b268bbae9b4c6659a760ad
+0278d5dc87cf888a2c8e3c77d03e708f39
+027cf0057fea84f183e684167fdd83831a
+027d14e37bf27f7f1285fe81f67ffc81fe
+0275308dcb7c2a8ad0db7c298788e71d87
+0298b6615297ba664bc06f4395c87190c3
+029e4eb2985da8ab9d5858575d56a3aa5f
+023671ce8c3d71c88a93456bbf4866b797
+027ee8107f7bde7ee779dae08775d12a77
+027e0782f27ffff87ff5827ff9820e7ff9
+0224868dd41f83db7a14807b20f57fe97f
+0292bf4697c57244917435398f2c8888cf
+02a6a45daba1aca65799b7605195b94e98
+02426dc08d4868ba955163b998a2585062
+022377207c79d485278a3487303c7375ca
+027ff67efb81117df57feb7cef7ce6177f
+0286ea79207d1417800c8011810380f97f
+0275378dc48bd27435d87889d3dd7d2685
+02b262a2ab499baf666d4495b83c9191bb
+229b4e6abc5fad4d665eaaaca151a1585c
+038a32f2848b348210c88f127bca8eea84
+03d685ff83862e7efa7ad7087f882d8509
+03e4817f09e389068086228000da838000
+037dec80ed801382f07ae4f27ee5840982
+03810c1c838109e87ff2807f19f3821482
+0381fb7a26fc8285db800125837df91e84
+03f47d88d60880782ffa7f2f8901832a87
+0382e88ec881ef90ccf07f36897f0cce74
+0320846e407e1c439286e66f3e1885c372
+037928664e7a26664688db684bdd7d6d46
+03ce74a0accc734e9e7930ad652a899bb2
+03c17059a7398ea5a6c6715d567438a1af
+0394b8ada46b44515fbe6c54613e91aba1
+03ad629246b267b49b694a4c669ab962ae
+035d544272a4abbc926253bb949cb1ba98
+03ab9f75caaaa38f37a5a8c290a85f6ec0
+0367b376d29b4b3276516177d15361c98c
+036db97bdab6977dda496878d4b2992b78
+03c4918815913e7de3406ce284bc978623
+0378cb107c75ca0f7f8e38107f3870e983
+032d77027f7dd57ff775d5f68075d1f082
+031d7cfa7e237d82ff7bde80ff7bd57ffd
+038612f07d8318f37f82197f0c1d7c0981
+03f5807e1d117e81e7f28382ee7bef1380
+0381ff88db007b86e0f882e27bf880e075
+03f37f7b2cf57c742afe7d89d5fb7f2889
+0381ec8ec712837737f07e358d80f43488
+037b1f6e41e17f92bbe67d91c584e890c6
+032b8699b6db766b4585de68467b234993
+038cce61507930ae61792eb3657928b466
+038dc6a4a591c657a53690a1aa338d53a0
+03429555634090a2536e3eaaa5c570abaa
+03af64b69a4b99b49d469766b19eb95161
+03a6a96ec1a2ab456c559a96429dafb496
+03565a8e37a8a6c38c5a5d933e56a3406f
+0363b1d18e61aed18b61af74ceaba03975
+034767852469b6dc8968b3862db796d788
+03c38f871d70bee48395437be0bb977cdd
+03cb8af18073ca157f8e39197e913e187c
+032a7880072e78087ed189f1812f757eee
+031e7a7b067cdf7f02da887ffcd88a7bfc
+03ea81f27eea86f57f197b08831e7cf77e
+03f48185ea0f7f83e87aeced7fec807e0e
+0381018ada067fde7b7efb85e50a7e1c83
+03f67e8bd283f82b8982fb762681fd2684
+0383ef358a0f808fcb0e81308a0a812f85
+037c1b8fbf84e5c371e87e3e8eec7b7235
+037827bb6c25816c4685dbb96e1e86be71
+03ce7752a190d3b26286d7b16686d64b98
+038dc55d5991c75aa5378cae5d7432a0ac
+03bd6baa9fbf6d575f91bfa358c16a59aa
+03684d6ab2b56865b36848b39c4394525b
+03a2abbe95519fb896b0606bb9b167974b
+03a45939705fa8923956a63f7057a0416d
+03b19e78cea254cc8b546072c8535f8f38
+039548da879a487ad84d67d68865b12b75
+038f3e207c6dc0e3828f427be04369db86
+0375c9147d8d3b137c933b831b3f6e831a
+0379d5f581d488f58132750d7f8c357df0
+037cdf80fc77df80fd7bd8007dd687017c
+037be50d807ae681f6891ef77f842081fd
+030b7ce57e81127e148612f07f147df17e
+037bf920858206df7a0b7f1e860b7f1a83
+2380fb792a7c04762a06837c26fd83db79
+042d777beb78d3ef81832683137bdb0e7d
+04c88de1848d37e5848d327be873ceec84
+046fbfd7893e6f8629903b8629c98a77dd
+04944a8b376cb83276436d75d4456a78d8
+0460ad3c715463c4924b6674c94e693776
+04a55969bca5556bbc5cacbf915463416c
+0458a04f6555a44c675c55974ba65b65b6
+04674ba7a39bb452619db0af9c53a1af9d
+0491b9a85a97baa5aabc675fa3bb67a7a3
+048ec4b2644190ae5f3e9161528ebfaa5c
+048cd26946ce786b488ccb9bb4713a98b3
+0487da6f3cd67892c2792fbb6e30886a46
+047c208dcae27cca737b1f378f7c246e38
+047915d6757d172b8a81e5328d1d81cf75
+040a8121830f812088f17f2784ee7f2a87
+0484017e157e0119857f06e7797d0587e1
+04820af07d7bfbf27d057d128380031584
+047cf07c06f08081fff4810582820a0c80
+041f7b7efd841d7ff9e7840180e8868004
+047cdc137f7ddbf08076dbf381841e8108
+043173e585ce8b177e307a187fd68cec81
+04903c227d74c7277b8b3ade853278e486
+04944476d3436d75d5c1902874c58e872b
+044f666cca994b8a33496d71ceba948c32
+0460ad68be62b26fc2b29d903b506673c7
+0456a495495e5b96495da99447a153ba96
+046552546260529e509fac4f6557a24b65
+0499ba5ba4b168a4559bb4555d4aa2aba0
+04c270a0af70455e54bc6c5c566a47a3a8
+047038b56ac5769ab6c76f62503b936251
+0487d64693d078459787d097b8cc756c48
+042385c7707b28c67289d63c907a2cc06d
+0482e88ccd1d858fcd791e328d24857334
+0413818ada7d1389d4ed7f8ad67d187b2d
+04fb7f84e2f67f86e17f097e27f47f2484
+047ffeeb7d7efeeb7d017e1682fa7f85e4
+040e7f84f6840e80f6077f0f82f98287ec
+047de7007f7ae981007ff07f06800d7f09
+0477de830bde84f7827ee18209e682047f
+04872ee9828b297ff178d50f7f78d90b7f
+04cc8e7dde32757be2ce8be983d288157a
+044172d98b3e7377ddc3908522387179de
+0469ba3175bb9874d56dc0d38d904178d8
+044f648e3c65b0c58d4a6874cbb697cd8a
+0457609545aaa743675261c19351603f70
+04a2a84c645aa265b5a561b7975a5bb699
+044e9b5fad99b0a2559faf63b060564e62
+046a44a4a86948a3a7664b5ea4654ba05a
+04c26fae663d90af636d4254a298be5d5a
+04328bbb6c358eb5688ecab6687037b067
+04d7776c3ed3784093772e6e4587ce6c49
+04e07dc9721d86cc7385db3a8e268b3f93
+04ef7f2d8d7c19308a1b83ce767d1c7836
+047e0e25847f0c87db80f4d778ec7e792a
+048000e67cfd7e7a1b80fbe47d82f87c22
+048006ec7b80067e0d81047f13fe8082e8
+04851285fa7df380f90c7ff47f7df20f83
+04217d097e79e4fc80167d027f157f0182
+042978800f227bf28084240a7fde85077e
+0430741a7cd188e58475d5801878d6ed84
+04c68dda849138e087cc8e7de031737de1
+04426cd189bb93d58ac1952b78c8938424
+04b39c73cb984672c96bb9cc8abe978c33
+2450613d6b9e4f3e6f4a688e3c9b4b8b3c
+0580090b81fe7f84ea7f087d1bf17b83df
+058828ed821b7a7ef37ee9057ef1847d06
+05416c30773b6ed5898a378823842de281
+055da59949ad9e68bdb79cc293b8998c37
+0592bf549c6449a7596649a5576152ae9e
+05268770372f88703d328bbe68398f98b7
+0583f582e6f27d22867b15782b7c1dd474
+058218fb808010fd7ffa8380f7017d7f14
+053675dd832d7a1e7989278212851f0d7d
+0564b06bbf6ab790376bbe8b32913d8928
+054d99a756ad61a0525a5c974c9c57b997
+05c97293b98ec346996c3d644eb6679fa9
+057e1b792b81e58ed1d7798fc788d26d41
+0580077e0b7b007c12f87ee67c83f5df78
+052577ef8079ddf3818414fc80f2820180
+059344ce8b6fc379d58d35de838b2ee580
+055a566cb6575f6bba63b3963d4a673875
+05be6f655393baab5fb266a559ae64ac9f
+057523c8712c89c2717a336943723b4c97
+0506817d18f17f22871981d7787d16328c
+0583188101ee807f02f7800a84810185eb
+053671de8576d1e587d886177ddd820d7f
+05526070c04a688d3b496a88346fc3d686
+05644b59a89eb1a05158a74a6658626db8
+05783595b98dc84a9641939caf6d465d58
+05158086d781e3328a79247535278b3d91
+05077f7d0d840382ee80fa82e9f37d84e0
+058a2a7fe88421810f86178106137f8300
+05bb9431748d3c892d3576df8534771e7b
+05a35cb59a575f954662b16ec0964c6dc6
+05bf6d509a6d45a0afb166575f6254afa2
+057925338ed378703bcc76be6d388b6547
+0583f8e77df37e7d2282ea7629e37dd075
+05e980fd80127c83fc820c82fb7cfe7c0e
+05903888242c727ce473d5eb83227af380
+0554633e6a66b5c693476b75cd3c7079d0
+0599b2a859529e5463a75db69caaa44869
+05cf7693c1743a6b4bc470644d6a43a1ab
+05ee7d87d91b88d4757a228cce2a878fc4
+0584087f06fc8081f1ff8282e97d0de27d
+052c79ec808523117f7be30b7f800e7f04
+05994735726dc1cf8774cc257d76d2841f
+0556a3b09a5ea998465161bf9668b073c5
+053d934ca06d45ab62654aa8a59db25261
+0582e0cb7227888fc53289bd6c90c799b9
+057f0181ea07817c207c1278251783722f
+051a7e7ff6ed827e010d7e0a807ffe84f1
+05cb8d8a278d331f7bd7887beb7add0f7f
+0562aebd98974d70c2bb958e35c290d188
+054a995ba3b161a156a95e4d625b5c6ab7
+05ce75c36ec7774b986d3e9db1bb6d6052
+0510822287e47f88d47b1e328dd7783d8f
+05830ef87f7efb7f0ffc7e7f157e0a2082
+0578d7177d85230f7ee58280067cebff80
+05456acb8a69bf2d76c48d87298d357ce1
+05a6aa63ac5da5984aa69d6cbfb09a3d71
+05408f634d6f459eab97b4a8a79cb1aba0
+0585e4cf757b273b91772c3c92723694bb
+050083128209801e8583ed27851c8486d4
+057de18108157f0083117e06807dfe7f0f
+053a71db88cd8e1b7d882f1c7f7adc7ded
+05ac9f456e4b62bf8f6abc71ce91418a30
+0599b85c5b4d9daaa2a960b09e5fa769b6
+252f8842928fc9b96a703fb26792b955a2
+06ba665ca4af5f505fa95c6bbb4f61c490
+0680ea2f8ade7e3b92d3794794408f519b
+061a78067f7df409828001eb7e7d0a88e0
+0649698e3340702b78387477e479d6ef80
+0693c05f55b666585ea3a8b799a9a3416d
+067f117b267e1e8cca89d6713f328c4d9a
+06e087f8837fe9fe7ff98184ee82fae37b
+06b09a71c5446a7ad19138de87cf89e884
+068dc4529e96ba5ba76354ad9ea5596dba
+060e84d9791981d277dc796e4075326947
+067bd9ef84851cfd81f28084f6fd8086e5
+06a055bd914c61cc8c426f77d68a327ce0
+068ecc9ab595bea3aa4e9964ab6055b698
+06068220861682782c1e83378e89d291c0
+062b797fea217a800c861600808105ed7f
+06575b6cbb9b4e933d6cbe327371c67bdf
+067431bd6c8ac4b06448985b5b6353505f
+06fe80e97df57f85dd18842e8876253e91
+063574821cda850d7fe4858204117f7e0c
+06a95d496aa0539041b69973ca43712879
+06762c93bfc8744b994596a5ab499caa9e
+06800a1584fc7f7f1f1182792887dec877
+0671c989222f757eeb851f077feb80fc7f
+0662515063a65697459d4a92396cb9d489
+0629873d92378c6b45713e529f4595aaa3
+06800f0a8180ff7d1b83f5dd797e1a8bcf
+063d717ad88a36e683da89f281187aff84
+06654d5560a2a7984b9e55bf904b6a3375
+067a218bc8742d6d428ecb624fbe6b5f56
+067decfb7f7cf97f1480fa1e857e11d176
+066dbb882c72c8851fd688e981db827ff8
+0697b6a7565f54b29c5da694454f603870
+0685e9783185da3f92338c6947733eae62
+068216ff7f860cf57dfe8182e57f0f2688
+06b69679cec49185268a347be82a7c820b
+06459758a64e99afa0a2a7b79ca0526ec0
+067b14d77a1e84368e89d569428ec8b267
+06dd878205ef830481fc83ea7a80f71c82
+0663b33b7469bb2d7671c587228a2a7deb
+068ec15f54b9695ba75d5364b5a25bbb95
+067a0e89db7f1ace77d97890c573339ab8
+06277a7fefe882007f097ff27c81001982
+0661ae406e4967cf8b71c6dc86cf8d8419
+067138509d94be5c57655160b15b584369
+067e0683e381ec86d522846f3787d34491
+06852be882e385067e137efb7ffb807e14
+06a7a56cbe9b4c3970436b892bc78d1e7b
+0634894a9bbe6b5d55bb6b575cae5e5165
+06017d1a8480f3d87b85e37634db778dc4
+063077861a257af380e78585fcf4810b81
+06a3a9b89851649040bb9832733c718429
+06782f6d453c8e654f93bf59a3624ead9d
+06f98115830880e07b1082782c2388c972
+063572e081d786ec80e1867ffd117d7f08
+065f5367b7a352bf969b4cc793426bd38b
+06288694bf783298b76d3d9eac99b3a556
+067ef3f27d7c01e97af07e76247b1a7433
+063a6fd98474cfe785237b097f7fe9017f
+064a9ba451a6a5944a61ad70c2be9676ce
+0687de7639772fbb6b7037529c6c475b58
+06127fff7e810582eb7f09da7b1485752d
+0693432b7834751f768729ec8285208203
+06684b5faaa0ac66b19f54416c4d658938
+267c1b8bcd89da6c408bc9b567409255a2
+07743077d86d40ec804f9882025cac0f81
+077ee84e9d7ff9aaa47d0d9747e4793973
+0761abf17c68b4e07a72c37831d8854393
+07e37e3773308b26798ebb7fec6450057b
+07da8797bd147d64518106aaa382f59945
+079bae0180a6531183bb9923833a75318c
+077c0ebb9720886fccd072da886d3fec82
+078d3875357bd896be137cae5f81069f55
+076b43107c625383fe5daee97e466ddc7a
+078002ae9e85ef6ebd88df73cc358ede88
+0768bc84da37727235d8854494157da2af
+077433862246908015615385fc58621682
+077dea55a0ff7faea082f0bd9886df3275
+079f501480bc9888d33777763628764a91
+0787dc73cdca70862193bf107fb15f82fe
+0779ddb768117e6059007d5262ea7b436d
+075f567f0461b17f136bbb2789c98c7136
+0782e8c092d4788b318dcb841eb96df680
+0733763d8c81259cb4ef855f59037f4e65
+07ba68820ba1a709809e501985437089d3
+0781fcb49de87dbd90d7772f74c77279e0
+076fbd782d30788ec486204a9b0e7fa4a7
+07c672841cb7667df558a6fc7bae9be87b
+070d7f59a47f05b5991a84407028873075
+07b19c7d1a3c6fd27a8833c270e1854899
+07d578d2823c91e6854a99800858a580f7
+07e4834b987cf45b5bf97f66b2e87b70c4
+07a6a7098051657a1a903f772d8a2e3f8e
+071a863971762b76d3c570801bb563800b
+07d48b3e93e485b364800baaa583f7b69a
+07664bf8835c5af77f9c4ce57a70c2732e
+077f09b8961c8471c42b88d68791c6841a
+07c490308b79d24491eb83604f0c7fa556
+078ec1e8824f9a82045ca87f0eb39a85e3
+077ffda9a381f568b6e17873c82e8b277a
+074a69781f73c8328e8a2793c0e4824ea0
+078dd0da87c36e8414b361067f59a87f0e
+077ce69eaafb82a44ff27db99a83e33574
+07585e7c0b4965e47bc9917634862cc06e
+077b213873763079dcc26ced8364517ffe
+07297a45967deca3ac800253637f12bc97
+07ad638200aea415836abe2587c98fcc72
+0786f193431f8871c9328b1f786a457fed
+0775cb73378726499280155e55820663ac
+0794bb137e64537f009f5484edb793db78
+077f00aca182ed6db9db79cd8e358ddd85
+07466a7c268c36378e7ddc94b880126457
+07cc7286206b48f184615482fc9f5580ee
+078210ac590080ae9d7f13406926898b33
+079f547f146cba782875ca398f7ddeb869
+077b27cd8d8bc87bdf69498411ad5e0580
+077fe1b56981125f5704804e647c1370c0
+075e58007faf9fe77f426d278974cd743c
+0781eb426dde7677d1378d7ee097b77ef5
+078b2f6f3d8222674a82115ba30382b99e
+07469b0a7f5f56068163aee77f9142d479
+070181b19d88e73b6e8ada7bd63c8c7ce7
+079042d476d388c371de866a4e830ea558
+078ec7e38047998107a55df97f50627b1a
+077ff658a67d0567b584e8c3907d2a78d6
+07b09d1c803d7087d5cf893a91851db163
+072c8b79d5c370e787b767097f5a5a0b80
+071a7d99b37cf25bab85f69849e47c3f73
+2759597e0e4a6785e03b70792e79d392c2
+4000000000000000000002000200150001
+3000000000000000000000000000000008
+3000000000000000000000000000000013
+007ee58821d28acc903c70486e4b6a4f60
+0088d584dde57c83eb80f77ffd8008127d
+00994c5eaea9a562516351be688fc08ec5
+0080077ced1a7c2378d7893573903b6cbe
+0094c1cc71d47ade771984108082f5fd80
+003d6b49684e64ad9fa45b9caf4b9d4194
+007f0b01807cf58515841ada838a2a77cd
+00b46494bcc46d8bcdd67683dc83e5ef7e
+00d48873c83f70bb969b4b5160a95d6555
+007c187c1083f88103f88181141d7c8620
+00a5a6ad65694a6c4692c731882a872585
+00841f277876d33a746fc291496ab3585e
+00d6777821e87f83f1058080030c7f187f
+0064b1a257a75e625297b5ba6c3e91318c
+007ef8ea84871c277a8a2e6ec8c1966cb7
+00c66e762e2a891f8583e80f81fb7ffa80
+009340ba9566b39f5659539bac9cb24093
+000283057b850c157fe2858a2772d0c68e
+0097b66c3d713789d0d6787c227d157f0c
+0075d374c8944167b4ad9c5861a3aa624f
+00ea7c81f97f06f580f380167e1d7c2b7c
+005a53b2636846c0707636348929872383
+0086208729337570c66cbe4c69ac9ba558
+007926e77be77df37f05808306f180e886
+00ae9aa75aa0ab4e9c4499409239917531
+00ed81177dde838c2a8c31c992be93b698
+008ec9d278258788e0eb7c0b8001807ef8
+006cbdb397aea1595a549eb2654597723d
+00fb7f7ffb7fee1a7d8323d68675d03a70
+0068463b92358c2f89dc7985e513860a85
+003575c3906cbc4a685461a55860536749
+00ed7e80f981ff80087ded7ee58822d287
+009fad97b6694290c37433d378dc7b7c1a
+008821872c3376923c6cbf4e699f52a7a6
+007d247b1814827f0803827ff57eea7ae5
+009d535a58b15eb56268458fc37232d379
+0080137ce48729882dcc8a8e3c9446b59c
+00338d77287c227d160e8380f6ff7ff482
+004269af9b555f58a2ae61654b91be3c93
+00fd80f484eb82e2812779d08b88376fc1
+0095bd733b8ecc2b8783dce77c7f0e7d0a
+008d388f414867a050a0555d596551694a
+007f0b7f068305107fea817be17cd98d30
+006452b9656645723a763279261e87e27f
+0089298c306ec96ec0486a4c665eacac5a
+0085de1a83f47f82fcfc828212ec84de84
+0061a9a95e9daf97ba98bdc6748acd2a88
+00187fe289d98676cd3875406e994cb19e
+00318b87d984e1ec7e7f1003807f010d7c
+004867b49b5baa56a39db298b9c16b378d
+0080047ef2e98122777bd476cc3c6e436c
+0092bdcb75cf76d779e27d82e982f70282
+0070c5bf8f67b950649f5855a19ab598bb
+007f0e83ff067f117b7de6217b8827cd86
+004b9cba6b4191cb79318c248485e482f0
+002f7775cac6909345b395ad9d555eaa5d
+007b1e138283f50280087f84128315217d
+00a45a6458b565b86b4091ca76d17a791f
+00851a872376d671cd913a466f994a5261
+002e897a231d857f16098001848307137d
+004d6660aba5a651a04d9f95bd92c18dcd
+008006107f861c76dfd7878d37c095bb94
+003a8e358cd473dd7be67c1282f97ffe7b
+203e71b89665b55662a8599dad4f996b43
+013187b8677b2590c585e3d177ee7e2489
+01595a9743b061af9d97b75a5ac36f6150
+012d787bedcb8e85226bbed389b49bc38c
+0182f92089f98584ee821382fcde84057e
+016f3c674cd1786f4288e0c8711582d37b
+0162b03e6ea3a64868624eaba3bd6da85c
+01df850c7ecf8a821a8e3b26796cb774ce
+0181f386da7f00e77c7df582f47de90080
+01c36f52a28acbb86786db6f3f1d83d078
+0166b33973585fbd949fadb19a4e99575d
+011f7d8007297c147d74cce3846cc08529
+0182ec2a897f08e27b8505ea7e7ff07e05
+014493a1a6c57161537b3293badd7a8bc5
+01456bd08cb19f6fc15a5bb497b262a154
+01e884007e227a820b76d1e884913d2479
+0187e3773085f0d97b7f0584e28009f07d
+016849a6a394c2559f8bcd9db62b887241
+0192407ad4974c377759aa6dbba95db19f
+0182110d801e7dfd827ad3821170c78220
+0120853b9185ea772c0a86218882031786
+01519fae9e97baa9598bc8b0677830ba69
+013c708422456a317562adc2935b5cba99
+017ff780f0e9818002dd8280098b2eea84
+0184d8c070e47d8dcd0f87792b04801b83
+01a85d51694e9b565ec16faa5b91c5b867
+01cd8b861ebd932778994e8d37555bbf94
+017efb83e40f7c81f7e285037fd8877bf0
+0174316b4824853c947e178bcf0b822586
+01a6a5486b519c61b06a43a65c3a909bb0
+01872f7eebc690dd87bd958931b09b396e
+01fe7e84e17bf70f8184160080de830b7f
+013990b369792bbf6f7e1e8ec90f80782d
+01545d94436058994998b5565dbc6da2aa
+01dd87f2818937821cbf92842cb59a3670
+0181f82386017d85ea0d7d7d0b8418047b
+0193c59daf3189b76b268a3a917c1cd178
+0165ae71c5a758456ba2ae9a5196bc5859
+011f7a087e2f7881138f39e086b99778d4
+0182ef7c2b81f91c86097f7e11127b007f
+01c26c5f56c470634b752cbe6e2187358f
+01974b76c8a153c48c5b566ab499b4a156
+011c7dff8177d80b7f357ae487c19079d9
+0183e7ce77f77ddb7afd831980800ff57f
+016b475b5e95c29fad308a6949da7a3d8e
+01b992d58c64b473c65ba49646a3ab5065
+01eb82f97f7add7dff2878ea8188397bdd
+01e27c358c80f0792bf97f83e0fb801284
+016550a7a2bb6ea75f3a8b654e3085c16e
+01c492277c96473677aca03c73aa58b497
+017df280f4e981850026770f7fd289e385
+018ad9703de57f8cce80f285db82fe1a83
+01a3ab4b67b66a5dacc06c9dab308cba6b
+0138718720bf94d48b64b475c460aa4469
+0185057e1483127f081f7b0a7b2f787ff0
+012a8a4692e1798cc910802d8b80f87c21
+01a6a7b99651a0a05299be54a190c54f9b
+0135787ce83b767cdd4870cc89505f71c3
+017ffd83e5087c7d0e177d007f89227cf8
+0132886b48d578bf701b827033f27d86d9
+01a259be9555a066b44a95a457c2706354
+0179d37fec35747cdfbf91882a65b070c7
+01f97e7826fb857f16f08208821d7dfa82
+017039634d8ad06e447e236d377f18d676
+21ada1933ca45a6aba6151ae9d92b9a95e
+028c332878396fcb8dc0928d364a6dc094
+c000000000000000000000000000ff0201

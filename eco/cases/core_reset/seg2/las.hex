@@ -1,0 +1,2 @@
+1
+fffff9e30000014f

@@ -1,0 +1,4 @@
+3
+00000000
+ffff3670
+464f4502

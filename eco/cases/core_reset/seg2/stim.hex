@@ -1,0 +1,974 @@
+3cd
+02157b810e1f7eea83892179e6d786db85
+020d801085007f7d04067c00807ff2f782
+0284d5d3797e20d879188587e214811d82
+026943b4686d3bbd6c8dcb6f3e762f358b
+02575c64ae57a3a8a4b161a75e4a9b6153
+0270c33a716bb8953d66b89645516061b0
+02851fe28785258320cf8b7ad48a38d08f
+02007d82fbf684027d117bf6801d7f147d
+021e82de78ec7fe67cf57f14807a06f27f
+02c6706a3e8ccd713787d6d276db7cd779
+02a1aba6a999b4529c93b9624b91c296bc
+02954c48705fae994a535f9f4f58a65cab
+02892e75d9cc8dd2888f3ecd8c9641903e
+028311f781e681107cde811b7ed48678dd
+0280f581ea0780f47e7f0306818309047d
+02d47674317925d27ae37c228586ed84e5
+026646654fbf6b4898c7746e4177343d8f
+02546164b1a8a99d5b5e5657a39bb0ad5f
+0272c5ce8d934171c5ba9840714f63b797
+02e589ea81dc871b7930788429c98a8a2c
+02fe837e0a7dfc7ffd117ef9837dee7ff4
+0283df238ae57c1e897c1583e980fb0e83
+026f3b6e447237c36e88d37435d77cd275
+02aa5f5aa4ae60a1a6b4699db0bf6db86b
+026cb9be9269b4b79562ad67b3575a545f
+02862bdc8772cdd4886ec58b3597433871
+027ef5067e137ef284207f7dea78dd1f7a
+0285ef18867f0d82f17f03f97ffc807f01
+028bd1398dd37987d17e2284d683e57d23
+02644f539b4594499990bfbb6bcb7493c0
+02ad9c4a69a355545faa5c595fac61a85c
+02ca8ed08d914074ca6bbc933e4d669444
+02197f841126797de7d88685222e742b79
+02fa7f7f0a047f7f047ff8fc80117f7ff5
+02208a2a897f1fde7b15841984f47a83ec
+02be709abb71396e41338e8dc8d1798cd0
+02a8a85fa8ad5f58a4674e625098b76a4b
+02426f8e3b984a426ab19ab597ab9db39e
+02237a852476d287256fcdd188396f3473
+027df8ff81800e7df7197cf1827ee1197e
+02158385e50e8184ecf87e0c8082fd7f09
+02358c90c988d233887926772b84e42184
+02644fa1abb96999b241926a47733abe6e
+0267b49548a054a14da859aaa152a45d59
+028c3176d474c8ca8895428d3c6bb9406e
+02177ff0801f7c167f7bde861f872b7bdd
+027a0c11847c0183f4800583ff810d7cf8
+02d87b762de17d79231b80e37b12837d1a
+0293bc4b9693c443938eca8ec3ce763689
+02aba55faea3ada35ab463ae604b9a99b0
+029043c6916cba914366b398479d544e64
+02dd87851bd58b7dda75d0d888c68bcd88
+02047f7f017ef37ff97fedf1807ce5167f
+021983268983ef85e70c8080f380fcf77e
+023a8f8fc134878cc9792bd075dd7886d5
+02509f5c556748634dbe6c9cb2c36c4495
+02984c486b62b04b64565da151a95b545f
+0279d1862acc908d2e6dc875c7466b4071
+027eecf48480178516e483e584d888e086
+027d0d7f137f0583f37efe7e04f8807ffc
+022b8a89ce7824792c7e1f238716841881
+02694799b56f3f4794349095c277337337
+22aca19a4f57a460aba2ad605a9eb29fad
+2800000000000000000000000100000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa47d000000006
+2800000000000000000001a5cc00000007
+00b39bcd73ae5c2584644b83ed388e0182
+00f28293457be19f5478cfae5ec09096bd
+00c9737d0088d77eea168024790681ca8c
+0095416c444f6177325f557820b86a7d0f
+00ff7d71c8117d6aba7ddf5eaed08aaf60
+0096ba83f190cd7dfa2686821b1380277b
+00ce8c624f446a3f94535fcb78559ee17a
+00f07f77d77e0492367eec4d667bd8a6a1
+00645284e3bb6f81f6338af982e079e885
+008728a45b72c9b1604a6c3f93ab9fd377
+0082e085177c0f2e777ffd923f157f69b6
+00a8a4772b635083e76d410680328af780
+007ee9994d7ad65ba9933bb664b497c170
+002d8d097f1c83871d7f0b89328005903d
+004a66c773585a2a87b16583e73f920580
+00800c436b1c7e9c4f872d56a73d6e4997
+008fc204828bd37ff07b1b24777f08882f
+003a6e49964d678ac8a85adc7bb2681283
+0083f933707ef56abe207eaf9ece8754a4
+006d4a1382703880fc782c7eee7f1a7ce0
+00d08bac5e9241be6c4f65348ca3ac8cde
+0085ebd98afd7e73caf28195467de49f55
+009fa67b2496bb7c0ec6747effd9798118
+00de86565b30729dabbd9792be506389cb
+007b2483187a147ad900838e39801168bd
+00a9a22f8cb160e37e4497128071357dfb
+00ea8769b8da88a5568d339fb46fb990c0
+008bcc077f85df831580f178d580049038
+006bb86f405260d2769fac7e1bb96b0a82
+008003c091147d506686285c5a37744c9c
+008ebf7f092f8d7ef71e85811980f177d3
+00c68c99b5b7968ec8595d89d1614f85e6
+0080f72d787ef8c694e88165b72579a5aa
+004f9b7d18703e0881752c0d7f1a84e182
+002b78a4a96ec44995b696c672a9a6d477
+001a8784220982cd890c7fbc90851a4f64
+005aa884db9cb27d16713a7f07d3757ff3
+007fe554652f75a4a8407296b6ae9c8ec9
+008bd7137d7e1877da7f068d308509bd93
+00ae9b368e58a27b2598bbe87d71397fff
+008212c097dd8661accc8c529e426fbf6b
+00cc717f0085d97dedec7c882480f93674
+00be984094ae9cd074ad602087479af27f
+007f0372c8ef80b69685225baa3274b060
+004696f47f7437830323857fe97c117ada
+008a359bb0ba9692be9f5188d2ae6082e0
+0080f0892c8000c88b7fecb69679da595e
+00605184e2c06b7f08318cf980e17a8315
+007bdba759c48eb3656ab490c2555fd278
+007a1e841a0f81d389fc818e3e167e64b6
+00a1547b28644f1a818fbf7e04d1770b7f
+007ee69f527ad4a65c397297b167b26e39
+008ad1810e7d1d821c83f277d2830a3f6f
+004c66723a57a6d676b367ec7c42917c07
+000a7e436c197ca1533079a1ab8f3f4799
+00ca7180fbd67b800a1682881cf87f76ce
+00903d96b9b3a0c875a5a7dc7c4b981682
+00fb7c76ce810969ba1f7d63add386ab61
+006747ed7ec572830389da7eee83e7df83
+008933a0ad944493bd9b4eca73a2a887dc
+00eb7d8623f97d75cb0f7f9847217daf9f
+005d557c1f67467f0f7137017f86daed80
+008526545ecc8bac6196414593aca2ce77
+20db77177df17fd88702823873801267bb
+012086af60ee7f6a48fb7c6e3efb80ce73
+019ab68d396e3cb893338c5160d7745aa9
+01c0978009b498147ea9a0de84a4ae78d6
+017ff178281e7b86e22c7a12838e3a7f00
+0188daac607f12694a82f991c2037d8dcd
+01634e73c993bc4370c473994cd374a356
+016dc17efaba98f184535f861ea5aa8a2a
+017ef38bd8167f208678dc178077cb80f7
+01268a5c581a83529ff57d44947ffdc86c
+015d5272cd69466ec5c374b69bce765dac
+01c98e007e92437df064b1e5855ca8da85
+01097c348aeb8387db78dde67d3076f37f
+012988a45985e49aae7b0e459803823e90
+01af632c77b7688d3c6b4396448ec95062
+0177ccfd7c973f800549677dee575f8522
+01fe817338137f8bd61d7982e2267aed7f
+012b895da9dd79615582e89ab47f096d44
+01a5a676d74c9a317398bd6cc03b8f984d
+01873480f6903d8105b89782115dad8320
+017f0090c6f583ce798317df7a2676eb7a
+017231b29bd67a5ca9e37d9bb0f47fb867
+0157a7da85a1ad3375694a923ec06db898
+01d38c83f573c60283bc95f382b29b187c
+017d043c9280058ad3167f85d785207d1a
+01713765b07b2da35c7d2053a2ee7a694b
+015362237bab5c2e769db6c78d6d43466b
+01862c7e1370ca7e043e6f057f49667ee6
+017f096f40fd803b8e137f85d17de183e1
+018dc6b39a782ea8a084e05e571781b568
+01ac9a871b59a673daaf6132724295933e
+018324ec7f872f0c80c492fd8297427af1
+017f0e99bcff7f3a94810a30887feae07a
+017442ba97d2759f527724a757e8799cac
+019950187d5ea8237a62538b3099b56fc3
+01802085e4d38af07f35747e009644f380
+01ed7fb5680485c36c8407cc758612298b
+016e429343ca72974e88d6565d7f219ead
+01994d7aeaa156dd85a55bda884f9970cb
+017de686e0892b1183c88ffa7e8f428307
+017a1799b381f394bffd827431f081d67a
+01b96dc18ec46f496731885cab23895b59
+016cbcf0829e4ee985a65c7bd69fadcc8d
+017fe7dd7dda857d198a2ff77fc68e7dff
+011a879eb383f0b866fa7f723a0b7e8bd0
+019bb4c69193c26bbaca7765b2762aa958
+019245800a9a4fec80a6a2dd83a1ad882d
+01147f8ad7e28681e62e7781f238730481
+011e805f5282ec96b4fb7fc16c8002cd71
+01614e35744391b991c77096492e8da9a6
+01933e7cfb4b66ed8161abe186a85a892d
+01820e88d5e5871e86882b15808b3580f8
+012484a3a783e9b5677b0c92b9027f398b
+0152a1337248943d6dc4709849358b5661
+0170c6007c9047f38265af7de65ca97ad8
+01f58277307bea268578dc16842e7483f5
+017a28aaa47a1d52a480f495ba0080c374
+01a4abcd88644e72c6c2719443318a64b0
+0134747f046dbff681b39d137f5ba9247d
+01fa80ca76ec8088d8df861f852b767c10
+012b87535ddc7b5f51ea7d46967c078fc4
+01595ad68a65508f36bb6a6fbc8dc99a4b
+0177cf07843c6efc80ba95eb83565fe287
+01fe83c671107e2f89e6852088277782eb
+21ca775daf89d858a5ea7a9eb2f47d93b9
+0295bd94bb93c63b91c9758bc87527772e
+02a5a6a75c5e55aa61b463b2614596b866
+02984394424667486663b2b09b5fabac9e
+0276d779dbcf8974d675c83278913a903d
+0280067ffb107df1818515177fe0821d7c
+027f14ea7e7f0a11807d08f47f017f82fe
+022f8b8ad02b8dd378dc7bdb797d1ce276
+02519a4e9c6b4996ba6e40bf6b8dc5c76f
+024e6163ae5ea85fab5aa45b5cb0646252
+0270cb8b34923e8c3cbb94426d4b689848
+02831a157f8622df85d9887ada89302f78
+02007f80fc057ffb84f6848307107fee82
+0286dd7b2482e71f84168185e80b800f80
+02c16f92c2368f8dc87436328e7b29d676
+025e56a85daf64ae62499b4c9b69444895
+026ab969bab498b59b9e5264b15ba8a356
+028829d98a74cbd38b72c53a72c392c292
+020c7f800c7ced7fed831d79e3dc84237f
+0281ef118482f582f483fafd7f047d057e
+02782f8ace86db7928e27887df82e9e37f
+024997ba67bc6dbf6c3b913c9675357236
+02a0559f54a65aa7a5aa62a1aa4f9e6353
+02903c9138416e6ec3ba999445b19e9a4e
+02e5867ee288271f7dd589d48870cd77d1
+02017c8300f980057df080127f8216127d
+021c841e817e177c19158386f07f077f0f
+026f39703b8dcd33898cd38ad286db85d8
+0255a258a168504f9d4598684a93bb4795
+02b698984869b165b1555e60ad5ca5a7a7
+0277d52c7974cacd8a70c49039bf9570c0
+020e7d107f83177de9207b861f2775257a
+02f77f80ef7f03f97cff837f00f3818204
+027a2c2e8b258327871d807c1d83e91884
+0246989ab96a3f4395398d6f3b89ca358a
+02555fb0a3ae5da95c615354a1634a654a
+02c18e903f446e8e444b66456cb49f66af
+02dc851f7a8a2b89268732882d73cbcd8d
+02ff80fe7e7df3800881168010851a8318
+0283e3e47c7c16168082f4f27f7f01f97f
+02398d6e368fcfce7877288ad5dd7f2486
+02a0af519fb464b66694b896b43e91428c
+02b49ab99bad9b9c51a7a5a2575f595e5b
+0277cdd08cc98972c8954272c19b46446b
+02147d7eeb197b7fe58423217c77d7297b
+02088080ef83fe80fb067dfb847ff5087d
+02da7a7a2d781d7d20ea7f7a1a1181ed7f
+0296bebe6b8ec5c570c872388d772c2f89
+02595da65a5f55ac5e674f63506b4ab56a
+02426b3f6b486b96484f624f645ea960b1
+0221772279d187d88b33738b33c58d74ca
+0283067ffb7ef0f580197f157fdf83e486
+02158581e80c8084ecf77e068181000183
+0271333787762c3089db7987dbe17ae17b
+024f9c9eaf4e9bb96993be438cc272713d
+02af9d65b45cab53615b5659a79db0ad60
+023574cb8c71c58d3a9344903f994868b8
+027ce4187c8322862226782479cf8a882c
+0281fc06817ffafd82067f7ef7810f8010
+027a27278a1c877b1b7d17148581f184f3
+0271414091733b378fcf737535d4782e89
+02ab5ca45b5d535f54654ab4656f446847
+026abebd95974cb6995062984faaa162a8
+0278d32476d089d08b73ca3272c491c393
+220b7e8006117f7cef8219177b227c7edf
+03b969228294bc7e1e92c119833e927f15
+0398b082d96949762794b8278695b72687
+03a75e89cf52a3308a665189d366522a88
+03555e8dc75aa7c774a6a8388d5d57702f
+0365ae91bc9d5591bc556192c09e56c46e
+03994a98b466b796b8b496b8699c4fbc6b
+03c294549fc0954e9d9647b2646abb499a
+0370c756a7c6935aa43d7258a3c591a2ab
+03d18b555f76cf5eadce8caaa0ca8eaaa4
+038727b6997ed9a14d79d6b19d79d2af9c
+03e68393421a7f4668881f9646dc894c69
+03127e72c7801a73c3ea8371c0177d9441
+038107d18d7ff737787ef072c98210c691
+0380fdda8783032c7881028a29047fcd87
+03f97fdf80f87b7cdff87f237b82fc2779
+0380f07fe77812e8847f1087197f0fe287
+031f867df27d1aef841982eb8183e87ceb
+037929037b7b27820722850a7f85e1f980
+0388ce0a812e88fc7f8ad40280792b80fc
+03399085ec743410817336f07c733485f6
+03bd6c7e1d8fbe7e1bc46eeb7f3b911781
+039ab27b2797b67b216c49e278448fe57a
+036653308ab06488d5b26788d7b46788d7
+03a75a3a8ba65b87cf615874359da9752f
+035461bc71a25793c65eac8dc4595a8ec7
+0365b84a95a04c98b99c4f94be5fabbe6d
+039244674e984599b04668b4654a67b666
+033a7358a33f715e556fc250a1be90ae64
+0377ce5eac3772565a8c36a75e77c6a3a8
+03882950662e79ac9e75d560ae3377aaa0
+0385206abddd85b5958420486784259a4c
+03167c3c6e7be9c191e5846dbe7ee2456d
+030d7f70c87eef74caef833771ef848e3d
+03067dd489027d892e077f31750d7f3374
+0384f7247a7f06db837d0385277ffe8928
+03f27fe8830b821e7c7e0a7fe37d0b1f7d
+031783137e1b837eec1682ea80ee7e8417
+03df7b7ff983df0a7d85e17df3e67ef782
+03d5757f03792a028086d77fff86d7fd81
+037238f07e338cf37fd2750c82d17480fa
+036e4187ea8fc381eb3e9013817133ee7f
+0348972387be6a208692bc1d8493be1986
+034f9c772d64507a24499a772499b485db
+0353a33588a2ae8ad155a1762d614d2d88
+0355636f3ea8a2c96fa6a370375958368e
+03b59d479364b0409262ac409258608fc3
+036cb64f9f4a68b469b69b674948654596
+03be8e569d94446251426ab16468bc9db0
+0336735a5ac78c5a59923aa2a671c4aa5c
+037ad662aa8831af9b75d2ada18d35a458
+032478944e87224d66d586b39b8b2ab29d
+037ce7bd927be292437be1446ade83ba98
+038013c591ee823d7182128e3c861672c1
+037ffa75d4087e75d080088938117e70c9
+037f07d5837f01d886fe83892b80033177
+030f83841d0c8082227d0579dd7f05dd84
+0380e984157f12eb841488e68381f11b7d
+037f21087e791b7ef2e37e80117a180e7c
+0387d47f0088d9037f86de8101761ffa81
+037335f77e78310781763182fc298a7fff
+037438ef7f398f7c15358ff47d8ec9f77d
+03bd69e37994be7f1c409585e9c36fe97d
+03664e86da4b9cdd77499786e198bc88e1
+23a3ad8dcfa0b0d275b26329894f9c87d5
+044b68821b9848e68692431278bc947bed
+04aea07dda67b3de89b4998325b4987ae5
+0459aad08aa5562b7aa158d489a453d688
+04539f73c6a3ae73c9a1aa76cbaa5c7acb
+0496b7416c9ab4bb91b263c38f66526fc1
+0491bf994e95bfb49796bb69b8b568456a
+0474365dab3c8eb1a0be7063af3f9362b1
+04772da55e91d15758318c585d89ca5eaa
+047c259fb384daad607b27a1ab2b88a2a9
+047d1c98b91b85b56adf78b76a22824a9b
+04f37bc36d82f26d3eed7e43977f1897bd
+040480cf727c0875370681388f7f0fc573
+04097f7928047ed2748003d1777f02308c
+048011e27af1802185830e7a26f68288d9
+041d7cea7c187c84e97aeb82e4147c83e4
+0476da098185230e80e0857f0f1f7c7d13
+0475d081012f7780ff8b2efd7e7ad880f8
+043a72f2838e39097fcb8b047e75c97ffb
+04426a1479bb93e9846bc00f7dc490117d
+044c66862265b51c7b68b779e36abc8416
+04a056862e566079d84f60d88761b2dc87
+04a2ae8e35a5a7ca8ba65fd18a5b5e78d5
+044e9c9241b1643e6da1ae73c855a28f37
+04bb6b6bba6a496aba4b9d9447684b416b
+04c26fa04f93c262b06e414b626d454d65
+048ace5ba9cb74a159388e555dc76e5260
+04d27a60527729aa5fd579a5a5752f58a2
+04e479b7697a20b463782299b47a226651
+047f103f927c1496bc86e940967c1a95b6
+0484f8723781f36f397c0f6e3eed7f4390
+0481ff8ad00284308afc7f7734fa7f6f36
+047eee88de0e7c2486f982d77c037fd679
+041b7e81e9157f84e5ea81e07c840f81e0
+047bde7e0ce183eb7f207bec7be98180e9
+0477d480fe76d8f77ed8887c0878d982f8
+0470cc097e8b347dfe33757fff32790080
+046dc3eb826dc3f18572c60c7e8936f784
+0467b7841f6eb5841793467ee7436f187d
+04aca079d965b2da859e4e7ddc4e648520
+04a85c8b33a35972d1a259d38a586178d7
+04ae629138a95f72c8aa5c8c365b5dca8d
+0469499446b269be939db2944164506fc4
+043f9365b594bbb6994595b4974797b995
+043a8ea453c8725fb0c07161ab90c4af9f
+048bd05c57733354a2328ba65a8dcaa555
+047b21645025859caf88d9615488d7559e
+0479196a4780e64995e47c499adf7db663
+04f67d713e0f833e94ee7e6c3f7f166c44
+0400838ccd7e028bcc7c053791f47e388e
+047ff4d979057f8bd2057e782c037f752f
+04ef811f827fef7923107e7925f3817621
+04e48381ede482ec7d87177a1aeb83e57e
+04892af67fdb85f57f7cdc80f0881f82f1
+048c3181043376820078d385fb77d47f09
+048b3c0a7c73c80d7f9037f6828d337ffc
+0468bbe681466e7ee9c29484108f407fec
+0465ae7cdc4b63df8148687cde9648e483
+045ba5d288aaa1d487af9e28799c4d247e
+04ab5f6fc85c588c33a3a8ce8ba4a82e74
+04b465be949db03c6ead61c28bab603a73
+04b86b66b546959345b868bc96b3666dbf
+048dc64f5f8ec49d506e4269b36c439a48
+0489cea9aa8cce5ca8368b545c3a8e64ad
+2427866452278660588dd1a2aa8ad25f56
+057ee1d278e8848acd7ff0398e7ffb6d40
+056fc8f57f76d016822d741c877cda2585
+0556607cef9a4ef5819746057fbe9482fe
+05694779d29cb478d8ab5e7ee05b588317
+05d1794c68cd75b89890ca91406f41c88f
+05f27d4e9c1381aa5e1d855aab78229f50
+05eb838dcb8009c274fb83bd6ef97f4b95
+0576cc198076d782e1217c88d87de4d275
+0568b3087b6bbb0280436df97e71c6ed7f
+0564508627a95e7ce5595f177bae9e810a
+05723a93433a8fc4904094903565498a32
+0518835ba52086a9a429875267762fb499
+0580073f8f048497bb7f099ab380ee6251
+05892986e17be1da7516787433810f7139
+059442fc7e903c7e0c36737d138632e87c
+055b59841b595f7fef9d4c800cb6997ffc
+053e9091384b9435739db879d362508325
+057921505fd575994dcf75b9948fc9943e
+05fc7cb66881f24f9d128053a6e57ca65b
+05831c782c127fcb777cf78cc4f981bf6b
+0573c7ed7d3476eb7e892d7d208824d979
+05aaa07fee63b1800768b8ff816cbd0781
+059ab62c75634fd78555a087215a59e884
+05d4769a48328f9841398e8d3e3f948f39
+0583f36353ea7d59a280e4535b85d964b0
+05ed82c476810cc37100826c477f06654b
+058b30e87f2777de7a7cdf2d85147f8ecf
+05984a0a7e406efe7f3d6c84f7cb8d83ee
+05519c257ba7aa821d5eab861663ae0d7f
+058bc9914392bf3c70b86b71cdb667d685
+0581ea5b5dde7a60ad86d7b2a07a31b796
+05047fc16d7e034a977d064d9df07e549f
+05d9857a26e1862b888116cc780f7f3c8e
+056dbc03813c720d8131737c1576d27b1a
+0559a4197ba455ec804f630a7d98487dfd
+056e3f71cb97bcd48b9eb22a7855a0df85
+052387b1a0772ab498358c9645c372c193
+057f099cb281f09db1ef7dac5c791c5aa7
+057ee77b2eed81348a087f6f3e7efb92bd
+05c78ceb7b3475ea7b8528208622772786
+059d53f38665b4087e446c81ff933ff97f
+0598b72f786450db879eaa841e545e7cec
+05d47495478acb6cbf6e3d6cc36e458d39
+057f149fae7e1254a687e25ea8268365ad
+05f083378d7dfe6f41007f92bb7c0b9cb2
+0575d3e679297b7b22e085792e1a7d338c
+0569b67bf9c0967f02c48f7f0c75c81382
+05ad5f8721aa5c7de1555d80139e4d0b7f
+05743a3e6e91c13c72b969cf8ab26579d6
+0586e4a85c8bdfac9d2a874e6789d3476a
+05077fbe6efd7c4b98f37d9db27e1454a1
+0523798adb841c762b8414ce76f281388e
+05be900781c88c80f38830ea7d78d61f80
+05a3577fe7a154810f9d4b7ff7456880fe
+054594c98cb76b8a2c9bb5852956a27ce0
+052785aa9c2c894b6cca76446a8ec672c4
+057f06664b80efb063168357a31885aa9f
+05197ed379ef80ca77f7808fc2037e6c44
+053874f07f76d185e88a2de07c227bd77a
+059f54f1814a65047bbc9380fb70c282fc
+0598b72f79b162de88a2ad1b795ca58316
+05d176984b3691436fc26d3c6e6a4572cb
+05f27c635483e7565bde7baba2d97db09c
+25f38092c6830690c17d01674780f6b664
+06ad5f81f0a9a184e49d4b2b86446e388b
+062488821fcf7682176d417ff9b566fb7f
+067ef29c5100806fbb0f8172c9e77e2e77
+06c091733c3075b86b277aad61177da7a8
+069ab30b80a75c17845ead782498478ad1
+061f872e75772c1a7e388e8414be6c077f
+06ec81565d0b7e63b50781436c82ee76ca
+066bbd75343a70c16dd08a674dde8454a4
+0668430283b162f47f5b58e27b5164da79
+06e97ecb8d7e22227c7531e9823c92f582
+06e3815b547ff0af9efd804b667f0b6fc2
+069b4b87d46bc08cc78f376c438c266249
+066c3f067f45967f06ab5c83eca5562083
+0680f4c88c86e5d288d87ee28474348215
+06d887539e7de3a8a67ef29b51fd819445
+06ae9f7721b7988bd1c3913b8f8a3396b7
+068fc8ef8493bd7fff634f7f0a5e58e77f
+067f0870bf108089397a1e2a7987d61d7b
+0675d3b56adf86a862157e565ef985b596
+065c591d8062b1792869b8338d3d6e6f3e
+063287167ec8747ff394bb007f6752f17e
+067cfc9a4807873f6f7a1333727b2177dd
+06913495ba2b789ab31e795b55800d9d53
+066255ee7fa1597a1d4e65d1766dbec870
+0628858721cb757cf06e420d7d6749fd7f
+060c7f64af037f6abb0b82c8907d1c8a31
+06923e3c8e2f73b769da87ad627de7aba6
+069bb07f095ba57b1961ac7c2599488ace
+061e8587292a861b7c358c7ff16b42fe81
+06831558647df89a4a0880924014853675
+06964aca73397393c58c2c99b179e053a4
+06b96c80fd60537f0fa8a3e37f64b2d87a
+06ea7d73cf84dadb877731197e723d0d7f
+067ee25ba3f086af9a7cfa466a7f083d6e
+06b599d47abe92c7758e3a6b42d48c6050
+063b91087f499bfd7fad627f13a257e07e
+067e0b8e391987882c88da237c73318014
+067cdd6051841aa25b087e9f4c80ffbb91
+069c5386dcb698318cc291713ecc88b968
+067434ef80bb6d007eb366f07fa7ab83ea
+06fd7f953d138135747a19d8892b89831d
+06d48a99b61f7c57a0ee82a0588304b699
+06a65a78195061d7774769ca733b758fbc
+06308a177f3c8e0e7d6b470180b06184f0
+06047d68b60a8470c1198076cf25852578
+0671cd94bcd78b519d7ae15d5b147db09c
+06ae5d83ea63ad21819c4c2b8cbb947038
+0679267cde8bccec82c16d7efbb768f87f
+060a7f63b080fdbd947f0e376f1c8379d5
+068e3f3d8cce8cb5667cdd6154137da9a4
+069db5f57fa5aae97a536127884b6b8cd0
+06de7fd785762c7fe638900e7d93bd057f
+06ea80a1577ff74c6781fa416f7f108f37
+069644348a8f3b4292d28ab66978ddab61
+0695ba017d529d0d805a59e6765365d777
+0683e9862f2388247e7534167f6e3bf784
+061c7aa2ab840fa0537ffdb9970b80c08f
+06b59ad2776ebf8dc98b3268468b299ab4
+0695c47ef76a47088056a383eb5a5b2086
+067c0c38711e8277d37924dc818ace137b
+067adbae63197b555cf580b19d7e01bb94
+06ad9dd97b9849732f933ec26fcd8e6b49
+06c9720e7dc06d02804f99f47d58a47d17
+2682fb6bc312838f3785dd2b78d379e684
+07406b831ecf8b800fdf807f03f4821986
+07c771a4a998b94c635c563e6f50603074
+070c7f17848000d977eb7e3f8ed6789ab6
+0760b18a2ebd937ce4ce8cf38479dd7e08
+07d97499b43c8da75a6d484f66ab5e913d
+071f7e02800b7d1a8200802b8beb7d703b
+075e569340ab9f77d29442881e35730d7e
+071083703785dc9ab3c774a7a5ba6bafa1
+078c33f3832178fa7e7ff5188380fbd87c
+07b96864ac53a3bf92b09c2e7868bd7fe1
+07fa7d87db87ed3a902488684b358e5aa6
+07bd92e1868a33f482de8183fc811081ea
+07378baa5f6a44b09ea95f6fbd62ab3175
+07ee8382e97d017b2786e96e3ddd7997b8
+079f533173426cdf8676cf7af11f7b7f0a
+0781d94997368ca95eb96961ae5f57c090
+077ddf7d04811183e582fb78281482c672
+07af5ebf91a153307469bd1f7fce8df585
+077f1391c726844b96368d5c57b96bb29b
+0777cb8111db867f04107b7d1a017c2787
+074698526458a0bc8e61adce8c9540851f
+077f03268783ec3d8e7a296548743aa6a7
+076cbd7ce131777ff58523fb7eed80ec7f
+07cb7259576949ae9dad606bbe63b0d387
+07137e17837e0087dc7f13389286dabb69
+079f5277d06abd861c3475800b832280fb
+07dc7948968cc85aa16b45ae9f6155bf92
+07de857f04f28185e980fe2787e87fc876
+076057bc94afa1cf89466b7de172c9f184
+071283c57426824a988dc8a3aab86cafa0
+073276800f247d81f90f7d7f1802802889
+07ba6bb19d6054426d52602f769545207e
+0700802781ee7f8dcb89db6646cc74a95b
+07bd96de843476f4827bdf7dffee80ea7e
+078ecda2a897bd63b1a95fbd9650613376
+078010781684ffdb787b15723826869ab7
+075360d18d92452079ca90f18079dc7f01
+0786dab9698ccb5d5369429f50529fbd93
+0778dc04810f7f7d1680fcd97981ee3890
+076055bd93a453307a486be1843573800e
+0781eccb75de7eb96ac8745d5548959f51
+0775ce127d2379ff7f127fec7e018085d8
+076d434f63529fbc945eadcc8c446b2279
+07fe7c7c2581eaca727a23499977356355
+07436c7de0c98d7eef267980fe801580ec
+07358b55a3bd6b9f4eaa636dbd5fac74cb
+07127f82ee007f7a2483ea743ada7b6844
+07555fcf8e466ce0828c32f180267cfc83
+07df7cbb6a328ca1ab44955462a0b16abe
+07e083fe80ed817b107efe7b281480ca72
+079da9be94a0553474456f821f3a738011
+071082c97187dd97b8338bae5d6b4764b3
+0774c5f2817bdc0181ed80eb7f7ffd7925
+0793bcb09f539b436c525e75ceb8938421
+077efc88dd1483c975de7894bdcb75a3af
+074469862474c8f18479da03808011eb7a
+07338ea3ab439253659fb06ebaae9f77cf
+07e9807c127fffdb791081388d25824695
+075dabcb8e6bba832272ca7fef88240082
+07258696bbcb7455a16d43a1509eaf4269
+07db887e0282127f17fd81268981f2cb75
+07509fbe96ada374cf4769de856fcb127d
+07f27f7237228244957531ac5e6b455261
+27c78c7eed277d8102ed8081e7fa80dc7b
+4000000000000000000003000300000001
+3000000000000000000000000000000008
+3000000000000000000000000000000013
+00afa0338eac60e17cb86c7f0e8ecdf980
+00137d9a4a7bdc5da939744e9a456bbc6f
+00ce73077f83dc197f7e122d78fc843c72
+004c6991c3a557772d539de27e6e420b82
+007ff83f6f157e4d65872aa3593373b868
+003d9483f9318d0d7fe17d197ced7f79d4
+003b70b668b69991c5a8a38ad6b4637f19
+007f098d318005903ee482b3a0d48aa5a8
+004e981788c27203828cd1f48084e0e386
+00d58860543e6eba6850658ec5a5a67a27
+007f1c841ef87f31727bf6bd911b7aada0
+0055a778289bb81481c472007cd47a7cef
+008822aa9e2d7751a16ec4694566b1c972
+0075297ff2e97d7bd905808c31f282b992
+009a4dc87655a286d8684881ed703981ff
+00800bbb972179aba133759bad9144bd69
+00368f83fe23858417ec7f872a82fd8e33
+006cbe6d4361ac773057a1e27c6d46ef7e
+00018075c8ef80b69887265fa974cb9fad
+0044947f0f34897ffd2685177a83ee8428
+0037719bb2954391c1525d87d09ead1f86
+007f137ad77fff903c7ee9b4998623a7a5
+00ad6283e494bef47f34897ff986da8518
+00d787a4a470c6b3696bbb6f3e60ab752d
+00e47a7de4ee7f2e747efe3a6e83154f65
+0061aa78309baf1b8270417e0c762f820c
+00e88366b58a2a58a3c490684e67b33d8e
+00cf7af5807819841d088176ce810870bf
+009d47398e58a58bdab0657d1890c282fa
+00f1806cba7ee160aed38c579f943a6b49
+003a8f7f047a2a107f7a1be08780f4ce88
+0071bfb96ca04d72335ba52585694bee7e
+0080fb8d34800e6fbb7cdf9f543179a1a9
+0098b281eb74367f032986117e1a83257a
+008a32a0b070bb95bc61b3703555a37922
+00eb7a78d77f023571f381b792dd89a257
+0055a07b20459a85f0cb75047d27877cea
+00872260aa75cf529f6cbd429354608bcb
+00d87a197e82ec852780fe3672137c4d6a
+0054618ad156a1df796f3e0d8035907ff9
+008214b79c8624a2598e349cb497498dbf
+0035887df885db7bebef7d852d810570c5
+0069b44092aca1742b51a1e47c40900a80
+007cfc91418215b19e7bd7a9a78c3997b2
+004192098178327ef41f86841f7f1177d4
+003a7398b7964a8dc55959792b4f9b80e8
+000c8432788108426f1a7fb29b76d2a95d
+00b36786e6c46dfa7fd4747ef4e47c227b
+008b2fa3aa3e6f4c969a48c87259a37628
+007d1c217c7f08cc887ff5436e1e7b545e
+00a6abdb77b66615848ec97c012b89ef80
+00851ea052317560548f3f459660b1378e
+0025877fece97ddf8705828d33820cbf95
+004e66ca769facdd7c694a7f14713a007f
+00f381486f217e5a60327454a0bc964595
+008ecdfe817a267fea84ea25787b01c98f
+006ebf40955eaece786056dc784694f47d
+0081fe8e3bed84b899257ba356cd8e4f9b
+004294f47fcb747bf788de81167f137ad9
+00367366496ab66d40ad9d2e8754a02086
+007c102e747f0071c1127ab9972779a558
+00509c17836e4283f47434087f7a227ae6
+0087275c598f3b9ab468b990c3545dd578
+207e207de90d84cf887c00923d7ae89c4d
+01a4a586239eae387695b6c291c27068b4
+0186317e0bc68d7efd476a0e7f62b48619
+01038292c47df73589e68386dcdc85e77e
+017335516027865ca685e4b062f17d96bb
+01585e7be1ad5b74cfb56b72cb92bd466d
+0179d4f17f73ca7f06436c087f984f8418
+0185f9c06e027fca72117e7a281e7d84e3
+01cb734e6a7631a7a07b1eaa6085ebb869
+01ac9ee283a4a877db634f307195bb9342
+01267a7e1688320780c190057f486a7eee
+017f0a45957e02c5727ef42f8a79e4df7b
+01733d68b5772f535c78225c5984e6a0b0
+01b09c86145ca5297b61528e3268478e3f
+01de85e77ad588f67f3c71017f496c800b
+01118046967f046f3c7ff9308aed8286dc
+014196466b368e9e53d778a656de7ead64
+019c4b7fec595f207a559fd28bb76472c5
+017ee21f83852d80f1366f7f043f6df886
+01ec7c694c80fa3e93fb80c9747beed577
+014892c095c5734d692e88565d23856156
+014568ef80ad9e7ee4a2a876d84f9dcb8c
+017ce786dd79dd15842f757e083a71fc81
+0183e5b16984f0bf680081c970840b298a
+0198bac2906f3d4868763060ad298a5ba9
+0195447ff550658517575b8727615478cf
+01831687dd74dfe57d2c7584f18d397f00
+01df7a5f4e80ef654a7f0594c483077239
+01b3663872bd6ebf9535905165d97aaba0
+0171bf85079c49107fa156872256a7d28c
+01127e772c1b7c2085d98883ec347282fa
+0182de5c5482e768497f06be6f820190c7
+01624e8d336d459240723db49dd079545e
+013a71027fb999ed825fb21d7c595bd888
+01820b3289831777217bdd17863178f87f
+0185d8a2a7e57e529c7e0d6d457f04c471
+0153a12f7697bac2914190944d7732afa0
+0176ca7e0197450b7c9c4e7de9a79edc87
+01087f338cef827a261f7e84e52f7b7f0d
+01782ea15987e2604e1483b868fa7fc26e
+01ae5d78d699b3ca8dbc6e6bbb89c94e67
+018c3607823f6ff9819b4c7fefada1e086
+017dff33907ff0298de6841e84d58b1681
+013389546487dfa6a81782b6647e0dba6b
+015b5a87299caf74cc4695416cc674b59d
+0179cff97d3c707ffeba950d7eaf9e841c
+010280c670077f308b841486dddd877e15
+017538526123895aa980e8539cf07e4896
+015baa8a21a2add087b76b70c66e3f9749
+01862b81f4387503819345820faf9c7fe8
+01fa7dbf6efb817434f0822b851f777a1b
+018ec44f66d37aa4a57b21ac5c18829bb9
+01a45878e15b562c764a9d387544956cba
+01d88680edcd8ff97d3e6f7ff94b69137b
+017f0992bc8301ca70810fd3781c7d85e2
+01713c67b72f89aba07b25a85ce87c684d
+01ae9b7de65a5b75d7a1accd9098b7923d
+01217982e7862f7e0b70c17ffd466a0e7f
+0181ef99ba7e023b907af6cf77e884da7b
+0191c0446c7733a14f2989a4a61b856352
+014c6688169f561f7c6358d38c694cc690
+01e283e97b8a2cf07fcc8e87fd71bc0a7c
+011181499c7f086f3e087b8eca81112a87
+014398416f8cc7b49b8ad1a89e7e21aa60
+219946ee825260e48558a48a2c4e9a8d37
+0282ebe87b7f0a80f380fd7c05fb838003
+02cf78328cd7752b8982e0dd771b827f1e
+02664b99b4be6b95b83e926d3f358c398f
+02a0529e5059a7535a58a0589eae6152a0
+02387471cc933f9040954497444c67b49b
+0277e57be7842484237ad98b2975cdcf8a
+027f0103827ffcfe80f5807df78216ee81
+027b21dd7a7e1718837d1180ed7f097d09
+02c26fc07170368ecc288b328dd679d774
+02a85d57a59baeae629ab5654e95c04394
+0246676abc506368b3a05352605ba8a7a5
+0279d12b788d3276cd8e3b73c870bd406c
+027feff280851a177a1d7c7ae78726227c
+0282f0f07df87f0481fe83fd7d81067ffc
+0288d42e8c2987dc7783e1e3787f181b86
+0248986a4e6e406a446f3a6f3fcc737439
+02aba061ada6a65aa661525f576453509b
+023e6f3c6f9443bf954b6695494f644f65
+02851e7ee12a7a27768b2d2b74c98e77cc
+02840480fe830982097fec7df1e7818615
+027b1a86e41584eb7a7f0e80f483fa7f07
+02368e7238c874c9772b8a88d12585d978
+02a0aca2ab664ab6624796b86a91c0703c
+024b6749649d544f63a7585361a2a859a3
+02307776d073c877c9c2903b75446d9546
+02eb81f0827fe5801b87227ce1da88d588
+0282f70e8082f90781fb82ff807ff37df3
+02792a86d3de7e86dde578781c82ed7e13
+02b86a96bb3e90408f8ec87238cd78cd73
+02a45aa5a25d5760589daf64519cb89ab3
+02933e406d6ab96dbdb59b66b35ea95061
+027be0e18776d6d88b30708930c98e71ca
+027dfcfc80f380097e7eeded81801fe581
+0288e67b1df47f138480f982f581ff7e04
+027537cb7032892a8a86dad9767c1e7d25
+024c9c645096b9b566429695bcc26ec370
+0265b54e659e54525d585da7a0a2ab5f58
+02cd8e8b388e3cc39191416ebf9a49ba96
+028419e781811fe682db87de848b2bd48b
+027d087f0e810282fe0a7dfa808114f481
+02da787a267a1f7f1f1585e87b1180f07f
+026d403f913d8e92c58acc3686d27a308b
+0258a55da8aa5ea0ab9eb44f9e6c424797
+02406dc1944b656bb89e4fb39ea357aa9e
+022c7b2379d588d68674c98b30c4913b6d
+028108fb808414f0817fe682188521e584
+021382e97d7b0bf07f088080fbff808000
+02ce75753189d886d987de78227f1b7d1f
+02b36599b14997b96d4191bd7239906f3c
+0263b464b0a656a256a85e5d58ad62509f
+0273c7386f71be903bbd956abeb59d4968
+02e881177c7bdb79ded78a277b2f7579d1
+0280fa80fefd80017f0e7b800b81107fec
+0288e377237e187e1c7f15eb7f0b880982
+024191c06f8ecc8cc78ccf8ed1298588d7
+025ba059a49fac509e674a654cbd6eb86a
+02b997456b4d67b39960b25061585ea45a
+022c762a798d35d2883a72c78e93433f70
+020e7b097e127e7dee841f7de5dc867ae0
+0282efee7c0981098081fe82fc7ffb047b
+02d079d3777928772b86dedd7ae77f81e7
+02674964496c416a44713b8ec2358e3b8c
+029d52a052a9575aa753a45c5a4f9d4fa0
+2270c43874426cc18f68b86dbc66b367b4
+03aa56388ea5a67237a3a57433ad5fcf78
+039b5493beae9d3e92a7a08ec45ca93a8f
+03974bb5689a4c47969f496c439a504694
+039545ac5f6abc634d68b8654a9348b565
+036fc85aa4c590569f72c3ad62426f53a1
+032e775164c88e5eaa347358a78e34585d
+0329799d4c86299c4bd3895fac892d61ad
+03851d44697ddf4567852099477add496a
+037fe98d3b167bbf91e4863e708018bb94
+03820873ce0c7c8f34810d8f3a8112903b
+037f02d884fd80892f057d76d5fa808830
+037d0c217b7f06de84fd7d822500808828
+03eb7f87157c0ee58282f2851c7f0c207d
+031f86f380e57ef0827d19ed8316877de6
+03d97b057c23858206df7a0a7d86e2810a
+03cd7407808cd6fe7d298b80fc792a7a03
+0373367e10ca75f47f783484f487cd0780
+03c16e1781713d1783c2727a178ec30e84
+034d9a2686ba69218793b91e8742971b81
+034da08bd24d9a2a89a0b7792a664d2587
+03aa57cb7356a3c8749fadd0775f552e8b
+03565e3d8fa258c2725ea66f3b5aa3ca74
+03994ebf6a64af68455463449163af4294
+0392464f9eba964c9b94484a99984db969
+03c48d569fc191a0ab9141ac5eba93624f
+0377cc5ba874cb585a387157a671c558a5
+0378d465b0d28954668a2b555d8d335860
+038521b893db886bb47ad968b579d867b2
+03187e416de28341691c7d6bbc851bbb95
+037ff278cb83133970ee836fc4eb8470c3
+03fc80d384047fd08c077f3476f88476cd
+03038024790481d687fd7bd587fa802a78
+037f101a7d7f0b77e3f47ee086078279e0
+037e17ee83ec7f137eea7f7ce87d158319
+03dd79f882e07df480df7cf48281e50f7d
+03742ffc7fd7767f037b2881027b23fa81
+03cb757f0fce767f0a74327b07d07884fa
+03c1721480c36f7f0fc9717f113b8f0d81
+03bc691e866a441b874394158593c37816
+03664c7928b6677829664879234a957a23
+0356a6d176a1abce77b164772eb064782a
+03aaa3c46e5d5a8fc7ab5a8bc856a1cc76
+0361b192bb5fad6f44a1506c42a157c46c
+0367b8b66467b64c9768b248999b4d4697
+033e6e9eae4370645169bd4f9f476ab366
+033670a7a174c4a1a83a7156a670c46057
+03892d556277cf535d3172565c3575a9a2
+037adc9a4b78d84c66d68960afd08d9d51
+037ee36bbd1c7b426cde826bba871f4767
+0381128c3b137e3a6bea803f6fe684406f
+03087f2e740b79ca8d7df433747ff28e37
+03007e79da80032878840678d57cfb882c
+0380f41f7d07807ae07e051f7c84fd7ad7
+03ea7d82137f147de884ee821a84f07de4
+031f85f3821d86800c1983f1837e16f183
+03782a027ddb7a00811f8383097a210b7f
+03ca740a84d37481fc8ad10281dc7980fe
+033e8f7f13c57381f170327f0f308e7b0d
+0342987e1b6e447e1993c07e143d8ee97d
+034b9927836a4c7c2597bce27d6c477b1b
+03ac5fd0799fb02c88644ed7794b9a7b27
+03595d398da75b7138a75c8bcc52a3d075
+039f54bf6c60a73b92a8a23b90a35bc66d
+239749674a64b393b963b36d464d654294
+047a1e99b52180654a24859bb2db7da0b0
+0481ecbc6b128491be18816b4582e697b6
+040681723780f4398c0e82c57283f0c46e
+04037fd778ff80753280fecd7903807336
+040c7f7b230f7e7727057cd977057f89d5
+041a7ee97b82167f1b157e2086ed837e21
+04237e83f27cdf12807ae112801c7c1684
+042f75fe7d882c058579d7f97b2478f67f
+048e387ef53472810778cc7fffd08d7f00
+046fc07bed923c0e7f903c7ef5c7907ef3
+04b8987de2ba977be367bc7de794451b7e
+04546178db4f61dc84b29c8922b49b2376
+045b5835725da78832a356d08960ae882d
+049dad3a73a2abc791a95fca88a5a7ce90
+046b49b895b465b995644b6fc14f9a3d6b
+04c16d66afc06c4b6896bd9b4d99b89645
+047233555f703ba3566f38a9a0c172aea0
+04762b51a3782e5c5788cc595bca79a5a4
+04dd7bb26586d99fb17b24a0ab8ad76053
+04ea7bbd6be47c6746e27c6a4a7b2098b6
+04f67e90c7f67e704081f041931482be6e
+040280cd710382338af77dca767f08378e
+040a7f87daf982d876057d7b2a7ffd3089
+048017e47e7ef0e178f4867b21f3817c26
+041f7a1081e6817f157de8e97ce880e57b
+0479d983fb8826f57fde86f57f7be080f1
+043273067fd087ff80cf8780fe8c2a82fd
+048e3d7af23872f580c68c830a8d368002
+0447687fe6456f7fedc09081123f6f8512
+0465b0db8365b4de89b899861c69b51a7f
+04535c78d35dad2d78ada1d9884f617cda
+0455a18f3aa3a874c9a5a8357459a88a2f
+044d9cc192664e416faf638e3ea0af71c5
+04ba6d67b644979b4b4995bc94b7676eba
+04c97062ae92c3ae9d6d3f61b56f4266b2
+047631a85dcb735b58328e565e72395fab
+04db799cad89d7a5ad792caa5d78286358
+04e47a9bb97f1c68492584664a87ddb462
+047c0fbf74158392bc85e96b4284e2ba6a
+040684cb720480338df47f91c684f4713e
+04057fd57afd822d8b80fe308d7f0489cb
+047eee86dc0f7f89dd097fdb787ef6d67a
+04e585e97f7fea88e8e885791d157f84e0
+0486260b84237983f2217e7f14e482eb7d
+04d38880fd77cffe7d882a0682d88880fa
+046fc7f684367381063475fa8275d280ff
+04944582166dc07cf08d430c7fc190800c
+04b598851c4869821c944b197f92458415
+04555d8528546378ddaf9d7adf4e66871f
+04a75c78cda95a3476a4588b2e545f8e2a
+046052c29055a03a716059c890a8613176
+046a4b456b664c95424c9b8e41b4656ec0
+046c3fac99419265b24190b39a94b94769
+048eca555a7439515f8fc55eae713f9f52
+0486d69faf8cd2a7a73388a45cca755958
+047b1fb46278236451da7a63507a286050
+041783bb6a7b1ab96a79196c457b1c4996
+047c0d8fc77f0dc56c1280713d84ee418f
+04ff83cf7081fa7631fa7f72337f0bc871
+04820b7b237ff6db790284792d007f2e88
+04ea831f83137be27b7eef83e0f6807b25
+047ae1f27d1d7d1384861ceb7ee68581e6
+042979058075d97f04882c7d0c85237f0a
+243573007f77ccfe80cf8aff7e77d1fe80
+0576d97f1bd684dd7be28389d5e985cd76
+054b69fc80bd94f97e8e3a80f673cd7d18
+05a1b086215aa8177a5ea8167e9d4df683
+058fc3bf8f40933775b86b74ccaf6779d4
+051f83a8a57a234f5d782d64b332889448
+0582046d4280f9b668f47e6250eb7cae5e
+058524792b7be6d371137c8aca7df68ec1
+05446f7c088f38108088307f188c2bdd79
+05a45ae88061af800e66b8f7816bb98302
+05bb6973cb684dd6894f9b277aaa5fe485
+057a27a24f792d98498dc8be926e3c8f39
+0580f64f9b1180605382e9a75c1b86a357
+05ea84ce75f083ca717ff6c06d7ffdba6b
+05ce8b7f122e78e57c8529db7a831f2b89
+0566b2f58448678004486a81fcc5957f0b
+054c9bd6885e50dc84a5aae6835bac107f
+058dd0b89573378f40743ec48f42928c30
+05f07f605684e75a5a84dca3532a87b09e
+05850d723c7ff894bd7c026649f4799bb1
+05d6877b1c8425d97a1d7ed576157f7634
+0598478302943f80f83b7181f4cd8feb7f
+05a2ac7fde5ca6167b5460107f4d618309
+0590bfc39292bfc78d9ab8d18a4f9b78d8
+051d84a356258861ab8ad24b678cce9647
+05037f469a83f96a490d82b26482ec5c54
+05861f89d67fe973307ff0723a7ff492c3
+056cc4f97e71cb82ef75d4e67986292282
+05a25683189d520e7fb59b8108bd94fe7e
+056c43cd8d4b98d188ae617ade5a531e7d
+057927b19dd077b7958dc6c09490c53c71
+057f0c519bee7dab63e97d595bde7e5daa
+05137d74357ef08cc88006714081fd98b9
+05d08b81eb2d7882df7adddb7c821b772c
+054e63800b98487dfdbe93fe7f3a71f37d
+05664f79d754a1db86a7a7801858598217
+053488b9988fc8903fc26dc68c97b93078
+05ea7d55a57f1ba7547723a35389d564b3
+057ff4ca727ffc4493fc7f99b70b809cb4
+05d68985e3dc8323837ee62e89ec817036
+0569b7ff7f70c07f068f3c80ef2f7383e4
+05aa5ee487a6a6197d62af107f9a4c067f
+053b91944094bd74ca674b2e794f9d7ad8
+057c1f9d54dc7965ad86d04b6887ca9741
+05017f6b4881fa674df07bae641880a6aa
+051f7dd47be684cf72800f378ef68091be
+0540710c818c347f13883085e72a7985dd
+05aea18311ad9c0f7f9b497ffa6abd7f04
+056b448c30634977d59eae862456a5e285
+0585d19b4b8ccf4b698cc76bc091bf3870
+0582f4ae64ee7fa0ac1c81a359dd7faca1
+057ceaca75f581c67082044593fc7e4797
+053373ec7b297a1d878425db7ce4882b87
+059c4bf8819c4900826bbffc7e3a730a80
+059fb479daa4ab247a5a5b167bb39f107e
+053189456c3a8e70c594beca8b4a968a30
+0583ea539f7c1d565c85d664b1d4779648
+05f8806e3f7ffe97be7f04664ef3789dad
+058b292082832184d980188bcef0828ec8
+059443ff7dc18f83fbcb8ff17f78cfe97c
+0557a1861e555e147e9c517fefb5977ffb
+0593c48e3d94bd337697b38b2d9caf79da
+0583e1a153d97d4e65328a974c8cca6ebf
+057e0198bb7f0b9db0ec7e529e1a84a7ab
+251d7d2b85177e7535f4808fc682044193
+8000000000000000000000000000000202
+3000000000000000000000000000000000
+8000000000000000000000001400000004
+c000000000000000000000000000ff0501

@@ -1,0 +1,2 @@
+1
+0000033500000175

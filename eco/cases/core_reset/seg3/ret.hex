@@ -1,0 +1,4 @@
+3
+01020304
+00000000
+ffff4447

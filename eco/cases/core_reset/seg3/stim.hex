@@ -1,0 +1,782 @@
+30d
+2800000000000000000102030400000002
+8000000000000000000000000000000002
+3000000000000000000000000000000002
+2800000000000000000000000100000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa4bb800000006
+2800000000000000000001a57f00000007
+00bb97436f61adb19d5a5357a1b66b95ba
+00850280fe7deb117e841f832231708a35
+00bc6d4695368dca73228686dd7f10ed7e
+0071ca8a3567bb466753605fad509fad5f
+0080f582f0820182087fec147c2a7a7ad9
+00654e98b06f42be6f8ccfcf76e07a86df
+0075d579d873c4903d66b1b59aa25a595c
+0019851d85f97b0b807ff9f7827de77ee5
+00a4a9a459664d4b987140c46ed5772d8a
+00871f831dd3877ad23b6ec1934d689652
+00d87bd778e87ce97a7f057e067ff27ef6
+00b19f9c5156a155a06a4947977237c673
+007ef1f183227adf838a378934436a9647
+00358ec97725867c25ed7f1483ff7f7f01
+00994596449f539f544f9d9fad93be98bb
+00fb818000167e83132579de8538713873
+0092bf72448cd1328b7e22208781f30f81
+003b71c68eb5964d66555c57599cb24e9b
+0082f70a80067f8404831c7ee92c7c2a7a
+006c4a674b703fc47288d32e8b84e71d82
+00872f8e306dbe6fc265b6b29ea4aaa6a7
+0085e8e77cfc7ffc7f0c7f7ef9e483861e
+00ab5e58a597b6684b398f3b8edc76d777
+007fdc1e7c75cc3275446dbd9566b361af
+0085df23841181e97dff810180f1817ff2
+00545f9d52ab61ab6044966b45ca733090
+00ec81ee82832685258b388c38446f416a
+00762c732f79238bdd80f2f07f007dfb80
+00964b9546ada3a8a3654e4ca040914395
+008006087f147a83192a782a79c58d3874
+0093c390c4752d87d487e31a837e0b81f4
+00bc936fc8b39b9b4ba75b5ba4499ab464
+007f080680820ef4847ce07be58c2ad28a
+00b7679ab9c672c372792cd6777b1787e5
+00ca8bcd886dbc6dc15463b09da2a9a95c
+00f17e81ee7c037ffd0f7df183de82df86
+006051a3af97bcbb6acc74733422887623
+00882723768f38c98c4b676bb960aeae9f
+00e17b218283f21582800483ff86167fed
+00aba3595eaf634f9d6d4045947831328a
+007de7e881297979da8b3b75c96ab59b46
+0088d5d27580e583e07c09f37b0c7ff980
+004c664b65a5a7a6a9664eb7656f3d94c1
+00f7807ef5e2831e792c77d38ac08fc290
+006c383b8e2786792ae27f791908810680
+00416d6cc0afa2506554a2a75d4699664d
+0002817f06ec850f7e86227de2cb8a3073
+0097bc94b97537733785da87d97f15ed7d
+0073cb8e3268bc476aaea39f5257a15f51
+0011801284047e80017df1117dda888521
+00af614fa1be6c6e423488ce74de7b2385
+002d7778d56ec78f38476868bd5fa85dac
+007a1b7a1bf57f80f5077d017f8119e780
+005a5a57574d9c9cb43a94c2702f882b8b
+007ee7851ed38976d1bf96c393b59bb79a
+002c8ad27880e87d1c098081f67ff57ff7
+009d4fb29b56a4a4a565459ab48cc4733d
+00ee807ef27be0207d8a31d4846dbd6dc4
+008fca39907c2488dbec7de87dff820481
+00446d9246525e5562ad5e549f69466a45
+007fff027eef80ec80d983da88cb8c8a34
+00c27093ba85ccca7585de78220d81ef7f
+00c88d8f3549669645aaa3a057a3afb164
+207f0d0f80800580027fe87fe776d32979
+0168b5ae62a053b36560594192b065348b
+011d7c76c7d58bc090ca8db69b456da359
+0186eb81087f067fedff8021797ff0872d
+0144952a85358e87e3752bee7f86e0fa7f
+0168b55b585fac4b9d5a53be6ab3668dc7
+01df8473cb25794270c989b6956fc0ada0
+017d13810609818312047e7ee1f282882b
+0193bb742c8dc6de7d75317d1586ddfd7e
+01b89a5b575fac9ab45c5b6a444f9bc871
+011a7d8b3425756dc4cd879a4f4072a156
+0185e5017ef17d7feffe81811af5812779
+01b96d7434c56fdd7a2f897b14dc7b82f8
+014766a8a752619daea6a297c0ae5f368d
+01831a3275de88c4902f764766903a5463
+0184e8ff807f0f107d02807ce4800b75dc
+0193b6cf7492c4db798dcd7d17db7b80f7
+01ba94555a4a62559b5ba995be529f3d8d
+01eb83ce8ce18673c2d288944474c966b3
+011d85840182f07ff2ff7f137ffa852479
+01499cce71408f84d630887a1a7828f17c
+01bc95a558b4a14fa35facbb66ae63c171
+01147ad18dde883a722a76bc978e364d61
+011b85007f7d1381077c047deb800b7ddd
+014c9a8aca70432989c870e07bd679ef7c
+013f6ba0564a666054aaa1654ca1ab6d3e
+01147b79d079e33a6f8928436974ccaf9b
+0187de7d0582e7067d7e07821582028220
+014c99348e92beda7bc86f7d23d175ed7c
+01943f535c69b9615662aa99b35d55bf6c
+01ee84852b851832728a29bf923974964a
+0184df85f71683fc8480f60f7f067f7de3
+019db03a8e93bed5768fc987dfd2741582
+01c290afa1b898a2aa4f609cb25b5a6f42
+01f183d6887fe674ca8c283f708a31964b
+0186dc7d097f1f7ffb81f77ef10281851b
+01b1666f3bbe6b89d23b8f21848bd2e87b
+018e3c54639749a7a866ad674f56a74595
+01f5828926ea8171ce7adb6dc53076984b
+0187dd0980e67e81030e82f5820084861b
+01a3af3a8d6a4a2e89c26f228372347f18
+01913961b0456ea3a59d509eaf5a576c45
+01810b8527197d8b3582206ec68a2e456b
+0127860b807e1a82fd80f07ff704821a7e
+01ac603d916848348d42907a25cd74e87b
+0172c5b09f9242a65b4c646152585b98b5
+01077f237d82163076842339702f77446a
+017629ef7d7e1c7f077d10f4857f028417
+01a0a93e924a998bcc6d427d2b75367c1a
+01c88db09a416aa4574f6452a0a158694e
+01f880207c7eeed687e28676c6d4866abe
+01792c7e14e07b03801580087f80faea85
+01ac604192654b388e419289d7713987e2
+0172ca4e669340aaa168b7a95d5462644f
+0181027de3107f872ce6838d3878db6cbf
+01762a12807d217f077e15820bf87f7ff0
+015e576d436450388fbc6e3086c874df7c
+0177d14b688e40a05348686054aca2b165
+017f01e6830e7f852b7be634747bd93f6e
+012e877d157b25fa7f82e8017e7c0a800d
+01a5a6bb6ab265388e46942c897236df7c
+01d1874765c39162ab45695a5751614c9e
+01027e187cf283267a7ce63a75287c3f6e
+01d37614807a27f37d1a85037f0e80f083
+21a6a76a479db1713db86acf75c66f7b24
+027cea81f1e484fe7ede847ffe77d47cf7
+02f87e2889ff7fde7df9801d827cf17c15
+0225846c45de7cbe6f1480c7747f138ecd
+024293a6a13a8fa95a88cd6154d3754e96
+0257a4406da0ad4669b1674b6694b9ae9c
+0269bb7adb66b5892a61ad8d32a554c98c
+022b7a7ffc357782108f37137e6fc3e684
+020c7f84e68416ee7de48680f622760380
+020e83358d0982d17b85fd26857ffc1e85
+02722d50992586b6697b1c91c27d19c572
+02b667ad9f4193a0573c915b59338aa1a8
+02a055ca8d595b71c3539d436db26464b6
+023a6f1b7f6abf8624b597852ab39b76d1
+0224787e03d989027f78d47ef276c8ed85
+02800684e3f6807e18e98085f0e5880780
+027b1a753a7c10378ef77ed0777f00d979
+02318951a28ad4a1b5d975b46722844394
+02654e48676a4862b06d46575f6e3ca95a
+0263b4307960ab8d35a6a8903ba1ad436d
+0273cd157e9137e78392441f7c9d472778
+02801510807ae181fe2577067f30750c7f
+02fc7d7c27007e87dbf18084e47aeaec7f
+027a20be6e1a84c46e790f36897e0884cf
+02c26fa4597536aa5ed076b2602a88499a
+02a4a9436d6451476d9ab4ae9a6e4262aa
+02b89725779b4f2e76ad9e8e32a557913d
+0276cd840872cb7eecc392811b416ddf83
+02127d80eb167b09847bdf83fbda878203
+020d8276307f057d297b007f247ff8e479
+02762e6a4a7c2741981a853d93ec7dc775
+0296b862ac4392595e8ac456a48dd06551
+0258598c3b5f569043604c4a684b99ae9c
+02416e1f79944784249c4c8829af9ccb8e
+02dc8480ff8a2df88274cd7ff43772831b
+02f9801a88800f80e9197c80f37de37f05
+0284e88cc50f83733480fa7a2b7f062687
+02c97263512a86b2622584bd6de17fc16d
+026a4b66af479661af92c5a1578ec5a1a7
+0264b03172555f73c8a2ae94405e4e9547
+02ca8eeb826cc220784969862368bb79d4
+027de80880d986007f2979820976cf820e
+027f0484db7ff8e07c7ff21786ea81ed7f
+02228894bf82eb713b82f3338981f988d1
+023e8dab5d368a50a02988634e25834994
+026153446e9db29a4cba69b29f93c0ada8
+029c4c8929b19c31765eaac98ca2a5913b
+022e747ef472c9ec836ec71c7d44698724
+0283100f811d7f7f08de837e01267afd80
+027c0b86ce7f032388830ae17c7bf386e8
+0287d89bb7208695bc7e196e3d1482c974
+026d4161a991c55a598ec9af627731644e
+02a7a78f3d53a2bc8db066984d6a4cae9c
+0269bf247c964a2a79b39d8c31a1548c33
+0228798003ce8a7ef69134ed843e70e785
+027ff882e7ec81ef7d7de5f77e841e7e04
+0282eb8cc680f6d075fe7fd978fe8084e1
+0289d3614f26864a977a2293bee67a3b94
+02b66765b147925460c46fa8a7368e5b56
+025fa98b35a7a2913b5d563f68b2666ab6
+023b6f80184368e185466b28799e4b2b76
+02227b7f0374de8001317a800e73c87fee
+0284007c20f7821987800f7f147febf37f
+0286e571417a128bcc7d0f8ed07f082b89
+228cc85a5777315e52762b4c9784ddbc6c
+03af9d7534ad9d7434525cd177ac9fcf78
+039a498fc04a68c971b69890c69751c674
+0394404595914244936ebdbe6d6cb892c1
+0337744e9772ca6a508e3d96b6933fb968
+03cd8aa2ab70ce6553cc8c9cafca8db266
+037bdc595a2c76a5a98a2ba658d48856a3
+037ae39e532178aaa18624565cdc875a5d
+03147fb69a7be84c66821b64b0e38362ad
+037ff49545f281456b7eec9b48ef8268b5
+03fb813a7083023d70f782be90f884446d
+037d06ce8a008276cc007d93377ffe8d3d
+030f80872d7f0c77d180f776d47f0ad08a
+0383e8237a83e7db887e158523ee7fda87
+03df7d197e2387e682e67c7fe27f1e1f7b
+03d37bed802888117fd97b811686dc7eea
+03cd737ffbd2777ff4d075830b2a890f7d
+033c90ff7e8bca007f37917ffc76338204
+0394bb87f741910785409080fd6f3e7c01
+03b46aea7f6a4a7f11bb690b806a477f0f
+036355e47e509f1983b1647b18634c7e1d
+03a8a6d97858a3238b579d258562561d84
+0357612e8a5aab2c85a3568ad2a3a5da79
+039a4d90cb65b08ec9525e7737af9ccc73
+03486993bc9747723e4a6a38914f65733b
+03c294b96a6bbd46946fbf92ba92434190
+0372cc4c9fc68d99b48d38b661913b4e9a
+03d288af5e8d2dab5c77cdaa5f8b346352
+03d885555b7bd9a65b78da5b5ad8885f54
+031a7fb29ee38352637cdfa252dd87aca3
+03ee849a497fecb4997fe7b3981b7ba152
+037df441707cf5bc950f7f466885129a47
+038000943bfd8271c6f9826bc3f6828e41
+0382facc8d83fd3574800072cc7f02c889
+037b1829790d82892d7f0dd18a7f0d8b2f
+03e579dc83e77a79db7e1377e080eed98a
+03de7d821a86de861885df1c7a82e27de3
+03d37b7fef7929147d278a80107a267de9
+038acc7efb7432f982d17584082e8cf482
+0390c6fd7e8cc5017d8ec780ff348d7ffc
+0396b90c824294f77f6f40098070400782
+039bb4ec7fb467ee7dba67ed7f67471283
+036350228752a47b1d4ea0e07cb0687f1b
+03a355db7a5f59d976a95fdd7ca2a87c23
+03afa1ce75546288d7a05588d4a2592a8a
+03964bc2729d4f733663b2c57467b07432
+0391464194bb9891c148676a3eb598c670
+03c395b6673e6e4597c1946b42bf92be6d
+038a324da071cb664f8d399bb13b719bb5
+03d0885c5ad48d589e2d76615432765f53
+0321765eaadc885ca8d58758a52a7aa75a
+037be69c537ce4af9d841f5eb0822262ab
+03ee806cb91279984c80164a651c7f65b3
+0383079042f5806cba7ff66ab9820dba95
+0382fe3a71008070c87ffb3e77fb83923d
+0385f6cf8cf87cce8a04808b3804803774
+03ec7e28761480277b84f1d78d1081d386
+03e57ee5841b8079df1b80dd8a7d15dd88
+037e27117de07a7de87e201b7fe17a7ce4
+0389d57df2288a7ff0772d7eee7a2b8011
+0392ca017e7630fb818cd08008d076097a
+03c070058140907e07c96e7e02398e007f
+0347957b0d96b880f1be6ff67fbd6d7f09
+03529b83ea9ab281eb6849ed7f4b991181
+23ad5ee07daa5f85e0af61e37f664de77d
+04aaa31a7d535e84169f527ced5eb38110
+0458a67bdd5a577bdfa9a7841e60a8831f
+049bb33176529b30739cabd78553a18927
+046b433674b86cc98c6948c98e4a9c8930
+048fc6476e3c8c6dbe703bbe903e943e70
+04d1784b6688cd4a68c9774768743566ba
+042684565cda78ae9f27879e51d4774d68
+0484e257a07e195d59e07b5ca8e17ea457
+040e82b1671282509eec7f5f5280edab61
+0480fe6a457f08bd6cf97e48967f0a4d99
+047ff98dc5067f91c4027f3d92ff823e90
+047ce92c8eee808cd07df2368b7ef5358d
+04e18284da7ae277277ce47a2983142c8a
+04882c7c19d4881985dc887c1adb8786de
+04347483f4327583ef79d283ef882ee77c
+04be918000c092fd7f903c7f0937727f0c
+044768820b6dbb7ffbbb957ffb6ebe8504
+0465ac821561b0157f9d4d810f4c667ff3
+04a5a7e084a45a851d555a1a7aa2538214
+049eaf87276057882b5f55872859a18620
+044998c98e499536744c9676d09caf882a
+04c47073bdc36b3c6d6c45c78dba6a3574
+04338c66b7398bb4968fc369b93e91436d
+04d37b4e5f772b9a51d37667b3308bb397
+047b205d5b7a22a7a4248460aa278a575f
+04ed7ca1b17e16ad5fe87ea2aae678a85f
+040b8047977d08b6670d8098b5f27fb363
+04067f91c08403c271ff7f68457e0597bc
+040e7dcd747ff28cc9820d8ccaf8817039
+04ea837e2ae882792aee868bd27df08ccf
+042476e077df85e2757cdf28837ee48ada
+04893183ee79d3ea7f2a7784e6872ae878
+04c58ff87f71c67b0d3578f07e2f72f27c
+04be93fa82426b02808e3f7f018f3d0780
+04b59cee85b39d80094c658309486a8707
+04575a1f7e52607ee7aea3ed879c518111
+046253d984a95eda85a957217a5758821d
+04664c3077509c8c2d9fab88279fa97ad4
+0492bdc590ba698f33b9688b39684b76ce
+04cc74bb943c90974291c7c19191be8d3c
+047a2d5063308966b4328bb598378c9647
+042584aba3db7aa8a0d67a9f50d57b9b52
+041984a3a97d195d557d1fa4a821835b5b
+0480f54c997e0c634e86ed4c9fec7b9fae
+0482006e4281fdbe6bfa7bb96a7e0995b6
+0480053e8df982c46e067f8ec2047e703d
+047fe786d38113d273117f88cd0d7d8dc9
+04227adf7ee2847b231b7b792585162887
+042c7b168378d71c87862787df7bdd86e0
+0475cc7d0c8c350d8376ceee7f77d4ee7d
+04be9100828f410582913e80f7c68a7f07
+04b5997ff8496af7804769027d6dbf7efe
+0464ad8017ae9d7eec4e62821166b1820e
+04a85a871ea65a891d575c7be4a359e781
+04ae652e769db07cd4a2acdb8554a2e088
+0494b9c98c9ab7357498b58836b265d187
+04703cc0943f913c7143953d7296bcc58b
+04d175b99574304867368e456c723b456c
+047427b1a085d54f5f782eb09ccf774d66
+047c1e59a427845aa886dd57597c26aa9f
+0482f26350ea7e519d7d1ca2ac7c1ca4aa
+04f97f47950b8368470b849bb77f0f4d9d
+04087f3a90fd814193037f409280ffba6b
+24127ccb767ff4c8740a7f398b7ff63d8f
+05595a2b76565e77dab29de2864a688414
+053e94994c68469044b65e8d3cab5f74cb
+052086a1ab752ba5ac8ace555f8fc85263
+057c04c7737f0cc37083e8b96a83e6b167
+05e5847b18ea83de79f580da7af981cf75
+0571c4f880d08b0480d7890a807ad982ee
+05585b7adab09b7add4a688316be930d7d
+056a476cbd4b9b3b735d518e375b582778
+05288a5ba77631a05771395265704065b5
+0581f8c16ded7d6d441782654d7c22ad61
+057fecdc78830d7a2af9802f8a81ff368e
+059033028377d20a807adcf17fe28084e5
+0564b0e0826ab98616bd917ff03f737ffc
+05654c3c705e548e355a5976d160a8da87
+05328b55618ec963ad6d404f686c459742
+05eb7cbc6de87a674ddd7d9db128895e5a
+05810d88d880052e8a7d02c977fb7e703b
+0574d284f68429f37c1e7f1882e68783e3
+0567b7861b456e7dee6ec78308cc8a82ff
+05ad638e3aa0aad289535d87249d4e217c
+05c874af9d92c44b67be699646644a73c1
+05e878b2687824539f7a29a5ae73315a5c
+0580082b8b027f8cc97d07724080ef4693
+0586270e82df87ea7d8615e2787ef387d9
+056dbe840f923df984cd8a7efdd68f0783
+0559a28d2c555c2a78b39fde85b6998317
+053e914a6745986dbe644d903d635376ca
+057b1d685285d7a4a8d4745da78ac89c50
+058100378bf47e91c5ee7c4293e87998b6
+0579e283e782157c1d0e7cde78087f772e
+05c391f8808936027f2b75f87fda87f37e
+05a6587ad663adde8368b5891941688412
+0544976abc98b53f7050a08b3aa55b75cf
+0586daab5c752c5ea6c576a052703a994b
+05fa7f40921382bc6b82e7b665e07f9dab
+0584182084107f23857ff82a89fd828acd
+05c88a02838d2efe7e2b797e10df851480
+05ad9c832466b5e783b995ee81c4918409
+054d958f42509ec790ab5f3578575c7cd7
+05d67a5c5b3c8d5faa7238b09d6b41476d
+050c856e4682ec6846de7cb1652884ae60
+057defd87af884d3797ffe87d17f006f3c
+05883204832576f27bde84138384171c85
+059a4c7ce59546eb804072f4808d39ff80
+0553993b73a2a88c31a55a2a739f547cdc
+057533a055c56d4c6744976aba6946953e
+0580e696b91d87b263db79a1a888d458a2
+05087b2b8680017335fc7f3a8ff17c4190
+058627f67f207aee7c1a7e85e480138adf
+05964784143e707ff490377ffc75d083fb
+056153cf8b5ba8892cac9f872265b58219
+053b8eaf9a95c0b699ba6a9343a0b2c592
+057f1b4e9d2b8861557a2ea5a6cc75aba0
+057efc308e7f03c67182f5703d85ec4794
+05237a13821a7c85e77feb7f23800c762b
+059340f38171c8810876cc7f052b797c09
+05a656d189a3557bdcb2981c7d95477eed
+0592c0456b4597436ab16570c5a1a98a33
+0586ddab5f8dd4a757cf76a253c3704d60
+057e0591c680f46f3cea7f499680e4674b
+057de4e97e841785db0f7c7927027d7430
+0572c9840575ce038578d77d082178ef7d
+0560ab78dab39ee28168b88316943f0b7f
+25ba68be95664b923c9eaec98ba958d78a
+06831789d57ffa6f3cfb7f6d457d109cb2
+06994980068e3c06802e7515807ddde07a
+066f433b769baf8a2faa607bdf5eaa8513
+06f27da0ac21875a5928869b5189c8ba95
+068425db76eb8389d2f782723afb7f4893
+0665b07eeb45668106903883f68b2e1781
+067239436d45948b376453d78ca4a4831e
+060783674781ec519d82e2585c3089b299
+068b2f7d18832185d7ee83d274f78190c2
+06a657831c63b2f3849547820472ca1081
+06328c4e65723cc09395bdce8d9fb18529
+06017f3e927f0766497e12ad60dc7da9a1
+068c3681f12b751a811e7d85d9e5828ecf
+0653a28728a8a4e684b79b0d7f6cbdfd82
+0689dea258cf7a68b86f3f913e4a983574
+067ded71357ffc3e9380f6489be77e5b55
+06406e007f903483ef26791c831d7a2b8a
+06654f77cd5f538525a3547fe768b40e7f
+061d825f5887da9f53cc75b79892bfc392
+06821b88d47ef27835017d93be0a829bb1
+0667b98008446e82fbcb8c138175dae47d
+066d40c3914b9975cf5f59207759608415
+06f37f4d9a1e84595c7b2aa253cd754a6a
+0627741e841b7e2d890d7fc772018193ba
+06ae9bed84994d80096fc580f875cc1884
+068dc6bb94bf6ec88e664f8c2b5b582279
+0681fd94b9f07d605384e058a5278866b3
+068a3287ea852487dc177d762ef4818fc6
+0658a51e7c62ad7ef1be967ffb903af77e
+06752c9d4d8cc76dbc6d428e384d9a872a
+06087ec571fa7f6a4a7b12ac601e825ea7
+06c68b7f082e7519857bde7725117f782f
+06634f28775c5be1874d63f4836bbcfc80
+0686dfa358308b9e4d3b8d9444bb6fc78c
+0681107631067f71400a8096ba18836053
+066dba83ff6fc980f6882a1983e2842587
+0697b6ce89ae622978575ce58665aff085
+06e97caf5f86deaba488d263b3c3726cc3
+06e1867c26f086cd747ffbbe6ff97f674e
+069b4a0b7d92427d0375ca7e0dd6861e81
+06c070c6909ab873cd5d5477d95aa5187c
+0682f14c9b1886a5ad2686a057d077b598
+06d78586e2831bda770f7e388c7f006e40
+065caaec81b49a0b7f6ebf04808b357f10
+06ca754a6abe6f6ec1b46472cfa9592279
+06018593be10824e9c83e5a5a5248862b2
+06d08c1482247883df1a7dd179800b8fc7
+0657a37ddc55627cec66b9057f3f707e08
+068cd55360cd769146bf6cc58eb465d48b
+06f5827238fd7fbc6aef7d98af1f84a9a4
+06c5927e0679d317807bdbdd7ce886d678
+06b067882aa2a31d7e9e55ec8267b88006
+067b20a6a6772d9d507236456d6b4572ca
+06157e2f897ff98fc6fb7b489bec7f6053
+069545007f70c681f8d18d7a18db852386
+066a448a37a0b4892ba5aa821f66ae117e
+067c13549f81dea9a38ed14d6373356ebe
+06e28478257ee9752ffc827040f97f96b5
+06b49b0f7f456b037d74c60c8232771884
+0690c16ebe489778ca529cdc8a565a7ce6
+060b81499880e96154da7ea05388d2b898
+062a7b7c1a227c28887df0cb757ffd91c3
+065fa7ea80b19e800fbd9784ffc991f47f
+263286b9988fc2c4929db88d3361522a74
+075fad82f6476be67a34712c8820794191
+0787dc3b6e378b78d493bb1a79539e077f
+077bda8dc4e982674c037fa75bef7eb49b
+0765558009ada2fa7b94447a1636757828
+07f07f506325859240308d2e766c421b7c
+07c58f782b79d9c2707feab668fd81a3ab
+07bc6e881fb261f48061abfb7f4666e57c
+07047fa75b7d0cb59e86e13e6c3289882e
+074869eb7fc48c7b272a78c270157cb96b
+078ad0d08a3f94247b4c9a7df2a45881fa
+077aec6b47067d57a082f1ae9be47d3f6d
+0759a7ff7f994a83ebc38f89d7862b398d
+077b1c6bbdd6778d2f40908625654eec81
+07862dc975e482b96c077ea3ad85f6afa2
+079eb98211a6a87d0064b17f10c2937b28
+07088162ad7b1b69bc88d4c78c8fc52479
+07bf8ede7b2e758bcb861c92bcf982549f
+0791c4872798b8177ea2a97fffb49bef7a
+077ff150a083f89f56e57cb996298775ca
+079a4ff27f3f6d7c202e787833e0836a45
+07762676c78dc3d886b76b137b57a88001
+077de36e417df162517f06575c7e15984a
+079fac7ff95362f47f6cbd20863177d074
+077d12994cda77913ac86f872693b9e881
+072e7089d2dc85c36b7ff14e9a80ffa7a6
+0798b97fe75d53800b53647f08be9582e4
+077fffa6a211809d4dd9793b717638882a
+07b992e77f34737a2c247a703e7fee9cb4
+07318b8730bb6d1e7a55a27ff75eae80fc
+077eecb8667dfea55b128365b2dd7b73c4
+07565cfa7d68b781e6cb8c8cd4db88c373
+0720858f403187d38b93c2df82529c7def
+0778ddc76f7ded684afa805ba27d104f66
+07ae65850ba6a60484b89680ea73c7dc7d
+0711819e547f1fc192743277d2429379e4
+07923e86d929777434841945977ffcac5d
+0742921f794b9c8513a6a502819c4c1882
+070a7f9daf85f54e647b1ec092772f8e34
+07b39813828f3d7b22862dc975e68597bb
+07d276347498c48624624e8311a559ff80
+07e6806a45810a54a0f97fad9f7b19436b
+075da7fe7f67b410823a7089dbd287cd75
+0784e7496a86d3c58c91c6da83674d7dec
+0777ce7734801995be82099eae0d815960
+076b4b8014a6ac8003995181f36dc1df77
+077f04585b84e5964c7a28c98e39922677
+0791417d2076cf308d7de091c07ff2ac64
+078ac72a789abb8217a3a7067e65b10b81
+07f182654b7f055b5b7915974885dcc78e
+079c52f17f6cbc86e18e34318b86206a3f
+0787db3c747339892a4994e680a960087f
+0785206f3b800f99b37eff5b5a82f29a4d
+07ac60f680a356f77cb9947c19cb8d2d8b
+07f07f67b5db7a3e70cb7477cfba6c1b7f
+078b3787cf84253c917febb5677e015c5c
+076c43e38462547ff4ab9e7e07944683e7
+07017ea1ab7f0da05083db3f6d8fcb71d7
+0797487c178d38d779d7878fc5ea846c4c
+07762f73cf4494841f65500c7faca481fb
+07ec8299b98408a85d84f1b09c7e1f6bbd
+07565d0580b596eb7dc98e83d9dc898dcc
+072083914076308e363e91851e9bb0117c
+072a7776397fe897bb81055c580d819d53
+275199157fa25a80fd9e4c7f178e402489
+4000000000000000000004000400010001
+3000000000000000000000000000000008
+3000000000000000000000000000000013
+004b9e9db492c23e9588d589d321817d20
+00872978d43d6d8f3e65b59c4ea555a8a6
+0085e81c867f0606807df80c7fe484811e
+0056a7aa5cb7674d9bc76e3b918bd52b89
+001d791e7f3073d28d456f6dbfa04e64af
+00248487da7c19e77d82fd08827ff57fef
+00ab9ca0524fa2579f4697b96b8fc97138
+008012117e247bd986ca8f73cdbd949442
+00cd757432e27a84da0e8182ef007f80ff
+0045689447a9a3a65962519eab6a4496be
+007ffa81041b7c81167bd9d78470c83773
+003e8f97c0308b318b1c8784e10d820d82
+00396e3a726ab49b4aa5a5a8a4b368b565
+00088181f67ef5087ee2811c7d2b78862b
+00b76899b7723e6f3c8bd586d67a191984
+003373d2876ec29241b39c9b4ba4a95f56
+00138680eb82fe7e05800e7ff31e7f1f7c
+00a0ad54a26d4766488dc8c672d87a87d8
+00da83de88347374ce6dbd6dbc5fac62a9
+0087df85de7e117e117dff82037dec8013
+005ea7ab9faf61ae6394bc6945cf763489
+008219167f2579d886c790c78e9449486d
+00752dd077e57785e380f4ef7f7ff97dfc
+009947b59ca558585b9aac9cb3c06dc16c
+007ff3810c7fe57ce62f792d788e37923e
+006e3bc573d57588d4e17c1d85f87d0c84
+00406a3c709d4db09ba85f58594c9b634c
+00018006870d7d7ff3e48279e08731882f
+00439695bb398d733a85d877297f1685e9
+00cc8ccb8e9845456d526265b2af5ba95e
+0013847f14ff7e007feb83127f84247dde
+00579d519f96bf42958acf348bde7f7d28
+008827d7848a363a7394469646a154a89f
+0081e07c200d817d0f057f7ffa7ae9147a
+005da5a05a9db19fb06e456b412e867534
+007ee7197b872ad98a6ec23a739a499947
+0088d6762e1c847e1b80f77d0d7ff67ffa
+004d6465b45b59a65798b5b66438908ec3
+007ef4810d841e7ee378d277d09042c194
+0073383a907a2784d27a191985fd7e7f03
+009742bf94a05063b26158a3a96847b666
+00018082008513850cdc86831f8f35d08d
+00b96b95bd76337330da7a2489ed7f7f15
+008f39c88d9448416a63ad505e6353ad63
+00f17cf27c047ffd817beb147d87278625
+009baf9cb2c16fc26f2f8a2f89791d83de
+0087288729913c71c6b896974959605b5e
+00e37be57d0a817f0c7ff581087de5187b
+00a5a75b5d664b4c99c26ec5702d8587d1
+001c7d841b76d38b2cbe933a70984b9c4d
+007b28d77be77e82e77e01f97f810c0d7d
+00af9d9e515d5655a498b84b9a8eca378f
+00137ff08083228224cd8931776dbeba95
+00cd73c97485dede7b14807e16fd810680
+0067b997455eac5dab6152634fbe6f6b42
+008005007f83138214da86267c6fc93773
+0093bf6b41ce77753086de248587f0f37c
+00c58fc78c48694a6a5ca9aba3b067644e
+0008810c807ff77ff58219ea8277d28927
+0097b86b4d95c13d9489d5d674e77ae07d
+00d08b872e70c06ec24b6464b4a5a4a657
+0084eb1785fa7f0683f1827ef9881e821a
+00a85c54a297bb99b8713b733b8adc7428
+208324de86cd8c8d30bd94436ab39cb19f
+012f7567b88f3b62b29946a55b9a4f604f
+017eff177c7ff478d78315d288832570c1
+0177331783762480f77b1d0180f57efa81
+01a05b6947579f6f3e6d4977326c3f2689
+01d18898468c3963af93445da89a4ea0af
+010382147d067f872783148a2f21793a72
+01cb72e27fdb7a7f0f7a1cfb7ff47f800e
+01aca76b4aac618fc0489988d1c26987d8
+012d7596438e374c646cc0a3599a4eae63
+01fd7d147d7efb7fdee982d48b2179c98e
+0172371d85d47a12822287820010827ff8
+01555e4c9a55a46e3c97b7cd75c06ed777
+0179d56fbf9033b499bf925fad69b6a2ad
+0180f78212fb807ddf7fed7cd47be4ce90
+0173391e87762d82ed7a2007847d107df8
+015faa9bb45e556a43b264368cb86c782c
+018b28bd92cf8c65b7c3915fa94965a95e
+010a81f080810586217feed6887be2ca8c
+01c4717d24762c84e97b21f77fe87ef980
+01565f9ab4a55d4396509d8fc294be89cf
+01277c6dbece8db5923c6e526669b8a6a8
+01f47f80107ffe881ced82287c80192f75
+018dc6dd7e2f8c7e18dc7b7f0ae77b7ffe
+0162b09fb2a3a593ba6454743b4997782e
+01db868e3cd086b99a73c15461bb9755a6
+010d847ff3fb7ee783810bda84e681cc89
+013a9188d8338882e686d683f583e57f01
+014f64b15ca8576b489db13b92ba698bd0
+0178dec48e2e766bb96fc69c4f476d5ca5
+010e81f583fd7f8619f480dc83177e3075
+0190c07529ce74e77e288a7d101e83ff7f
+019b4cac645a5e9bb9ad61c07146997432
+018120cb8cd28867b93c76b49bbd955fa6
+0181ed097f81fc147ff680de84ec80d28c
+016d42298a8dcbe37c792a0b8082e00682
+01b499579ea35649965e556c3e4a9bc870
+011d7dc68dd785bf9470c7b39e446da9a3
+011483067e85f880117ffb841b851475d2
+016a43d277378fe37d772c1481e17780f9
+019a47a2abaea4b2665b596a3f97af348c
+01e282ca8b277a6ec1cb8b4a68c2949f54
+017b17fb820880ee837dfd7fe47ef3882a
+016a44762e91c583e17530ec7e7d227f05
+01b89a56a49f4eb268a2aa6d45634dc971
+01831d35727cd871bfc98cb5993b70a251
+01e67c7ffd7f0c0e7b80051e7d0f7f297a
+016d46ce763e937d23792be97e79250c83
+01bc9559569c4f509d5a5c95b7ae61c471
+01e68476cbdb8574c031764a686ec05eb0
+0183e57ffd0c820d7f8201197ef482d789
+01b96a308b92c324858dd380e87727f37e
+016ebaa4a74f6962525aab96b7af623d92
+0183188a2f86218d3b8b2e9647913b5263
+017f1a007f80f2f58180fb1a7f810cde86
+0199b4318e3f8f86d9d2757f18d77ef27f
+016dbca756b296ad61a6574597559f91c4
+01187b2d77e18571c5882b426a70cab09b
+011d8581fd80f07ef27f04e884f480841e
+014998cf6e92be2785368ce07a89d7f17c
+019141aaa34e66ae60aca498b5a1ac3b8f
+01821230771e7890382876456cc98c65b2
+017b23f97f84effb8084f7ec857ff5df86
+019bb2328dbf6f8dd5cb6d7a1dd47782ee
+219540a79f954b645560abb369a2ad94c0
+02af609744664d4e6498b99f53c26f5ca9
+029b4f882b5fb13276a656c18fab5b6ebf
+028c350e7b3c72e9808f3f78e3954adc83
+02ea820d85831e7b03247a007f7dd37df7
+0280f4762d7ffd7a257ffa87e7f0871680
+027525ba6a7d1bbf6b82e83a8af07e90cb
+024092585dc871a6a6328dae60772c4b99
+02a55e6cc16056ba99b1654c6398baae9b
+02bb957adb68b6d68cae9d8a32a9a3c88f
+02d788810473cc107f37747bea6fc0841c
+020b7f1584ee817d137ee080f9db840280
+0280f08ecd81f575297fff86db067c86e3
+02772f99b2da7a6a48e27991beea7d398e
+024b939e50bf6da6a190c85c5a753aa1a9
+0261ab3b73a5a7923c4fa06abeaf634e68
+026fc2841d436ce083964a79d4af9c2e75
+0279dd0583862afa8134757ff7c98eeb81
+02f880dd7b830b7b197fed80f079e47f06
+027a1cc26fee7f378d80f42b8903802787
+028acdae5d308a9cb079246b4783e16d43
+024f9b66b8b9684d6493bf555fc6725d5d
+024f65d088a15676ca5c5871c4a0aa6ebe
+0275ccef836ec81e7d6ebf217c4c6878d6
+0282187f0ede81fe7f75db7efdd2887ff5
+0284fb268afc817920f58183e4ed821382
+02218394c0e57fc2731380358df47f89d2
+0291c3a7a43593a960792e614f7b27b76a
+0259a46cbd614f944a6a4b65b16d445faf
+029949d9889c4c2c76545c74cea5a4c694
+022f76810972ce127c3c74e685c0907ce0
+020d7e7d187be90e87247e80fb24788204
+027f1089d27f08d37780007923077f7e1c
+02d87c684d7c246842e3793e90ed7c358b
+0295b9555b3f93a45c358e57a0d17ba0ae
+02a8a4ca9260569341549ebb999ebb5165
+02bc937fdf46692478b59dd3879b558c34
+02dc88fe7fd588f7803375f08571c88118
+027cf81d83f38382ea167bf57f821cfc7f
+027f148bc480f2cf767f0628890280df7b
+02338f4f9fd274b667258647962084723f
+0298b34b65ba6baba1703f5ea98ec5a6a8
+0263afcf8ca8a1c78ea65cc090af62466c
+0238748516c492841bb795237b4f682e7b
+027ee3088078d901812c777ef830747ff1
+02028089dd810cde7bf28282eb7bea82ee
+027b22c16bec7bc5720e828bcbf97f2b88
+0290c4a2a777339facd47bb66324886a47
+0256a26bbc9db268b39abb4e62c06d585f
+024d67d8885763d189545a8a39aa5c933e
+023176831390368116903a197dbe9179da
+02ec8081f01b7cf77fde85fe7e2b7c8006
+02f47f2e8705807929fc802184f780e877
+02792797b6df788fbeea7d3b9181eccc71
+02c26f5dae6d3ea7a7348b9dab2d87674f
+02a6a43e705f556abcae65954946989f4f
+029043852065b778d7b09b863156623975
+02d8878007882f7ef637717dea903c1a7e
+02f5827e168012eb7f7fe882f77dde81fa
+027d1173370c802f877f032585fb827c22
+02318b645084d9644adc766d417d1b723d
+0299b865af439560b03f905a5ac876a5ac
+0260acca8baba3c7935d50c094b26067b4
+023c6fe68591458724bb977dd89b4bd28e
+22e28680f9dc8581012c777efa74ca7eed
+03a7a4d37a5d5b298458abdf7c5aa62389
+0364afd174a056782e565c8cd05caad274
+03b39a8ec39c498cc69e4d723861b1c872
+036fbe6f45b9936b4196498fbe4a68703d
+038f3b9ab8407299b9933e97bbc19399bc
+038b31519b8d324e9935724b9a38714a96
+0377d35e59892b5b5775cf5f578d2eae5d
+037be0aaa3dd84a455da86585d862c595e
+03167fb39be78053677be24e65881e9e53
+037ef468b9117e476a811368b67ee7b599
+037efb72c3087f71bc820ac092820e6ab8
+037f0272cb80fe8d34fc80c690027d3e72
+030f81872df47f3176f97ed18906828836
+03ea7f852313827ad911802b7983f07ad3
+031f86e4867b1be283e77fdd83e87f267b
+037829137f7a26ef827821eb852186e685
+033087097ed178810d2e867df07a2d7ff1
+0338927b00378f7fff89cc7ffc8bd0f983
+0394bf0a803d9080fc3e8e7d0190c48003
+03469881ee46947f0d6c4180f2bb6f80f2
+03b064e57d4f9a85e865527c166a4b7f19
+0353a7dc7a56a4dd7a549ee07ab06182e2
+03a4a3772fa258d77d595c268858a186da
+0364af7435af9bd077a654308cb0a32c87
+0399473c8f66ba3b934c66c8724c638aca
+036cc04898bd93bd6c6abf6c3fbb94c26e
+033b714c9ac38db762c58d4a973f6b6947
+033175605375cdb1618e36a0b4c98b9bb3
+038828a75c29785c5875d556a1d689a1aa
+031e7a9f538624545f2577a5567adcaaa6
+03167a4a63eb82b19b8718aea1811db3a1
+03f2816ab80e7e46688413456cf285b799
+03027fc092fd8171c2800a426f830d6dc1
+03fa7e8b2f81fd8b397efdc691fe80c691
+03f27f7bd40a8377d0f57f78ce82f8cb8b
+0384e7dd8683eeda867f1227797f13d688
+032387e684e17b7ee3791bdf8581e5dd87
+03752b840ed97b80162484167c24887fe8
+03328a81097032f680772df483752cf483
+038fc58001398b047f368c7f008bd1087e
+0341940d81703cf87fc16afc7e6f3a7f07
+0348987b1696bd80f1bb6cf07f6e467d0a
+039faf86e4634d78179cb1e87f644b81ed
+03a6ab85dda1adda795d53dd7baf5ee17b
+03575f308b61a78ad4a7a5d579a458d876
+034e63358c64b28acc62ae8ece60ab308a
+03bd9791c2456b703a9a4c723a49637238
+036ebd46963f6e45966cbd95bf9541be70
+0373cc9db58d394c96903bb869c3904a97
+032d78ae608631579eca8d529e75ca4f9d
+0385275ca778d459a98b2a5e572b7655a0
+03e5815161207b515d87225eabdf80585d
+03137eb49a7fec9d4e7fe94e63831964b3
+037ff49244ef8243697ff16bb8831369b5
+037f003d748006923a8507416ff386c190
+03f57ed18c7e04cd8e0382c79180ffc990
+03128073d482f48a2df27f892e7e0ace8d
+0318857bdc1782217a7c16872685eb267a
+0384dd177b22847de87b197fe4e27ce186
+03782b7ff52b837dedd67b7eec248a7ce9
+033489f883358b097fd173810ad776097b
+03c4727fffc47202803d8ffc808dc7027f
+03419783f595bcf67a6f4280f791c10380
+c000000000000000000000000000ff0401

@@ -1,0 +1,2 @@
+1
+05ebc6044667029ed600f6d9ff51bdfda866fc02dcfa5c09

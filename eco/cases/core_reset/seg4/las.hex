@@ -1,0 +1,2 @@
+1
+00000bf2000001cd

@@ -1,0 +1,540 @@
+21b
+239ab681ea98b614844c9882f194bc0d82
+2800000000000000000000000100000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa4fa000000006
+2800000000000000000001a53200000007
+000180a5597cf0614d237994c38b348dd4
+00bf6de284733678d7da7a6bc37c144d6a
+00387130876bba83e7555ff67f9eb00b7f
+00f37e9c4c097fa75f831898b67ed86f3c
+00b46783113d93dc84742e8932e27dbf94
+00d387cc728f3888db4d66148257a60480
+00ea7cbb9785fd575f097d4fa01a796946
+005a56ff8165487be9388e852588d873c9
+00df82c16f76d3762a426d8ae362ad7f0c
+0024886ec37d0f496581005da87fee5098
+00a35882f8519bf380be6d7ee22f89d38b
+007ae6b665d48c703a39742a8997481c85
+00cf75cd8b1d819244f67f9c517ffc56a1
+00b399ee7fa25b7cfcb466107f713d8422
+000c7eaf601e7bbc6d872ecd75c39284de
+00c8717ad686d88d387f18bb9a83f95ea7
+006dbd7b1f516383eea2ab820245987de8
+007f01a45a801099b5da8492c289322f88
+004595841c7437872ce17ac78e158267b5
+0073c8268749697c18a15681faa0b1810c
+00098064af7ef657a4ec814998d786398c
+004f9aee833d91237ad176ca8ee27dc092
+002d77318cc08f24819a4a7f10a75c0080
+001780994683f9535e7df5a1b179e64696
+00ab5cfc8397b883177038d88829883a75
+007cdcc1718a338cd06cb9e07caf9ef77d
+007c23c1917f1166b48400a8a77ef09ab6
+00595afd7faf607ef36b40e2848bce862c
+0086159ab787278cc993368ad867b41880
+002f898a347b1f6dbcf37fa0507ffaaa5e
+0065b3ec7c5d597ffeb16a7bedc36f237b
+00810cad647de269412a75338c3f6f2586
+008fc826777a2870c71584486cff7e5861
+00bc9585e19e5384f5a3a97ffbba667ceb
+00810159a57cf2634e237991c4ca887a2f
+006c46831d308ad18984ddc38d82ef9c4e
+0072c72a88b599e97daaa480fa539e117f
+0009825364fb8353a2801867452b773990
+004c9884113c90db84762f74cb7b1dc093
+003175368a6ec17f274a6486ed5ba20080
+0084ef9845048060ab0a7e519f7be092be
+005c5582086b4780193a8d8826288774c6
+00df8792c475cb8bcf446a7d1eafa20b80
+00de7bc19580f098517b0056a5147b4e9a
+00a756fa7f614e7df095bc871f8cd079d3
+00e581bb6876d67137c38f79294b6a87e8
+002a8732757f1bbe967f0b62aff980a65c
+004d65148057a380ff96b37cf03c8d8822
+00ef82529f1d7cbd6b8832ca763f702387
+00348cd8868ad8c9907f154b6582fdada6
+00bc9688e4a15384f69eab7ef7ba6a167a
+007ffea6a47eee4b9bde8792c333752c85
+00bd70862032898d327c25913df27f4d65
+00c98d2a89496b86e8595c7e02624f097f
+007f085562087c6054e7806a48892cc972
+00674c88123a9085228ad674cc82e64669
+00307577316abf86de64b0f17f59a3037f
+00ec7d6ab97b015daa0b7b519e87218fbb
+00a3acfe8295bbe5843990892684dcc990
+00d885c26f3676742b6bba198562ac0a84
+0085e1c0927f1152657efca7a8ed836749
+005b597f03634f0f7fbe6d21782f883078
+00197f9aba2c76743871c4da7ab6981681
+20d47b8c341883ba97f87e62ad7df853a3
+01ca8b861770c2dc846bbbd18b9e5175c3
+01fc81e57f820d0e82811e81fe75d7067f
+018bcf98b485df91c3ef798ccdfa7f89dc
+01a758ba9698b39d5195c059a5cc6f53a1
+018b377ee8406fdd829b4b8933a2533c70
+01fa821b847def80f0811d7f04d8897cf7
+017b2e96b47d1f6c3d80ea75300b822585
+015d56466b634ab399be6da75873345f52
+0136728419be967adc9d4dd08ca055903d
+0180047d1dec800d837ae1007f2c78f480
+01792d97b71e85c26f7e13328b7f067726
+01aa5c67bd4f9b5063ba6da55c358aa0ae
+018d37177ebf90d88568b5893161ad8f3c
+0180067d1aef82f37e1c7cfc8179da800f
+0188d3479987df3f8d83e98ad080fc89da
+01a1a96dbc4f9a9d54bc6f59557932b062
+018b39e6829640da85974cd08aa2558e3b
+01fc8382e6ee807f0cdf857fff2b7a800d
+01d67cb66784e090c5ef7f8bce068085db
+0156a0b897b2669b4f7040a5a37139509e
+0176cbe6816dbd277a66b53276a8a33e6f
+01820b7c1aea83f47d851f017d73d8f281
+01288898b9df79c56dee7f8bcf82fbda76
+01a6a8476c97b99d50bc6fa75c7335634f
+0139701c7ebb93267b974b3176a2564071
+018005e67c157d7d0c83217f00892c7ff2
+017b284493792173391184d175fa7edf7d
+01b25e9748684aad9f6e3f5e5acb774da0
+013573861840698226b59d74cfa25b3d6f
+0181097f187fee0b86227d067f7bd7ee83
+01d5786b47e47b3d8f1085cf7505817a24
+01ab5fb9994b94a152c06fa65a378a4e9c
+018f348519be918a259b4d74cd565fc592
+01f8861885ed87f37f871e7ffc2e78ee82
+01d77b6c451e80753cf07f8ad30382da7d
+019eae96496a4a9c54c26c5ca777384e9f
+018c377fe69742842bb29974cd5ea8426e
+01057feb7f8312f57d8121ff7f8833f081
+01762947927f1ac2710a81318a017c2485
+01ad60b69b4b9a5dad91c459a48bcc4e9c
+019539e086964279dab19b3476555ec192
+01830914867dee09827adf047f862c830f
+012689bc68781c6f3b7f0f8dd27e022387
+019fac9c4a98b99f52c37159a48cca539b
+018f3b1c7abb9576d7506476ceaba5c28f
+017ff7e77be8837e0b7dde017fd38a7cea
+01268844921981c575138088d283fa84e0
+015e52b6996a49aca1713b56a17434644d
+01c78d831bb79576d851653575a75c9340
+01f3801480197f7e052279820479d1f183
+01db794295eb7c378d1185732fff7f228a
+0162539d4c4b9662aac56e55a188d1654c
+013b75e38494422b78b39e73cda7a4c093
+01f58012817ce7f87f267a097d2c798510
+0127886d401a83c971f57b2c89ff8088df
+01ad6067b8ba67a1566f3e605688cc4f9c
+0191391f7c476c287763b372cf5bac6cc1
+017ff4ec7b157d0e808523830478d1107e
+017b296d4119827538f17fd57d7f0084e1
+01aa6065b7ba6aab9f6f3fa5aa89ce9ab2
+01933d7ce26cbad68665afcb8ea4a59141
+017ff17b10861a7e057bdbf981ce8b7ded
+0184de97bc1983743585f02c8883fe7a1f
+21529f66b54797a2583a91ab5c8fd1634e
+02238170c184e56cba148264b2ed7f545f
+023d96247c388d78d7308cd08a7a2e74ca
+0254a1077c6450117f9ab57fe846957ce1
+02974983e8b49f7f1153600484585cfe83
+0279d17331cc8e87d36fc6d87c71c1e77d
+02107f674c841967481e7ec16fd88690c5
+02f57d5db07f06a35bfb8256a3f480ac63
+022788c69179203e6d1681446986ec9a4d
+026e41862193c383258bcb872d8ad176cf
+0257a4017dab5d800e4d9df18097b8ec80
+02bc927e1a984a7f144c65f57d5fa90484
+022a7b358b77ce8cd1cb8f8bda3d712086
+02f5836251ed83b7687ee5bf6b79df91c8
+02ee7f9f50f67f5861fd7e5959017f6052
+028ad1377879246fc2791e9345e67e4a67
+02bb6de8833d98dd888dc5882e8bcc77d3
+025ca90384a1a8057fb161f186519a8012
+026ebf7d1e99467d1b9b4912809e50f77e
+0226793a8e872a8ecb88342d88c6917a28
+02087a519d127fb465841899bb831c90bf
+02148068b17c0e9e4ef87fa4528006aa5a
+0279323873298b72c487db6dc1e37a6ab9
+0268487dea49967ce292c48a2976362d78
+029c52fc7e59a5027e58a2077b509cf180
+02c5927724c096e47eb995ec7da04f81f3
+027ce3bf718627c77573d48acf8b352887
+02057f53a37ef49daf157f99b87aeabd69
+02e47c486610829e4ef37faca0ff81a9a4
+02cb73d08b793071cdd875c58e20829540
+0296b3811298b7841bbc6e7ce090c4d986
+0264b082f354607d055aa28403ae607ff8
+023c77d7793e717c2097437a1a974d1582
+027ce6419026788cc1872a733475d08bd3
+0200815c5a067f5f55810d604fea866949
+0285e269bc82eb69b781efb39d7f09a155
+0290c6d887d07777cc762970c922889142
+029faf82109db3147f97bb7bdfbf6e76dd
+02b19a82ee5361fb7fa453008056a77df8
+0276ca2e8ac38dde7a94422083ba96ed7e
+02167e4595e48abf70d9873c8b2c74ce72
+027f065ba6037f5e597ef65f53ed83b262
+0282dd416ee678486b7e13b29b83ef5160
+02c671287b378c2c7cce773372d779c68e
+025c567ffcb06382119ab3e98644968a1a
+02994bec7a64b482f4ac9f83fd57abfc81
+02cf8888ca71cf772c71c37925944484e5
+02157f6a4c831c93bb7ede90c629777437
+02f77da79f80ff5aa7fa82a3ad810bb163
+0287db3d7120876dc17d1967b210814e66
+02419178dc3c9286288fc92f752c8dcd8b
+02a7a77df9ad62800b634fed824796e988
+02466aea7d4a64ee7ead9c82f7555efa7f
+027ad58ecb2f78762c8a3b8adb3e6de07b
+027ef098b38117b666e48791bc237c6a36
+027e1164ae078561a9fc8257a67ef8ad60
+02752b39727b24bd9784e36ab982ec4e6a
+0245941c7b723f88253a8c872a8bce3075
+0261a780005e58097f5f52f183684a7bed
+026dbe1b8397497f184c6883f79e540780
+0227776f39d188733071cd792c39702287
+02f481539aee804a99811596bbe2858dc3
+02eb7e9a4c82f7556105805aac830855a3
+027a2d3573782d3a6e84debe92e47cb994
+224697eb833f9479e46b3d88258eca882a
+038bce0d7f76347cf22e8b127fd2787eeb
+036f3c047a7139800391cbf780388c830e
+036c400483428f048091c3007f6e3dfe7f
+03b968f17d4a9781f4b768f87f469582fb
+039faf81ec644e7f159cb4118467497f0c
+03a6a87b1d549f1b8160567b159fb01886
+0360a72583a6a37a245daade7a58a52081
+03aba07831526230869d528bd7ada1d878
+03b697ca6f4d67cb749e4c328d64b08ad3
+036bbc90c5466d91c66abd8ccb4469ca73
+038f3b97bf70c6bc6f913e4091417093bf
+03cc8cb7663572644ccb8d96b6c78f4896
+03882eac62892b63508b2ead628e31519a
+03247aa4a4da865d588628605877d8ac61
+03e480a9a31b7f585d891e5ea8851f5ca8
+038313ae9fea82b29d7bea67b1801960ae
+03800bb89880094a68f28465b37ff29d4f
+037cfec395037f943d7ffbbc930a7e9847
+0380f93873fd7f903b7f023e6e7c014070
+030f84883282ee8a327f0d34747f0b75cc
+037f19d487158787287d15862c85ee76d5
+0384df7be080df842681e486241b842675
+032a87e58085d4e9858bdb7de52388851e
+03cf79f1802f8b7fed782d8313d47ae982
+036d3af7818cc97ff6743781088ecd830c
+03428f7f016d3b047f92c67ff93e907ffb
+0397b8f67f489680f84496fa7fbc6f0680
+03b06780ee4d9b80f2634cf37d6c460a83
+03ab5d7a1753a280e59eb07f1aae6381ee
+035d5b7f2659a02486a3aa88e25ba2e27b
+0361b0d379aaa285d560aa87d7575c87db
+039a48ce754c698dc968b28ad064b28cd1
+036dbbc473ba988cc8446874374d648bc9
+03903f43956ebf91bd92446e3b446bc86e
+0370cf49988e39459771c596b7c58e6d46
+032c7450a02f759eafd48999b5cb8eb566
+032579a85b2a7757a28a2ba0b073d553a0
+03e080a6a1217a565c22795b5c22775c58
+03ea835fb1ea85aea07fe9ad9f7ce5a9a4
+037df24a69ef82974d7ef04c6680144f62
+03067f9243f983c19280086abdf682b692
+03fe7f3b708200903d7ffcbd93fc80bd92
+037f0b74cef37fcb8d0c80397380f7c68c
+03e87d2a74ed7f317380f1d4887f0f76cb
+0386e7237c87e5257ae57d8627e57f77d5
+037a281c7fe176841ede7ce1851e86207d
+03318a7dee2a8888102c887aebd877187e
+0371347df4cf757ff8338a800d7430f182
+0393c27efe6f39047f8ec38007cb75f780
+036a45fd7f95bdfd7d43927f00408fff7e
+034b9b0d824b9b7f0f97bcf47fb66a81f8
+03ae60138060527b1464521785644e82ed
+0358a5de78a4a4e07dab5ce37c5e57e57b
+03a3547d285a5ed977a7a424875a5a7b23
+03b49d2e8ab59ed27a60b02988ac9f2989
+03b695c975496ac975b69f34899d4b338a
+03944193bebc933c91466d713bbd96713d
+033b72b86d72c494bc3e70c26b3f706d3f
+038930604ecf8eb669317349993675b868
+0378d65f55d486a96079d5605176d09bb1
+03217c5d5b79dd5b5b842657a488285e58
+037ee6b0a17fe3a152e6855bac7fe0a459
+037fef4f68127f4d63ec81b19d7fecae99
+23077e466a7ff496467ef768b8810c69b5
+04923d2a753c70872d8d3a77d9c98edf86
+04944a397597478d356dbc8c339341d289
+0462b09441ae9dc293b6a1923db09a3f73
+045aa39a4a595b4966585aba96a454466d
+04b260535b569b5fad57a59e5256a54b66
+0499b9a0a96a4659579ab3a85e684ca356
+043790644b90c4b263c06f6254ba69ad5e
+0474324491cd726e458cce6c49378f4c99
+0425843a91db78c372d2774291cf726e43
+0485e67828188388d3db7f73357b258fcc
+0486f321871180d87beb7dd67ae77f2d88
+0480fe81ea80fa1a80f97d85e509862185
+047ff408827ff6f57d077f7c0e017f7c16
+047fe67efce982ff80f082fb7f7fef0782
+04de87107d861f800b891d077d801a7ff9
+0477cc85193075801a87267feb8727ef83
+04c98e7bda73ca82218c34e085d08ee087
+0469bf77cdbe922f773e7178d48e3a79d7
+049b4f913db39974c74a6690386bbb3174
+04aaa4476b535f6cbe5263c09062b26cc0
+0452a164b158a265b155a6b797a7a4984c
+04b2665ca59cb2a7a29ab15dacae5e9d53
+04bb6c9fac6f43615745985d59b566a65a
+04388db96a3693b36a713d4c9d93c4539b
+04d3767040308743928dd4449389cf4494
+047e1e89cdde76388b7b263a90d97a3d8e
+047f16288781edd9781b83762d83e23189
+04f87f1f857f0b7a2080f386dd84f089dc
+0483017c13027f118606807f1482f9e57a
+047dec007b800f7d08830a0b80067b1080
+047ae58205e885800179ebff81167c0580
+0478d98116237c0f7fde810e7e8621f680
+04cc89227acf877ce679d3821d75d98018
+04c48e892ac58fd689387478d88d36da87
+04456c3470486a8c3645698b3042733174
+04536195424c668f3fb498903db89cc98f
+045a5a954fa6a44865a355456d535d9545
+04af675ca951a060aea96165afa7594968
+0497bba9626547a5a6b6685a5e529b575d
+04713d4d9c96c1614fc16d4e9d469656a5
+047630ba6c74306849398c6c4bc2739bb5
+0487da378e7629399078293e92792f3f94
+04e57e2c8a84e577337b2290cb2388cb75
+040c827a217f1087d87c11d67880ea2e89
+047f04e97ffa7d1a827e0a1b82f77d7d20
+04f7800e83057f80ef830410828102ea7c
+047bec017e137b02827ff3fa7f7ff280f6
+0486227ff0e3848309177d8208e883077e
+0486281c7b77d7e9832a787decdc848014
+048b377cda76cd7add76d0df8375cfe388
+04c093cd8a42702f753a72d8888d3a7bda
+04b49a3b7269b6c790476a34726bb9c88a
+04565e96465fb06cbe5263be9466b46fc6
+045d5264b2ab5bb19b5a56b397a5a4b795
+044c9c575aae67535b4fa062ae529f9e50
+046b43a3aabc6ca1b069486157b8665a58
+04cb6f6b4e6f39b9663d9199b1c06e549c
+04782e4092d27792c0368996bd8ac9ba6c
+0485e3398983dc713924898ec8772b91c2
+0415822784e778d479e57b308879217431
+0481f521830c8185df7f0d2383158289da
+04047f7f1080feeb7ffe7e7c147e041d82
+04810e82fe82097e07800b0a8381040d85
+241d7dfb838417027f841680017decff7f
+055c55cc76aca26e3a5cb26e42b49994b9
+05c67387e8bc697e174c9985e0529f762d
+05e67bf1807d287ffc86d27f058dca0e80
+05fc802e7afc7f267680f2e38382ecec85
+057cdd994a7ae3456f7ceb3d70f48471cb
+056cbd559ec58eaa5a317461ac882b5061
+05a7a6c873aba091c69c51ba6a9947b565
+056f3f81eab8692287664c8adaab608cd0
+05e07b7ef5792afa80743381fc8acc80ee
+0580ffd68a82fa8623ee7d78e57d17ee81
+058222ba95e5849142f18372c781098835
+05c194a4ab74c8a55c852fa252d689b19b
+05aba63b8f516093beb29b499797434c97
+0596be1e85684c86dd4d9e85d55f55ce73
+0586d8fe808ad50281ce750d838ec61180
+0582fe267a85f61c7d1881e880e37d0f7f
+05861cbc94ea8572c3810e75cb82038c2e
+05903ea3a976cc5aa98a2d4e6086254c67
+055cac3f91b29995be994a98b7446f5f51
+05479685e4654b2685519d87d5a6597535
+05db78ff7f89d080fb7339f47fbe727b14
+050a80207884ede98384e6127fdd7b0b7f
+057be9426e0e7f70c6087a3577fd7b2c7a
+0571c8605a2f73506129774e60df85b998
+05a1516f3e4b62ba66b4979cb13e6c579f
+056949e17c654c7a29604f7232a7a97135
+052c890084ce7780f93c8e7d166e4183e5
+050b831f7a7e111b7e1b85117ce079077e
+05ea84c28f840c70cd7ffad089fd7f78dc
+058c34575b317961aada8ab79a851f9243
+055267be6c66b6bc65964651998f3fa0aa
+0599b12583ac602e8b55a38acba457713b
+05782f7e038dcdf47e3e94128191be1f84
+0512811b7e80e583142085077f26858405
+05ec818e3cf8853579fe812d7505832578
+053274575c8a2d9c4fdf8668b81b7e416e
+054f67bc6c476c4b9a9344509b6fc5a95d
+054b9b87d8ac5ecf77a7a8cd73545e7141
+058cd080fac6757e11bb6e82e94a957e23
+0584ed7ce781e67ff12388077f288a7f04
+057ff172cb7ffc8d2c84fd87267e0d2079
+05892c9d52d98666b31c7b486be9814070
+05b796479394439db1c38c5e568c35a9a8
+059faf2a8aa7ac74355fa73b905362bf6e
+05ca747f0a8dc1e97e4496e47bb56c83db
+051586187d83e5f0807c24fa80d4760185
+05800c35737efdd38bfd7e822680f31a7c
+0579d49951da834b64167e6abb7fefc690
+0598494c9d9343b06138715c5a8a32a255
+0562548ad2a4a47438515f8ec7af9d91b9
+0590c983f36d40e87b4597e17d664eda7b
+05e87c8010781d067f76287d008acd0982
+05087f8c317eff7bd60581892181f1187f
+05852bb39b21786abbe6824070ed8073c6
+059544674e6ec355a1cb91a7a68830ada0
+05ac5e84d1a3568ec7526291c19a4d95b9
+05c66e7d154393198794b7db7a654fd678
+051d827fed8adcf885772a7f068ecc0c80
+05077fce8d0281dc87f67e1c7cea7bed83
+0576dab5941e7cbb95ee8471c17cf273cb
+05446a9cae8f37a1a979cda65a842daf9f
+05a2a9cb76a6a18fc44f646c4469b5694b
+0594c017844499e07e694bd87cae62d678
+2520857ff5d679017c75300882398df37e
+067f125b5920855cab87d44567368b3b70
+06851f762b8312338e097f8fc07f05664a
+0665ac800d446b00843d73f17ad08b82e4
+067336c2914395d08db061dc85a6a8177e
+0680fb499aee7ea3aa1d8154612f864a67
+06ce8ce87de08786d3e981368e7ff9be69
+0659a5e884a252f981486c81fc75c383f6
+06762bb9986e359241bb6dd0899ab12078
+0680064297fd7e9bb17d1156a17e225eac
+063c7310802e721b8386277526187f7033
+06674f8221a55b187f61b2f7814768ff82
+0682dc5fac2d884c6a388c3b6ebc6f8932
+06811b338b860a93c105814b9a148454a6
+066bb784018f3e0b832f7881e426792b85
+064392d18852992579a05b197f9e55820a
+0683ec5b5685e1ac9c2c89984bc975c490
+068624288b7de8cb7687096e41f97c4c9a
+06a04f097f496a7f026fc2f07f73d37b1c
+06358d933e6a453577684dd9855a577fe3
+06fa7f99b682edac5c1a83aca0d478bb9c
+0677cd81e6247a792ae984c671097fc070
+0657a4e68251617ff3b798007f70c30d83
+06d57a4d67c9746dc26c47ce8db2658226
+060a7f6e420184b7687f11a4aae07f5360
+063b70f47f8a2f1e80842387db8019cb74
+0699b22479a85c8016ad9f7ff14b6f0382
+0686e05cac85d69a4bcc724070bc6d8a34
+06e783328a0a79c06c007fb66bea7ea0aa
+06486980ffc390f37d8b3380e6db857b29
+06439273cf4c9b2679a95a1c7aad9ff581
+067f0da2ac7e1fb0a52e8998478bc86dc2
+06872384d77eeb8ec9f5836e3f048199b5
+06a1557ef64c6b82fe6fc30b81327684e4
+06398e933f90c0cc8f9cb4892659a2851c
+06fc7fb56a80eba0a988e3556089d7b599
+0674d17d19de85d777851b8cca800b3f91
+065a58851db19ff282b799fe8172c1f17f
+06d9774d678ecb6cbe4392cc8e99b42978
+0681118fc27f049bb2f17f56a41c815baa
+066fc27c0f8931e37cdb87de7a7ae88bcd
+06604d27775c587ce55dad0c7d4b65007c
+061b83a7a379269a4c8fc9427140958a35
+06e985ca70800a95c18100b06512805f55
+0669b6fe7f3c72f67fcf8ae87eda858bda
+066f4534704c9987295c59e3845fab7ff3
+0680f153a21b83a9a225874f6a7437be93
+06dc877a27801bce747ff3c17107804b9b
+06a9a0840f6ab5fe8071c180f5ce8b84e6
+06308d426ec16e73cd509c28775f58861b
+06028098b5ef7b569e7d1eaaa77c29b69d
+068a2fe97f77da288983197232f38490c0
+066057207d60ac0d7eb9977aff73c0f27e
+06d8774d658cce90403e8f74ca9db4d685
+06f78470430280499781f2a1ae1f80ab9d
+06456d87f68f3582e57bdb2786821a308d
+06694e2779a3a8197c5cadee83b697fb82
+061c88aaa186d9b49cce726fbf94bf73cd
+06e7827434f38293c5007d98bbef7f5f57
+06b79b0081406d0c848d3483e7267c7326
+06419473cd4a9a2a7aa95ce1865460ef80
+06f37f5f557c1c5daa298b9a4a7638923f
+06da88d97b7fe5ce787cf83d96fe7f96b9
+065faf107d47670080c28f80f535731986
+267434bf936e3ec88d654c8829a4ad7ae5
+0793ba86269faa7feb5263037ebb94eb7e
+077f036351ed79555e2585486973363874
+07bc9480f375c984dfdd872b8a107a3f92
+07328e3c7446902e79ab5d187da0587ffc
+07127fc371800398af80ed585a7a1e68b6
+07a257f98069b5f57f8f39e67e297788d1
+0782e164b4d0766dc3be72882dae667be4
+072a758cd7e68390c7037e96ba7f0e56a4
+07b666e28259a70d7d4c68fa7fc7921b81
+07f87e9eab87e69d502a89bf913c92cf88
+0770c482ead2882785831e7536f5826a44
+0790c677cd6749822158a5f18265b30080
+077df46c48fe7f51a11881545fd77a9644
+074e608002417180f08b327b20dc84328f
+0779214e69348d3472ba6b2479a95d127f
+07237b772e800f409783029cb07e16a25c
+0763567eea60ab7ff7bd997e0e337286e2
+070f83a5577c21b696753570c591bdd789
+0771c785e576d7782d8116c374fd80b062
+076e3c2e799eaf7ee6585e8107b698f87f
+07077f654d80f357a7e67b4e65308a3d6f
+0768b6fa7f70c482e68729772a7fe893c8
+0789d193423e8c34765099881ea45af386
+07217c378ef58090b9f77f55a51b835567
+07a6a9117f4e6583f9c08eea7cd38ddb78
+077c139e547c2c9545398d32774b98e088
+0778cc86dd207a8fcb7ff396bd0680569f
+076948d7895e54801462af017f90411181
+077f0168541683aba0792367b9cb72c98e
+07486df47fcd8de07a287ad0737eed438e
+07d0763c706d4226799eb0821754608306
+07ed8490c6047f9db10f84a35c21859846
+079d53fb82bb96f87ec792188625797929
+07e27eb599308ec29343902b74519be383
+072a75d57ce88390c57df99ab30c80a3a9
+07b36779e0a7a70d7e68b47f08c38eec7e
+07f97f56a47c1a53648ad195436f3d74cf
+07933e84e8893085d8851e7239800d6747
+07c57574cdb669db885ca48013b19b0380
+077ff046967f07aa6283e75461d6786bbe
+07b19a7efd923ff07e33787a22e3867631
+07d87a456b38923a71b869d887aa5ff180
+078422cf747fed6f40fe7c64547f12ada3
+07519c8117545cfc829545f37f8b36e47c
+077c0f585ade7d964f348dc58e41932978
+07ca8e86e3297b3085ec8290c48002644c
+07714379d350a01e7ca1587ff6b894f47e
+077ff94a9909815ba785e161b2d1796fc7
+0799490480386fe77fd68a78298619c670
+072a833d6d92c48a33654ee085a45a8011
+07821fc776800b98be81f5a0aa7b1b63b4
+07a1a4107cb59d7f02c29283ec2c7383d6
+077f1761ac8ad8bc963c9032759ab7227d
+0774d17a251f7b7335f18090bd7f02a1ae
+07479884296157157f9d56047f71bb1480
+077f01529e7e13a2567e279941733675c9
+0769bc7f0e317386e0dd8774337dee6b41
+077634c48f469178d454a1e78464b07ff9
+07177b703dff80624eef7fa35ade7667b6
+07a45580079a4680f5923583e4287a2d87
+071f854f678bd3c19294bed08963521a7f
+07d48ad678187dc574057f98b47f08a5ab
+074d9c861f5a5c0f7fb8947f033a731983
+270a825d57e27cae9c2c8a94426a3ecc8a
+4000000000000000000005000500000001
+3000000000000000000000000000000008
+3000000000000000000000000000000013
+3000000000000000000000000000000008
+3000000000000000000000000000000009
+300000000000000000000000000000000a
+300000000000000000000000000000000b
+300000000000000000000000000000000c
+300000000000000000000000000000000d
+3000000000000000000000000000000010
+3000000000000000000000000000000011
+3000000000000000000000000000000012
+3000000000000000000000000000000013
+3000000000000000000000000000000014
+3000000000000000000000000000000015
+3000000000000000000000000000000016
+3000000000000000000000000000000017
+4000000000000000000005000500100001
+c000000000000000000000000000000000

@@ -1,0 +1,7 @@
+6
+05b954041373026ac200c4bdff1e20fd75b4fbd06bfa2768
+05b94f04136c026a7000c4caff1e01fd75b5fbd056fa2761
+05b8be04138c026a6600c4caff1d83fd75bffbd08bfa2779
+05b8df04137a026a7300c4faff1d88fd759bfbd07efa2756
+05b8c5041393026a8b00c4a2ff1e0bfd75d2fbd079fa2784
+05b9040413ac026a7f00c4a5ff1dedfd75c4fbd099fa277b

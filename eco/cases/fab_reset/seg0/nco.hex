@@ -1,0 +1,7 @@
+6
+fa465bfbed5dfd945fff3b6100e26302896504306705d769
+fa4677fbed75fd9473ff3b7100e26f02896d04306b05d769
+fa4693fbed92fd9491ff3b9000e28f02898e04308d05d78c
+fa4657fbed63fd946fff3b7b00e28702899304309f05d7ab
+fa469cfbed90fd9484ff3b7800e26c02896004305405d748
+fa469afbed91fd9488ff3b7f00e27602896d04306405d75b

@@ -1,0 +1,17 @@
+10
+05b8ee041362026ad600c501ff1e03fd75b5fbd036fa2723
+05b8e404139f026a9700c4eeff1e03fd75cafbd036fa2747
+05b92604139d026a4900c4faff1dc2fd758cfbd06ffa276e
+05b92b041393026a6100c4dbff1dc5fd759afbd076fa2754
+05b901041396026a9300c4b0ff1da7fd75b4fbd03ffa2751
+05b9340413a3026a8600c4bcff1dc9fd7601fbd044fa275a
+05b92d04139d026aa400c520ff1de7fd75f4fbcff3fa275a
+05b9280413b6026aaa00c4f6ff1dccfd75f4fbd021fa276d
+05b93a041394026ab700c4eaff1e0afd7524fbd077fa276f
+05b94104139f026aa400c4e3ff1e09fd7569fbd062fa274a
+05b9660413b2026a4500c53cff1d86fd75b5fbd036fa278b
+05b93a0413b8026a5700c515ff1da4fd7593fbd03cfa27c0
+05b9520413e6026a7400c49aff1e05fd75edfbd080fa275d
+05b95b0413bf026a7400c4c6ff1de7fd75ecfbd070fa272c
+05b8e00413a4026a5700c4faff1dccfd7573fbd05afa274f
+05b8fd0413ac026a6e00c4eaff1dc7fd758dfbd04dfa2736

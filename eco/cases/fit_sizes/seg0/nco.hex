@@ -1,0 +1,13 @@
+c
+fa4614fbed26fd9438ff3b4a00e25c02896e04308005d792
+fa4745fbee57fd9569ff3c7b00e38d028a9f0431b105d8c3
+fa466efbed73fd9478ff3b7d00e28202898704308c05d791
+fa4670fbed79fd9482ff3b8b00e29402899d0430a605d7af
+fa4586fbec8ffd9398ff3aa100e1aa0288b3042fbc05d6c5
+fa462efbed3cfd944aff3b5800e26602897404308205d790
+fa4614fbed2dfd9446ff3b5f00e2780289910430aa05d7c3
+fa4548fbec61fd937aff3a9300e1ac0288c5042fde05d6f7
+fa44c0fbec49fd93d2ff3b5b00e2e4028a6d0431f605d97f
+fa43e4fbeb6dfd92f6ff3a7f00e20802899104311a05d8a3
+fa43f5fbeb7efd9307ff3a9000e2190289a204312b05d8b4
+fa4646fbed55fd9464ff3b7300e2820289910430a005d7af

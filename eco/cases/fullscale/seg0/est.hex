@@ -1,0 +1,4 @@
+3
+091a6906da68049a45025a68001f45fdda45fb9a65f95a47
+091a6d06da65049a45025a8a00195cfdda62fb9a65f95a45
+091a7c06da79049a58025a7c0016fafdda62fb9a62f95a58

@@ -1,0 +1,4 @@
+3
+f6e598f9253bfb64defda481ffe4240223c704636a06a30d
+f6e58ef925a4fb65bafda5d0ffe5e60225fc04661206a628
+f6e58bf925d1fb6617fda65dffe6a30226e904672f06a775

@@ -1,0 +1,2 @@
+1
+ffffe885000000a4

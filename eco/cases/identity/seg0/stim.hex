@@ -1,0 +1,582 @@
+245
+3000000000000000000000000000000000
+280000000000000000ffffffff00000000
+3000000000000000000000000000000000
+2800000000000000000000000000000000
+3000000000000000000000000000000000
+2800000000000000000000000000000001
+3000000000000000000000000000000001
+3000000000000000000000000000000000
+3000000000000000000000000000000001
+2800000000000000000000000100000001
+3000000000000000000000000000000001
+3000000000000000000000000000000000
+3000000000000000000000000000000001
+2800000000000000000000000200000001
+3000000000000000000000000000000001
+3000000000000000000000000000000000
+3000000000000000000000000000000001
+2800000000000000000000000300000001
+3000000000000000000000000000000001
+3000000000000000000000000000000000
+3000000000000000000000000000000001
+280000000000000000000000fe00000001
+3000000000000000000000000000000001
+3000000000000000000000000000000000
+3000000000000000000000000000000001
+280000000000000000000000fd00000001
+3000000000000000000000000000000001
+3000000000000000000000000000000000
+3000000000000000000000000000000001
+3000000000000000000000000000000080
+3000000000000000005a5a000000000f00
+3000000000000000000000000000000003
+2800000000000000000000000100000001
+2800000000000000000000000300000002
+8000000000000000000000000000000202
+3000000000000000000000000000000001
+3000000000000000000000000000000000
+3000000000000000000000000000000000
+8000000000000000000000001400000004
+8000000000000000000000000000000002
+3000000000000000000000000000000000
+8000000000000000000000001400000004
+8000000000000000000000000000000202
+3000000000000000000000000000000000
+3000000000000000000000000000000001
+3000000000000000000000000000000002
+8000000000000000000000001400000004
+8000000000000000000000000000000002
+3000000000000000000000000000000000
+8000000000000000000000001400000004
+300000000000000000000000000000000a
+2800000000000000000000000000000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa400000000006
+2800000000000000000001a66600000007
+00297b58a7c78e9eb2486693c2a3582d8b
+00e67aea810f81d887840671c5187b65b9
+00565ccd76b16186e192bf068289d08208
+00187f65b9d58aa6a7c5909eb3496b90c3
+002e8bf981e17f177d0c80d6877f0075c7
+006ab741935daa7933664f25853f9281f4
+00f98074c48316486c77d6a35937749eb0
+004293f17b762ff68185df18790f80da88
+003673af6198444292a99f7531654f7c22
+00128087247f0073c78316ba982778575b
+009fae85dd6f43f17dc9757ffe82de7cea
+008427a253cc8aac6169bd6b42565e8bcb
+00db7983127e10db89fb80c98c8012b895
+00a45689ccad6286dd94be7f138bcc7f01
+00ef82974484265362ca8d5e53466a91be
+00cc7301817c248714ef7ddd86fe7f3872
+00b7946b409d5073366151dc7a6d437b10
+00017fcc8eed8291448325525f89345e54
+00bb6aef7fc7720184dd7c7ff084f078d9
+0075cb52a16cbcb86f5fa68dcdac5f7828
+0014831f7c0380337380116cbb8324afa2
+00ae6123854598f17e7135fb82de7ff081
+00237654623876ad5f97446b49515e7236
+002686f1827d167adfff808b327eeebe92
+00545f7534a2ab86da96bb80edca737801
+00107dbc9484209e552f75a1ad6cb9bb65
+00cb777f05da7a7fee0f87207800828c32
+00bb9798b59c52378eac5e2888ba6c81ec
+0080ffcc8a7ff090427bdd5db278d05e57
+006b4880eb378d7f02da7f800f80eb7cdd
+00ce8a5aa06cbe98bb65af358c59a0da77
+007f177edf7c0433750b7f446ce2834f65
+0057a2d97b479be97c388c058186d8830f
+00207fae9c2f76a1a8bc95b969ae9e7137
+0086d70b7f19811e7f7d0677d10f7f426d
+00b39f3a915d5886d3b96880eb75367f07
+000d7d3e6a8321b09c74d0a2a76dbe489a
+003a937e08d47a0a7de87ae385fc7d2f76
+006ec0b9689d4fc671a4a986d76849ea7b
+007d068a30f88370c1831e63b1d18b56a7
+00ba6a7d1592c7fa7f88dc0b7f83e71e7b
+00d2895d58923f654b9b4d8cc8a95985d2
+001b84821f03822d77f5816dc3e28367b0
+00ac5c87d596b57f1e703c80fbd57b7ef4
+00e785b29c8d2e5a5bc29399ba9b4c6f39
+0088d780097c177fe382f82c78f28070bf
+0068b13d90a658742b654ce87b723cf47f
+000e7d70c27ee5b69b862d59a93a6bb366
+008ec37f0889d68405e67a851c7f0bd58a
+006fc24e9963b691c7585a2d899ab287e3
+007f082976f78474c6841c9b4bd387a5a8
+009bb6e67dc3727f0a338c800783e2197a
+002a78585c3a7097b19c4b703e5b5ed476
+001d851f7f82f5872a82078f3a1a7f4a68
+00a5a2782d4e9be37fc0737d08782f7ef9
+007bea65b7d289a359c3909ab2486a91c2
+008bd4047f791d841a83f7852c7ff9c48e
+004b683f91a7a6792fb1641b84428c7e0e
+007ffd8f37177e994a882a585dc88eb166
+006d400984763284027c1f82157f0cd887
+006fc94fa1b595be6b595e8cd0af62771c
+0083f075d7fc823d70ec806db877d95759
+00b1617c206d447f0e8dd1027f7f20197d
+20d587a7a134709cb14a696c435fac318d
+0127885c5784e9644d1281ba6bfc7f8bc7
+01ad5f2e7797b740753f959749ce725562
+0172c9fb7fbf93087fb5958315a158e084
+01810489ca7df279291b7ce37bd7887f0f
+01763160ac85dbaa5c83eb4c9c84f76843
+015fa979da654f76cc48983e6ec37167b5
+018a3083f073c700804569f88062b4197a
+0181fdc26e7df8773184167b277ee483e5
+0171379a48792b535ee07a9fa97d154b9a
+01ad9de38459a67ad79eb175c96944bf8f
+017bde7d148e30f47d3f72037db995820f
+017e0eb76a0481c571830bd076ea86dc76
+01bd6f95448ac95264d67959a71d81ae62
+01b2958112a055841ea85e2c7d529d6ec9
+01e5857c1e78db1184cd8cfc7f913f077a
+0119849bb4f57fba6a7efe8fcbf38187d5
+0194b9923b7342476a308b61ad79245d55
+0192437df59b4ce586a258287ab05d3073
+01127d87d77ee284e0d388f27b8e397f02
+0184de5f56eb7d99b50a80bf6f057dcf74
+01a3ae8b3147956dc13c8f9e4b8bcd5faa
+0176c6007f9946840e9d50e683a2a42678
+01087f318c841479277dde1c822e7480f4
+012b875ca885e362567b1398b4fa7fc16e
+015a582b79ad678c3b43996fbc70369b4f
+0171cd7c096ec08107b998177da0531e7a
+017f018fc77df37a2fe8817a2383271a80
+01338b9d4d2a86a3a77c1a9daf1183b869
+01a4548525a0ab7cd26b4a3a71713c67bc
+01297882ef8f33fa7d94410b7f66b8147e
+017d0dbc697dff8ecaf581298c831c7a20
+016f3a496a8ccf9f5387dd5f567d16654d
+01b49b167d5ba8247a9eb0cc8b6c463f6d
+01e5867d1e76d60e803871037d69b97ff5
+01e97b99b4f97f6d41f9808acc7fecd77d
+016c46426d8fc39e4b772faba42284ab5e
+016bb9ee8360af7fe5a6a5842963518f34
+01ea8688d9df85e57f78d17f0b90397fff
+011b849eab80f2b96c7f03c3700a7f7731
+019bb2ca8b45926cbc8eccb29f2d8d5855
+019240fb819a49ed8261aa7edea1a878d6
+010c7f2c877fe67d21267cec7a9233f67f
+0187da5ba5e87d4e98f37f6b4583ffc66e
+0150a13078684872c592c468b8cf785360
+01c68d80fc436bf480984e8417565b8822
+018002c9717ff188da1e7ae5782779ed7b
+01328c9d567d235d57e77bb16681f795bc
+01a658d883644fcc8d6a496dc28cc14b68
+01d4860b823c747fff9648830951627fe4
+017f054191047e742e147f27867cdf81e8
+017738974b8bd5a8a4e17fa0ac7c16b767
+01b099e285a6a7882b529b75c943929642
+01de86e97c75d1f47f8d3f8005b6997ef0
+0184f2489080fe713e7ff17632147dde7e
+01bd70ba95338a67b2742a575e89e46353
+014b687fec5ea98320a4a875d19eb6c590
+01197a84dd2677ea7d38797e066fc1f780
+0183eb4f9c7f0b6a45007f7139087f8bd1
+01b56ac3908fc14765338aae9fdd7aa2a6
+019440f683b29d187ca55876dc62543474
+017bee7a271e7c7a1a852bec7f8d340280
+012085ac60ec7e4e9a7d076841fb83338e
+016150cd8b95b99342723c994acf77575e
+219238800395447ef49c4f1c7ea7a48a29
+0292c583157239831d88cb247b7b278b29
+02ab5c0e806352f97f4d99008246968009
+02bb93752e4c6a2384515ee57a58597c15
+02d98b98b63077419174cac572c4933288
+027ff7575f7feea5a57ae5615379e14f9b
+02e87971c37f126bbe7e09b9987ffc4f66
+028bca1e7989d179dd88d98c2984e03178
+02519e02846a4981044595077f94c2147f
+02b69d7b22a1547e1c565d18846053f57b
+02cd896f3d72c98fc7913f328c446887d9
+027defa85a7aeaac64df879eb2862a4496
+0283f4426d80fc6ab580029c507ff85dac
+022d8bd884e07a74d41b83cb8c16838f3b
+0298b5f980be6a7ef48dc4157ece75851d
+02a45118815ca580f19fadf77f9bb17f01
+028f3a388d436e318869b87d2a9f50df7b
+021e7e6851dc84b66828776c4774ce3d91
+0280fd984afb80ad9df480a156187e54a4
+0285dfd388e77b37757f158f3d81f29544
+0293c0117fc4711b7ed07378e5782bd687
+02a45f80ed605481fd4e9d7efd684b7ffb
+02bf94782d69b625874f631e81aca07d16
+022477684a75d193bf3872733ac690348e
+02f780ad9e8210a8a6811555a6e584529e
+02e47f377280ec72c00c8469b8fb7f66b4
+02378de6837332237a88d6d886791e8a30
+026055fb7f4b967fffbc6bf8826f3eef85
+0265b78add9d4d1c84a4567e12a5a8f67b
+02d188c26c3673c47271c4308c6ebd8bd5
+02800a59a9137b5c507de1b167d6854a97
+02f27d406c7f0ab897f87f64b180075460
+022d8b79dd82da8928e07b74cbe87ac791
+02b9697cfb6946820d8fc3157acb75841d
+0261b01a885a5e7f10615682f3519b0481
+028e378dc53e70752e66bd782d984987de
+02811851a22077b463287a694575cd6e3d
+0284f8964982019a4f8309a0537feda6a6
+0283db8b2c7821ca8e178372c57d0c436e
+023f93810f6e3b167fce72e488d277277e
+02575c7e15a2a9f67f4f9d800098b8037f
+026ec1338a456a86d69a4f7f22af9d82e7
+02852599b3d18870468b3090c1c98a368f
+02fd84ac9bf283585cef805a57e583624f
+02e57fcb8b7c1472c17f0f91477c0768b1
+023a927eeb7531e185d678277a79248b32
+02af6180fd674cff8269497ef83f8f127d
+0265b888df9b4e7e1d9e567a1aa5560e80
+02892ebb6d74cf92c3c48e358abf932e8b
+027ff456a280126259df849fb37add644a
+0281ee3e6ff97f97470380b398810262af
+02308b871f782cd98322848a307e183874
+02b565850143977df592c27ff03a8d8216
+029d5185e55ea77a155855f57f50a081fc
+028c363d8f3b6e7539406b782b96482586
+027fe8529f86209faf892699b48f30bd6e
+020c819446ff7db09bf7805faef480a35b
+0278272673de7c73d07e143971f07d3e6f
+0244957df38fc27bedc6751a7a89cf8523
+02a7a47f11a85a7f0e9dab0282b869ff7f
+02bf9188cb446a87d4984c24859f5286e2
+0284206650d7896a488a3191bec98e7039
+02027f5064f880aea17feda8a61d7fa85e
+0289e2ce8ce67e72c51384c29280fd6ab9
+22713e79ec338f841c2d8bdf8888d8882d
+3000000000000000000000000000000000
+0362ae7726b0a1d97d525ddf7c5ca786df
+034c678ece69b5308760b588d14f66d575
+039340713c4469713b6ebc713d6cbb8ec9
+038d3344953a73449471c66d43913dbf6f
+03d588644e2c7a4d9b2d7898b674ccb568
+037adfa6598723a3a8852a6255882bab62
+037ae9ad9e811aaba4831da6a31d7ba556
+037cf54a64840c9d4ff08463b17fed5163
+037f006ac3fc80456d800694458009b797
+03ef7d3a707e083a747f06923e82fc6fc1
+03e97f8e2c82eacf8bf27f8d3081f33475
+037920267b84e2287b781c79d57e18892c
+038ad67ce7d8781d7f7d231e7f87db79e0
+037235800e7532137f75327beed378167a
+034092047fc56ffb81c771fc80cc6f7ff4
+03b96581fcb969fe7fbb69fc7e6c427ffe
+034f9f7d109cb3ee7e4d9c0e80b5630e80
+03a5a51e84a2a9781a5c597f19549ee87c
+0363b184d9525e77265daa84dd5b5a86e2
+03b79a71344a67cd7360b37a2c5eb4782a
+03933d3a916bbe713c4467753869ba8dcc
+03357148988e3a97bdc28f92bfc3923f91
+032b77b3667ad1b4663076b56674cd6b47
+038522a5a7277d50a379da9eab78d151a1
+037eeb5361e5845caa841da4561c7aab5a
+0384094c670f7b68b0107f9c4f8415a153
+038004ba97fd806bbc800ab897087e954a
+0383f472c77f093c6f0582923e7fffbd93
+031783cf8a85eb79d2ee7c3773ef7f9039
+031c85852483e578d77c1876d5ec7d2f7a
+03d77de982d579e5827522df8376232476
+038dc87bf2cb79157cd374147f2e89e985
+033e91097fc4737ffa7139f4828fc9800a
+0366457e08704480fb96ba7f023e957e00
+035f52ef7d4f9d82f0b26383f54a9883f6
+0356aae17b59a3e779a2ac1684509f7f18
+03a0522787555f7923a3582188595f7b1f
+0399468bd168b42d8a4c6789d29d5085d9
+033f6b3e8e9644c870466b733749687634
+038b346843c78c6c4171c390c1426dc16f
+0379d1af672f774e972e7349988b364595
+03e184a1a9dc8ca1aa8524549eda87b060
+037de959ad861ba459811c5da78523a5a5
+03f3844d68f0845166ec85a0557dec63ac
+037cfe446d037d4867057f4b6a0c7fb599
+030b83c58f7d0470c306813f6e84046cc2
+0314818a32ed7f3278f37e75ce7a0a76c5
+03228279dae77f852d84e6852bec7c76d4
+0327867ce686db1f7a87de84217d22267c
+03cd71127e89d18211792f811488d51a7d
+03c16dfc843a8f810ac9710b7f71330b7f
+03bb6a7f056e4980fc6f45028044948401
+036452f17db2690f814d98f37b4d9880f7
+0358a582e6a2aa82e4ab5f83e9b05fec7d
+03ada47826a0522586aba57f24a7a781e3
+03984a8ccfb597782eb19c85d463aed576
+03bf8ec56b9243743c95488ec966ba7634
+03ca8cb86e3c6c6e42c4926e3e9241c06f
+03d0859db58b2e99b5cd8ab568c88cba69
+03de82a95b79d9a4abd589539c287a634e
+037fe9515ee385a2578824a4a47ae055a5
+030c7f4d66f282984e8511a1547ceba254
+0380ff456c80026ab7840b4a6b7ff465b3
+2386f88d3e81fc41710180c194fc7f6cbf
+04a2aece889fab75d056a52d75a7562c79
+04b2643a74b166c78db165c98e62508c36
+04bf6d93454593406e98bb6ec04b983e73
+043c8e9e4f91c64767bf6fb9973f96bd95
+048bcf61ab8dcaaf9b368c5065c573b39f
+0486d7a95a772e5a5d2d8a595d2f8daaa0
+0488de614f791f5f577a29a6a8d97b5a54
+0482eab5681683664ce37c519b7c1eaf61
+04f27d6f41138197b9ef7f489782e9b969
+040784723b7f096d3e80f93c95f57fbd70
+048005cc77027d358c007d8eca83fc8bc5
+047ff0772a80112b897ef82d89077f7632
+041a7ddf7d83172382157f7a24ed802a89
+04257c85eb8621e57c1c7d85e17de81e88
+042a771182d888f37d2677ed7edc8680ec
+048934fb7fce877c053179f87fd18af77f
+043c73fb818c3b7f019135037f37740382
+046abf127f95417ff33f6d7ff96dc37df6
+044e62ea844b677ce94a68ed82436c7ef1
+04a156851e53627be29f4b1d7f9e4c7ae9
+04a25a2d775ca576d8a5577ad9aca5dc88
+049fae36725f51d08ca961d28a60572f76
+0498b83f71b1628b399db3396e5f5073c8
+0491bd98474691406e45996fc04992943d
+04cb6e68b390c5b59a8cc26ab66d3d4768
+04d176ac9f308a535dcc759f52ca72b39c
+04772a5ba32c87a9a52e885da62f87585f
+047b1a9eae248761567b26a4acdf7a54a7
+0481e94b9812804c9a83e34f9b83e39cb0
+04f27f6b4180f16c437b1195b6eb7fb668
+047f038cc40180733b7f0890bf80f86d41
+04810175308005358c7ffc8acb0080c971
+04801086d880117b2d820d782e80082f8b
+047de57e1de98282dc7deb2487157d7828
+047ddde87f2377e67b78e27d18e68685e2
+04893080f37dd5f07f7bd9f07fdf841682
+0472c97e008932fc7f8c3181f88c317f09
+043e6f8009c392fa8138737fffc991ff7f
+049445ef806cbf0c7fbe95f481bd96f382
+0464b1e9854b69821867b8137e94457eeb
+0460a8dc88a254227c9d50861d60b0841e
+04a75f872e57a62a79a65b76d956618827
+046352ca8da0ac337455a074d1a85d77d1
+046a458f3db66875c7b46471c797b03a76
+0496be69b94293bd956c436dbb95ba71c0
+04c96f9f4d90c39950ca71974a90bc67bb
+04cd72ada12e8e5fa98ac9b39fcb769b4f
+047925a95985d358a6d676aaa32a86a455
+047b20ad5f83deaf6083de54a1792152a3
+04f07c4a991883b76a158199b31982519c
+040b8093c0f07f6b46f17e6d46ed7f6946
+047f008dc77f053c907f043b93fa7f4091
+04067c8bd1810687cf7effcd7600808dca
+04821386d77fee89d87ff3d476800d7532
+04841b1f81e78522867ce9df79157e89da
+0487257f1820781684862381e8e2881b84
+042d77f47f77d680f5862c0e827bd81180
+043473007fc98d80fe3373f87f2e777f08
+046cc3f8818e3d840970c4810439728204
+04ba958013456d8010ba93ef80426d7ff6
+0450647de5994e197cb69a8314b5998315
+04a8a27adb545f862062af77e062b2811d
+045d578b2e58a5d985a55b77d7a0578725
+2462528b37509fcc8853a0cd8a60523179
+05595b4a985762615265b4a65d4868575c
+0590c13389684bc5736653419557a2bb68
+05d97b15848dce7a1dcc7822863b902c85
+05f67c80057e10fc801883fa7fdf7d80f6
+05ed8178d90c7f841ff8807fe67f067eee
+0578cd944475d53b6e24778b37e787cf87
+05b49da65895465ca9c39363b2c78f486a
+05604ec16e56a6b66aa25a5099af9ba1ab
+05713a85dc94bf2d8a4698753698b591c6
+05e8797f0886dbf07fd6771b8089d11e86
+05fe80157c0586810e83f47efceb7efd7f
+05e0808930187d8929107f20787ff51b7b
+053f6eb39b33726ab9307690407adc72c6
+05aea0ab6162b35f579949a357944361ac
+05674a8cc64f9bc26fad60bb6a5aa7654d
+0589d2e47a75367d2290c47c2c92be8ad3
+0582f3067f80e7048185dbf77f26861483
+057ff5e0848205177fff7f7ef109817ef5
+05d586c592247a75ca8319cf8ae982d684
+0545685dab3f709f503b726ab9cc8b71be
+055b54ba69a8a2af655fb35f539a4f59a9
+0593c42f8c95ba368fb966713c9caf6d3f
+05dc7d7f0d2b877f1b2e8b2284c7717824
+057f03810e80f3f983128484fe1d84f57f
+0584192c7881117ddc800a1c7d007b7ee9
+053575b89678d195402779903b1f7977cd
+059c5357a34b6ca9a3446daf9e8f3c4e67
+059ab595c150a06d45a55b4c9aaaa09baf
+0573357a20c67085dabd6a318b6747388b
+051a8182fa1d8680f1db791580772ce57e
+05fa8283170282137f84f97ff6f17f017f
+0526788a36217f89318315db85830d8622
+056bbeae9c3872b496cf8c6bbc78d1c08f
+05a3584d9b5460a3aa67b65a59954560a9
+05bd6cca714c99c6716252c16b5d594997
+058bd782edd0747d1ec76e87d9c16c2b85
+0582f5077f80e7007fe47e82f87c237d0c
+050f7c237b830c8521057f83137f027ff1
+052e766dbf7ad671cc842274d07be475d6
+0547685ca4bf959f56c3929d5072cb4568
+05ad6194bb54a99ab5a9a34d9cae9f5f53
+0590c6772993c32e8897bf8acb4d988ec5
+057a1e80f31f8881edd4757c1577322085
+057a0582117f050b7e7f0d80057f1882fd
+05e1853279e9868728ee837bdc097f197c
+0574c7b59b76cf9448872e94408823c88a
+0555626055994c59a64a6aa25971bd9e4d
+05499a8fc6674fbe7155a196b85ea5b463
+05d1761e86743487da3b92d577b96b348a
+057a13fe8382e8068085df7f112a8aeb7a
+050f7e1d7d8104e9860281ee857f0cf681
+052a793c7187268e36e185d0887eedda85
+0592489e52933db29d73cb69b977cf9242
+055858b666555e9ead9f5261534865585e
+0592bfd17848943b8d4b9d704054a24692
+057b2780eb28881c83cd72e2798fc8258c
+057d070a7df27efb80e67b0482791f7f08
+05e88586288211257a7ff6e984fe80f081
+05ce8b9346892c8e3e267ac88b851e71cf
+054e665b57b99662ab406cb19dc38d4a67
+05b16540975d57ba69a6a9644b535b9ead
+0590cbe07ec36d773292c1cc76b768378f
+0583e77f0881e080f278297f13d576e177
+257ffae7857f01831181f87ff7ec7d7ffe
+06ff80924883f7913b7e1c77ce7727dd88
+068a33b66a8924af63157ca7a57cf561b0
+06a9a87e1764ac83de964888d23c6dc473
+06d278e382c370107ebc697ffdaf617c0c
+067ffb4a6c7d0ac291e97f77cc2381da8a
+068f364194d7879db41c7f5d5bed80ada2
+0658a5eb7e62ac87e04c68762a6bc27036
+06d175831e378c831245927ff94c9a0780
+0680069b4e0a81934182ed357583e12f79
+06c98bc26c74d6b36a217bad6081155cae
+065f547c105ea87b1c61b78ad9c090348b
+067729dd8475357fea6b41057dba630282
+067df9b19f02836dbf81edc58d218478d2
+0671c53e90d28c9bb8dc859face6805ba4
+0652a0f07da55b7e1d67b4792598443388
+06278777db33877ee73f920b7c46930080
+060b7eb09e8003b59582f4903a7c17d089
+063a71c56f3372ba678526674f7de6a75b
+06b4627f0aa65b85ea9b51e178b9962f86
+062284277bd178831c91c87bee6c448003
+060f7d62acfc8348647d0a923fec7e76cf
+0671bd73358d3542938c2b6748841ea2ac
+0699b3fc7c5e56eb7f62aee27cb3972c86
+061f8a882c8bd37edfca71f28294c17ffa
+06107c5baafd809b4d0681b99080ef9033
+066ebe8dcfc78d6d3f7ad4664c851f6155
+064e9984ff529e83f0a9a583e263b0db79
+067c1ed18b288a7add7331831a3f927ff6
+06eb815a597ff6b29e7f0068b8f47fc58e
+06b8978ccec790c47431756e4676dd529f
+066b46017f4d9c81f55d581981b29d2487
+06e97c75cdda79277c7830851b713d7df0
+06187a5954107f65ab047f69b682f56ec1
+064769792b406fcb71ca8d449585289bb0
+066c438405b8687e04a75a81e961aee17b
+06ec7ec98ae07cd68679317be2713a107f
+068620a0aa7def565e067fb299f87f6fbc
+066ab328889641338891336c42d38a664c
+064292820a694efc7e5d520e82aba47a1c
+067e0e72c685e33077288885237437117c
+06df82539f7de8a258810aafa0017e446d
+064f62dc796bba8dcc397296c6892e694c
+0693c583116947037f4f9e80f65a5b7d1b
+06f67f3d717d17ce8c2384d788d1767ce5
+0687249db1e9845fa50f7c9f4f7fff4b6a
+069c547e236dbbd276c493c56fd38a6f47
+06c471107c6a4480009bb40880a5a8ec7b
+0680f6924118803374228425738bd11c7b
+06882c4c9a831da6a8ef805ead8004b696
+06ada22086b698772c456e733772cd6d40
+067637ea8796bf097f4c9c0881ab5eee7f
+0603806abe7d128b38791e2e7889d31e7c
+06d68ab4658720569f137f5cac820362b1
+065ba7e77b9c4f7826486d328ec79092c2
+062f89167a6f3d800a654980fd9faded7e
+06fd7fb9957f1071c580e577d087d98522
+06892f97bc7ce09eace9855ba5087fad9d
+065b5c15809b4e2384446b2d8ac18fc36f
+062c8b18796d3c7ff1bb69007fb3630d82
+060080476c0b81953f1b848c3485ded985
+06c88bbb6e78d9644be584a5a87df19c51
+065b577c14515f1e829a48782f71be7138
+068cd4df8590c77deebe6f087f4f990682
+26087e4a670880406cee7e8c3b86dcd887
+3000000000000000000000000000000000
+0784e6397488d58929c3727deab6647ff9
+07d3884196851e6054f78258617f0a4a66
+07674d7ffba658f27fb49a7c213c73cf74
+07f37f496a7c1c8e34d076267e3f8f8215
+078e3a743579d6bc68e7846053fa8362ad
+0746948211b4620180565d7e11974dde7e
+07027ea25280f1426a2486cc8e7432247a
+079749792875c98cc9db8395b57ce85e52
+07378b1d7d4294800daf6180fcaba01785
+078015a6a980ff63aff07e70bf7c23d28c
+075260ea7f6fb8d57775cc3a8f87274c97
+07268b8b307436821bb965087e53a27c04
+07257bb5650d7da457fa7f4a67ec7c903c
+07a4a9088067af7c1b4269742f8b30703b
+07e97dc48f2a8626777138e48199b58207
+078a2f6d4179e2519ef481575c0783b49a
+07644ff88055a2f27db39b1f85c090cf75
+0780f294487b1d8f387929267692c6e983
+07923d7535d6886a43e9829ead087da8a1
+07c46b107c4f9e037fa9a37f129b4ade7b
+077dfba0507d0ebc96208474cd88d0227b
+076bb72689c78b388b852a6c43eb84ae61
+07762fdc8793bbf283624f7f02a2557f14
+07ec845c54820350641080c092228acd88
+079e567e1469bb7a27c98bc77087224995
+077a26d489c9761f7f69487df352a00480
+0785259ab5ef815c57017c4e687f129042
+07549f80f69d521c83ba9489d088346d3d
+07ec7b70c37b2775d4c86fe7834798f783
+07cc878fc3e2819cb40f7e5da57f0366b6
+07b664fb81a85b0c81b29c7d208d3c8ed3
+0780f84a68e97c3b70d47cda82723ae783
+073c6c89ce2a774192831d9caf077f595d
+078fc28316b364fc80aaa2f37f4c68de7a
+077cf8ab9ff37d66b922843672742c247b
+07b79625898e3d90ce852744947ce7aa5b
+07ce73d6896f4182126350007f565a7d10
+078514a9610081ad9e0f8393441f878a30
+07a9a3e87d4669d97b8e388cc887276946
+077e1f2e758ad0de83bd6b0e7dac61fd7f
+078622654cee83a4a9017f61b0f17e436c
+0760557c0962ae7c1b6ab9d47a8f333b8f
+07eb7cc49185da2e76c976811a69457df6
+0776cf3f8f8821694ef4865a5b7f01b29a
+0799b5f8805e5882fa4e63e57f416d2e89
+07fb7fb49ae47e8c38782b7bd7703be881
+078f4077318a2c7040841e654ef2835aa3
+078ec5ea804f99f982a75d7f0cb3982084
+07f7805da97d0b4868e87fc88ed3788725
+074a6924823b6ecb777bd6bf6d7fe79cb1
+078bd179db40947ced654d8502a45a0f80
+077eea54a083065762f67c6abb7f1e74ca
+07a3581182954a86d773c890cb8b2b97bb
+0788de8d33338c85226a42ee83634e81fe
+07227c99b9ed82aa60ff809d4ff07cbc93
+07539ffe7fa05380e7ba94d9798b363c8d
+07ef7d6fc178268c2e358e227996ba7df1
+07ce8890c3de87499b7feea85a7ffdb097
+0768470f7f5d547e04ad9e178469bc298b
+077f05496514823b6e2786862e378de485
+07416d75308731c27185214d9b7ff4a25b
+076e3e81144d99067e59a480f14f647d1e
+07f28159aa7f079b4be97f913927878628
+27944d83dd9040ce778a2d6e44821ba0b0
+40000000000000000000010001001f0001
+3000000000000000000000000000000008
+3000000000000000000000000000000009
+300000000000000000000000000000000a
+300000000000000000000000000000000b
+300000000000000000000000000000000c
+300000000000000000000000000000000d
+4000000000000000000001000100250001
+c000000000000000000000000000ff0401

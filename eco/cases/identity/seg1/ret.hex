@@ -1,0 +1,3 @@
+2
+464f4502
+00000000

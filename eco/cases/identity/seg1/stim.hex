@@ -1,0 +1,5 @@
+4
+3000000000000000000000000000000000
+3000000000000000000000000000000001
+4000000000000000000001000100020000
+c000000000000000000000000000000000

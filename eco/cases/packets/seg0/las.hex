@@ -1,0 +1,2 @@
+1
+ffffe875000000ab

@@ -1,0 +1,863 @@
+35e
+2800000000000000000000000000000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa400000000006
+2800000000000000000001a66600000007
+0085f22f8782031986167e07807ad5800e
+00604f4d6742955aa48acab56524843991
+00267e84083376841f4969892baba2903c
+0086e03e8f85ef782c037f7b1a86147e0a
+009e5571c4ac63b2986d455b59348db364
+007fea7f08d8880b7b3475821c436cd486
+007334664c7b223c92f17c772d7ffd82e2
+006dbb2c76ab9f3d7054a168b56d45a7a6
+000280791def82f47f217b097f8b357ae6
+00bb6aa4a73690644d7625c26ff07c8cd2
+0075cc7ae8bc938927aca08f3c9ea9994c
+00eb7d2e8afd811c867ff0f37d8722f982
+00ac6366b498b9a8a6358dae678bd990c5
+0079db7ff68934e885944377d7ae9e913e
+0088d73e8d7a11d1777f037b20f1840f81
+00a3523a705d52994845965aa9368e4d9d
+00ef837d0ee083047c73ce7cebbf922778
+00c970509d86dc92bf14812f8785fee07d
+00bd942a7c9c5575c7ac5e9845b766aaa6
+00fa7f2283800df379257bfe803272157b
+00ba67aaa6c671519c258641901785338b
+00d18ce780943fd785b09cc890aa5fba96
+0085e7783181fa20807ff5f47de185057e
+00a95e98476849ada2c56faf5fd7774292
+00217cfc8077d0157f934388285364c990
+00d677be6a7d178bcc7f047b1e0e7f83f1
+00b19e3875a2a6964598b7555e8fc56352
+007ff27a0ee3848103872e8113416f8625
+00c371b36088d46e411980ca76078483dd
+006dc0dd834f638b375e569648b76b61aa
+0080f82184810c7e10e185fe8374d2ea82
+004b9aa052ca6e6354772ab96d7e177534
+00d489167e6ebfdd889e4dcc8f59a2b993
+0082e773347f09dc7bf7857e141f7e0080
+00a4a89843b66a60ac3e9050a08bd4ba6e
+00841d80012d7980126dc584254e663574
+00752bbb6c82e28bca81f67a288309ea7c
+00b59ccc8ba859bb9a4d999c5239909eab
+00f6847d11e2827f042a757fef8f3b7bdb
+008fc053a0d07795ba7e1acb740a8285d9
+00c690de899d4d75c9a4a843689cb3a151
+00f77b2588800813811a7d7f022d798010
+004e9b60b0c16c62502a8bba6782e58fc6
+00892b820d3d72851f64b470cca359426d
+007b203691f67f2786fa811684e7848000
+00595b6ac0b166ad9d91bf5b56d4776a47
+008017fd7ed6897bf36ec77de24c6675d0
+002f8c49971d82398c7f0e7a25f980e97b
+004e68d18aa358436cb2639c5391bf52a1
+00fa811b837de881fb2a7a7ff3c6901e7b
+0094c35e59d072489a1e82c778f47b82d5
+003870871e67b675cc5da7bb934f994f64
+000e807929fb807d17177ff97f2c79820b
+009ab163b2c06d5a5b8bcd4a997a1fc973
+007bd50e7f8b38861e97488830545cc090
+00e17cc56e0d8084d7037a7e177ceb0680
+00aba0c08fb06263b3c06ca658743398b9
+00ea8208807adb0b7f70cc7ce46abb2d78
+0078326a4e2083c36ff27c2a8a7ffbe37c
+009346d68a5fa9bf90af6763b36c4656a8
+00007f83e68414088188280c7e74c82079
+0042965c5b89cc4a9a772670397d0e89d9
+0072ca1f7d6db6d18a5eab70c1635065b2
+207d0fd577007f7c1c127ef87f7adcf282
+019d4fe77b565d82ef539f83fbb9680c7f
+017ee095b529766f41c791cc7393442589
+01eb7c8f4281f7b79a7ffa565d7fee5f54
+0146957cf272377fe47829882b78233975
+016db92587a0511982ab5982f466507ffe
+017fe8ae60d98747918a3191c66ec4762f
+0185e173c27f0f406d08804d628006a6a4
+016449850894c18311c873e18487d3d189
+01c293742f66ba7b20aca17c16aa5e7f06
+010c7fa6a9841b509a277742958a328fc7
+0189d68d331b87c58c0e80ba9b80045263
+0156a105824c9cf483c46bea8474362478
+019032358d6ebed77b4d637c1ea2571184
+0182025faa7ff2a2aa1e7a664ad8896f3f
+018acd2a79258472cee97cbf920a8165b3
+0159a582f4614f8305bb6df5813d8d871d
+0179d291c237738dcc94458adc65af85e6
+017f0767b3fc805ea88012ac621f77ba6c
+017238e386d377d38683e274ca86ee6fbf
+01ae9d18835b567e06519afd8294bb7ff2
+017add4595d08a6f3c8e3c2d8a9844dd78
+017a0dbb9400809b51820859a5e983604e
+01c16d83157335dc872b8729771f853a72
+014b67df79ada01282a95c83fb4c98800a
+017be36550d78894bcc88e6f363f6f762b
+011a82913df57d466a8000a153830f5b57
+01b7680e7f723e7feb8ad2247a24848932
+01bc9587da65b3e77a5ca70f839daf85fc
+0181155f531c7bb6662b77c26fc78ccb75
+0186e172c87e15426b80fbb49afc80a7a3
+019db17ffdb76682108dc8197c8acd2674
+01c58e7534924288de50631981a85681f5
+017ef9a05b82175f5079e04b98d48a3f91
+01d578882e86e28a3913836cbef67e4e63
+0159a57f08af637ffc4592ec8276398220
+013276c975c38d2c87476682de9f5485eb
+01fd7f9b500d7fa55e1d7f539d7bd84495
+0172312077772a8a2ce57f933d0f8069bb
+015dabf07f589e00804a9a810991bf157e
+01882b95bcc990388f3e6c77284c697e1c
+017d0b4c69027faca1137e56a07de34e9e
+013a91841a763579db87db347417806fbe
+01b097e67f575e0d80519dff85479a7cf1
+01e084499c76d46b3f70cacc73456e87d9
+017f16406df97f4c657ffc5bac810f9fae
+0147930d7f8fc0e3882d8c8a26e07d3877
+01486c26889d5184eaa65a088066507dfd
+01147daf618720694831768ec48d387630
+011b8370c5f07d9543fb7fb09b087ca558
+014a99fa824593167d72367de07a2b2e74
+018f3f2e8847657c2053617f1555a1fa7f
+01f581a85ee585b06428796c4475cdc871
+01d878cd8b85e7913a7f0bb798fc7e5265
+01549f80016549800c90c0e8847232267b
+018e3589c96fbe78289c4e1c8860a67f11
+017ffa60abf1825b591b76b9652a794392
+018cd086262289cb8c178093427f0c4c66
+015c5a0b806551800098b9800f8fc3801c
+01882b8ec371c6318d994628834c64e57c
+0181f94b6a067fa15a147d529e8720b86a
+0171367de4772d76d47a229136f17fbb92
+019e56ea7b58a70a84b0657ffd6d457eef
+01247798bb2e773a8d8d3b762f69b67a20
+217f0d9844fe7f54637ff75b59167db162
+027e01984c7ffa65ad7ff5565cea8159a5
+027a22d68b1b858f3285ed3d7280f86cbc
+02c5710f7fc870187e32867fde7927d98a
+025d577e12519e82f9654a80ff6a458309
+026fbb2d88b5947d269d4f7621565d1883
+02d986664d8e2d6b4572cb8fc271c2cb72
+027ef9b09c107da3568013a95d1e7a519b
+021880cb8f83f1c4907f069543007f4b6b
+02378d7ce72e878524d97928791d868b31
+029daffa7f4b970081ba6880086f407fef
+0264b67b26b49de17da15785e9a5ac86f0
+0276d0ba6a8c37c16f6ec2378a6bbd2988
+02127eaba41c7ea65fe1824e9b7bd697b7
+02f17ec2907f069742027d9e49f582ab9f
+028cd379dfda7575d5e27b327713838e37
+02b96a7dfb92c27ff83c917ced72341b7d
+02ab9e7b1d5ba41783a95f0b80b05ffb7f
+023a71c971c2927531476b89d3b19a85d8
+028218a9607bdbb4612a769cb7d0886e3e
+027f069747ff7f64b08008ab9e7fefa3a6
+022580d68a7b1dce8b148538700e836ac0
+02c06d0a7f7439ec858ece1d7a2d8a7cda
+02a45713826153f37e6551fe7e96b6027c
+02904173334b6d2a85b19e7c265460e87e
+0278da664dd68597bc8e326e3dc08bcb71
+02fb80b49e800b556083145b591d7f9eab
+02e47c367312816fc37f0d446f0583b897
+023a8a7dec74321d7dd778247a7a1d882e
+02b160f67e644efe7f98bc7ff8be6c810f
+0248677a274c63df7aa455e77ea75b1480
+02307993b936733e8e3a71398c3e6a89cf
+027ef3555d8114a4a7e3855f55da864c9a
+027f12c393f57f446bfc7f994afb8260b0
+0289cbdf89dc7ada87238378d518853671
+024b9afd80b96ff880c46d811289c98217
+0250642288575cea7e5aa480f4ad620780
+0237778dc38f3f743795442f89b599da78
+02e38456a3e1839faf267899b5d18abb70
+027f0968b980019b4a8108afa27ff1555b
+02d87ad4887d1f75d182e8c88df37e4270
+0244940c7c90c3117bcb71831bd379df86
+025eab7c15a85b7f0f63507e0695b58004
+023f708ace426a792b64b524879b5384e5
+027adf9cb277dbb866883492bf78cb3991
+028305974a7ff65eaeec83a556831a5e55
+02df7931737e15c790f47f9040fc7f4b6b
+02723a137b7534197c772e207dde78882d
+025d57f37e4e9d7f05ba69087e95bf7ef4
+02b9992b87b69985ddaea1e179a657ec7d
+02d688684a75cec06a3c73398c426b3289
+02800aa8a18113a85a7ee39eae227cb465
+02e97f8e3af27fc09201834b678103a14d
+02ce74871cd3767adb7e2475d27d1f75ca
+02af667f046d4a7ffb41927cf08fc8eb83
+0298512087566186e8aaa680ee54a1f47f
+028e3092c24071c87071bd8acfb89389d7
+027dedab5ae18551a0dd84684bd4844795
+02f67f436a80fc64b67dfcb19c0d7f5fab
+022b8827782385892de77d74cdec7bc38f
+02bb6a83046e417cef3790187dd4761f7a
+02546085e6a65c10836552f87f4a9b0280
+02913d6f37bf95712c68b98adab19f81e3
+0285219caf882599b5d4896d49cb8bc472
+22830166b77ff89e53f0805da8e580a2a8
+04ae61e37f549ce37eaa601f8058a42089
+0498b57f154d9c1784604de87f53a084e6
+0495c0f67d6a45f47f94b883f16947ee7f
+048cc7ff82c3720180c570068072407f06
+04cd71f6847436f88090cd7cfbc573017e
+047a27f0832c8a0d7b8ad6107d8cd37bf4
+04e17de08484dd197dd9771b7f772a7fef
+047c17862484e9dd8886e37cdc7f1f1e7b
+0482f07ad17a0f30791382d786ee7e78d8
+047f03903980fd72ca09843277fa7fce89
+04fb813e71067f3b6c027f3c717f023b75
+04f1846aba7fecb8977df2bb95067e71bf
+047ce94f627fe8b1997be8b39b127b69b6
+048522a3541f7a5ca9841cada37fe5ada1
+04d38aaa627ad65d55d488a75b25795aa5
+04cc8eaf633678529fd08eac618a30aa5c
+043a6f469872c5b86a6fc44c9a8b3a634c
+04974593c26bc06b41436e93bac2946946
+04b398cd744b69378b4b65c76e456990c5
+04585d89d361ac732e63ab8dc865afce73
+0459a57826a65b7a285daa712ca9a52b8b
+044f9d86e3529f1f83a96185e2a8597d22
+04b56611804a9a7d189ab5ea7e4b9b7d17
+0471417d07c06a7f0b66480d814a96f27d
+048fca007e743d03803a907f0641950880
+04cd74f482338e7ffc78337ffc378dfc82
+04d878ea80d97b147f792e850f8bd10c7d
+0486e1831e85e0e584d979e8857c25ea85
+047d17842a7a19822586e77bde7b20851e
+040c82d2897d0dd68c1182852bf07e882b
+0481ffc88b7f01377380f835777e0a3677
+047ff8913e8405923d057f75c482063c72
+040f7b4a65810db994f380486c0a7b9542
+041b7a9f517fe764b0ea84b39aea81b99a
+0478dd60a77addaaa2dc86a04f87229d51
+04d188ad60d28ba75ed6895e5d7adc5ba8
+048a3999b070cca0b1893164548d2eab62
+046fc446973c6fb36d8c38ba6638734b9a
+04b99793c4436c703f96414292bd954398
+0464b2c874b199723765b2c7704967723a
+04a7a688d35fab762caba0712fb19e8ccc
+04a75f84dca85a87dea3a589d85559d578
+049eaf84e4519e82e454a382dc5d5687e0
+0447997f124e9880f0b569ea7e674f7d19
+04c36c81fc4296f67fbc6bf67f47957d0f
+04c4737ffe3c920280c67180fd93c30480
+042c8a0b7ecd727ff7d0768106338c7ffb
+0479267dec89d8157f792b821187d1830a
+0483e21b7a82e1831b2086197b84de7fe8
+04ec7f872882ea79da7b18dd8b84e4851f
+040e80cc8d7d0876cf7c0e79d11281d684
+04028173cb80fec48e7f0890350782cb8d
+047cf6c0928206456d037fc18efc8073c2
+048015984e147a69b8820f496af58069bb
+041a7ead9c86199c51167f61b6177c9b4b
+04da885a56dd855aa98223aca4851e62ae
+043078569d2b78a3a977d5a3a62379a4a9
+0472c89aae8c369dafca8c509ed089559a
+04436c42936ec193b6c290b86639704898
+046db78ec29843c06e476d3f8fc18e95bf
+0467b3ca739b4c7237984dca749c4e8fc7
+04a5562c88ada488d3af9f7830b09cce73
+04a2a72484a2a6db775ba92887a45a7626
+244f9d7f1964541a859bab7d1d9eade27b
+07cc8ad4788422be70ef834a990382a559
+0748967be9aa5c8105afa080f293401a82
+0784fa535f1380974b87d837738fc5892b
+07416d7b2174cecc78e2856d44820e654f
+0790c426764a95ea8357a3017d64b281f1
+07820a9fad7c06535fea7b69bb2986ce8e
+079d4d1184c39385d92b7b8acae68695ba
+072d898b31c36add8699b37df05da7ff7f
+07861748938406ad5f7f11a1551d869047
+07a3557d0467b2ed7e73c4db79872b8dca
+07761f9340d1778831c06d82219caf0e7f
+0779d8703aec82674bfe82a6ae0d82ae9d
+07539f820d585f7f0598477c178e362989
+0781ecb19ade7b913e338e8530bb6d821e
+0773c987d725784091107f4b9c80fe57a4
+0768457ee6af5ef88361ad0783436ee57f
+070581a45a84ec66b7d879903dc96d79d3
+076ebc88df88332e8e86213f908011b462
+07743b2a77b66dea8355a6087fb29ef47f
+07f380b1620680535d7c1a94467928cb8c
+074b657f0f903b7b22d08a8dd087226c41
+07d37736743b90d9874a98117da5a87ffd
+07821b6844097a9dacf27d56601c839a45
+07a75980fe9c4e7c108f3b89d8862eca74
+07e27c6cbd318e34758ebf77df9eaf107d
+07db8a91c8ea8346988004a1a880f49b51
+076250f783585e80f9b69b7b156fc7782a
+07f37e9a4ce1793e6dd076d58cbc6d7de1
+078a362b8579da388fec824999007f5b57
+076b47861d9ead0a7f5eae7f0b46681a82
+0702815b5b86f19a4d87dbc491ca7677d3
+07964383e672cd2e897bdac2717df0674b
+078dc6882b49938118a86180099b5282f4
+077defb0650485585ee77db59589d69239
+079f4f7f0d426e218575d187d07bdb4091
+07792c76ce399089276b4d7cee569eff80
+07831e93b9800d529e7d0a55611d859547
+07a7a5007fb59982ebc5907e26d3888ccb
+071b869445d279cd8993c3dc859bb38113
+078b29743419794791f9809ea97f079f55
+074f997cf1a45506834b6c14853971d878
+0780f79f501d8070c27531317493c28420
+07c98c89d7287a8bc7147d489884075d58
+0793c0821b6354820e5861fa7f486a82e7
+0701805a590f809b4fdc7cc39071358b31
+07bb93e47bcd8b87d2d9853b8f137f4b99
+07338cd68a95bb177b60537ff653627f0a
+078211b3620181565e83ec9c49d97cc690
+07ae9e0a836cbde5798e367a317ade94c0
+0786d83872378cd88694b97eeb57a4047f
+07831fbb717df49ead0683585f1584b697
+07a4a501809b5186f292407a2476d27a31
+0783e49344792d377293c6dc87674aea82
+077cd3348e841e95b8087eaf5df87f5562
+074f9b117e5ba5fe7eb1997e143e737c26
+077f0eaf9f82e195412f88cd88c16d7cdd
+0774c8d87878d48cc6ea8346998005ab60
+076b3f1d7ba2af811160ad0485954b7f15
+0783005fa4f07f5067e07dc3938ecd8f32
+07496b81e674ca772b88257239147eb464
+07358e892cb96e871e6653f78060ab7f08
+077fec9bb5028159590f8266b2dd7c406f
+079f510c80bf941c84cd8c2d897ada92c2
+278bd874c33b902a776a481a7fa961097f
+0060519b4dc17057a889ce9ab485de713f
+00217e0a7e8d36851c6aba2c7853628f3d
+0085dc713d1080772b7fff82e5801583f7
+0064ae70c09eaf506593b9a8a77032b564
+007ceef87f89247bf775ca7ee5466b2b77
+008dccb26723883f9413842e8bfe7fe27b
+004369882a9f5072c4559f9d49469660a6
+0081fd86e3eb83f47b247b087bcd8c8218
+00b9695a5c90cd9db188d86b3e80ed3089
+00cb8f147a95422579afa06fc7579eb79a
+00ef7d2d88ff7f7b20ef8184f0227c067f
+00a85b476aba6c5aa93892b36484dc3f92
+00831ffb8374cd841695438a29b3a0c990
+0078247042ea7fcf777e05e1787cf07d0c
+0051618c38a4abb69768465c5b8cc76150
+007ef17b0dde857ff578cde583436e8928
+007037519ed9776e4481ec8bce7f03e278
+006fbd882762b2c8915c574a6b4b98545e
+007f05e27e7ef383f18720ff7f2e70e984
+00b6675760c6739fb027864192ec7fcd75
+00327482149341da81b09d70caaa5c9544
+007e18328dfa7f7820810c0c83861d7efd
+0057a66cb998b6ac9f378dae5f7827bf71
+001c7dff7bd38b7ee8904386295263ca8d
+0079296e4783e87230048086dd0e7785ef
+00b09bc78c5a569645b5695fab3a8eb065
+00f78183f11f7f037fd48c137f933c8725
+00713bae60d3784595e67b318bfc7c2685
+00933c842565b38b35a95fbb96b168565e
+0006802387f780ef7b851a830177d57aec
+009ab39c57703ea95e772c6d4685e58dcd
+00d58784128f3ddd8666b576cba3a6426a
+007c1b8dcb7f0881da83077f0d7ee37f00
+005c58456d99b3535f91c3605788d24596
+00831a7f0178d0137ec0907ade9b4b8d37
+002f8a6e481d8672350a807a27087b7e13
+004c66ca8a5ba4bf9699b34f633e90ad60
+00fa827f127ae7ff7f2d787ff13e6fda85
+0091bfab60d0784793e679c86f7f0c7923
+00c49179dd994c337459a5406d654a5363
+000c80d7797ff77f11801782fa29758113
+00b4619e4f3e926057308b6b447c1fc773
+00862a7ceec38f7cdf9648cf8aa8a9bc90
+0085e190c7f47e26868104ee7fe8800681
+00a7a4c093634f546294c0a5ab88d0ba6a
+00ea85048388290f7e72c71f7e69b7d38b
+00cf7696b7e07fcb73f47f782c7dfb1884
+004a698a305dabc0949eb35061c36e5d59
+008206e67d7fe80680842b79f48c3a831e
+0094bdab5a318d9ab87d218fc97f0c782a
+0038717ee8b8948c2aa2556bbe4f9961b1
+007f0bd777fc847c1a8216fa7f2977830a
+00624f4d616d43a75ace76664c20877038
+00dc87820a6ec6831b96463073565e9241
+007c233c927d0dd57a82057c1aeb8186fa
+00565ec191625164b6bf6c5ba4cd734c98
+00ec800a832578097fcb8dde859847ce8b
+008acd9cb3dd7c713a7b11d47681047d1d
+00964374d7aaa572bf9fafb39c48955ba8
+00fd8219847fee0b8487257ff472ca1d7f
+0099bca55a348e654c21853b8e0f82d377
+0036737fe796472b745861c691a2ae984d
+0082f07a2afe7f7f1d801683f2de867ff9
+20529f9a4c93bca35ace73664a238d6e3c
+038bd85264dc77aa9fdb7b62aa7921a85b
+0375344a6b2f8ab399772c68b488d664b5
+033b916ebf8fc395453a8f6dbc73369247
+036a49327146948d38bd6d3c7293bf3976
+03b064d789664f2f7699b478cd694c8b2f
+03a6a7841f5954dc8557a02878615279da
+035fafed83565e7bea5b59811ea7a61b79
+03b499800cb49c0e7fb39eed8152638112
+03bf92037fba948105ba997ffb69b5800a
+033a7283f571c97f08913f7d093e6b7f02
+032f7781eb73cfed7fce8a7e118c367d0c
+0379dddf7f7adb2085277ce77d7bd27919
+0386168ad51c7d8bd579e1d77bdf887d24
+037ff38dcb7cf18dcbec83cd73ec802e8b
+03037f93c3f98394c47ff88fc5f8803a8d
+037e0bb666048198b5fd7f4492048192be
+0385ee54a080ed519e83f29cb2068196b8
+031f85a8a4781da45ee87ea5ac7b17519e
+03d5769b52da7daca183dca45483e0555e
+0389d096492e8e4b69d1774d642d879d52
+0393c4953d703b446dc37469b9ca7368bb
+0345983974bd6d73c343903a6cc06dc18f
+036253d3899bb02c7999b63073b966cc8c
+03a759872063518c265f51287aa0ad75d6
+03aba3ec85565f831ba05a1b7fa2a51b7e
+039c4b830d5064f4819d50107f62ab8015
+03436d7ffd46687ffc436a7efa4c67800d
+036fcc7c0a73c5f77fc49283fe6cc20185
+032c7686ea76d084ee8b337f1137750c80
+03da847a20db86e27f77d984e52f77e47c
+037fe4d2771e7b87d97ce3da7979dd7a23
+03f480783680157531ee82782de881d378
+03fb816d3e80098fc27ff673387ef37539
+030980b96afc7d6a467c01694180024493
+031482ad63f17f4f9ded7f634cf57f9eb5
+03208459a61b86a5a97b17a7587e135f54
+0387da51617b22a652de77575a83e0a6a3
+03ce71b89675304d62742d994d89d64b62
+03703cbd913c8e6ebd378b476d74379946
+036943c990be6c8f3c6d41903ec26d923d
+03b063d5894b9c882e4996cd8a6d488e35
+03a2a878dca2ad237d63542678b56378d5
+03a255e783aaa6811aa8a3e4865aa6871f
+03984d7ef465b17cf29e51127fad9f147b
+036bb982ff9447810568b68004b79cf687
+033b6efa7a913d81fb913c7d05bf908001
+0333797f12d28aeb7d8b347f108d3581f5
+03d88ae07ad885e67a2b79e47e78d585e5
+031c7c792d7be586db881ddb7c78dc7d21
+03127c7433137f7434841489d0167c2d8a
+0383063d92087b70377ff9378df483388c
+030782b8687d066c43fe7f69408003703e
+03ec7caf637e14b36382f699b5f77b4e98
+037e1ca85de47fa4a6ea7aaa6013806053
+03d77962ac7821565dd779565d7e1c565c
+03d277b7988ad04c66d3784d637a2baf9d
+03c16ebe91c8726dbb8dca6bbbca74486c
+036c48c58ec16b3a703f9070c5c36f4070
+03614e892e9bb474d1664a317a96bb3478
+0358a578d8a2b0297b5f558829529b76d4
+03a1577ae7aa9f7fe5a35ce387a7a9207b
+034e647cf25165f28463afed835faf167e
+239944fe8198447ffa6eb88109b69d097d
+038bd85264dc77aa9fdb7b62aa7921a85b
+0375344a6b2f8ab399772c68b488d664b5
+033b916ebf8fc395453a8f6dbc73369247
+036a49327146948d38bd6d3c7293bf3976
+03b064d789664f2f7699b478cd694c8b2f
+03a6a7841f5954dc8557a02878615279da
+035fafed83565e7bea5b59811ea7a61b79
+03b499800cb49c0e7fb39eed8152638112
+03bf92037fba948105ba997ffb69b5800a
+033a7283f571c97f08913f7d093e6b7f02
+032f7781eb73cfed7fce8a7e118c367d0c
+0379dddf7f7adb2085277ce77d7bd27919
+0386168ad51c7d8bd579e1d77bdf887d24
+037ff38dcb7cf18dcbec83cd73ec802e8b
+03037f93c3f98394c47ff88fc5f8803a8d
+037e0bb666048198b5fd7f4492048192be
+0385ee54a080ed519e83f29cb2068196b8
+031f85a8a4781da45ee87ea5ac7b17519e
+03d5769b52da7daca183dca45483e0555e
+0389d096492e8e4b69d1774d642d879d52
+0393c4953d703b446dc37469b9ca7368bb
+0345983974bd6d73c343903a6cc06dc18f
+036253d3899bb02c7999b63073b966cc8c
+03a759872063518c265f51287aa0ad75d6
+03aba3ec85565f831ba05a1b7fa2a51b7e
+039c4b830d5064f4819d50107f62ab8015
+03436d7ffd46687ffc436a7efa4c67800d
+036fcc7c0a73c5f77fc49283fe6cc20185
+032c7686ea76d084ee8b337f1137750c80
+03da847a20db86e27f77d984e52f77e47c
+037fe4d2771e7b87d97ce3da7979dd7a23
+03f480783680157531ee82782de881d378
+03fb816d3e80098fc27ff673387ef37539
+030980b96afc7d6a467c01694180024493
+031482ad63f17f4f9ded7f634cf57f9eb5
+03208459a61b86a5a97b17a7587e135f54
+0387da51617b22a652de77575a83e0a6a3
+03ce71b89675304d62742d994d89d64b62
+03703cbd913c8e6ebd378b476d74379946
+036943c990be6c8f3c6d41903ec26d923d
+03b063d5894b9c882e4996cd8a6d488e35
+03a2a878dca2ad237d63542678b56378d5
+03a255e783aaa6811aa8a3e4865aa6871f
+03984d7ef465b17cf29e51127fad9f147b
+036bb982ff9447810568b68004b79cf687
+033b6efa7a913d81fb913c7d05bf908001
+0333797f12d28aeb7d8b347f108d3581f5
+03d88ae07ad885e67a2b79e47e78d585e5
+031c7c792d7be586db881ddb7c78dc7d21
+03127c7433137f7434841489d0167c2d8a
+0383063d92087b70377ff9378df483388c
+030782b8687d066c43fe7f69408003703e
+03ec7caf637e14b36382f699b5f77b4e98
+037e1ca85de47fa4a6ea7aaa6013806053
+03d77962ac7821565dd779565d7e1c565c
+03d277b7988ad04c66d3784d637a2baf9d
+03c16ebe91c8726dbb8dca6bbbca74486c
+036c48c58ec16b3a703f9070c5c36f4070
+03614e892e9bb474d1664a317a96bb3478
+0358a578d8a2b0297b5f558829529b76d4
+03a1577ae7aa9f7fe5a35ce387a7a9207b
+034e647cf25165f28463afed835faf167e
+039944fe8198447ffa6eb88109b69d097d
+0372c781f7903d0886923d7f02426d0380
+2000000000000000000000000000000077
+0800000000000000000000000500000001
+2800000000000000000000000000000000
+1800000000000000000123456789abcdef
+3800000000000000000000000000000042
+3a000000000000000000000000fedcba98
+3000000000000000000000000000000001
+03d28883ec74cf7f0cca8d118273c8f67e
+0384257d1c2779e97b79d5e77b872d82ea
+037be7d87784217a267ae0da7987247a21
+037bf1338af28130897ce9d0757ce7792d
+03067f3d93097bc670f481733d7eef358f
+030680489302806d43037fbf6c007fc56e
+0312824e990c80b36780f4b4687f0b9cb8
+031985a5a87e1757a0eb7ea0ad128051a0
+03d97cab9fdc7960a6e17a565ce37ca35a
+03762e4a6788d2994dd3764e62da7aaea0
+033c923f6a8dcb466c348d6cbb358bb898
+03ba683c72c17072c692bf3c6c713dc18f
+03b564d48c4b97cd8b479acb8a6843cb8d
+0356a07be1ad608927af5f8b29ae632b78
+03a7a47be65ba8861e5ba9881fa95d227e
+0368b4117e9d507df1545e167faea17fe9
+039345067f67b87ff9b89679f965b6820c
+039137f67fc39003859243068194408000
+033273eb7e36740e80377483f338740c81
+0386247e2087277a1c2e7ae97d86311783
+03861bd979e08888da7cdf218778dd2188
+03f183cd75117c8ccfe78787d1e88586d3
+03037f733df781723a800d8fca7ef1358f
+037f05be667f036e40027fbe6bfd808dbf
+03f07d614ef27cb5677f0d674c078299b6
+031b8654a31d845d577c15604f81ee4f9e
+03d976585e2686aca47e1e5d5a1f885ea4
+03792e486a782f63b027879b567924b0a0
+037038bb92c6726cbe8dce486ccd75b899
+03bd6e6fc86d42396f3d8ec0903a8f923f
+034e9c76d29bb971cd48983674409576cb
+03a5a92177a0ab7bda529d287a4d9979d3
+03a4a37de65a597ce6a75de18255a2db85
+034f627af160b3107d64ae0e7f5dacec81
+0395458007b894800ab79d0c7f68b0f681
+03c18cf97ec190fc7f9142fb7c6dbd7a00
+03317584f0cd8ff07d38717f0b3a740b81
+037ad77a1d77d518818b2e1480cf89e87d
+037de375291f7ade7b7bdb1f86db88df79
+03821487ceee838ad08218742ee381d777
+038008c3737ef9398c0a7f8ac9800d8fcb
+037f026f467f0241937dfe6e428007c26f
+03f27f664e82f94b9780f368497f086848
+037d17549f791960531582519feb7f6051
+0387dba7a5dd7ba15c7f1e585d1b87a6ab
+0388ce65b4d47ab29d8cd5b49f7727b09d
+033e8fb8958eca456b338ab595cb77b69b
+034291c78fc16c3f7271406fbfc76fbe93
+03b66975d1b76677cd97b73a7446973976
+0354a478daad63d987665077d468528a2f
+03a659e883a65a7ce358a57fe15f562678
+03b29f7ff19e5179edaea4187caba5197f
+0369bd037f9848f48268b682094d670f7e
+03c39181f770c3048097427f01be947f00
+038a307f1276c97f0d73cb83f6c78f0785
+037ad8e67bd38ae77c77d319812e7385eb
+0379e27728217c2585dd8581de247a791f
+03ee80318a7cebd077177f782a7ee6d778
+037ff8703a0a7f358ff0837338831186ce
+0380f94698fd804391ff8093bf82033f94
+030d814d9cf67e98b683f449967e05bb68
+0385eaac5c7b1453a21683519bef7f519e
+037a23a25a85e0a8a1e27fa45880e85d58
+238ad5b09bd4769a4c278a63afd87aaf9d
+0494bc7e124a997d13b6687f154c9e80e7
+04418f7f03bf6d7e054492f57dba6e7c0c
+04398c057f378aff84703d0184408c7f04
+0430890c7d8bd2820dcd75f880ce727ff8
+047d278014dc7b811528868512782f7df0
+047c1e227f7b1b79e3781e7ce41f82e686
+047b12d58e7f147cd51782dc817b18237b
+04f77c30740e86cf8b7c0d78d112808d2a
+04fc8271c580fe6fc8fe7f75c880fa72cd
+048409426a810894448106be8e037f6ec0
+04ed8463b6eb839848f0849a480d7f6ab8
+04821ea9a085185162197db49ceb839c4d
+04da875b5adb865fa787255fa9e1835761
+048d2c5d542d796055277456a4d78aa55a
+043770674a8b37644e8d399fb28b35a3b1
+049242bc6b71bf97be913d98b571c74a96
+0448697439b593713dbb9490c2be96bb70
+0462b18ccb994ccf739b4f7435b496c472
+04a1a68ad5555f782ba05489d45faf89d4
+046256e07c5f57dd7fa2a9de7d585b7e27
+04684c7f1769511982a1ad82e152a07a20
+04bc6880f14693ee7f69471581b2671380
+048ec3f97f91c4fb7d93bef97f95ba0d84
+04cc748300388aff7f7438ff7e703b0080
+04d8777ff27431830f753181068bcb077f
+04de7c801823867eea87db137d7929eb80
+0484e3237b1b86217e7e1f1d7dde7e7fe3
+04128489291181d78983e9da841680dd86
+04f97e347684f7d08df37c317480f22c7a
+047ffe903d8300c29084018d3b80ffcd8f
+040e7f6abb097f6cbcf78293417cfc6ec2
+0485169a4e82164b67ef8048677bef9446
+0421799e52e1869d4f871962b0e784b29c
+048a28a7a97adaa259217ba8a52176a255
+048b2eaf61d48baf6477d36454892aa95d
+04c791b76a8f37b566c98f4b9b3774ad63
+04456a6e449541bb6d933d99bd3770bd68
+049b49c771b3998dc395486d4143656d42
+04565ed17863b0713268b470334d687234
+045aa6dc765bac87d7a156d574aba1d172
+045f5587dfa3ace17baa5fdf78585c89dc
+049bb282e94e981882529d1a889daf7a1c
+046f450b8047960d8247971382674af07b
+04c37082fc8fc1078040927e0a42917f08
+0475327ff9c77482058accfe82743b0480
+048cd383138ad30f7f8acef882742e0c7e
+04e07ae78389df167b21867cecd776167e
+047f1678df7a167ade85e47ce2e27b7fe7
+047f0b76d486ef2b7881ec87287815da86
+04fc7fcd897c0975ca7f09d08b7f0b76d4
+04067f4070067f903b80018d397f013374
+047ff09b430c7f6fbc7df5406ffc81923d
+04e8849d4bec864b697def99497ef0b598
+04841c60aa217b5362e4859f51187bb29b
+04297858a38724a85977dca559de865b5f
+04ce8d4e9bd18a635232776054872f6255
+048f3b98b7c68b97b4c98cb1663474b064
+04436b3f906fc2bf6b3e6b94bcc192bb69
+04b29ac9729c498fc5476b94c26fbb6d40
+04a2562f8a9f528bcb5066368c64b43590
+045f5b87d85ba885d9ada32b87aca12f88
+04b06085e463521e86ac5f2085a5a8da77
+049cb8eb7e4f9c80e8624f1880b15f83e8
+2444967f0897baf27f4493f27f4b957e0f
+0511845e571b83595b86e1aba189d362b2
+05f383c571067f44937f04674808829cb1
+05d885e27c7be084dce783792d167eca73
+05446cfd7e6ec47c0bc78c7c1375cb82e8
+05a3a6df82a6597de94f61f4834a628107
+056e41ca909ab974ce4e9b79d663558524
+05d9769e53d579984ecf73bb958ec66fc2
+057f07664b82f19dab7d145b5c84e05fa9
+05e8802f8b7def713a7ff73f927d016845
+05cc8de97cd18e85e279dc7826e386d578
+0564b2f881ba9582fa6cbd82f73a6f7f0c
+05634f872455a27de2a7a67fe95360ec84
+058dc86abc94c2c58db96ecd8a694a79d3
+05e47e595b781daca2d97b9a4e782e67b8
+05097f409281fe6a490e81b4657f0e54a1
+05dc8584dbe48488d37ee9338ef480713e
+053c6f0f83cb8e1183ce8b7e178b2f7a20
+05aaa0137caea17ff64e678404bb940180
+0544938d3197b5d68bae63dd85a1ab7ae3
+0588d5b09636889848c671c0934193903b
+057f0ba95f81eba5aa84e560a724859f4f
+050f7d8fc97ff87040037d4494fb7f664c
+0576d21a82297adb7c77e12c8982187532
+05b896037fc0947f0472c409853573ee7e
+05a8618321a55b7de662ac117b974c8109
+05c171c794bc6c317499b877d0644e8b26
+0521845cac2a86984f752f6db5328bbe94
+0580fd489708829fb00f8157a0eb7ba657
+051b7d8ad1157c8dcc7ff3713bfb8394bd
+058c3b7e13ce8985e57ed41b8589217a2a
+0560b0f2814a64f980954802856bc10a81
+05af682b74634f7bdba65a841aaaa6147d
+05cf75486a89c83f6c3e9073c5c16cd08b
+05e97960581f85a55a86dca2537a294d65
+057ff46e407ffa4494fb7d9ab1f47f9fb0
+057ad8dc7ae185d677871b8ad0ee8091c9
+05be9182ff3e71f37ec98e1480d48782e6
+05a7a61e7e585c137fb09df38067b48008
+05bd6a74c793bbd2899fb2297660548723
+0589db64ac762d48667437be96c571c293
+057f06654c0f82549de97ba65ce17c585f
+05157e358bf1803e8d067f4494fd7f4696
+05ce8de87f2a7a1f857cdadc7ae281308c
+0568b37ffbb5960480913f80f93d7581f0
+05ae607adc5c58851ea358851653610f7c
+058dc8416c3e8c903c95ba73cfb367d589
+05781860abdd7f5faa2a8a66b02e88b797
+05057f44927b08b6687f0b64517f13a55e
+05227c87d7187f328c7feecd70f684c272
+058e3dfa7fcc8c81ee8d2fe67ad7892385
+05a058167b52627ff74e6bfb80ba937f03
+05479730749bb0882bae62df81a65d1f7a
+052f8765b48cc8436f398d923cbe6f76c9
+057f0e6253e97da95b84e3a7a326869c4f
+057fef8dc5800994bf80046b4707809bb4
+052978e0797adddc7c7ce2772c167f7531
+05496b80033d6ef87f73c682eec88d83eb
+056054e184a659ea845463f08169b6f780
+058ec28f3b6c46ce8897b42c794fa08723
+05792266abda789b4b8ccf6aba8ece6dc5
+050584664785f6b2601382ab5de27ea5a4
+057fe4d274ef80378d800c8fc28006ba6c
+056dcaee7f3176198677d586de75dd8ad7
+2564b0107fb799fa816cbb0580943bf87f
+069241dc7b73ced17a78d63b91e5826b44
+06b5658111a95b7ffca053f77d69b71885
+061e843e6b2f8c8931c676d8854696841e
+067ced674c067ca1a97f0e545f82eab799
+0667bfe17b3872782b79d4713c7ce0c06e
+06489b137f53a58606aba280fa4c6482f0
+067b1dba928bd473cacc72862a92c17de1
+06ea854a9a7ff954a202829e55f27cb39a
+0648691d81913788da8830348adc80c270
+064b99e680a1b0f980a35b0383af980e81
+067d1e964525846ec6cd7775d490c37ade
+06831446980b7e9fb0ff7f5daa7e0f9e4f
+0668b987e49140258ace8d8bd079dcc26c
+06bd6c831a4f9ff68259a380039f550b81
+0682e84867771f71c38ad1cb8e92c58228
+06e384429380114e9d7ffda7a87f099d52
+064a6a7f19943f228476c82e8a29788dc8
+0693bb7ee29bb68014aa5b83065360fc7c
+0681ec964be27a6ebe2a88cb8d358f297b
+0679e1bc6e147b4b9c057f5b500782a256
+0668b085ef70bce47c8d3a88d6d48a378e
+067142dd85b9698410a1abf981545e7c07
+067c10994f1784466ad57b8b393588882d
+061e7d733e881799baf38160530680a8a4
+06b19f7f0cbc987d1e3b7227862f77cf75
+0690c378dd4893e88361518405595b7f01
+060a804e617c1a486d7925903c8bd0d189
+06db8ac370e48369460c7d9db2fd7fa95d
+0662aaf57e974c7f183f6d20848b32d275
+068fc6da8aba6ce386b266f480a95b8102
+0681fb60ac1583994be57a913dd4793875
+0677d78cca841f703eef804e9a057fa4aa
+0657600180b799eb7cbe961f8338762c89
+067435d58a72407ae1644b7fef5e54f884
+067e06aba07f1564b3e67fbf90d6798f37
+06d388ce7479e16b41177e6949097f5f50
+065da67f03b09b7b109645e37b73c6d775
+0688cb2d753f91247c684a7bebb062f484
+060280a65d108265b284e7944524858e3a
+06cf8c87cf2778c472e680bb6a820dac64
+065b5c027cb29d7f0d69b681e870bfd979
+06762b76cc8fc9872494bae986ae63820c
+06fd8256a4f77c9e537918b299228670c4
+068c322d8a872a92c7e2806d438011654d
+065a58fb80afa009809949ef7e903c87de
+06d8758b343b8d287c6f47207ab4668410
+067bfa56a40583595fee7f496886e28f42
+068f368cd8882d338d7ce096c1ec849cb5
+065f557bf6a756007d4c680f846bbce27f
+0628898e3835898c30bd6d79e0b66b8414
+067bf3ab6085ff595913809b4b1c84486d
+06913b85de78d07434db843e8e167c4499
+069eae0d7d5b5b007d50640d82954685e6
+06228a39728ecfd08d8ec8257ab9688318
+06820d6650fb80a55b81f4af9f1883b697
+06c192da7ccb89782e277a91c31b7bbb6b
+06614f7ef158a3047daea20a804a6ae97d
+06e07c6cc1772c72ca398ed6876c447ce7
+06127fb2638404a85c0b805562ee7d9c47
+06bf9320848e35762b79d936891c7f6945
+06479c147f56a1097f55627f079a4beb7c
+06e47993448dd670ca368ad5866e43851d
+068315674bfa815e57fc7d595d0e81984b
+26456de4789038d97c78d473337dde448d
+0785216b437ff4b0640480595e84ea984a
+07a75c027eb19cef7dbb921f8371ced376
+07ea7fba978ad7c98a3b8fd887b66b7de9
+072f77328b1e7b6d4480099bac7d05aba1
+079cb37cefa2a77ffc9c4e1387c3942286
+07f67daf9fe37d6dba2e868b346d40217c
+073c6e87d572d7378d83186948f781ac60
+07703c831e4d9d147eaaa5fd7fb49a81e9
+078506a95e7f0dad9d85e09544742f77ca
+074a6a82e774ca89d829793b8d8118b56d
+077432882ebd6d8921af62f7805eadfb7f
+078114b866820159a57c1364b287e0406f
+0762b1f67d6bbae47d3878772b24778ec6
+07dd7b6dc17035287967447fe35e55087d
+0779df723e0f7e654f05825b60eb7f68b8
+07559f067faea0f67c6cbd218389338bd0
+07ea7a6db88bda8e3b92c7d3896849137a
+072d78cf747fe33d92810d509d0382a554
+07b6658616aa5680034f637f0d6ebf1f88
+0782faaaa5e87cb89686d5377390c578d9
+07c490db7c75cf8acde58492bc0c7f9fae
+07c16f2478b1667eeea5a27f004b6884f1
+07ff809eaff47ea0537c1b6dbd2c8a3273
+074a6881eb397188dd7cd63688e6814997
+07338831773f911d799bb38110a6a47f04
+077eed4a988008ab5d7f0faf9adf776ebe
+075660f47f466884e8c68e2688db893e8e
+07e07b933d8fca30746e41831c6253f282
+07247b3e8e7bef674a00825c5a83ee9a4c
+07a8617ff8af9f81f69643791ecb8d3185
+07ea7c68b626843b70368b77dabb698016
+07cf8bcc74de83c1717ef09ab20280a4a4
+07b76a167c60578006a14e0f806ebe81df
+0780f6ada3e97aba97d67b387491c678d8
+07913d218574d12f8c207d6c48820c52a1
+07703d257b4e9b8111a7a5007d66b1f17f
+07077f569f80f562ade47d96452d893a75
+074d68128270c3de7a852f8bc67de46a40
+07d17534743f92e0849bb2117e5a5d81fc
+07e7854698067fab5d0c804e621f866bbf
+07aaa480fa4c6e7f17cb9029858a2b723d
+077c234271348cd287bd6d7de5644ff382
+07dc883d8cee80499aff80a5aa7b129e51
+075f548309a15482f6ba967c188e37d878
+0710859a4e258392388ec72c756743e582
+073174d174de82c27286149bb183005baa
+0749948217a1a97ff99f4df57f6fc01f85
+077f055fa982ec66b77528c7903a8b2778
+076dc47c203177cd777fe194bc7ff14f9e
+07723a87269abaeb82a3ac7ffd64b480f4
+077ef5519b80fcaa9fe87b95477629cb88
+074c6580ec416edd7d892bcc73e5826743
+078bd4cd8d733d84219db5f380a75d7f00
+077fe74596fb80af60f17ca151e37a436b
+07a9a27f03974a14808e3a2488d8897834
+07e27c6dc1cd71307890c085249daff484
+0779de398e7eec4b97fb80a95df27f64af
+0754a1087cab9f0881964717833970d277
+0782eeb29c83de6fc18bcc317493bce185
+07ca8e2d88da866f3eed8099b5ff805ca8
+0797b88218539f7ff756637f094169e77b
+0780ffa258178468b6d778c491398b2c78
+07be941e8674d22f88e087c071f180a1b2
+27c7748628b968e983aa5d037f506580f5
+4000000000000000000001000100010001
+3000000000000000000000000000000008
+3000000000000000000000000000000009
+300000000000000000000000000000000a
+300000000000000000000000000000000b
+300000000000000000000000000000000c
+300000000000000000000000000000000d
+3000000000000000000000000000000010
+3000000000000000000000000000000011
+3000000000000000000000000000000012
+3000000000000000000000000000000013
+3000000000000000000000000000000014
+3000000000000000000000000000000015
+3000000000000000000000000000000016
+3000000000000000000000000000000017
+40000000000000000000010001000f0001
+c000000000000000000000000000ff0801

@@ -1,0 +1,2 @@
+1
+ffffe4ca000000dd

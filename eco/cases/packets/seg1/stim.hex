@@ -1,0 +1,540 @@
+21b
+28000000000000000089abcdef00000007
+3000000000000000000000000000000007
+3000000000000000000000000000000009
+2800000000000000000000000000000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa43e800000006
+2800000000000000000001a61900000007
+00d9865c5975c89ab8446c6e3ba9a42e88
+007c22841981ee75d3017f923dee83984b
+00555dd6769ab01e81bb6a06837234097f
+00127fb398da885b598b396b4cba963b93
+003689820b89d9167a17852976fe7fc28e
+006cb9c47053607b325f5382e296bc0982
+007afc3c737fed66b37add5ba33472b263
+0096ba0a82358ef882d87a7ee580ee76d7
+0074c84c9bbb993d8eb29d7830ad601b82
+0084ed882d7cff70c3117f4b632079a556
+00ad621e876d4780f391caf8817a29177f
+007ddd5a5e34744e9d924140919e52ce78
+007725167feb7f7ad90280c68f0f7d994a
+00ae9f7530579e87e097b7f17fcb74fa80
+00830fb49b7cdea45778d0b365456e7040
+003890fb807727197d82ea76da7d033a71
+009443c06d9d4b328a6059e07b684b80f2
+007e0273c5f6804769de875daa3374b163
+0069481280ca7380052787841686e88525
+00882e9db4426c93bc506289cea1ab84e2
+0083ea7bd880fd3975f28267b8207a565b
+0057a67c1fb56c7e0dc472077bd97a8417
+007bdeada573d09ead3f6dbe6c9c507532
+0085d6137e1885dd8509828b397cf36bb8
+00b39b3588a1a9dc7948997d0f90c6fd80
+00f384486c7ce360ac882c539d94414490
+003c8ffe838ad2ea8485e7852481fa71c9
+00923e42944d648bcda5a885db694c81ef
+007f0c3973811046661d7c5fab8a30aa62
+00b6681380c170fc7fd479167d188079d7
+0076d154a2c08d92bbb59a7433a6a77c21
+007e17dd8583fa8d337ff8bb9a79e25560
+005aa6da79b16785f23a91800088d3ed85
+00e283ac9f2c7561533e73b96b68b48ec9
+00d07a7fef85e57bdc7f0973cb7dfa9645
+00b49e358c595b782667527e138fc4ff7f
+00f7809644e4849e542f739fb0c39195bc
+0090c4027fd4787ff07e1f84227c0c8a36
+00c591459568b38ecaa75a85d84e991282
+0080f8306ffa80ba951c7a535d87285d54
+00624d17856d3d8001772d81137b1c2277
+0079d655a06ec4459b69b87537a35a2584
+0082e3861f7e0ccc8cf980bf92e58361af
+00a8a4d675509887ee3f9482fbd577ed83
+001c7c9d50287751a13e7246929a4acb72
+007433841284dee185f67fce8c7dfa6dbd
+004e67398ca0548adb63507f158fc20280
+00800c9042821a61b3882956a072c498b7
+004090fa7f8cd1f08186e07be30c84d18c
+00c78f99bab4963e8ea75b84da9faf1a80
+00f37c2e767bfc9143187d9b4ed889a55d
+0065517d17c26c80fb8ad0f580208579e0
+00882658a473c9b466486bc973a7a42c87
+007f1f1d7983f02b798206933f177f9b51
+00565d278451a0e67c6c4082f7328bf584
+00ec81b59c277aa6a78d3a4999b596ca74
+007433057e83dee1870d8330787ffe913f
+009848c571aba17729529d80e64497fb7f
+008103c090ee86b49b79dea4a9c68b96b6
+0040930981cc780c7f26821a7d80eed28a
+0075cab3676db93d8f9e528ad363517c1a
+0080ef8a2b027c406c7cedb39a2379a558
+004f9e1884bd6f0a80368f097d7824831c
+20257ba75732714c996bba3b9260ac2f88
+01a85b2586b261ea7ebc6a0a838cc58003
+013274519f72c396bab697723b9e4f328a
+0103818b3c800e9444197b65b38525585b
+01358e067f7928851482e382257f108930
+0154607a2b9fa87d1f4c9b1082be6c0583
+0188265aa488364e9b6dc06d4667b7c872
+017e0c317500826dc4800f6bb8831da154
+0192c180fe74317ff48cd6167d7b1c77db
+0168b28bcca256d779a1aee379674cf37f
+01841e5ead297a9fa9c88b97ba923e93bf
+011682267b0c828d3782066dc1ef87b699
+016d497f0c90c58002328c800edb791b7b
+016fbc3d8cb29bcf75a4a37a26644c7f15
+01841865b2e08555608830ad5f3a7499bb
+017a1fe18415832f7bfc7f3875067f436d
+014c9c7b17694281fac3747ff92c8aed80
+01923e91bfbb9573385561d078a5a6dc7a
+01820946691c7db1a18724a559d18c624f
+017825157f1c8378ddef7e882e03803c72
+01a3ab1d86b668eb7e6b4284fd8dd0f982
+0178ce664a406f6d4665b7c97063aa792b
+018001406ff1804b69831a525ed883a1ac
+018ac8800eda787be682e7dd867e0b8a34
+015daa792bac617918489881f18fc4fe7e
+012a78ac5e74cab466437193c09a4d89c9
+0183f9c78c8003bf917eedb39b1e79aba3
+018fc57ffe762b800edc7a7ae17c1379d7
+014d64318aa4a5db7bae62e87f98bb7f0a
+0187235c5b842d519a72c695b8ba94713b
+017f12883106826ec80a7f90457ce9b09e
+01bf6b09818cc5067ed07a7feb1f821e78
+0167b63c90535c772ca2a61f84b36682ed
+0184199d4f79dd585834744e9cc29193ba
+01e37dda860c802f77fd7f913ef3804669
+014899f17e41967e0473357ff526887fea
+016dbd4294b49b92cda359772b55a586e1
+0181114967821ba8a12b7857a434764e98
+0186db7ee57f18d8857f0a3673fc809342
+019eade47c479586f33a8f037f8acff183
+01ca904799446b8fc2b69b7432a7577528
+01810996407ce966b2e185aba478d4af5e
+01752bec8485e0df841382d68b078172cd
+01aa5c7c24665084edbb6bf47d7339fd80
+012f769eaf913dbb6a6bb891caaea0cf72
+0182ff3d71800d994383194f64dd865959
+01c978087f7c297fece07b237982efd188
+0161b17a28ac60df7db364ed7cc06f0784
+0178dba2a9cf896750c09193bcba99cb71
+017f0ecf8cfd82406e810c48697fe261ad
+01bf6e7f028fce0a7e26898517e97c2078
+01b19ccd73555dd778a2aa1888479884f4
+017ae2a35477d3ac6137706a4d446f3f90
+017f147bd47d088c368001426c81124c63
+01bb6b7f083c8e7dff2f8cf38087df7ce0
+01436cc46d65b288d45b5a88dc625084eb
+01e7854e64df87585f892d9eb072c34795
+01e37b1e78128678d37d038e3b0a7dbb93
+01b363ee7f6d4380f67339077fd475ec80
+01933d449694478dc79d502d87a75d81e0
+017df647687ae863acdb845c5ad58c9bb1
+0184d7157d1e83842581f1d38b05828d3d
+01ad5ce07d68491680703c007fcd75800a
+0175cb9ab192416e444d67c972535dd778
+21027f3f6cf282974be780a252277757a6
+02037f6cc00b7fb696f2829c50157e5eae
+02e1797cdf1784872b7f0fcd880583933b
+02c66d01807833830787d27fefdb781a7e
+0256a687e36550ef7e95b584f4be6e80fb
+02bb96703c4c677334b19b2b8c5da52685
+02d98654a1cf896450347649948e3f6c3d
+020c7f436eef80984d1e7da4557adea45b
+0281e875d40f82ce8a058073c97ffbbe92
+02ce780d7f2a8be9847a20e58181e68525
+02b162ee7e684781f042967e04743e8002
+024d67cc71aaa128855d5c84daa3a97d1c
+02cf8c654d3a716646bf9393c1ba958eca
+02137aaf9d7de65da78524a4a58a2c559f
+020b848d35058073c4057ebe8f8108994b
+02d5741b7cdd79217b82e6dc87ec7d78d3
+0269480980bc6f0180398f7dfbce77127a
+02565f2787a4a87c1f52a185e8b2630b80
+028e3b91be406cc26fbc998eca4f64722f
+02821da557da89a75f882b9db08b3199b1
+020285c3907ffe97437ceeb49a8316a054
+02df7bdf82e37a872782eed38883fa8a36
+0291c500803890fa8589d2107fd578e984
+02a95b2187a1ac7e164e9bf67f69457f05
+02bb948fc5994a74385164d374a8a086d9
+022577a4aa8a31539b73ca6549c1914292
+02fa81446b7bee984e167eb19f7ce5aba0
+0286e6297682f1872f84f63972017f943f
+02348d0b7e78338112d6791d7dde7b227b
+02a1ab13814799ed7f93bd7e0490c2fe81
+02b69a348d62af88d4565c791faa5ee17b
+027ad3529b71c947943c70b86fbc936f3b
+027def68b1187d9f5186205ca776d6a5aa
+020e83ce8a81fa913701803e6df7834966
+02792d7ced84d9e282e1797cde15822874
+02694c0c80be6f7f043d8f8003ce72830f
+02a0547a2b5a5b87dda5a9e57daf65f07d
+0273c9ba6cbf963f90b792c67469b58ccd
+028219afa3e083a3a572d65f5076d14f9e
+02f87f8e3bfd80456c80086bb87de94a62
+0281dae185e47c8926eb7b892bf27f70cd
+02703c0083c5707ffc308c800c762b7cec
+02a9a87c205f54e47bb5651585664af87f
+028f3fc2706eb770364e66cf76ad9d7726
+02237da65b79d19faf8c35b86877c54695
+0280039541810d4a66841462b0831c5ba8
+02e57bda87158479d07c0fc88c7f066fc2
+028dc77ff87631ee81d379821686dbe086
+029eac86eb4d9d80f0bb6c7f0b71417fff
+02b897763863b02c8854607b2559a31f82
+0273d06454ce8b664bc38d46966cbf6f3f
+020d7f49688516ab9de485585f7bdaa65b
+021484d48af77fc88c0180c09580039443
+02d072ed8085d882167a231e7ae77d8c2a
+024d96f17f90be81f890be0382cb71f980
+024d62d277a9a42488a2ac85e0ad637d19
+028d37b667c28e92bd436a8fc4b69bcc76
+02ea845dad7ddf5da8277ba2a98a33b062
+020b808b38037fc4917ffc47677ff0994e
+0277251b7ce07f8a247e18862983f1d189
+026b4080fa3c927dfdca750d7b2e877eeb
+02a355dc7c5d57e57c9eac82eb674681f4
+02c29195c1bb946f39994ccb755561d677
+0285215d5dd7899eac8a339fb08a3896bb
+22017fc1910b7f6ab7800f4b65e5855eab
+036c4470c26c3fc192438ebc9744919747
+03a2b173cb644f8e3e97b7c68e99b58c3d
+035a592d75a95f2e77a2ab73cfac5f8a32
+035eae8421545dda83a7a62a7959a58627
+034b66177f69b0e9829d4f1b7d4e65881f
+03406df780bd957df34a690d7cb4937def
+03ca8fff8071c9027d903e8105c3947ffa
+03892ff47f73cf7f0c3074fb7fcb907e01
+03da86e57d852683eb79d5f07c277c83f4
+03197e85de1a79771d217985e82179e77e
+030e7f2b85107f88d87feedd79ed83dc77
+037dfc8dcb83043287f782cf7984082f8a
+037f0a3f8d80f98ec2fb7dc771ff817239
+037e15b3677c14ba6582f290b87e0c6f41
+031f84b1611d824e9e80e89ab215834e99
+032a88a5a876285f5bdc7b56a087e06251
+03338d545dd37460ab762f555bd57c5aa8
+034091476b90c1994b77379b4e8acab09a
+0344968e4544936fc04694bb948ec2b894
+0362503273674f36714d983c7399b99139
+035d5775d35aa6d18ba3ab8a314fa03674
+03a8a27ade576029765a5e82265a59267b
+034d68167f62b47de765b0811e60addf82
+03be94800dbd94ed83466e7fee9749ed83
+03c691ff80923aff7e71c17ff9923f840a
+03ce8880f3ce8b81facf8cfc7f78c9fd7f
+03257a128086261182d686ed7dd68980f3
+03197980e07fe6e47c207d84e71e7c1680
+03f484d478f0807c2be882db7881112088
+03007f8dc78007328f067f89d0820c792a
+037f0c92bffa7c92c30284c6727eff8bcb
+0383ed48997f1496baf57fbb6ff57c95c1
+0389e0539ee47c614de87f9cb47b1699b8
+0386dfab5fd87857a57d2456a22086ab60
+037433a0528bd1555f2d8a5faa772ba85c
+0391c867b23b8b4d68c674506674385164
+034896446c4594416c6d43476b94c04964
+039bb03873b469c78d9bb4903cb96c416c
+03a95d892c5e57cd8caf618b359eae73c9
+035db078e1a8a48628595b7ddca8a77ad6
+0362b3e7865163831db09ce38260ae7ae0
+036cbe7df39442ee804767811569b2147e
+03357282003b717ffbc39281073f71f880
+038a2e08828a34f77fcb8b02806ecb81fe
+0325787e1576d71083872c7b1077d77f0c
+0382187c1e79e47c1e7ce01881217c83ed
+03ee8085d6117eda79eb8085d9e9811f85
+0385058dccfc838cd00a7f2f8bf28088d2
+037f0591c181fc3a917f02c86ffe7f8dca
+037e13b9677c0ebd6e7f0ec17007823e8e
+0382e4ae627e194e9c82e898b17f169ab5
+0386dfa4acdb7b5aa083db5e54de7e5e52
+03328c60ab762eaba32e8a595cd67b5958
+03c7704d65c872b09e378f9c4a90cd9e54
+0394ba3e6dbd6b6cbcbf6e6bba703eb798
+03af63c88f98af70c64997914067473e70
+0358a62a79aa618930624e74d09daecb8c
+0361aa8920595c2276a75ad789a75c79d3
+03984f8115b19d167e60b11c7e5faa8322
+0397410f7f6abb810f4968147f4a66e883
+036fc6ff8073c8f882406f7ffc943ff680
+03892ff87f3376f87f76cf088136727ffe
+03247d80ecd7890e832e790b8229770b80
+2383187d1d851d7c1adf8583e7841e81ea
+049f5076d05161d58ab29d77d54f682c78
+045ba672c95da976c8545fcc8b60a774cd
+04ab616bc1a0ab923f5d5572c65ba0c68e
+04b86599464d9947699cb19645b063436e
+046c459e52ba6cb09f6a46b59c4d96b598
+04c871575c92c1aca0c16e5eab6d42a052
+04318ead61358fa3ab8acba75bc47259a5
+042c864f9b278c4e9d7929549f338a5e50
+0486de99b683ddb76d7b289cb489d8b865
+04e87990bee87b3d917c1d429387e06e43
+040c85cb721381398bef7ec76f16826f3f
+04fe7f2b89068087d10a808ad07f0c7630
+047ffc7924047f87db7f00772881ffd876
+04811080e2f5801b82f7801f877ff82285
+04e7847f10187e1382e982e97a83141780
+04247d0b80e28680f7e4820b81e285f07a
+04d988fb81d78c830179d77f0225780380
+0477ce800d8b330e7f8b2d8206862efd82
+046ec6ec848d3d167ec88df08076c78010
+0490447de29346e1853f6e7ee76fc38317
+0466b67cdcb6987adcbb9977dd9947207c
+04515f883351622b7862b0892a9b50d58c
+04a5a5c88c5c5a8f385cac75ca545f8b32
+045f52446b6054bf93a95d70bfa75e73c2
+04694a67b49ab1b996ad6569bcb0699646
+046c419f526f4266b695bc64b1469360b5
+043b8f5ba8723f575dc36da8a36a405463
+0477315f52743758a28ecc5c55378da4a9
+04288c684c7728b364d4769bb188d46450
+04e179b86bdf7d6746da79499a288694b3
+0485e8c46f7b193c927c197042e47b4291
+0480f58dcb0d81ce7515808dcaef7cc56e
+047d072c89fd7b2b897f06782e7e0b8acb
+047ef787db027f7920800525867fff84d4
+04f08081e7f28183e5097ce17f0a7be17d
+047ae211801a7c81ee167ee97fec811281
+04db857f081f7e0880e48109811d7f80f3
+042f798002d48afe818629017f882680fd
+0475ce830fd188f5833276087b882c800a
+04c4968316923ae8848e3a821674caf181
+0499491e7abe98871e9345e7826ec1e886
+04b29dd687476687249848247b67b87ddb
+0460ab8b30ada1337a9e4e8c355165d68b
+04a8598e3da6a78e38a9a63371565d78ca
+04539c436d9baf416c5f55943f9fa9c290
+0497b7964b4b9b4d67b3659648b3676bb8
+0441909f504692b29db76b9d4d479966b7
+048ac4a5a63d8fa857c470aba392bea054
+04732eaf5dcc75aa5f338d58a0388a5d58
+0486d6b0668ad94b96762b4ba02f8a9db1
+041e8395bb238797bcdc7d69487926b56a
+04ec7f388c1780703e188691c11b8091be
+047f10d07782f48ac9f07f378ceb7b8bc4
+04007f772880fe2c8b08812e86f77f3188
+047ff87b1e037e2186f982d97a027f2887
+04147d7f19f3827c1d7ff487e67ff41c86
+047de582f0e4837c0feb8687eb7ae8e97f
+0484247f06207a7f067de185f8e08680f4
+04d2897ff98b2e7efe852881feda87fc7f
+048d35811088367ff53479820ace8c8205
+04c49381183e6e801570c97ee990340d7a
+04964986206cbfe28093411d7fbf95e585
+04af9c2c7567b38726994dda84466cdc86
+245da670cba45575cc5faf75cf526476d3
+057b22c88e29888a308ccfd7887431217b
+057f069f4f82f467b2ee7f446b1685c18f
+057be4674e8113569f0a7da65c80045caa
+0574c774348530c573d78a419179ddba6c
+05ae9deb7eb894e27c426823856ec1d17a
+05b466097fa3b0027fa85a7f075360f27b
+05cf73287c8fc87ce4be718518bb6af280
+057f15466e7d1c3f76238475ced474d18a
+050a7c5757008157617f04b0987e0fb896
+05dc86be6d207a95b380169bb087129eaf
+05bf9588d871ca763073cb388c2f766d3b
+05a45a0983565d80ec67b386e565b583dc
+0594c07bee9bb9f880644d7ffaa6a80580
+052589327677308b2c6e357edc8ec1e882
+057f0666b67e1292487c19c1911f84c793
+05ec8350a0830c5c57fb835cac017db29b
+0575d1733976d74092872448937be5b163
+054b687e1cb991d77a3f6c74293671378a
+05a1ae8002a65d81f8565b7e0d4f641586
+0574357fe0c1731d7eba6bf2824b990b7e
+051d83c48fdc7a8c3787d88a30cf7679d6
+0581fe64ae81fab19b7f096cb8eb7d6fbc
+057bdfb7687ce9519e7eec55a6f684a459
+05c18e88d177cf8ccd7bce39917ada6d44
+05aba07e144e637c1bba9783e1bc9284d8
+056b430d7e644e8306a2adfd7f5b5e7d08
+05772e2e797133e0873b8e7ee26e417deb
+051382b9937e133f6f1f868c3877278e33
+050c7c5e598307a35683019e52fb7f5164
+058929bf6e79d947961e7c664b8316569f
+05ba9687df3d72d9783a72c97389348fca
+055d597d05a15af57c62abee7b994b1e82
+05723f851b69497fef97b57ff5af640080
+057d253574762cd28b328a84288fca207e
+0582fb4f620b85b79782eb94447e1b8e3d
+057feaa1b17eef5f550c7da5a5fb83aca1
+058e3c743475ce6f3cd68a468f8821b869
+059d50e57f9c477e1b406d248bc2938bd0
+05644dfb80a861007f5da782f9a2531184
+057735db843c907de494c17fec4797f084
+0584e86ebee47c71c777262e76d374d38a
+05f580565cfd7e53600a829b4a118367b8
+05de8593bb1f784a9a7feb9ead830f6053
+058f40d778c98b732f3475398e2d77713f
+05a5a47e0e5160ee7c9c4c7c1a95462085
+0542967fef98b7f781604f057d54a37c06
+05d7758a2f7032287d8ac886214091851a
+057d08b59a1386456b7e1c3c71df7d3670
+058413ab62830ea55c7f005fac7d02a24c
+0576d271367ada428f7ede6846e8829bae
+05b99c1d83924777226fc12e8a3779ca76
+05ae64ff835c580385a053128263b01885
+058fc6801e3f9483186947f185b2637ff9
+0585e471c789d9ce8b2d892c7589cc2279
+058000af9df77fb2967e0d4567eb7fc095
+051c7b6a4a137ba0b30d7f5d57087fa457
+058d3dce78cb8b388a2e7a91c0da886a43
+05aea181ed4c631980b89679206abd7a29
+0597b4860a9fb2047f5d560281a5a77f0f
+0588d47cd6348e227d713d1a7d6a40107e
+05ee7f9947e67dbe93218675ca84d6872f
+05f684a5a7037f5fa87d03af9ef27f4b69
+058a2c7241dc874594811db5667bee53a2
+254669d978913f762dc88cca7375cec673
+06067ec670027f4491ef7ab468e57fa55e
+0675c87f06d1907f10861f7c237aec782d
+0660502a79595de3884f650e7f6dbc067d
+06db79a8a2318ab499713e96419bbac88d
+060f7f8acc7f01c06f0e80b4647c16a2ae
+0670c4fd7fd287f17b8a2584e5187c89d7
+06b1652d79a35cdc8360afe583b996067f
+062082a5a68ad165b0c7739547ba6b8d39
+060e7fcf77047e42910b804b987e159ead
+066fbd800136760b80287b17847ce5da7b
+069cb77acea95fda86aea3861a67b60f7f
+0678195c5b782e63af91cc496c4093c491
+06ea847830047d398f7e066a42f07f9caf
+06bf957ffd76cc7f08d68ae97d87217a22
+0699b48c376253882c575d801c4b648011
+067c1b54a486d69f55328c4b6740919740
+06e589d67b7ef5348d7f0171430e83694d
+06b794067e943d0782d48d118079da1e86
+0648969036614f2c7659592179515e157f
+0686e7569e7b23595e2e89b59d703969bd
+06831e7724f180ce75fe80703ef67f9ab8
+064a637ff53f6b7f00d18b0b8428767c1a
+0693bf70c54c9bcf8ba5a87de0ada0e884
+06eb7aae5fdf775a582b8e5fb0c97268b9
+06851c84daed84d2798204703e80fa6848
+0667b1117fc09180013575f77fd6847e18
+063f933f714b988c335f54d787515de885
+0613839db4791ea75d782660a97636b698
+067cde20847eec2e8af582c675fa7e6a44
+069a50ef8093417ff5c8907f08882d1683
+0692bf426bb966c88b50a0882a5ba9e283
+060f849bb5e67b9cac2384a65573334864
+068429791c841b8ad7820eca72fc7fc16e
+06a1507dea456cf98192428001307781f0
+06c6729543bd6b39709baed288a6a77dde
+067c0897bb80e9b1607e21a45a2f895165
+0677d8e87a821f7c2584118dcd8203c872
+06ab9fe5834b687ff4406c840073ce7f0f
+06ca7399464592903eb368d18ca3aa287b
+067c0342967d12645184dea8a68ad55463
+06892ce77f7edd84dc7dee2c877ef591c4
+06aaa2e7839a4d137ebe95fc8475c983f7
+0674349b4991c13b6e9ab7cb8853a0d889
+0680fd3f92f07d4d97e27c55a5d778a255
+06cf8782ec78d985e3e883da76f482c875
+06a6a4dc824f667eedba967ff7c8947f04
+0677309c4f90c26bbdb66bc48c9cae79ce
+0683024093f67fb96783e954a0dc7a60a7
+0678cc09808626e27ee587d9787cf488d1
+06aa5fdd8554627bed69b50d7dc190007c
+06d37560ab8dc5bb96bd6c6fc5b264cd89
+067ffc92c47f0796b7ee7f4f9fdb79a759
+06397382f430787f1977e220877df0d175
+0661598627aca07fe799500f7e6ebf047f
+06d57860ae7532bb98bf6fc18f98b58f34
+067df8c27481fe439414834e9c7f1e5c59
+0671c47f0987307d13217e85de7eec7930
+0653a073d7535b7de0b39d167a9745f980
+067824556179339d4b3e8f9341684773c8
+060b7f8acefe818ebd0b80b267e27baa5f
+06396e7d01d18df27c852a1e82841a2a89
+06b060d288a5a6dc845064841a69b9820a
+0687da595c2c8b61afc56f96486d443a74
+267fee338c7ffd4091098369477a169caf
+077a2449658fcc3b6e4795d28a5f548522
+0786202b887ef591c681fc68497b18a75e
+075f54831a64ae820bbf9383f675cce97b
+071a84a1582687b39b91c43b6fb9682c78
+0779cf208185202d89f380c36cf97d97b1
+07684a89275c5aec819b4e7ff9c39084f3
+0780f75e4e1d86565cd679b69493bec88e
+073a707f0f892ce07883187131f68094bd
+078ec2c78e644fd7845ba982184c648405
+07f7806a47f67d9cab7a205160d0764569
+074569008575c713837ad924868018358a
+078bcb466cbb6e326faf64da82575d8613
+07821972397ffc6a457f119fad87e0a050
+075265f081b99480fe8b367f16862589da
+0789dd67b2358d9343469675cd55a0801f
+07841e772cee85c66f7f0397b9ef7d5959
+07ab5d7ce4aea1087e406983f9cb8a7f18
+07ec7f5b5c782a4b6573396fc06649852c
+07ce8ce47ce3832c8a840c3b9007806a4c
+07b56478d35e58167c4e65fa83406e0981
+07f67fb267eb7ba5a62989476670398c3c
+07913cf27c74d783df79e58ad17ff86d3e
+07c3723970b367257aa25a7ce89a4dfb81
+07097f439380f5b0647a1e5faa8ad29647
+074a67037e396f7d11882b7d257ee97830
+07cd77964671433574519c7cdba8a4ed80
+07157ccb7083036b4580f19eabe17960aa
+075560117e6ab8800039727e118526da7a
+07dd789d53348c95426b4334755e527add
+077cdb248881118cc7810195b87e135d54
+07a0ac891faf9f0b7d944582f9cf8b85eb
+0782ea57a0782664b1378d6fc26b488b2e
+0779ce1a838323762c7ef08dc6007f9bb5
+07b5682e7a55a2e184b199087f6fbf0a82
+077f084f9c1c8057a92c8a68b48dc3c48e
+078f3c7e0a3274e37ce1882f8a0d7cc16f
+07c673c68f9bb5d6865ca58212984d8205
+077ff993c10a83b3641e80a45b76284968
+07b69b7dfd6fcaf17f852add7fe5817437
+072f899647bd7073c69bb1db84a9a87eed
+0718793489f882429080f5a1ad7e1c555d
+075fa97def4770ff7f3a6eef7f852bdb7b
+07de7a9d4f742e6abc92bdce8c519e227a
+077adb7927ec818dce057f4697ef7d6057
+07ac5f8322575d8610bc9580fd346c7f16
+0784eea85f82dcb2a18bcc6cbf684772d0
+07d2871983db86d77a117f398ffe7d4896
+076548d1885f567fe65061f580426bf87b
+077f049cb67b17a65ad978b6983690c190
+0772c2f77dd18a1b83811e7a2ef2828fc8
+073a8c913c9bb6842da4a97de5b69a8007
+07067fc0707f09b46885eaa65789d465b4
+07b49381053c6e82f5d48a85df7ce18ad3
+07752f476b8fbfc5919fb48627a259177f
+077feb318b087fc26bf47e6353791ea056
+07595fef814966037ec29280ee2a7885de
+0788deaba2358895424094c78e664eda88
+07db8887dc8016c873820771410a839dae
+07b06579e260ab7fefb79aff7d71c980eb
+077e1156a2dd7c64abcc78436c8fbd78cf
+0773cd82e9217ada79147f90c7008195ba
+0797b9ce869dac1e7b5ead0c7fb59981f9
+0780f8b665eb7f5aa389dab39b7536bf92
+27416986f78a317e1ae082762d8010c16f
+4000000000000000000002000200020001
+3000000000000000000000000000000008
+3000000000000000000000000000000009
+300000000000000000000000000000000a
+300000000000000000000000000000000b
+300000000000000000000000000000000c
+300000000000000000000000000000000d
+3000000000000000000000000000000010
+3000000000000000000000000000000011
+3000000000000000000000000000000012
+3000000000000000000000000000000013
+3000000000000000000000000000000014
+3000000000000000000000000000000015
+3000000000000000000000000000000016
+3000000000000000000000000000000017
+4000000000000000000002000200100001
+c000000000000000000000000000000000

@@ -1,0 +1,3 @@
+2
+05b9340413bd026a8500c4b0ff1dc4fd7584fbd07cfa276c
+05b8f204134a026a5b00c4adff1deafd75dffbd062fa279c

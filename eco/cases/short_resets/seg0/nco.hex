@@ -1,0 +1,3 @@
+2
+fa4669fbed72fd947bff3b8400e28d02899604309f05d7a8
+fa46befbedacfd949aff3b8800e27602896404305205d740

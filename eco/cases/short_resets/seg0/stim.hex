@@ -1,0 +1,1036 @@
+40b
+8000000000000000000000000000000106
+2800000000000000000000000000000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa43e800000006
+2800000000000000000001a61900000007
+8000000000000000000000000000000301
+00bb69d6798fc6ec7b88d9fe7f86edf582
+00d18a9f516bbd55a2526548985d53c675
+007f12f382fc7b237cf28276d18123426b
+005f5ac770459bd8778bc5e97a2888fb7f
+00e385416d883366b24170a75f64ad6648
+002888fd7fea7ff28005802079f185d389
+0050634b97605b3a8fb5682987733be47c
+007ff8d18a841e6fc232754f696dc053a4
+00743e7d18d678f97f85e9800e83fa851f
+006dc0a4599f4f4c9a58a4c47294b5d77a
+0080f8e28180082d78df81406f75d265b0
+00664a772bc87485e87827fb7c83e78005
+008a324b653e6d5ca864b34d98a85d3991
+00e67f0c7ff97f79e4f6812977841dc194
+00a85dc271674a7a2bc76e84e789d90780
+00831971c379d34f64c48f5b5b5062694c
+00d97583f71a83f7827f0a7de4f4838b29
+00b59bb564a95c6f3d4d9c752ec46e791a
+0081052c75861dc390d08a974e3c6f59a6
+008dc51a86772b0c8182e87ff60c811e7a
+0070c25d5d68adb2635b5bc36d9ab489d2
+007f0a197a087f8929841b73c6307a4c67
+00654f752e428ee478d37880f61d867df9
+00d48949673d70a559974b99b35d5a3e94
+00e87df884f77f197b067c7cd4e782c38d
+00a9566f3eb36789cf6d4121848bd10c83
+00e584c88f872b48686fc6a7a3b59b644d
+00338883f17d1e80060a81ed80fa828b2a
+004a679bb15ba8c06fb465cf743e9285e1
+00057f2b777fe7c790d6854b69ca935460
+00703fe37a752ef07f86e57ffaf57fea80
+0072c5aba368b9b064a8a392be674c8cce
+00f67feb86077c2877ea82c28f2976b796
+00b0628cce3e92dd7d772d81f3e57b067f
+002c7c4767c88fa9a468b7644f595b4495
+007d1e087f0a84831480068825e884c48b
+0059a9bc6d50997435704223872e89f27f
+00e9838d382a7cbb96c690565e6aba614f
+00733080f084db067c0e80137f87038529
+00486c64505aac42959cb18dcfc16ddf7b
+007dfddd847bef377279d8456b8e37a252
+00c06b1f8676357f137d20007e7d0e157f
+003571525eb9979eb0576044959db0cb70
+00f07b86187f0079de117ccc892679446a
+0053a275376c447823ca72ee7bdd7a0582
+00267cbb9770c8a1549646b15eada2bc6b
+007a237f00ee7fed837ffd8625ef82cb8f
+00a154b96b9eaf358994bc86dccb731483
+00127c71cd8524bd9572ca5160bd989fab
+0076337f1425847e0013800f7f7fff7edf
+00934551a45dac95b7ac6375386c437a25
+0082fd2278eb828936df88ba938e33aea1
+00b96b2084cd75ee7a26887d007e11f083
+0074caaf9fbb96a1a753606b4961507236
+007b157ef30383dc887ef03371db866db9
+00a0ae3a9098bc88dbca711481762783fc
+00e085903ecf8b62b36eb9a9609e53b868
+0085dc02801582127e7e01e3847cf273cd
+009d549bb9a3ae388eb86624897038e87c
+00810fcd8b79dc3d728b31b39d9544a0aa
+003890ea7d298b83fb81ec7df27e037de3
+00436ea5ab9c4fb5695d57398f6c472985
+00ff80de87117c2f752079be9131725061
+2097b72887c573148228880680ea7f0e7f
+018825fd8472cff184c08be3844a67d786
+017f0fd175fe802584f583ed7de28481f8
+0172405aa57733b164d87a459685e4c672
+01954dd489a8a28e3954a0bf9699b862b2
+011f7a028076d5097f72cded80406f871f
+0180e6c8740c81d37581017b230e7d83ec
+01b8679f5090c2a6a82e86645184e06a43
+016bbc7cde4e632f7558a870c5549e4c68
+01ed8083f1e28500828a2a0a7dc58f8318
+011f8593c085f18dc9f67f87d2fa8082e5
+019fb3994993bd60a9378fa0a889d5b865
+016ac21d7fb996297b5262d18b5c593f6d
+010a7de87ee7830c807cdb7ff972cf820d
+0176284c97e57b3c930e8188cd7e0688da
+015f556ebd4a9b9b4cc0695fa7378a539f
+0136758312903f1e7b66b7872c5dacc88d
+017d017a26810d17831c7f80f985297ff9
+018ccf644d7e2695b77818733d7f09782e
+01545c70c96153456ab7684f63c271a8a6
+012a790b7ec48c137f3e6c207965b48930
+0181f7288a7ef8e17b137f12821f7e81f7
+018dc5a5a8d077b4667b226e4516808dc7
+01b0a034745ba78d3f645066b4ba6dac9d
+018420820076d17ef0c58f7fe76fbcdb84
+017e0e743782f92b8680061b84127d0f82
+0140965faa3c8e56a1742a6a4be27b92be
+01476c277ba9a179caa5a6923cb2654b67
+01861b82f78a27fe8030780d7e3d71207d
+011f81c46ef17f328c027f29847ff483e8
+016b4c9b4e4193a558358bac64278a684d
+016dbc7be34d65d4899f548d38a2ab466d
+01eb80ee7ee2837f06d489fa808a367fee
+01da7c6946158491c3f17fd07b037edb7d
+01ae6096476b4563ad90bfa7a7742cb364
+013a717de6954487224e6731765f5cc390
+017ff8791e87131081811e068373d37ff4
+012e8bb7651f884198ea7fca74088289d8
+01aa5bc3909ab04869b96e62ae7338a5a7
+0189327df16ec6861ab695247bb1a073cc
+0180fc88d98009e77ee88482f2dd858504
+013490549d88d499b77f1b91bff17e8acc
+015dac34745d58c0914c9d65b36f44555e
+01da89017d33748214903ee38166b67dd3
+0180f531878201da770e7f7d15e485f97e
+0191c2575b378b5f517d26bd6a1685713c
+0163b58831585e71c855a06ebcb16ab59f
+017be27f052b7a7ffb8c357fee446d7adf
+0181e9398f0d812a867ff721857eef7c11
+016b4852603a92a758762d509de0744395
+01446c267a516975d05759913a63509547
+017bec81f089257d04852e7ff4c690e981
+01de7a90c27f137434048184d47ff57b1b
+0169504e6a98be5dab733957a088d5b462
+013b731b79456579d9ae9f76cd5a58903d
+010b7fe87d7de80c827dda80018c32f480
+01d8799ab97f1c8fc40f8176337f057c26
+0156a1446db4644c656b41a35535895e52
+0176cd7eee9441217c944a892a5bac8c38
+018200de780e7d1580e5820880d988077f
+01733263517b246748ea7fc87382f72f89
+01a3593970ac629644b86aab9cc0725a5a
+01882f0c7d34717eeabc9625789e4d75d4
+0180fa89d6fb812084137f11807be17f02
+2170365e5629879db3de7b4395ea7d8dca
+02b265a2576746a5583f946451713b4b9a
+024e67913b61a9436d595a68b55e529a4e
+02d08a1b798e3477dd6fbb77d69547cc8d
+027ee60280811e820979da137fd4868214
+02f77f84db820382ea037f82eff281f77e
+0289d890c189df8ac77a1673317f0fdc79
+02674459a091c3b162378b9bb377314993
+02555cbb94a85d66b7529f9f4f694ca8a5
+02c49279dabc962d769a4973cd4e62c48f
+021e79087f2b777df2cf8a7ce4ca8f217a
+02007f84e97ff90d807ff1fa7f7ce70184
+02e07e338c1a82752d7f0dd9777f08dc7a
+026f3cae64ca749ab82e8abc6b83d73e93
+025e564c669eb1526599b7aaa295be5e55
+02944776ceb39c36709f52c391595dbc98
+028929137f3375ec833a747fe2923c297d
+027ff980f07ff2f67f7fe8027f841f800a
+0217828ad67c0f7a257f0687e5037d1383
+02358e684b2a88c06a2787713a7b238ece
+02614fae9e97b75aa695bdad608ec6b462
+02b39d3a7151604070a75b466c56a068b3
+028932841c8d392579923dd588934373d0
+02ef840884841d047e227af78375d47feb
+02f17fe077fa7f83e57ffd16827ff4f27f
+02742dbe6a83ddc5721b878ccdee7d88d1
+02b7695ca894c0ab613a91604e3089664a
+025460406ea55bb99aae5e5065b066a8a3
+023874db88914478d4476acc8a5065903c
+027fe4fb8026797ff32875157a78cb1e7e
+02fc7f7d18fa8382ed0a7f7f097dec7f01
+027a24c6701c80d174178289d60e8183de
+02bd6c52a27436b666cf7498b9772bc171
+02a4a7b796549f9d50b2639e5644985ba2
+0297482d7568b972cbae9a8b3baca16bbd
+0277db7bf18931177ecb8d79df6fc2d987
+02fa83ef7e0a7f0b82127b7f041c7c097f
+021784d0761087d878f87cdc7dfe7fea7f
+02c674684874316d46d879c36d22813690
+02ab63af9d654aa55595b857a3c36fa2af
+02b59b73caac9e923da5a46abaa85a66b4
+0277d17ae673c7891ac59185286dbcd389
+02851081f5801b7f03df878205d488ef80
+027c0c87da7f07e07b80ff1881097f7d0f
+0289d293c1d877c67184e0348ce97e762e
+02b467565bbb69a4a9c572af61358eb668
+0263b13f72585fb9919fa99c4b9bacaca0
+028d367ae1c19475d8466c8c2c994b72c7
+02e9827f01871e7ff5d4897fed8c2f7be5
+0201807c1f057b82e9097c7f0b7eeb80f7
+0226863b8f7c1d8dcc7b15d1767e0a84db
+02b96f589fc870af66d07797b88bd094b9
+025aa66abdad5e9e4e9daf63ae4a9aa45b
+026bbe862d4a6a8a3161b3c890a153bd92
+0279def180d787137e8d34e2858d388124
+02067f7e16f5817f0c831883fd871cfc83
+021b87338b81edd479f47f85dc028082e6
+023b8c9ab5d175bc6a752f3f9287db8cc6
+02ab60b1984c9d595f4698a7a6c16aa0ae
+02ba9773ce64b33970555d416da6576ab9
+028a2d80198d32841d3b707bd8456c882c
+020d7b0982ed888000e383037f8325f280
+02ef7f2789f47f87dd017f7b1dfc81ee7d
+02318dbc6d27886d3d86df359188e5cd74
+22674e575fba6a5ba141926251c772664b
+0393c366513b90b26676366a49733597b9
+0394baa5a894bc5d5494c4519e94c2509e
+03b365aaa0b4655fa998b7a89f69495858
+035a574c67a2aa4f61ae63af9db263aaa1
+03a0569540a45a4769a45abb995a57b497
+03b39c3a7161adc492ae9f6fc25761436f
+036dbf76d0bf968b32b6958c379a46ca8f
+033870287c3e71da82bf8ed588436f75d2
+03d08be48575cee1838c37e28575cadc88
+038725f0838828ee80d3848316ce8a197d
+03e482fc821e7c067ee0837ff727787eee
+03820b7f0884117fff7eeafd80e5828000
+03057d80ef7af80e84f680f87ff080f67f
+0308817d1c7f017c1681fcea7b008083eb
+03138085d97d1123837f0a7d1e80f71f86
+037d1acf7419847a2f84ec3087118589d6
+037925ca737724c8748ae48cc87b21cf73
+038dd06c45d67594bd89d13d958bd98fc3
+0390c8b263368f664d8dc84b978ccc95ba
+03449557a1be6fa0ad4091af603d8d9bb2
+03b164a058684aaba397b9a65b4797a85b
+03549d68b055a2b09f615363ae529fa252
+035ba9b9925a5a6bb7a5a5b79ea3a5974c
+034d649037994f3c739f53924461ad9143
+03b993cf896dbc8c3498478b36b4943973
+0372c3da8891412d7990407ad23f6a78d0
+0333761b7f72cd7be1c98c7ee039768322
+037ad97ff127797cefd28883158b2e187d
+031e7d077e861f7ff5851ff48084237ff2
+037fea7f067ee9fe7fe4850081821b027f
+037bfa83f1800883f1820f7f0b7ff285f7
+037f027c1a028084e67ffd7d177ffc83ec
+0383f0dc7c0d82df7b0c8486e0f87f7d1d
+037a1bcd7319822e8b1382d57783ecd677
+037a26703c2386cc70e17ccb707f1ece74
+037a3391bd318b4196772d6e3c8ad3713c
+036f39509ccb6f684f8dc9b86cd1774596
+036c44559fbb6ea0ad4191aa61c570519d
+03664ba855ba66575c4794595697b7a75d
+0354a14b659dadb09d509d63aa9bb2a054
+03555d9645a9a46eba5a59b696a1a8b297
+0365b1903763ad6cc054616ebf5cad9144
+03446d3375974633749948c98d4962386f
+03923dd985c790287a923c8a2d69bd8c2e
+0333757ee3cf8d841e71cbdc848d38247a
+03852cef85882a7dec2876e984d38b7be6
+03881f8108217af7808822f28126760d7e
+03127d07808114ff7e8316ff807ee58002
+038209f37ef7817f0e800df77df180fb7f
+0303837b15fe837e18800114827dfc1480
+0383ee7a250a8184e17f0b86e30880e57c
+031c84d17514802c897e14db777f1083d7
+03db7a6f3be07dc871e07dcc761a837334
+03d176bb6ed1776c3dd87c409284dac472
+03c6724a98c7754a997335b7678dce6c43
+0395c257a54192605192c0529c3b90519a
+03b4685a5c9bb556a4489955a646975f5a
+03ad62b29e52a15363644ead9c509c60ac
+035cabbf97a659bb97a4a769b55c5564b2
+0365afc08d52628e4460aa416f5fa8bb92
+0396468f31974a8e34b499cb8f4d68c48d
+033d7127766fc1d987426ed6876cbe8e33
+03cd8d841e74c6861f357121783d71db86
+238b287bebd886187b892ce785d18a7ee2
+04c28f7d248d37d97c8e378bd572cb7927
+046abd82e8be8d7d1e3f6fe17c70c286df
+049c4c7f0c984b118396477f159646e97d
+0460ab0684b09c81fa4f637f0f4a660e85
+04595c7ffca05b7efeaba080fca1577f03
+04ac600f7dad617ef455a1f8805d55077f
+044c98ea814c9ded82634ced8161527df5
+0492bc1e7c4495851e6a497be599b58219
+04723a7ad66d3e8621409279db6d4078de
+0479358c34cd733078c874892dc5722a79
+04d97a72c8762a9034d3798c36cf798a33
+04e17e416c82dc3f6c24866dc47823c18d
+0482e767b61a82b895e27c9945e37b426b
+0482f3af9ef27f9c4eed7bb49c168065b1
+04fd7f57a680faa6557d05aaa1f57f62a9
+04087f6451800559a380025b5c80ff5a58
+047fefb4687af3634e7ef3664ff981a2b0
+04821844937bebbb6a147f99bb0f7bb266
+041f7b6f3a841f703e7ee36f3f1b7d4395
+0473d4723028778dd179d7358e8622c673
+04cb8d8ad671ca2e8a89318ad476d27933
+046fc2dc7b74c786de72c7d9793577da7c
+046cbce97c6abc84e7bd90e07e73c4e37b
+044e6281f1b59af07cb79785ea486b84e7
+04ac9f0580a052f87f5264f37c4d62f37f
+04ab5e057e5aa981025a597d02545c0282
+04604f830c54a2f18058a2f680589f8107
+04644de984489b8216b464127ab3658214
+04bc6de185be6ce1854699831db66779e6
+043b8dd8853c91872c6e437adf3f8f217d
+0489cc74cdce7588308ec878d18ecad486
+04d87bc48d762bc78dd27239752e883575
+04e1799340e2786fbedf7b70c0db7a6ec0
+041783b297e87db499e77f69b6e67e466d
+040f819f51f47f51640e8162b2ed7fb19c
+04fb7e56a703805caaf87f565cfb7e5dab
+048304ac5e81049faa007fa3a9038056a7
+04800d4c9a810b624e840c4e9e097d9aad
+041a7b6d46e98396b97eedba6b157f6a4a
+048420c872227c92c2df84c06e1b7d3e90
+04d58acc7389298ec9d68989cc78dd8cc5
+048b3525858d328bd8cf89d1752c758ccf
+043f6e7b218f3c1f84913b7a218f382887
+0468b47f116abd7c196dc11c87c292e579
+045066f57e67b280f169b8ec7e67b77f16
+04a9a27f02526180f862ae0a80b29ff17f
+045c57f881a6a57f00575980ff5857ff81
+04625080109fad0f7da2aaf884ab5c8308
+0497b6177db5677fea99b1137c9eb18213
+046d3d227abb6f207c93bb1b7aba6b197a
+048cc786276f3a2d7ac3717adb3c907ddf
+04d275cd8ed17677cd3291d38b378e8b31
+0423848f3e298ac38ed47a8d3889d2c88d
+04e07b456c7b1f6dbedc78476a2586be91
+041680984deb7e9a4b198449647b1c6aba
+0408859d5609815265f37f4f6411819e50
+047f005a597f0059a681f7a35a0982a755
+0480074f9dfb82ab608204ac5e7ffca4a6
+047eebb66af18499b77ff1644e7ff79eb1
+041c7bba6d7ce66d45177f96b8ec826947
+047ddd6f3783248fc5237a6f3b207e97c1
+0479d5cf7274d7773277d5ca73287dcb74
+04c68b85d8cc8d782a8c34d67387347530
+2470bfde7cc3927d20913c79228b3dd978
+053e957bdeb7661a7999b38313a3ab7ff3
+0578266ec189d490388acd327939917bda
+057b07a7a20e8064ae7d13b596e07c9144
+05157f6c487ced684ef582539b038056a3
+058a307a2c76d5cd72de86c470841a4091
+05b29685f198471883c28e7c1e75c67821
+05af63f0845e59f880a6a3007e60ad7f07
+056f35d4878ec278dbbb6c1c7b98b5137e
+057e1c9449268494412a893b708ad03674
+057efa549f82fa59a4f57baba0ec7f4f69
+05237b6f3f851ac068ef834999830e9caf
+05c292e2798f35d979ce872f89267b8bcd
+055fa8ff7f9e530880984915816dbf7b1b
+05b96be4849cb37dee56a2f380a8a6057f
+05d4783970773530773d8e2a7894be2679
+05f37faba1e77cb39984debb9786da6ec2
+05f2804c998002af6180fdab5c80fb585c
+05882b7733247990c77ce34195147eba6c
+05964716826dbd7c1dc48ede793276d778
+0561587ff65caa7ffda25507814c637e0e
+058cc2db8444927ce1b66b7de79bac7eed
+05de7b9342268973c38bd18e3571362f76
+057f04a7a10c8261ab83e94f63e57b9a48
+051a7b6b4280176848820b674e8004a1ab
+058f372887cf8d308a78d7cb74851f8fc4
+05b29c7f07b4990f81944788e7923ce27a
+05664c1979ad5c0d7ea75c8005a6560280
+058acc8c318ac7872990be8623be6b891b
+05168151667b1c4869258770c1d3753972
+05800851a18202a3a980fc5eaa7f109d51
+05de87369085206b3fe98093bf810c664b
+05953f7e1e72c67820ce8c8ad578d17432
+055959ff80516206819b4982f499477c11
+05be6edf84694884196450127e6054f581
+05d7783c6e308975ca8ece75d3c16e77d5
+050982a45685eb9f4fe87cb7977c20be93
+057feebd68820d9fb180065e5687fd5a59
+058c32d2798d297631dd8571391b7cbb6f
+054c680e81934584e8943fe37d3c73da7c
+05529e107f55a58005aba2007f9e530784
+058fca2b7794bcd78646981e7d654e8018
+057e19486b88de6bc0782a3b767a303173
+057ffe5e5885fd5da7f47e9f4e18804e65
+051f7cc16e197f6b460d7f95b7f6806553
+0573c3db7a74c9782a2b7834882577733a
+05a35581f7984f7e0a68b8ef7f6fbee47f
+0597b71b7c63510e7f569f7ef4a8577efe
+058ad1cb89388d2e783d9079d9be708620
+0583f151627c1b4a6683e19445278a74c1
+05810b6550067caf6383fe5c5e0a815eac
+05287a8acb87243a8c881e40937fec4796
+0547697f13c4937b1e386fdc7a337589d3
+05aa5a077faca880feaea081f74d650f86
+05703e78d894b9197e4b9bec826454ec81
+0587ddbe8f7728923975328d33378fd189
+057f03595c7f0fa6547f154d6380e2b598
+05821abe6b8513499b8209b2638001a861
+053272228787332e87d788cb71e087c672
+059c507d0c486884ee6cbe86e53d6e84de
+0566507beca0ac830d5a598701aca185f9
+058dc9cd8d8fc589258ebbdf866a4a841c
+0583e895491d83446d2683c091ce76c88e
+058006ad617fff5f570985565e7f0d9c55
+25237a389379e38fbe8015bd6c7ff1684c
+06bc6bb898b2663b6ea4aacb8cb19f8627
+067f15479423859fb02c89aa5a713a5361
+067ee2eb7e7def87dd80098acf7f087139
+0669b4841fbf95107fc68d7efa8a2bf97f
+066e3e974f98b56ec19ead8f375ea8d788
+060f803e96791cb4652b8555a289cca056
+06227ef17c831884e3f88187d301807636
+0666b2841e486982168d3b087f79d27f08
+06c3719b4a4999456c63526fc6a75bd68c
+06f47d6f3b86e8b869da7f6155702da357
+06872580f3e68583e4f581d67d80003488
+065260da85b898167f3e717ff4d28a80fd
+06388d9b516c436eba99b3923ea4a777ce
+0680f83c8b1684479485df4e9d88d3a3a2
+067dd87d0c1c7be97f800fda79047d87d1
+06ad9f78d84b67e6846cc4f282cb8aff7f
+06c974aaa06e474a6d634c8d4153a48f33
+06f97fc87380eb409384e4644c87d656a7
+06d0880982227aed7ded847b1df984d278
+065aa7862b994f7ee39545ee8072c78207
+067431aba191c4b49b97b56cbd9eafca8c
+0682fc328e80f094c082e3b765db7753a1
+062f787f047ade85ec8418e47cf5807a2b
+06595776d463b07ddd47697fe970c1067f
+06d075565c703e4f62b76e9346615170c2
+06007f77330d8494c37a17b96a2587a0b0
+06cd8b8203d9887d0b197be57cf4837b24
+065d5676d0a353862449677ee46cc17df6
+06762ca659c67360ae4195b898b36570c2
+06810674317c04c972eb7dbd6982e19ab2
+068f39027f76d47f09e2847f177dea7820
+0656a3cf86555989294c678519416ef083
+067928a3a78bcba1543f934d6996b5903e
+06097f89d3fc7f8fcbf07d3f9184e4489b
+063c7180088c2ff97f7bd882ed1a7e2383
+066253ca8e5d5b75d3b09de2856bba7beb
+06d6799fad7832a1586e3d60b4b96a486d
+067df47a26027d7534f67f42917d1b99bb
+068d428109d1890484257983ef811e1c83
+064b9b72c4a4a53277a151de8648677ce7
+062286634ed275a3a68ec861b1c06d9846
+06127fdc7cfe80328d83f7704083ec6947
+06c28f830e76cb7e0088297f0ae6831b86
+06644ec08f57a0d08ca155832ab59ae585
+067c1f644e8ddba95ecc74ad9e92bf9747
+06e98483de810a2e89fb7cc97084f16c43
+06bf967fefc78b087cd18780fb871f82ed
+066947c0966253c98baa9f882a994ce382
+061b83644b2989aa5d328c575dc26cb69b
+0682147c1e7ff47b2c80048cc980f2c26d
+064a6a157fc4917df92e74fd7f8723f17d
+066540bb98af62c5905c592f7b5160dc86
+061682ba6b84dc50a1d276a5a591c29f4e
+067ae07b19107c89d97dfb73317f0a3d91
+06b99a7fe86fc00b7fcc8b8300dd8480f2
+06bd69b99b674cc191a75b76d2576179d9
+06ef7eb96c7a1f4f9e87d8a65cc7709f50
+067ce01883f08421877df92e8a82f98fc8
+06b69a1c7e406d810f8a380180d8890a82
+064392b5999ab6426b6254cb8c61aa78da
+067e11be7384e4654a7829605734895160
+0677dc82ef197fe0780a7f88d07d02378e
+06b39ddf85486d7fefc48f057fd2877f06
+26c86c65b397b6b993519f74c8585775d2
+077ae27efaf7830d807e09e57ae579d378
+07a559994949659040c29228752c7a7fe6
+07e3767730d17440923f904f9b549a595b
+07297d81137ae97cfa7dfbf57f81f481e2
+079fb0555ea0586bb86ab83b73c88f8627
+0781f0e27a87e02f88722e93bfbe6c4f9c
+07c88adb878527f0847bedff857ffc82ea
+07459851a056a35361545c93466ab6cd8a
+07008382f10f84de79dc79763272324899
+076abe6fcc8c3278dc86247bf27ef27e03
+07c87397b84a955c5357a1506250616dbe
+07801302807f027c16e97c85da87d87335
+074d634370c38f88302f75831c7edf0f7d
+0788db3b92723b98b8b764a75cab5e5165
+077fe4f880087ff87f08801983e87ed479
+07a75c9b504b6471c43f6dd28787301c7c
+0783e58ad5772dc3716f3e614b674a5aa5
+07d6851b7d861af682057e0d800c8082e4
+079db0575a5859984b994b903b3e70da88
+0780f1e47b791ccd7687d1bd6ec06f9ab3
+07ca91d78625778215147d7dfd8302f47a
+0792bd549e4f9e58605cad6ab86bb973c9
+077fff7d1086f27a2321838acc8dcc4594
+07bc928935cc8c7bdc2578ee83eb837fff
+0775386c4793bdaa61549f5fb061adba91
+07f0847f0280fc15807f10dc7625858cc6
+0761ad436ebe978b3276cd841f7adeef81
+0789d68ec690c54a9797b8a4a957a35eaf
+07207c0b7f820e07800580e77a1580d878
+07a75a9a4ab19b416cc0932f738833e480
+0717842e887a2a3a8f3c909cb7b56a5c5b
+0779d11c7fe583077d830e0b800582e27f
+07634ea8a5565cb39a63b6c88ec3942b78
+07f47e20861b82753187d23b916e3e9ab1
+0771c876d6287584187be6fb80067ff27d
+07bd6f644e9eaf5fada4556ab6b69672c6
+07027f0e8086f4e07a23868cd1318d4193
+0799478b363979db8789278316177c047f
+07763368416a47a1aca2afa455aaa069bb
+078211810080007f1480ee79237b22cd72
+0764ac91446dba37758a352679db8a7ef0
+07db7a8dcb783695b66c44a0ab5d575fad
+077be00d7d117f7c00007eeb7c85ed7d28
+0752a35060526170c06ac1cf8c2f79861b
+07e77c2b872c88713dc475b669b468a4a6
+07882c1e798420f7807bf681f881fb7e1b
+07654ca7a6a55cb49965b36ec2c1902c76
+07f87de37ae67e2c8a8ad2c56dc46d509d
+073c702d7879d71a7ee5807ffdf9807e0a
+07c5729cb29ab5aaa45da669b46ab33d72
+07fc827f0b7f0a1d84e27bd37089d07141
+07954a77c875c886288c288216e986037f
+0776316c4692bf52a09db1a352a9a2944a
+078015047d027fee7a0f80de7d1f8186d1
+07aea3456744698d363574db88257b8410
+072488ca75cd7447954495529f539eae9e
+078522107f0e7cff82007d7d1680f07826
+07ad5f4e629d4f416d6ebc33728c321f7b
+0779167926d777c771378b96bab76b54a1
+078a31dd817ae17ff6ee807b0580fa83ec
+074e9759a557a2b49963b0c0926dbe2d78
+0785f885e77e14d376d47a8dc9c46fb568
+07903d852d2d7578e7e4807ff50a7f0d80
+273b90b467b1665d5b5aa864b367b8456e
+008d2d9c4fc19558a29c4e67495f57703b
+0015840d7e0680df840e7f8b2de085bf90
+0055a43a9398b6d6788cc7e97f8ad70880
+00851ec29031784d659341a8a864b099b3
+008ad7098383eaf5850880851df4802c74
+00b19eb36b58a68fc898b68ad8733a1481
+000e7f892c217c3e71d3879b4d4272a85e
+0090c51d8789d30781ea7ef4818000e386
+00bf9159a466b4b666a65f3d93b465d576
+007f081d7b097fd48a1d7abe8f8a2e9c4d
+0067492c8bc4727d1bd97b84f884e8f680
+0072d161b2c28ea6589b4cb265a55a92c4
+0085e5f881f97e197d8008d4877be1913d
+00a3a4c36d6b4cd078733b1c82752c7f0c
+007be7c18cd388974c3c73a65cb696674c
+00d379f57c7e1b81077f0be6808409d689
+0068b1b466a75891c04d988cd1703d86e1
+00077dd389e3858e3a317667b53f6ea554
+00c17284e489d10c807f1b840782f67ee9
+006fc35ea59e49674da7a6c26e98b3732e
+007d058519810c79da80188d397bd59b4c
+009cb32c8b41901d848dd1f27fe07ff983
+007cd565b4c691565e4e6667515a5f6f3e
+001f85097f7f09e784077f29797ce83a71
+00565d418f4c9d7830704083e5772cf27f
+00e88538722c79974972c9a8a19b4e9bb1
+002e8486f487e07ff90c808618077f2878
+0096459eb5565c41924fa2773593c184e1
+00fb8577d61c7b8d3a297a9a479039575d
+0093c1781f723385f484e57dfe7f0aec82
+008f39a45769bc6553a558be70b166752f
+007f10197f7df7db867cea72c52b7a9746
+00ad62d1756e407b20318882f21f867ffd
+0079d9bb99c68e5fac9749ae625dad6a42
+0024857ffff57f8217fd8079dc84148e37
+005eab41939cb0ce75ba6f89da8bcd7f0f
+00e98273c879dc904c37759f5468b89ead
+00308a83f125877f007d10ee848002de88
+00b596a0aeaa9f6c48a3b08bcc95bc2585
+008101237b7ff08a367ad8456dcd91aba0
+0096c020858acd81f123850082ef7e167f
+003773ada2456e4e9c62ab4297a2afcd75
+00f27ef081fd82db82ed858f3577db456b
+00af623488489485df338d7e117a207f00
+00d988bb9870cb60aabc965f54a99f4396
+007822ff80f07f87127c017bda82158f38
+005bae6a4b61538bcb6b457826cc75f37f
+00ed803371e087bd973472a1516cb8589f
+008bcd7f111f870480ed7f8311fd7f2379
+009240a2a69f5197ba9fac358c6c4886df
+008001df847cee8b327be06cbb3573af9e
+0094bb2988c8721382da79fb7f83ee127e
+008e2fb0a0416a56a09d514798a5ac8ec8
+007a13117f00808222117fd58b8625426b
+00ac5e91c86b45772b8ccbe87f25887e04
+00881f6bbd883562b16cbd54a660ad4896
+007924f97f1580f380fc7c1c79f080d087
+0063b193b9a8ab8ec296bb288637921785
+00f2808a3279e1416c75cab29c6bbdab5e
+008fcae67d7726fe7f80ebf68007827be1
+00436ba5a3b29b664aa4ad713b4c962587
+00ff7f1e7b7ef38d317bdfc092cf8ab19d
+00b96886d5c872e77c7a287f05ec7a0c7f
+2033774d64be93a1a863b1b66aac5b3a91
+01ae9ac88a5b5ac594605067b74394535d
+018623850132767ff171c7811893478724
+01118476347c047e26097fe47e851381f2
+014394a1598cccaa5c2b8ab8671c86bf6e
+01984ad78a5dad77cba4a76dc09ab263b6
+017be880f8892785053178ec82c593841d
+017b1d6f3d1081cc7780fbda7af5817c16
+01b66864afc46f575b7235529fdd7bb669
+016dc3dd88b69a8a2a595e72c85f559343
+017eef84ed207afa7f79d57ef93a73eb86
+012485b86982ec8dc5fa7d2d8c7ffadd7c
+01a0b1496795b89c54c3725a562d8bb062
+01396eeb8091427bdaae9c76d15dab72c6
+0180031b86811280eee28481fb2d788507
+0188d19bb484e16a3e1485c87409802789
+015d5642724f9cb89b419aada0733756a4
+0187327ff1c38d7fe79446277baf9e3176
+01fb7f2286087f1c821c7f80f5267781fd
+018bcd52a42a854c9986e54191f07d3b8d
+01a1578c37a2ab9140654b4d6194bca357
+018626fb8031767df0c491841f9749872b
+0181f230887f0186dcf2807f187ee77f0a
+01c46e595acf736254268795b919837236
+0164b1d38aa7a63a73ac636bc04c9a4f63
+017fe00b84247bf880377582146ebb8522
+011680c9717e09d37b027f7b22107c81ee
+01bb6a66ae8fc5a8a878304f9cde794497
+01466c217b9d4f75cea65c71c39bae4a67
+01157cee7e8421ff7f2b75f583c48d1b7d
+0187de95be82ec368ffa7f89d7f78185e2
+014f9e65b7b86c62a5398c5c57d375684a
+01c393187c4a6878d9535f76cba2a471be
+017ef683e9e78081f78725027f8c340e7e
+01278795bc83e56c3cf37f8dcd028583d8
+0156a3406b654b62b194bb5cab7033644f
+018e3583123e6c1f7bb69c892ba79f77c7
+0100817820f384e77e841b09817bd7fb80
+01328b4e9add7c95ba83e990c67f08308a
+015da938739fab96466a4baea06f3da75d
+01d7847df775c81b7f6ebc237e64b32e77
+01f77e88d3067f83e00e7f7d111d7bf87e
+0190c65d55ce76664e218471421885c873
+0152648b32a4a672c2509eb89395bba053
+01df86fe7f74d1f280c58e7ced97468624
+0113828dcc0580dc797df182e681187b13
+016943585e349455a226894d9a84e1bf6e
+014a6978d75cac3675aa5c6bc1b0664d65
+01e8847f0bd987ff7e35777ef070c1821d
+011a858fc57d0d7732ff827c230c7e7f16
+0198b6af9b704158a5398b5f542b884799
+0170bf7ede9c4dd58ca6a170c55f534367
+01f1837f14e6847c07872c097d3372147d
+0186df95b9e97dc96d82f6d07682042186
+01605468bb4594a05639905aa4d17aaf62
+0170c984166fbc852167b131775b5c396d
+01f78486e1ec80f17d79dd0480d2877bf5
+012c8b99b62284c36aee7dcc7180fc2b85
+01a3a73d6d9bb59b4b4394a25237915d55
+0179d2820b6ec87ee74767297a64b174cb
+01027fda7d0a7fe77ceb8782f479dc7e02
+01cb7352a3d67669487e2090c57f0ecf70
+01a454cc8dab5e923f99b24b6593bfa258
+018826fe813176ed82be94e28698467ad6
+21f67dd2778001dd78f18082eb841c0a80
+025366c38ea9a2446c5c56b599ac6261ad
+028d36881e73c4267d94433077b797cb8c
+028415fb80e086f980d98c800f89327ce8
+0280f685e37fff83e87ff7f17c840e0780
+027a26c37120868dca80e88dd17d10288b
+026f43a85ec470539ec8719db7d0754290
+025ca9446da95db49850a15260b2685aa9
+02913a27796abc8b32b29a3876a050c28f
+02862282097bd8f0842f747fe79039e386
+0202837d170c7e80f4107ffb7f7fea8002
+0283e5ca75eb7f2f8881f124867b0683e5
+028cc3644e72376648782c94bb2486c270
+02579fb398604f63b1694d565a92be5e54
+02954577cf9c4b73c850603d6d555d476a
+027ad57feb3275e7868f3979db923e2c78
+02087f7d0a117f03817eeafc8079df7ff4
+027d14d27580f6dc787f08e17efe807c14
+02ce74479cd87b93c17a24c5731b88328d
+02634b555f6a4b585c90bf559dc66fa1b2
+02b29b8f39aca1c0915ba7974854a04c64
+0277cc1a78c48e79d93f6ed38896483273
+028215fb7f851b80057bdaf3802c7a7deb
+02f77e7d247e067f1c7efdee7f7ef2f57f
+02d57691c0df7a8dc77f1e86cf118186d5
+0290b9aa5e4190ae6290c8654b348b6647
+02565f6fbea55a944bad5fb39b4b9c5659
+02c492db896bbdd186b697cb905061943f
+027be3077f78da830f8828e98375cb821f
+02007f82e6047fef7e800f0b807ee77f04
+027d1fc5751a8487cf7c1289d809822089
+023f8cab5fcb73b567318a6a4588da3f90
+02ab5b4c69a0b09d4f99b45ca899bb5c59
+026ebc2c759c4bcc8cae9b74c25ea9446a
+0287288210892d8316347179e2c38e8927
+0283097e100e7ffb7f7ae97ffddf847ff7
+0284ebd17681f188da09821c84037feb7c
+02328c684cd4756a427b253a9387e191cd
+024fa0a253664aa356b96da95f3991674f
+029a4e8d3561ac9040a6a6476b58a1b299
+02307478e33a722279c4917ad9ba963076
+02800efb7e1b7a7ffc8720087f2a788317
+027f0e2686f97de27d018117868006f37f
+02d1794091238891c485e38dcd84e82e86
+0296b9595892bfa4b2733b509dca74b66c
+025fa76bbea8a8934554a64e64b4655161
+0274c687214470297b47668b30b39b8d37
+02801b7cfb7adc0b7d2c787ded75cf7ae7
+02038184e8800415800e7f0c80157d0280
+0223883c8a84e1ca7314837a2d0b807a24
+026e40529f398a674ad07999b88bd53d93
+025a5843675f51b49b4e985dac98b9a45d
+0270bd77d568b871cd61ae3a715561446e
+0278db840dd3887eea8c33841e8f3a78de
+02077feb7c0d7f80f57fec7f06e582097f
+0284e88ad0f07fd67d82f67c207f0286eb
+023a8f9ab48ace93bb8ad7409288e3cb72
+02539f9c519cb65961ba6baa5ec26eaf62
+02b59b75ca9c52c48ea7a39340a3a64868
+022e757ee93972e3843c707bd9ba9674d2
+02800a81f5851582ff7ce0097fd7860f7f
+02ef7f77287c05df7b80fd83e884071486
+02d1724099d678418f7a207538198886d0
+02b465a455bc6854a18fc3624e398d674d
+225562c29658a8bc9456a364b3ae609e52
+03207a830b237ef3808624800c7add7cf3
+03117f0485e9817f017eecfe82841c7efb
+030b7d7e11097e7f0d7ff40783810dfa7f
+038100e87b7f00e87f7f0182eb83047d11
+03f07f76270d8425817e0a7b1d038088e6
+03e87f89d416802e897f117b277f0d7226
+03de7a398e86e0c7731f8272337a1b308b
+03d37a94bf752c6d41762c92c588d990c6
+038ac94b9b8ecdb568ce7698bb7632bc6b
+0392ba9fadc071ab5e418e519ec46e4d9a
+039ab65cab4998a7a2479957a24497ac60
+03a0ab4d645f545fac9eafa152654e5560
+03575e6bb55b5849695c59b69aa1ab66b4
+03994f923cab9f3f70545f6dbc545fbf97
+039749357168b58a359e473571b59ac88d
+033f7529783f6c2a73bb938a2b46698830
+0373cfe0813972dd88c58c227dc38f7bde
+03d98b80132a767eeb7ad17beccf8ae486
+03207b83082179820c78dcf383d8877ff3
+0380157f038418ff801b7d037f83207ffb
+03f8800d847ff57f0a7df409807fef7f04
+03fc7fe97c82fc84e9017f11857ff91180
+0382f284e07d0d1c867d0a1d8405811981
+037d172e877d17772ceb7c772980ee258a
+037d25703884dfc976e47b328d7d19cc76
+03d07692bdd478c06d7a2990c0db78c671
+037633664a8cc8489776316b45d279bb6d
+03bd6fa1ac93bfae6192c14e9c388f6149
+03479859a599b6a55bb86e57a341935e57
+039fac9d51ac61b0a09bb25cac4a97aba2
+03a6a993485b5768b7605766b4a4aab79a
+03a050c29160af9240a4536bbba25769ba
+039743377666b56fca67b3c88cb19f903a
+036dc2d4859542892dbe9777ce6cbccf8a
+0336731d793573227cc68f892472c4db89
+03d98a8016d189167b74ce197d2f72831d
+03e482810476dc0c7ddc857ef58724f280
+03ec807e017cecff7f18797f00841b7ef8
+037ff4f17a7cf40c807ef108817def0482
+03ff7f7c1881047c1680047b12f78380ef
+03f67f7d1e7f087e24058185e4007f81e5
+0316842f8eea7f2b87f07d89d880f285da
+0384e2cc72792075347b1b328ae67e86ce
+032f874094782a3d92da7b90c27a2490c5
+03743996b3318c4896308ebf6e8ad16b42
+033f9360543b8d62527539644d72386550
+039bb658a56749a85b6d45a3aa409652a3
+03529e5260b265b1a1af66a555b566a7a1
+03a8a566b856a5ba995b564866569fb499
+035462933c60ad446d5eacbd94aba66cbd
+03964975cb486a76cab196c28fad9a75c2
+038f3c78d56fc12f769344d28e67bccc8c
+03cb8c7de1903c84213d7123778f3a287a
+03d586177b76d77fe976ce1b7c73ca1b7b
+03217f0c7fdf857ff4dd827ef0db88ec80
+037fea0180e885fe821a7ffd807ce6087e
+03f4800a807df508817fee0a8183130082
+03fc7e7c137fffee7f8106eb7df7800d80
+037e0b83df09801e8780f97e1efe7f7e1d
+03ea7f792ced7d7a2981efde7781f62784
+037e223a8d85e189cde37f2f8ee97ed176
+03d377be6d782a704277283e937b266e3c
+03388f4b97328c4997793143932b8bbf72
+236d3fad636f40ae63c374634f7138684f
+044a6b7f1a90457e16426e7d1994417d1e
+04536480f1b09d0b85b497118099497a12
+04a35482fead9f82fd5262fc7eab9df77f
+04a85dfb805e5b047fa65afc825ca4007f
+04634f137cad62ef8251a20c7f5e570b7e
+04b66b1c7f99b61d7fb7658117654b7bee
+04c26d227e6e417ddd4394e0854596e386
+0470388a2ec87075d4713cdc833d95d985
+04d5788e358ed03170358a3374cb73ce89
+0482dc6ec088d7c292d37c8f3ad57a3672
+04e37c476784e16bbe84df426adc7a436f
+04f17f994b7c166bb51383b69b7b1c4766
+0408805ea9f27f62ab1081aba011825ead
+047f015c55017f5b590583a8a508815ba9
+040b7f66507ff6664f8006ac5efb80ab5f
+047beab86b85114b98107e4c9a840aae66
+04e4866f3f8619bd6a861abf6a7eee4397
+0428773a8e8621c5717bdf3c9178e1c16f
+042b7687cf882d318ad385773687247636
+048e367a2430747c2a72cb2d88cd8a7330
+04913f7e1b924382dec390dd7b3c70db7e
+044b6b80ea69b57f14456c1984be94e67c
+049a500a804b6610829b4e7f0cb69a1282
+045da87bfd5cad7d03afa380f963aa0685
+0460540c7ca4aa7efd5da5fa8355578002
+04b26a7ded6251ee826255810fa3ae800c
+0494ba197c98b7831b49987ce7b1658213
+043c8f7bdc91c07bdcbb6d7cdf99bc2177
+048bc977d4c873d888723c7bd4c471267a
+04d3778c36d1778c37cd7776cc8ecd3275
+0424853f6c86d96bc2258771c3d4753872
+0484e26cb71f866cbbdf7b476c2086436d
+047f1466ae82ec63b2e97c4d6782e59949
+040685aba17e09a353f57d53640e83a04f
+04017ea2a701805aa1fc7e56a681fba6a2
+04f2829bb5f58151a0097fad5e7fffa1ae
+0479e8ba697bed664d8012b6697cf1b262
+041f7b8ec17ae695c01e7cbd6d177e94b8
+0479d17435dc848fc6277c3f91832091c7
+04d0897630cf8b318b882b7734d5888fcb
+043674278375cd29858b36d7798835762f
+043f6b7d1c3c6f87e2c091e17570c67923
+04994717826aba10856ab9e67d9642e47c
+04a15181f963b07f079d4bf17fb5987a0f
+045aa6047ea7a5fd7f60b07e07a0520384
+04a6ad810ca4ab840958a47ff8a8a3027f
+049cb57eec4f9a7fec519fee849facf183
+0449941c7e98bd7ee6b9657fe64697851a
+04c17285246e41227abd70dd83bc6f207b
+0489cc77d1358c75d1398e882b8dc4277b
+04732a8e378bd573ccd1733176ca748d2e
+042383c2912286933bda7a6ec4762972c4
+047d1969b3e57d4b6c7b1e6db985dcbb94
+047f1362b37d12b29b16809b4d19829d48
+0482fc565e0780a3547d0ba0560d829d4e
+04037ca45c7f01a5ab7ffda3a67f085ba6
+0480109cb0840a4f9a8208625180066153
+047de647987bea96b77bef4c95ed819ab3
+04217791c5e286bd6b197d95be177dbe6b
+04297a7436d787ca71dc883d8e207bc472
+04cd8ad779ce8d7a312f7a308b29788dc6
+0471c722858f3a792472c82983cb8ad178
+04416d82e6c1947c20903c7e1e8b3ce37a
+249c490e85994a82edba987f149946e67c
+05426f87e43a727a278b348bd379d8ce75
+05595c018061b180fa9f4c82f2bc941783
+05ba6e841d9db57eea9bab7cec55a18007
+0588d49040792e8e328acb882e713d2676
+05f17faba17d12b09a85e768b6de7ec18f
+05ef82b167f5804c9cfc8054a181fa5a5a
+058c3077327bdacb73217a8ec1861d6c47
+0568b6eb7d93437e183b707b22c98d248a
+05a3aaf580a5a4087f515b7f0062b1f57f
+053b8a79d26e40de844c98e782b067117f
+0588df6abf86da6ebf2788ca9074318931
+05ff7fa85e08805da60e805462e97c9b4a
+05e28692c27eeb95b90c7db4678206559a
+05c78e84de8c33298976d32f8ddb866f38
+05aea1fb7f65b30b80ba9885f0923f7a1c
+05684be5829eb07ceea2a9f580a4a28002
+05d27691398dca892b92bfda85bc6c7ddc
+0584e84d65e57a68b787ddbf9384d9903b
+05f582a1b1ff8054a104805a5b7d0d545e
+0574d5cf738522c46e157e6b438113b468
+05bb96e77dc19082deca8e2488d189d374
+05a4aa067f545b7e0363b00a8066b2f07f
+0594c2e08795ba7ce599b18014a0ab79f1
+058adcc08fd37b75c7cb7179cd7239d587
+050780a7a47f0f61af1c83964b7b20b896
+05e6804497f28398b6077db0637f02a85d
+0579ca85d8882d76347bda388c79de6c41
+054b650d849848ed7d6bbf80e13c7484de
+059cafef86ae5a820a59ab027f9f560286
+05ca723177c26e267993bf8620664e8417
+05e37eb495e07a426b752871c374303473
+058103a0ac7f02a95ef27da4537f134b64
+0583223d91197e40948312b96a0d7daf65
+05933e7c2173ccde78d187762977d78fcc
+05575eff809f5182f8b6967a0d6bbb1884
+05b96b7be3634b167f5d50107fa3a7fc81
+05d67a8c3a338cce8b733b79d66c408721
+057f119f557f15994e7d1d42698bdd9144
+057ef298b6fa8163517f01aa5d7c045ca6
+05d5898ace77dcc777e18292c47ce86b48
+059b4de87f6dbfe87fc78f86de3071d479
+059fa8810aa2587ffeaa9ffb7e51647d0e
+05723b8528bc6b841e98b8e6824f9e8211
+0583e494437a27c68ed47633743489ce8c
+05fc7fa55c0981aba484f14e627b1c9646
+05821f6f40eb8199bb7ff7b4667dfd5f57
+0539747a238c31d57779d7cc7879dd6e3c
+0562adf97e64b780f2456eeb7d914185e3
+054d98187f9eaf7fed58a4f982a5598002
+05348c34767038d28490bf7adbb96e79e7
+05ed7bb298e37a954585d9be9729888f38
+05f6806452ff815c5908805b5c0c805161
+05da898cc91c7b93c1167cbb6cf181664a
+05406c76168e3d1e85cb8b7928d38b7532
+055a5cfb81a05282fd65b0f77fb795f07f
+0595be227d97b67ee8ae64ec82aa60820b
+0584d990402f8b74c6783975cf6e3b79d7
+057e08545e7f0d5063148568b57d21466a
+057de894baf5804a990b7f549e01805b5a
+05ce8d772bd6872f918424ca6f7ee392bf
+05b5997f0f964782e7bd9286e58e3786de
+0565538411a4aaf782a45981ffa050f97d
+058fc879d14194247896bbe2854b9c8216
+25e47bb999df7c426e298ac78d318d73cd
+067f09733c87e7499bdd7855a189d0575e
+06257ced7f84171b8180107929007f7532
+06ae9d7cdc9847ec803f6c820b76cc7f04
+063b8daf9bba6a6ab7b165c68e56a576d2
+060a823b91eb7f94be7a1e5e4d2d885c5b
+068b29f57d1e7a7e197bee27867ffc7a32
+0662aed9856bb47ee7c0917df1cd8d7ffc
+068ccba15192be6ebb674ac09056a18a33
+067e07c675f27f93bce37b4d9b762b5e59
+068729f97fdf821482187f88e1fa802e8a
+0661a6882b9c4f1c7abb927dee73c67efb
+068ccf60aa6e3bb59a6a4a6fbe51a2cb8a
+060483348b10806d421b8597b425899fac
+0675ce81fddd8580f47ce784e07af085d5
+065a5a8a2b55618620bc95157f70c68005
+06753159a870355265ba6b6cb9b364c78e
+068504cf740c8091c582e86448dc7b6654
+06ca887e0383290d80871d83e87ef27726
+06a1a98d33546026794d65851872c07ff5
+06782da6a8c87162b03e96486e654cc28d
+06007f762d0480398e7e1293bd7b20af65
+06c8907ffa882809801e7d15827fefde77
+06a6b1cc8c585d872a9c4d8a1f426c7ff1
+0687d5a0a8cf759e5592be496748989040
+06087f792e83ffc9717e0cbd6fe77c4b9c
+068e3b077f30770882dc8384f07ee784e3
+06ae60c98eaba878d161ad7ddd69be8414
+06dc7a5e558aceaaa13990af9e99b86abc
+06f1817a26fc7f71330c836f417f1c6c4a
+063d700d7e3377fe7e8426f17fe88683e2
+069cb070c05ba589315262dc869845197d
+06792153a02d865a58723760b16f4369bb
+06ef8321847d00cc7209806e3bec7dbb6e
+0640690f7f72c8ff80d68880f8e5831680
+06b6643f6f53a18b33565cd7844966e785
+0622869aaf772e57a78cc99e5341949648
+06801322847ffa2e890182c57210806d43
+06446f831670c57efc2d77fa7f832285ed
+06654cc296ad5f71ca5baad68850641a7f
+06e67ab9667727ab60cd74a65391c19b4c
+067ee9e57c7ff787d68102cd740f823e8e
+06bb957fea3c727ef8d0897f04207981ec
+0644939747624e3d73a5588b2f64b17ae2
+067e166a4987dcac64308aa6a5703ab19a
+0683181583f1808adc81ff8ad07e0abe6e
+06994982174070810cc98f8001287a7f0f
+0692bcb797664d923e5c553177a3548823
+06ed7b91bb7b2164502f8ca4a77038af9e
+06e583e77f7fef85dd81077a2d0880c674
+06974e851c446e7ff0c58d027d76d87f0a
+0693c3964897b5923e9fac36725eac2c77
+0683ed409583e3b3682489aa5c8bc8aea1
+067fdf78107cea7b208009762a81fac872
+069c51e1879345ee833c70820676d581fc
+068fc560b2684b9341ac63ca8faaa32c79
+0682f43e957f186549dc7b60568bce5ea7
+0624797f117fe57d1b820d2788017d8bc9
+0663af85236abb7de83e70087e8e32017c
+06c870b09ebd686bba644fc894a4a78a2e
+06f67d8dc61880479979249db1d57659a8
+068b280a827be47d19f1808addf9838dd1
+0661aa88274b6a891e9140f1818b36ff83
+067436515fbd6c4a694999426fa75c3176
+267e063b907d1043937f194e9ed576a85b
+07057ef37f7f097f1ee47a2e8688d1c072
+074c6b70c374c6d7872a7c79e97fe7f781
+07308b42933f91634e664f575aa9a24768
+078218fc8080027f100a83df7c7c1ed177
+075fab456b476dc68c3a73d9868428137f
+0722827234338c94bdbd6d579d519ba253
+078525ed84ee81027eff7f83ee82f086dd
+0754a1ac9e9e549444476b347371cb2179
+077f1587d988de8ccc89c7b8664793a0ac
+07cf89e185de86840f7ef3fd7f03811487
+07b5665aa4a3aa4f615fb2c194c09275d2
+077d05e77e1a84d97687d98ac8c4706c4a
+07913d2c7ad0891d7b861f7ff7f48483f9
+0791c5b5664c98a8a6a8a69b4db29b3f6e
+077ff80a807e087d1b84e987d287d391c5
+07964d913cc7908928872ee686e782097f
+07d37ac17192c19fb29cb1a25a5aa9b597
+077eea7ffb067f7e0d0d82e17edd7d308b
+07a0569a4648643e7573c47cd77bd77fe7
+078adf7534793193be4292b2669db2ada0
+07257c7def7be8008381057e0e0f822383
+07ad5b535ea656bd97b9968e38c88edb88
+07ed7ddc7786de3690cc744495bc689fae
+078b368821e186117dec807f04057f1383
+0796b960535d574d649d52466c95428b33
+0781fbe87a138187d589dac87271384993
+076dc42f7178ce7ae3e084800d0e7f0181
+078cc36a494999a2a6a7aa64b1506370c0
+077ff40581078381e71882752987d8c66f
+079d4c3a6d6ec28a2dd58a1b7ae1820a7f
+0787d3c571c2724e9a98b6a2a35e574e67
+077fe4077c8208f97f80f487e27c1d89d3
+075a5e4769b0988b3ac48f2c79d589e582
+072080cf74d0776c3f91c2644d4f9ea257
+078c297aeb7beb7ff984060a8282f3dc78
+07af6261adaba54568476d37748d3a8827
+077f107c27dd78cc7173306a3f94bc519c
+0775c883257bdd147c7eeb7e00037f80ef
+076c47a2aaa3abb0a29e50426cb79673cd
+077b01e87b1480288727858bcbcd764998
+07426c8c358a338423dd848110811080fc
+07743999b767495d5855a0ae9c9d519241
+07f7807b0284f91982e87dd77985da8ec6
+07b39d6dc0943f882f30761f7c7ae0f382
+07772b3d923c91b568b867a55758a39d4f
+077de3097e7ff6f67ff77ee47d7f1b88d3
+07a8a84d64994bc58d73c2297cd6878416
+071d838ad0d2764091c46db464664a5aa9
+078728e881e5848006027f0e81f37f7c22
+076450a154aaa4994b98488e3b71c68729
+07f17edf782085308b87ccc16d94beae64
+0735767ddf7fdd147dea807efe7ff8ee7c
+0795bd579f9fb1aba35eaa69bc67b83673
+077fffec7f1483248285e1348bd0744694
+07974474cb73ce8925257bef84ea8280fe
+07713248956b425ba1579caca05261476d
+077fef80fc7d03ea7e15807925da7a8ec7
+075fb2bf95944375d12f72e5828622f681
+0787d8713b6f3c9ab5b767a3acaa5d5064
+077ee17ff57ef40380fc7f83e717862d87
+075ca365b363b592403d6f29762f78e382
+0786e42d85782b3c903b939ab3b567a5a7
+07d587e38484178105f78280f47e0a1a83
+27644ca656a256b399994ac5913a712a77
+4000000000000000000000000000000002
+c000000000000000000000000000000201

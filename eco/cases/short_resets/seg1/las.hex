@@ -1,0 +1,2 @@
+1
+ffffe0c200000135

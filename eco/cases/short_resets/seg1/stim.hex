@@ -1,0 +1,526 @@
+20d
+8000000000000000000000004000000004
+8000000000000000000000000000000001
+4000000000000000000001000100000000
+2800000000000000000000000000000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa47d000000006
+2800000000000000000001a5cc00000007
+8000000000000000000000000000000001
+008308831a7fe878d22d7b933c3e744b62
+0093c0d6777632e77d7c1e81fb7d0af482
+008e394c659d4ba85ea4a298b7b26191c5
+000c830b7f057fe5838115892c73dac291
+00b262733b92bf88d1733081e586e183fa
+00882a70c2c58f65b468b5a5a3595f4b9c
+0084e10d817f0f097ffb817ae4eb882e76
+00595db4624c99c475ba712f8a318885e0
+007feb2a77d8833c6e70c5994dba955aa7
+0089d089e7dd7d83f582f0850c7ffd1b7f
+00466da854575c654f9eaf92c08fbd2c88
+0080041c7c80158a2ad6863d73c58cb29c
+00be6c2b857734e57a258282f37c0ef785
+00ca8d964e6ab9a3599f5897b0509e6e3d
+0081ee810aff83e8847bed75d8dc84c290
+00ae5e6e3fbd6c8ad48ad089e386e00980
+00db863b6d3676b79a476ca9554e60ac65
+00db7a81f780f0037efe808217ea838629
+00aba1644f6256704043958ad48bcc7a1e
+000e7d78d679da8e3b71cb97486ab9a559
+00cc75e47a248683f3f27c7ff98002137f
+004968a25560ae4ea0ad61bc704693ce76
+007c027dea80127bd97bde6dc6c78e9848
+006b47ce7170371f8377210b80f17ffd82
+00cc8b67b9466bada6aea0604f5e536f42
+00ee7ffd8080f9147fef8885297fe171c8
+005d57429068442c8a388c86de87d90c81
+00df853971cc89b9966bbaa4585565ae60
+00d9797d121584008081fe7fed117f2577
+009e4e9db255a1c06cb76ace78c873dc7e
+00841025797bdece8f903547699341ada0
+007337df79dc7816817d1382027f027fea
+00bd935460ae9e6553a85cbf694897308b
+00fe7f7decf281267ae383367378cf6dbb
+006749ca74368e82e1d87a82ee7b158001
+0087314369446b61aa5260a0a9a3ad90be
+0082ea7f000381ef80800ed985dd8478ce
+00a4ac45944b958bcd3a8fdc7c85d5ec7d
+001b7f3670307a6bba446ea1559e4e579e
+00d8787f10e87c800182fa8210831079dc
+00b2994fa35a564297b568c7746e3981d9
+00f581dd861e7ace8b892e456a436fac9e
+008ec5dc79d9777e1183ea01807f07840f
+00924364ae9d516059a2a5684794b6c972
+007e087ff3f280217d841e71c9892cbe93
+00b460c870713a86de278886e983e3007f
+0078d46aba6dc2536368af57a0a85b6a44
+007d1b02807f06f281f6837be01b7a8d32
+00a6a897b7b665c6736e3b7827d47b81ea
+00e488cf8f892dbe936ec1ae9f994ca75f
+002d8b84e782e8017e7b09810b81087de4
+009b4fa3a85e586947654ac8746e3e2a84
+0080097ddd177f31768b2a436ec88f62af
+006f41278b2d871783e47afb7e7f0ef580
+003b729f524b63a2a6a7a54899674d90c3
+000b81f280087f7be27ce3cf8cd58c9141
+00509bc7744193288b2e897f1a7e1f0880
+002878be9372c567b39446a75f5ca96748
+001f8880fa0b83830bf981841e7ee73475
+00585b4997519a92c73c94d677782c84e5
+007ee9d588d88a3f6e70c6b39c68b7a5a7
+00d3731a861d84f77f7f0c840cf6807fe3
+0048675ba6aaa468476954c5703e917530
+207ff81d797eec84307ad66cc272c69a4f
+017ae3bc92dc859a4e2f7957abc093a1ae
+01791c81127f0d871dff7f2a76f3818f38
+0198b9de7b4190eb7e782d83f9dd7a8204
+019540b0614c6597be585ec16fae5c7530
+017eef73c2851d496d78d84f618c385ca7
+012089810aeb7e177a80f72078800275d1
+01b16489d66a47de7f713580f1d5780680
+018f3558a26cb9b3679e506b455b598ec6
+01fe808a35157e6fc57cdfb395d288a152
+01762e8100e37c0d7e16827cea7e05297e
+01a9a77232624c78264794e17ac8737e0d
+0177cfa457c48f5f5468b64d9ca99f91c1
+01fc7e2878800eca90177e9342d9844a65
+0172350b8083d5ff801e80ee8383f1e385
+01a35690c3aa62cf7799b485debd707e17
+018529b09ccd8c5ea6c28d549d6cb84798
+010b80851e80028a2df280903be582b992
+0190c214818bcd80fadb7a7ef87a187fef
+014f63bd6d5aa839929fac782f489b89e3
+017fe14a6979da9f513773a5a9bb93ae66
+0180eaeb810981dd837ffc32738012913d
+0197b97a1dc3740d818ad47f047d200b7f
+019346b5689d4e4293a65ac8729fad2888
+01167ec494852267b431739f538d3c56a0
+01e3790f7d11827fe80680d887f7823673
+01b563da7b4390e37ecb717f0d7529fe80
+01c08f53a494479ab7a2543a915c586f34
+010f7d72c91d7c93467ad966b13276aca5
+01d979800584e7f08480f2841f8000d789
+019eab89d0b96a7a236f4185eb7238f87f
+01346ea3599040af6166b7ba66565b8fc4
+01037f8932137f70c61e7d6cbbd88a66b2
+018bce80fd84dbf9801a84177e0885207c
+01a25cc9739eac2e8a98bb25823d9387ed
+01d58b5262ca8da95c446c4e9b62b04098
+0180f92578097f77cf7dec3a6f8621b598
+0190caf27f7730ff7f7d210d7d18817fe7
+0151606e4159a7ca77685387d9c06de37f
+012579b9978b2f555f3f71aa5f6bbbb763
+010f84187cfc7f2877f283893178e93d6e
+01bd6fe67c348e7e082a88037f1f85117f
+0168b695b955646f3c59a0318a4e9a7827
+018419436a237bb19c74ca59a771c053a1
+0182e6137f7e0e841e80fe872c7ff33773
+014596de79c3721882338c80fa7823087f
+019143509fb19a6a44aaa38dc6519e7530
+018410903d1c7d9844d88765afc691a759
+0184de087f15827bec0982db857ffc8630
+01549c772dba687f1d7238138287d57e05
+01c68c57a395479fb397534695585a3690
+010b7d8c34ea80407083204768d28c9e57
+018ad67f0182e17df181ed7de70481dc89
+015e5a77339cb684db6c44e67eca7181ee
+01337561aabf926155b6974a96ac9ec06c
+017dff74dc7ff58c34e381bf92dc84b69a
+01388982f5d87b7ffd83e47eeef27de584
+01545d6f3b5e55d1799bba87debf6b1584
+018829526374cda4583d71529fb5974699
+0181f28520017f7ad68411376f861c446b
+013a901585cb747c057b227ff91c867eea
+01b19b95bea7a8c76f5f54d5796a4a85de
+018322bb942c75aba18e385aa492459fb1
+0184ec7ae8f97fdd877cfe892f801271c4
+216a47e17c713a82f188d2048085de830b
+0286dec48e1e846cc07d15b79680f85162
+0240907ce53c90dc86772f76d47629ce89
+02a956fc7fa0ab067c9bb57ef194bb8017
+02bc927821994a7f15b19d7e1561aa0c85
+028724c270892bca753575d271c6912683
+028408a55cf3839fae187c4b98217d4596
+027c1b43697f0d974cf57f9c5180015ca8
+02cc722578cf71d089d9788c3683e06fc3
+029bb00b7d499cf0826945187b6f3977df
+0268b383e764af84ef5fa97f0a58a3017e
+02892fcd753271782b933c85d69542e17e
+028310b16479ec98b41f7945912675c16e
+020e8299487f085161fd7da458097da85d
+0289d3337787dccc8e7a1f3e6ce87a6eba
+024a9ceb8192bd167c3d9278dd8acdd585
+02a0550e82a9a480fe54a5027f519f800a
+02c98c792cc28f792496441e86b09ae87f
+0281186b487fdb44918829c2722c757635
+0282fb61ae7ffe585df88054a6127d624c
+0287de71c71b846fc11583bb940f8066b6
+02c06f1c7d3a90dd848ccc78d5d4768c31
+025b5e83fa61577efb4f9a0d7f66488213
+026ec385dc4767e47e4867eb7f535f7f0c
+027cdc97bf79d6c5748a2ecc76903886d7
+0283035ba60d7fae647fef509c7ee66948
+021d81bd93ed7e954780f150670680aba1
+02c67123798ccd8f2d8ad98b3289de903b
+026052087e4e9a800d95b7167f6f441d7b
+02b79980e8526284ebaaa383f859577d05
+0276d2388bcc8c308c397276286dc17724
+02800d519e7feb6a4a7ce449957adb90c1
+02f27d97467c0d535f0382aca2f8825ca2
+0289ccd386792834757a2172c37e1a8f44
+02684b7ff06944187d6c3e841f368dda82
+0261b1f17f5a5e7f0756a07fff9eacf982
+0271cb8ad191397d29be951f81b79a83eb
+027ce8b86a7ae494bd7dda6f42862cca73
+0282f553618102a35885085d58107f529d
+022687c88ade7b923d1b86ba957d139949
+024593e4803f8f7ddfc9748425d178872f
+02a45a85fba75d027e9daf7ef8499b8411
+02c59188dc6dbb7b1fb599158160aef07e
+0222796a4177d990c5873275338e37782b
+027ffda8a6f680ae5e81126750e98398ba
+0221843b70168469b70e814e6605845061
+02c570df86338ed5862c8771d02588c88f
+025d558003b263f78097b3167d94bce786
+026dba771d4b65e87fa1557f0fa7a57c08
+02882b3a9030778dcb71c8d6766ec285e1
+02800ca963f0839eb2821d6a48852093c2
+021783476bf57f4f62f97f5861fd81a7a6
+027034d68987d38b3582de3a7487debf90
+02654d0a7f4794ed81bf6e1e7b91c7df87
+029c4ee97ea05282f5a6a785f9a8618602
+0277cd742f3a7287d470c288db954a7c1c
+02e982654b871d684525757140d2878bca
+020d81b09d007fac9e047d575b0c7d6354
+02782972cade7cc39083e5bd9481ed974c
+026a45187ec5707dddc970872489d1d38c
+02a3557d0ca8a77fff5f5181066650820d
+023a7286dbc096e079994c158750631483
+02e48595b88226703dd38b8dc9ca8f7630
+0280fda3a18008a95aee806155e883b465
+22df7a70c3e27e6cb985edb79881fa9c4d
+03a1501281a15684f3a058790b5b5c7e08
+034d6719849b4fe47e9b52178764ae82eb
+036dbadb7c6dba7a25476b791f994a84df
+0372c8d178c58f8ad172c1d479943f288a
+038a2d713b8c306d398b348fccc9898dca
+03db836c44d6896b437ad670402b7ac473
+037ee64e99e4859cb28a1c96ba8623b86c
+03107fa95e81109eaceb8350a07ee9604d
+037dfd57607dfb5559f88057a97ff2a3a8
+0383fe4d64fa7caf9d008252667d00af9a
+0380ecbd957f13b89680f049650b834e66
+031e86c590e87f943e1785904080ed9240
+0387d676cf792831742488c98ae278c68e
+03d076da868cced88676312b7679292e73
+0392c47de38fc478e3c57279de8ccb7ddc
+0396b8127fbe69811396beeb853c91e384
+03b264047f674a800849968108b66a800e
+0359a2088354a3fc7e5e537f0167518202
+035463eb7f555d83f25aa583f8a7a6f57d
+039b4c1a864e647e17ae9f7a159b527d15
+036bbe88dc456625839546258398497c1c
+03c18d3189913b742e406c2b87924289d7
+03d18a71389033378e8a32cd739134328f
+037cd94696da8794c12975c36e75d192c5
+031e7d9ab0821b4e98227e4996842795b8
+037fee55a3157f9daee78162527fe8b065
+038104aa9f800aa7a40a7f58a7f081a5a7
+03f77f974b7e029b5480fe52627f02525a
+0382ef466e80f168b70b85456bf67f994c
+037a1b9138e67c3c6e7a156fbe17846fbd
+037a258a2fdc7d33742083ca8ae27a8e38
+033089872589d1d48a2e8bd48a87d8d289
+03c56f207c3d8d7cdc388b237a89cc8226
+0398bd7aea96bc7fec4293167d3c92e582
+03b464067f4b9cf88096ba800c6745820d
+036056fb7f54a200809fad0380624d7ff9
+03a157f37fa9a10e8358a87c0a57a281f7
+039f4f7c16516885ebae9b17839b5383ee
+03446adc7b924723889849df7e6ab71c85
+036ec47732c28c298a6dc429856bbb88db
+038b2f3a8f8b338cca73d175356fc53387
+03da854396d68893be7bd6c16dd68bc271
+03e683b46579e54899df84b8677ade6b45
+037ff05f54107dae648216a0b1ec856553
+037ffe60a7810b5ca5f384a65bee80a95d
+03f87fb29d0681af9cff7d62ac047f535c
+03f07c47680e8065baf67fb6987d06b697
+031c803b6f7d1c8f3dea7fc1961583be91
+0387dccd8a7923cb8a7c209039e17b74c7
+03308e7ad687d179d52f8d8b2d84d576d2
+038fc4851cca72df837135de8675357bd9
+0395bd127e6c3e8217c06c7deb6d3e7ee5
+03684df880b66a7ff3b5690c7f4a970d7f
+035aa18200ac63ff7fab63810261518003
+035fa983f25b5b81f259a608805a5780fa
+03506685e4b19c178462ad84eb60ae1080
+03964377239a46df7cb4967b1d4c642083
+0390397a2d8c3e89d1933e2586426eda79
+0373ce8ec772ce7036c7908fceca8f8ad1
+037adc4694892cc17029796f3a75d2713a
+03e08398b320796a4c79de6c4a247b97bf
+037ff0a85e7cee9dade98399b17de99cb0
+03047da357820b5ba97df3a85b7ff45f56
+237e049e517f02aea0007faa9f7ffb5aa9
+04bc92cc716fc1ca718f3c3b8fc98dc26e
+04486bd47ab898d1789245cf72416c8acf
+045364dd7d67b1238466b4d77b97492a88
+04595c7a1f5eac1e82ae9fdf7c555e1e86
+0459a580ed605a7f12595b81ec595b84ea
+04634e0980b1667f0a519ff17fa0ab7f0f
+0496bc01834d9780fa4d9a027fb167fb7f
+04c36ef4806b417ff645920a7e6b437ffa
+0490cd197b39907decc473800fc36e0f7f
+04762de385328ce08674357fe38dcc8618
+04258677d52987287e268a7cdad5797ce1
+04e37a74d2e07b882d7c212e76de7c8a2b
+04ee7e8f3a84ec36747f1a397680e73471
+047f08963f81f96ec180f13d7080f3c390
+040182b699018068b500809b48f97f4b6c
+047ff653637ff94f5ffb8197517d0166b4
+04ee80595ae9835ba60f7d61adf5815562
+047ae156a11e7c55a4811859a47fe55ba4
+04d98a644dda88b065217f529c7dde6254
+0489326a4478d2bd6ad58a96b82a7897b7
+043b726f3f35726e3f3472c16bcf884097
+046ec077366dc07336c491733bc68fc871
+0466b7762c6bb52e899346732d97437631
+049d4f23845066268764b3da7ab799d67a
+04a359e67c5eaae77b5dae7a1d516385de
+04a85e0e845b591384a5a51284a45b7c16
+049ab3fb7f519f7f07af600b849fad0e80
+04b8697afb49987dfc4b9a7f0298b7fd7f
+0492c3f682be6f830d43927ef695bc057f
+0470357de6743b82116f36127d3a8e7ef0
+0487d37ade3186821f338c79e5338b7fe5
+047823d4887a288726da787cdb7a297ade
+041a8373cd7d1a2e787f1c892c1e86882b
+0482f0c193eb7fc48eeb7e873b188272ca
+040681447081f79140f57ebc9581f2923e
+04027c4a67ff7eb8977d0297457f066bbc
+04820b5eacf780a24e077ea14e7ffd994f
+047de75ba78510a9a6800d565e860c5ead
+04e2876354851ea1adea895d587ceb5a55
+0425789bb079da509ddc869cb37edb6152
+04307694bcd18c4594882e9bb8d38996b9
+048e3ac76f8b393a9135746e3ccc886c41
+0494427437bf928dcc933c75376fc07638
+044b66d878b7962d899645d5779445d475
+0462b2dd7f4f6488d963b0268a4b6d2688
+04a45c82e8a357198560a984eaa154e57c
+0456a27f0c5e54f27e5d5582ec57a61580
+04654e82fb4e9c7d044ca281f5af6082f5
+0493ba8307ba6a80026c450085479b7f01
+043d8ff3836e3ff580c16a7ff76f44f880
+047235841b92cb79e9703b7fee74368014
+042787871f8cd1207ccf757ce3ce741b7f
+04782489287b268a287b28862677278425
+0482e98a37e77acd87e17cd18c7d232979
+047f0f3c72ee7f72c510863b767c1775c7
+0404844168f97f6dbe83f4446d82f5406e
+04800167b2fb80974c017f6ab303809645
+04f4805faa7ff45362f8849c4e057b9c4f
+04167fa7a6ec8359a98212a6a7107d5360
+04821e9fb0df855d53831ea960147c9fa8
+0476d5b5668626b466247b624f8522604e
+0432766e448b2f4792d28c96bc75d596b8
+0470c18cc48e37703d39758dbccc8fc06e
+24426a8bcf436dcc753f6f358d74c28ccd
+05861c7add81151b7df883147882000d7e
+05387292448c2c73c8287b8a33842374d8
+054d635eac9b4962b6466d4c69c091bd9a
+05644f6746a0b06751a4a6579e5eada5a5
+05348a772c378f77346c3ec6706946c16f
+05e87d7d0d84e2eb7e84dd7a1cd27488da
+05fa80f18381017df8f87c80fef27df87f
+05de84882ce685db878117df84ed83157f
+05bf936bb972c53f6fce8d8c392e768e36
+05a5579eaaae9c5ca74a63585e954967b1
+056c46c473b967bc6b615299b561559bb2
+057d29de7e358b7b29cc708cd3c56f368e
+05f27f81fd82ee7e0917847c1221897e1a
+05167b1a7ef683ed807ffb0d7efe7f077c
+0576d06fcad78975cfe187d587197ae186
+054a68ad9e92469a486fc4436a76c84071
+054d9f674f58a3a0ab5faca85bb19da7a3
+053b8f89cd94bd398cbb6a41929cb54698
+057920ed7cdb797a1d792dd9798bcf2a89
+05ff807ff506807ffe83eb80f9118084f4
+05e0878827eb821f7df0838118067cf082
+0573c43f6c3178c68d78d48c3325788b2b
+05545e585a9c505fa9b89667b2be9369b6
+0595b594be63506644a95d674da457b05f
+058bd224867637772f6d3e7333bd68713a
+05f07ff77e1b8182ecde7a7e177c267b20
+05820c7bea097f0e7efb7d7ff680f4fe7f
+052b7a32778321882c1d7a79dd8012187d
+05bc949a4d3f6d974474c86bc18b318b36
+05a2a89dabaaa458a560aeaca59a4661b0
+0591c2c5704499bc6f98b56748b060b469
+0584de1a82d57525878dcc2c89c8727832
+0580f9007e84f27f05148683f67b1aec7b
+05157c227bf080ea830a7f7feffc82830c
+058f343970d489cc8d7cd976d17ce176da
+054d649f554769b29cc29266b78c3b476a
+05a1b0b76a54a563515a5cad5caa9ea559
+0537912a8c3a8fc8716d48723a684a92c1
+0583e51384792285e67a287a1f782d7822
+0580077ff17eff067c0c837f0180eefa7f
+05257d77d57ce3257bec82e281f081117e
+053b6f97433a756fbe2f75c790d6893674
+05565aa2aa62b05ca565b3525f47694c67
+05ba6a3f8fb6644694509c674c5ca56350
+05278787df733489d97137722d8cbf378f
+05f27c7f0585ebf57a7a1b158625877d1a
+05820f8119f5808313fe84f58683fb8400
+052e74c98e7dd72e7bde8528767be6227c
+056ab94b63b993bb993c75bf9889376cc5
+059ca59eae5b57ab62a453a5a79d505eaa
+056e40753596bc8dc54a934193509c6845
+051d867d1228867b1f2c8b85d9c876d47b
+057f01800a7f0a8202f47f81f7e77e81f1
+057ce47ad87ee983217defe882fc817df1
+05cb90c494377170c377d675ca27782d78
+0563a85aa6964b555f9746b09a6fc09745
+059cb747976150654daa5d6051aaa75d54
+0589ced9793a8c772fc374743995b88fc3
+0580ee0b807a177f117b2418868ad72386
+057ff6137ffb81117f0580810681f4fd7f
+05297778d1df8376d5871a7be07dec7fe3
+056dbe4a66406e436d3771c2908b30cf91
+05a5a59eada155a4aa9e50a155964966ab
+2594bd3c9097b8723f99af4497af5e4e9c
+0693483a8e8d3c6e45882c624bde8456a5
+06b66df87faf6184eea1567b21b29ad37a
+0684e476d87a2778df2d87ed8091c57ff9
+067ae7565b107e61b480fc6dba11808e3a
+069649cd74c390bd6d75d4b76686276156
+0697b9fc7d4c9d81f0a5a5e37daea289d6
+061483327687e0db848bd2157fc36e097f
+06811e57a7f38065ae800597447f0572c5
+064e657530c19690bfcd904798862b9db1
+06bc6fff82b6680681a2a9ea7ea9a287da
+061480347486e226747929831d74370b7f
+0679dda7a3177e5261810b6bb97f02406d
+069e512f8870bc8dca70c56a41892d509a
+066f3dfe80684b80f6ac6181e9aba287e0
+0683f3c98c82e5d88b7c27e481cd79ef85
+0675dead5f197f5dac7cf6b39b83008f3f
+069d5687d8476b763775c4c473d188b461
+06703a800747947f05b0630e80a35d1e85
+067f0a3c721a81d38a87db842232897cec
+06d785549f197b5cab0e7d66b3017f446e
+06a2522686994a8dcd8f3e3e94d18aba68
+068ccc7df547930080b2650f8556a0e57c
+0681f99139ec7c2f747d208620752a8819
+062b77529e7be3a3aa147fb19f7ffc446b
+06515ed97ab69c2f8a446e3b8f8b376946
+06ca74ef8891bcff7f4e9bf57d52a17e16
+060280416e7f1236737c1b28782c8a801c
+0678d199b2de87a3a87fee5fac8308964a
+06a1571f83b19e87d169bac771c89093ba
+06ce7385146e3c8105b96a068151a080ea
+0600809241f47ccc90e87dd28827877de1
+06883296b2267ead617de95da77ff464b4
+06a6a81e825260782b964b763340724091
+06d278177f3a90097f97bc81fea0b00c82
+068004466cf77f8f3781e779d47924217c
+068d3494b92b75a2afe784a457f1809e4f
+065c5582e95baddd799f4b2e88416f90be
+0628867ce78ec87bf3bd6fff7f654a0c83
+06f780bb9781f8c291118332737d2076db
+0676c897bb8a314f9e207ba5a8107c5fab
+065d5a7f12585d7a234c62772d9441c774
+062988e584338bed8490be047d97b40a80
+060a7f67b701816dc00d8372ca1b83d58a
+0671c46d41d28b98b48524a95eeb8260a6
+06b06213845d5be479b09e88d46ebccc74
+06e07c7bdbce757cec8dc4f88348957c04
+067ef262b4007fbe97f87f397282e976d2
+066cc23f9170c997b92578b05f7de55da7
+06b36680f156a37e1a535e87da49682f8e
+067a238b23d373177f3592f4844596027b
+06851253637efcb999fb7ec89482ed74ce
+06914192c3cb8e469279d6549cdf875b56
+06b76880f59dac7f16a9a2da7bb19a308c
+06e37b2779298ae481358e7df170428104
+0682195faef483b39982fc3d6c0f80cc89
+06be95cc6f72c7439030754c9b79dd55a0
+0697b97e07ae637e14a7571d869a4d2b86
+0681e52a78dc77851f318a7dec3c91f981
+06e586a457f2809d4c7ffc95447e0e74ca
+06b794368dc49295c22f746a4a8727a2a7
+06c06c0483509b7e105e5586e451642889
+067d1577d2df797ddb2d87ea828ec6820e
+06821fa7a3840f9d50fa806cb77e083a72
+264b6789cf91423e9132766c46882c4f9d
+077cd663afec82b996ff818935ec7fe084
+076152d97aa35473366cb86b458d336054
+077c1377e188dbf181c970fd7f4793e87d
+07ce89ac5c851d5161127f426b80fc76ce
+0746951780a3ac278964b33a906dbb9ab7
+07fe7cd18a1683e683d8787ff53a8d83f9
+07913e9eb476cfa6a67be364b47ff46fbe
+078ec3fa7f664a85e2a75c87d2b298c46f
+077ef3c38e83fa75d71f8684192f86f580
+07b3993e926cc599b478d6a8a01e7fb498
+0788cd7ff83d90f37e4f9c1e88a7a3318b
+07831ab795067fc78ff67e78d8e17be885
+07a557ce764a69bf6fc78c9faf79d85fab
+077c21167f8bcd017f72410f82b06385e0
+078723aca07fecbb928108c9897f108726
+07559c87da555f348bba9693c0ca8f559e
+0785f17bdadb7b8310c975820095bc0f80
+078c335d57dc844e5f7ded436cff7fcd8d
+076d4a1480a0ab2886a254c573456bbd6d
+077f0488307f1483237a268011328fff7f
+07be9498b9cd8b60587ae19d510d7f9343
+07c77180f8b6647f1aa6a72886b09cc571
+07830dc08f82fc2e77e87f851d7b29f381
+07b299723e913db3662e7858a77de2b49c
+07d1737ff690c17f09b665e47f59a588d3
+077de59a48830873c5f77f2e777d1e1b7f
+07575b752f6bb996c172c59ab4872ba6a4
+077a1e187a88d4f880c16e80f49daee179
+07872ba257ea85b9987dfc72c6f47fd685
+079fb0e37b5eaa358db79897bb8d3bb262
+07ef7e88267a20167d7134800593bd7d11
+0771c862547bd9525f80136bbcff7f8b34
+076a45ec7cae61dc7863ac73376aba4497
+0781fe8b347c11df8479258013cc76fe7e
+07416eb869cc895e5478de9c547df0bd91
+0792c7f97e684c1380ac5c792953608dc4
+077ff3c19381fd74cf17837be12887f284
+07b09b6f3a72c14c9b74cfa75c841d4f66
+077a2d800891c70684b6687c19a8ad8ad3
+07861d9851830c8f3df67c78d47d191d7e
+07a6a8d17661b6c06fc2914c9c74d1a7a4
+071c86eb82d0747ffb6e3d81f4509a1c86
+0728775a5e821b4768fb80c98f0581d68b
+07509b7b22585c8ece9447c06d75c75099
+07f17d29751f82167d762e7fffc16b0f80
+07ca905e5189265eac7fe969b9800670c8
+0794bc7f0f9eae21895460348eb99796bd
+078001ce8f7b0f85257523107fcf750383
+076bbbbb69357262572279afa0f0804069
+07c872ff81b9671383ac5f88db51667335
+077fee6ec07f02cc8c7f148422dc77147f
+0766ae753890439bbb3272a5ab842465b3
+0779297ff4723782f996b983ea5b587629
+07e3819c497ef63c72f57fd38781e88622
+075ca32e874c66c16d3f6f664f77d5ac5a
+0786e3187a2c87f380c46f83fb65491a80
+072d78565e7fe34d640c7f3b7208832877
+07674f2288a657773067b339908e3b654d
+07f37fd8837e1f831931867efb91c17e0d
+078e3b9caf7bd75ca88619b99780043970
+076b42ef7fa0ae84e1585b7732bb96be6f
+07ff7c90361185db8923857ef0cd737dff
+07bb94b968cb8ba2ab78db555feb81bb94
+278fcb0080bc6b82eca2b07e25545f388f
+4000000000000000000002000200000001
+c000000000000000000000000000010101

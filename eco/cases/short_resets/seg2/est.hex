@@ -1,0 +1,3 @@
+2
+05b90204136e026a8d00c55cff1e02fd75bdfbd04efa271d
+05b8e80413b8026a9a00c4b0ff1dbefd75bdfbd066fa2784

@@ -1,0 +1,3 @@
+2
+ffffdccd00000193
+ffffdcb800000185

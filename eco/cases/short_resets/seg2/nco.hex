@@ -1,0 +1,3 @@
+2
+fa45fdfbed0ffd9421ff3b3300e24502895704306905d77b
+fa4674fbed78fd947cff3b8000e28402898804308c05d790

@@ -1,0 +1,1038 @@
+40d
+8000000000000000000000004000000004
+8000000000000000000000000000000001
+4000000000000000000002000200000000
+2800000000000000000000000000000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa4bb800000006
+2800000000000000000001a57f00000007
+8000000000000000000000000000000301
+0082fc8f3a800e68b77ae05ca73275664d
+0099b77d0cc776f68283db7be781ec872b
+008b324f9b446e3e9064ae3288ac5ce17d
+00158178d906806dc7f181486b7cdf565c
+00a95d7c2396b880f28fc7800889d88518
+00207da3558730519c406b95bc62aed072
+00da77eb837b1cda880781c88df48067b9
+0064b12e8a5b5788e149990a8395c48007
+00f58247688520525b8c2ead6141716e40
+0090c2820388d9137ee77f7cd97f023771
+00c2923e924f6688cfa4a9df7b9ab683f1
+00078136767bf56ab7e484a9a275d0b166
+0097b67f123b9101807926ed80eb7c8528
+00317aaf6192414195b29b338ca75b2185
+00e77c8927f97f72cbf4806bb7e1815560
+00585784df4d9c82ed91c5fc7fd3757cec
+00851c61aa882d9fafc58f429367b68bcd
+00d77483157c187adf7f063276f4809a47
+00b29bcc74a5a6dd79684e7b1439928403
+007ff8426d1c7eaf9d2c75ac5f91406f44
+003e958203772cec807f1b79dcf87fd189
+00c38f96bcae9b89ce5ca883dc9bb37f12
+000a8272cb7ef69344e5849f568b29ad63
+006350ee7a6e3a8301d3767ff086e38622
+008b2da3ab8d3d95b7b499c975a55a86d8
+00e27c7ddc7f0936777ef769bc831a9d51
+005c5988d99ab184e9c26f7f018ad1ef80
+007be6af9e2976a75e3a6e68474965388c
+008bd0831183e4267b7f0973cd7ef86cbc
+006bb78cca5960278999b17d16be6c7efe
+0085084571167f9d4f287552a38c3a4995
+00bf6f80fd7a31830e81e27ddd7d0bcc8c
+00396f4896994c8fc95da97725b56180ec
+007d0a77ce7ffbbf92e9889e50d98756a2
+00655016846d4402823589127e7f22871e
+00d78a5a5a3974b967456688c260aad77d
+0087e3e186ee7f3175fe80bf8f85175164
+00a35589d9b0661a81bc70fa7f88cef283
+00ea835064d98859a1c88db5689a4b8ec8
+00338ef8822085831d80f3882f7ffe903d
+0098496f3b545bd77ba0ac7e1595befc7f
+0080034172820f62b2257aa95dc78d4f99
+004591088035880c7fdd797fe5f07e77d0
+006ccb499a6bb4713a545e782bac6387e5
+00f17dcf89830174c4137f9b4bdd8959a7
+004f9f1785b96cf77a318b0b7f7924e682
+00822557a53272674a90463f8faea1d679
+007a22187ff27f2d7dff7f913eec854d66
+00aaa287d59fae88e4449380f8338e097e
+0084154f65da83a55a8a35b7669445c570
+00c8727ff725877fe880ef8a2b7f01c491
+00bd923e8fa354772e6257e47c6c470f84
+007f02903a7ff3964b871f5ea4ce8b5098
+0094bc81f68fccf782de77831d14837cd3
+00cd8b4c9aba913f8f62ac318a9faae37d
+00ee7f78d47b02c692117cb79a2278a7a6
+00ad5d83e24893f77d378d097e2b877de7
+0087225daa77ca9daec3946f405fb0348a
+007924177c7c1529787e0071c97ef39549
+0060ac2d8a5f54e47eba697e0c3b8b7ff9
+00800eb698e2825da9cf8d9db16dbe6b42
+008ec87cfa85d983177f16d5890380c892
+003d6ec172a04d308da3a9791e47951082
+2082fc90380e7cb79adf865da6cf8bb262
+0188dc68b91482b29efb7fa558077f4f9c
+014f9e7be5bd6add8274392e762c8ac68e
+01c6911d8669b982edb19b04815aa78406
+017ef4674eee836c41e0898dcf2d7688d3
+017c2cc1921c83b7960f8052647f059ea7
+015c567ff3b4647deb46907dda348d8b31
+018f33d774923fe47e6ab61081a152fd7f
+01840164577ff4b56a811b6e4027793388
+017436c98cd776407283e94f637f0ca156
+01a6557fffa0ab8411b5677ee23e91d889
+012877cd78ca8e85dc436b82e8b69bf47f
+0181f75ba67efaab627fef499b217dc771
+013f8f77d42f89903885dc934383e9b59b
+0164b17f05a458fc826152ea844793e185
+01df85368fd38a308836727a25416b1584
+01eb7ea35284f7a5a9087e644e7feb4696
+0197bc277b713d78d2d276386d83e26abb
+0148690f83aaa10481a6a9f6814f99831a
+017eea94be277876352e767a2a6fc41e83
+0184e74c6882f155607e00a2a9f6844d9a
+01644a1a7bbd6dd7887234cb89d9783f6c
+013f6f188449650a8063ad7f00aa5b0d7f
+01800c489b801c713ed888cd768b3386da
+012387be93e77eb59a82f3a15a7ffd5d55
+01ae62117e98b8851b3e8f862989cb8e36
+018e37de79437017834d690880575cfb80
+0184046252811147961e7bc76f8b2a7434
+012c8b73c52284ba9686eb994e0880a356
+015a5b7ff7539ce98449977ce1398f2975
+012f78d2776fc57a204768128299517c07
+010480a1a6f58161518415439820798ec7
+018eca8a3287d48f3f86e04b6980ed4e61
+01ad9f80f85c55077e624f1a7f6e447cdd
+01287b7335893078288f3985e1974b0b80
+0183f3535dfd7fa9617ff4b569eb803d94
+0191bf87298fcecb8c88dcc492e77f994c
+0164b382f95eaa7fffa1ae7fef47997de3
+011d7ac46e89298bcc8a3386db70c51e85
+017c17b59781f5a7a87ffdac62117f6d48
+01ba66e0816e3e79d42f89367185dac092
+016cbe7b1750647d0b5dab80059baf7af4
+01ef80bc671e7eca70d2872e888d3688df
+017b234469ed7fac9a82f75c588104509e
+019eb383166847db866e3a77cd8ad2933d
+01c392e17d436bf57f9f53fc7f585cf883
+010d7f9bb48618bd6f8523743430742d88
+01772972c01e83944cee7caca480fca7a7
+01a95a7ff8529ce985be6c267bc9738c34
+01337528893e72e77c974e83f5a151017f
+017fffac610f7f95b51c7ec06ed687cd76
+01ce73357486d7bf93e77b50657e0d5eab
+01565b7ffda0a97df04b99831c419475d6
+0178d5d3768e3288dd94407c1768b580f3
+017f0a5da483004ea0f18344948519c26f
+018ec52f7675328f3978286cbb7d1663af
+014e650580585c80076253ef8094b9227c
+01e183733c8b2a782c8e391f83456a7f14
+017e129f5008825f57f784529b83144193
+01bc69dd82c8718a32762c6ec82085bb97
+016ab880f29d52ff7fa55bf6814f9bec82
+01801a3f9586258bc988317a2b74c284e7
+0187df95481282ada37f015c540a7f9db6
+0198b7e98092c0d881ca6f8e322987c390
+21bf927c1b466d81f45dad830057a27ff2
+027e13de7a7e0684e07f0115838004f47c
+028ccc6d3f7a28c570e07dce787d1d762f
+02654ca4586d46559f3e939faf388bb86a
+02b1a0c197555d4768a0ad4b63b1615262
+0270ca8420913e2878436ecc8848678d3a
+02167efc81207d0b7edb8682117bd3187a
+027f077a20ff8012850b7f0b81820e0582
+0284da3a8e83e0cf751e827a2d80f17820
+026d449ead90c04d96c875b9698bd18fc0
+02565cb9985c5b65b0539da156b5675aa4
+023e6e862e6bbbcd8a68b49338b19fc091
+02217c7ef47bd8831876d07ce3c88b79de
+0281047d1381090b80107f0081e683fa81
+02e5792e87158329880d8486df7f0ae47f
+026e3c6c4acb7597ba86d46f4184db7438
+02a4a9af9a5198aaa39ab8a55dbc6f509f
+02b898c78e4d6670c061aebd9358a94965
+02872a167cd08a1f7cc58cd8856fc58c32
+02800bf97d127eff7d7ce4800b237f830f
+02ea7f76237e0ee5777f03e77e027f85f0
+028acd6c41d5796e3e24848ac61d82772d
+029ab3a4576947aa5ec170b164c573654c
+02b19f6cc0a252446ca8a84c6753a19e4d
+02cc8adc823972d685963f2f77b89672c8
+02ec81ff83841f7cfadb870e7d8a2fe981
+027f0ddf7d0180ea7c8504f27f7ef385fa
+0288d3703d84de358fe77b2e8781e9d87b
+024395579e91c06651c56f6649ce786845
+02aaa04569a1aa4b67a2ababa04c9a5ba7
+028f3dd788446dd08b994bc88b9b4c3f70
+02871d7ff778daee80d087831f74ca79dc
+027f017e157ff9f27e7ff0fb7ceb828002
+02e27ecf7084e82989148221840680e57f
+026e3e674ecb7299ba88d16f402d848dc5
+02a45db1986251ad9eb465a7a447959fab
+029545ca8b66b5c48d50626fbc5b599847
+0278d7801472d0e388c78a852272c375d7
+02f880f47ff18003827ce87ef98822f380
+02eb7c792a82f37e22058085e67d011182
+02ca766949d0796b3fde7a379084e37131
+02b261575e98b4a5a96b42589c3b90684c
+024e673a6fa051426ea5576ab559a467b1
+028933e183c58e75d96ec274d06bba3772
+020d7f7f028318077fe085f3802978187c
+02f17e83e0fd7f83e7ff8310800b7ff57e
+02792a91c087da8ec91c832e8a1585762a
+0297b55a586b48509c713d665072344592
+02ada1bb945ca567b3ac5fb29f644ea4a1
+02c4902a79903ed08a4b6b8b38984f70c3
+028519fc80dd87117b76d5177f3376247c
+02058016827ffaf37c0f7ef87f167a8000
+02de7a328ee67b772e168076287f0b86e4
+0296c2b062398e6848d07695be742ac371
+025aa864b49fad515f9cb45ca84798a5ac
+02c191d08c4b68913baf9a72c161ab9545
+02dc84ed802c797ee4c88bdd83c8902c75
+02820580f0f680fa7f7cea83021c7a8204
+02e57fd377108222857d0b84e281fc1686
+02c96eb76acc7a92bd88d8c57477213389
+02b063a254b5665fa7ba6a5f553f8c9eb2
+0268b78f38a150c196aca26abca65c6ab3
+028c2c197d34757bdf416d28784269ce8b
+027df27d03ec81f98620797ff28b237fe9
+2212827b277e051d858001f07f057c0d83
+03c990821892397fe68b38e584913f841f
+03d08b7ff5d18b79f13173ed8531738014
+0378e07fffdd857efd8725f881882c7ff9
+03e782f47d802082f987217b05e3890082
+037ff21181810fed7d85140f80eb8480f1
+037f017c2081047b1e8005e97cf680e679
+0383f52d8d81f9288980fedb7c00812385
+03ea7fcf7210808cca7f10742f81f3782d
+037b1fc26e84e3723d82e96f3be77d8dc9
+0386d7664625866944da79bb6f87dc95bf
+038fcbb0627435654d8cce4d9dd2786447
+03bf6da75c3b905b55368f5d513a8ba0ac
+0398b89d554497aca0c06ba9a594c45ba6
+03af6368b54e9e4c66664a984f499963ad
+03a95c6cc05c549543a9619847b1639746
+0353613773a158c5905c5cc1915da5913d
+03496978d24f66cf8a506236799e50c88b
+0393457cde6dbd26744570297a486777d4
+03397280173a6f1b7a416d197b8f407bdf
+032f78830d74d2800fd08aef8171ca157f
+03237dff81297a7cfb7bd97ff8842c850b
+037ceb84f6e5847f04861f0383207bfd7f
+030d7f1580850e13807fee81ee7ee9f87f
+037cfd8ae0057fe67d7cf8e67f7df41680
+0382f2d677fa7d7a26ff7f79247fff7c22
+037f11cc771182732f85f189d0f77f87d3
+03e27ac171e17b8ec67c193a8d7d17388f
+037a2ab56d78256b4679226e4385e092c3
+038bce98b0318cb461742d4a997a2bb46b
+038ec1aa5c70375b57c872569f7536519f
+036747ad9f6d43515d4194a6564591a4a5
+036350b79898ae5166674864af69479d51
+035d58944254a4ba9760549348519dbb97
+03a052397360ab8e39aaa28e3e56a7c194
+03486775d24e6189315064cd8cad9e8935
+03416e8722ba92d887914778d798482c79
+03c98d83183b6f831d6ac57ce4c094217e
+038930810dce90830f75cc167e75ca167c
+0379dd80048529047d8826f782892df380
+03187b7f09851f7e08871c038086228000
+03840f82ed7df1ef7d8215f47f80147c0a
+03f9801f84820483e40c7fe67e7ef41381
+03f87f792781fc89d87f0324878105e17b
+03ef7d8ad07b122f8b7e0cd27981f4d378
+037d1dc3707c188cc784e83a921385358e
+03da7997bcdb7a93bb7a216e4484e0c370
+038cd19bb2732f4e998ad2b467772b97b8
+033f92a2aa71375e568ccaab6175326150
+03bb679f524591a7a23e92595cc46fa2a9
+039ab49a4a66484f66b7669b50b96862ac
+03a4a867bd9fab68bcaa63476ab061b698
+03aea33b72a55b6ec8595ec19159a9456d
+034d6476cfb29bd18f9b4f75cbae9d3574
+036ebe76db9447882966b977d5b6962e78
+0391397feb3870207dc392207d6cbf78dd
+033273f2808b307df0cd86147d37757cea
+03227a80067ad77ff92c78f881d488f482
+03e885fa7e1a7f80017ee4ff7f86228001
+0380117c1383110e83147c81f6e58280f4
+03fe8481e4087f82e3850a83e97ff4ea7e
+0306807727fc7edb77fe7d7a23047f84e0
+0310808ecef37dd2740e822d8a7d0cd878
+03791c713b1a833a8e1781773686eb91c9
+237d254797db7b95bc7c23bd6d20853f90
+04f47d79267d13d4797e11d4787f143089
+04048287e0f97f218585f786de0781de79
+047ffb80eb7cfb82eb027f1983007f7f1c
+04127d7d0a830d7f0c800e7d13840c1480
+0482190380187ff97fe883fb7f8612f57f
+04217a7df587207afddf80fe8085197e00
+0478d4810f88290b7f8b2a0d7f8627810b
+0434751d7d8b31f0848b32851978d0147e
+046bc2217a3d71237a3975e584c78c7be5
+0467bd78d46dc02d7591407bd93f6f7ad9
+0463b272cbb49635764867cf8dbc963077
+0460ab903eac9f91419b523b7464afc68e
+04a659984558a44469555ebe94585d406e
+049caf9c51549c66b7ad5f4a6758a29846
+044899545db566ada163524e62644e5fae
+04c16baa5cbc6f5757b96b565b93b8a8a2
+048cc59fb18fc3559f3d91a0ab419054a4
+04782c6a4ac974b6668bceb3657335b263
+048ad4be6d7a2b6d45298a92b8cf7694b7
+0483dfca711e868fc687e06f3ed9786f40
+047d15348d15828ecde37d7532e17b378c
+047f0ad87af57fd57a7f12298781f02c88
+0401807a1afe7dde787f0683e00b8084da
+040a7fe97ff9831684027fe47c7f011b87
+040f7e7d0bf0830c827ff41081087fef7f
+04831b7f0382167f03ec867f03841682f6
+0479d8fa818324077fe0838502e484fd82
+042c790e7e852b107d86290d7e8626810c
+048c347ae5d18b851975cee788cf878215
+04c0907bdc3d71247ac6901e7a3b72217d
+0469b8d18c90448a2c69c277d7c092882a
+049b4e8d35b59ec98c68b635754a688a31
+045ea7c096a1546fc1ada1c48eb1a13872
+04a1a6496b58a9bb93a6a76db95ea8416b
+04b0619e50605350656154b29b5f559846
+0468485da8b66caaa0b5659d509cb261b0
+043e91a75cc070a85b68475b5c6743a8a4
+043a8cb164388ba1b28fc7ac62713fb05e
+04762f6c468bcf97b8338b4b99358e4f9d
+0486d9418f782741928bd746907a2e6c48
+041d86339086e4c674df7cc873e177703f
+0488eb78301485d277e77d75317b17348c
+04068485dc0f8287db7f0fd97a7d10772a
+04007f82e57f042285f97e85ddf47fdd79
+04810be97f077d1580077f7c15057c1683
+04eb800a81f28580f1107d83f0810e80ec
+041c7f7fffe3830180e5867d027ded7d06
+048a267df5257c830924797ff878de8006
+043177107c2b7b7fef2b79f181872a850b
+0472cbe78473cc187976ca1b7f75d1e480
+04c395df888f42db848d3c85248e3a79df
+04ba9275d0b79876d56bbe2d756dbf892e
+0450663c7350653a7364b539774867cd89
+045fae416d5ead913c9e52c48e62b173c6
+045e564b65a6aa69bb5ca6456da45a9343
+04b2629c4fab63b09b53a09a49ab616bb1
+046b49a45c4994aba34d9aa1534f9a9d56
+0491c05d546f4356a0449457594597a05b
+04388f4f9c8ecc519f388e529cc170af5d
+043089b86a8ccf46977434674735889ab4
+0428868ec27a25c26f2b87bc6d89d14795
+047a1dcd721e88c6737e1fc7737c1f93c5
+04ee7c8ad180ebcd777f18d0717c1b368d
+2480fa238881f5db7880f388d682f2d779
+059f53e67ab79c83dc476c2c85416b87cf
+0596b67dfd9aae078055a37d0ea8a47b17
+058bd17ae5378d7de88ec4137f6d46800c
+057f116fc383e774ca23857ad1db752a79
+050f7fa054830863b202814a6b0c80416f
+05d68898b6dc84b265851aa1ab7feea959
+05bc9388d3bf908dcf75c9723b35786b45
+055d561380aea582e9ae9d7f20b599db79
+05c16e0d7f44968108b26482ff509f7f06
+05dd7976d6d6777cdc8cd0e18670388216
+05f87f47690f83933fef7b8c3783e5cd8c
+05ea815f5af183a5a78106a0557ffd4c63
+053377c37029764193db8a6c4be2854e9f
+05b29c7b1f66b77928be9289d43f737636
+05b26083faa3adf57e5b5b83ef62ae1c82
+0574337be63c928514bd707ef7b8687ffd
+057c1cc88ce37c872f278a2b7a318adc85
+057ffbb39e007e48660a83456783ef3c72
+058525664f187d5f52117c5da37ff2a454
+05943f8dd1c98e3a8f8d2f92bf2c756846
+05a7a714815eb184e49b4cdc7869bfd876
+05ba6a8005664fff81ad6384f6a65f1085
+052e89dd858bcf7ede3b8e177b6e41f482
+050a80bd9380ec70c51e87d18b7b22d289
+05137f5ca70a7f61af027f63b20283456c
+052d766c4183284999df819caee8805f56
+05466ad879416cd0746dc68bc6387690c3
+05aa5d82f659587f1462ab188266af87dd
+053f91107cc06df4806a498007529d7f05
+05e279cf89d877d98a8cd284258ccb7ce5
+05017d4b6980f5914684f16fc219833773
+051e7e9baa8018a4a90c7faca3fb825166
+0570c93a8e8c2fc470d589499479dc4c9a
+0562af7b1f9c48238691472c8b3c6e752f
+0598b30082ae607e04a85c0e805da982ec
+052f8a811cc9728317c271840ebb6d8009
+05168391387d1b33737b23892b28852479
+050a7f5da97ffd62af7f04b99584f1c097
+05297a6a46861fae63841b55a08014595a
+05436c2c8c3e6f358c76ccc470d0886a40
+05a7a5f27c61b07a189e4f86e2486b7928
+056c447cf54998f8809bb380feab5f7d0a
+0586dbd886d47585217533e488c86d8512
+057c0c9345f07dc2937d16c68e84e072cf
+0583155d587ef3545dfa8161af007f64b4
+058f31c26ed487449425794c9b7ae2b160
+054c657b2243692c87923e7633c78dcc71
+05b3617f02a46084f1a55b82eb9f537c19
+05cb71e484c6707fed94bc0a7f654f8001
+051a83883584de73d27928d98972337bde
+05fe82506581fc64b7f37dbd96ec7d3a70
+058421b164e58155a48113a4a6800ba053
+053a6fca72c98d8fc38b336d40d988bb68
+05585fe97d536284e4b49625896bbcd176
+0598b880034f9c7d029eab08805b5783f0
+0589d48a24348b1b7b7438e9863e91f083
+0581f3406d84e9ca8f7a1c74c82687892c
+057ff1a5557bf8ae9d0680b69bf87e9548
+058b2c44957ad8664be18352a07de95d56
+0567b72a88c09331898f36378e8d313d92
+05a95ef37ea4577f15525ce27a9b4887dd
+0591c07def44977ff74a96027c509a80fa
+0586de882fd97877d7d27679e1ca71177b
+25058066b8f87f9742128073c41c848d35
+06fe7e9d540c8194481d826fc284da3173
+063173723579da93be7bea4e9d800aa7aa
+065e5cf67d64af86ecb69784df6fc52c8a
+06732ed8863d9178e04698f18062537efc
+06027f575d80f0984aed7f6dc122843477
+068731378bd586be731d794b9a7ff45d5b
+06a85d068062af108394487b21923e89d7
+068cd489308fcadf8791bb177f674d8406
+068106a8a381f89b527c13406de17b386f
+0671cb328a2b79c26f8821b8688412ac64
+069fab80ff545ef07e9a4fe377bf94dc79
+0628872e757535237dbe6e8419684bf381
+067ff3565b0582a1527f0e97471b84c28c
+0671c989ce8b318fc57bdcbf6ded86b061
+0651a28005585b7f0d4e697e186dbbdb78
+06da7acc8a338928783e901d7c4a990f7f
+06f5805a5a0183a15483ee9a461c85426e
+06c59288d5d18e8ac9d7886c44e5834f9a
+066451077fa75afa7daf9feb7b6bb984e0
+0686e0c68b87d02d753a8d217e6b49137c
+068111ae5d7dfc5fad80f569b284e6416d
+06c09176288b35328c297a6e3de3829db4
+06624ef78151a3fc7f555e80eeb99a7d1e
+0687e2387578288c2e733781254290177e
+067fed64507df9a6a281fe9b4e81f09544
+06ba9629889236cf752b773a937adf4996
+064a9df28364558400565af17c4d651984
+06e67f3c71d77a3278c97478da3e957be4
+0680166352820d57a481fe9f5182f29847
+0696462685c08dd1762f76723bdb864097
+064792810e9db27ff9a3580b809d511580
+06e77d6fc1db7bca8c742e2a7991c4e686
+06e386b56883115f527fffa35884f465b6
+0669b585e53e6e308777cd733987257146
+0695be83139ab480085b5782faaba1ee7c
+0683ec6dbd1e848e37308c882ec6712078
+06e582694aeb8262557ffdaca37f0767b2
+069a4ce2796fc225848c35cb732c7c3e93
+0694bee882654b0d7fa5ad04835fa97f11
+06ed7f46691b81c38d2a87ce8d76358520
+06e384b86c197b539e7ff5595a7f0560af
+069e4e1681436edc7c3c758bd0cf8ac872
+063b911b7cb76b7ff1a0ae82035ca6f87f
+06f57eb4971c8371c624858b34783175d9
+06257b47987fe6af64830aa3ae7f019f51
+06516283eb476a88e03d6f2b88d08c8fc4
+06c5747ae16d447eef624e7ef9585981f9
+06f87c63b814816dbc76228f392c8bd687
+067ad8c16de587b7620d7fa2a87dfc5a5e
+06556212814c6582e69343792a39718cce
+0690c7852669427fec694dfd8358a182fc
+067d075063ee7fbd987c1f923b7929882e
+0678d23d901f7b4c98ec804f9efa805ba8
+065daa80f365b37d1969bfdc7aca907332
+06338c8827713fe68349980b7f559f7c00
+06fe7d9f517e0fb8967f1d70c187d9d088
+0630768ecadc8596b97ae850a0840955a4
+0659a609819e52ed7e6bbbdf7c8a3c7730
+062f8876d6733de18496baf0869bb1027d
+068203556180f8994b7c15406b258476ce
+063577378edc86bf6ee786b663f28457a1
+06ab5b80fcaea111804a691c839140d577
+062c8873d28ac8e1876c447feab567f780
+267ff95eac7f0768b51385904385e13b70
+07e97cdd86d9787eee3a8d7bff96b51586
+072d7aac5f851fa251800d426a84fa8a35
+07b86883e7a85dd97c9c4acd743f6f6c44
+0780f78c31e87d8622d478f1818fc50381
+076cc3b6682878a85de4829f4ff880406d
+0795c0f57fb1657d185a5b2987b698cc76
+07047fc0917d0c79d11e85e3838ad0820d
+07994791c3c7904d9989245d59137c9a4b
+07cd737df592c10b819ab27c18a85889d5
+077feab4987ffe3c71ef7c872cdf7b1a7c
+07a252d274436f93c18f346652237ba258
+077e248419338f017f93be0c8051a2e17a
+0788205faa8213b896ff7f71c8ee7f8a2b
+0754a384df5eaed2756bbe93be8a2f519e
+077b1adc88792bed8289ca0280b66a7d0e
+0775d0a0aae0835caa0f7f6bba7ffd6fc8
+074a96eb7e57a787dc9d4e72363e6c4692
+070483ca8fe67d79dd2a85177e379082ff
+07923e94bad5876056e2829c51f482476c
+07c3700683b5687d165c5985dc9a4c8fca
+077ff9be9008803176e67d7ee289d47cf2
+07b8973991c293684978d155a3187cad9c
+078bd2fa83be6c7c08af64eb7fa6592d87
+078315b5988103c2927f0dd589df7b207c
+07aca3792f6cb890c4396f9bb2277a5aa6
+077921e582ca73820594bcfa7f549f791c
+0785235ea97fed984c007b3b6f7f13287c
+0753a2e27b54608cd0964790c4d08c9bb0
+0784e883252784e9828ccb047d93b9f17f
+07d08e529b21785ca87fef6bb7fe823674
+076b4aee7aa4aa238864afcd766cbd6d41
+07f97f8b36188086248bd8801491cc80ff
+07be916947d489af607ee2ae9e7ff16db8
+07723a0480684c11825c5928869a4e90c5
+07820abb947d0774ce791c207a8ed58011
+0768b38fca3b7347992d78a95b881c9c50
+0789d17ff28cc480f8674d7f17a458d677
+078417b39a037fbe8ef37f8b301b80e183
+07595ad37597473d8c8b3ab664287ca65c
+077b237de689d28009bc6f0981b06483e6
+07d988a75b7fe7b69a82036ec67c0dd288
+0754a281e561abd178934793bf74ca654d
+0782ed79d878241b7c358b7ff96c4383f4
+0775cc9fb08623a79f7ff198490081c38f
+0793bb7f0b6055e2789c502f8abe956a3e
+077f0172c9e97e2b7c83d7f1816f398002
+07437194bd76cf6150217ca056117f9645
+078ec580029cb881eea75e7b2562b07335
+07800f9544f97f8d3883ea7adf2d857def
+07b19b3b8f923e99ba882d53a17ae09d50
+077828f281c5710583664a7b155a567429
+07177aae9dfb80c09680f675d384e28421
+075ea87928b6983c9171c1b6692d79a4ab
+07e17be1812f88820e438f83f998afea7d
+0779d7a3a9851567b27ff8c1907f0fd287
+07ab637c1f5662d17769ba6f3a38706749
+0780f07ad622877ce6ce74097f93c07f09
+073873b3638727aaa885164a67007f3970
+074596f47f9eae7c1a5faa8bd39445c26e
+0782ff3a707c13d6847623137d8acb8206
+07bd936e4330754f9d7cdf9f56107a65b6
+07398f7ffc6c451181a3aa86e162b1cf75
+07f3806cbc80fc8b3584eb257adb787bec
+2762b18ec9c096bc6dcf899eac7be45fae
+0097bc7b0c91c683052589ea81158278d6
+00cf8c9caebe9191bf9b4cd277ab5f7e21
+0017812c76fa7fc68f7ff1b99a1c7b5daa
+0056a37a1f4a99f37ec5727ff92a8a8314
+00841f5dab79d1a1b1c192713f9d4e3189
+00d57786137a17db89fa7f9137f683984c
+00b19e71325d597e2099b47c11723d7f00
+00f480486be386575dd18b6253be926a43
+00c4717ff6d378eb851a8375dc0a8372cb
+006ec091bd4f64752fa95adf7b654bf37f
+00078139727cf597487be561ad8c2ca2ad
+00b7647e14c371820087d3137ee87fda87
+00d6896255c38f419366b2378da5587925
+0083e6de84f97f3673f784426d7ee2a99e
+0058a8dd77b5650e816f3d8202d47a1379
+001a7e525fd78852a29039bd694c657235
+00762b85111b877dddf77e8d347cf69743
+004c64cc72a55b2887644d7d14723c7f01
+00067ebc93e5834f62d58ba3ae3871ba6c
+006f3d80fd782d107d7f1d87220a8074cb
+00943d4395994e8fc75ca8da7d9bb2ef7e
+0081f935737ff969bee780ad9b2a76a4a9
+00674a84eec26e06802d88801087dd821f
+00d387aa5c8a3d69454d697536a2577c29
+00e27c82230d8432760a7f426c177eb29b
+00555d89ddaf637e144390007f8bd10c7f
+00167db29d7ad8a2ae8d3b96bb67b9ca74
+007632f4817c25de8580f58b3284096dbf
+004b687539a8a57a25ad60eb7f6d407f03
+007ff9bc90e7889b50d886ab5a90386948
+00bf6b03822f8a810e1f847ce280f2cc87
+00c98cb96b96467338a25ad57c519d83e9
+0083ef8a2e83056ebc177c9c4f8829a95e
+00645286e96b440581d0758010e17c7ae0
+007ad75e583872479c96468fc6aba1762b
+007b26df830d8077cf8004416c871567b4
+00576188d26250e77bbf6d03818ccf810c
+007bec4d65257aa7a78c3d97b6b89990c6
+00328ff684dc7de2850c828831037f8f3f
+0066bb3a9352602c89509c7d17c06c0982
+007e01913d7dec994fd9875c5c36724a9a
+0069467b098ace820c89d9e5887b10832f
+0072cf9cb367bd6e3faaa089d461541983
+007f127ad2fd7c6fc37eec4d6588235aa7
+009cab84e8469481f78ec9f5802582e485
+007adc5ca78e344d986cbb703d556089d5
+00de781a7f83ec2b7a01816ec37aee9848
+005662d27961557f1d6d4a82f9ca73f883
+000e7f65b8dc85a35acd8e674b97433e8f
+0074347ff62687e1867d1578d70180c190
+00bb936f41b1a12b86529fe27a97b781f8
+0080fe8e3a117f4a641f78a75acd8d519c
+0095ba0d80c772800888d9177bea7e2d79
+00317699b76dbe93c063ad752fa55de47a
+001782d48583fe8f39f08368b9e085a559
+00605285e345950a83378cfd8125861a7f
+00de83a85cce8a9db16ec16d3d64b07534
+0086d87feae77e29787f0274c4f281b397
+00b09e338c5e5985e1b767108690c3fb80
+007ff64967df84a8a776ce519f93453e93
+007438057f2a86ea83e77d7bd683fdc88c
+00c09495bd5162ce79a95a1982ba68f27e
+007c05c88ff28249687fe05da874cdb064
+20b56af37f91c67ffe2789177d7e182776
+01ef809ab71a7e4090d985338ecb8bdb7b
+01df7abe957c17b49780f35a5a027f9caf
+01539def8099b8df843a9277d5cd758a36
+01c88d2385436cea7ab2990d805ba9fc84
+017ffcaf5f107f94bde084c4722c7ad074
+01d373397378239346eb7fb19e7f0da758
+015ca3077f654f85184594227c723a2b77
+01882ed5793b70e17d9748ee7fb19b80ff
+010781a95f0b7f9cb3ee8343951e7c8cc8
+018bcace8dd779c4907b1e97477f0eb0a0
+01a1547f0157a20c7d654ce781bb6c8727
+018829763535722887903de27fb6960d86
+0180f2565ffc7d9fa9f182b1667be64091
+0194c02879cc7375cc7b263f6de67b67b5
+019a4e81f6aca380ff53a3ef83b5667be4
+01851d3b8e892d8dcf70ca22859344ea7e
+017f18974f82f5555b007eab5f107d6a4b
+016a447be28ec5892cd2758f367b283e6b
+016bbb16829c4e0781a7587dfcae638313
+01ed8096b7861f90c82b768ad48e382486
+011f87486b7b124f65f97d5da6077eb066
+01af63157ebf6ddc85743978d27a2fc48d
+01c89184e36ebc0e809a51078355a5067f
+010a7f9db57fe797bfdd878fcad18989d7
+017830396f7a1f476880f062affd7eaa60
+01a3577ef54e9d1a7c6c4679db733675cf
+0176d086db446c80e6b6970d84aa9f0182
+018101ac61830f9db4187bbd6d7bd7cc74
+01cd7576cb8bd76dbe7c1a63b380eeaba4
+01a9a4fb81539df18297b51f7ec1702a76
+01872acd758d352084bf9183ec64b47e09
+017f07a759047f9dad83106b44df84c571
+01c470d5882f888e38e17dba92ea7eac9d
+019f4ff67f5aa57efa549f7aee6847e082
+01df87c872852b8dd3c68c2087bf957b15
+01128164ac80f85c59fb804e9d8711b966
+016d3f227a7337d289d5786fc41e886ab6
+01b595f27da1557f06a2a7800b604e8217
+018217bf6d7adb72348c317a278f3d7c1d
+01781e66b5ee7f5aae8000ab5c820e4d99
+0199b3e582bc6bd987368d71cf288a416e
+01426f791bb59af47eaba40081a85bf480
+017cf44e98e483c26a75db348673d087da
+01dc7a9144e77fb29c7f07aaa5fa80ac60
+01625283146a45811e91c12978d173c98d
+01c98ede7d6dbd7c17b19e09825758fd81
+0181074ea0137c49977fde91c1872a87d3
+01d2768f3985dbba9381ecae990882aa58
+01a5a80a7f52a0147f6e467bdd91c278d0
+0179cfd7786fc47e206eb97c1162abf97f
+01038059567df9509d127f6b46841f8fca
+01c77589312e89c28fe07f9a451081aa9e
+01aca17fffa95b7ff44f9e79e797bfdc87
+01872875363075d977406e1986496b0c85
+017e0faba5017da85f820b4d9983193f8f
+01c36fd687cb7276ca89d9426c7f1c65b3
+0165b37f0f5ba6fe805f4ff280b666841a
+011a7b3c92d483d0768e34de7a4371e97d
+01e97e974f7e06595e027f9dae7fef6a4b
+0194b5841e91c675d3d2753973dc786dc1
+016ebaeb7cb19bfb7f555a047f52a07eef
+0180134395822292c2cf8ad2798f3ade7a
+017a21456784f04e5e7f085aa7057e6252
+21509cee8096bb8523358fcf852d8bca8d
+02cd733d8f89d78fc621837530e77f84d5
+026649a5a598bea1adc5709db5743797bd
+02b1a2436da359b8975ba49f4dae685eab
+02c98c2779c4912d77446a74ca67b38f3c
+027de4027fe285830c297b831731777ae4
+02068181e77f00f07f8006f77d7df2007f
+027b25743b1d8687d0138175267c0d86dd
+026d4454a03a919ab3358c44963189c471
+02a5564c6855a166afb1635260b467a3aa
+026ebf2e77466771cc4e66c88e5dae446b
+027cdc7df28a29e9868935e2828c372679
+02800183ef82097f0b83147d001a7b800a
+0284e087d0eb7b8bd60d801f8683f87f1a
+02713a694a318b92bd87d6c66e2686398d
+025e5461afb0685caa4697a6ac3f94529b
+0268ba74ca63b13d73ada195455c58b59c
+022c79e58431727be1903c86236ec2882d
+02f6837f087eeb027f841b7ff52378127d
+02ec7d78247f0979210280ec7dfb8484ed
+02cc734290772cc5727d25cb7384e53087
+029cb3a7576a46a2a96d41b2667139654a
+0262af6abc55606ebb5956b49d539caa9f
+028b358923913c2777456970cd9b493870
+027de77ffce582f2807adc157e2e761b7b
+0209811c82800014817cfa7d0a0c7e7e07
+0279283d8fe1798acf7b19d37785ec88dd
+02bf6bad5ebf6f9db57637ba69cf7c3d90
+02555f984ba4a8994e5f52545f674ca7a8
+02913c2d77476d8a3067b78f3f9c516fbf
+02831ef4807ad88318d28c841d347278de
+020082ed7d7ff90d83831380fd7ee9047f
+0286e1752de77c87d5108520857b037d1c
+02c271664e88ca42992f8a6f4387da90c6
+02a1aa4f65ae64aaa1664b57a24696ac5f
+0268be77c9964f72c3afa26bbeaaa69a49
+02d4887ee875d2e08574c781253f70d288
+02097df67f147f017f7ce8f9807cdc8010
+027f18d57a7f117d21078083e8018081ef
+02348c98ba88d47140268572351d8189cc
+02654d5cacb769a85fbe6c9ab03b8b654a
+024f65c291ae9ebc955aa9964aad634f63
+028d327bdf71c6d88c944430789345cc8a
+02ee8201801d7e7ef5217a7ff276d5e682
+027f0c7b1e81faea7d7cfaf07ff48283f8
+02782cc56ede7989ca2081762c16822386
+029abaa4aa3f959bb1743c9ab476334194
+025662456c595767b5ad62ad9d664ca357
+028d3ed886bd928e2fb799c68c63b0c08c
+027ce1f380d888ec8076d4821a3475831f
+0281fdea7d80047f0c0a7ff87e147d0080
+022283368c16812b87ed7fdb7e7f08e47d
+0296c4ae63ca73b9698bd2bf6f78253f92
+02a5a869b0ac61a052684b5956bd6ca1aa
+02954473d068b86fc4b19c6fc1595d6bb9
+027bdd84152d78841cca8c83228c3c2d7b
+02047f7f0c127c7f07eb84fb807ce0f382
+027d152d88f27d2382f67fe57eff837f12
+02368e6947d3734092258570392084cd73
+024f9ea454b8655a594395ab636f3b99b2
+0266b675c6ad9f4368aca74b6a5d599b4f
+0276d3e3828c34dc85c18e892c6dbb8c32
+02f18080fb841afa818621f383d68a7beb
+021080de7b81f91b82fd831383f68082f7
+228ad48ec086db92c67d1c733218848ad9
+03cf764c9d298b4c9ad3769aba782696b4
+036d3e57a5723955a2ca72aa638fca9caf
+03bc6baba344935dab6d425da5c270aa5c
+03664ab3984b98b49e98b5a0506a495162
+035d57bb93a4ab94456252934ab063ad9b
+035da83872a1598f3da3a5406f5a576fc2
+03b69cd08964af74cd60b072cc5eaecb8c
+03476cdb8598448829bb967bd569b5d687
+0374c6e682c78c1e7a6dc38520416f237a
+038b2f0e7e347886118e341c7d3a73e981
+03da87f88376daf781872d840975d3820d
+031b7985f67ade0184217c0080d9890080
+03f082108482127b0e8318f57feb84f67b
+0384051c8083097d1987071583820d1484
+0380fb7a2503827b237f0282dc8105e379
+037d107731f37e8bd3f47f2b8cf87dd779
+031e853d937f1ac77315847237ed7f328d
+0384db46987926c16c2188be707c1d8fc0
+03d174664d86cfb4672a86b96a26864595
+036d3859a074385f537534539f318c6350
+036b44a1586b3eaaa293bfa7a83f8eab5e
+034f999a4bb56850664a97ad9d6c49ac9e
+0355a1bb94ac616aba51a199486551994d
+035faa6fc6a45d943e57a5406dac59436a
+039d4f2c7862b0883162ad8c399f51c98c
+039742277ab69989294b647ad44d678a2f
+03c68b7ce8bf941f7c6ebf8522bd941f7c
+03cf8b8410cc90107bc892821938711c7e
+0323770b7fd6880a7e79d6f4812d787df2
+03197d81fc1d7a0681851ffc8321768206
+03ed8384ed7cee83f1177f80f3e784f77f
+03f78088e4800b84e7f481e77e7df2e97e
+030383dc777f037b24037f2185f88086e1
+031085348b7f0c89d00d802a897e0d7a2b
+0387e48fc8e87973387c168bc9eb793188
+0389d9bd6bde78449183e03e901f876e3c
+038ad19fb1d379654a792994badc786b48
+03713c54a3358aaf5f72386352ca73b463
+034396555cc26f565f6e41a8583c8d5a56
+0399b567b04c9c51614a9754606c495fab
+0354a19145af5e496aa1af67b54d9c9e4b
+03a8a53d6e5ca43e6ea95a6fc1ac5d456b
+0363b18f30a1513276536273c7aba2c88f
+039446277a6ab7d68769b8d48a67b1d485
+038e3d871a903d217c92401d79bc938824
+03892f7fefcc9183183977157fc48e197f
+03d789fa8179d6f981d78a0c7f8a30f180
+03e28783fce18c7d03df8882027ad88002
+03ee8280f1851480f4821484f7e883fb7e
+03830a83e77dfce77f0a7d7913850d83f0
+037f05792780fc8adf00811f82067fe17a
+0381f1cf797b0e2b8b81f82c857f082788
+031c80378c84ea70357d137038ef7d7531
+03de7e96bcde7b95c22085723de47dc46c
+032e8899b62f8a99b7d77b93b8d97795bc
+03368da0afcc7452a28acaae6576339cae
+03ba6da7a53f955ea791c25a593f92a5ab
+03674c9c4e98b163b06648aa9db96fa250
+03ac5eb9969dac99485f5269b9b26865b2
+03a7a63e72a657913e5b57c091a0a9466c
+03af9e8a3462ae8e3453639038a4543871
+0369b879d46abc8a2ab997d38a67b18a31
+033f6e20788b3f7cdf91431e7894498825
+238c35f2803574841536717de68c3ce486
+04057f81e500817e1c7f057d20f77f7923
+04840d83f081061582820480e7800585e6
+04ed820680ec800a80107e0b800a7ff37f
+047fe47fff87197fff1a7c0184eb83f77f
+047bda077f86230b7f8821f8848421ff83
+04d48a7def3074127cd4877cf12a790c7d
+048c377be439721d7c8a347ee374ce8617
+04943fd885c690247ac59085258e3c77e0
+0469b72f76924d893143687ad0bb95852a
+0463af71c74c65377364b435754c658a34
+0458606cbe585dc0935660943b62afc492
+04605565b556a266b6a55d436ba6a79543
+04b16262ad9bb063b19eb1b098ac6063b5
+0496b9a3584a989e57664baea04e98525e
+046e3fab6143945c55c06c58a293bda5a1
+04328f9db5398e65533b8f6053713d5e50
+04d3776d462c87b6698acfb865358d98b3
+0486dc703d7c24c26f86d9bf6c2b88bd6d
+041d8573341b84c7731f85703784e43b8d
+0483f2d3751588d57980ee89d11a84358c
+04fb7c7c22f57c8adb09837a2a82eb2b86
+0480021880037f1a8600811f8680fcdf7b
+04820983f3800782edf580e77e7dfce77b
+04197dfc7f82147f08167f7d09f580f47f
+04e183047f7cdf8205197a80011a7c0480
+04277bf1817bdd7bf886237ffb891c7ff9
+0431747eec2f778215d489107f76d70f7f
+04903ce08673c77ce18d357ee38a337de7
+04426c79d78e4077d86dc085223f7078d9
+04b799ce87b79476d2b99ad486436ad889
+0455616fc95362ca91994e73cbb4998e33
+04a65a9640a1596ebda8a33d6b5464c48e
+0453a14b6a59a64c6958a7994a5aa7476f
+044e9b9e55644d9f51a2b1994f64524e66
+044291a4a4b86daaa84995a9a5499b5ead
+04c47361556f3fa2abbf6d5f5795bb5856
+04cf744b9c358a9bb1c571b161c46cab65
+042c8a4592d175bc68763096b7348b6648
+042283713e238a6f3f83dbc06dd67a94be
+04ea7ecb707d198ec81884ca7085e390c7
+047f0e782d86ed742983eb8ad17e15318b
+0481f87b2182f886dc82f486dbf47f2987
+04fd83ec7c027ee77c80fe7a1d82fa7a20
+047ff47f0a7ff61180800813808004ea7e
+04e5857f0a7fec82f7800e80f5f08581f2
+047cdf037e1d7a8005187982fe1b7efb7f
+04892cf1847ddb820c8926800c2078f986
+0474cc821776d0ea802c77f0802a768611
+04933dde853d70e3878d39e1838a34e985
+04bd98d6884571d884c390882872c37cdc
+0469b48a34944b307546692e7968b72b74
+04aea28f399c53c890b19ac48d974bcd8f
+0457aa446a5a5a9041aca370c2ab9e903c
+046252b49a53a469b7a3acb79760586abb
+044999aca1644daea19db1b09e625064b4
+044294a6a996bca4594897a2574a9c5aae
+0492ca53a071415e56703f5d546f415e58
+043489654a753397b27537654e92c99db1
+0486d890bcd27669432d88b6672f89b968
+04df7c388e7c253c9079256d3c27874092
+047c16338e7c1889ce79197335e37dc872
+041082792cf27dd773ec7e2d881187cf75
+047f02dd7af87e23840780db797f06d67a
+247ffbeb7f017f83e87f00e57c007e82e0
+051d7fa0af7ceca4a50a7fa053037f5163
+053472703d882e6d428629bb6620774e98
+059e4fe37f974987d66abc87d58f41368a
+05b16402815e4f80fba4a3ee7e576186e8
+05cb7a78e26e36167bc16cf28194b97ffa
+057e168f3b7a20d18a84de77d8d47779dc
+058307535f7f014d6481fa68b811816dc1
+057ad9b2677be5a0ae177a5f57f2815eaa
+05be917831c68e91cb3277408e2e77bc6d
+05a85b7d135fb184e667b0dc7b954b87d7
+056b43f5809ab48303634efa7e55a20c83
+0589da2a752c8a77dccb73e5843a918012
+057f0bc296ed7f8d3d1b878b3520843075
+05157da3a9f3815da7067d506083ffb89a
+052e7797c0d7876b458523b3687fe6a2b0
+054b66dc79456c8ad3c294723372c8c470
+05645282f659a40e82565b7d19b1a27c20
+057537157d408e0d7d6c49077eb6668001
+05e67d32762585d48988d57bdacf74e286
+057efeb29a7e0697470b826cbf7c133870
+05821eb0647ee756a18410a3a5f680545f
+059139c87231743e93d68898bd7ad797b9
+05a256e47eb49b76234b65d978bd96d079
+05b7677efdb264fe7dae5d0e8059aa80ec
+058bd2de8275357ae58ec3811395c00c7f
+0587ed8f3e1a83cc8a86e076d0d67b2978
+05800f555d7ffa5363fc82b69bf57d9446
+05d686489984274e9785189eab147f5d59
+0596442a8b944070333773c6723173c16e
+0555a5ee7c585be57e9e511a84b2962284
+053d93117dbd69f4809bb60085a0b0fa7e
+057a2477d1782c2b7dce767ce17636841a
+05fa7d4a6d7f0c9141eb7f71c87f193573
+05e887a1a98512a8a78509aaa2047eac9b
+05317291c275cf6d42862749991f79b263
+05aea0e07b6db927886bbb2f89c3907133
+05664f7d03a0b00a8459591483aca27d1a
+05368d7ae3c670821793c1810d6b49fd80
+05e97b36752083d08928867bd72b882079
+057ff99e517f0166b80a8269bb1184bc8d
+057ad9b764e384624f187a55a3f783a9a3
+05c0948ace70c7723778cfbe70d88997ba
+05a55780eaae9edf7d67b2278266b8d579
+05bc6c0a7f4a9b067f9db00482a86183ef
+05d477d883cc74df88733c7fe78dc2107a
+0583f66bc07b1370c47b1974cbdf79882e
+057ded59a9f684ac9ffc829c4c0080b894
+058b2fbb6ad68694b87ade9eb2e78250a3
+05b69827876cbd89d13c73cb7576cac270
+0554a27d09a7a11381a45585ee9d5186e1
+05ca7082163c937df34896057f644c80fe
+05e07d75cedb7889292f88dc86cc761b7d
+05047e66b57f07bd990d80904283e7c593
+057de06250177f56a2ed8059a88005a050
+0570c7713bc889714176d2bb697ddb684b
+059b5585e466b2238947682a8abe93d175
+0598b98005644f06805b56f37d5359ea7d
+052d89831e348b78e8723c117dbe6b830b
+0583efc59184ea35757a1e75d27b2878db
+050d7fada3fd80b09e028049690c8168c0
+05d88698b786264f9e197a6155137fa8a5
+05bf96772d9140348974ca8fc430756e40
+055c567f0f5eab81e963b1df7e4b67d97b
+253f92117e6745077faf697e0061530882
+068b38d075d8888fbfe3836444800f529d
+06a2ad0083a35686f049657d1b6dbd7c23
+06782a2f7572398724449486174a99f980
+067ff75c5a007e52607f0d95491c858e3e
+069039cf782e763a8f247b6946ec81b063
+0661567ffb5da57f104c637f176bbc7c23
+0687db8b338ccbd78a92c11f7c96b6117f
+067bf1a95e7f01565e7f0db396e67fc092
+063d71772b8931c96fdb836e43eb82b164
+06af677ff9a7a9f97ea05114836ab77b24
+067b248f352e87862b90c8df864894157f
+067feda2ad047ea257f77eb69cec7cc193
+063d6fd878cc8f76357cd7bf6d1b7cb568
+06694af98061550380ada280ec48641f84
+06781d3b75762b76d07238831f93bf8019
+068110604efb815aac82fcb39e7f13bc93
+069543d47873c6d0768b2d713a84214697
+0698b50d7d509b8003a2560d8265b01c86
+061c85903dd97a73cf743177db4293197d
+061a7f9bb20a7e5c587f025060f17fba97
+0699437b24c794d176d28a3a8e237892bc
+0646948011a0af7ffda55982f665b41782
+0681e9934123873675d0778c298fc51f7c
+061a7d4d990e7f60578202546383f668b6
+0649697c218f40d4783473358d27788ebd
+06bc71ec81b2657ff95a5880fbaaa07e12
+0615846dbde07c8d382e8a2b77733d871d
+06e388b8697df0a1ab7ffb585e81f74f65
+0665b57f18bf92db7974ca348ad88ac56d
+066e40831ab566097e61557f045ba980f3
+06f17c6abae17b3c7187d88a30d17178da
+06e087b768ea85644d7ff8a8a680fb62af
+064c627b16bb96228574c689d174d26e38
+066f41e68496b9127b644f8003a5567e0a
+067f0a48697b18bf8f258375cb8dcf277a
+06267c44908019664d0e7f5d590180565f
+065faf7b15b6987d1f74c588d2cc88348d
+0690c91e7f6a46f084ae63fe80a4a60980
+0683f94b687b17924081de8a36d177d789
+0685246f42e4834b9b7eed5c54017faaa3
+065fa97e0f64b67d20bf92d67c337690ce
+068bcc2379bf6a157d98b67ff69faa84ff
+067f0565aeed7d446d7d223b752e8acf8a
+06882d3d8c207a6846127db05e057e5558
+0659610d8063b2e97c9544278490373189
+06358c8726c472821a9ab78210b25f7f00
+067f009f530b80b797e57a903dd974cf8a
+06ce8c398c7cdd4397187db1667ff65b56
+065c5a088152621681456a792172c4d274
+06d076d78a3c91197b97baef856051037e
+0680ffaca10f80984ee67f71bedd793374
+06cd8938908824c06e87179ab30b7fac5d
+065d58f97faea0ef7b46671e8570bf88d8
+06d1762976ca71e0826942ef86b3658004
+068006565d80f969b481ecbd9689df8f39
+0673cc348878d43b93811db5680e7da0ae
+06ac60fd7fa8a40e824d66e37cc1932989
+06d57b8d2c8dc9852390c27de998b7f684
+067ff7a5a57e07af9d7c10954586e23c6f
+06903a77328d2f3892dd8346948411af63
+069facfd81a55af47f4f64ea7c6fbade78
+0627883377cd768729c1701c7ab56c7fee
+06f5805c57ff7ea0531080496886e89241
+26903bd274d08b8ecb237c6d451a7d9ab1
+078ad3107c3791800199b780eca95adc7a
+071a7a555ffb83466cf77f367282e8217a
+07a95886dab39dc6708f3f6445d88b54a3
+071d8379e23188830f6a407f074c9ceb7e
+07297b5e58821cb29b7ff96cc17f0cd389
+079ab084e8525fd677b8993d8b73c74c94
+0711852c7585df861ecd767df8bf6f0680
+073872654dda85a25ceb85b19b7ffac391
+07b86a0c80ac5f85e5535ed27494486d3d
+07007dc390f07e7dd37a24167e8dcd8006
+07bd9295c43575624f237c5a60831268b9
+078ecaff806a477d1060551f879d537632
+07850db9980282377582ed78d826877fef
+0764b07235426c6e43d38b9fb08520aea5
+07d878137dc771007fb8687b10a5ab2184
+077ce29f55810c6abb09848c3583ea237b
+07ac5cd9754f668fc99343ba692e789faf
+07e67c852186d2830d723cfd7e684b1482
+07d38b5c58e38464af7ff791437f08cc8a
+07b263ec7ba9a52b849a4acb7590404796
+07f27f8a30781ce385772e7bf2c46c0380
+0772c99ab52c78a4a67fe74e677ff88f3f
+07bd6d0c82b261e67d54618dd6b896c76e
+077ffbc79184f0d88adf7d851ed0768006
+07bb96714073ca664fdb88a6a582139b49
+07cb757ef7bb6b0d84625385dd9e542b87
+07147f69b887fd8c397d158a277a258415
+0752628ccb6cbdbd6ccd8bb061df87565d
+077629157cc8747dff6848f07fad5d2386
+072078a0590c7e944480fc71ccec7d7bda
+07ab5ddc7a62b177366fbd68412f756053
+0716848421d579147e3a907f00b6697f15
+072b78a85c79e165af7df2bc9380f83670
+0798b4e97da5a677275067c973943db767
+070d80d28985e4e285712e0e7f92c3fc7f
+07913ab76879d6ac5d7ee766b1f983416e
+0771407f054f9d1b80a6a4772c9948c571
+0780068c390f828b2d1f857ee82f890d7c
+07b99690c275c8b2658a25a55b8316984c
+07338c820993bff47ead6388e060ab2c8b
+0781129a48fe7e903b1082d78924847fe3
+07a0512e8c934492c38c3764507bdba456
+072884801473348002ba6cf97f9caee178
+072278aba07ef468b880fb903a7d15872a
+07a2ac88deb49f6f30944490bfcf8cae63
+071b81842286d87dee723b027f99b87d12
+0789319eae207c5761850d93477f039035
+07b5681783a2a57d254e65388dc39197b9
+0709808b307b197adf2c890b7fc36e0680
+07903b6a48882da85f7ce660b17ff3426c
+07bd6c0482684e7d18a9592884b59a8cc7
+077dfc41730b81872fe57be181d2747ff2
+0767b98fc371c84898d785a75bea84994f
+07772e7ef7bb6d7f0bae6287e85da92d88
+078119964e037b8f407f0e882c23871c7d
+075561783069bd6e3b8c334e97d98ba8a1
+077c1f7de8348c7efdbc6ef37eac601c81
+072379a1588312b7947ffec79382edd387
+07615478229f5287cd6abc92bfcd8d9fb0
+071680d6897724ea8270388000674980f1
+078c2d4ea11e77aba0f5866bbb0583c88a
+07694a7f13a85f87ddad9e3489c1914397
+07f97fcb8d7b1a267829867fee91c9fd7f
+27c092479877d65d541d7b9f5482076ac1
+4000000000000000000002000200000002
+c000000000000000000000000000020101

@@ -1,0 +1,2 @@
+1
+ffffd8db000001dd

@@ -1,0 +1,526 @@
+20d
+8000000000000000000000004000000004
+8000000000000000000000000000000001
+4000000000000000000004000300000000
+2800000000000000000000000000000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa4fa000000006
+2800000000000000000001a53200000007
+8000000000000000000000000000000001
+00585cbf96b365ada16f3e55a12d8c94bc
+00e584007f882c7df03a727bdb4767cb8a
+008ad0bf697b1b8bc97e0b88d90b7f7f14
+00994e76cc5ea7bc96b16aada06f4159a0
+007dfb84ee811afd7f89290f7b72c68622
+006e3fac5f2f8d98ba1f84348b80f1dc78
+006ec7e18569b175cca7a5436e98b263ad
+00f47f2884f9857e197de680ff892a0c7e
+009cb49f52c06ba65b8cd14696e07b90c8
+002a75f384ca8fde87984acd8ba3586cbd
+007c1d398d7f0d278b7ffaeb7eec837f00
+00aaa3bf9265519a4f6f42a2aa71314596
+007be9fa7e7ad8107f70c61f7a994ccf8b
+008dce69477a1fc8710a812b857ffa7c16
+00b69878cea356923f9caab49f92c2aa5c
+00047e7d1a167d7f07882af18038737fe2
+00bf705f54d174674e7d23398f7e0fd978
+003b747ce66bb42d7861abbe8f529a4a66
+001182d97883021a837ce981f62778820b
+00ad6665ae44935b5a8cce6a4a84e3c470
+007cd8097e9035861b446c882c5dacc48e
+0081df8fc4f07b2d897f0484e8ec850980
+005dae90404ea09a507041a859358fb568
+007deb7f078524f4823a721d7d9848852f
+007133664d87df6d4014807429fd817f18
+00bb92d48b555d8d3d6351b39a7046a3a5
+007f001c80ec80f57f227c0c7f32718717
+00bb68a7a976374b9b85d83f8f84f189d8
+00d08c78e56bb92f77ab9f8f3b645365b5
+0010808ad2fe7e1c83ed82098085267df2
+005f58964cb669a45a398ab36684debf6f
+008321f980ca8c821abb952f7652603e6f
+00db7b6e421284d178fc7f1d88f38084f7
+0063ad903da1ab66b34897a755cb739bb3
+007fef85f4207cf680ce8c187d964279d6
+008dc69cb188db6e43ef7e752c7fff7d1b
+006ebc2b78546270c6a3ac4a674795a8a5
+00fe7fe0797ef10d8384228004d08ee884
+00b66b5ba873394e9e86d6c26d1884d276
+00d18be782bf9475d7546071c3a85cb697
+0019802f8e80fa1d857cf080f2851ff881
+00a4aa46684797a45890ca4f9f88d794be
+007be0830775ce167c963fd48766b18f39
+00298866401781763006802084800d81f4
+005164c98d59a5ba9bb866a356c570509c
+007ff17f107ade037fd6907eea6dbe7bda
+0090c0624f752d95bd86e6318a7f0386e1
+0071beda87b39f8b365d5a9a4c4d95a357
+00f87fdf7df480f07e831e85002e76eb82
+00ba6760aa3b8d9fab2989be6ae97ccd75
+00862b157f6fc18726b19c72c9a5596cb8
+0088e88bcc7f087b2380100d807de47f04
+005c574969b568525e3b90539e742e4594
+007ee77f0076d47df03d6e75da64b19037
+007a2cb9681c85368c7f087e227df47b0f
+004b66cd8c5b5a456d674faba0c47050a1
+000c7f12837de5fc7fd1887aee72c42278
+004093ab607731b86c84e3328b7f08dd7d
+00c38fdf849a4b3775a6a593464c9c61ab
+007d0c84d9830984ebe78080fe75d67ef0
+004a9cad9e3b8fa1ae2e89499587e4cb76
+00d185117f903f78db67b63871aaa96cbb
+007d1d8dc97f0cdd7af8811181811cfc7f
+20595b91434d9954606e3d55a12c8595b8
+0180f0ec7f7f0609847ff8fb807cea127e
+01bd6b95bf378f91cb88d62e8787e17b1e
+016bb74568545eada15aa659a3624c9fb3
+0184187de977da8924347376d2913c6fc5
+011b8585e37f1086f2058080fb7ff2830a
+014b9a9ab692c34094cc74713929882687
+016fc090404a66984aaca45fab56a25e53
+01f183f280811b851e2979d88a8e358b33
+017b2387da188318840980f27e8005ff80
+01ad61aa644798674a8ec3c16d7233338a
+018e3874c9446a426b9e51b69d585a58a8
+01fa81057eed82ee83e284207ad38b882a
+01d276cd7b781fde7c81ed7f1680fb0780
+0158a756a74d9d9cb2bb6c6a43378f7238
+01cd8a8a2b3b75923c496b69bcb09d5fb1
+017f047f01097c810979e8ed81dc86db85
+01cc758cc72a87752b84e77c1aef7f7f11
+01a1545db05a52ad5d48984b9b42936d44
+01db85237c33778c36963f923e4b679548
+010e847f0bff7dfd807ef2f2837be2e885
+01bf723e90cc76348e782587d883e67a1a
+01b59a4a65a359a454a2adab62b76a694e
+017ce3e68578d5892bcd8f3574be8fbf95
+01158682ed81f87f0c7ffc7efe0a7ff083
+01b96aba68703ac2732f8a733022887829
+01b991447350639b4fa3a4a89e519f9dad
+01831587148a231f7d8b31d087c791cd8e
+012186e1791280ee7f81f680f9f680f983
+0164509eb1ba696b48c776c96f298ed379
+018c3d8f3d984869bdafa25062a961a45a
+01800cf682187f851877db23798e3474d6
+0189d6792d1a871e84f27f84ec82fe80ff
+01a3aca7624c964d99bf6e419874343a90
+018d33ce8e69c23d7064b7b696ada09e54
+017ff9fd7f830af181801b7ee7d7878525
+0177343289d87887db7b197d1883f27f0c
+01595fa2589daca1abb86bb66a92c14191
+012c7878d275c68e36ba9171c0b39d9f4b
+0106807f09077dfc80117d7eef207be483
+01c873c66fd376d175e07bda791584ec7e
+019f4e62b156a65aa79cb4af6595b96745
+0183257be0ce8cd38a3a726fc469b86ebb
+0183f285e97d040a80820d087f7fea7de9
+01be6a4596753572392a8a2b89df79771f
+019a4869ba54665061a4a75d5d654d6351
+01e6838516d884277b8c3077d2c4928c3f
+0182e71c87f37f13807f047f010a7d800a
+0166484d9b713d69407136cb737c288ada
+019442c0929b4e4b659f56a454a0a7aa61
+01f280820f851ee4832878d9868e36cd92
+01db7e84dd19847e1bf57e80fa7ffd8004
+01ab5fac626a466b49c571c46fd075ce78
+01c98f377094456ec064b3b19da25aa254
+01057f81037dec7df01e7a1c7d2a78892d
+0184d52e8986e07d227f12ed7f84f70882
+01a75fa759b363af65ba6bb9678fca91c5
+01d08b7bd1c291c9909747466d63b14f61
+017f0285fc7efc82097deb8413247a7add
+0173348cc7782a2b8684e11d860c8082f3
+01aa9d5163ab5ea5a89ab499b03f934296
+01d6867add8a313175c294406d68b79848
+017f0d0b80fd7c7fff0e7cf882177be885
+01713ec06b36887431278a772884e8e57e
+214e654c67a354a358a0b1ac5c65474b9f
+02298a84ec7c1f7e0de97ff87f83f37fff
+02bf6b74323c8e2e8a8bcada777b2ce57c
+029f585199a3acba689eafbf6c9bb43d8e
+02c59567b2bc95545c64b45aa5a051ac60
+027bdfcd8a892ac78f8a2e71bec5909849
+027ffbed837ff47fe40f7fdd85e887892a
+02208482f684ecfc7f7e0e037ffc7e7bf5
+028fc1d47bcb73e07ad57917872584ee7d
+0258a043935098c071b867733892c27831
+02496c61ac9b4da2a462aa509f5eaa499a
+028b2a3e7177d29343c5916bb56ebd5163
+02840a7ae2821328767ee5862f7fdb3678
+02e97fff80f67ff78001847ff47efd8519
+028bd086e28ad77f1b88df81f085e37e0b
+0299b37243b968398cc072d07673357828
+02b19a5c56aba29ead5a5a6449ac5a6a45
+028936954470c8b79b6ec151639949aca8
+02127fd887861b79ce8824337288293e6c
+0281f57ff97e02137e83037be88111207a
+0285d8168424847f127d1e81f87f11ff81
+0248958eccc3718cd18ec7da778ad01b84
+025ca651a158a698b465534496644c3b90
+0270c56ab3446b50616ab7a8a263afa4ab
+027de1892d89258e38cf896dc13574b892
+02007f7ff0fa817ce40e7f7dde7de97cd8
+02791f7f0e7f1880fc7e11fe80f97f087f
+02c06e2b878ac787da89cf7f1d84d5eb7d
+025a58b56963516c45b563713b94bd773a
+02ba95aca09b4d5c5b62ad58a05aadad62
+022a7571c875d070bb35716ab86cc766b7
+02077f841d7fef237b7be12b788721ce88
+02e97f82fc0d84077a07867ff7ff82137d
+02358c7b262e8a1983d77bee7fe07af57f
+02b06193bf49993c8dbf6d74328ec5752b
+02af98a65caea0a0aca75a4d99569fb868
+02337670bc8c376ab6c29164b298465fac
+02ef80227d1b7dd2838a2170cf76d53974
+02f57f047ffa7f0d7f027f8214f6817ce3
+02d9777d1b2484f17e7f1a7a0a7f167e01
+024b97388d6d41d07ac7737a2879327922
+029f54ae6259a24b9b54a394bd9db1c16c
+028e3a974a416c64af9647a7a2b397ab5f
+0278e22a7776de377379d6c68f77ce6cba
+0283fe810e82038015800d1f7cec81da8a
+0223867f12e57f7d051685ff7ef57f8408
+02418f2d8dc870d878328b84e427847c1b
+025c584b98ac63bb6eb5643b936b47388b
+026cbe9b529946a4a59d52a5a8a055644f
+02dc853575d388bf9188366cbcc68f67b3
+020b7f831b107b207beb822c78e0843178
+02e77d80fb81ef800486f8f883017f810e
+028bc9d87b2f8a7d1d278383ee7d2184f6
+029fb06b43664dc47197b4cb75c370d476
+029650a3a64f61a3a9a3544e9caa5cb366
+028c3040708c3669b8bf94984d93419c52
+028011217c7ce979d6de84d089dd883670
+027f11820280f9800b0383167e83081b7d
+022e8b1c8183dc11801e8482f5e87b84fd
+024c933b8fbe6c8cca6f3a87d3398c2484
+029c5255a2aaa59aaf56a497b69bafbe6d
+0274c99648923f4f62476a535e4c6656a6
+02861ad58c7bdbcc8c78d88f3d8930416f
+027f050d7b00827eeb7ff57fe57fefdb85
+222383ed7b7a1c81f57e13028181f27ffc
+03277a107cd7867fee77d5ef8577d1177a
+03831c027f1c7dfd82df84810822797ff8
+037df1f87f8413f87feb85fb7ee784fe81
+037ffdec7ff98082ef8208f37b0d7d80f6
+0382fa7b237e041a85017a7b1a7ffeec7f
+0380f0d4780f8385dc0e8385db81f683df
+037d1d77327b1bcf7682e7762c14872c86
+037a2a429088dd703a7d23c872e37d8ccb
+03d17596b92e8645932c8b6d4188d7418e
+03733aad61c670b1658dc99bb4743496b7
+03bd695d53bc6f635790c16053c36f9eb0
+039cb0525cb3675ea9b8695ba644985ba3
+03a1a7b89aa5aeb29c9eae51639db3a04f
+03535e416ba6a1bc91a55b466b5aa09a4a
+034b64c6909d4e8e3b64ac913e525d913e
+039848d289bc928b369949346f974aca89
+0373c8227a70c386256ec2882a9142892e
+038b2fe3823177861ad08e7ce2cb8be088
+03d982f380d9877ceb2d76eb8279ce7fe8
+03851b7ffd1e798105891f7ffa8322840a
+03f0817f08ec8081fb82157f057de68200
+03057d7f147ff414810e7df27e7ef284f6
+037f01e278fb7d7d17800284e7830182ed
+0380ef28890c837d247f082683f77f7a1f
+031c8332877a1a2d8881e685cf7e12d575
+03e07a3a8f21887338df7d388d7a1c7434
+03318abb672a8a4494d379c16e298696c3
+033b8f5198743b4c9b358e6749cd73b769
+03bf6656a7c06fa2a96a3fab6293c254a0
+03b4679f516a4a5aa848955ba748985b59
+035d58964ea1ab49654f9e5565624c9f53
+03a254426ca55cbb9559a46abc5aa54968
+034f65903761af72c39d55903aada09343
+03496b2d78b9958f31964bc98a67b173cb
+036fc3dd87c49478d86ebf74d6bf95d18a
+03ce8b7aeb8a338420cb8e85238b398924
+0379d9ec828927ef848929ec84d2897be9
+031b7c087f7ae4057fdd85820c8a26810b
+03ed8181fa167f82fe167f007f197f0181
+03077f87eff48311817ff67e0af3820b81
+037f0484e201817e18ff8283e77fff7b16
+037e107b290e8085dcf87ddb797e091f87
+03e579328a83e889ce82ee732b1481d67b
+037724399186dd90c686df72387f1b3689
+03792b93bad276c06e89d4bf6f7726723f
+03c7714d9e378f4d987a3399b48bd0b669
+036d405b5843915c5490c2a0adc670ab65
+034e97a2559ab6a9a24593a7a397bd5a58
+039fae52685e52506362509f52b163ad9f
+035fa96fbda45893485958486a59a64a63
+0353623873afa23c6e62ad903cada29440
+03974b8a3096483176b99676c99b4f70c7
+0372c2d9828e402b7abd93862bbb94d387
+03cc89841a3774e3848f3522788f3979dd
+03dc8aef83da88137d77d4ea8389338318
+03891d7ffcdf867cf5247a0a7c8623f583
+03127dfb7d7cedfe7d7eeafc7f871a7ffe
+0380097f160a7f7f0e107c0d810f7c7f0b
+03fc7fe37c80fbe87b047f81e8fb8185eb
+0382f0d97a83f484dbf67f86dd80f77a1e
+037d1ad07213832d8c1481782af07d2985
+0386d737902286c87684df7634e67fcd73
+038cce46927730bc6fd979419088d891c3
+238ec49cb0c5744a99cc739bb8ce734795
+047c00bc98fc82476efe7cbd927f04c092
+047ff3ad9df6849a4e7ff764b5fb839a47
+04eb83a154127f545ff480ada00c7f62b2
+04861ca6a77be3a5a37fe6a65a831761a9
+0488276452227aaf62de826256e1846057
+042f7795b68a2eb668882f6449da869cad
+0471c66e42ca8cc06f8a346a4631784693
+049245378b417039913f7091c771c691c3
+0468b88cd34b6ccf784469ca74ba983688
+0465acd879a04e7a299c55d6759e4a89d5
+04a8a7e37d5ea71c83a3532287ad9cde7c
+049faf7d13a3aaeb7f57a2e77ea95de87b
+044e9d09809bae7e0daf61f37f9eae1484
+044399028067477f02499983f8675281fb
+043e937df26e3ef98093bf7ffa6d448203
+04c978ec80358f137f388f0f7c8ec4820c
+042b891d788bd1187c2e86167c328c8316
+042384da858ad9247c88d77be07b2c8221
+0417853678e47c862b84e48a2921897ad9
+047910c88d1681c68d7d183276eb7f79cc
+04f97d3e6ff87f903d7f0dc49083f23775
+04820669b7ff8069bb84ff954608806fbe
+04f285b19b7ff84e6982059a4bf983b791
+047fe75a5f811161afef855eae7feeac9e
+04e18459a779e1a95c1b7fa4a8851c595f
+04872c5f4c25779dac7ade5f54dc85a0a8
+048b3369448b3096b8872cb968882c9ab0
+046ec295c171c9c06f377294be32744396
+049441cb74436c8dc64074c772903b95c3
+044b6589d166b38bd169ba328d456b7434
+04ada17b24ae9e2687b19ad875b19bd875
+045ca51c82a9a483e1a2542285545f7e21
+04ac61eb7f605712835b567d15a75d1a88
+049bb480fa4f980880b0617f0da2a9f27f
+0490bc8302b76b81ff9bb781fe9ab80780
+04703b0c7fc5727efa96c2f98197be7ffa
+048ecc8212cb72eb80c973810f6f3a7ef6
+042a8a1d7e8ad3197c752c83198dce7be7
+048ade237984dd26772586831dd9787be4
+0418858b3286e675d27f1c8a2d20838c2c
+0485f370c680eb8b3782ed75cdeb7b3674
+0480fd3f6d0b80416f7e053c6d0c843971
+048005b498ff7f47660181994480fa446b
+04820fafa1f381b29d810aa04dfb84b79c
+048519a6a38217565b117960a97eeea054
+04e284559d2079a85b217d5d5979ea5a5b
+042a759eb47bd34f9977d89dafd883ae60
+048a356d44cb8bb66ad38a674a7ad3634e
+04c693409173c74390c48e95c0cb8d97bb
+0495458bcb9142338c72c0703cc3943c91
+04b19b772c67bb762e466a308b9646cc76
+04545fda7ab1a1248266af268766b5d47a
+04a65a7e18aaa981e4aca485e35cac2082
+04569e7e159fac7f145e571a86a75b81e8
+044b980a80b4670d834f99f17d62507d0d
+046940037ebb6d027d46930280684a0480
+048cc97ff58ec10c7c91c17ff96e40037e
+048dca7eeacb74ee828dc80f7dc7720f7e
+0429857ce22f887ee488cf7de58ad07ceb
+04761d77d7e07a27798ade7bdc7c2579de
+04ea7f33767f18892f1c82d388e37a882b
+0480f0913b83f574c4f27f8f34ee7ecc8e
+047f08be93fa7fc093f77f71c27f0c71c5
+247ffa68b6027fbc99027e92447efd416e
+056cba177f3e6f7ef46fc4810bcc8cfc80
+05a95ecb8d5f5c76d0b0a379d84f68247a
+053f8f9a4c438f4b6a664cc0939dacc38e
+057a1faf6428855f568bcf58a790c8a557
+0505857233f77f3a8cee7b439486e6694b
+05e7827f15e9801e84f48188d8fc82d574
+05c990077f8730007f2a7809827ce0ec7e
+0551628623984b7ee2bc95e785923e7ff2
+054c9dc09252a03c735c5877d1a755d682
+05ca795aab3a8e5fb291c0b89cbc6cbc94
+0580ea97bb1b844c9bdf7964512e8a56a5
+05f880782dfc80cd76fb7fca74ef7c92c0
+0523797d0d8520ed79ec871a817fef84e0
+056cc07fef8d3c097fcf8f8102d1870384
+05a75c77d360a9d78861b21e78466c8615
+0542944a64b7656fbd52a072c6a1aa3671
+0588d66053d2755e593691ac9fc26eae9d
+0581f5c36e80ee6c4383e5b865df7a4d9e
+057dec7a1df58486db800587d37f047334
+058632027fd687f57f7cdef17f7fe41685
+05994b1c7d446e147c72bf83108c348107
+055d546fc55b598e32a256d3899d522379
+05c871536196c1b398ba696cbc9db570be
+051c8599b385dc51a2d6795c5677325c5d
+0582ffd0790383388ff27ec56b7d156742
+051e7d7e15ea821a82147e1f83f68287da
+053e6ef8808a377ffc883180fc862580f8
+05576077d8b39b832068b87de2436f8313
+0598b96bbe9db04170549d38735aa12f73
+058cd2a45bc8769f53733f52658fbb4b68
+057d12c26de97a6a4784e04b9e2884a0ae
+05f5837a268006772e80fd34897f0acb70
+05862c07827be0f07d851c1983187d1985
+05456c7fe591418113c8900a7c77d20083
+0555a33474585c78d29b51dc89984c7de1
+053f9364b1b96cbb9799b7bd919dadc88f
+05dd79519c74295f588ace5b593d8c5665
+05f87f73337d0f703a16856b45e37cb667
+05801a84e9831383e07ffc772c017fd178
+05cb8d7fface8e81fb812681f6de867e14
+054f63237c4a6be5836bbeee88923df382
+05674d9240a1ac71caa55b74ce575d267a
+05cb765ea840905062c268b79a694ab997
+0586e897b87d20634b7d269facd37b5f58
+05067bd377ff7fcd747a073a91f17c94bd
+05247b7f0b1e7e85ed7ce9e67e7ff27923
+0542728413c891f7813075fe8077d70580
+05aba2872d63afda84b19ae484b9927ce9
+056d489848b766416eaf6339715e57ca8d
+052a855e55308da7a76f3563aa92c09b4e
+0580f68dc77f1397bb7a1c489586da519c
+05117f86de840bdb7a810876327f04c874
+058b327d018a26f77e832283ef7ee4791b
+054c6a1c7d93407cea406f7af48d37077f
+05aa6538765d5ace8b5eaa8826ae9b2078
+0593c55263c06f4968b9686db6684d913e
+05e27db1672789ac6386d4aa61328b5560
+05fe8277337f098dc57f10c1727a15bc6b
+05e1831782167ce47cf084de79057f2887
+0593377ffa8930fc82d68a7c0489257f11
+059e53257ab29e76dc4767187dbd917eed
+05664b6bc14f9c3c71a4a9c988a3578c30
+0588d359a6378fa3583e8eb19cbf6f4768
+257e14bd6d7a19ba6ce179604e7928ae5e
+06ea7aba98df7b3c6e87d1cf8c733c7ddb
+06831c45930f7f9bb1057f585d07815eac
+0664b57d18c19323878b3430888827c575
+064393e487654b8113a0ac7ffeada17f0b
+067d1465b8e37bbd90d8783573c7722b79
+06861e94c27aea99b1f8815d55f77d61ac
+069a4d7e11bb95e17c71c72f8bd3886e38
+064195227a4995157b6152f6805da87d06
+067a0e4e67ea7cbc93da788b35ce7478d3
+0679dd3f91e980b969f4845f55017fa8a2
+06afa00c816bb985e58e3c79288c347233
+06398a2978bb6d7eea9daff48258a7fe7f
+06f27f4f63e87bbf9384de6fc5742e75d0
+062a773f90861d4693ef82539efc86a45a
+069d510682b79882ea9242de798b377531
+067637d68493be831b489a7df4a4abfe80
+06088054657f13b8941e824072772bcc8e
+068830388d7be1bd717fed9db1047ea6a8
+06575e80f85066ed7cbe91dc7b37738ad2
+06338cda87c172227a4895127f9eb1f980
+067e03aaa1ef7bb69a1d866fbc86d5c988
+062e75318e862492be7fea69498208a1ab
+065a5c80fb9d4e7b1195437c1b8e3ad879
+06cd77d187733b8320bc67e78351a08208
+06fa84555ef37e4d631885466b77253d71
+063073318a8824bf70821d674b7cf4529e
+06a2aa81ff525f84f5934b83e6913a2487
+06782d79cfc970247cba6d8519529d7ff5
+06f780a6a9f77f545f83eb974b22868f41
+0675cccf7877d6348b78e26c45127d519e
+06a75d047fac9f7f0749667d16ba927a22
+068ad433733389da8841931c79b7637df1
+06f880a3a97f06ac9ff07f9a4f84e3c690
+06c68d88d88b2f6f3c7ae36d427dedb16a
+069fac8007a6a67f0764b382f1436d7d21
+0628878a3531888b263c91851eb9687fec
+060b7da0af7dfda257f67b67b487e36bbe
+063e6e85d333768fcd78da6e3e187c6948
+064c9c8009a75c028052617d0e954582e4
+0621866fca742fd38c713be085bc6b8116
+06127e6651027f5b597f0aafa17f189246
+063c6a7a25cc8c7630277874391d7a6a4a
+06664b820e5f567dffa1500980974de67f
+067f1d923f782bcb8b7535852741947fe4
+06127e9bb5800557a383f95161148568b8
+06417178218c342b8579d48ec989216b44
+06b866ef85ae5e057f9d577f0767b4ea7d
+0684e2416cd9793375c77678d840931f7a
+067fe6b469810a61577f01565f7d0f9a4d
+06954483e2376f87d778d3cb731f7a98c0
+0697b7167f66540a7ea4597f06b19d1280
+06e67a9542db7a3c727830d28b6f3ddf87
+06881bb76b0d7f529f8002a5a67e0b9d4e
+0667b9791a8e3e2c8779cc8bd07ad96c3e
+06bc6a197b60507ff558a3fc7f9e5281f1
+067c13994a7b213e7187d3872f713ada86
+06871dba69ee85b26181055c59f37d63af
+0667b47c15436e248374ca71302b7b3b90
+066d3ee6874b9b7ff05e568505ada080f7
+067f169a48e37a70bfd87b3377c8727bd5
+06dd83bd6fef83694e087fa95dfb7f5461
+0664b17e1392417d1c3a71d378d28a8dc9
+06724185216548177fab5e7ff85ba50281
+267f0c9b5082e5426adb778f38348d76d1
+07505c71c26cbd2e758c36e08523780e7f
+0775288fc8713999b698baa75dab60b29b
+0779df7ef1820f03807f06e67d84e72d88
+0756a065b361b0923b70c3882dd28e811d
+07e77c8cd2d476703f3b919cb3694ba7a5
+07872a1a7c1a7cfb837ffb7d0bfb7f7d1e
+07644ba8a15d599649b19cc68e3b6d7ad6
+0783f8dd7e7a19742e7631bc6d3b929faf
+073c71dc8a2b757be97ae5830180081081
+076d40ad60519c9f55575bb9949a4d3673
+077ffa7f107f1020837b1fce7476334698
+07466971cc75c4dc82247b81108519fe80
+07733697b794bfa2acae6461b0ad9fbd96
+077fef05818201ec7986f228887924398a
+075564416d6bba8a30cc8cde86247c7ff3
+07792571398eca9ab694bdac5ca7ae5064
+071e7b7ff7137f0580810084e882ef2d89
+07ab5d9e4db1a13f74406872d276ce1c7b
+071a862d8a88d4c471c6724d996b475b5e
+07892f1c7c1e7ffd840b7f85f682ff7a1c
+074a98575da75b994c68afc68cc094872c
+070b817c20e37bcd7688d593bf3a93499c
+07c28f29762b787fe8197cfc830c7bf47f
+076a3f9daeb264545d585b954ab8993a72
+078105138383f5de7f7c1c7434d5756e42
+074b6774cbc58e8624d6858314e6837ffe
+07cd756a4690bcae61b261a150aba49442
+07167b7e03fc80ec7f81f3da7884dd7134
+07ab9e9545bb96873574cb83217bde8111
+077d247438318b97b892bda75c559e9e53
+07de84f18384120782ff7f1a84ec7fd77a
+0756a39b4daf9f6ec0b798ce878933851e
+0785ed752c29858fc290c8b766b96b5ca3
+07d1891b7d1d79097e117f0c837f05e27c
+0797b65aa8a8589b49b19d3f72426f72cf
+07098386e383e8308a7728c6728ec8b465
+07943fd88975cf187a7be6087f820cf87f
+0791c39db0b366535ba85a68b6b499c490
+077ef97e0d7d0b791f7d19d272772f4190
+0769b93870c98cdf86862de9831b7d057f
+0788d793bb408f509fb164aba2a9a4466d
+07187d8003f9837c13f37bda7ce17b7631
+07aba86cbf4a69cb8971c5de84892b7aed
+071f84cc728ccf69456f44ab619ead5360
+07da848211ed8380f97ffc7e121080db76
+075e5460ae9c53436e6ab88b318c36831c
+0780eb8ad7dd798fc77236684a46926056
+078a37e486237f0c7ff280f87f80037d1a
+0796ba59a5559e9a4caf9e6bc2bd933176
+0780fc7b1aeb7e2e89db7691c0743cb267
+07913c7cd1882e8219851d0c7ff18083f6
+078fc5b0656648a7a55c54b297b09d8c3b
+07f7800e8081f6e17c1b822d8b79294092
+0767b472c63e6e2b7a2e77167ee884037e
+07308791bc703f4f9e99b0a7a3a95a486c
+07187a7ffef6807f1083f62382e47d2f8d
+07aaa49648496773cb3971247ad788147f
+077f207934d2754696be6a60544d9f5cac
+0777ddea84ea827dfd7bf97f10f47edd7a
+07af6750649e56416c9746337671ca267b
+07f07a782b84da7137ce746845449253a3
+078a36851f79e17df181117e0280017f14
+074496aa5aae5b4f6662aec09094412f78
+27ff7f7b151681298a7b253b91ca756949
+4000000000000000000004000400000001
+c000000000000000000000000000030201

@@ -1,0 +1,2 @@
+1
+ffffd4e70000021e

@@ -1,0 +1,526 @@
+20d
+8000000000000000000000004000000004
+8000000000000000000000000000000001
+4000000000000000000004000400000000
+2800000000000000000000000000000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa538800000006
+2800000000000000000001a4e500000007
+8000000000000000000000000000000301
+006fbfe87aa14efc7da962840e9ab58423
+0080f7a859107db5667ae08cc68c32d579
+0097b67cdd8fc9cf8979296fbfe67e63b2
+00d189d4786ec018815164fa7d62547ff4
+00e87f9a4dfa7f56a5f28047941f7bc672
+0058a50d7e674e7be5c970327828849241
+00e283388f3177d7778e3f82ea51667f00
+0088d46fbee97d4c63f97c5b5bf483664b
+00b19c7f055e550c7fb26ae284c67175d1
+00f8824c96e582c3738a2e772d6dc584e9
+003d92d48a762b71c282e84e637f0756a3
+006ec383ea9e4d0780a7a6f480b367861d
+00f97ea55b0c7d674c1d7ec37177d389d6
+009ab31e7b723c76d1d675c19481e364b0
+00862c2c8390401b834c690880a5a77ff4
+00e67cb398f77ea6567efa4c9a841f91c4
+005b5c8209674ce687c46e78d62f896ec4
+00e68591c1d287782a72c07d1a4a677f0c
+0088d6913d80e49a4e84f9a55b80069bb1
+00b49b7f0a595a7ef8b2677de7c56f8b2d
+00077f4c981d7f90c375d7782dc28f7d1c
+006d40d388742f6ec385e4974cf87e5a5c
+00933de57ab69980f6a8a5087f9db579e7
+00f27fa658047e634e7ce692c1d187ce77
+00644f197e4193882d89d18f3b7b1d61b5
+00872a7531c6912082b19881f45ca6067d
+001e84b596f37fa35b7efa604f177d91c0
+00a4a482084f9e7fea6c418a28742e72c9
+001a7e40908725772d74ca228449697a09
+00762e3b7281e24c677c0f575f8405b366
+00984b7f0caaa47ffbb1647fed6e41d48b
+00047fb3607ce6439278d4742f73c6e17e
+004394d987ce75c98e7d1f68b982f1a8a6
+0091381d8698450b80575fff844fa18315
+0084f29e56057f9fad8316c06c7ada2f8d
+00615280174391d9883088c78f1d839746
+007bd7338b73c789df68b87f0fa5a38204
+0024826cb47e0fa257047f645280136c41
+005fa97efcad637fe9bd6b872589d38f36
+00137bbb6d8824328c8e377b1e49677e10
+0076333574de79bd98f17f5dab80059fac
+006bb980eeafa185004e9bea80438e76db
+007f00a0ae7dec95ba287c7433c68f84de
+00684379dbcb73cb8fdc79b59582e9aba0
+008f357b26466a1181a0560180a1b08814
+00ef7f60b00182ae62137f45947addce73
+00a1ae7fef4296dc888ccb73ce23876dbc
+00dd86733673cd76246dba7f1663ab027f
+002488466c7c0f60aafd7c539f7fee98c0
+005eac7e036354ee8294b88524358e75ca
+00811496b883228dc774cdd878bc927d11
+00358b76cb25856cbe1883aa9d8200ac60
+006ebaed7c62b0fe7f54a07bf1ba6b7add
+00007fa95e137f94bb7ee27138ce8c87db
+0096ba8523c9743372db7abd96e97d5563
+008936d57abf917f14526180ff5e550f7e
+007c124f647ffe5d56800c6a48841f8ec9
+0061557cf467447cdf368fce8f86d8446c
+00e1833989ce8dd97a6dbe1882ae9f80fb
+00da778f4381e962b384faad5b7bf0b96a
+00b59b80fda0ab800cba6b851fc874cf89
+00ee804597871f3c8e75d1d8776fbc84e9
+007034892f7a266fbc7f159b4d048055a2
+20be9382e761ae08855b54800f99ba8520
+011a83e084098431777f02c88d850e9542
+0196b680ee3e8f85fb348cfb8188dc7fe7
+016dbebc6c4e67c772a6a4772e61557b21
+018212446b1d7f9c50d686a7558b36b165
+017a23831b84e9872109833276fb82c38e
+0163501d85694581f0398efd7fd3750b7f
+016fc8654d69bc449064acca745ba7d579
+017ff76abfec8467b38624a9a377d25b51
+01762c7ff389e3e3827e117ad904803276
+01a7a824854e9983e795c180f48dc40184
+0130755e536fc56847994ac370ae9f8acd
+018101c98d800a476e7decb49a78dda256
+01cb70820726897ef1e77f7ce37f0f8828
+01556088ce60527a259bb3188193c181f8
+01da855ca7c8889baf3f6e6b459e4d3d91
+010d83882e00843d74821096467ce49e50
+01723df87fd0767df97e26ec83e97f79df
+0165b57638a9a52a8953a383e04a937f11
+01e2845fac8828a6a88f36af64bc936842
+0185eb8622f67f3077f580c38f147c4a65
+016c4783ef733980fe2d8bf585df797fe8
+016ab84293b29ccc75a9598ad8b26585e4
+01821966b12377556078cf62533b7499b7
+012082e2837e11d8847f063876810b9143
+01654b80e743940b81c7757fff2d887ff0
+013d6c97b59949c66fa252cd74a85e2587
+01840e466c841f9950db82a058ca8e519d
+012787ee8282e37ce37b0c78d480fb71c8
+015e567c2069487f17c26d80f78bcf087f
+01ca8f4f9c6abd94be65b591c2a8a289d0
+01027dc590107eb997831daca176d85a5b
+01cf78097c2588157e80e9237b098077d1
+01aca5d87960517b1eb8680d823d8e0680
+0176d3a95a3b6f4e9b91466b4162ad7335
+01f87ccf8282068d3d117db899207ba153
+0173387c01792df1817d211a7bed7f78da
+019e5472305e557a26b06585e595ba0d82
+017bde5eacd287a65dc48e95b86bbb6c3e
+01118378d981008a34f4809141e8824c63
+016d430c84348d830485d68312e27f861c
+016bb16d395a5e772e56a2de7db568ea7e
+01851c9d4f7ad8aaa58d31654f904294b8
+0183e9227980f4d48b7f00366fed83486b
+01bb6614856c3e058471357ff786db147b
+01924297bc9a4c8fc7a2582d8a9fac7c1d
+017dee6db9df8563ae2775605972c8b163
+0122857fe77c167bdff87e32758003416d
+01af63e27e96be7c1191c9fc7fcb750c7d
+0171c5644abe99703eb0998dcba5a5d877
+01f88270bfed819b4b237da0558c2ea95c
+012a85800c2488e68083eed8897f068c34
+01a4aa7829b5637b1a6c430a80388c8002
+01d08a559c3d6e97b6476a4190aba07635
+0103818d38830b904284134e65e0845ea9
+018aca7ffdd97a83107b1d7be30b8479d5
+01565dd57660587925b76881e995c2f87f
+01d888565e73c950a0934198b9b79c92c3
+01f97b77d3fb82c58e8011bc941d7a5263
+01c56e0380ce780c7fd877801580e58820
+019b4ec772a9a489d09dae782049971083
+017edf9d512d745aa58d35674b924593bd
+01ed7d257882fb77ce077d8f3cec824768
+0197bb0e82398cff802a87fa832082eb83
+2195496f3f5360318ba5a529854e9ce37b
+027d0854618402a8a1830ba65f107f529e
+027824c68985e170c280eb934386f34a68
+024592e785c06e79e1ca76247c742c8d30
+025aa6f97a9faa027eb268f880b96b7fed
+026dc32786bb9784e14c69178552600e80
+022178be6977d53d918b33763539712b89
+028003575b7ff35e527eefa3b0841fb867
+02e17ac28e84f06cb91180b29a7f0761ac
+02703d227dcc762b77d4768e31db778f33
+02a1aa7dfd66500a7e43997ff092bd1c7c
+024b691e85b0a0e97e57607b11a657fa7f
+02872d733c3378c973c58f89d16cbed779
+027ff4a0a9ee839bb11b7c6748d9844296
+021080b59a7f0ab19b7f02a250fd80a7a4
+0289cad58887d8307623863875e67c9141
+02b3630b7f6b47ea858fc07be6c4708521
+029b4e84e9a457f47daa5ffd7fab60f981
+0233728acc3b6e88d4934481d84b6ae57e
+02167d4b9ae1856b458525bb6dd186733e
+02f77f9a50fe7e5261f6805d5a8010a0b0
+02da7c75ce7c1f71c71b85913eed7b4869
+0293ba82148ec41f7cca74d6858ed0d688
+02585ff77f54a583ff6052067f9ab6f480
+026ac22889456dde7a9849e77e52637c13
+027be46c4778d93c90d48a8dcacd8c308d
+02fe83a3577ff75d577defa1af831ab263
+021f83c49182e6406eef7f45667e059f4f
+02713b871f7434dc87782c2c7983dacd8c
+02ab5f007e644ff881499981106844187f
+024b6ae47e66b37f1a55627f10a65b7f09
+022a793d92cf8b8ac9c791308a6fc27626
+027ff5a3a984146050841db36c237bbe6c
+021581436a86f065b807845560fd80a655
+027436d8878ad1d18b86da71ca85de943b
+029bb2097e4a950e7fbe6b197c6f39dc86
+02994de97a5261f37fa8580881a7607ffe
+029030348b3b6e2f8a9542db796cb67e1c
+0281179ab27ee3b767207b69417ad1c76f
+0280f34d637f03ae9e077ea2587df555a5
+027d2e76d27b22c88e7c18be917c136cbe
+026b497defc1701b7b8fc6217d7630d588
+02aca080f1a45afe7ca1ad7ffc9bb10b7f
+02c18ed5766cbf2484b5967f1b64b481eb
+021f7c6846d88b4294d4868fc5cf8cd076
+027f0461ad067f5a577ff054a07eea529b
+0279213a7683e36dc014819a4684f6b09b
+02703c841d3b8d7bdc77307bd72787cf8d
+02a75bfd7f6351027d99b5f28297b8e884
+026cbd83df496a7e19b19c85ef565c7f0b
+0288266d4233768ccb74ca74308c3787d7
+02097e595a8111ad637debb1661e7c4896
+02ed7d6cc2f17eb898f47d9c4e7fff585e
+02ca73df85d17876d0d9788d3383e23a72
+02ae61fb80694c8211b96b7de9c0728720
+02984b7d199b5280ee575bf87fa2a980fe
+02d2897336c88f7730be90782ab89483dc
+027bf0634e7fe698b88520ba6b297c733c
+02ef7f67b406849d50ff7fa7a5087ea4a8
+02d278892fdc7b8b367c2071c213836bbd
+02b868f08593beea80c66f7ce272358725
+0263a77f1259a880f758a080019cb2f883
+028e3ad27893412589466a1f849a4c82e6
+02e983694684206a4488293d928c33cc73
+2281f94f61fc8059a80c7b52a28612509c
+033b71439437726f42c98ebd6e3c71713e
+03d68b4f97d18b4d998b30684577cc4795
+03e08456a0e187ac5f2777559e8725529c
+037ced5a5f7fe95cab1a7b5aa4e2845d55
+0379f663b2117fa051f0835dad8113a153
+03fd7f66bc7f0093458002b398fa85b399
+03f37dc68ffa7fc390f97f70c18002bf90
+031583327481edd08cf37e8f38f27f3874
+0389e0dd8586e0297ae37a882d1c828c2f
+0388d5851a8ad71e7cd97a86227c24dd86
+03338c107fd0727fec8dce7fea8ad27ce6
+033f92f980733f800a3a8e800aca710c7e
+03664bfa7e6846ff7f6c43830293bc7ffc
+03549f84f165500d814d9b82f74e9983f9
+03a6a81981a5a91a81a3ae7f14a1af1180
+0361aeda7c63ab78219e58de7c565b87e2
+03b99676314966783067b387d54e622a86
+034068c7704072c76e476a3889446b8cd0
+0336736b423a70bf6f8d3b91c0c38f3b8f
+032c7a9ab12d794c9873cc4a96cb8eba6c
+03207bac5e7cdcad6278d7af5f2877af67
+03177baba2147fa8a2841ba45a831bad5d
+030d7f9c4d7ef19f507ff15eafed81aba2
+0380ffbc957df9b9977ff94966810e9f4d
+03f67f903a0b84c190fa7e90410480bb95
+0315838b33f07c8e35f07e74c683f372c3
+03e17985257b1c76d619842d74e77b74d1
+03d2797be328881f7c87dbe08223878524
+037435840f7335167f782e7de887d2e383
+03be7283063f947af53a8f7ff8ca71117d
+03694a8000bb6780fd94bd8304bf6a027f
+03ae63ed7bb1641081af66f87f4c997f08
+03a85c7f195e571681a2a983ed9dad81f1
+03a252df785fac87deac9e7a22a8a41c83
+034c678ad44e682b89b19a7726a052d676
+039442703c6dbe8ac8b896ca756db92f8b
+03397593bb387469456dc2703f3e6f91c3
+03d68ab1698b2c4c998a326948cc8a6b45
+03832156a1842b509f8b27b26179d9b363
+03e784585ce781a8591c7b58a3247c55a3
+037ff69850f681535f127daaa18015aba1
+0382ff436e047f67b70b7e66b8087f65b3
+03f57c70c607806dc5fc7e3f707d02be93
+03e97e8a3214808b3780ef8c387b0c8f36
+0384dc8426e47b7cd67c16d28be77b8930
+03d7777be22887237a7c23247d79248a25
+038cc97cec8ecced868ad01a7c792a801c
+03713d7df896c30a7f388f0d7f8ccb107c
+0369487e0593bb80024196ff8093bdf880
+03509f7f0d9db382f2654b7f08674cf77f
+03575c84e9a5a91784a0ab7e12ae631180
+035fa9de7a9f561f835760e37ba9a51d85
+039a488ecfb29d762e4d652a879b542484
+039642c572bb9876396bb98dd09a467434
+0372c8c06e8d3770416fc76a3fc0958fc8
+0377d69caf79cf4a9bce8c4797c88f4496
+03e08755a22479af6488279ab12d7bb265
+031a7e585b7ae4a55a7be0a4a8217a9da9
+03800c9e4d83109e527df09f57167f555a
+037ffdb699fd82b79880069c497ff84f64
+037d098c3e0481407001804273ff7f6abe
+03158272d282ec74cb7e1075c80a80913d
+0382e18728208578d5e27973d37d1877d0
+232b8ae388d877dc8626857adc7d258927
+04cb76466aca74406a8ec4c092703cc192
+0484d69a4d8ad19249ce7946693389bb91
+04da7c9f512287535e7c284f6579264f63
+047d1c59577f1c5c5d1d84575c84df9c58
+04f27f5f5282eea3ae1683a4a880eba8a6
+047d09b56780f79bb3f57f9db281f3ae62
+04fc8096befd8196bcfe7f6d4882fcb56b
+047ef28fc1800dc46f8206c16f7efc4392
+04147a8bcf167c8dd084137334f2808ec5
+04e0867a2ae382752d1d7b772c197d8acd
+04882b21842a7b238684277929e087d777
+046fcd82e8327a87e32e7789e82e737d1d
+0472c4f47f3773ef7e72ca7b15ca8d1680
+046ebd80fab99283fb6dbef77e72c380f8
+0464b07ffaba957ffdb998fe7f68b97f04
+0460ab821063ae820a61b3f6809b4a7ff8
+045e5ce984aaa67becaca17dec5bac8311
+0452a0dc85a95c7ddca0aa851d5ba4851b
+0496b17ad7b368d98aab63db874f9e8721
+04b76d8c34bb6ccd8ab9692c7298b6d38a
+043b90c5903d91913d714273c7c16d75c8
+04cd746cbecd76be928dcb6ec1c675c491
+04d97ab4998ad8b2968dd269b87635ba97
+0486dc62a72387516286db64b02a864c67
+0415865956e77d5ca67f1ca9a5dc7cada2
+040982509ff07f54a0ec7d615580eb579f
+047e07654b0580509c0786b36382f6ae61
+04057f7044037f94b980fd44960380b56b
+04830e91c77cf5c56d8007713c7df64094
+04851bd275147c8dcaec8591cb157e773d
+0479df83d8e0867729e485d477831d2f89
+0477d6e078d78621857ada87dbd887da79
+0433767b18883180e8d088e77f77d1e37e
+04406d84f46fc47f0f8c3b7f1174c81580
+046fbe7b05456b0683bd9180f86dc0f67e
+0466b484039a4bff804a6982ff456b017f
+04ae9d0f7faea17ff4b09e0b7e9d520a7f
+045b587be5565e7ee8a5a382155eae810e
+046552e18356a28323a1a91b7a5d54e484
+04684a2a739ab32b779fb2dc87614a257b
+0491be8d33be6a3674b86b2e76b96b78d2
+0491c73d70c26f71c694c13b7394c2c98c
+04308a6abc318e6bc1ca71406d3990bf92
+042785b3a287d54d68d279b797d1774b6a
+0481e1a1547b20aba2dc7b5faeda7bae9a
+041a8459a3e87ea55ce47c57597c1caca2
+047d0e529b0e84529d7b12605480eaa95c
+047e0199b87a09b56505829cb40d80b562
+04800892bf7dfcbe6bfd8242930081bb6a
+047fefc5767cf3c36d0a7f3e92087fbd70
+04177e88d1177ed079167acb77ee81368a
+04dd872784e1852a89e584772b7de38ad2
+042b777d1d7bd782de7bdb23868426d97c
+04367282ec3373e97f3371e97bd1887f1b
+0471c3f37fc29380f073c87d0f357083f0
+04ba95fc7f486a7f016cc1fb7f6fc07f09
+049d4d8007b394067f4a67037fb695fb82
+04a15683139e510e7ba052801161aff483
+0459a2177ba65d8316595a8517575d8215
+04ae60db8ba0b07be157a2861e60531d7a
+0467467ad5b564d587b263862a519d2779
+0493bd3872c06d74ca95ba3375bc6c6fce
+04723b913cc56c903d3e8e71c495bf6fcb
+248acdb69a89cdb994743a436a378c9542
+05ac9dc38c486674c79441cf8bc58f7cda
+054e9ea15260559a50a8a848655960bd95
+05358b4895713bb36643945f566848aaaa
+0584e589d12283cf73772ac870d2784291
+057ffbf27e80ffe87cfa7edf7b80f32587
+052076ef85831c077a7eea83007eecf97f
+05c192d2883372dc868d35841c2c78e881
+05565b67bb5db0c0939b4cc590466b75cf
+05419aa85d99b457a8519e52605b579a4d
+05d7773e937634c06e378f694bbf6f6651
+050f83de7b81ec89d61d8389d284df8bc8
+057deffc7f7ef581f2fd807f1382fa7c1f
+052d747ae5d588117a1f7af3837fe5027f
+05496a3675bd9031756cc6882c3973217a
+0561549e4fa65e67b55da8436c65af903c
+056e3b4c9cbe6c61556748a5a7634e5ca9
+0584e0cf747725703c8ad6c06f72366946
+0580ffe87cf87ee37a81f0dc79e97cd778
+051d7d8207e9807f00f2850a807ff9f37f
+053b71da88cc8b8420d485177e227a810f
+0561b0456db29d8c3a43698a32bd912e79
+05664c5aa5b061a4595b574c655baaba98
+05ce794294c77298b93d949bb1bd6aa1a6
+05ea7e27877b1e338d86e13190d4773f91
+05f7847f07057d84eb7f0819860b82e279
+05d488ec838820840d7de9fb80127f0480
+056dba8d31c092852b38722278d18c7de7
+0554a7b498a15395439e4fc493994c72c7
+05429552a19ab7a3a74b9e5eac9ca89d51
+0525858dc82c8abf6f8bcd91b9c9729cb5
+0580f887e47f0f83df7d13d5777a1bd174
+05ee83800483117f04f5837f1101851480
+0533787de2d58a7ee57bdc800e1b79f980
+054c653d6e9543377572bc79d4c4922576
+05ae62a155a2aab09ba55e93479f52406f
+05cc754c9890c4644e6d4754a2b669a6a4
+05e37a752c228671362a88c3702f8a4292
+05fd807e1380f9ea7f7e09e07ceb7f89db
+05df8a107fe5878105117b80fb0a7f7f09
+05406dd58a72cadd858a2ee38428757fee
+05585a6bbc9c4e903eb79a9037426dcc8b
+054797a4a5654ea89f6355526459599a49
+052b856d41ce734699398f4e97bf6dad62
+050d82de7ced7bd4797d1c318c2484c772
+05ef8182fb097d7d10007f85ee80f785e3
+058a2a7be7d788f1841e787ff481157dfe
+05476b9038c0942a773d74882776ca8320
+0553a19c50595b944560ad92445264913c
+0591c0634e42925e54b567a459ae61575a
+052480cc72782992c1d2756b44358e4795
+0581fde97c7e0adf797b0f792881e8d677
+051e7bf583821384fef3847d09800580f1
+05377279dbd0871c7d2778ea838724f480
+0562b06fc04d6773c86bbc72cfbd8dd188
+054a9b5ca853a1ac9f5959b39aa45a9346
+05cf764498c67199b670419dae6c45a4aa
+051683d678e37d753687e090cc86d66b40
+05f7800a847ffc10837e0a87e282f1e079
+0578d7810fe185820c851bfd80157f81fa
+059743892e6dc285283474207ad189e584
+05a6a64a669f596fbfb39c3d7099493679
+05bb6e569f6a4ca9599caea99fa2aaaf9d
+0528843d902d8b90bdc97169466c3b96b5
+257d0ce07d7e127a27e67f3188e17f338b
+069cae84095c57fe7f9f520f80466885e4
+06de7e923b762f77d17638217b44937fed
+067eee9eaffb81575b7e0bab9c83ecb897
+06bf912188c88e318778d338911e7cb969
+064c987df3a2aa7bfe575e0d80974c1885
+061f883e72dd763377cb76d88896c1e781
+0681154e9cf6835c577d034e62f17c66b7
+0690441e8474c8d17bd3857136882294bc
+0645937bf2af5e7ffca9a782fa4c64ec7d
+061c84bc922987317775307ed76d3c7de3
+06167b6a4df5815e5582ffa054f27d4c64
+06456883e03d73d37c75d0358c78dd4291
+06b968137d519c7ef85a5b0582526380f1
+0684e7bf9283de8c398cd08a2d3b91247a
+061b7d6d49f080509bfc82575af77f6ab3
+069a4a7b1cbf8f79243674753176d63d93
+068fbceb80634f7ef7a0a982ff545f0e80
+06e87f466a86dd933d2a8875ce8ec8db84
+067de344977eee9aaf8202a55b078360af
+064e657e166dbc7a248c34d1788c2b3c8d
+068fc57de7694bef809fad057fa3550c83
+0680f0b996e579bf92d97b33748ccad888
+06e1864593167c6b4b0d7958a30480a156
+069e4fea7f6abbe07d8f3bd477892d7136
+06703be0866949127f63527ff959ac0582
+067f0e4b641d80bf94db798f3bcf763079
+06d88941921a7f98b6810d54a281015faa
+069b5380f0984686e53c707828cf8b348c
+0691c687224595eb819bb07ff55c550581
+06fa7f55661282446c238772c4762f2e77
+06892d6f3d8220b86d80114e9c037fa7a5
+065dab82f3b597e47e90427c27cc8b2f8a
+068fc9882593be1a7a694b7def9fad8100
+067e0662adef7fb498e47ec48f7a2b3073
+06862cc5717be094bc81166451097e5956
+065ea77e099c4e7e1668bbde7c3b71308b
+06cd77d686c37084204898137d539f077f
+0684ffaea0f17e66b2e77a934087d73775
+06d18c8dcadc8670417ce24a9a830a5f54
+065d5a86fd5267ee7d466a82e2933d298b
+06d378d18b733b802346987ded9cae7cf9
+06ff81a8a385f85063ea7d456d23878f3c
+063575753579dc3d91842049977cf1ae60
+06a2a87f05ada07f0d994580e8c2902887
+06d577d08c7136247792bc821c9eb07ef7
+0683085aa680fb4f63f07f6bb882df6fc3
+06397188d0d287733c78e195bd8313604e
+0652a180065cab0b80b49e82eb6ebb2585
+068cd6347374328a2e6e3f841b4b96830f
+067ef75e56fd7f60ac83ef67b37d1d4073
+06903785d4d1898cc979de4495167bb268
+065e53fa80ada8fc7fb19cf07dba947c20
+06d97acb8e7732d788703cdd82b868127f
+067ff36257ff82585c7e0d984aeb7c6cbe
+063e7088d78b337337d984703e1c7ebb67
+06614cfa80a3a80383a055f07d9a457e1d
+06df7a75c62b882e758ec7227869407dec
+06820e6854fa83a7a681f8b19c7e13466b
+06924188d8337688ced689713d861e4695
+0698b27cf257a27f0061abf77c496ae679
+0681e08c3e75278933398ada88c06d7aeb
+06851397b181095d58fc7eaea0108367b3
+0695452286c88e7a2f852dc671237eb86e
+264a990f7fa0abfa80a7a77f074e6883e8
+079f5289dc93447034cc8a6a4584266253
+0787ddde85348a7eedba6b018355a31183
+078225ab627df2a0527b02426d16808a36
+0753a180e9af9c772671bd378b77d14795
+071782ce8c86d6e0868ec70d7d94b70080
+072d75b36a1f7fa95b117f64b4fc7d6dbf
+074d967e08599f7b1964b329846ec17238
+070880903e7d19d28985d4831f3a8ff381
+07c390733c8832644ce4855ca5097c4b68
+076d3d8209654e83f5a5a47c22b19b8dd4
+07fc82b8997c0b8f391d8676d58ad3e788
+07964d338c8f3891c02b7c6050197aa358
+078dcf8017693ffc80b0640f845fa61f84
+077ce95dab00804a6b83f08e35792078de
+07a15478206bbc368b8f3744947bdb51a2
+077a278428ce73f085bc71037f54a183f0
+0723789fa9811262acfe7f476911838c37
+0755a2ea7f5662dd7a6ab97435cd894696
+07ed7e75ce2a87de877338ee8397bb7e02
+07cf8b6847207da3ab7ff1b0a180fd6dbc
+0799b5fd7fa3ace97db49c762a92418dc8
+0709806bc381ea75d1752a7fdf8dc7800a
+0775bf6e3e74d5644add875aa47ff69f4c
+073b927ff898b580f7a75f1a849c517729
+0781094e69088370c61c828a2cd576e584
+07b2977a2f6fc43f9279d6b15fe782a8a6
+07d57ae88391c27df8654b0c825ba82185
+07ea85a8a5fa804a6582f5c79286e174d7
+07555f85ddb996782e73c74591852a4f9f
+077a20d78575317feb6e427ffca1ad0e83
+077ee061548414a05401809644ef7d70c7
+079dac11829e56de796abd348977cc7042
+07158537742182227d733780136c45017e
+078b354a94237854a17ff29e537f029441
+076a430180605680e861b028876bbcca74
+077f056dc1ec798c3083d97ce2398df381
+076ebf389377d2b66a7ce25d587ff462ae
+078dc50a7f479783faaa5e7c1a9b4cd879
+077ef450680783913d7d1a79d3d47b7fe4
+074f68772a6fc37139d3875f4e831ca65c
+0788d11a7f93c0f88099b380fa595de27d
+07e783aba8077f4b6980f66bc31e852b79
+07585a7e20b698752c8c3c90c12b7999ae
+077821d8877732ea8695be81026450f37f
+078a26519feb84555efb8196450e8671c4
+07af6382ec5caa7d244769cf7470c66c41
+07f07b73cb7724dc878acb801591ba8001
+0772c846952578a2ae147c5faffe7f68b7
+07ba6d017f5e527d139d5086d8bd96ce76
+077e0292407c193377da7a237bc9718011
+07be90713a883097bae2845d510e7db29d
+0790c9f3846b477e05a4aa16825063dd78
+07f4809d4ff97e426e7b15ce88d5748524
+079a52d7763f6f91c676ceb6661d7d57a5
+0789d87fe36f3e7cf59eb37d0758a6e57f
+071c7fa5a37cfc9a4e09806ec683e4d389
+07a5567d1ab897762e8f3cc36fd486664c
+071e847bd88ad0167d92be8008509bf77e
+07d9896152177fa8a6fd8298497f0b72c7
+07549e1080575dde7c964cd07373c94393
+07f17f8f3888dd2778338a7ce84193027d
+073a7495bc2579625181145da8fe7f68b9
+0795bc0282519e84eca1562482b9947333
+2784ff6ec01383cc8c86d88524328bee87
+4000000000000000000004000400000001
+c000000000000000000000000000040301

@@ -1,0 +1,2 @@
+1
+ffffd10f00000268

@@ -1,0 +1,526 @@
+20d
+8000000000000000000000004000000004
+8000000000000000000000000000000001
+4000000000000000000005000500000000
+2800000000000000000000000000000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa577000000006
+2800000000000000000001a49800000007
+8000000000000000000000000000000001
+0066b475c856abbd97b0685462743e9eac
+00f7847f161b7cfc7fd5847eef6ec18624
+00c36cae5dd374479ae07d90cb84f17d27
+0073c37be0984d8b35a55a426d4d9e5263
+007f09d97cf88211837fe8017ed388ef83
+00b463a1578fc06251743298b77e19c974
+007ad4ed82c7937fe263b573cda7a5bc8f
+0086df7338f47f86d981071882e781007f
+00545c9043a1b0506092c0ad5e8acf4595
+007fe9028029797bf1923c2079b795cb8b
+00792d499b86e2c97280f479298104ee7d
+004868cf89a6553c6e549aa2513f91a6ab
+00ff8180eeec80058179d70d7f3976871c
+00459659578ad165497f1f8fc482f2d878
+0072c7e084b8962c765daac19460544b61
+007f0f782c7ffd7f16ec827f07da8a0c7d
+00b166506494c0a2ac752f6647e078c56d
+00852a810ccc8d207e66bb78cfaaa26dbd
+0020853a8d7f0d782c7ffce77c107c7e04
+00a456c394519eb09f95bfa75ccb7898b8
+007fea7e09db87f5868e36e0836bb9d38d
+007031b76889d7c6727d112b86ff7fe87a
+00446c2d78516270c06253af9e42915ca1
+0080ff82e67eee82fa79daf68476cf821e
+00bf6fa759c97998b87e25703a83edd478
+0073c9e186bd95d58a5eaa913eab614e67
+001484782e0380e87d7fee0985da827cf9
+00ac624c656a445b5671349bb62486713b
+00dd8a820674cd7ee56abc872ead9ec190
+002687723a7d12782d7ffee27dee83fa7d
+0060ac913baf614e66439558a98ec89ab5
+00ee8381f8dd837ff771d1187d94458629
+008cc9b36787d992c37d17762e068086e5
+00456a2b7863b0923e61544d69bb6ea8a7
+00fa7b1f827ff082f47ddffa81c9897fe7
+0096be5b5c8dcb9ab0da7b3e8f7f16d27a
+0076cb197e446ed7869d503c735e524967
+007c112b87027e86e2ef84f37e7bdc057f
+0052a2b89aba6660aa388fb1657c29703f
+00df83067f2f77e6859343da85ae9a6ec6
+00d6796c417d15308d7f051e857ff17d0d
+009b4f8e3ca4ab964869485ca77436614f
+0080097f0cdd8383053173ea81446c8928
+00cb75509fdb7794bd7f168dd005817c1f
+004071872662b03873a4a7b39eb468a258
+007d04dc7af28482f21d7d047e73d38417
+004a95a355c7709dac298940901980328b
+008b2d157fc192277ab39b8c3459a49746
+007b19cf760a8085e17ef67e0f831f7ffc
+005aa9466a4d9b5faac8719bae89d56e42
+00e284fe83872ee883416d277963b2903a
+00752b6c431b828dcdf77f23837ff4f179
+00b09b366f5aa4bb97b264a155c56f6151
+00097f84f27fe3047c75d3177d6dc27ed9
+00c26f9caf8ad868457f19ce7509802382
+006fc1d98769b173ca5a5968b94d9cafa5
+0081fa86dc7ef41282851c80ff872f820f
+004f9955633f8cac612a8c6c4683e6ce71
+00882c177a3e6f8625b39bcd8c5d5d9646
+001f84338c0c8084db0a7e1481801a0080
+00a2589342b4669f5390c661542e8a97bb
+008118fd7e8a2c7ff03b73832346693675
+002e8946981c8771337e0a7828fa80ef7f
+2049698e335a5c466e9bb063af40906153
+018410bf6d1e7975332d7b7a2035721c84
+01da7bb89feb7da69ff77e52a08107684c
+019db2e1834494d38790c836748bd2436b
+013a7180ee93470b8163b0ff8157a58512
+01087f47967aea72377be086d5cf882485
+012b88466984e5af9780eda5a884fcae60
+015f5a8415b6672078bd6c2b7673353a6f
+0175cc2086903a7e124a667f09b19f0d7f
+017e01b0647ff2bc711b7f7538832688d8
+01348a3b73782993471f84b29c1082a3a8
+015fa9810e5f55e880b6687bde8fc03074
+018a2d26878c3be47e426fef7fb69b0482
+017908af5efc82b4677ff093bf79e3378e
+018fc5c98c772fbc9789df68b881e861aa
+019b4e8101a5a40e7e51a47ee668497bd8
+01e086338ad086d97d903c81e9ba937e0e
+017d14aaa707809faf067f99b97cedc972
+014894892a6f368d382b896cbe1d854d67
+016bb6048067af85095ba2117f64507be0
+01ec833890227d2e8c2e73e279c48f84eb
+0181e1af9985ee57a9fe7fb260087e6e45
+01664b217e6d44317775368b38d679ba94
+016fc27f1365b90280a4557ff85d547eea
+010e7f95c07ae88cca8624d47a8c3387e2
+0127884c697b1860af0b8357a2037f4e9d
+0157a2187c4799267ac26fcb8d7437c192
+0171c91a85446b81f19a4c0082a2540b7b
+0182014d9b830d6f437be3753574d52a87
+01d279bf957b23964de97da55882f59eab
+01a5587fecac62851c6b47d98b399073cd
+018a2b87dcc68f19866eb908804d657afa
+0180fb549c7cf94598ea81c36e217bcd78
+018cc9397386d5426882e04d5f13845ba5
+01a0547ef95ca5ea839cb17de0bd6bd286
+01dd8487d375cedf7cc192ef7f66b90781
+0187ef5f587e05519b7ff44593e886c972
+0194bbd0897535c58e87dcba961d8464ad
+0167b5fd7fa3577ff3a3ae147cb46a7ddc
+011a7d8dcddb86762935741f82bf9182f3
+0183e654627e0b60587fff644b800ebd6a
+01499784263a8e8b368bd1c491db784d67
+01bd947f0e4f628302a8a37bf3aa5ee682
+017eee6c3f7bdecd76d6867a258e36e67d
+0121899a4e7c145caa0783ac608004ba67
+014e9d8520bf6f88288ebf377589d3bd93
+01c58d7c14456c08869c5283ffaa5aeb82
+0181096c44147dc46edd8589d18b3288da
+012c8a6ebbe67c51641081a7a680f99eb1
+0157a4ee809db17bdb91c0d089c870c791
+01ce8be27b3f71138369b981faaaa0097e
+01ff7faf640d7f6f457fe76e38de85752c
+01368c71c5d87596491b8563aaef7fa6ab
+015eae80095e54e88199b5862495c33177
+012974d8773a731a876ebfee7bb69a7dff
+017f0aa3a8057fb269f1836f3e7de08bca
+013e8b3675d0753e6a7e23b7987e1562ac
+019c4d80fe575df1806054e28597b8d686
+017ce189d0d587258570c8e87dc19780f5
+017c17a6a282f9ae63067b4c948216c471
+0195c02a777338c68c732e6cbe7822b498
+0197467f0bae9e7dfc5d5bec805298821f
+01177f713bda8388d3873084de70c17c14
+017b1f9c5310825c5a04829caf830a4396
+21674cde83ba6fd38790c93c7186d4486c
+02247bc19373d467bd8d389b493d6e64af
+02fb80e185800fd9887fe831787ce58e37
+027717fc80f17e7ff17e07811080017fe7
+02c8707b1e7732e87e85d91084782080fa
+029fb0c8724c978ccd97c0d072714284dd
+02b69959a54e63634ba65a499755a34394
+022e779a458c3864b3c19263ac486c5aa8
+028312d587e682d18a1b7ac8917ada426d
+020d82f4800683ed84017f821c0b7e7ede
+02d076ed7f7d267f0c83e103831382037f
+0299b7cf7894bf85d6c56f7724ca701d86
+0253604f9ba559b76bac5e6e3f9eae8fc5
+02c98fb299be95545f4369a95cb59da1af
+02831e8e347addc88f2b77904275cfb597
+02fa7fec84fc831c7c7ff677daf180d288
+027826f97ee47afc7e81ea057f7b0cf082
+0292c288d3723bdf7d72341a81d47b81f1
+02585b49965e53c26d9ab2c87397bb8bce
+029240aaa369b7a75d60b152a19e55b464
+027bdc6dc32f77944479cc4d678f3ab4a0
+02fa80861d830e79db117dd28d7ae58e34
+021b8180ffec7b0a7f0b830e7ffa7f1a7f
+028bc4e17d328ce67ed478ee7dde7f0680
+02605492c19ab1c96f4496318995bb8adb
+024a6a5e564d67ad64a15596b0a4a54591
+022c74bb94ce8ab29974c7a050934460a9
+020c7a8627e78289301c7a38742476913a
+0211847ff8f57f107efe7f7ce87df97be3
+02318c7f187a2a7f0d7a1e7f08e67dfc81
+02b566378c95bcd677409287d9713585e0
+02af9aae655ea9b5695d5a6d44af643e8d
+02377199498f3ba2526dbc5da6b69a5c55
+02e8818a32217b387378da6fc077d170b8
+027f088213ff808518057fdc837ef476d5
+02d879f47f81e083fc86ea7fff7e0e800c
+02439789d394c57824c97483e588d31481
+02a5564594a3ad6c425d50733b4b9a338b
+02406d62b19444a8a4b398539e5361b062
+0279decc8b7ad9c09130786ab934714f67
+027efd1b7d0a7fdd867bef8a2ee7833575
+02e57c80fe1581800584f3820c04817fed
+02c97483dc348c7e1c8dd4138089d880f3
+0254a33f90b0648dc399b67934bf6e7c2a
+024669a65a4d685d53ae9f4d9da55ab66a
+02872b3d6c8e339a473a744e623c6d555f
+0281107dda147e77d4861d75d1227b72c5
+027f11f9810c8184110680187c8104e384
+02cd7383e9d57a118284dc81f586e580fe
+02b3658ec897bcd1766d4087d6723c86e0
+029d51af64ad9e99b2a5a66c4356a391c3
+02cb8866b770c39e4ec18ea2536bb7a859
+027dec317982218f36277a8e3e8b2fbe94
+020881f280017f7fe8fa818420800d76dd
+027628ef7f87dc7d08e57e7ffc7d127ffa
+0245977531703bdb78cb7386e1cf757c17
+025eabb76aa2a66b459dae3d919eb53890
+02c28e505e9242a257964ba6aa5faf9bb1
+027ae53775257bc393d3896db9ca8db69b
+02fd7fe7827efc22780e7a8429eb8473ce
+0286e27f07188381007e0f800680fb7fef
+023e8ed9787338e47c2e8ae87d8ad8f47f
+025d566b44509b8fbe97b4743893b92c87
+02466b5a5c4769a0acb2a1519ca55a6549
+22267bbc918530b99575cb65b38f3fae9d
+037f0b6051f47f519efa7d9cb27f03509c
+037c1459a779135a597d135b57f27d6153
+0387dc65b27e1fa055e07ea2561d87a657
+03d875436bd87bb89a7b29b699d9799c4d
+03723ac48f348d417030896eba79319740
+033f948f353f9175c97039cc8f90c63a6d
+03b865882fb86a8b276c438b2f42958b32
+039fb2831ca0b083234c9e7bdcb667d788
+035da67ceaa859177faa5b821ca3a97ce4
+0351607ef9a4537ef59d557ff661a5137e
+036ab680fd4c687eff9c4d067f4f67047d
+036dc07e0c70bff37e4269fa7f6db87f03
+03cc897f1937757d193a731184c38e7f0f
+032b7adb7976d284e234767f1f74cce97f
+03227e742cdc852c88267b86d9dc887a25
+03167fc8727de872337ce87a317ee37830
+03f58595c10f7f95c2f28293c5ed85c670
+037e02644a7fff9bbafb8242997df66b42
+037f0e9fb17f09624ffc7f9ab17f029bb5
+03e77ca65983ed58a77d145f5511826057
+0379239f4e791b5eae84e4556183e55fa6
+03792c4a6c86d34963dd7d65b32486b49e
+0373334172cf746bbf89cd924289d0496f
+036e418b3590c03973c471c791c66ec18e
+034a99d78597ba79d1ba68327642938a32
+03b060247a53998823519b8927674d2a7a
+03a358ea86aa5a8216a95c851ba762e48a
+0361aef7825eadf281565eef83565f79f0
+0367b77f02b69d800564b380074c62fb80
+033d6ef57fc194f97f6dbaf87f924881fc
+038b38ea7dc98e1083c98f7e148b3980f1
+0377d286db77d482dfd089e37c79ce82e6
+038522762a237a2a8a8721288974d9d97c
+03e983c975e68232908419cf77e38486d4
+037ff3bf6e0d7d40907fefc2707ff27837
+03037d6746810393bd82076c447ef66d42
+0384f6ae6209829db07f084b9c7f02b863
+0380e959a783eaa5a9ed7fab5ef07b9dad
+037b21b1a1e37b525e81e2555e1b845c5f
+03d5784d672a84b39d26859d4dd87e5163
+037334c2907134c09287d16ebc87d16dbb
+03409074c7428fc98f6f3e72c78ec8c58f
+03489bd48994bdd289b96b30776d4072c9
+03b1621f7c65517cdd9bb6277b97b48a2b
+03a45982175c587deb5f55e6839fac861c
+0360ae0a7d5baa0c7faba27df2595d8416
+03486c00814a66047f61b07ef89c540a7f
+033f6df57f436b0982466c048069b983fd
+03387286e9913a7d12c58ff27c8f3e7e0d
+03882a218375d37c1d8c347d1b8a3285e8
+03e084762a85288ad78328da7a2b7c7b1f
+03e483378b85198bcd7be18bcf7ce388d2
+03f0803f927ff0c470f085713aec82378d
+03027cb86aff816c45f680b96b7ff7be6b
+0380f15f5306809db580f99db5ff7e499a
+0314855c5bf07fa5a87f10a6a9f67aaf63
+0388e0525c82e055647e18a356e77da9a3
+038ad54568d97966b38bdbb1962286b099
+0374336fbfcc7291432e896cbc2d8a9646
+03c36e71cbc26f71c6388f933e90ca913e
+03b869842e6a4376d0bc6e8a30bc6a3375
+039cb1227aae6777dcb565dc88b46876d6
+035e587fe85b59e3845d571c7e9dac7ae1
+235660850aaea0f28054607deca7a87eeb
+04913cd18a913d2d76c390892b38738a27
+046cb871c76cbcc78d6dbcc98b416d892f
+04b29bc1914e653d71b594923cb5999338
+049e574c6a62b19948ad9b416c4e646dc0
+04a65eaea1a6a49c4ca7a366b6a9a668b3
+04529d5da653a1525dad5faca15e585361
+046648aa5c694a5d546d4ba75b9ab2a7a4
+0494be4d9dbc68625143969fac4698a966
+048dc86844743996b73d8e4b963e8e654c
+0478308fc389cebc6d338b44937336b86b
+047b248bcb762b7538752a8fc7d377733a
+047f1cd477e1797633dd7a318bdb7d702c
+04138425887b1627857d1887d783e8d377
+04078283e67f0e20840d857d211282db7b
+0484fc0f807f0282ec7e0c198281f91685
+0483070780fd82f57f7ffa7f0a7ffef17c
+04117f7e008212007f7ef2fc7f7ff30580
+0481197ef5821a7ff7ea827ef97aec8005
+04227aec848723ef821e7cf18079e07ff3
+04d08ade857ad47ce32c7cea877cd88417
+04c98ed78ac88a237dcc887be0d08a79de
+04406e3075913e872e8f3c2e7871cdd787
+0449693b75b8958b38984472ca69bd3475
+049b4f953d994c41709a4b3a71954a8e3c
+04545d964a60ac9947b0a1944ab0a2456b
+0457a3b19c5e5a9f50a3a44f64a8a44c66
+0450995aab519fa8a1ab62a155ab5daea0
+046645ad5eba6dae61b5665ca26551a7a5
+044293b1676e42a1b24495b06544955f54
+04378eb96a3992b66cc06f6a47c56e489d
+042d8790c389d3bc6d328d3e93368c6d43
+04dc7c723583d8358e762bc973d477723b
+041f862b8a7c218cd181df763188dd8cce
+0484ecdd7b82ec288ce87cdb767e1a85d6
+047c057a1780f07d18f37f1e8580ee2584
+04038285f00080ec7983fdee7c80fd7c19
+047ef580fa7ffa0a817ffa7c0b027f82f2
+047dee057e117d007c0f7e7f02810efd7f
+04841ffa807fe3f3837de97ef98317fa81
+04d88780188924177f84217eed76e30d7c
+04892e7be02d73e68227741b7e83251b7e
+04c78ed887c88dd6853272dd8676d17ddf
+04406f75ccc08fd0873a72d48871c48a28
+044a6675c4b797903bba9875cbbc908e32
+0464b23f6c4e68bd9065b3933f67b6c68d
+04a6a366b45caa9a4ba3539448a3534469
+046152aaa15e584f625b5662b45aa6af9c
+0499b25ba5b165a9a4549faba1ae5f61ac
+04ba6951a26a4a5f554a9757a4614e5da5
+0496c49cb28ec2b3604793b0634795539d
+048bcb96bc8fc849943d8f674a3f8f674b
+042f853b90d3768fc3328d6d3e76344095
+04da7775317c267637d67b7337d1773890
+041c812c8886e4772be27cce7784e0d074
+0482ef84de80eb79277e157a257f1ad77e
+047f047f1a80f67e1984f47b1d0e812182
+047ffe1284ff8083f1810283ed07821583
+047ef47f07f98280fa097f7c0bff84f57d
+04ec817ffe0f7e007fef847f01f2817f03
+04de83f581e585ef82e681800c177c810a
+04267a831784257eea7cdd7cec7be17eef
+04d588df86d28ae38878d27aea882ae384
+0475c58726c58bda8475cc862673cfdd88
+24bf95d08b913f3075416d892e3c6e78d4
+05218469bc88d83f6d32893a6fca723278
+050182aa617b07a8a212819f521881994b
+051a7d3c91e9836945f782b462047d6251
+058a352285cf8c782b842a368bdf86ca70
+059e5181fcb39783f1456f7e12c5937f1b
+059eb37de76151ef84a6a87cf4a9a37fff
+052e8f37718fc7d08990c28d294599831e
+051184b19d1e8149648ade6abc88d8c490
+058009b0637d01ac6007805d5a0d82535d
+057ad9308bdf80c6738213bf6b801296bb
+056ec01884c78d20877bcf87d7d38b2a89
+05a6a68007ac9d027f63b281f869b70f83
+05ba6fdd844998821d9eafec8259a27ef3
+05772c6ebfd27670ca368d32778fc6d18b
+05f17fa7a57f119f53e67c64b486df9248
+057bea6d42f2804a99057fac64fe7fa4ab
+0578cc88da277b328bda837037197a90c2
+054c670d80bb93ed7d6ec085e63d78df7d
+05ad617bec5aa2f7825560820364ae0483
+053a8ecf8c93bf2677ba6e7de199b41b79
+0587e2496521846dbed576c391cc7472ca
+05fc80ae5f0a83a5a980f260a783ed9f54
+051d776f39187c6c42107d97b87ff69db1
+058b3c85e1cc8c26862a77d576237a328b
+05ada481ffb19f7f076cb880f0bf96ea79
+05b9671e7f664f177ead618010a75cf482
+05d577c78c398c75cfc471872d95be207d
+0580ee9d55e97d4c681f856ab7268a406b
+05f480b6687dfc664f80009eaaf67e5b58
+05d488d27c2479378e831d91c5ea83bc68
+05954913823e6e82ea8e3a781f77d0278c
+055d570a7e5a5c0181ae9c0582b79b0b83
+056e41d1889dba79e1684ce984b361117f
+057e25436fd5763b6d8dcf367490c579cc
+05fe7fa95df27faba2158750627e194867
+05197c92bcef834298840968498002ae60
+053c72dd7c77d1762fd8898ecfe0883992
+055065fa7f4a66f27b426d17843a71791d
+059caee88453a08210a3a20b7f5dac8001
+0572348a34c57376d5be6c8a276c4a851d
+05e57f65afe47969b788d6be9486d1923b
+058404624f83fea85ef87fa35812825eac
+058321cf727ee33a907bee93bb7ff44b98
+05913d83e83b6e2285347789d52d7bcc76
+055959017fada081feb19c0981bb9783ed
+054697277c4d9a187a6351eb84a85bf283
+05d677c492733473c790c8cc8b733c2d79
+050981565c82ecad9de37cb4982287476a
+05ee86bb68f6804e988104ad5ff97fa95d
+052d782c85297b8dd1e088723477e590c2
+05964af27f904483e88f3fe17e74c985db
+0560537ff1a4a6077daba18003af9e7f06
+05c3713078c26d79da98ba1e7cb266ec82
+0588e169b987d99644762c923f7333ca90
+057d029eaa0a80595a83f3a158178462b2
+05e284c771147bbc6c0c7fb769087f4f9b
+053974e27f3373dc77d28886d08326328c
+05505e7f04984e7e0ab79680f0407085e7
+05b96a1c7baf617de960540c7faba4fc80
+0588cd71c836938a346e3b892a429779e0
+0512815362e67c994989dd6dbe2886406e
+057ff496b28006af6282f958a30c815ea6
+0527778acd8520cb73e983c06ced83bf6a
+25954280ee903b1f85cd8ddb7a2f74d379
+06b96b86e9634ddc775c59722fafa091c2
+0680e6187c85daf2828cd3fe81398c0b84
+06e2874867ef81c28e7ffb75cc09842879
+06b6966c456dc3b165cc8ca75bdb8ba154
+06694481e94d997a23a85d772e545c94c5
+06ea7f1c7d1d887df0d57b047bcb730a80
+06207d4e6986126bbffa828d370782d289
+069d506d41bb94674a3971a3ab76d1565d
+06c270ed7fb5687b205d53268560a87235
+0684f31f781c85157dd978f5838bc80383
+06dd894c62167b9246f5808e3781fcd18c
+0662b340904c6bb669c68f55a0d08b5758
+066f3c82f747971884624f7b265aa98acb
+0680f68625168884177b23f280cf76fe7e
+0679dcb0997ce848687df4c391fe81cf8b
+06aaa16f3b68b798bac2909cae3276a45e
+06ca757f09ba6d7a17b169df7ba5aa318c
+06f97c29787c15e483e07d147fd4778000
+062578a153861f994a7cecc1907ffe3474
+06525e8dc765b4bc6d92414b9b73c958a3
+06ca75fa7e3f92ed7f4d9a83db57a12d87
+067c038729ec7b207ee27cec89298afa83
+0630765aa6e0875165e982bc9080093973
+06a65a74339a50bf70426bb4693b7056a3
+06338a800090c5128448981d8050a0da79
+067f00d0891081227986e4e582d8768409
+06d188a3a427789d4f84194869830f6cc8
+0659a72f8c5fae90c5964496bac58ea0b1
+06d0797f018ec80981bb6a7d1766502184
+06fa8172cdf57f27797d187be6db7b850e
+06c78a5aa4d98bae9e7ce6b798107fc092
+065c548acfa153ca744c6c93bbbd91634e
+06d4787ffecc7382f66d43ed7e674c7a22
+06fa848c3581f7d5850f817be57b1d7ced
+063673a1a7d38baaa1e3849a4d7eec6ebf
+0662522a885660348e67b595be6dc04999
+06278a7ff7348a80f76e40f27f46987c1d
+06840a38717efdce880d807cdf1f82167d
+0670c4a0ac77cda25788234e66177bc090
+066350268c585bce74b09f703db8946c44
+0685daf680338d007fc57084f593b77d1b
+06107e6ec20182d4890a8077d9e87f157c
+06406eb1643374a5a4d987a152881b4a69
+06645184dca85a762ea153713969b9b969
+067a25f2822d8a7ffb3b9082f5bc6c82ea
+067fed416c7ffbca8c7f08227980ece586
+06416d6551c88e5ba2d385a1537de563b5
+06b26882e0ad5d88d5595d763ab6956b3e
+067c1fef80d27a8004cc7080f895bf85ee
+068517c291f980cb91068179d21080851f
+066bbf4a973973a1a82e77a8a278dd5065
+06479685e653a0d679aaa7338b66b2c371
+067d18e983dc7af480753280fe3d8f1680
+06e78448697cf33c72810079d50b83237b
+069746bb6bc78e655477cf5da686294e62
+0697b87a1d6450dd7a5a588ccead9b90c6
+06eb7eea8384dd810c308c8001398e7f0d
+06e0849646f181c29000838c327e078425
+066ab9be6ac18f645074cca5a77cd9aca1
+06bf6cee7d9ab62185a85fd47860ab7239
+067f12851d7d230f7cd97b047d76377f08
+061e794a66127f9043810639737f04d589
+06496793bd9342b266cd8b57a02b775eaa
+2643927b0db9691f81a2abd37da8a07333
+073d94c2949ab5cb8a565d861d4a687fef
+07f8803a8e7f0c99b91e84a3a88dd367af
+079747810b8e367f08da8684e78416d478
+07308ab4994196c4946052862da2581b7c
+077decd579800393c211874c9c82dfa7a5
+07ada11979476b067f72cb0982d8887c1b
+07dc775ba7c97169b746968e3ca5ae2574
+07852920877def2f8dfd7f94c01280624b
+07a3ac78db9d54e885436bfb8173cd0f81
+0784ee529a2687555c388f96496a463872
+0779cef37ddf882484f380722f7f044492
+07664874cea85bde894e667dec6fbf8501
+0784f76d47e47f57a288d49f53723a9545
+073c6f82ff76d37f171b7d278a810b358a
+07409394414c9acd8a5a5ae2884f657ff3
+077efac47082f6694ae27aa5a92b884f63
+07b4997df58b3c7e058c2de77b1b792987
+07328b4d64419271c3509f2f78545d7fe3
+078114782cfb828cc4f07f6a4983df5f57
+07aea27fe59a47820b90370a8376d91984
+077b24585a75329c4cb96a396eae652f78
+07862385e583107a31ff803f91f07d4b9f
+07a3ad89275462e6856bbbfb8071cd0c80
+07ee7f96b377275ea8c87349696f47c88f
+07cf8e7f0e832484de0e7cd0747b02c16d
+0795b68a36ab608926ae9e8214456a047f
+077f08bd6ee97f9fad762961abc6729649
+074170ff822d787d141c797d227ff4318c
+073b92436e674a2f7357a68425b099137f
+07840c7236f97f4c977d1b569cd4785360
+0764b5840e70c30284d3867e14e581d97a
+0774309d4e6c3cbd91b36930785ba9811f
+077cebd779fa86c57381f26a4ae07a57a2
+07a157861b4968810c8a3b7e0878d71c86
+07e27aa65a753164b1c16c3d73509dd58c
+0729781b81eb85762f8006c171ef7eae64
+07529e2679aaa2e9826bb9fa81397581f8
+07ec7e4f9c2484a65a743468b54594913d
+07cc89f57f227ae07cee8691cc81ff3e8f
+07bb683b705aa528789c538415bb997ffb
+0780fb3f94ea7c4f9c7825555e3591984a
+079244017f75cdef7c2279e07c7cf4cf73
+07753d456997b5cb8e5e5779dd65b28013
+077ff589cd82f844971a8253a3772b545d
+0765b6820ec1937aff76d17f18e0802784
+07d577b09cc76f70be694c75cba55a227c
+07e28285d5800675377f0998b9e27e55a2
+07a359871e984a0d7c3b6e82fa2d77eb7f
+071e845ba38bd09c4ec16a3c6e9db176d2
+07872a1888157c87d57ff93d8d0f849ab5
+07529fd388a7a31b7e476a0a7e903b0583
+070f804a9a2689aa57348a9b4f4492923f
+0737700b8127771e8683138bd1850292c0
+0795bb73c5a0ae79d6aba0ea81b7948008
+0781fd93c382ebb463dc7aa5568cc8b699
+076bbe7efb8e3380ee842485dff48488d0
+07c87297466a48c78a56a47ed65264187c
+078111cf767f03bf6f7b1a4fa185dc5261
+075063ef82be937f0188307e0ee3842386
+0785d660ae723bbd9449988b3755a32378
+071c782386800a90cb0681469485e7529f
+075ca9dd82b39b83116cc50780d389ec7d
+077a1da1a7318e566391c367bd634a2f7a
+27872d83e68118d57bf8803a8e7d0b5099
+4000000000000000000006000600000001
+c000000000000000000000000000050301

@@ -1,0 +1,2 @@
+1
+ffffcd2e000002b8

@@ -1,0 +1,526 @@
+20d
+8000000000000000000000004000000004
+8000000000000000000000000000000001
+4000000000000000000006000600000000
+2800000000000000000000000000000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa5b5800000006
+2800000000000000000001a44b00000007
+8000000000000000000000000000000301
+009db18e38c0734369cf779e531f859eb3
+0079d582f1396f840296477ff0a9a18824
+0089e2af620f8093bcfa80368a821985df
+005da8db88614976cbc16f91493289a457
+007be978218b24ec7cc68e7dffb79a8214
+00308d51602087a2acf07d6b437ffdcb73
+00b6967eeda05b85236151c98b92be9546
+008306cd7283177a22872984ef72c8ff82
+004196436a318d5460de7aad5e81f56e43
+00367101826abbee835962dd84af6a3777
+0082f396bafc808dc98414dd7d882a7f13
+00a3b0cd8a96be96468cca62ac84df5f55
+0079dde97f71c70480bd977ff35dab8625
+007622a9621083bd677ffdc9728016da79
+00a9a28520af63cb8b93bcbf907633a152
+00ee8028898224148573cb8000446aee80
+00ce725062db7b55a011846b4c0281c96e
+009645f0809e578222539d317445969146
+00fe838ccd147f2686852317838d350681
+006b46c193348ab09cdf7958a2f07f6a49
+00cc8a80fa6ebb0f7d5cac7be1635374cf
+0081f04699007e399079ebd979257883e7
+00a4ab327295bdc2908dccae9d88dea0a9
+00217dea7b8d3404809245f081aea0851b
+0086dd5a557a106b4a8001743bec82d778
+00a056851e559e8d31bc6bc0928ec74e65
+00157d7c2c8821e57fcf8c7f066ebd0c7f
+008fc967b1da78a95b84ee4a967f037039
+006cbf7ff553627de3589f8a2d95bb67c3
+007f02723a811086d5247de97c72cff37d
+0067466cc2cb734a697a26a8a4ec7ab565
+008c2f7f056abf81085060e481a1a9882c
+0084e8b16881fb713c8311772bdf8681e6
+0061572a72674a40703b8f63b3d878a3a7
+00851f7f1a7ad281f99142f880ac9c841d
+0079285ca37f149bb504844092f1822f8b
+0063ae7fe6a95f2d7698babd91398baf9a
+000f7b7a2be38485e788327d0870c3f780
+00388b4b65782a59a61783684e7f05c16e
+003e6f097f9c517ce15aa4d58ab968913c
+00f57d6c3d0d7e2b881f7b7b1c76d580f6
+006a47903a37904b6a772aa6a384e8674e
+00893082f29740f7839b4f85165d592c7b
+0016829ab07f05703e7ff82b8b861f1a82
+005aa3d689b968903d8dc367ba78285b5c
+001c7be37e76d282f36cc1820866b3167f
+007529565be57eb15ffa7c91c3820a782d
+009c4f7be8a759d589499a71c68ec5476b
+00f6838ed27be21a84d2897c0cc18e8101
+003b8f9948d276a6a518829ab203808fc1
+00c4907ffd9a50177fa4a6d3844c9c396e
+0080f593baf68387d68218e27a892cf17d
+00b2653a723e8f9948782c5bab84e6614f
+002a77f37fc590027f6cb579e95aa57cd6
+007b1bae657f0abf6c7df92e8be7837c21
+005da7da86b3683671c26d476a298aa9a6
+00e583e07d2b7883f26fc7007cb59deb80
+0088d4575c86e39eb1f67f92bdfa80722f
+0068b782135aa877da4b9c377341906dbe
+000b7b328e197b218379d57e0d8d3e027f
+00c26e99488dcf535e86e3af5f7e0f6a41
+0073c5fe85b7997cefa6a287219aaf72cb
+007f0cbc6cfe81338d831821842978f17f
+2063508c354093bc9589d2ada41e859baf
+01177c1883277af07d30747f028e3ef381
+011c8646987e126a4080fa8bd07cf37b24
+01674d6dbc439764b0c872a059d27756a2
+0170c4107f6ab7891a565dd58b5c5771cd
+017df488dd821a7e178626f77d3277fb80
+017b2a614fe67e69440e83379100822b8a
+0155a2c68e69486abb6c4264b1cd755ca6
+018d377cf6bf94167e9b4e7ce1a158d588
+01067f8ad18213df7e831a7e12d98a7e05
+01358a57a72285664f84eb6b4383f893c7
+01a35a74d09baf3e734a946ebac371ada2
+0175d281f939737ef7bc931679b29b7cdb
+01fb7f7438800887d780137f1f84227f11
+0191c6a152d57757a082db94b3eb7e6c3e
+0160b0d88aa55c33759db36dc142959b4f
+01257bf47f8d317dfdc690f28167b9e582
+011084bf6a0280ce780b7edc7d861986e7
+014294506771355da688d651a11c85b669
+01b29b217baba278d45aa18f3bb4679543
+01197ded7e28777f0976cc097c3f72107f
+017f1a98b981f33c917e042c89117fe279
+016b489547c1715262d07559a57825654f
+016cbdee8369b62679a35a2c7654a271c4
+01ea811d84207eef7d78d9fc7f8d357ef7
+012685b3647c16419080fb8ccf7ffdd676
+016453c08fbc69974b8fc45360d17a5ba1
+01c592800c4569851c4f64db86a6a573cb
+01800987d681131e86df877d10d38d0281
+0186d6a1ad85e54b9c10844193f87e8dd0
+01a1a938719eb0c19895bb4d67c56ea153
+0130747ffdc0907ff29749831c62b08729
+0180fc7336f580d87b8116ea7c79dc82f6
+018ec9a7558cd8af6484e068461385c272
+01ad9f89306057c48b684dbb963c925fb1
+01d88880f93377067f41707eedb79c7be4
+01f67b3b8f0382d17b7af1de7ce5817f14
+0194c1b09cd076585524854e9c7e1791b9
+019b4d2379a8a7d08baf618d3a48974969
+01871ef07fd08af97e74cc0a7f6abce883
+01ec7f90bd7c098ccdfa802689127f84e2
+016c454967743a555f2c8d5c5622874b9d
+019940e3879f528526a4a9cb89519b6fc0
+01ea84178321770e83d38c027f3870850b
+017d22b7670f8093be7f01308e830d2385
+01b266bb95bc6db29a8dc9a8a57a286152
+018b3d7cee4a65227f5fab8a2ba95f74ca
+01f581e07a861a1680dc87f87e74cc7cfa
+0177289db01c844996f07f713d81002d88
+016053c98f97b3be9340914f64cb7457aa
+01ce8d830b6dba8314b296851fa259d48f
+010080782c83117d1f1b7e7e12d7880580
+01318ca5a784dc99b41881419781f7368e
+01a558cf87529d74c46a47b99739905fad
+0178d67f0474c5840a436e8717b09c297a
+017f077337087f8ad9177f1a87207c0e85
+017238555fd474af5f7b1e9ab782eb90bc
+015fb2287aa2aa34756451be934392b299
+0186270a81892eff7e3c72800e6abe7be4
+017f118fc2fb7e86c87ff87b2ae98686e8
+01c26d4d697336a8a6d87a61517e1f6746
+01b69d7ce65fabd088ac5b35734a989247
+01831c82eb7bd380f874cc8206bf93137d
+01e67f95ba7e0c6f39fe81d276820a2485
+2198b7bd94c06b62b28ecea65bd979af64
+02f8804e60820eac9fe983a4a68420ac5e
+0280e5ca8af27c72c27c09436a81019b4d
+02c87486188cd1e28486d7287a7f1e3374
+0250a280f668480184bf6a8307c3717ff0
+02496923835163e17e5daa16815c561085
+023074bf70ca8cc173406f76356cbb8cd0
+027ff259aa197ca3ade0859daf88269eb7
+027f103d6f83fa6bbbff8064b3077d505f
+0287d47ce07a26892982dfcf8b17838d37
+0298b98004be6bf484c770117e8acd1a7d
+02ad9edf7c5da6e97fab5cf17fa0b3fa7f
+0270c790c9c291368c98467931b69b7827
+02801ca7608721614f8c2a4797d08a6c40
+02fd7fba958100b499f7819e527deda759
+02782778d9e27b3277e97ec58c11826cbd
+0293bf097f773b841475331b7d762e8821
+02a5a87e1551a10c809cb080fe4998027d
+02c492338dba9a89d64b6424875fb11c82
+0289249db17ad1bc6c8932703f8f3f368d
+027ffd9e507ff75560167da7a67ae5ac5f
+021b8333737f13c78d0b816cc081fe64bd
+028fc77ceccd7581192987da867e25d689
+029dad82f94e9c038095b9067f93c1800d
+0248688ad74e6485e0a6541a82a3a8ed7f
+0276d0459473cd3f91913a398c41713388
+02f28061a88115a5a87be06050d9894c9d
+02108072c27e0b9644820099487ffaaf9d
+0277308320278576da7b242c771a833773
+02654bff7f94b87ef76e3ef282388d8018
+02b39fe27f5fa683e9a4a87f126150f47f
+023572703c72c737896ebf752e6ab8d679
+027be9ac5f7ddfab61db87b66b2c7dbb6e
+0284f869beff7f4b66f68360b0137f5aaa
+027a27277a83e274d286e9cd8a80f0913d
+026d48f781c7717fed72387be92c892579
+02555e7c15a65c0d84a0ac83f967488001
+023e6e7034486830889d4c258a9f4ce37e
+021f7b4d9b882799b4d08dbe6fce8b3a90
+02fd81496af581ac9e147f5ea6187ba0ab
+027e1d307815858f38f17f70c1f97f69b9
+026e3c801573317fe789d2e08683de8628
+025f547e089db0f97f45978004bf717df9
+02bd932c864d642388ad9c7e1ea257ee78
+022d7649988b3143903c72723c93438bcd
+020d7d50617ef059591c7ca0a9851e9bae
+0217826fc67f0a6ac007804869f980994e
+028acf821c2c862678dd7d87277d183373
+02634e81fe49967ffcc06c800b8cc67ced
+02b19b7a22aba186e6a95915869caf7d0d
+023475c16e913e703b43707631bb9bd178
+02e882a85b7be4b1617ae0654fd789bb6d
+020b8194427e054a697efb9b527ef25960
+022c8778da86dd75d380e63276ec7e71c2
+026d46f881c06cf1838bcd7beccf771d7c
+02a056e77fa3a50f82ad5ef57fb36482fd
+0239747735426b74306bb42886b19e2188
+02e083b261287796b431796a488c33733d
+027e004a63057f62aff181a755ec84a2a7
+022083892f83e875cc83f1903a83f5456a
+02be70f4848dcae7848acd1f7d88d8d888
+02aa5f1380519bfa7e6b4e0282be6b077f
+02466e88d2b39728869f507923aaa61382
+028629694d883099bdca8a3e90923bcb73
+227bf24f61810fa559e780a65b811eb15f
+03f2807335f280742f831088ce147f762e
+03037dc06c7efa90c27ffa703a0a7fc671
+030c84664b0982b96b82f5449680ff8ec0
+0313824fa584ee635184f5694a81f56948
+0387dea757e479a85fe57e5f591582aa5f
+03d47653638ad8ac9e87da5da786e0575c
+03713566b875314e68d17566b277305cb1
+03c26fc2938fc6476d753a6bbc8cc8b697
+03b86a8c3546938e3a6c458e3a95bfc68f
+03539a77d6b5668c32684dd089674b76ca
+03585c8722a95e7edbaf61de899fac892a
+03535e187b545c81165ca91d7e5aa57be1
+034b67850b66b37fef9d50841362afed85
+03c0947ffe6ebc037f4466087db6987ff6
+03ca90f47c38717f099041fb7e3e710182
+032d7a84e8d088eb7f8b3180f170cc86f4
+038325e17b76db1d85862a7e1b78d77d1b
+0383198bd7e683d57ade857926de822084
+037ff38ccc0f7f72347fec3189157ed27a
+03017fc16ffc82c06d0a7f8ec50d7f8fc8
+0382f86c4bf87f95bc80ff6f40fe7fc26c
+0383ec62527f11654f7e10b2677f0c9ab7
+03e07ba7a77a1e5c587b195e531683ad5c
+03762964b187d9555e84da565b7d235ea9
+03cd744969ce7668afd374a14c2b8862ae
+036d3e446f7439bc92ca706aba71366db7
+03b96975c8714770c34192c58e3d91c28e
+03509ed58daf653175654b75cdb569c78b
+0359a1832aaa5fd9885f55872763568a2b
+03a4538016525ce080a358e386575a851e
+039b4b840eb19ef2809a54ee8453607ee9
+03446f7d00be958003bb997ff9b697f683
+033a727f0872c8fa7dc592fc7f71be0481
+03cf8aec7f34737d1072ccef7d75c8f47e
+03862586e17dd87e1c8a2882e675d4e97f
+037fe8288b7de47727e2852786da8684df
+037ff48bcd800e7530ee81d4768517762e
+038403c46f820bc66f83098fc70c7dce70
+030a80b96e7f076b45fd7f448e7f007040
+03ec7f9db2ed7ab66480f649990b806747
+03e57f5aa8e77ca1a87c15ab617d17ac61
+032685555d2485a35524895ba5e07e5958
+038bcb994b89d0b49c2f879a50d67b61b2
+038fc39641388f476c703998468ecc69b7
+036b448f38bc6d8d3b94c0c491c26f406d
+03529c892c624ed08a674a74cc99b6cd8c
+0359a17cdfa4aad586b05e7cd69dadd588
+035361e9865caa197b5d5de183a6a27ce1
+0368b37ef14c66f1809d4f801460ad8316
+03943e8001c096057eb8968006994af680
+03903a83f76fc47e0872c0018072c18002
+032d7a83ee8c3084ee74ce0e8471c7f67f
+038a2385e286281c84d6851980882b1880
+03851b88da841a7727821e2589de8388de
+030c7c3689ee80308bed8274327fe6d27b
+037ffb7040067e6c3c067fc3727ff48fc9
+0380f99bba80fe6c440083bf6b7f00c06f
+0384f0b26382f19ab97b0bb5680c804897
+03e57d5e5a7b1da4abec7a52a27f186253
+0385d9a9a288daa6547e22585d7b1fa4ab
+038aceb79f89d265b0d4794f632a855463
+033c92bf936f3b9845378bb69773339749
+036947c58c469174c56f45c590408f6fc0
+23645274cf4f9975d04c9c327346973773
+043a8d69453c8b46983d8db36c3d96b365
+042f873b8f2e8d92bf8dcb439289c991bc
+0484dd338a782a3a8b782e8ec62b8bc673
+047c20762ce17b772de07dcc78db7ace72
+0411812387168487db7f19792884e5d77b
+047f09e27f0883e57c7d0f7c207d132284
+04037f80f105807f0f7f0583e982f682ea
+040d7e04837ff67f07830484f0027f85f0
+047dec8004107b7dfff4827f020e7ffb7f
+04801b800c851d7ff6187981098415067d
+0479d8e982237b8315de85ee85871e0d7d
+0476d0207c79d9811d79d8e78476dae880
+048c3789278b3ad988c98b83278c2fdd83
+04923fce8ac4958830c492d18a72c575d6
+0498486fc8974936726abe72c8406b3574
+0463b0954449629442b3993f6d944c3f71
+04a056ba9ba45496479f52b9959e556abb
+0454a362ab5c579c4f56a5974f575b9d4c
+04ad655aa8ae605ba89eada456a4aea156
+04be6ba3aa97b5a2aa674b9ea7b4675b58
+046f3d97b494be4d9c6b439ab2bb6d6051
+04ca7498bb7436bb69c771684990c14b97
+042e86c46e2e897240368b94c1358c4190
+04da7b378d88d93691288a703684cfc572
+0487e72c881b84d2762382762e7a223085
+0482f07d2285ef7921e97fde7884e72889
+04f67e1786f57c7e1bf27f1d867e107d1f
+04027f0d820383138401837f14fd7f1680
+040a7f09837ff70680fb82f67e800080f5
+04ed83fc827ded7dfd7df37fff810c80fd
+04e183117f811af1807ee77ff8e8817ffc
+0477d8ed817bdd157b8420127d79de8013
+04d2867be0d18b851b872ce2852d797de4
+04c592d78b8d38267874c88624ce8bdd86
+04c094ce8c3e6e8f2b8f3c8d2e72c2d289
+049b4c6ec469b6c89169b98e37456e3773
+0462af69be65ae3f70b19d944366b26ec2
+04585c4e67585cb89751624866ad9e6bbc
+04a95e5faca85da053a3a9b398a95bb19d
+044d9b5c5d6150a457b061575e53a25760
+04bc6b60544996605499b657a0b3655b55
+046e3cb366723c6a4b6e41b268bc69af63
+04cc7442958ccb92b78ac695bcc3716a4b
+04d5753c9275308dc2d076408d8acd6d40
+047b1f8ace2684cb72792a8dca7729378d
+0484e6d87c1b8187d6e27d8bce1f847531
+04ef7f791eeb7d23841380db79188487d5
+04f77fea7ef87e83e9f27f7e1c0b811f85
+04fa8182f5017d0d82fe7f7f12f97eea7f
+047df381faf3830581810a80f4fa800a82
+04e582067d177c057d7cf2fe81f1807e04
+047be4f1807ae57ff48419f3847ce98007
+042a781c7fd788ec8278dce98577dded82
+048931de862f76e0862e781f7ed78a1b7d
+043a728a2b73ca862a3a7186248f348527
+048f40cc8896408c306fc3ce88c39176d3
+04b6976ec2b69a6fc8bb978d3b9745c58e
+04a054954562b3bd949d508f3f64b7c092
+04a75a994b5aac974b575eb8969f52954a
+045f4fada2569d9f52aa60b29c5ba54d63
+04634a5c59af65a9a49eb3576050a0aca2
+0495bca0b16a43559f6848ad64694d5c55
+043d8c6849408e634bc06f5f4c43959eae
+2489cc4093c975449690ca674a91c34697
+0594405cadc693b19c76c7984b77d39041
+055dab98b553604f9f62b1a1ac4367565c
+05bd6c772d68478dc8a1b3c571ab5c91c0
+0589d6ed7f89cd7b193290e17cc46ddb77
+05f67f7dee1483f981e47c017f84df0782
+05eb822d787ff17adf067f1c7d82fe8614
+052f76be958b2b72c0247ac88fe6848b31
+0562b5a5ab446da458c28d9e5136734966
+05b16391c359a84598a7a69bb451614fa0
+0570397a2491c2d77894bbce755099398e
+051e85f87e84df84f22d8415867630e37d
+05fc801d7f80f98013f27f7ff5e97f027f
+057ae234747ee88a308011dc87800ae585
+05903db09a347767b677d2c09689263c73
+05556199b3984f9fadb49a5aa4bc97a052
+054899308ab062743ba3aa8fbd5a57b66b
+0589d183e88dcc1e8439917b246c4388cf
+05ee7c810714867e001f8383fbd6771082
+050c7fdc8780041e7e0480147c7e09830b
+05882a6dc2247c8f3ae381cf8a7eea75d9
+05ba95a4583e709d538d3966b6cd8b9647
+05a85a6e48585d99b7b19e559eb49fa957
+05703e2c87bd6b74304e9ccb73b1637140
+05da7df27ed97c7c14ce7b85e3c87183dc
+050481ee800f83f7817b127ffb80e6fd7b
+0585182f77117f2578f780841dfe838418
+058d32b49877d1bd95d9873a7080238d34
+0564b35f56486ba7a9934462ab8f3b9952
+05b0653c8da0acc06ca85a4a975261604b
+05cc747c1d8ec785dc94bb2d8998b48dd0
+05e77cff7f20857f097a26f07d772d80e7
+0580057ce60380eb857f087df3f27b8105
+0579e06fc57be375cb80142c77f481db85
+056fc05462ca8f69b28d32b697d48a943d
+05a15a6848526165524e645f5a6fb95aa5
+056a438dca9bb9388b6152703eaa5f98ba
+0589d97b138ad5791b388fe07b703dd877
+05f47f7ff6791885027f1a7f067c1f81f3
+057fef7bdf8409de86ff837ae67f05117b
+053077bc9ad985c58d217bc58d7fe33179
+05964ba4a76dbea8a28d3faf9e72cbb398
+05605392c4a25893bca256b3664f676253
+0590c6288795be88d5b96e338bb364733b
+057c1e83f789d8ed7f782d148034897d22
+05007d7cec7b08117f86f3800beb7d0383
+051d7b3472eb84d58e830f8727f4801c7b
+0572cab19b337947682b79c291d8859239
+0564ab509c4d65a2aa466aa7a392424d63
+054a997437a0ad8fc45b5a4494a35c98b4
+058ad0178175397c23c26f8ada6b458bcf
+0580f080007f1a01827f2081f5d87985ea
+057ff688258004e58580fcef817d0b097d
+0575d53d7284208d36e68873ce147e79d7
+05456b5dad91409f4f36734c6a79cc9347
+05a75b6a47ad9e674d5065549f68b35e57
+05429287d4489875329db58bc760548ec0
+057e247d0a2d8980eb328d7f1d90c97a24
+0582fa7df1f17f0b7f84ea017d7a1d0385
+05e7802d787ff4da87067de2857d048417
+05ce8c4868d586c392892571c77de3cd8e
+0564b05e5769b957a5406faa9ec48ea34b
+054ba13f90aa5c91bd59a94896a154af63
+057337df7b8ec4db78429188d06a49398d
+25e57d7f0224817f0bdb7a7e14308a7f1c
+066b42a6a84c98ae9e55a49545a99fc292
+067e10d4767d1f733e78294396388cb365
+06e1848302ea820a838309eb7cfb7b7922
+0663b271cb436f872a3a70217d78d57bef
+0690c3a4a76649aca253a19b4a59a96cbf
+06ee7fd47d1c85318dd978c06dc975b268
+0677df7ef87fe701817ff7ec7e7e0383e3
+069a50387099472f7d70c179e176d18115
+063c93539e69475ca69db499505ca4be8f
+06f47f26877a188ecb88da3c91318b9bb8
+06257e7ff3e5870181f180f57f027e7d1a
+06ada0c592b89a77cd953edc8774ce7ce6
+06743463536d43a45ab3665264a5a6bb93
+0680f97924ea7d88ce7d20388e752a4595
+0677d1137e84207f01f1837f0b7ffc7f15
+06ada1c093b498ce8ebd9079d577c87de3
+067532684892c2a85b96b35fae54a066b6
+0680f97c1f83ef3087e37cca7289d897ba
+06892c7feedc83057eec80f97f7ff97b12
+06a6a46bbe9d5073c79147882a37757ce2
+06763498b590c4a3aa6b465aad63519b4c
+0682fd1f880c80da797a1a75362789be6e
+063375e6827dd9f980e582017ff580ee7f
+065b5b436a525f8f3897433074c4917ddb
+06cf7969498fc5ab6246955dabb1659f4e
+06027e18800a82dd7d7f15cf75df7ac373
+063273177827790c7fe4867efe7cec7c0f
+06615869b661abbe8d9c4d31776cc2267a
+0686d56c44c973519c6a43a45e674f5261
+067ff886ecf97f85dd1180308b84e13890
+06c88a1d7c307882141e7e800484160a82
+065d519a49a3599140994d36766dbd852b
+067929c16f3287664a90c353a34898a057
+060a7ded7d7f04df7f7f0e782a85e78ec7
+063a71dd85cc88eb838421087f81180780
+069eb14b625a5995439d53397393462e76
+06db79be6c7831b864713c5f504698aba5
+06117e7d0ffd81e17ef67f762ae8798bcf
+063f6e7dda3375197d7ada7df9187e7f02
+06b56665afa3a79747a25270c568b73276
+0685e08cc5d1736a47368b509d4494a459
+06127d0a83067f7c177f097e231785d477
+066abd7cd970cc1b7d76d3f182831c7f01
+0697b4b2a361534869525b3f6f65b33474
+067a1dca6ed87842928ccb674dc370a75c
+06eb8180f70b7f7e14068084e27e117732
+066abd832a36717fdfd38cf283dc84007b
+064a935fab5f52b29959a7974161b073c7
+0684e7338a2a85be6e89d0684e90c356a2
+0682177f020e7f7d0f7f001d8680f6278c
+069a472d7440718423cf88e98026798009
+064893575cae629f515da469bca253c990
+061784318e2488c56fd37693b873399db1
+067ee1fe808011f17ffc83e57d7c0a7727
+0669b476ce9145267876c6167d8a29810c
+0694bea75d664cb19e57a16abba255c095
+06ee7ed47385e23791d4784399378bb165
+061e797ffe7eea81f5800883ee7d06dd79
+0669b677ca426fd889893b861d78d6f284
+0692c15e584999ae9f56a2b49ba5556ebe
+0683ef7b2a81e88ec77a296e44cc7299b4
+068420067f187e7f07830984f00581e17b
+069d5274c86db877d03d702078cd8ded83
+263a8f62544997a15a64529b4da55a6dbd
+078a2aed7f7be57e21800a308c7f0bc16e
+07654c75c9575a86264c698115c28e037e
+0782f594bb7e1bad60308ea25170409645
+076fc67f00d787ee7e7ce7dd77077fca72
+0797bd426bae6533745ba97adb66b7117f
+07fe80378ef17f9bb87d1da8607530a154
+074268f1829039fb7fde88e47e8413d77c
+078dca4e66bc6bbf93af61d28d62aade83
+07ef86298aff8092c47e15b66684de5d55
+079f541c7b6abc0b7f77cd7f07257ce27b
+0786db5859388e4f699ab8c58f5f54882d
+077ae1df7b8210742e04848fc3ee7a4a98
+075aa4d487b19c8216426bf9848d3285f5
+07178599b32787a257c872b79798b8c18b
+0779d180f3861b81db7df1cf79098494c1
+07b5658c39a2a9db8b68b37fe76fc28407
+0781f391bd7d1c9cb02e885eaa89c54767
+07c38f7f01267aef7a8419d77bfa80ce76
+07703ebd98b7648d35a3a28a214d640f7f
+07fc85c772f37f6945e17b5e532f8960a9
+076ab6f2868d3bfc7f76d87c15197f7a23
+07773160b1bc6dbe93b05e30765cab217c
+07167c8ad77d003a911483674a7921a1aa
+0752607be2456a0d7f8b3781f7237883eb
+0786dba65c8bc766b194b96fc1aa5dd28a
+077cdf82e67cf1752d81008fc57d144a9c
+075b56892b9f517ce893417ff977cdfb7f
+077f179ab1dd775b5ac9729b4a46983d75
+07d28af07f7ddf7a1e7ef2d07708837341
+079bb63973a55a2878b09b7de993408004
+0780f5be6e1884549fd4785fa7743d476a
+076fc3027f76d2f17f7fe7dc7d7df6328e
+07c16f984699b676ca5ba6247766b4127e
+07057fcd73f37c6a447d1a55a02f8b9e55
+0798497fee73c5ff80872eed7c82192785
+07308a9b52c26e456a65538b2e5eaa7dda
+07eb8089d98004713ef37d694a7b22a8ab
+0761aadf81b899107f8a337f0579d7e97d
+0788dea55e7432526443943e6d615376cf
+077fdd17867fef2a86037d8cc983ee6846
+07af6278d49c4d7de6bd95810b3473fb7e
+0784eab6662185a8a66e364864bc699341
+0730760a848521e57b107cd17708808cc3
+079bb78d3bad5cd789aea18519436d057f
+077c0892be85ea9db32b875da6378eb198
+07c093830372d57e0f861e7c1d097fd178
+073a92456999b474cba7a7277bb09d7fed
+07097f7534f67c94c37c1c549e762e5dab
+07994e7feec590fd7f2f7780f17fe57f22
+0788d09e526f3eb799654d8e32a35d2579
+07821788d77ffc75387d0dbc6d87e36154
+07a259df85b6957df2ca8f007f88291484
+077a255e56763662b194c39543b1623575
+0779dc17817cecd87b81038fc67f0e6a45
+07a85f3178a2571e7ebb968110ca8e0683
+07ef7d674cdb7ba55b8cc79d5044949442
+07cb8b82f61e7c1b807fedd1777d017239
+0795ba903da1a877d461abe5856ebe0b7f
+07078192bfea7fb36688d8a458c7719947
+074070047fce8ef37fdf8781e18210d074
+073a8e68bb4b9b903d57a38b279a508514
+07800b8ad40980429285ea4ea0772860ac
+07b79c7feec193037f882b7d0ee1847d1f
+272e8761ac91c097494b9c74c95aa98829
+4000000000000000000006000600000001
+c000000000000000000000000000060401

@@ -1,0 +1,2 @@
+1
+ffffc94f00000301

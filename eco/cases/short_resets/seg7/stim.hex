@@ -1,0 +1,526 @@
+20d
+8000000000000000000000004000000004
+8000000000000000000000000000000001
+4000000000000000000007000700000000
+2800000000000000000000000000000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa5f4000000006
+2800000000000000000001a3fe00000007
+8000000000000000000000000000000001
+00840157a47ced96b88824c4718d388ad9
+00b769e3838bcb8c302286c1911387af9a
+0074cc782cbb9684e3aba17d07a0ae7ff5
+0083ed4d67047fa65b82134a97db84713c
+0051a0fa836b477ce2348d77d22386913e
+002777c4738b36772c9247e87a64ac0882
+007c233b6f84edb49c018458a57cefb366
+00a05381f69fad840793ba7ce2cb72cf89
+00f2849cb2257b90c5cb8bd178436b1c83
+007536872cda7a943dea7e9b500280a7a8
+00416be77f506309855e56800c6a437fe2
+00027ea7a40f7f654c822190c4cf8a792c
+004995e4838aca842d85da3c73ec7e6ab7
+002e7674306bbee57c9d4e80f5ad5df682
+0014804e6a007f5ba67eefb268217dc06e
+00a95f087d4694197e368a76d3d878c290
+0079e0753c3274cf78416d86e8a04f0984
+0078283c737f184e64fa7fa35c0d7f509e
+0061b182f253a080076c4b1a7d8ccad787
+00800b665022793d9188322f889245e17d
+00c770d68b7b286ec681e8b29a7d03a6a9
+00436f7b1fb09bf67f58a48005489b7ae8
+0080f759a8f2829cb01c7d6f4076d3d578
+00b6671c7d703b8828d678c78c80e7ba9b
+0078d2d074406f80e1b09bf27eab5efb80
+00e67b9947fc7c595c7df79bb2e1866a3d
+00a1a5057f694b8214c26dd5858bd5c58f
+00841dbf6d73d17733c193e07a66af7a0d
+00782d8f391a809845f97f525c850db161
+00b19d108257597ff898b27deb3b8f2a7c
+00810652a01c7d6d4377d18dcd6fc07b1f
+00c2708727d67ac78e82e5486a7f0660ad
+006fc384e0b59e0f8059a4fc81b866157d
+000780a8588007539d851995bd892b7431
+00b367ea82c170287b762b8b3a1e849948
+002b757834c4917c23b59610845a59037f
+0019836bbd83f65fad7efaad5e7be64694
+005758047d664deb823b91892986d174c8
+001c7ebb6c852d8fcb366f7a23486382ed
+00cf79cf8a791c456d7f0a61abf8826152
+004d6284f0a75300814c9d84136f408722
+00fb80aa61187db96a8c2974348e37de7a
+0091bddd8a87d4c88ae17a92457c0e9f53
+00c6917925954985eeaaa880ff4e9c8011
+00f57f9e558307589ce98368458626c871
+006052157d6f3e8523d1748b3485e26cb8
+00892b8dc972c787d74b677f12595afe7f
+0083e06cc17f0e5eadfa815c54e98498b9
+00a65581fe9eb4127d6f427cdf87cc3274
+00ec864996d7877237c892268669b5ed7c
+00d272307486debf9680eca3508105ac5c
+006ab37d0f585b0380624ef2836c407fde
+00037fa2af137cb867d78a388f3973792a
+0092bf7bdf8ad0cf8a85dd436d86f364b0
+008e3b89d8b89682e8a058f97c624f7ff4
+007d0d61b37efeaa5d7cef96b92877378f
+009caf7cf244917de2358dd48ce17b8f40
+008627378d36727b26476c7c13a45682f7
+0086dfbf951283b09b027da3a7117cb967
+00a4540581a1acf18043957de3308a78cc
+00ef8098b486248dca74ced67e69bae97e
+007434ce88218795420e809e508102a85d
+00ba9480e7a89efa7f509e107e6c447de0
+20ff7f58a182124c9579dbc46f36757b28
+018ad4fe817c20800f7f14e688038077db
+015aa68accb16286d944911e86c7727f0c
+01d28a5da9c4915f56b998b7695fac3d93
+010180882c800876c8177f4270d7889a50
+01368ef57f7a2c7b0186e5ef801081e386
+01ada0c56e5e55cf75664c85dd6c427c17
+017bd84b648b35555c71c4af6265b8bc69
+010b807ae0fc832e7b0c7c903a8018b995
+01703f16848ad180f8d9788406e97feb81
+01b2996c45a257388f625388d3ba671f83
+01e28347682e7962ae3875a75d416f509d
+0183ef7fea7f071f7882038b3081113c6e
+01459586e0c570eb7d2b89fc7f83e2087e
+016db89ab69f4dbb6baba16f34549dd879
+017aeac08fdd839b5176ce5463367456a2
+01e1797df21280e6830080277a8207cb8b
+01b268de77bd6c7e1bc573f67c2d88027f
+0170bf579f9948674860afc06f5ca67635
+017df674cb801b9341dc889c4dd08b5caa
+01d87a057fe579f08084f0e3857f0376d4
+015d55742db86778256f427d158dcd7d0c
+013671a7a7913f624eb5984694aaa1398d
+0183022f76800f8d3b1f7ebc9677d8a050
+01d0780480dc7c067c85e8157ef77e1f7b
+01a4a53591579cd37a6a4621866f3d80ea
+01d68b51628c34a95b416eb1654f663d93
+017f09247c7efc3177147e71c0e289496b
+013a9081ef2e8680fddf7d7ff67911e880
+0165ae4092a6a58ed1ad63298c6e4483e5
+0187224c6b87325ba93b719fab69b76b4c
+017e15831c7f022979800974cd177ebe92
+0196be84e6c9717e0f792b00811b84800c
+01b49899b952643f8c5d59cf74664cd777
+01197f6bbbd5874d638e34a9a0c292ae66
+017a1a7eec84f3de860081862d107fc88c
+01489be0786c4084ec8cce7e08772a8104
+019142634db49b97b7585dc9735f522d89
+01ee816dc5861c6cb878d660ae75caa5a8
+0181dd8009138684197f0b227a7ffb2f74
+016150d77a4696e47f713c86efd273ff7c
+01c98f57a1bc93b46661b04491a7a5368f
+01fa81ca8f167c6ebf7ede9949d487aa9e
+0174297fff82de81091484851af67eda89
+01a5a5328db064db7a6944e87f6e3c7f11
+0174ce545ec590ad5c496998b860b06d41
+01fb7e7bd38005ca8b7fe8953fdb869a4b
+018dcc7f0bd776fd80e37a117f108378e6
+01a24f3e90a0a72f8a4b9887dc439286e9
+012a7763af76cca9a4913f509bb7996746
+0180f2e4877d01d68b7cf370c9831bbd94
+016e3c81f17532f77f84d8f98416838917
+01994fbb70a458c875ac5cd476b66ae07e
+01851cb99877d964ab8d385a5996436553
+017f15801482f7247bfc80d3897ff0c791
+016b46e57a39901086d075ff7e2484f583
+019145674f4f64c26fa5578ac962517a2a
+01ea8071be7cde984a892ba9a1c58f549e
+0182e27ff11585841d7f04872586033074
+01b16587d9bc6b7e1c358e0e8087d60180
+01913ca2a9b799479662ac703ca7abcb73
+01f6813c71811bc0948326b79a73cea5a9
+0186db067f1c85137d7f101c7b7c038929
+01ac608acf9ab67f2090c6ec7ec86ff77e
+21ca8aa655934053a04a6698bbaba2723b
+02177f7b158121f07fda840781d38a0084
+02f67f723880fdd578800a86db7ff183e6
+027b2b634e20834693e87f96bc7e136d3b
+026a424d603e91a0533790a9a48bce5e56
+025759cd89a3a837746354c28fb1696bba
+026ec57deeb9977de8b69a7adc9d4f79d9
+027be10c837bd87d02d08b8203cc8d7ef4
+0282ff89d6fa818adcee837b1f8117e77d
+021f84bb6a7d1a42940f803a897f048bcc
+023c8e56607335595988d560552687b564
+0258a273c86651406f68476ab944935065
+02b9961a799c4ddd8a63ad852daaa48e30
+02d888fe7f75cd037f8a36097f3e70177d
+02f780df7ded817e1c7de582ef1f7ef27f
+02ec7f6e3f7f1474377d06cc777ffcd276
+028cd0a5a57a2953a17a25614ae77cb969
+026151be9548989746bc7051648dc662ad
+02b398d88961abd289a65874cc6053c68e
+0231738006c68d8010426d821369b7841e
+027cec1c801a7eee7fd9857f042a780180
+02f77f3a8bfb7cd278037f85d60c7f86df
+02d8746152248396b083e66b4881f06c3e
+02bc6a4d696c4063b06e37545e89cca3aa
+02aba0cf8ba95b72cb6352c49199af6cbd
+0273c87ef0be94187f486c77dfae9a267b
+02821d13837adb84f9d78882fc8f32800c
+0281ff30897ff628877bf07a1f167d1a85
+027e20499a7d176a447b0e92c37f0cc771
+026e4066af7038a5538cd0ac5ed477529e
+0256a8ca8b61563c714a996dbdb96d9c49
+026db97feab69885224e648926a3568a31
+022678f67f2a75017e8b35800a71c4f081
+027ff687da810f7c1c821c1384db8485f3
+027d176c4215853b90fa7f8bcf7ffe7a2b
+02743358a88ccfa2a92887b26122856947
+02509c6cc19ab56abb94bd9b5090c1a055
+02b698de86a2528929595f32746055cb8b
+02cc8c81068e357ff5c390ec866cbb7fe2
+02107f1d82851b82ee1f7df47f297a85fa
+020b84358e82f88bce7d01792d820a83d9
+02d178ae617a25654f1e8849977e14be6e
+02b869b897bd6b4f6891c6a2508ecd5b58
+025662d285aa5a74cd569e903d6450416f
+02c38cf1806dbf7fe998441e7c64b08625
+02e1857f11db867f0cd68b81fdd08dfc80
+027d03d0737efd87d3f6802384811287e5
+0285dcb1631a86bc687f146f3c7f0d733a
+02419366b08dc59f553287a4a42e875f4f
+025ba48e345c5571c6b2614270b86a4c67
+0293427ee99649e08467b38923576179d1
+027bdc7c09d6897f038d31fa81c48ff183
+02057f86d50e7f86dee9817f1a7ae11780
+02e97bbc6a10846d39f7798ecb007d87d1
+0238915da6d277a3a788d3a0af88df98b6
+02ae613c709bb6bd959abb9b4ac36f60ab
+02b59685209d4d78d65cac3078a9a98c35
+02d78bfe7f327380096fc57df16ebd851a
+020d7ee37c841b82e77ce182efda8a7d07
+027a12c4700a808dc980fd8ad07ff9278a
+02742f615626854d9e83df6849ea7c6e45
+024d976bbf489465b4c372a0538dcba7a2
+029e53d786a55a76d1ab5e3a70ae63c491
+02c98df5808e3e7dea4769811ab699e183
+227ee9e77b7fe17f0c78da7f06882c8301
+031a8362b47b1263b0138054601183a259
+0327849449791eb695e77b4e63198566b3
+032f883e7386d7904187d6426bd97a4669
+038cc5cc8c8ccd8f377331c88ed17671c2
+036d42d788c16e77d390c375d1388a8831
+0366491f7bb86878dc98b7da8592bb8128
+039fac7beb9eae8017634ce5864e9b821a
+035aa60a7f58a6f484aa5d7ff06153ed84
+0364af83feada383015563007d5ba8047e
+03496c0b8167b6f47fb69a80f89c500580
+03903ce57f8d4282eb984585ee69bb83f0
+0372ca83dcc68e85dec68f7a1e3f6c82e4
+03d589762fce89d67789322b88d0892786
+03e084358f267d368b79dcce758b27762f
+03ed8290beea827141831a6d39e180733a
+03087e99b57bf267487ef26a457cec4296
+030181569f8001b0637efaaf63f7834f98
+0381f4a7a3f57f5b59fa7d5e5a80fb56a0
+0385ea53621983a99f1382a9a1f47ba9a4
+03db7a4768e27eb4991e864d6282e7994f
+032d898e3f28866cbe278696447b21b998
+038fca75ce368a8d37308e70c42f8b71c6
+038fc2892c6f3e8b2cc471882f723679cf
+0347988521bb6b247e6a44db8540947bd5
+03519c8217ae631a7cb067e481664ee384
+035caa0e7f58a67df35f588010549f137b
+0363af0082aa9eff7e5ba9f784a456087e
+034a6c0a82476980f69e4c80f9516582fd
+03406d82ecbc91eb7e436c0e81ba9883ed
+0373cb782272c71e848f3e1e80c3907a18
+0375d4d47a75d48ad8892f2c8535742685
+03de85388a257c36898526742f78d5cf75
+03177fc36c7fe9c1727ce5c571e082723a
+03077f69490d7fb7697fee6d4782106a40
+03ff7f539e80044f9f7ff997b27df4694e
+030e805b5df97d58a5f77b5f5a80fd529d
+031681a0507d13a15283ef545fef7e59a8
+0321836bb71e849e4b83e34e641a83af9d
+032987c2932984bc9483d84468e17c9346
+038bc834787734c891308a3a702d8872c5
+033e928b2c713bd18537908a3071383173
+03b96ce185b96cdc87ba71db8443978726
+03ae63e9819fb0e985b065e682b666861e
+03a4597eef5e577ff0a0a87aef599f137f
+0363aa007f61aa80015faa8207a4a6087e
+0396480a8167b47d079c530381af9ffd7f
+036bc184ea9443ee7e9541f27f6bb50f83
+038e3582df3d74791c913b7f1b3e6fe77f
+03d58a7a2877d2d47ace892887cd8c2485
+03852189cd7adb7034d885338a79d72e8e
+0382196f42e4813b9085228dc4851e7436
+037ef76746800b47997bf16b43ed844292
+03007fb0628303ae65f5824c9a7ff59ab6
+030e825ca40580a2aa0381a7607d0651a0
+0383ed66ae80f05daaf07fa356f27e5ea7
+03791c69b61e834d6680e59a4d7f17b09b
+03762abf9785dabc937628466e84d99349
+03cc763672cd76c78f763071c4782d3f72
+036f3d892a3b922f77c66eca8c763275cf
+034f9b87206946db85429327774393d588
+03ae62ea854b99831bb5667fe36849227c
+035aa60b7f56a37ff1ab5c147a5d52147f
+0362ae8101aca08105585c8003a7a7f880
+23984c81f667b27f0e9b4e82fb516380fe
+0473d2821d76ce841b2d7be586882c147c
+0472c888293871277b3477237832767de1
+04416fd1876ec275d48f3e2c7774c47dd7
+0496458b3cba96903abb95ce8c44683375
+0453626fbdaf983b6c4e6641724e68923d
+04a7a44b69595a9747a15569b9a99f426c
+04a3aa4f66a3abb19ea85e9b4ca7a64c6a
+044d9b5da34e9daca5ad62b0a36054ad9f
+046b479fae6c48a85c6c4956a69bb4a7a6
+0490c4519c4192b2624194664f91bc6155
+04c974b869368fb76a37914899713e674c
+042c8a3b94792f6e3e8ecc4095348894bf
+0486ddca7586da7237298a3a8cd77791c3
+0482e67a2a82e48ad484e38acfe37acc75
+04f07f88dc82ed84db1383268415832c8a
+0406867f1982f41c800b80e77c0d8485e5
+04077f128381fe7e12fd7ced7f7f0481e6
+04f7830381f583f47ef7800b837f00f47b
+0481117eff7dec820280128301ef837f04
+04db83f2801e7e0b7f861a097f84197ff9
+047ad78115da8aeb802379ee84257a7df3
+042d76852078cf217e8d2ee58374d5871a
+043973882b74c62a7a71cbde8675ce2176
+04446b3379c19375d040722977c4902a79
+049d4d8f3d934b6fc899466fcb924473ca
+0456636dbcb09c923f4e6470c165b43f6f
+04a7a56bb25da6496ba05394495eac4368
+04a3ac5261ac5eb19ea95f64b5a1a74b65
+0498b3a7594c9da5579eb2a3574e9d5564
+044392ab5f674654a26b4aaa5e9ab5a85b
+043d90664c3d924c9ebf6e99ae6a405e50
+04ca744595338aba6c3991479790c66949
+04772a6d3d87d56c3ed2778fbe328994bd
+042285cd7388dec87177267238d5798fc7
+0482e5d67784e42d87e37d3087791fd074
+047f0d7a1d7d1186de80ecda7a7e15268c
+040880e97e0780e27b088082e30d827c1d
+047ffa1082037e7e117f0280ed7f011886
+047fef04800d7dfc7ff9810b84067c0885
+0483167c01147d047dee82ff800f7f80fe
+047ddc0c7d1f797ff583200d7f81178009
+042b7a8617db8a167a8a27ed85237d7eed
+04cd897bdfce87821ed285821cd5888019
+049338d2863871287933728629c98d8725
+0469bfca8e6cbf3177c29374d1913fd28a
+04b399c491b797ca8e9346386f6bbacd90
+04aca092455060436ea14d6dc0b39a416e
+04585b994a5ba748695860974aa056bc94
+045e545663a0acac9dac5d4d62a65a66af
+04654d54a59eb7a6a699b05ea9b261565e
+046c43af6197bba0acb76b53a3b867a3aa
+0472399ab390c3694e6d43664d6f449fb1
+04773594bb358bbd70723995bb72364693
+04d47772387b2d91c4cf738cc03189c070
+0484e0318b85da8ecbdc77368d89db3590
+04148278297b198ad31781d77786dfd075
+04f27bde7c12812486128486e081ec8ad6
+0480fbef7dfd7e7d1880f67b180d8085e2
+047cfd7911810381f1800183f000817c0e
+048011fb7f7ff67d06800682f97ff3f77e
+04e582067e7ee9067e8211fe7f820e7e04
+048323800e8420800de2847df6ea850a7c
+048c29831cd6867ceb89288114d9868312
+24cd8c821f8c35217a78d1207a2d77e584
+058b2dfb81da8480fc79e2f57b7ee4ed7c
+056dba7ede6dbf841c3d6f7feccb8f0c7e
+05a0aa3c6f595dc48eaca032744f622977
+05723c565ebd6fa051b6674c644c9d9546
+0585ddb66786db644ad3759fad8bcda65c
+057fffd57780f5378eef7e713cea7791bf
+05851d7e0deb8380ea800d791ff7802386
+05c7917ff173cc80088a2a7cfe247bfc7f
+0553652a799b4a79db68b9e3846fbf8016
+05b6666bb5ac5f6ec158a273c6a0548f34
+057430a860c8715ea596bfa15445974a66
+057b1891c27e1b93bc86e099b92b899eb2
+0583092183fc822b887f03792e82f48cc7
+057cd780fe7ddf80f18317ee7f137e1b85
+056cbd1b7a3f71e88072ca810977cefb80
+05575dc68b545d78d19e4e77d6974d8320
+0590bf63af98b865b79ab2b8986258c292
+052885b466792d5f537935a5a773395eaa
+0581f5752f7e127436ed7d409188e192be
+058119eb7e7ff081dffa82dc7880fd782d
+05913480092979ff7f7cdb068084200c80
+059d4e89249547e084c38f8418c98aee80
+05604f9441a0ac3a6fada33372a053d388
+05ca71a65ac36eae9e41919d4eb46568b5
+051a82448f7723499629879cb2d07254a0
+05fe7f85d97e07d3740e827732128091c3
+05217bf67f7dec7e0d7fef7e1b0a7f84e1
+053e6c7fec73c97cf68b2f067f277f0280
+05aaa4327465b275d763b6df826eb9e187
+0546964b6798b49348a1acc193a6a771ca
+058ad560527732a9606f3da6a4bd6fb29b
+0587ef378f87ebc36987e06b4387d9489b
+057ff484e6fa80de7b7f00d47583f9d074
+0579d78103872408801b7a0d847fec82ed
+05b896e1869340e88170caee8776cdf382
+05a3acc18ea7a575ca9f537ace9c4c75d7
+053c909f5b68444d6599b7b797b0659544
+0584df98b987d7519c8bd5a2ad753157a4
+05ff7ed67884f3358c1284c6721b844191
+057de6ef7f7eed83e7800f2082fc857929
+0574cc0e7f73d08007872b0080dc85f97f
+0561b1d6889c47287a446e1f7a406f147a
+05644eba9452a43d6da5a6c58fa555cb8c
+05348ba5a93792aaa43b9262aeb966b39a
+05ea7d743f1b8396b886da97b4782c634c
+05067f84df83022a8a078287d080f3c473
+05d98905807de184f6831613807cf11d87
+0570c17de871c4eb82cb8b7bf873d37ff9
+055e5a71cc565f77d24f63d88ab9951f7a
+0594beb09fb66a4b684c9a436ba85ec593
+0577299bb3d575605372355b5a3a91a9a4
+050c808ecc138491c67c1c43927b20b968
+058313e67e7ff285e17ffb7d2880fed37b
+052d777cfb77d50083267b81f51b7c80f2
+054c65842598441c7c6cc2841990387df6
+05549dbc9159598f3c545f79cfac9bd58a
+05c570575640924f60499566b09cb569b9
+057b1d4296e07a4b967a2b65517432a3a9
+057ffe752b83f48dcdf27d8cc885eac36f
+057cdf0b80851b84ec820f7d1a83092182
+053c707cee3775800c2f7a8203db84fd7f
+05aca3892e62b02878b697237d92468317
+056a484a67644cbb96a4a9c592a55a8a39
+2586d5519d338e5aa46c3d565c4493a04f
+06137e7ae6800880030b8280fbea7f83eb
+06be90426a72ca8d382b787ad7e183e288
+064f99b76a57a29eb062a9a7a567b4b59a
+067d18e07ed47bda7c348a3691c1706c42
+06ea81ea84f9817ff60785800012807e0f
+06446abc983970923d2b79d189207cdd84
+06b8694495b0639eaf5da65a5b64b05062
+06e87b7e1a27872284783288d0c171c46d
+06821be4860c7e7ef380fb810183f57f0b
+06b8964a6cc18e70c33075347487242a7d
+064393bc6d4f99b4625ca9a5a79f5361ab
+06e87feb7c85de83df2e8a8dd38fc6c673
+06e3841b7d840ff0828106057e81f77f08
+064a6767b570bfbd933573cb8c872977d5
+06bb6d449398b2694b55a553a45360ab9f
+0685ecee7d2383e37d2d882887348d388b
+06dc87821f7fee177d8206f483f97f80f8
+069b4db39abb92973ecb8d3974d28976d0
+066f41c36f95b84897a4b051a1a5595959
+067e100f8187ea85e62b8ada7a328ece76
+06277bdc868318e7810d7cf08001827f01
+0664b14d62bc98476b70c572c1d18875cd
+068ec1c672bc696b45a0b3ad65a85da8a9
+067f080c84e87d7c16dd7a86decf758cd1
+067ad97bd77be1e484ef817ef27ffd7ffa
+06a154a4586ab564b7913c913fce8a8b34
+06c671753694bf92be9bb3674ba95d57a3
+067f0804801583128382df1d86762f2b85
+06d6858a2a831820778413ed80fd820a7f
+069d565ca8974d9c4d924094433376c88d
+068ccb74326e434191654a9ab8a3ac5f52
+06fc7f00821380f27f1c84e27d782987d7
+062e757ad07fdd8526821582178007097f
+06a6a357554f639d50426c9449386ec690
+068cc9cf75c36d713bb967694c50a3b462
+06ff7ffd800f8280f81c87e7792486da78
+062f733477842676dd88177be37ff67ff4
+06a65a5c5a5eae5062486a68b8c68f3e6f
+06752b89d57338c877489568444f9c9caf
+06fd8082040c81f87f80e97f1585dfe179
+0675cdc88fd78887288221841f7cf2800f
+065f545e575460a8a069b64e6991439240
+06d3772985378c368a41938ebfb0659bb6
+06fb82f68080fa0280148383ed84e31f83
+0675cbc68c892f892e871ee186ea807fec
+0660546053a458a5a1b89b65b1913f446c
+06db787925ca78cd764192bf6e499797b7
+067ff50d7e7e00027d0e827f0fe47d1984
+063f713d6ed0888c2f8522267c147f7be7
+06af606550a55b58a59951ab9f4a6c446a
+06da7d89dd763187d13f8e703a97bc6c46
+06810d7ef3ff8080027f090a83ea7fe97e
+0671c2913f8b3375cb2077d4867ce11d7b
+064c9e4b9b5c569fa9a050555cb79769b6
+061c8285e2d2797a2c3892c8746c436d43
+06ee82eb8480028309078081f97c141284
+063e6b416d8d3338747ad5d6897ae01e7a
+06684c49969fa953a1a554a459b59763b3
+06e37c2085dc7828868fca35886e3f90c1
+06ef84ee83087e7ef6048482fe7a117f11
+06466bbd92cb8d913e8f2e30772377227a
+06499c99b9a0acb063a8a4a75c9c549e4e
+0618841c8385dc88d98fced379c372c36f
+26ea88e5838010800c80ff80ff1283f37f
+07851c644cf8835a56fb7fb0967d1bc091
+0759a80880994d80e3c791d479882b408d
+071b85396f8bd3d088c16d1f7c4b9cf880
+0788273f91841db4627efc55600c8369b6
+07539cfc80a45c0c80b6971e833a742e8c
+0781f249687b223672ce74d88b40937be7
+0739727434297a42947aeeb25f80fe585a
+0794bf7fed549efc849f53138044677c22
+077efe535d108291472486c98c8acdd887
+079344de798e31c9772877bb6ced8154a0
+07c770247d47988310a2ab0182a0527c14
+07107eaa61fd7ca0537c14bf92752773ce
+0762b017839140d979d18e8cc8e08b96b8
+07da79852f91c77bdf4897f08157a381fb
+07e3824897f580a95d7c0165b3e67c6dbf
+075aa3fa7f9a4c1b83407188d78531723d
+077b1d9140d4782d763d91841b684c7df3
+07852a6f3b187f4a9b7df75aab7f0d984e
+074d9ef981a35c0b81984883e38f3dd277
+0784f4b7981c843a7187d078d590c0157e
+07c68dc9748529be6e84154f9c7ffd5aa8
+078ebe821860527cfc58600e826bb67620
+0780035dab0f83466a89ddc88e8bcedb8a
+0769bd2489cb8b7533de874495ec80b05f
+07cc73df85ba6aea826153fe7fafa27d13
+078415a1ac7d0460b183ec95447d2575ca
+07b19d80eb446c772631757134db8598bd
+0786d673cf8fc87ce14798ee82a0aafe7f
+07851d96ba0e7fa1a7ff7f61ad7c156cbb
+0757a283fcb69b82ee406d2a8a8b35c875
+071f803d6f2c8b3077713ee582684f0d7f
+0778d58fc31e7d98b0800a5b5cf77f9d4d
+07b4677ff7a7a30a82b39718823f7289d3
+0782f266b283e23c6f87d3d8873d911b7f
+073670762f28793c92e780644c8107a6a7
+077141e981a0b18202a1587e099b48e17c
+07fc80aaa3f47f486a2186c58fcb7bd487
+07b7977b2037767335d88895c1e9804e9e
+078bcc89244496ec8261527ffda89df17e
+077fed6053fe7ea9a1ef7c4867de7dc88d
+075362ed7f9644e07aca888ec97adb6c45
+0724843473743585236f47127bae5f83fc
+077adc4695800fa5aa0383ad9f1586bd94
+0757a580fdb09a7f16c291782832758ecb
+077f1a3f7187d7d08dc470841c6849eb84
+07d18a92c5861d4b98f582a85e0580af9f
+074b9a0b7f58597e06984f84e970c687d7
+070a8165b484e770bf2b8a317a8ec61e7d
+07c49388d2d28690c3e683694df6815ba5
+07c373e583b367097c5a5c7f0cb6977e18
+07027fa8a5f47c67b484e3933b773079d5
+0768b51c8572c68bd17ad74392167cb261
+078acdd88b4094eb846751087fa156f57d
+07157eb165ff7ea251f17f994788de9033
+079d5580ed6bb5dd7e77cb348b257a93bd
+077925cb8f8bca7cdd6e4683139fac8102
+0785244697ed8253a181fd61b012849545
+075e557f0653627f106bbe82d975cccc74
+07e97aba95298771cd7136227a96b9137f
+07ce8a8ec9dd88b5687ff1ab5afc7dae9c
+074a967ff25956fa7f9d4f7917923f2886
+077b0764b184e871c27e28327590c8831d
+07c09086d5d68a3890831e644a800c5aa3
+273d8f1a77b5677ef559a5fd7d4c6482e5
+4000000000000000000008000800000001
+c000000000000000000000000000070401

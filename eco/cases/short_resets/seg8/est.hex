@@ -1,0 +1,2 @@
+1
+05b92304134c026a7f00c4afff1dcefd75edfbd04cfa274d

@@ -1,0 +1,2 @@
+1
+ffff9a7a00000696

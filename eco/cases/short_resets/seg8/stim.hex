@@ -1,0 +1,532 @@
+213
+8000000000000000000000004000000004
+8000000000000000000000000000000001
+4000000000000000000008000800000000
+2800000000000000000000000000000001
+280000000000000000c864280c00000002
+280000000000000000071e5aff00000003
+28000000000000000000fa400000000004
+2800000000000000000001a00000000005
+280000000000000000fffa8e2000000006
+2800000000000000000001a06200000007
+006dbd7e07ae9f7ff655a37ae3b96bcd89
+0082006848f2857636842489d534747f17
+006d45d18ac874bc917c2660b386eba5a6
+0032747c184070f87caf9c7ff45ba1e382
+0017815d587c014799f3827438207a86db
+005c55871c95b68a30ca6f6cbf85dc9b51
+00842489d73272e67bbe8efa7eaf9f0d7f
+007929b19c80eba2a7fb7f4a99f28090c7
+009c4f800d5c587fe5469b75ce398d6ec0
+00f58490c4227a87da86307b19436d83fc
+0092c6944286d95064e77c5da582fa4898
+00436efd7c9b52800ca1aa1e7848957ad0
+0080f94e98107fc474e584d579922f84e7
+004c9b77d490c46fc4d57569b4ea7c5d59
+008b2d7b1b446a7c0862b082095d55197c
+00e77fa85c83f94d9d7ff78dc37ee22c85
+0056a482184b98d18a8ec4c192d57a4d6b
+00e3822a8979d01c83c190fa7f62b20d7f
+00772849647b175aa981f7b6640e7b3b91
+009b4d8107a95b831c664c872dc471c297
+00f5806e3d851f88d276d484e66fc4f77e
+00c16dc29389d2b6991a88a55b7f08b467
+00c2917d0c4f63f6825ca68519b76b8b2b
+00f97f9aaf80076e41e8842e8cd5881b86
+00b36577d691c38f3ed77748691d86595d
+00d18886de3f6ef97bb5997ef8a7a7841e
+007c1ba2570983684d8008418c841dd076
+005aa484184b9b79d56d3dc8912c8a4d67
+007ae488d4297584e03d737d0eba99f780
+00d376b59985e2586081f69fb1f78392bf
+00b39a8007a558e681635076d6c26f73c5
+007efa4193e7848ad1d48a85e2913c83f1
+0092c274c63188b99c81e2a358f57b9dad
+00c9917e0d67b87df8a9a3eb819cb678d6
+000b80624f7ffe4293e8822f8b77d67d1b
+00635277dcbe733a728dd0466920855eac
+00d88684dd396e80f2b6978201a9a67fed
+00e07baca57e0bb2617ff795bd8518732f
+00a9a0147a6851d887c26f8f3889ceb796
+0083168cce882a7a20c48d81ee9744ff80
+00328b95477c20aca181f5539d7ffe95bd
+00b7948001a3587aeb4e9cdd8591bcca8e
+007ffc6f4385167232267785dc36737f12
+0092bd8e35753196447e1e61abf07d529d
+00c88c7b14964b8002a8a48011634fda8a
+00f17fa0af037d4494ee83cc737bdcdb7e
+00af60842693ba8e36cd766ab922855463
+00dd87db7d74cc7b10b898fe7fa253e982
+00db7a61ab7f145f5581ff95bfee817334
+005fab147cae60247bba6b8e3631889743
+00ec837435277ade79c88e7e15bd967c02
+0072346ac085dc51617f1355a0fd7f95b9
+00436b83fd555d0e7eae618623ba6c3474
+007fff6b48ee8472362777da7bc88c7f16
+0093bacd8976369343d97c5461ed7fa3ab
+008c327f169648027c5460117f55a18424
+007f1454a100806d4383133590de842586
+00a4af227d6e438b3276376abed679af9e
+0084242589cc8b81eb954480ff63ad810e
+00db7b556084eda4aa028169497eedc971
+00a0567ef39fafdf8545943672378cbd93
+00ee83c9718522d67b8a321682bd9683fd
+003b8a6fbf2785af9c7f1757a47f054a95
+209542ff7f62b0f481a860de8397b73173
+01c294cc8d486769b99c5461b2a4a95ca5
+01820b7dfa197c167f76dd227bd28d2b7a
+017a2889d5e47f7b1e1082158400807f07
+01ab5fa3a79eb3b264bf6e94c07232ca71
+0172cd74ce92423f709b4eb89a59aab09f
+01047f0180117f820b1b7a187a8728db83
+0177307635d97789d982e67a1e83f7ef7f
+01595eac9f9eaba2aab86a99b53d964092
+01882b7bd770cbce8c4370407065b44665
+0106810f827efa7e01ef847ef0e083821a
+013a8a6e3d2d8b8dd084e07723128084e5
+01b0a1ae9fa95ca25899b0529f6645654a
+01dd851f7fd68dd3883b73c78eb4966fbb
+01eb7e80ed7f0282f8f480077d7dec107e
+013f92ba6974333c8e2b8ad175e17e791f
+01b898be979e539e5156a55a5b9cb4ad62
+01881aeb832576237bcc89d28a70c08f3b
+017d191f840d8282ee8102f77f7ff20a7f
+01674a4d9ac17292be348e379086d588d5
+01be92923f984d4767a558a350ad5e5aa4
+017cee80077be3eb8475d878d776c973d0
+01da7a2787eb7c82e782f90f837dfe82fd
+01519da3a94a96b9663d8f6f408dcf8ecc
+01c78f3474436a436d4f654a63a55a61ad
+017efdff807feef38579e11c7b2d772879
+017c30d1751d8579287d14791881fa0c80
+01aa58a25a9eaf6051439798b7358c3e91
+0174ced2873a71c98fbb98be945daf64ad
+01fd7f7f060b7f7ff8e78485148724e084
+01348a94c5d8767c2f1a8782dd7f12eb7a
+01a25260a9a8605a5a654ab0636e3f6d44
+017ad924798d332f75bc903d6f69b66cb9
+01f17fef7d017f81007ff4057f7fe4187b
+01c36fbe6a7730ca738adc2a8a7d1c1e87
+01994eb8995ca862b0ad6153a398bc99b4
+017ee27ce8892bd8868f342e74b9936dbd
+011382e5787f090c81f88184fef080830c
+014399439a733bbf6e3089733322867727
+0194476cbdad9e67b45653a457654da2aa
+018316107fde861e7e2a7876d338723774
+012082268beb7eec7e7c080a83f483047e
+01509b675093be49998fc73e92d577cf75
+018e3f8e35b69a914561acb09e5c585ca7
+01800b8306e984e9832478207e893078d3
+0186d788d5e57ce47a0e80ee7984fe7f07
+0157a0a7a74a9899b042944391358c7437
+01357274cf94423c74b49a9747a9a25264
+01057f80fe800c7ff41d7a85157ad68524
+01cd777335dd782c86eb7e1e8380f684ee
+015aa9a455ac5e53a3449349986f404194
+017bd42978c58e8e319042914168b1b79a
+017e0a7c08067ffc7fed85f281851f1d7f
+016f388dc4d2792f8c84db87da188386e8
+0164b24d6359a65da74f9a559f46966847
+0187207be03075872c6fc774cbbc979244
+017e1784ecfb7f82f7f883047f7cebeb81
+01b9714594cb75c66fd5777831791b7822
+01984bbc96556050655d565b5b99b3509c
+01821dee848427207a74cfd3876fc1c691
+017c1b7b1f7f0d80ee02807d030c7f7ff5
+01684c9cb041936f4388ce388e85d7752a
+0190403e704d656bb558605fac54a25a56
+010e7f0f7f7fe37de479d7db873879cb90
+21218725881686e77f7f0bf27f047ffc7f
+027f1ae07d7f12ea7f80f480f3fe7ff77e
+02398d8cc7cd76368d288b772c76202685
+02ad5fab5d9bb24f9cbb6cb768be696a43
+024864b99850634d64575e5264a95da356
+02892dd88733768932c59171c5466dc193
+027ff28009ec837df1227e1b7b87287bdf
+027e0f1681f77c0e80027f0780087e8002
+022f898ccc2785792f7921278483e7e17c
+02664e624f6e46684a703a704074348dc2
+02ae9e994e5caaa353a45d585c559a53a2
+0271ca32763e71913cbb96bc9467b69444
+02831a821620787ce5257b8423893076d7
+027f0882f3850581fa7ff87efc83110e7b
+028bdad6732088e07d7f181b85f27ee97f
+02429148963e8e704172343d8f732d7430
+02a59fada25f56a7a1b260ab60b269b064
+02943f70c74767bf92b3966bb461ab5165
+027be1821c2778dd8674d12e7cc88dce8f
+027bfb7f00f380037f8211f5808018177d
+027b1e7a267f11e97a0e81f17b7f080b80
+026f35c16f3489ca73792bd275dc7a2a89
+02ab60a3a6b265635499b94c9bbc6d6b48
+0268ba8f4661b2b498a8a2995058a6a058
+02d88b25772f7678d38c3b78c76dc26ec4
+020e7f8008ec83820d1e7be9857cdc1f7e
+0281ede87d7f0a168181fe0c81fc80fe81
+0287cc379077287a2fde7bd878e57c81e1
+02674e539d4a9596b5bf6c4797c770c273
+0267b3984aaaa5b19d57a4a9a15d5756a3
+028b35d18a71c4913693438f3d4a679544
+02eb86127fe282e7847edc227d77d475d9
+020c80ee7f7f047f05fb820180810e097c
+0289dc772f87e4da7ce67d218810817b17
+0295bbb6674092c06b72396f3b78318ac9
+02575b525f5d5b5a5f53a254a2b267af64
+02c29274cab893be944b6a6bbcae9e63b3
+027ee07ce6db867bd9d1898628ca8d8e2f
+027e0302817ef9047f830ff583ea817dee
+027d1e228b178419841180eb7d80f980f4
+02733c6d408dca713a8cd06e312689d67a
+025c55a558b2655e5649959eac95c0b86c
+0297466dc0b6974569af9f64b25aa5a153
+027ad723793076d88a8a3970cc436f3b71
+02f485037d8314820fe4837deb207b197e
+02eb7f82e5118082ec7f050a8381028200
+028bca6f3b7731753323837b2b85e388df
+029fb4a2ae6849b36791bc97b8c571bf6e
+02984fbb9851604b625daba355a3ab57a6
+023175d38870c68d353f6fc48d9548406c
+02127e0f7b1b7d187d79dd831f7bd28626
+027d0def7cfc7ff87efd800281097f7ffc
+022d8d742f86de86d97c1f792283f07e1a
+026c47b76893c16944398fc06f318c90c9
+02ad9fae9c5f5daaa6615257a3b3656250
+02c58f367495443f7267b697435063b79a
+027ce4e883dc857ee08b2d8b2a73cb8d31
+02fe7f0780047fff7ff2818209187a117f
+027d2027857a1c1f847c14e67f09800f82
+0293c56d458bc9c37276327036d57a752d
+025f56a857539ea95e4c99539cbb6b9ab3
+026aba3f6e9a47944462b04d65aba29e54
+02d688df86ce8b2779327232748d423a74
+02f9808001830d8209177f7fef841aea87
+2287e67a1c7f0e158080f810848004fc7f
+034b658424954dd98767b38629b39dd788
+038f41147fc4931a7a6bbe7de069b91f7e
+03cb8c0c7f73c4ee803b727feb923b7dea
+038c2b7fff2e757cfb2e770a7ecd897ff6
+03237a80f9217a7f0adc887f058728fe7f
+03157be97f7ce914811a7c81f21c7e0983
+03820a1f83830e7e1b7fefea7eec8283ea
+0384fd2d897f0082dc057f2586077edd78
+0380facf7708808bcc02808bd205867b2e
+0380ec6d3e1786703b80f2388cf17f7135
+03791e4897e37b94b8e679704081e693be
+03782bb2628cd54f9a7724b365da7b99b7
+038dc7a2a68ecb59a1cc7aae612c87ad61
+0340925161c26ca8a3c470a7a47638a75a
+0396b6b49b44959b4f6b43b1a091c05264
+039fad9341b1656bbd644c45689cafb899
+03595e36705c548f385f586fbf9eaac48d
+0360af8a2c575ed188a1598932aa9f9038
+03b995862064b4d987b39b7ad5ae99862a
+033e6a811a9443e7874368841f974576e1
+033875117f3b750f7e923eee82406e7fed
+03882b81048b2a8106cd8af9838b30810f
+0385247e09247a83fb8729fb7e78d8fe81
+037ee87e13811983ef811a80f11e7b7c0b
+03f4801d857bef82e4ec83e77ced837e18
+03018327887ffe89d8f7811f87f5807823
+0383f6338b0c83328c038073300080752a
+031480c372eb7d8ec5f07f90c882f391cc
+03e2796c4382e24693e67fc06d1984c06f
+03d577654d7a26509c792399b522874998
+03358da2a3ce73ac5dcb7554a2d47b539a
+03c16d61ae3b9059603a915ea8c8715ba4
+03bb6868b7bc6a984d93bbb19c96bf9e56
+03ae6396409db2436e98b36cb6b462bb9b
+035aa5cb8faa5b903ea6adc291af61be93
+03a9a072cf525ecd8aa3573875a8573575
+036ab97bdfb49ddb8762b5d48aaf9d2d73
+0396421a7dbc93e8836bbd1d794769227c
+038e38840f72c7117f40707cea416f8013
+038b2c017e2f76820632740a7fcb8e7ff5
+037adc7e068928fb7f86267f0486297dfe
+03157f82ee7ee8138384207f0f207b0882
+03f1831e82f1811b837fed81e6167e82ee
+03ff7f2887067f28857ffb85dd7ffae17a
+030980cd7880fc89cf7f04d376007f2b8a
+031484c471ed7dc672f57f91ca83f27135
+0383e299b97b1bbd6c7d156f417d1a93bf
+03d578af6676274b9928834a9a86df4b98
+03cc72a95c8ccda760752f6155772c509e
+0394beaba48cc55da7c570a8a438895b59
+03b96c67b3bb69b29b409464b092c166ad
+03b05fbe964e98b89351994a6d4a98b699
+03a35e8e399dabc591ad5c6dc2529d4072
+0363add28ca99f76ceaba474cfa7583678
+034e68257ab1998728b09a79d55162d489
+03426f1a7c476c841bb995e38268b58724
+03c68cf2836ec8167fc7918415406ce881
+03d089fd8131770c7d3577830c8e33800c
+0379df03807ad881fcd98780fe2a760180
+031b7fec7f7ce87d0e1e7d0a811f7c7f0b
+03850f7e1c7ef280e67ef019867defea7f
+03fe80d9777ffbdb7bfa80e2780a7fe079
+03f77f8bd0f97ed37581fc8cd4038089d3
+231183c56f82f092c5f17f359080f5c974
+047f12f88080e983057e167ffb7f167e01
+047f08ee830e82ed807f0d7ef281f28209
+047e017be07f001a7d7d067ce60580157b
+04f680d88380067ed97efa7ee07ffa1e7c
+04e980d1887fec75d30f7fd9870b7dd988
+047edf8f371f7e8d317de58c34177dd18c
+048526be9187246dc07fdf3b72207a9139
+0478cf6bb72d78934ad48bbc9277dabc91
+046dc8ac9d386e9a4d77cb4a673174ba96
+04436ea45a3f6faba26fc261acc58a5060
+0467b6a95e6dba5c58954c57a69245a6a7
+049c4c4e9a4d639dadb0996253984b529f
+04aaa5b96aa9a098b9545e4d995264684c
+0455a23a91ab5c409059a793bf57596c48
+04b36773366352c86fad628cc3a1ac743d
+0495bdd276694630879bb58bcfb0673589
+048ec42786c06dd878c06c2989429788d2
+04398b84e48fc97a1b3c90208992c67d20
+048bd382ec732e7f13cb767e13773483e7
+04258580f588d782f787d9f47f86d51080
+04e57afe8288e98002df7b81f9df76fc7f
+04f27ff282ee7c087b1384087f7d18fc84
+0482f484137f09107e0d80f28384f38513
+047ffb1f7cff81861dfb7f7ce906817ee9
+04107f267a7ff58425f982227e7df7871e
+04801577d1ee80d28a127e30767ef12f7a
+04861f9038811d73cbe58372cce9843076
+0486286ebc287b903d89223e70247e3a6e
+042d74b599cf8a6bb978d5476b2a77be96
+04c38d9c5075c8af9d75ca9c4d31774c65
+046cbd5a5d416ca25772c29e53377761af
+049c48a3a9b697a2aa4c6ca7a89446a8a6
+045fad4d9c9b4f9cb5994b6255b59a529d
+045da6be68a9a499b9a3534e98aca398b5
+04a2a7c3715f543e91a5a84290a85a94bf
+044d9b34904c9cc774af64398fa1b03991
+0494bc742cb867cf78479731889eb87232
+043c90792090c27923c06f2a8995bf87d7
+04cb737e19743783e573397a1dc8732189
+047a2bee7f732b138289d07b188bcee77c
+047c22fe7e85ddf57f7b2af37d2b8982f5
+047e1d7e007f1a800085e2ff7d7b2280fd
+04ec7df382ee7c0b7f7d16fb8084eb8105
+04fb7f7de8f77f167e83f3f28081f77ef0
+047ffd207d7efc7fe47f031a7a7e03187c
+04ee80da890d7cdb85f8802677f981e184
+047feacf8a7fed3277ed8129778211862c
+047de0933b1e7b74c97be5cc8ee6808b34
+0429796dbf7adb9441dd833c6e8923923e
+043276b797cf8b69b3872c6ab9d6896aba
+04923aad9f72c961ae76ce66b679cd5166
+04bd955a5c9448a8a3bd8f61ac3f6eaaa2
+0469b260559b485d569643ab5eb994a45e
+0461abb364ada04e9b61b0605067b06056
+04a5a968445daa4793a15949995fad684c
+04ac5f723d53a2c370a1a792bf5c5ac06d
+0496b38bce4c9aca74509e8ece614f8ec9
+04bb6dd77a98bcd1789ab9d377b96b338b
+04c57285dfc572dd7e3c9126856b417b28
+0475327d1b8dce7b1b8ecb86e5c8732083
+0489d9f17c772d1380d37615828bd081e9
+047e1f0780df7a81f72785f57f7a2982f6
+0483e8800318807efe1c84fe7ee07c80ff
+247f0f850d7f0f7ff382ee7ffa1983f986
+054d9e7a1eaa61d7785ca689d062ab378f
+058dd07f02763e84f56d437d14459683e6
+057f18e680df7b82122789820e8bd08002
+057ff68d3780fb76cf7f0edb8680eee186
+05852261ae1e7962b5137ab995f6823c71
+05c18c9db58d37ad5e75cf56a5872ba452
+055ba97432ad9fc77365b641916ebc4793
+054b9586e8654d1b824e9dde77a65dd177
+057b25067f348c82ff7238f77f92c1ee7f
+057f0e79d9e97ee1837b1fe88485de8111
+0582126fc3f5826ec47ffe74cffc7e78d6
+058b2c595bdc87afa0de839851187bba95
+056ab996ba406a6746c58f9cb08d3159a0
+055f5687dc595b8ad0a053c87268b34092
+056e4082f894bd128498b77a1b644f7a22
+05de7ee88227870b7c7730047e90c9fb7f
+0580fe76d17f092a79128285267f181c7f
+05e584b5978014ba957bf342717ef83872
+053973b0608f31ac5f882da2588722b0a0
+055360398d66b56942924792bb70c0b564
+0599b42084519e2487a2ab2b8da156328c
+053289fd7e8ec681f894c481f297bd7e13
+05ec7de2847a1b167f7b290e7d89d8077e
+05f781c68f80013471fa7dd585f67c8929
+0577d5ada079e263b37be9496f137f923f
+059440b567c28fb164cb89ab6574d15ba7
+055a60d2775eadcc759c51399069ba4593
+056c3f7d0eb66c83e798b683e66254da78
+057b257ef12d8bfb828bc97d06703982f5
+05f57fd6867f12247b81e67ce385dde980
+05e981b9940c7c6ec1800774c7007fcd89
+058d33a4a72b79a7547bda62b01b7a64b2
+0565b392bd46684695c192b66a3a726051
+05ae5f8bdd5b57d878a9a590caaa9e90c6
+058ec805826f3c81f096bb85e7b765e37a
+051d8779e724888010772a800b2b8dff7f
+05fb808f3909818b2e82f4d487158279dd
+057ade9c4b7fe6b895811490417bf1903c
+056fc49db1cc8ba1ac8b315a5978d9545d
+0561ab8ccc9f508dc3486b94bbb99697b3
+059ab619839eb583dd60547629a55c85d2
+05d377067fcc6fff7f703b84f8bf6d7d11
+0580f18526e77d79e4df7be685db7e8308
+05117bc392f98073c880ff75cc0781d58a
+05d4895da67edb63a9851f4c6379e69648
+05476a6b46be92499873c6ad6176d0ac5c
+055a562a8ba55a723052617338b19a3f95
+053c917b0e95b982ed654a7e1d9fb37824
+0587e10f7e29860a7f763080018bce0380
+05fd7f3177f67fd68aea7f227de57ae882
+05851c67b4137f456b0b7ec693f980c98a
+058c39a0ab77d1a8a68529565d872362b0
+0565b1c56eb39cc36d93456748903c9bac
+0599b21d84b061d87a56a58bd1a6528dcc
+05318c7f006f3b7e06bb6b83f197ba7f1b
+05e97f7ce786e185187b27107f8ed5087b
+05057f9036fe8576cffb7d76d27f0e2779
+05d886ada37de365b18417466dee806ebf
+05436c9bb772c464533575a2abd08d575b
+05a85b732d9f5671349b50703fb899bd6c
+056c400f8497b77c199aaf7e20a1ac88d4
+05dc797ff18cd2fc82cc75fd7fc47180f5
+057f087bd7ed7f1f79e87b7bebdd7a7fec
+25127c6eba810c6cc4fa813b757e0575d1
+063b743e9132774a9b247a5f517ce760aa
+06519d0f8256a6e37e9e4f27879744378c
+0623867add772f7eec368e097f98bafc7e
+067ff3a04a7cfdbb9480f5376f83e82e7c
+068e3fc46ecd8a4a987bdca0b2e483a05a
+069bb30e80a85c84e961af24826cb5308b
+06e17778d62c85197e38900e7f6b407ffe
+06ec83a153037cb99908806ec381ec3474
+069041ca766fca6b4377d4509b852159a3
+069ab50b8154a181e8aba47f1d984a338a
+06791dd88828871f7e368e821073407ffb
+06e683a9a10a7fb89bfe7f6ec284f23572
+0646687435376fbe6ad289654a7adfa1aa
+0694b70682b062ec7e5d5988e39a4ed776
+061785d188da79217ccc7583156f3c7ff6
+067fe8a5537ef6974d81ff466f0d828e3a
+06476a8acd3e716f3eca8948997bdca0ab
+064495fe7e9db37f0d605c7d1aada17825
+0682ee74cd1f842579d3797de8c7737ff5
+067be55c5c0d7db0a0f883bb9405813b71
+0667b588d26dc18fc636726b46d789b160
+0692bd7ffc694af57ea95de87fa89de173
+060e8a8e34e57b872ad476e285c772f182
+06207ba1a77bee5fae7ffa9b4a7f08be96
+064b6389d5bc9570393c734795d5884d9b
+066f3ef88297b37f02a1ad7e17a4571e89
+060f82cb8b1a8678d924851f7acd75800f
+06da8555a2e5845da70c7e4a6580ffbf91
+0650612686bb98cb763b6f95c1d28db864
+063b8df9854696fe7fae627f125fa47f1d
+06f77a38727d152d757825dd85cf77861a
+06da85ab5f7ae6a759f48264af7fff466b
+0660ac86dcb39989cd933f6f3d327797ba
+068ec5ee824196017fb467f27da75be57c
+067e0970c481eccd8d1e848626d4778619
+06d68949991d7b5ba2ee825165f783496b
+065faadd7db49ad172bd90733d76ca4494
+06368c831194c47cfc4d9d7f079eacea7c
+060782c2947e0e8c367d1dd88bd97a7ce2
+06d18b634b79e05e57e882525d8108964a
+06a4a41e8562b3d67865bd6f3ac790bb6f
+068cd07fed6e3f7ff9b96981fc6153ec7d
+0680fe6abc7f0e74c882e776d587dde184
+0676d0b46ad8839ead7ce4a25af3804d67
+0658a8781a505e87d76cbc318a3e70c36c
+0630897ce790ca0d7f4795008161507b0e
+06fc8268b80a8070c57f1777cf7d25df85
+06c98e459679d9ad627ee6595b127e9c4f
+065d58e97d5b5fdd79b39e8ad36dc18dc8
+067a2c1b7b74387ff2449381034e9a7f0d
+067ffcb59981fdc291ec7f3476de788625
+063874429530799ab27bdf58a4117e5260
+06ae6380eea458781c5163d57943688cc8
+06d8777adf338c137e6f3e820497b7fb7f
+06840c67b08300456b88f272c585e67bd9
+0671c17140892fb86a7adb62557ce8545c
+066451128258a3218262b488d96bb78dca
+0623857adfd3768019723b7df745950280
+06f28351660082bb93f67f8e3b18828c2d
+06406f8fc1cf8b4796d787ad667be75959
+06509d80f65d571786aea088db4966cd74
+0688e08522d2778418c5760f7e94bcfc81
+068011a256840597470880be917f158c34
+2693423c8b8e3895bb29774e9ddf84a6a7
+07ea82f47f097e1c85f87f89ce83e43d8e
+07575bcc8f984ad786c7908013d388057e
+0784e0409489d1ac62c36c56616550b896
+0787297bfe177ef37ffb81dc7c7e117632
+07624e486daaa13474466b237a3573e982
+07ef7fcb7184e0bb698bcb53a191c0575e
+0776cd7ff07bd8fe7f137c81ee7ffdda7b
+0798b661b0539d416c5fa93277bd967bde
+070483dc79eb7ec671278496b7c9739ead
+0795417adf8933800e7de37f047df37f17
+073a8e5aa496b4506357a4be94b6a1cf8b
+070e7f84e5f97f2b881581783b7c274897
+0763b03174933e831bd088830a851ffa7c
+07782b4c9b3e925d58644bb19aa5aac294
+077de880f4f68285e70983d47785e84093
+07565d9137b5982b79c28f7ee4d4857ef7
+071e844092cd7a4d9e93bfa05965509848
+0787268001ea830d8083067c20f47f2f8b
+07624e69b7a35736716ab8dc889237137b
+077c1035891f8648938acf519c8fbfa253
+07c98cef85287afe807bec7f117ff82485
+07be6c62aba0ae92415464cc8c456c8321
+0780fc28877e1090cb772696bb7335ab5d
+079543de8572c9ee81dd8580018413ed7d
+07388dab5f4698506256a1c19353607ad1
+077ef57d15fc7f87d87f14703589da96ba
+07ae9b7acf436d7be48a32f48285210480
+0788d8b3638ec6a95c4b9665b1a45c8f3e
+077ce60a828208e77a85fa2e81e67bc36e
+075aa73d7099492c77be92e5842a78087e
+071c853d95792a4c9d90c5a7a3b566994a
+0774dafa8187177f0c7ffb1e8482f387d1
+079bb34864a9a5397367b777d53c72811a
+070f81318b81e47042328b529a97c29e57
+0776cb8314dc838000841686f07ffadd7a
+076a4060ac9eaeb796a356c98b9a472579
+07ff81248482f17735792195bb348b519d
+079548da883873137f77db80ffee82ef7f
+0774375c546b47aca35d5295455362cc89
+077df11683007c782680ea71367924b86a
+079d5075cbbb937de373cdf08377e280fd
+078ad568497038a2abb46ab19ba85e406d
+07821d0a83800b1984fc7ed3797e16c671
+07a5aa70c29f50d28cbf927ae375cff481
+0783e48fc82989b56ac571a4a5654a67b1
+078a2f7ff9851c81f47ff77d1d84f92c86
+07644fb59859aa72c64a667bd5c48ee787
+077d0b8cd0e0796e40308aaf66c3705daa
+0776c97bee7bd67ff8177ff47d81062189
+0792bf5facaf66ba9aaba48d3867b9267b
+077ff924881181d0751f85bf6dcf756652
+07b98f79ddc890127d862a037f7fedf17c
+078fc8ad5e6c42525da3ab456eaca174cd
+077ff17e127e0287dd158375327d254793
+075daf77ca446c76e174cf117f267d037d
+0786d9b868378fa0aa95bbad9fab5cbd94
+07852006800e7f1280fc7fd9771480c770
+075a54903f4e5f35789343e1868a30f883
+071783c47089d69ab3723d55a4b56b4c67
+0776d0087f7ce6f87ef5827f1bfa7f792a
+07684c994ca4a8c28e66b12d79bf918419
+070b83d1791b85c16b7a2d614e713b5ba5
+0774c41b7dd685f9821d7df47f0b7e791d
+27c16b5faab26866b9a6593d7465b52c78
+4000000000000000000009000900000001
+3000000000000000000000000000000008
+3000000000000000000000000000000009
+300000000000000000000000000000000a
+300000000000000000000000000000000b
+300000000000000000000000000000000c
+300000000000000000000000000000000d
+4000000000000000000009000900060001
+c000000000000000000000000000000000

@@ -1,0 +1,7 @@
+6
+05b9150413ea026a9700c4b3ff1e0cfd756bfbd03dfa27a3
+05d447042b6002853400de7fff365dfd90f0fbe7adfa4209
+05ca4d042214027b0e00d574ff2cd4fd86f8fbdf88fa37c4
+05a5e403ff2602599900b02eff0b2cfd6291fbbc34fa160c
+00000000000000000000cb82000000000000000000000000
+05d409042b200285a800de5eff3634fd90f6fbe801fa4207

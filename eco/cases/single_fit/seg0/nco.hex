@@ -1,0 +1,7 @@
+6
+fa6a95fc0a95fdaa95ff4a9500ea95028a95042a9505ca95
+fa2c91fbd3acfd7ac7ff21e200c8fd02701804173305be4e
+fa367ffbdd9afd84b5ff2bd000d2eb027a0604212105c83c
+fa5a1cfc0137fda852ff4f6d00f688029da30444be05ebd9
+fa3f2dfbe648fd8d63ff347e00db990282b40429cf05d0ea
+fa2c97fbd3b2fd7acdff21e800c90302701e04173905be54

@@ -1,0 +1,13 @@
+c
+05b96904137a026a6300c519ff1de4fd756bfbd06afa2788
+05b918041337026aaa00c4e3ff1e05fd75affbd02afa2752
+05b9350413bd026a8200c4b2ff1debfd75affbd04bfa276c
+05b95c041367026ad300c507ff1e05fd75d2fbd068fa2786
+05b9460413b4026a6f00c496ff1dcefd75a8fbd08cfa2736
+05b8f20413a6026a9300c4b3ff1dc2fd759afbd050fa2755
+05b9080413c1026a9300c4c9ff1dccfd75a6fbd084fa2753
+05b90d0413d9026a1000c4caff1e06fd7578fbd04efa2755
+05b93804139a026a3a00c4e3ff1deafd75edfbd021fa2771
+05b8ff0413cb026a7400c4dbff1de1fd7612fbd077fa2762
+05b90a0413b3026a9f00c4dfff1dedfd755efbd071fa275a
+05b8ca04138b026a5600c496ff1da9fd7585fbd014fa275d

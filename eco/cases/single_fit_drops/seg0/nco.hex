@@ -1,0 +1,12 @@
+b
+fa4631fbed40fd944fff3b5e00e26d02897c04308b05d79a
+fa464ffbed56fd945dff3b6400e26b02897204307905d780
+fa4668fbed6dfd9472ff3b7700e27c02898104308605d78b
+fa462bfbed34fd943dff3b4600e24f02895804306105d76a
+fa4690fbed8ffd948eff3b8d00e28c02898b04308a05d789
+fa4665fbed6ffd9479ff3b8300e28d0289970430a105d7ab
+fa460cfbed16fd9420ff3b2a00e23402893e04304805d752
+fa45d2fbecdcfd93e6ff3af000e1fa02890404300e05d718
+fa467bfbed74fd946dff3b6600e25f02895804305105d74a
+fa462ffbed28fd9421ff3b1a00e21302890c04300505d6fe
+fa4694fbed9afd94a0ff3ba600e2ac0289b20430b805d7be

@@ -1,0 +1,5 @@
+4
+05b9060413b8026a8500c4eaff1dc7fd75dffbd027fa272c
+05b92f0413bf026a8800c4e4ff1de6fd7593fbd05cfa272f
+05b93c041362026aa400c482ff1dcbfd75cafbd0a0fa2796
+05b90f041385026a7400c4dbff1debfd75bdfbd085fa2778

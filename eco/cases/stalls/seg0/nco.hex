@@ -1,0 +1,5 @@
+4
+fa4644fbed50fd945cff3b6800e27402898004308c05d798
+fa463bfbed4afd9459ff3b6800e27702898604309505d7a4
+fa46b7fbedabfd949fff3b9300e28702897b04306f05d763
+fa4675fbed72fd946fff3b6c00e26902896604306305d760

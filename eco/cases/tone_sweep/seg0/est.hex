@@ -1,0 +1,4 @@
+3
+055d5403d98a02559c00d174ff4d3afdc8cdfc445cfac000
+055d5103d9c702561300d244ff4e58fdca51fc4636fac218
+054db703cda9024db700cdbcff4d61fdcdb0fc4da9facdb7

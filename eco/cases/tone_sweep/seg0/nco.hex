@@ -1,0 +1,4 @@
+3
+faa1ddfc261efdaa5fff2ea000b2e102372203bb63053fa4
+faa207fc25f4fda9e1ff2dce00b1bb0235a803b995053d82
+fab245fc324dfdb255ff325d00b26502326d03b27505327d

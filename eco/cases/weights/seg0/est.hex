@@ -1,0 +1,8 @@
+7
+05b9520413bd026a8b00c4b3ff1dc4fd758dfbd03dfa2758
+05b95204137b026a5200c4cfff1de5fd7608fbd006fa274a
+05b91204138d026a3a00c4eeff1e04fd75fafbd036fa2764
+05b8d804138100000000c501ff1de1fd75d9fbd08efa2754
+05b8fa04135e00000000c4e6ff1d91fd7602fbd062fa2775
+05b8fb0413b200000000c4d7ff1da5fd75a2fbd06afa2772
+1b75b5139a770bbc7f03e000fc0376f425c2ec4a58e46b99

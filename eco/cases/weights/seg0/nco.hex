@@ -1,0 +1,7 @@
+6
+fa78b6fc18b6fdb8b6ff58b600f8b60298b60438b605d8b6
+fa46eefbe6eefd86eeff26ee00c6ee0266ee0406ee05a6ee
+fa4589fbecb7fd93e5ff3b1300e24102896f04309d05d7cb
+fa463dfbed4efd945fff3b7000e2810289920430a305d7b4
+fa44cafbec4efd93d2ff3b5600e2da028a5e0431e205d966
+e48989ec6664f4433ffc201a03fcf50bd9d013b6ab1b9386

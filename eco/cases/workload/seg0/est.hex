@@ -1,0 +1,10 @@
+9
+05b9670413d8026a4400c4eeff1dc5fd75c4fbd06ffa2769
+05b9280413ad026a4a00c4e3ff1dc5fd75dffbd049fa27bd
+05b92c041381026a6400c4dcff1ddefd75d9fbd046fa27ca
+05b93204138c026a6800c4e3ff1de4fd75a8fbd041fa27aa
+05b91f041381026a5f00c507ff1dc9fd7578fbd07efa277c
+05b91d04138c026a5800c501ff1dc9fd75a6fbd084fa2779
+05b909041391026a6000c50eff1dc8fd757cfbd07cfa2777
+05b90d0413a5026a5200c4f4ff1dc8fd758dfbd079fa278b
+05b910041345026a7900c4f5ff1e22fd7610fbd08afa2763

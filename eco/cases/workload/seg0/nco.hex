@@ -1,0 +1,10 @@
+9
+fa465ffbed64fd9469ff3b6e00e27302897804307d05d782
+fa467ffbed7cfd9479ff3b7600e27302897004306d05d76a
+fa4682fbed7dfd9478ff3b7300e26e02896904306405d75f
+fa4664fbed68fd946cff3b7000e27402897804307c05d780
+fa464afbed55fd9460ff3b6b00e27602898104308c05d797
+fa4660fbed64fd9468ff3b6c00e27002897404307805d77c
+fa4645fbed51fd945dff3b6900e27502898104308d05d799
+fa4662fbed68fd946eff3b7400e27a02898004308605d78c
+fa468bfbed79fd9467ff3b5500e24302893104301f05d70d
