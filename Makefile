@@ -76,11 +76,11 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory signoff-eco
 
 # Release 1.2: the change on the base's routed database, its sign-off and the own checks
-ECO_SIGNOFF := build/signoff/$(DESIGN)_eco
+ECO_SIGNOFF := build/signoff/$(DESIGN)-eco
 
 signoff-eco: eco-rtl eco-tb
 	$(MAKE) --no-print-directory eco
-	signoff run $(CONFIG) -D variant=eco --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
+	signoff run $(CONFIG) -D variant=eco $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-checks
 
 eco-checks:
@@ -96,7 +96,7 @@ views:
 
 # Release 1.2's views, from the changed layout
 views-eco:
-	$(MAKE) --no-print-directory layout-views LAYOUT_FINAL=$(ECO_HANDOVER) VIEWS_DIR=build/views/eco \
+	$(MAKE) --no-print-directory layout-views VIEWS_LAYOUT=$(abspath $(ECO_HANDOVER)) VIEWS_DIR=build/views/eco \
 		VIEWS_SIGNOFF=$(ECO_SIGNOFF)
 
 # What CI runs on every landing. Each step runs even when an earlier one failed, and a step

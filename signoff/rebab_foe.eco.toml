@@ -1,5 +1,7 @@
 # rebab_foe sign-off, release 1.2: the metal-only change on release 1.1's routed layout
 
+name = "rebab_foe-eco"
+
 # The patched RTL and testbench are copies that make writes under build/eco
 design = "eco/design.json"
 
