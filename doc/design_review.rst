@@ -8,7 +8,9 @@ below was fixed in the plan (rows R1 to R13). A second pass over the detailed
 rules for resets, packets, the period and the fit then found five more cases
 (rows S1 to S5), which changed the plan and the interface specification
 as shown. Sign-off's mutant check later showed three gaps in the testbench
-(rows V1 to V3).
+(rows V1 to V3). Reading the specification against the laser controller's use of
+the requests after release 1.1 found one more case (row E1), which release 1.2
+fixes in metal.
 
 The last column names the test or run meant to cover each case. Runs are named
 as the testbench names them (``test=NAME``), ``tests/model`` holds the
@@ -226,6 +228,19 @@ as the runs are made. The results are summarized at the end.
      - Checks bound into the cells caught both, but sign-off refuses a bench
        that reaches inside the design, so they stay listed as survivors.
      - listed in ``signoff/pending``
+   * - E1
+     - high
+     - A fit with *n* = 1 keeps the last fitted spacing *B* and still makes a
+       laser request. Its word 1 repeats an earlier fit's spacing error every
+       round while one carrier is lit, and a controller that integrates the
+       errors drives the comb spacing away from its target.
+     - Release 1.2 makes no request for a fit with *n* = 1. NCO words,
+       FIT_ORIGIN, STATUS bit 9 and the comb are as before, and LASER_DROPS
+       does not count the withheld request. The ID reads 0x464F4502. Made on
+       spare cells of release 1.1 (``eco/release_1_2.txt``).
+     - ``test=single_fit``, ``test=fit_sizes``, ``test=single_fit_drops`` and
+       ``test=identity`` of the release 1.2 bench (``eco/tb.patch``), the
+       release tests in ``tests/model``, sign-off of the ``eco`` variant
 
 The first review also recomputed, and found consistent, the macro area and core
 size, the south pin count, the bank slot parity and the pairing of bins *k* and
