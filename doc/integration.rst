@@ -17,7 +17,8 @@ monitor stream, the NCO words and the return stream. The west edge faces the
 laser controller and the clock and reset sources, and carries the laser port,
 both clocks, both resets and scan. The north and east edges have no pins. The
 figures below are from run full9, the release 1.1 run, which passed sign-off,
-and each table names its run.
+and each table names its run. Release 1.2 changes metal only and is described
+at the end.
 
 Views
 =====
@@ -446,19 +447,23 @@ without them.
 Metal-only changes
 ==================
 
-A change list (``eco/rehearsal.txt`` shows the format) names the spares taken
-into service, the nets to create and the pins to take off a net and put on
-another. ``make eco`` applies it to the routed database of the base, routes
-only the touched nets again and writes the result as a flow variant of its
-own, with its DEF, GDS and netlist in ``build/layout/eco``. The base's build is
-left as it is. The change is signed off with the ECO variant of the
+A change list names the spares taken into service, the nets to create and the
+pins to take off a net and put on another (``eco/release_1_2.txt``, the change
+of release 1.2, shows the format). ``make eco`` applies it to the routed
+database of the base, routes only the touched nets again and writes the result
+as a flow variant of its own, with its DEF, GDS and netlist in
+``build/layout/eco``. The base's build is left as it is. A change of function
+comes with its RTL and testbench changes as patches in ``eco/``, which make
+applies to copies under ``build/eco``, so that the frozen sources still build
+the base. The change is signed off with the ``eco`` variant of the
 configuration, ``signoff run signoff/rebab_foe.toml -D variant=eco``, which
-freezes the base layers, the logic apart from buffers and inverter pairs, the
-pins, their order, the outline and the clock tree, and allows no added,
-removed, moved or resized cell. Sign-off's deck samples windows and may miss the
-change, so ``make eco-deck`` runs the platform's deck on the area around the
-instances that the change list names, in the base's GDS and the change's, and
-fails on any marker the change adds.
+reads the patched RTL and testbench, proves the changed netlist against the
+patched RTL synthesized again, freezes the base layers, the pins, their order,
+the outline and the clock tree, and allows no added, removed, moved or resized
+cell. ``make signoff`` runs it after the base's sign-off, with the project's
+own checks on the changed layout. Sign-off's deck checks a draw of windows, so
+draws with other seeds (``--only drc --seed N``) are run until windows cover
+the change, and the record of the change says which did.
 
 A spare flip-flop taken into service gets its clock from the nearest leaf net
 of the register tree, which adds a sink to the tree, so that change must list
@@ -466,6 +471,29 @@ it as an exception to the frozen clock tree. Its SE and SI stay on the tie net
 unless it is put into a chain, and then the scan chain file must list it.
 A reset comes through a spare AND2 in front of D, since the scan flops have no
 asynchronous reset.
+
+Releases 1.1 and 1.2
+====================
+
+Release 1.2 is release 1.1 with new metal above the cells. The cells, pins,
+their order, the outline and the clock tree are the same, as sign-off's frozen
+check of the change shows, and so are the scan chains. Software tells the two apart by the ID register:
+0x464F4501 is 1.1 and 0x464F4502 is 1.2.
+
+The laser controller sees one difference. In 1.1 every fit with one or more
+weighted carriers sends a request, and a fit with one carrier repeats the
+spacing error of the last wider fit in word 1. In 1.2 only fits with two or
+more carriers send a request. Rounds with one carrier lit still update the NCO
+words, FIT_ORIGIN and STATUS bit 9, but the laser port stays silent, and
+LASER_DROPS does not count the withheld request. Requests stay whole two-word
+transfers, so a controller that counts words from its reset needs no change.
+Where 1.1 stays in service, software that reads STATUS can hold the laser's
+spacing loop while bit 9 is set.
+
+Five spares are in service in 1.2 (``build/layout/eco/rebab_foe.spares.csv``
+marks them): an AND2 of cluster 10 on the laser request, and a NOR2, NAND2,
+AND2 and OR2 of cluster 21 on the two low bits of the reply register. The
+other 475 stay tied and fixed for a later change.
 
 What the block needs around it
 ==============================
