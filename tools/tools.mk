@@ -8,13 +8,14 @@ SDC := constraints/rebab_foe.sdc
 
 # Content stamps
 # A stage depends on the stamps of its sources, which are rewritten only when a source's
-# content changes, so a checkout or a copy that only touches dates redoes nothing.
+# content changes, so a checkout or a copy that only touches dates redoes nothing. Each make
+# writes its own scratch file, so that makes side by side can check the same stamp.
 STAMP_DIR := build/stamps
 stamped = $(patsubst %,$(STAMP_DIR)/%.md5,$(1))
 
 $(STAMP_DIR)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $< > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: FORCE
 
