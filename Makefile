@@ -33,6 +33,12 @@ equiv: equiv-synth equiv-placed
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
+# The same checks on release 1.2's patched RTL and testbench
+.PHONY: function-eco
+function-eco:
+	$(MAKE) --no-print-directory eco-rtl eco-tb
+	signoff run $(CONFIG) -D variant=eco --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_eco
+
 model:
 	python3 -m pytest -q tests/model
 
@@ -99,23 +105,18 @@ views-eco:
 	$(MAKE) --no-print-directory layout-views VIEWS_LAYOUT=$(abspath $(ECO_HANDOVER)) VIEWS_DIR=build/views/eco \
 		VIEWS_SIGNOFF=$(ECO_SIGNOFF)
 
-# What CI runs on every landing. Each step runs even when an earlier one failed, and a step
-# whose input is missing fails.
-CI_STEPS := function model laser-bridge formal synth place placed-check equiv-placed early floorplan-check spare-cells grid-deck \
+# What CI runs on every landing, in four lanes side by side. The steps of a lane run in turn,
+# each even when an earlier one failed, and a step whose input is missing fails. Each step's log
+# is kept in build/ci. The closing table gives each step's time and average cores, to hold a
+# change of lanes to the machine's 15 cores.
+CI_LANE_1 := function model
+CI_LANE_2 := laser-bridge formal
+CI_LANE_3 := synth place placed-check equiv-placed early floorplan-check spare-cells grid-deck \
 	checks-selftest scan-shift reset-xcheck vt-share
+CI_LANE_4 := function-eco
 
 test ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); echo "=== $$step passed"; \
-		else \
-			failed=$$((failed + 1)); echo "=== $$step failed"; \
-		fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@python3 scripts/ci_lanes.py --make "$(MAKE)" --logs build/ci "$(CI_LANE_1)" "$(CI_LANE_2)" "$(CI_LANE_3)" "$(CI_LANE_4)"
 
 # Release 1.2
 # The RTL and testbench of release 1.1 stay as they are. Their changes are patches in eco/,
