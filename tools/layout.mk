@@ -186,7 +186,8 @@ VIEWS_THREADS ?= 2
 STA ?= $(shell command -v sta)
 VIEWS_RUN = FLOW_DIR=$(abspath flow) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 	DEF_FILE=$(VIEWS_LAYOUT).def SDC_FILE=$(abspath $(LAYOUT_SDC))
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/rebab_foe,.gds .lef .v .spef _func.sdc _shift.sdc _slow.lib _fast.lib)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/rebab_foe,.gds .lef .v .spef _func.sdc _shift.sdc _func_fast.sdc _shift_fast.sdc \
+	_slow.lib _fast.lib)
 VIEWS_TIMING = $(foreach corner,SS FF,$(VIEWS_DIR)/timing/layout_$(corner).tsv $(VIEWS_DIR)/timing/model_$(corner).tsv)
 VIEWS_STEP_INPUTS = $(VIEWS_DIR)/rebab_foe.spef $(call stamped,$(LAYOUT_SDC)) $(call stamped,flow/views.tcl) \
 	$(call stamped,flow/final_layers.tcl)
