@@ -63,14 +63,15 @@ them and never reruns a layout stage.
      - The same at FF
      - full9
    * - SDC, ``func``
-     - ``rebab_foe_func.sdc``
-     - The block's constraints in mode ``func``, written back with the
-       register that the port budgets count from resolved (``write_sdc``)
-     - full9
+     - ``rebab_foe_func.sdc``, ``rebab_foe_func_fast.sdc``
+     - The block's constraints in mode ``func`` at SS and at FF, written back
+       with the register that the port budgets count from resolved
+       (``write_sdc``)
+     - full10
    * - SDC, ``shift``
-     - ``rebab_foe_shift.sdc``
+     - ``rebab_foe_shift.sdc``, ``rebab_foe_shift_fast.sdc``
      - The same in mode ``shift`` (scan shift at 100 MHz)
-     - full9
+     - full10
    * - Pin-order file
      - ``flow/rebab_foe.pins``
      - Written by hand. The pin script places the pins from it
@@ -87,9 +88,12 @@ loaded the fast model takes the slow clock-to-output. The models are written
 from a copy of the constraints without ``set_driving_cell``, since the port
 driver would otherwise be counted into every arc, the clock port's too, and
 the chip would count it a second time. The platform's extraction rules hold a
-single corner, so both models share one SPEF. The two SDC files are the modes
+single corner, so both models share one SPEF. The SDC files are the modes
 that sign-off times, with the same file and ``SIGNOFF_MODE`` set to ``func``
-or ``shift``.
+or ``shift``, each written at both corners. The register at the mean clock
+arrival, from which the port budgets count, is found at each corner as
+sign-off finds it, and at FF it can be another register than at SS (in release
+1.2 the SS pick stood 2.3 ps from the FF mean).
 
 The timing models carry nominal delays. Time them with the specification's 5%
 OCV on cell delays (``set_timing_derate -cell_delay``), as the block's own
@@ -128,7 +132,9 @@ or report, or a line that either check does not understand, fails the target.
        and FF
      - Every constraint equal, times to 1 fs, and the register that the
        budgets count from within 2 ps of sign-off's mean clock arrival
-     - 1,272 of 1,272 equal, register 0.00 ps (SS) and 1.52 ps (FF) off
+     - 1,272 of 1,272 equal, register 0.03 ps (SS) and 0.05 ps (FF) off in
+       release 1.2's views. With one SDC a mode, written at SS, the FF
+       register was 2.3 ps off there and the check failed
    * - The routed layout timed with the views' SPEF and the ``func``
        constraints, and sign-off's slack at each port
      - Within 0.5 ps at every port check that sign-off's endpoint table shows

@@ -1,10 +1,11 @@
-# Hand-off views of the routed block: VIEW_STEP is parasitics, func, shift, slow or fast
+# Hand-off views of the routed block: VIEW_STEP is parasitics, func, shift, func_fast,
+# shift_fast, slow or fast
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views $::env(VIEWS_DIR)
 set step $::env(VIEW_STEP)
 set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
-if {$step ni {parasitics func shift slow fast}} {
+if {$step ni {parasitics func shift func_fast shift_fast slow fast}} {
   error "views.tcl: unknown step $step"
 }
 
@@ -43,8 +44,9 @@ if {$step eq "parasitics"} {
 
 # Timing libraries of one corner
 # With both corners loaded, the fast model takes the slow clock-to-output, so each model gets a
-# session of its own. The abstract and the constraints are written at the slow corner.
-set process [dict get {func SS shift SS slow SS fast FF} $step]
+# session of its own. The abstract is written at the slow corner, and the constraints at each,
+# since the register at the mean clock arrival that the budgets count from differs by corner.
+set process [dict get {func SS shift SS func_fast FF shift_fast FF slow SS fast FF} $step]
 foreach vt {L R SL} {
   foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$version
@@ -63,11 +65,11 @@ set ::clock_tree_built 1
 # Abstract, and the constraints of each mode as the layout reads them
 # The port budgets come out with their reference register resolved, so the files need no
 # helper script.
-if {$step in {func shift}} {
+if {$step in {func shift func_fast shift_fast}} {
   if {$step eq "func"} {
     write_abstract_lef -bloat_occupied_layers $views/rebab_foe.lef
   }
-  set ::env(SIGNOFF_MODE) $step
+  set ::env(SIGNOFF_MODE) [lindex [split $step _] 0]
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $views/rebab_foe_$step.sdc

@@ -21,7 +21,7 @@ proc read_text {path} {
 
 # Views present
 foreach name {rebab_foe.gds rebab_foe.lef rebab_foe.v rebab_foe.spef rebab_foe_slow.lib rebab_foe_fast.lib
-    rebab_foe_func.sdc rebab_foe_shift.sdc} {
+    rebab_foe_func.sdc rebab_foe_shift.sdc rebab_foe_func_fast.sdc rebab_foe_shift_fast.sdc} {
   if {![file exists $views/$name] || [file size $views/$name] == 0} {
     fail "view $name is missing or empty"
   }

@@ -9,6 +9,8 @@ from collections import Counter
 from pathlib import Path
 
 CORNERS = ("SS", "FF")
+# Constraints of each mode at each corner
+SDC_SUFFIX = {"SS": "", "FF": "_fast"}
 MODES = ("func", "shift")
 
 # Tolerances in ps. A model that gives a port less slack than the layout only costs the chip
@@ -303,10 +305,10 @@ def clock_unit(path, periods):
 
 def compare_constraints(mode, views, signoff_dir, tables):
     failures = []
-    ours_path = views / f"rebab_foe_{mode}.sdc"
-    ours, our_references = sdc_commands(ours_path, clock_unit(ours_path, tables[(mode, "SS")].periods))
     for corner in CORNERS:
         table = tables[(mode, corner)]
+        ours_path = views / f"rebab_foe_{mode}{SDC_SUFFIX[corner]}.sdc"
+        ours, our_references = sdc_commands(ours_path, clock_unit(ours_path, table.periods))
         theirs_path = signoff_dir / "timing" / mode / corner / "effective.sdc"
         theirs, _ = sdc_commands(theirs_path, clock_unit(theirs_path, table.periods))
         missing = theirs - ours
