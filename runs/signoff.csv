@@ -14,3 +14,18 @@ rebab_foe,setup_slack_ns,0.062358
 rebab_foe,synth_cells,39740
 rebab_foe,timed_endpoints,32616
 rebab_foe,wire_length_um,267442
+rebab_foe-eco,bench_nco_latency_cycles,111
+rebab_foe-eco,bench_round_cycles,4096
+rebab_foe-eco,cell_area_um2,7080.33
+rebab_foe-eco,core_area_um2,20027.8
+rebab_foe-eco,die_area_um2,20770.7
+rebab_foe-eco,excepted_endpoints,304
+rebab_foe-eco,exceptions,8
+rebab_foe-eco,hold_slack_ns,0.014148
+rebab_foe-eco,max_delays_ns,0.941
+rebab_foe-eco,period_ns,0.941
+rebab_foe-eco,power_mw,67.8454
+rebab_foe-eco,setup_slack_ns,0.062358
+rebab_foe-eco,synth_cells,39745
+rebab_foe-eco,timed_endpoints,32616
+rebab_foe-eco,wire_length_um,267585
