@@ -268,6 +268,9 @@ R12     grid and drop checks pass on both nets, drop 2.02% VDD and 2.32% VSS,
         no M8 or M9 spacing marker over the whole die (``make grid-deck``)
 R13     port skew 7.1 ps of 47.1 ps, hold met at FF in both modes (+8.4 ps),
         scan shift simulated through all eight chains
+E1      ``single_fit``, ``fit_sizes``, ``single_fit_drops`` and ``identity`` pass on
+        release 1.2's RTL and its changed layout's netlist, and each fails on release
+        1.1's RTL. The ``eco`` variant's whole sign-off passes in run full10
 Size    39,740 synthesized and 45,399 placed cells with the FFT at 256 points,
         against the estimate of about 52,000 placed. The specification's
         limit of 104,000 cells is a ceiling on the planned size, twice that

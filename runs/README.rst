@@ -40,6 +40,8 @@ exp_m3   slack check               +62.4     0       +14.0     --         0     
 base3    whole sign-off            +67.4     0       +14.4     --         0, 0            11,739 (59.0%)   sign-off
 full9    whole sign-off, PASS      +62.4     0       +14.0     0 (2)      0, 0            11,809 (59.4%)   sign-off
 eco1     metal-only change checks  +62.4     0       +14.0     --         0, 0            11,809 (59.4%)   sign-off
+eco2     whole sign-off of 1.2     +62.4     0       +14.1     --         0, 0            11,809 (59.4%)   sign-off
+full10   whole sign-off, PASS      +62.4     0       +14.1     --         0, 0            11,809 (59.4%)   sign-off
 =======  ========================  ========  ======  ========  =========  ==============  ===============  ===========
 
 What each run decided:
@@ -77,15 +79,23 @@ What each run decided:
   byte for byte exp_m3's.
 - eco1: the metal-only change rehearsed on full9, one spare buffer put into a fit register's
   input; frozen, equivalence, rtl, LVS, deck, routing and slack checks (``eco1.rst``).
+- eco2: release 1.2's change on the working build (whose routed DEF is full9's), its whole
+  sign-off failing only on the record, which had no row for the ``eco`` variant yet, and deck
+  draws with seeds 1 to 9 (``full10.rst``).
+- full10: release 1.2, ``make signoff --record`` in a fresh clone with an empty build folder:
+  release 1.1 rebuilt and signed off again, then the change on it, SIGNOFF PASS for both, the
+  release bars, 1.2's views.
 - rtl_freeze: the RTL freeze and the outline.
 - pdn_m8: M8 straps, first left out, then built between the rails (full6), then in the margins
   outside the rows (m8f, full8).
 
 The runs up to full4 were made in an earlier history of the repository, whose commits they name.
-Runs full5 to full9 were built by ``make signoff`` in this one and name its commits; full5
+Runs full5 to full10 were built by ``make signoff`` in this one and name its commits; full5
 reproduced full4's figures exactly, and its global-route log was not kept. The trial layouts
 from spare1 on were built in scratch folders (``LAYOUT_WORK``) at four or eight threads.
 
-``runs/signoff.csv`` holds the figures of the whole sign-off full9, written by
+``runs/signoff.csv`` holds the figures of the whole sign-offs of full10, release 1.1 under
+``rebab_foe`` and release 1.2 under ``rebab_foe-eco``, written by
 ``make signoff SIGNOFF_FLAGS=--record``. ``full9/layout.png`` is the routed layout with the spare
-clusters outlined, drawn by ``make layout-route-image``.
+clusters outlined, drawn by ``make layout-route-image``, and ``full10/layout.png`` the changed
+layout with the spares in service ringed, drawn by ``make eco-checks``.

@@ -184,7 +184,9 @@ Not run or not shown
   none, though the clips differ on M2 to M5 and their vias. The check is seen to fail on the
   change's clip with an M3 square under the minimum width planted at its centre
   (``--self-test``). It compares marker against marker, so a new marker of any rule fails it,
-  and it sees nothing outside the clip.
+  and it sees nothing outside the clip. The check was removed in release 1.2, since it ran a copy
+  of a check that sign-off makes, and sign-off's own draws with other seeds took its place
+  (``full10.rst``).
 * The script's second try after DRT-1231 (a pin without an access point on a net the list did
   not touch) never ran, since the router finished at its first try. It reads the net names from
   the error message, and that message was not seen.

@@ -7,9 +7,10 @@ on a 128-bit AXI4-Stream. The block raises each symbol to the fourth power, appl
 takes a 256-point radix-2² FFT of X and then Y, sums |X|² + |Y|² into 32-bit bins, finds each
 carrier's peak and refines it by a parabola on log₂ of the bins, unwraps the quarter-symbol-rate
 ambiguity and fits a weighted least-squares line through the eight offsets. It returns eight 24-bit
-NCO words every round and sends the comb's origin and spacing errors to the laser controller.
+NCO words every round and, for a fit of two or more carriers, sends the comb's origin and spacing
+errors to the laser controller.
 
-![Routed layout of release 1.1, run full9, with the spare clusters outlined in red](runs/full9/layout.png)
+![Routed layout of release 1.2, run full10, spare clusters outlined in red and the five spares in service ringed in yellow](runs/full10/layout.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip
@@ -21,7 +22,9 @@ The figures come from run full9, the release 1.1 run: `make signoff` in a fresh 
 491727f with an empty build folder, from the RTL of the freeze (commit 2370a67), and from the
 bench and model runs named in the last column. The project's own checks ran on the same routed
 layout in the same `make signoff`. [runs/](runs/) has a record of each run, and
-[runs/full9.rst](runs/full9.rst) this one's.
+[runs/full9.rst](runs/full9.rst) this one's. Run full10 rebuilt release 1.1 with these figures
+and its routed DEF byte for byte full9's, and release 1.2's change on it differs only where the
+Release 1.2 section says.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,6 +48,70 @@ layout in the same `make signoff`. [runs/](runs/) has a record of each run, and
 | DRC, LVS | clean | 0 router violations, 0 judged deck markers in 5 draws of 46 windows, LVS clean | full9 |
 | Power (workload, TT) | | 67.8 mW | full9 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | full9 |
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with one fix of function made in metal, on 1.1's spare cells, as it
+would be made after masks. It is the layout of run full10 ([runs/full10.rst](runs/full10.rst)).
+
+The fault: a fit with one weighted carrier keeps the last fitted spacing and, in 1.1, still
+makes a laser request. Its word 1 repeats an earlier fit's spacing error every round while one
+carrier is lit, and a laser controller that integrates the errors it receives drives the comb
+spacing away from its target (design review, row E1).
+
+The change: a fit with one carrier makes no laser request. New NCO words, FIT_ORIGIN, STATUS
+bit 9 and the comb are updated as before, and LASER_DROPS does not count the withheld request.
+The ID register reads 0x464F4502. The interface specification describes 1.2 and says where 1.1
+differs, and the reference model computes either release. The frozen RTL and testbench still
+build 1.1. The RTL change is [eco/rtl.patch](eco/rtl.patch), the testbench change
+[eco/tb.patch](eco/tb.patch) with its data in `eco/cases`, and the change in metal
+[eco/release_1_2.txt](eco/release_1_2.txt): five spares taken into service (an AND2 on the
+laser request, and a NOR2, NAND2, AND2 and OR2 on bits 0 and 1 of the reply register), no cell
+added, removed, moved or resized, 15 nets routed again in 6.5 s.
+
+| Figure | 1.1 (full9, commit 491727f) | 1.2 (full10, commit d3612b8) |
+|---|---|---|
+| Setup slack, func SS | +62.4 ps | +62.4 ps |
+| Hold slack, FF | +14.0 ps | +14.1 ps |
+| Port skew, clk SS | 16.2 ps | 16.2 ps |
+| IR drop VDD / VSS | 2.31% / 2.03% | 2.31% / 2.03% |
+| Placed cells, utilization | 50,190, 59.4% | 50,190, 59.4% |
+| Spares in service | 0 of 480 | 5 of 480 |
+| Wire length | 267,442 um | 267,585 um |
+| Power (workload, TT) | 67.8 mW | 67.8 mW |
+| Round, NCO latency | 4,096 and 111 cycles | 4,096 and 111 cycles |
+| Mutants caught, all / control | 93.3% / 95.0% | 93.3% / 95.0% |
+| Sign-off | SIGNOFF PASS, release bars pass | SIGNOFF PASS, release bars pass |
+
+Signed off: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit d3612b8 with an
+empty build folder rebuilt 1.1 and signed it off (SIGNOFF PASS, its routed DEF byte for byte
+full9's), then made the change and signed off the `eco` variant: SIGNOFF PASS with every check,
+the bench and gate simulation of the changed netlist, coverage, mutants on the patched RTL,
+equivalence with the patched RTL synthesized again, the rtl check, crossings, timing at both
+corners, power and drop, routing, LVS and the deck among them. The frozen check keeps the base
+layers, pins, pin order, outline and clock tree. The release bars pass too: `signoff run
+signoff/rebab_foe.toml -D variant=eco --release` in a clean checkout of commit 7916618 beside
+the project, with its own `--out`, ended SIGNOFF PASS with 30 checks, lock and record among
+them, and `--release` on the base beside it with 29. The own checks pass on the changed layout:
+floorplan and slices, scan shift through all eight chains, the four-state reset check on the
+patched RTL, its netlist and the changed layout's netlist, the SLVT share, the clock report, and
+the spare check with the five spares of the change list in service and the other 475 tied and
+fixed. `make views-eco` built 1.2's views from the changed layout and the views check passes.
+Ten deck draws on the changed layout (the whole sign-off's and seeds 1 to 9) passed with no
+judged marker, and together put all five spares and the three changed registers under the deck,
+and all wire of the touched nets but 7.6 um of one ([runs/full10.rst](runs/full10.rst), section
+Deck draws).
+
+Open for 1.2, beside what stays open from 1.1 (below):
+
+- 7.6 um of the wire of one touched net (QN of `single_fit`, 29.1 um long) lay in none of the
+  ten draws' windows.
+- No mutant of sign-off's draw fell on the changed lines of the RTL; the change is shown by the
+  four new tests, each of which fails on release 1.1's RTL. The four share one bench start in
+  sign-off, whose bench takes twelve.
+- Hold at `las_req_valid` fell to 36 ps at FF through the new path (the block's worst is 14.1 ps).
+- 1.2's views were built in the working build, whose changed DEF is byte for byte full10's, not in
+  the clean clone.
 
 ## Release 1.1
 
@@ -93,9 +160,7 @@ the clock report, the spare check and the whole-die check of the grid's M8 and M
 hand-off views are rebuilt by `make views` from this layout and checked: pins against the DEF
 and the pin order, each mode's SDC against sign-off's constraints, and the models' port timing
 against the layout and sign-off. The integration notes list each view, the spares and the
-metal-only procedure. The figures of this page come from run full9 at commit 491727f. The
-commits after it change records, documents, the worst-path report, the change-area deck check
-and one make dependency, and no input of the layout.
+metal-only procedure. The figures of this section come from run full9 at commit 491727f.
 
 Open, each with its figure:
 
@@ -117,11 +182,9 @@ Open, each with its figure:
   views it is 12.5 ps pessimistic on setup at SS and 2.1 ps optimistic on hold at FF, and every
   other port check agrees with the layout within 2 ps but `ret_tready` setup at SS (2.2 ps
   pessimistic).
-- The metal-only rehearsal put in one buffer. A spare flip-flop taken into service (a new clock
-  sink, which the frozen clock tree would have to allow) was not tried. No window of sign-off's
-  deck draw on the change covered it, so the change's area was checked by our own run of the
-  platform's deck (`make eco-deck`, no marker added). Power, drop, mutants, coverage and the
-  crossing and clock checks were not run on the change.
+- The metal-only rehearsal (run eco1) put in one buffer and ran only some checks on it. Release
+  1.2's change has since run the whole sign-off. A spare flip-flop taken into service (a new
+  clock sink, which the frozen clock tree would have to allow) has not been tried.
 
 ## Release 1.0
 
@@ -183,18 +246,25 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs the sign-off checks that need only the sources (lock, design, bench, coverage, mutants),
-the model's tests, the laser bridge's unit bench with synchronizers that may settle a cycle late
-(and its mutants), the proof about mutant 97 (`make formal`), synthesis, the flow through
-detailed placement, the placed-design checks, equivalence of the placed netlist with the RTL,
-the early sign-off on the placed DEF, the floorplan check with its self-test, the spare check
-with its self-test, the whole-die check of the grid's M8 and M9 spacing, and the project's own checks (scan shift through all
-eight chains, the four-state reset check, the SLVT share, and their self-tests). It ends with a line
-"N passed, N failed". `make signoff` takes the design through every stage to GDS and runs the
-whole sign-off, and `make views` writes the hand-off views. `make eco` applies the change list
-`eco/rehearsal.txt` (or `ECO_CHANGES=FILE`) to the routed base as a variant of its own, which
-`signoff run signoff/rebab_foe.toml -D variant=eco` signs off, and `make eco-deck` runs the
-platform's deck on the change's area in the base's GDS and the change's.
+It runs in four lanes side by side, each step with its own log in `build/ci` and its time in a
+closing table. The first lane runs the sign-off checks that need only the sources (lock, design,
+bench, coverage, mutants) and the model's tests. The second runs the laser bridge's unit bench
+with synchronizers that may settle a cycle late (and its mutants) and the proof about mutant 97
+(`make formal`). The third runs synthesis, the flow through detailed placement, the
+placed-design checks, equivalence of the placed netlist with the RTL, the early sign-off on the
+placed DEF, the floorplan check with its self-test, the spare check with its self-test, the
+whole-die check of the grid's M8 and M9 spacing, and the project's own checks (scan shift
+through all eight chains, the four-state reset check, the SLVT share, and their self-tests).
+The fourth runs the source checks again on release 1.2's patched RTL and testbench
+(`make function-eco`). It ends with a line "N passed, N failed".
+
+`make signoff` takes release 1.1 through every stage to GDS and runs the whole sign-off and the
+own checks on it, then makes release 1.2's change on that routed database (`make eco`, change
+list `eco/release_1_2.txt`) and runs the whole sign-off of the `eco` variant
+(`signoff run signoff/rebab_foe.toml -D variant=eco`) and the own checks on the changed layout
+(`make eco-checks`). The RTL and testbench changes of release 1.2 are patches in `eco/`, which
+`make eco-rtl eco-tb` applies to copies under `build/eco`. `make views` writes the hand-off
+views of release 1.1 and `make views-eco` those of release 1.2.
 
 One flat level is signed off, so no script for flat timing across levels is needed: sign-off's
 own timing is already flat.
