@@ -120,10 +120,13 @@ def main():
             nets.add(words[3])
     places, segments = read_change(args.design, instances, nets)
 
-    for folder in args.draws:
-        boxes = windows(folder)
+    every = []
+    for folder in args.draws + (["all draws together"] if len(args.draws) > 1 else []):
+        boxes = every if folder == "all draws together" else windows(folder)
         if not boxes:
             sys.exit(f"eco_windows: FAIL: no windows in {folder}")
+        if boxes is not every:
+            every.extend(boxes)
         cells = [name for name, (x, y) in sorted(places.items()) if any(inside(box, x, y) for box in boxes)]
         print(f"{folder}: {len(boxes)} windows with cells; changed cells inside: {len(cells)} of {len(places)}"
               + (f" ({', '.join(cells)})" if cells else ""))
