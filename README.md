@@ -102,6 +102,11 @@ judged marker, and together put all five spares and the three changed registers 
 and all wire of the touched nets but 7.6 um of one ([runs/full10.rst](runs/full10.rst), section
 Deck draws).
 
+CI now runs in four lanes side by side and checks release 1.2's patched sources too. On a clean
+clone of commit 10d3925, as root with an empty HOME, `.ci/run` took 9 min 28 s with 17 passed and
+0 failed (the longest lane is release 1.2's function checks, 8 min 45 s). The serial CI of 1.1
+took 26 to 29 minutes.
+
 Open for 1.2, beside what stays open from 1.1 (below):
 
 - 7.6 um of the wire of one touched net (QN of `single_fit`, 29.1 um long) lay in none of the
