@@ -27,7 +27,9 @@ from release 1.2 only in its ID, its ``clk`` period (Ports) and the schedule
 constants *T*\ :sub:`FIRST` and *T*\ :sub:`LAST` (Block schedule). The ports,
 the register map, the packet rules and all other rules of this specification
 are the same in all releases, except where a section gives the grade's own
-figure. Software tells the parts and releases apart by the ID register:
+figure. Release 1.3 is a new layout of the 1.0625 GHz part with release 1.2's
+function, and differs from release 1.2 only in its ID. Software tells the parts
+and releases apart by the ID register:
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +44,9 @@ figure. Software tells the parts and releases apart by the ID register:
    * - 1.2
      - 1.0625 GHz
      - 0x464F4502
+   * - 1.3
+     - 1.0625 GHz
+     - 0x464F4503
    * - 2.0
      - 1.25 GHz grade
      - 0x464F4520

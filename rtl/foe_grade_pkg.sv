@@ -1,4 +1,4 @@
-// Speed grade: FOE_FAST selects the 1.25 GHz grade, otherwise the 1.0625 GHz part is built
+// Builds: FOE_FAST selects the 1.25 GHz grade and FOE_R13 release 1.3 of the 1.0625 GHz part
 package foe_grade_pkg;
 
     // A unit reads only its own choices, so a unit linted alone leaves the others unused
@@ -10,8 +10,15 @@ package foe_grade_pkg;
     localparam bit FastGrade = 1'b0;
 `endif
 
-    // ID register of the 1.25 GHz grade
-    localparam logic [31:0] FastIdValue = 32'h464F_4520;
+`ifdef FOE_R13
+    localparam bit Release13 = 1'b1;
+`else
+    localparam bit Release13 = 1'b0;
+`endif
+
+    // ID register of the 1.25 GHz grade and of release 1.3
+    localparam bit OwnId = FastGrade || Release13;
+    localparam logic [31:0] OwnIdValue = FastGrade ? 32'h464F_4520 : 32'h464F_4503;
 
     // Fourth power
     localparam bit SquareProductStage = FastGrade;

@@ -165,7 +165,7 @@ module foe_registers (
 
     always_comb begin
         case (cfg_addr)
-            AddrId: read_value = foe_grade_pkg::FastGrade ? foe_grade_pkg::FastIdValue : IdValue;
+            AddrId: read_value = foe_grade_pkg::OwnId ? foe_grade_pkg::OwnIdValue : IdValue;
             AddrPeriod: read_value = {24'd0, cfg_period};
             AddrWeightLo: read_value = cfg_weights[31:0];
             AddrWeightHi: read_value = cfg_weights[63:32];

@@ -770,8 +770,9 @@ def main():
     parser.add_argument("--slices", help="slice sites written by the slice script (default: beside the placed DEF)")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pins", default="flow/rebab_foe.pins")
-    parser.add_argument("--grade", choices=("base", "fast"), default="base",
-                        help="fast: the 1.25 GHz grade on the base's outline")
+    parser.add_argument("--grade", choices=("base", "fast", "r13"), default="base",
+                        help="fast: the 1.25 GHz grade on the base's outline; r13: release 1.3, "
+                        "held to the base's floorplan")
     parser.add_argument("--self-test", action="store_true", help="break each target on purpose and expect a failure")
     args = parser.parse_args()
     try:

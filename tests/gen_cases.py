@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the top-level testbench scenarios from the reference model, release 1.1 into tests/cases,
-release 1.2 into eco/cases and release 2.0, the 1.25 GHz grade, into tests/cases/fast."""
+release 1.2 into eco/cases, release 1.3 into tests/cases/r13 and release 2.0, the 1.25 GHz grade,
+into tests/cases/fast."""
 
 import argparse
 import pathlib
@@ -18,7 +19,7 @@ from model.signals import (Carrier, bin_offset, block_beats, frequency_units,  #
                            pack_beat, packet_beats, read_beats, write_beats)
 
 FOLDERS = {"1.1": ROOT / "tests" / "cases", "1.2": ROOT / "eco" / "cases",
-           "2.0": ROOT / "tests" / "cases" / "fast"}
+           "1.3": ROOT / "tests" / "cases" / "r13", "2.0": ROOT / "tests" / "cases" / "fast"}
 
 # Entry kinds in stim.hex bits [135:134]
 BEAT = 0
@@ -1029,12 +1030,14 @@ SCENARIOS = {
     "stalls": stalls,
 }
 
-# Release 1.2 adds its own runs to those of release 1.1, and the grade runs release 1.2's
+# Release 1.2 adds its own runs to those of release 1.1, and release 1.3 and the grade run
+# release 1.2's
 RELEASE_SCENARIOS = {
     "1.1": SCENARIOS,
     "1.2": dict(SCENARIOS, single_fit=single_fit, fit_sizes=fit_sizes, single_fit_drops=single_fit_drops,
                 identity=identity),
 }
+RELEASE_SCENARIOS["1.3"] = RELEASE_SCENARIOS["1.2"]
 RELEASE_SCENARIOS["2.0"] = RELEASE_SCENARIOS["1.2"]
 
 

@@ -3,6 +3,8 @@
 import importlib.util
 import pathlib
 
+import pytest
+
 from model.foe_model import (BIN_MAX, BLOCK_DROPS, FIT_ORIGIN, FIT_SPACING, ESTIMATE, ID, OTHER_DROPS, PERIOD,
                              ROUNDS, START_ORIGIN, START_SPACING, STATUS, TARGET_ORIGIN,
                              TARGET_SPACING, WEIGHT_HI, WEIGHT_LO, FoeModel, pass_power)
@@ -354,10 +356,10 @@ def test_release_1_2_reads_its_id():
 
 def test_unknown_release_is_refused():
     try:
-        FoeModel(release="1.3")
+        FoeModel(release="1.4")
     except ValueError:
         return
-    raise AssertionError("release 1.3 was taken")
+    raise AssertionError("release 1.4 was taken")
 
 
 def test_release_1_2_single_carrier_round_makes_no_laser_request():
@@ -408,6 +410,10 @@ def test_release_1_2_sequence_of_fit_sizes():
 
 RELEASE_1_2_ID = 0x464F4502
 GRADE_ID = 0x464F4520
+RELEASE_1_3_ID = 0x464F4503
+
+# Builds with release 1.2's function and an ID of their own: the 1.25 GHz grade and release 1.3
+OWN_ID_RELEASES = pytest.mark.parametrize("release, own_id", [("2.0", GRADE_ID), ("1.3", RELEASE_1_3_ID)])
 
 
 def load_generator():
@@ -418,14 +424,15 @@ def load_generator():
     return module
 
 
-def test_grade_reads_its_id():
-    model = FoeModel(release="2.0")
-    assert model.read_register(ID) == GRADE_ID
+@OWN_ID_RELEASES
+def test_build_reads_its_id(release, own_id):
+    model = FoeModel(release=release)
+    assert model.read_register(ID) == own_id
     model.beats(write_beats(ID, RELEASE_1_2_ID))
     model.beats(read_beats(ID))
     model.core_reset()
     model.beats(read_beats(ID))
-    assert model.replies == [GRADE_ID, GRADE_ID]
+    assert model.replies == [own_id, own_id]
     assert FoeModel(release="1.2").read_register(ID) == RELEASE_1_2_ID
     assert FoeModel().read_register(ID) == 0x464F4501
 
@@ -447,10 +454,11 @@ def fit_sizes_run(release):
     return model, requests
 
 
-def test_grade_gives_release_1_2s_results_for_every_fit_size():
+@OWN_ID_RELEASES
+def test_build_gives_release_1_2s_results_for_every_fit_size(release, own_id):
     """The n = 1 round makes no laser request, and apart from ID every reply is release 1.2's."""
     base, base_requests = fit_sizes_run("1.2")
-    grade, grade_requests = fit_sizes_run("2.0")
+    grade, grade_requests = fit_sizes_run(release)
     replies_per_round = 15
 
     assert grade_requests == base_requests == [1, 1, 1, 2]
@@ -460,17 +468,18 @@ def test_grade_gives_release_1_2s_results_for_every_fit_size():
     assert grade.estimates == base.estimates
     assert [grade.replies[r * replies_per_round + 1] for r in range(4)] == [0, 1 << 9, 1 << 8, 0]
 
-    assert grade.replies[::replies_per_round] == [GRADE_ID] * 4
+    assert grade.replies[::replies_per_round] == [own_id] * 4
     assert base.replies[::replies_per_round] == [RELEASE_1_2_ID] * 4
     grade_results = [reply for index, reply in enumerate(grade.replies) if index % replies_per_round]
     base_results = [reply for index, reply in enumerate(base.replies) if index % replies_per_round]
     assert grade_results == base_results
 
 
-def test_grade_identity_scenario_differs_from_release_1_2_in_the_id_only():
+@OWN_ID_RELEASES
+def test_identity_scenario_differs_from_release_1_2_in_the_id_only(release, own_id):
     generator = load_generator()
     base = generator.identity("1.2")
-    grade = generator.identity("2.0")
+    grade = generator.identity(release)
     assert [entries for entries, _ in grade.segments] == [entries for entries, _ in base.segments]
 
     id_replies = 0
@@ -481,7 +490,7 @@ def test_grade_identity_scenario_differs_from_release_1_2_in_the_id_only():
         assert len(grade_model.replies) == len(base_model.replies)
         for old, new in zip(base_model.replies, grade_model.replies):
             if old == RELEASE_1_2_ID:
-                assert new == GRADE_ID
+                assert new == own_id
                 id_replies += 1
             else:
                 assert new == old
