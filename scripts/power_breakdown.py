@@ -1063,7 +1063,7 @@ def build_report(design, chains_path=None):
             raise Fault(f"{key} is {figures[key]:.6g} mW in report.json and {value * 1e3:.6g} mW for the "
                         "cells taken as that group")
 
-    out = []
+    out = [".. Written by scripts/power_breakdown.py; do not edit.\n"]
     name = design.report.get("name", design.folder.name)
     out.append(heading(f"Power and cell area of {name}", "="))
     out.append(f"From the sign-off run in ``{design.folder}`` (verdict {design.report.get('verdict')}). Power "
