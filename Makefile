@@ -4,8 +4,10 @@ DESIGN := rebab_foe
 
 # Grades
 # GRADE=fast builds the 1.25 GHz grade in build/fast: release 1.2's patched copy of the RTL with
-# FOE_FAST defined, the constraints at 800 ps and its own sign-off configuration. The grade is
-# exported, so that the constraints and the layout scripts pick its values.
+# FOE_FAST defined, the constraints at 800 ps and its own sign-off configuration. GRADE=r13
+# builds release 1.3, the power and area recovery of the 1.0625 GHz part, in build/r13 from the
+# same patched copy with FOE_R13 defined. The grade is exported, so that the constraints and the
+# layout scripts pick its values.
 GRADE ?= base
 export GRADE
 
@@ -21,6 +23,18 @@ VIEWS_DIR := build/views/fast
 VIEWS_SIGNOFF := build/signoff/$(DESIGN)_fast
 SYNTH_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(sort $(wildcard rtl/*.sv)))
 SYNTH_DEFINES := FOE_FAST
+else ifeq ($(GRADE),r13)
+CONFIG := signoff/$(DESIGN)_r13.toml
+CHECK_SUFFIX := _r13
+SYNTH_NETLIST := build/r13/synth/$(DESIGN).v
+PLACED_DEF := build/r13/layout/$(DESIGN).placed.def
+LAYOUT_WORK := build/r13/layout/flow
+EQ_DIR := build/r13/eqcheck
+CHECK_DIR := build/r13/checks
+VIEWS_DIR := build/views/r13
+VIEWS_SIGNOFF := build/signoff/$(DESIGN)_r13
+SYNTH_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(sort $(wildcard rtl/*.sv)))
+SYNTH_DEFINES := FOE_R13
 else ifeq ($(GRADE),base)
 CONFIG := signoff/$(DESIGN).toml
 CHECK_SUFFIX :=
@@ -104,6 +118,7 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory grid-deck
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-fast
+	$(MAKE) --no-print-directory signoff-r13
 
 # Release 1.2: the change on the base's routed database, its sign-off and the own checks
 ECO_SIGNOFF := build/signoff/$(DESIGN)-eco
@@ -121,27 +136,30 @@ eco-checks:
 		SCAN_CHAINS=build/layout/$(DESIGN).scan_chains.txt
 	$(MAKE) --no-print-directory $(ECO_HANDOVER).spares.csv $(ECO_HANDOVER).png
 
-# The base's views, and with them the grade's
+# The base's views, and with them those of the grade and of release 1.3
 views:
 	$(MAKE) --no-print-directory layout-views
 ifeq ($(GRADE),base)
 	$(MAKE) --no-print-directory views-fast
+	$(MAKE) --no-print-directory views-r13
 endif
 
-# The grade's views, with its LEF supply pins held to the base's
-views-fast: eco-rtl eco-tb
-	$(MAKE) --no-print-directory GRADE=fast layout-views
-	python3 scripts/supply_pins.py --reference build/views/$(DESIGN).lef build/views/fast/$(DESIGN).lef
+# The views of the grade and of release 1.3, with their LEF supply pins held to the base's
+.PHONY: views-fast views-r13
+views-fast views-r13: eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=$(@:views-%=%) layout-views
+	python3 scripts/supply_pins.py --reference build/views/$(DESIGN).lef build/views/$(@:views-%=%)/$(DESIGN).lef
 
 # Release 1.2's views, from the changed layout
 views-eco:
 	$(MAKE) --no-print-directory layout-views VIEWS_LAYOUT=$(abspath $(ECO_HANDOVER)) VIEWS_DIR=build/views/eco \
 		VIEWS_SIGNOFF=$(ECO_SIGNOFF)
 
-# What CI runs on every landing, in five lanes side by side. The steps of a lane run in turn,
+# What CI runs on every landing, in seven lanes side by side. The steps of a lane run in turn,
 # each even when an earlier one failed, and a step whose input is missing fails. Each step's log
 # is kept in build/ci. The closing table gives each step's time and average cores, to hold a
-# change of lanes to the machine's 15 cores.
+# change of lanes to the machine's 15 cores. Release 1.3's placement in lane 7 ends long before
+# lane 3 reaches supply-pins, which compares its M9 straps with the base's.
 CI_LANE_1 := function model
 CI_LANE_2 := laser-bridge formal
 CI_LANE_3 := synth place placed-check equiv-placed early floorplan-check spare-cells grid-deck \
@@ -149,10 +167,12 @@ CI_LANE_3 := synth place placed-check equiv-placed early floorplan-check spare-c
 	synth-fast place-fast placed-check-fast equiv-placed-fast early-fast floorplan-check-fast supply-pins
 CI_LANE_4 := function-eco
 CI_LANE_5 := function-fast
+CI_LANE_6 := function-r13
+CI_LANE_7 := synth-r13 place-r13 placed-check-r13 equiv-placed-r13 early-r13 floorplan-check-r13
 
 test ci:
 	@python3 scripts/ci_lanes.py --make "$(MAKE)" --logs build/ci "$(CI_LANE_1)" "$(CI_LANE_2)" "$(CI_LANE_3)" \
-		"$(CI_LANE_4)" "$(CI_LANE_5)"
+		"$(CI_LANE_4)" "$(CI_LANE_5)" "$(CI_LANE_6)" "$(CI_LANE_7)"
 
 # Release 1.2
 # The RTL and testbench of release 1.1 stay as they are. Their changes are patches in eco/,
@@ -195,11 +215,23 @@ $(FAST_TARGETS:%=%-fast): eco-rtl eco-tb
 signoff-fast: eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=fast signoff-grade
 
-# The grade's whole flow to GDS, its sign-off and the own checks on its layout
+# Release 1.3
+# The same targets with GRADE=r13, also on release 1.2's patched copies
+R13_TARGETS := synth place placed-check equiv-placed early floorplan-check spare-cells grid-deck function
+.PHONY: $(R13_TARGETS:%=%-r13) signoff-r13
+
+$(R13_TARGETS:%=%-r13): eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=r13 $(@:%-r13=%)
+
+signoff-r13: eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=r13 signoff-grade
+
+# The whole flow to GDS of the grade or of release 1.3, its sign-off and the own checks on its
+# layout
 signoff-grade: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory layout-final
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
-	python3 scripts/check_floorplan.py --grade fast $(LAYOUT_HANDOVER).def \
+	python3 scripts/check_floorplan.py --grade $(GRADE) $(LAYOUT_HANDOVER).def \
 		--floorplan $(LAYOUT_HANDOVER).floorplan.def --slices $(LAYOUT_HANDOVER).slices.txt
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_HANDOVER).def CHECK_RTL=$(ECO_DIR)/rtl
 	$(MAKE) --no-print-directory $(LAYOUT_HANDOVER).spares.csv
@@ -212,3 +244,4 @@ signoff-grade: $(SYNTH_NETLIST)
 supply-pins:
 	python3 scripts/supply_pins.py --self-test --reference build/layout/$(DESIGN).floorplan.def
 	python3 scripts/supply_pins.py --reference build/layout/$(DESIGN).floorplan.def build/fast/layout/$(DESIGN).floorplan.def
+	python3 scripts/supply_pins.py --reference build/layout/$(DESIGN).floorplan.def build/r13/layout/$(DESIGN).floorplan.def

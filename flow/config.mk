@@ -50,6 +50,23 @@ ifeq ($(GRADE),fast)
 export DELAY_MACRO_X = 31.914
 endif
 
+# Release 1.3 is a new layout of the 1.0625 GHz part on release 1.1's macro places, so it fixes
+# the same column. Its scan flops are RVT, whose clock pins draw 4% less than LVT's on the
+# workload, and its chains run through one clock-gating group after another (design plan,
+# section Release 1.3).
+ifeq ($(GRADE),r13)
+export DELAY_MACRO_X = 31.914
+export SCAN_FLOP_VT = R
+export SCAN_ORDER = group
+
+# Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67), which give 1.4 to 2 times
+# BUFx2's hold delay per um2 at FF and need half its energy a transition. The platform bars
+# every *xp* cell and sets the list after this file is read, so the list is given whole here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLER*xp*_ASAP7* \
+	HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* \
+	OAI*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* SDF* ICG*
+endif
+
 # Macro keep-outs
 # A 1.08 um halo on every side, and rows out to 4.32 um in front of each pin edge kept free of
 # placed logic for pin access and the hold buffers. Five BUFx2 (0.073 um2) for each of the

@@ -107,6 +107,68 @@ proc serpentine {insts} {
   return [lmap item $order {lindex $item 0}]
 }
 
+# Clock gate of a flop, or "" for an ungated leaf
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match "ICG*" [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Order of a band
+# With SCAN_ORDER=group each clock gate's flops get a serpentine of their own and the ungated
+# flops come last. Hold repair then sees no hop from an ungated leaf to a gated one, and hops
+# between gated groups only where one group ends. The gated groups are taken from west to east
+# by their westmost flop, so that the chain starts near its scan_in pin.
+set ::scan::order ""
+if {[info exists ::env(SCAN_ORDER)]} {
+  set ::scan::order $::env(SCAN_ORDER)
+}
+if {$::scan::order ni {"" group}} {
+  error "scan: unknown SCAN_ORDER '$::scan::order'"
+}
+
+proc band_order {insts} {
+  if {$::scan::order eq ""} {
+    return [serpentine $insts]
+  }
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [clock_gate_of $inst] $inst
+  }
+  set gates {}
+  dict for {gate members} $groups {
+    if {$gate ne ""} {
+      lappend gates [list $gate [tcl::mathfunc::min {*}[lmap inst $members {lindex [center $inst] 0}]]]
+    }
+  }
+  set order {}
+  foreach item [lsort -integer -index 1 [lsort -index 0 $gates]] {
+    lappend order {*}[serpentine [dict get $groups [lindex $item 0]]]
+  }
+  if {[dict exists $groups ""]} {
+    lappend order {*}[serpentine [dict get $groups ""]]
+  }
+  return $order
+}
+
 # Chains
 # Chain 7 takes the fab_clk flops and chains 0 to 6 the clk flops, in seven bands of equal count
 # from south to north, so scan_in[i] and scan_out[i] on the west edge sit beside their band.
@@ -117,9 +179,9 @@ set count [llength $core_flops]
 for {set chain 0} {$chain < 7} {incr chain} {
   set first [expr {$chain * $count / 7}]
   set last [expr {($chain + 1) * $count / 7 - 1}]
-  dict set chains $chain [serpentine [lmap item [lrange $core_flops $first $last] {lindex $item 0}]]
+  dict set chains $chain [band_order [lmap item [lrange $core_flops $first $last] {lindex $item 0}]]
 }
-dict set chains 7 [serpentine [dict get $flops fab_clk]]
+dict set chains 7 [band_order [dict get $flops fab_clk]]
 
 # Stitch
 proc port_net {name} {
@@ -183,6 +245,17 @@ dict for {chain insts} $chains {
   }
   if {$end == 0} {
     error "scan: no flop of chain $chain may end it"
+  }
+
+  # The end rule above can move an ungated flop in among the gated ones, so the group order is
+  # checked again here.
+  if {$::scan::order eq "group"} {
+    set gates [lmap inst $insts {clock_gate_of $inst}]
+    for {set index 1} {$index < [llength $insts]} {incr index} {
+      if {[lindex $gates $index-1] eq "" && [lindex $gates $index] ne ""} {
+        error "scan: chain $chain runs from ungated [[lindex $insts $index-1] getName] to gated [[lindex $insts $index] getName]"
+      }
+    }
   }
 
   set scan_in [port_net "scan_in\[$chain\]"]

@@ -11,6 +11,7 @@ if {$scan_enable eq "NULL"} {
 # its new QN, so the logic after it sees the same polarity.
 set swapped 0
 set inverted 0
+set scan_vt [expr {[info exists ::env(SCAN_FLOP_VT)] ? $::env(SCAN_FLOP_VT) : ""}]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])Q(N?)x(\d)_ASAP7_75t_(\w+)$} $master_name -> edge has_qn drive vt]} {
@@ -19,7 +20,12 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  set scan_master [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_$vt"]
+  # Synchronizer stages keep their flavour, since LVT resolves metastability faster
+  set flop_vt $vt
+  if {$scan_vt ne "" && ![regexp {(^|\.)u_\w+_sync\.(stage1|q)|^u_(core|fab)_reset\.} [string map {\\ {}} [$inst getName]]]} {
+    set flop_vt $scan_vt
+  }
+  set scan_master [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_$flop_vt"]
   if {$scan_master eq "NULL"} {
     error "[$inst getName]: no SDF${edge}x${drive} for $master_name"
   }
