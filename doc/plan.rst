@@ -513,9 +513,11 @@ Fourth power, FFT, accumulator path  ``run``
 Peak and fit state                   busy, or an update
 Registers block                      a configuration access, a status update, a waiting reply
 NCO lane registers                   a new set of words
+Peak's running maximum (release 1.3) a write-back
 ===================================  ===============================================
 
-The reset synchronizers and the laser bridge's control are not gated.
+The reset synchronizers and the laser bridge's control are not gated. In release
+1.3 the peak's running maximum leaves the peak and fit group for a gate of its own.
 
 Floorplan
 =========
@@ -1063,3 +1065,128 @@ the 8 ps target plus the larger shift. The added pipeline flops, the repair's up
 59.4%, and the grade should stay below about 66% routed. Spare clusters,
 slices, scan chains, clock gates and the synchronous reset are as in the base,
 from the same scripts.
+
+Release 1.3
+===========
+
+Release 1.3 is a new layout of the 1.0625 GHz part that gives back the power
+and area that releases 1.1 and 1.2 spend beyond their timing. It has release
+1.2's function and register map with its own ID value (0x464F4503), and the
+same clock, ports, outline, signal pins and their order, macros and their
+places, M9 supply straps and spare clusters, so it drops into release 1.2's
+place on the chip. It is held to the 1.0625 GHz part's limits
+(``signoff/rebab_foe.limits.toml``) and is signed off as ``rebab_foe_r13`` with
+``signoff/rebab_foe_r13.toml``, which adds two goals: the standard cells must
+draw at least 10% less than release 1.2's on the workload at TT (at most
+18.091 mW against 20.101 mW), and the cell area must be at least 5% below
+release 1.2's 7,080.33 um\ :sup:`2` (at most 6,726.3 um\ :sup:`2`). The
+margins are +20 ps of setup at SS and +8 ps of hold at FF, hold also met at SS.
+
+Build
+-----
+
+Release 1.3 is built like the grade. ``make GRADE=r13`` synthesizes release
+1.2's patched copy of the RTL with the define ``FOE_R13``, given in
+``design_r13.json``, into ``build/r13``. The define sets ``Release13`` in
+``foe_grade_pkg``, which selects the ID and the power changes below, and the
+same RTL and scripts build releases 1.1, 1.2 and 2.0 unchanged. The
+constraints take the base's values under ``GRADE=r13``, and the layout settings
+that differ are set in ``flow/config.mk`` and ``flow/route.mk`` under that
+grade alone.
+
+Where the power goes
+--------------------
+
+``scripts/power_breakdown.py`` reads a sign-off run's power check
+(``power/instances.tsv``), its routed DEF and its activity, and sorts the power
+and cell area by kind of cell, by unit and, for the hold buffers, by the path
+that each buffer fixes. Release 1.2 in run full11 gives the table below
+(run power0 has the whole report).
+
+=========================  =======  ===============  ==========
+Kind                       Cells    Area (um2)       Power (mW)
+=========================  =======  ===============  ==========
+Registers                  7,755    2,829.3          9.673
+Datapath logic             31,603   3,351.2          5.567
+Clock buffers and gates    340      67.2             2.919
+Hold buffers               7,069    548.7            0.965
+Other repair cells         2,744    222.0            0.976
+Spares and ties            679      61.9             0.001
+Total                      50,190   7,080.3          20.101
+=========================  =======  ===============  ==========
+
+Clocking dominates. The registers' clock pins draw about 7.6 mW and the tree
+2.9 mW, so about 45% of the standard-cell power is clock. The FFT alone draws
+13.5 mW, two thirds of the total, and its clock gate (``run``) is open in 91%
+of the workload's cycles, as are those of the fourth power and the
+accumulator. Gating them harder buys little. The peak unit's 1,125 registers
+are clocked in 48% of the cycles, because its one gate also opens for every
+Y-pass write-back, yet only the 80 registers of the running peak use those
+cycles. The laser FIFO's 256 entry registers sit on the ungated tree and draw
+0.33 mW, although the workload writes a request to them only once a round.
+
+The hold buffers are 548.7 um\ :sup:`2`, 7.7% of the cell area. 5,340 of them
+sit on scan hops, 3,501 of those inside one clock gate's group, and 1,267 on
+memory inputs. Only 81 sit on hops from an ungated to a gated leaf. The repair
+aimed 18 ps past hold, and the scan hops inside one group miss that aim by a
+few ps each, so most of them come from the margin and not from skew.
+
+Recovery steps
+--------------
+
+Each step is judged at placement or global route, where its effect shows, and
+then on a routed layout with sign-off's power check.
+
+1. Hold margin. Release 1.2's layout read 18.0 ps of hold at global route,
+   15.7 ps in the flow's final report and 14.1 ps at sign-off (run full11), so
+   this part loses 3.9 ps from the repair's aim to sign-off. The target of
+   +8 ps plus that shift and 2 ps for the spread between layouts makes a
+   margin of 14 ps. Expected gain: most of the scan-hop buffers.
+2. Hold cell. The kit's delay cells give more hold delay per area and far
+   less switching energy than BUFx2 (at FF with a 1 fF load: HB1xp67 RVT
+   17.6 ps on 0.058 um\ :sup:`2`, HB4xp67 44.6 ps on 0.102 um\ :sup:`2`,
+   BUFx2 15.5 ps on 0.073 um\ :sup:`2`, and about half BUFx2's internal energy
+   a transition). The platform bars them (``*xp*``), and release 1.3 frees
+   them for the repair. Expected gain: hold buffers from 549 to about
+   120 um\ :sup:`2` and from 0.97 to about 0.15 mW.
+3. Scan order. Chains ordered by clock-gating group within each band, so that
+   no hop runs from an ungated to a gated leaf. With few buffers left on such
+   hops this is worth little power, and it is taken only if it does not cost
+   buffers elsewhere.
+4. Register flavour. RVT scan flops draw 4% less at the clock pin than LVT's.
+   Swapping every flop of release 1.2's routed layout to RVT in a what-if
+   power run lowered the registers from 9.67 to 9.27 mW. Their slower
+   clock-to-output costs some setup, which release 1.2's +62 ps can pay.
+5. Setup margin. Release 1.2 aimed 45 ps past setup and signed off at
+   +62.4 ps. An aim of 20 ps leaves the repair fewer cells to upsize and swap
+   to faster flavours, and sign-off read 15 to 17 ps better than global route
+   on both releases.
+6. Clock tree. Swapping the tree's BUFx12 and BUFx8 to RVT in the what-if run
+   saved only 0.07 mW, because most of the tree's power is the switching of
+   the clock nets and the registers' clock pins, and it would lengthen the
+   insertion delay that the port budgets count. The tree is left as it is.
+7. RTL. The peak unit gets a second clock gate under ``Release13``, so that
+   the other releases keep their RTL and their netlists byte for byte. The 80
+   registers of the running peak move to a gate enabled by the write-back
+   valid, and the main gate loses that term. Every other register of the unit
+   changes only while the refinement runs, a pair is done, the fit borrows a
+   divider, or an estimate or a read is out, and the main gate's remaining
+   terms cover all of those. The one exception is the log2 pipeline, which
+   release 1.2 clocks through every write-back with the running peak at its
+   input. Its result is read only in steps 2 to 7 of a refinement, two cycles
+   after the refinement starts feeding it, so its state before that is never
+   seen. The claim is therefore equal outputs, not equal registers. A formal
+   miter of the two peak units proves it from free inputs after a reset, and it
+   is seen to fail on a main gate that lacks a term that it needs. The new gate
+   joins the scan test enable like the others. Expected gain: about 0.5 mW of
+   the 0.69 mW that the unit's registers draw on write-back cycles, and some of
+   its 0.31 mW of clock tree.
+
+What is left out. The laser FIFO's entries (0.33 mW) could each take a gate
+opened by its write, but the gate's test enable needs a new port on the
+bridge, and that port alone renumbers the nets of the base's netlist, which
+must stay byte for byte. Finer gating of the FFT, the fourth power and the
+accumulator saves little on this workload. Holding datapath registers still
+while unused applies to none of the busy units. Power recovery by the
+router's own option after global route stops on its power report when two
+corners are loaded, and the release does without it.
