@@ -28,6 +28,9 @@ package foe_grade_pkg;
     // Twiddle multipliers of FFT stages 0 to 2
     localparam bit TwiddleSumStage = FastGrade;
 
+    // Release 1.3: the peak's running maximum on a clock gate of its own, opened by a write-back
+    localparam bit PeakRunningGate = Release13;
+
     /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -3,7 +3,11 @@
 // take log2 of the three bins, divide for the vertex of the parabola and unwrap the
 // result toward the reference comb. The two dividers also serve the fit unit, which
 // only starts them after est_valid, while this unit waits for the next pair.
-module foe_peak (
+// With RunningGate set (release 1.3) the running peak has a clock gate of its own, opened by a
+// write-back, and the unit's main gate stays shut through write-backs.
+module foe_peak #(
+    parameter bit RunningGate = foe_grade_pkg::PeakRunningGate
+) (
     input  logic         clk,
     input  logic         rst,
     input  logic         scan_en,
@@ -53,8 +57,9 @@ module foe_peak (
     logic       fit_owner;
     logic       gate_enable;
     logic       gclk;
+    logic       running_gclk;
 
-    assign gate_enable = wb_valid | (|pair_done) | fit_div_start | active | est_valid
+    assign gate_enable = (wb_valid & ~RunningGate) | (|pair_done) | fit_div_start | active | est_valid
                        | pk_rd_en | (|divider_busy);
 
     foe_clock_gate u_clock_gate (
@@ -72,7 +77,19 @@ module foe_peak (
 
     assign slot = wb_carrier[0];
 
-    always_ff @(posedge gclk) begin
+    if (RunningGate) begin : g_running_gate
+        foe_clock_gate u_clock_gate (
+            .clk     (clk),
+            .en      (wb_valid),
+            .rst     (rst),
+            .test_en (scan_en),
+            .gclk    (running_gclk)
+        );
+    end else begin : g_running_shared
+        assign running_gclk = gclk;
+    end
+
+    always_ff @(posedge running_gclk) begin
         if (wb_valid) begin
             if (wb_bin == 8'd0 || wb_value > peak_value[slot]
                 || (wb_value == peak_value[slot] && wb_bin < peak_bin[slot])) begin
