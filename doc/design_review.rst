@@ -373,6 +373,127 @@ the plan as written, and each fix is in the plan.
      - Base and 1.2 synthesis byte for byte, ``make signoff``'s base and eco
        rebuilds
 
+Release 1.3
+-----------
+
+Release 1.3's plan (design plan, section Release 1.3) changes the RTL of the peak unit and the
+layout settings, so it was reviewed like an architecture change before the RTL was written,
+against the requirements, release 1.3's targets and the plan. Rows P1 to P8 needed a change of
+the plan or a check of their own. Rows P9 to P16 are advice, each taken or answered as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - high
+     - The plan claimed that every register of the peak unit keeps release 1.2's values. The
+       log2 pipeline is clocked through every write-back in release 1.2, with the running peak
+       at its input, and not in release 1.3, so its registers differ.
+     - The claim is equal outputs. The log2 result is read only in steps 2 to 7 of a
+       refinement, after the pipeline has been fed from step 0.
+     - Formal miter of the two peak units (formal checks, section on the running gate),
+       release 1.3's testbench runs against the model
+   * - P2
+     - high
+     - A main gate that lacks a term it needs would still pass a bench that never makes the
+       missing case, and a proof assumed from the workload's schedule proves too little.
+     - The miter takes free inputs after a reset, and a task with a mutated main gate must
+       fail.
+     - ``make -C tests/formal`` and its ``fail`` target
+   * - P3
+     - medium
+     - Release 1.3's first layouts missed the power goal by 0.58 to 0.84 mW, and the plan gave
+       no expected gain per step, so the next step could not be chosen.
+     - The plan gives each step's expected gain from the breakdown, and ``runs/r13.rst`` its
+       measured gain.
+     - Runs r13b to r13e, sign-off ``power``
+   * - P4
+     - medium
+     - The area goal was judged from a sum over the DEF, not from sign-off's figure.
+     - Every release 1.3 power run includes sign-off's ``placement`` check, which gives
+       ``cell_area_um2``.
+     - Sign-off ``placement`` and ``goals``
+   * - P5
+     - medium
+     - The plan aimed setup repair 20 ps past the target while the layout settings aimed 10,
+       and runs that decided the settings had no record.
+     - One aim of 10 ps, derived in the layout settings, and a record of every release 1.3 run.
+     - ``runs/r13.rst``
+   * - P6
+     - medium
+     - The delay cells that the platform bars (``*xp*``) have never been through sign-off's
+       deck, LVS or antenna checks here, and their slow SS delay can eat setup on paths that
+       they share.
+     - The release 1.3 layout is signed off in full, and setup at SS is read through them.
+     - Sign-off ``drc``, ``lvs``, ``antenna`` and ``slack`` of release 1.3
+   * - P7
+     - medium
+     - Any edit of the shared RTL can rename registers or nets in the other releases'
+       netlists, and their layouts must stay byte for byte.
+     - New registers and gates sit inside generate blocks, existing registers stay outside
+       them, and an RTL edit is kept only if the three netlists keep their sha256.
+     - Netlists and routed DEFs of 1.1, 1.2 and 2.0 in ``make signoff``
+   * - P8
+     - medium
+     - Gating the laser FIFO's entries moves the launch of the crossing into ``fab_clk``
+       behind a clock gate, and an entry written while it is read would go unseen by the
+       testbench.
+     - The FIFO is left as it is, because the gate's test enable needs a new port, and that
+       port alone renumbers the nets of release 1.1's netlist.
+     - None needed, the FIFO is unchanged
+   * - P9
+     - low
+     - A gated FIFO entry could add a cycle to the crossing's latency.
+     - Not applicable, the FIFO is unchanged.
+     - None needed
+   * - P10
+     - low
+     - A new clock gate adds a branch that the tree builder must balance, and a badly balanced
+       branch costs hold buffers and port skew.
+     - The running-peak gate has 80 registers beside the main gate's 1,045. Skew and the
+       clock tree are read on the routed layout.
+     - Sign-off ``clocks``, ``make checks`` clock report
+   * - P11
+     - low
+     - The new gate's registers join a scan chain, and its test enable must be ``scan_en``.
+     - The gate uses the same wrapper with ``scan_en`` on its test enable, and the chains are
+       ordered by gating group.
+     - ``make checks`` scan shift on release 1.3's layout
+   * - P12
+     - low
+     - RVT synchronizer flops have a longer resolution time constant, which shortens the
+       crossing's MTBF.
+     - Synchronizer stages and the fabric reset stay LVT; only the other flops are RVT.
+     - Sign-off ``crossings``, the flop swap's log
+   * - P13
+     - low
+     - A hold margin taken from one layout may not hold on the next.
+     - The 14 ps margin comes from release 1.2's own shift between global route and sign-off,
+       plus 2 ps of spread, and every release 1.3 run's hold at FF is recorded.
+     - Sign-off ``slack`` of runs r13c to r13g
+   * - P14
+     - low
+     - The power goal depends on the activity that sign-off simulates.
+     - Both figures come from sign-off's power check on the same workload at TT.
+     - Sign-off ``power`` of releases 1.2 and 1.3 in one ``make signoff``
+   * - P15
+     - low
+     - Sign-off's mutants and the model must run on release 1.3's RTL, not release 1.2's.
+     - Release 1.3's design description defines ``FOE_R13`` for the bench, coverage and
+       mutants.
+     - ``make function-r13``, sign-off ``mutants`` of release 1.3
+   * - P16
+     - low
+     - The plan gave no list of the checks that release 1.3 passes.
+     - The plan lists them.
+     - Design plan, section Release 1.3
+
 The first review also recomputed, and found consistent, the macro area and core
 size, the south pin count, the bank slot parity and the pairing of bins *k* and
 *k* + 128, the four-cycle turnaround, the 300-cycle fit budget, and the port

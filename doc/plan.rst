@@ -1158,9 +1158,12 @@ then on a routed layout with sign-off's power check.
    power run lowered the registers from 9.67 to 9.27 mW. Their slower
    clock-to-output costs some setup, which release 1.2's +62 ps can pay.
 5. Setup margin. Release 1.2 aimed 45 ps past setup and signed off at
-   +62.4 ps. An aim of 20 ps leaves the repair fewer cells to upsize and swap
-   to faster flavours, and sign-off read 15 to 17 ps better than global route
-   on both releases.
+   +62.4 ps. Release 1.3's first layout (run r13b, aim 20 ps) signed off 15 ps
+   better than its global route, so an aim of 10 ps leaves 5 ps over the
+   +20 ps target for a layout that gains less. The repair then upsizes fewer
+   cells and swaps fewer to faster flavours. Power recovery by the router's
+   own option after global route, and its setting that spends slack beyond
+   the aim on area and power, were both tried and left (run r13a and r13f).
 6. Clock tree. Swapping the tree's BUFx12 and BUFx8 to RVT in the what-if run
    saved only 0.07 mW, because most of the tree's power is the switching of
    the clock nets and the registers' clock pins, and it would lengthen the
@@ -1181,6 +1184,41 @@ then on a routed layout with sign-off's power check.
    joins the scan test enable like the others. Expected gain: about 0.5 mW of
    the 0.69 mW that the unit's registers draw on write-back cycles, and some of
    its 0.31 mW of clock tree.
+
+Expected and measured gains
+---------------------------
+
+The table gives each step's gain as expected from release 1.2's breakdown and as
+measured by sign-off's power check on the run that took it. Runs r13b to r13e
+are recorded in ``runs/r13.rst``. The setup aim moved between r13b and r13c,
+and the steps of r13b were taken together.
+
+=====================================  ===============  ================  ======
+Step                                   Expected (mW)    Measured (mW)     Run
+=====================================  ===============  ================  ======
+Hold margin, delay cells, RVT flops    about 1.3        1.17              r13b
+Setup aim of 10 ps                     some of 0.98     0.25              r13c
+Scan order, LVT synchronizers          small            0.25              r13d
+Peak unit's running gate               about 0.5        0.76              r13e
+=====================================  ===============  ================  ======
+
+Verification
+------------
+
+Release 1.3 passes the following, besides its sign-off:
+
+* release 1.3's testbench runs, coverage and mutants on its own cases
+  (``make function-r13``), and the model's tests for its ID;
+* the formal miter of the peak unit with and without the running gate, and
+  its failing task;
+* synthesis and placement with their equivalence checks, and the early
+  sign-off on the placed design, in CI;
+* on the routed layout, the floorplan and slice check, scan shift through all
+  eight chains, the four-state reset check of the RTL and both netlists, the
+  SLVT share, the clock report, the spare check, the grid deck check and the
+  supply pins against release 1.1's;
+* the views and their check, with the LEF's supply pins against release 1.1's;
+* releases 1.1, 1.2 and 2.0 rebuilt byte for byte in the same ``make signoff``.
 
 What is left out. The laser FIFO's entries (0.33 mW) could each take a gate
 opened by its write, but the gate's test enable needs a new port on the
