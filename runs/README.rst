@@ -50,6 +50,12 @@ fast1    whole sign-off            +51.4     0       +15.7     0 (5)      0, 0  
 fast2    slack, power and drop     +30.1     0       +14.4     0 (10)     0, --           12,886 (64%)     sign-off, area final report
 fast3    slack, power and drop     +36.6     0       +12.2     0 (12)     0, --           12,599 (63%)     sign-off, area final report
 full11   whole sign-off, PASS      +36.6     0       +12.2     0 (12)     0, 0            12,599 (62.9%)   sign-off, area final report
+r13b     power and slack checks    +44.1     0       +12.5     --         --              --               sign-off
+r13c     power and slack checks    +30.6     0       +12.3     --         --              --               sign-off
+r13d     placement, power, slack   +35.1     0       +11.3     0 (1)      0, --           11,337 (57.0%)   sign-off
+r13e     placement, power, slack   +38.5     0       +10.5     0 (7)      0, --           11,307 (56.8%)   sign-off
+r13f     placement, power, slack   +41.2     0       +12.8     0 (4)      0, --           11,349 (57.1%)   sign-off
+r13g     whole sign-off            +38.5     0       +10.5     0 (7)      0, 0            11,307 (56.8%)   sign-off
 =======  ========================  ========  ======  ========  =========  ==============  ===============  ===========
 
 What each run decided:
@@ -108,6 +114,14 @@ What each run decided:
   empty build folder: releases 1.1 and 1.2 rebuilt byte for byte and signed off again, then the
   grade built and signed off, SIGNOFF PASS for all three, the grade's release bars and views
   (``full11.rst``). The table's row is the grade's.
+- power0: where release 1.2's standard-cell power and cell area go, by kind, unit and hold path
+  (``power0.rst``).
+- r13a to r13f: release 1.3's recovery steps, each judged by sign-off's placement, power and slack
+  checks (``r13.rst``). r13e met both goals and is the release's settings.
+- r13g: r13e's settings at eight threads, the first whole sign-off of release 1.3 in
+  ``build/r13``, with figures equal to r13e's. It failed only the record check, since
+  ``runs/signoff.csv`` had no row for release 1.3 yet (``r13.rst``).
+- grade_draws: four more deck draws on release 2.0's layout (``grade_draws.rst``).
 - rtl_freeze: the RTL freeze and the outline.
 - pdn_m8: M8 straps, first left out, then built between the rails (full6), then in the margins
   outside the rows (m8f, full8).
