@@ -83,7 +83,7 @@ model:
 laser-bridge:
 	python3 tests/unit/front/run.py --bench laser --bench laser_jitter
 
-# Mutant 97 of the sign-off draw changes no output (tests/formal/README.rst)
+# The peak's est_zero mutant (97, and 98 since release 1.3) changes no output (tests/formal/README.rst)
 formal:
 	$(MAKE) -C tests/formal
 

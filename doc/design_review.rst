@@ -212,7 +212,8 @@ as the runs are made. The results are summarized at the end.
      - ``test=laser_drops`` (``[[extra_bench]]``), sign-off's ``mutants``
    * - V2
      - low
-     - The peak's ``est_zero`` store with its condition stuck on (mutant 97)
+     - The peak's ``est_zero`` store with its condition stuck on (mutant 97,
+       numbered 98 since release 1.3's running gate added lines to the peak)
        changes no output in any run.
      - No run can show it. ``est_zero`` is read within 111 cycles of a
        round's last pair and rewritten no sooner than 255 cycles after it.

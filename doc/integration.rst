@@ -530,7 +530,7 @@ run.
      - as above
      - unchanged
    * - Mean clock arrival at the ``clk`` port registers
-     - 238.3 ps (SS)
+     - 238.3 ps (SS), sign-off (full9)
      - 259.4 ps (SS), 150.1 ps (FF), our clock report
    * - ID register
      - 0x464F4501 (1.1), 0x464F4502 (1.2)
@@ -563,6 +563,45 @@ base's LEF. The spare list of the grade is
 ``build/fast/layout/rebab_foe.spares.csv``. Its spares are at places of their
 own, since the grade's placement differs, and a metal-only change of the
 grade needs its own change list.
+
+Release 1.3
+===========
+
+Release 1.3 is a new layout (new masks) of the 1.0625 GHz part with release
+1.2's function and register map, and it drops into release 1.2's place. Its
+outline, signal pins and their order, macro places, M9 supply straps and spare
+clusters are release 1.1's, and a check holds its LEF supply pins to release
+1.1's. The clocks, modes and port budgets are the 1.0625 GHz part's. What the
+chip sees differently follows, from run full12, release 1.3's release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ID register
+     - 0x464F4502
+     - 0x464F4503
+   * - Power (workload, TT)
+     - 67.8 mW, 20.1 mW of it in the cells
+     - 65.4 mW, 17.7 mW of it in the cells
+   * - Block's drop VDD / VSS
+     - 2.31% / 2.03% (full9)
+     - 2.12% / 1.98%
+   * - Mean clock arrival at the ``clk`` port registers
+     - 238.3 ps (SS), sign-off (full9)
+     - 233.7 ps (SS), 138.5 ps (FF), sign-off
+
+The current is 3.6% below release 1.2's, so a chip grid sized for release 1.2
+serves release 1.3 unchanged. The port budgets count from the mean arrival of
+the clock at the port registers, as in the earlier releases. Software tells
+release 1.3 apart by its ID alone. Its spares are at release 1.1's cluster
+places, but the cells around them differ, so a metal-only change of release 1.3
+needs its own change list, and its spare list is
+``build/r13/layout/rebab_foe.spares.csv``. ``make views`` writes its views
+into ``build/views/r13``.
 
 What the block needs around it
 ==============================
