@@ -6,7 +6,7 @@ source, output = sys.argv[1], sys.argv[2]
 text = open(source).read()
 
 edits = [
-    ("module foe_peak (", "module foe_peak_est_zero ("),
+    ("module foe_peak #(", "module foe_peak_est_zero #("),
     ("                est_zero <= {zero[1], zero[0], held_zero};\n"
      "                est_sat <= {saturated[1], saturated[0], held_sat};\n"
      "            end\n",
