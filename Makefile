@@ -83,7 +83,8 @@ model:
 laser-bridge:
 	python3 tests/unit/front/run.py --bench laser --bench laser_jitter
 
-# The peak's est_zero mutant (97, and 98 since release 1.3) changes no output (tests/formal/README.rst)
+# The peak's est_zero mutant (97, and 98 since release 1.3) changes no output, and release 1.3's
+# second peak gate changes no output of the unit (tests/formal/README.rst)
 formal:
 	$(MAKE) -C tests/formal
 
