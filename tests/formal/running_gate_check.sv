@@ -101,7 +101,7 @@ module running_gate_check #(
     // Invariants for the induction. Every register pair is equal except the log2 pipeline,
     // which copy 0 also clocks on write-backs. Both copies clock it in every cycle of a
     // refinement and in the pair_done cycle before it, so its first stage agrees while a
-    // refinement runs, and its output from the second step on.
+    // refinement runs, and its output from step 1 on.
     always_comb begin
         if (g_copy[0].g_peak.u_peak.active) begin
             assert (g_copy[0].g_peak.u_peak.u_log2.nonzero == g_copy[1].g_peak.u_peak.u_log2.nonzero);
