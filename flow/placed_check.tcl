@@ -35,6 +35,8 @@ foreach inst [$block getInsts] {
 # Endpoints
 # The first stages of the reset synchronizers are timed by set_max_delay from rst_n and
 # fab_rst_n alone, which check_setup counts as unconstrained, so those two are let through.
+# The way back to the port may pass buffers and inverters, the kit's hold buffers (HB) among
+# them, since release 1.3's placement may use one as the reset input's buffer.
 proc from_reset_port {pin_name} {
   if {[llength [get_ports -quiet $pin_name]]} {
     return 0
@@ -50,7 +52,7 @@ proc from_reset_port {pin_name} {
       return 0
     }
     set cell [get_cells -of_objects $driver]
-    if {![regexp {^(BUF|INV)} [get_property [get_lib_cells -of_objects $cell] name]]} {
+    if {![regexp {^(BUF|INV|HB)} [get_property [get_lib_cells -of_objects $cell] name]]} {
       return 0
     }
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
