@@ -56,6 +56,7 @@ r13d     placement, power, slack   +35.1     0       +11.3     0 (1)      0, -- 
 r13e     placement, power, slack   +38.5     0       +10.5     0 (7)      0, --           11,307 (56.8%)   sign-off
 r13f     placement, power, slack   +41.2     0       +12.8     0 (4)      0, --           11,349 (57.1%)   sign-off
 r13g     whole sign-off            +38.5     0       +10.5     0 (7)      0, 0            11,307 (56.8%)   sign-off
+full12   whole sign-off, PASS      +38.5     0       +10.5     0 (7)      0, 0            11,307 (56.8%)   sign-off
 =======  ========================  ========  ======  ========  =========  ==============  ===============  ===========
 
 What each run decided:
@@ -121,6 +122,10 @@ What each run decided:
 - r13g: r13e's settings at eight threads, the first whole sign-off of release 1.3 in
   ``build/r13``, with figures equal to r13e's. It failed only the record check, since
   ``runs/signoff.csv`` had no row for release 1.3 yet (``r13.rst``).
+- full12: release 1.3, ``make signoff --record`` in a fresh clone with an empty build folder:
+  releases 1.1, 1.2 and 2.0 rebuilt byte for byte and signed off again, then release 1.3 built
+  and signed off, SIGNOFF PASS for all four, with release 1.3's release bars and views
+  (``full12.rst``). The table's row is release 1.3's.
 - grade_draws: four more deck draws on release 2.0's layout (``grade_draws.rst``).
 - rtl_freeze: the RTL freeze and the outline.
 - pdn_m8: M8 straps, first left out, then built between the rails (full6), then in the margins
@@ -132,8 +137,8 @@ reproduced full4's figures exactly, and its global-route log was not kept. The t
 from spare1 on were built in scratch folders (``LAYOUT_WORK``) at four or eight threads.
 
 ``runs/signoff.csv`` holds the figures of the whole sign-offs of full10, release 1.1 under
-``rebab_foe`` and release 1.2 under ``rebab_foe-eco``, and of full11's grade under
-``rebab_foe_fast``, written by
+``rebab_foe`` and release 1.2 under ``rebab_foe-eco``, of full11's grade under
+``rebab_foe_fast`` and of full12's release 1.3 under ``rebab_foe_r13``, written by
 ``make signoff SIGNOFF_FLAGS=--record``. ``full9/layout.png`` is the routed layout with the spare
 clusters outlined, drawn by ``make layout-route-image``, and ``full10/layout.png`` the changed
 layout with the spares in service ringed, drawn by ``make eco-checks``. ``full11/layout.png`` is

@@ -102,12 +102,13 @@ figures. Every check passed but the record check, which had no row of release 1.
    SIGNOFF FAIL rebab_foe_r13 (not signed off): 28 passed; failed: record
 
 The mutant draw on release 1.3's RTL caught 28 of 30 (2 proved equivalent) and 19 of 20 in the
-control draw. The survivors are release 1.1's three: 22 and 24, and the peak's ``est_zero`` store
-condition, which is number 98 here because the running gate adds lines to ``foe_peak.sv``. The
-own checks then passed on its layout when run by hand: floorplan and slices, scan shift through
-all eight chains (7,755 flops), the reset X check of the RTL and both netlists, SLVT 7.93%, the
-clock report, 480 spares in 24 clusters and the grid deck check. The supply-pin check needs the
-base's routed DEF, which that build folder did not hold, so it ran in the release run.
+control draw. The survivors are release 1.1's three: 22 and 24, and the peak's ``est_zero``
+store condition, which is number 98 here because the running gate adds lines to ``foe_peak.sv``.
+The own checks then passed on its layout, run one at a time by their make targets: floorplan and
+slices, scan shift through all eight chains (7,755 flops), the reset X check of the RTL and both
+netlists, SLVT 7.93%, the clock report, 480 spares in 24 clusters and the grid deck check. The
+supply-pin check needs the base's routed DEF, which that build folder did not hold, so it ran in
+the release run.
 
 Worst paths beside release 1.1's (run full9), from ``scripts/worst_paths.py``, in ps:
 
@@ -127,5 +128,5 @@ read 14.2 ps at global route and 10.5 ps at sign-off, a shift of 3.7 ps, inside 
 2 ps of spread that the margin allows for.
 
 Not covered by these runs: the deck, LVS, antenna and the other sign-off checks, which the
-release run makes (``runs/r13g.rst``), and the setup and hold spread of layouts built at another
+release run made (``runs/full12.rst``), and the setup and hold spread of layouts built at another
 thread count. r13a to r13f ran the layout with six threads and the release run with eight.

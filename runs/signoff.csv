@@ -44,3 +44,19 @@ rebab_foe_fast,setup_slack_ns,0.036597
 rebab_foe_fast,synth_cells,45484
 rebab_foe_fast,timed_endpoints,38046
 rebab_foe_fast,wire_length_um,276361
+rebab_foe_r13,bench_nco_latency_cycles,111
+rebab_foe_r13,bench_round_cycles,4096
+rebab_foe_r13,cell_area_um2,6578.86
+rebab_foe_r13,core_area_um2,20027.8
+rebab_foe_r13,die_area_um2,20770.7
+rebab_foe_r13,excepted_endpoints,304
+rebab_foe_r13,exceptions,8
+rebab_foe_r13,hold_slack_ns,0.010536
+rebab_foe_r13,max_delays_ns,0.941
+rebab_foe_r13,period_ns,0.941
+rebab_foe_r13,power_mw,65.4081
+rebab_foe_r13,setup_slack_ns,0.038468
+rebab_foe_r13,standard_cell_power_mw,17.6654
+rebab_foe_r13,synth_cells,39640
+rebab_foe_r13,timed_endpoints,32618
+rebab_foe_r13,wire_length_um,257586

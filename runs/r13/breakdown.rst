@@ -3,7 +3,7 @@
 Power and cell area of rebab_foe_r13
 ====================================
 
-From the sign-off run in ``build/signoff/rebab_foe_r13`` (verdict FAIL). Power comes from the power check on the workload at TT, per instance from ``power/instances.tsv``. Cell sizes come from the LEFs and connectivity from the routed netlist ``layout/final.v``. The standard cells take 17.665 mW of the 65.408 mW of the block.
+From the sign-off run in ``build/signoff/rebab_foe_r13`` (verdict PASS). Power comes from the power check on the workload at TT, per instance from ``power/instances.tsv``. Cell sizes come from the LEFs and connectivity from the routed netlist ``layout/final.v``. The standard cells take 17.665 mW of the 65.408 mW of the block.
 
 Power check groups
 ------------------
