@@ -11,7 +11,7 @@ ambiguity and fits a weighted least-squares line through the eight offsets. It r
 NCO words every round and, for a fit of two or more carriers, sends the comb's origin and spacing
 errors to the laser controller.
 
-![Routed layout of release 2.0, the 1.25 GHz grade, run full11, spare clusters outlined in red](runs/full11/layout.png)
+![Routed layout of release 1.3, the power and area recovery of the 1.0625 GHz part, run r13e (the same routed DEF as run full12), spare clusters outlined in red](runs/r13/layout.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip
@@ -26,7 +26,13 @@ layout in the same `make signoff`. [runs/](runs/) has a record of each run, and
 [runs/full9.rst](runs/full9.rst) this one's. Run full10 rebuilt release 1.1 with these figures
 and its routed DEF byte for byte full9's, and release 1.2's change on it differs only where the
 Release 1.2 section says. Run full11 rebuilt both again, byte for byte, beside the 1.25 GHz
-grade, whose targets and figures are in the section Release 2.0.
+grade, whose targets and figures are in the section Release 2.0. Run full12, at commit 0348898,
+rebuilt all three byte for byte once more and signed them off beside release 1.3, whose targets
+and figures are in the section Release 1.3.
+
+Closed: releases 1.1, 1.2, 2.0 and 1.3 each end SIGNOFF PASS in one `make signoff` (run
+full12), with their release bars and views. Open: the items listed under each release below,
+each with its figure; none of them fails sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,6 +56,89 @@ grade, whose targets and figures are in the section Release 2.0.
 | DRC, LVS | clean | 0 router violations, 0 judged deck markers in 5 draws of 46 windows, LVS clean | full9 |
 | Power (workload, TT) | | 67.8 mW | full9 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | full9 |
+
+## Release 1.3: power and area recovery of the 1.0625 GHz part
+
+Release 1.3 is a new layout (new masks) of the 1.0625 GHz part with release 1.2's function and
+register map and its own ID, 0x464F4503. It has release 1.1's clocks, modes and port budgets,
+outline, signal pins and their order, macros and their places, M9 supply straps and spare
+clusters, so it drops into release 1.2's place on the chip. It gives back the power and area
+that releases 1.1 and 1.2 spend beyond their timing. It is built like the grade, from release
+1.2's patched RTL with the define `FOE_R13` in its design description
+[design_r13.json](design_r13.json), read by the same package, in `build/r13`
+(`make GRADE=r13 ...`), and is signed off as `rebab_foe_r13` with
+[signoff/rebab_foe_r13.toml](signoff/rebab_foe_r13.toml). That configuration includes the
+1.0625 GHz part's locked limits unchanged and adds two goals: standard-cell power
+(`power_mw - macro_power_mw`) at most 18.091 mW, 10% below release 1.2's 20.101 mW, and cell area
+at most 6,726.3 um², 5% below release 1.2's 7,080.33 um². Releases 1.1, 1.2 and 2.0 build
+exactly as before. The plan is the design plan's section Release 1.3, its review rows are P1 to
+P16, and the integration notes say what the chip sees differently.
+
+Where the power went in release 1.2 ([runs/power0.rst](runs/power0.rst)): the registers drew
+9.67 mW, most of it at their clock pins, the datapath 5.57, the clock tree 2.91, hold buffers
+0.97 and other repair cells 0.98. 5,340 of the 7,069 hold buffers sat on scan hops, most of them
+put there by the 18 ps hold aim, and the peak unit's registers were clocked through every
+write-back although only its running maximum uses those cycles. What changed, each step judged
+by sign-off's power check on a routed layout ([runs/r13.rst](runs/r13.rst)):
+
+- Hold repair aims 14 ps, release 1.2's own shift from global route to sign-off (3.9 ps) plus
+  2 ps of spread on the +8 ps target, and may use the kit's delay cells, which the platform bars.
+  Scan flops are RVT, the synchronizers stay LVT. Setup repair aims 10 ps, since sign-off read
+  setup 15 ps better than global route. With these, 18.927 mW (r13b) and then 18.675 mW (r13c).
+- Scan chains ordered by clock-gating group in each band: 1,209 hold buffers in all, 18.428 mW
+  (r13d).
+- The peak unit's running maximum on a clock gate of its own, opened by a write-back, so its main
+  gate stays shut through write-backs (RTL, `PeakRunningGate` in `rtl/foe_grade_pkg.sv`). The
+  unit fell from 1.048 to 0.153 mW, and the block to 17.665 mW (r13e). Its outputs equal release
+  1.2's in every cycle, proved by a formal miter of the two peak units (`tests/formal`).
+- Left: the flow's power recovery after global route (it stops on several corners, r13a), the
+  repair's slack spending (more buffers and 0.43 mW more, r13f), RVT clock buffers (0.07 mW in a
+  what-if run), and gates on the laser FIFO's entries, whose test enable would need a new port
+  that renumbers release 1.1's netlist.
+
+The figures come from run full12 ([runs/full12.rst](runs/full12.rst)): `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 0348898 with an empty build folder, which
+rebuilt and signed off releases 1.1, 1.2 and 2.0 with routed DEFs byte for byte full11's, and then
+built and signed off release 1.3. In the same build folder at commit a1745d1, which adds release
+1.3's recorded figures, `signoff run signoff/rebab_foe_r13.toml --release` ended SIGNOFF PASS
+with 29 checks (lock, goals and record among them), and `make views` wrote release 1.3's views
+in `build/views/r13`, whose views check and LEF supply-pin check against release 1.1 pass.
+
+| Target | Specification | Release 1.3, full12 | Release 1.2, full12 |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 941 ps, at least +20 ps | +38.5 ps, TNS 0 | +62.4 ps |
+| Hold | at least +8 ps at FF, met at SS | +10.5 ps (FF), +40.0 ps (SS) | +14.1 ps (FF) |
+| Standard-cell power (workload, TT) | at most 18.091 mW (10% below 1.2) | 17.665 mW (-12.1%) | 20.101 mW |
+| Cell area | at most 6,726.3 um² (5% below 1.2) | 6,578.9 um² (-7.1%) | 7,080.3 um² |
+| Block power (workload, TT) | | 65.4 mW | 67.8 mW |
+| Static IR drop per rail | at most 3% | VDD 2.12%, VSS 1.98% | 2.31%, 2.03% |
+| Port skew at the port registers | within 47.1 ps | 9.7 ps | 16.2 ps |
+| Clock tree (our clock report, SS) | | 239.5 ps mean insertion, 16.4 ps skew | 238 ps, 25.0 ps |
+| Hold buffers | | 1,282 (82.9 um², 0.129 mW) | 7,069 (548.7 um², 0.965 mW) |
+| Placed cells, utilization | | 44,047, 56.8% | 50,190, 59.4% |
+| Outline, pins, macros, M9 straps | release 1.1's | equal, 45 M9 supply shapes checked | equal |
+| SLVT share | at most 25% | 7.93% | 8.03% |
+| Slices, scan, spares | as in 1.1 | 2,752 slice registers at 0.00 um, 8 chains of 7,755 flops, 480 spares in 24 clusters | the same |
+| Round, NCO latency, bank turnaround | 4,096, 1,024, 4 cycles | 4,096, 111, 4 | 4,096, 111, 4 |
+| Mutants caught, all / control | at least 85% / 70% | 93.3% / 95.0% | 93.3% / 95.0% |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars pass | SIGNOFF PASS |
+
+Release 1.2's slack, power and area are its sign-off in the same run full12 (standard cells
+20.101 mW of 67.845 mW). Its drop, port skew, clock tree, hold buffers and cell counts are those
+of its routed layout, byte for byte full9's, from runs full9 and power0. In release 1.3 the hold
+figures are release 1.3's own, with 1,282 hold buffers from the tree and global-route repair
+counted in run r13e.
+
+Open for release 1.3:
+
+- The margins are thinner than release 1.2's by design: hold at FF is 2.5 ps above its +8 ps
+  target, on a scan hop inside the FFT's gated group, and setup 18.5 ps above +20 ps.
+- The mutant draw leaves release 1.1's three survivors (22, 24 and the est_zero store, now
+  numbered 98), as in the other releases.
+- The running-gate proof holds `scan_en` at 0 and starts from all-zero registers and a reset, as
+  the other formal checks do.
+- The power is sign-off's simulation of the workload at TT without cell delays, so glitch power
+  is not counted, in either release.
 
 ## Release 2.0: the 1.25 GHz grade
 
@@ -338,32 +427,37 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs in five lanes side by side, each step with its own log in `build/ci` and its time in a
+It runs in seven lanes side by side, each step with its own log in `build/ci` and its time in a
 closing table. The first lane runs the sign-off checks that need only the sources (lock, design,
 bench, coverage, mutants) and the model's tests. The second runs the laser bridge's unit bench
-with synchronizers that may settle a cycle late (and its mutants) and the proof about mutant 97
-(`make formal`). The third runs synthesis, the flow through detailed placement, the
+with synchronizers that may settle a cycle late (and its mutants) and the formal checks
+(`make formal`): the proof about the est_zero mutant and the proof that release 1.3's peak unit
+gives release 1.2's outputs. The third runs synthesis, the flow through detailed placement, the
 placed-design checks, equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the floorplan check with its self-test, the spare check with its self-test, the
 whole-die check of the grid's M8 and M9 spacing, and the project's own checks (scan shift
 through all eight chains, the four-state reset check, the SLVT share, and their self-tests).
 It then does the same for the 1.25 GHz grade through its floorplan check (`synth-fast` to
-`floorplan-check-fast`) and holds the grade's M9 supply straps to the base's
-(`make supply-pins`). The fourth runs the source checks again on release 1.2's patched RTL and
-testbench (`make function-eco`), and the fifth on the grade's (`make function-fast`). It ends
-with a line "N passed, N failed". On a clean clone of commit e8a8563, as root with an empty
-HOME, `.ci/run` took 10 min 1 s with 25 passed and 0 failed (22 min 18 s on commit 6f964bf while
-run full11 shared the machine).
+`floorplan-check-fast`) and holds the M9 supply straps of the grade and of release 1.3 to the
+base's (`make supply-pins`). The fourth runs the source checks again on release 1.2's patched
+RTL and testbench (`make function-eco`), the fifth on the grade's (`make function-fast`) and the
+sixth on release 1.3's (`make function-r13`). The seventh takes release 1.3 through synthesis,
+placement, equivalence of the placed netlist, the early sign-off and the floorplan check
+(`synth-r13` to `floorplan-check-r13`). It ends with a line "N passed, N failed". On a clean
+clone of commit a1745d1, as root with an empty HOME, `.ci/run` took 10 min 9 s with 32 passed
+and 0 failed.
 
 `make signoff` takes release 1.1 through every stage to GDS and runs the whole sign-off and the
 own checks on it, then makes release 1.2's change on that routed database (`make eco`, change
 list `eco/release_1_2.txt`) and runs the whole sign-off of the `eco` variant
 (`signoff run signoff/rebab_foe.toml -D variant=eco`) and the own checks on the changed layout
-(`make eco-checks`), and last builds and signs off the 1.25 GHz grade with its own checks
-(`make signoff-fast`). The RTL and testbench changes of release 1.2 are patches in `eco/`, which
+(`make eco-checks`), then builds and signs off the 1.25 GHz grade with its own checks
+(`make signoff-fast`), and last release 1.3 with its own checks and its supply pins against the
+base's (`make signoff-r13`). The RTL and testbench changes of release 1.2 are patches in `eco/`, which
 `make eco-rtl eco-tb` applies to copies under `build/eco`, and the grade is built from those
-copies with `FOE_FAST`. `make views` writes the hand-off views of release 1.1 and of the grade
-(`build/views/fast`), and `make views-eco` those of release 1.2.
+copies with `FOE_FAST`, release 1.3 with `FOE_R13`. `make views` writes the hand-off views of
+release 1.1, of the grade (`build/views/fast`) and of release 1.3 (`build/views/r13`), and
+`make views-eco` those of release 1.2.
 
 One flat level is signed off, so no script for flat timing across levels is needed: sign-off's
 own timing is already flat.
