@@ -28,8 +28,11 @@ constants *T*\ :sub:`FIRST` and *T*\ :sub:`LAST` (Block schedule). The ports,
 the register map, the packet rules and all other rules of this specification
 are the same in all releases, except where a section gives the grade's own
 figure. Release 1.3 is a new layout of the 1.0625 GHz part with release 1.2's
-function, and differs from release 1.2 only in its ID. Software tells the parts
-and releases apart by the ID register:
+function, and differs from release 1.2 only in its ID. Release 3.0 is the
+1.0625 GHz part with release 1.3's function in the compact outline (194.40 by
+91.80 um), a new part with its own pin positions and supply pins, and differs
+from release 1.2 only in its ID. Software tells the parts and releases apart by
+the ID register:
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +53,9 @@ and releases apart by the ID register:
    * - 2.0
      - 1.25 GHz grade
      - 0x464F4520
+   * - 3.0
+     - 1.0625 GHz, compact outline
+     - 0x464F4530
 
 Conventions
 ===========

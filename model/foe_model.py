@@ -35,9 +35,10 @@ outside the model, and laser_requests lists every request the fit makes.
 The model computes release 1.1 by default. FoeModel(release="1.2") computes
 release 1.2, which reads its own ID and makes no laser request for a fit of
 one carrier (interface specification, sections Results and Laser port).
-FoeModel(release="2.0") computes the 1.25 GHz grade and FoeModel(release="1.3")
-release 1.3 of the 1.0625 GHz part. Both have release 1.2's function and an ID
-of their own.
+FoeModel(release="2.0") computes the 1.25 GHz grade, FoeModel(release="1.3")
+release 1.3 of the 1.0625 GHz part and FoeModel(release="3.0") release 3.0, the
+1.0625 GHz part in the compact outline. Each has release 1.2's function and an
+ID of its own.
 """
 
 from .kernels import (BIN_MAX, POINTS, bitrev8, div_trunc, fft, fit, fourth_power,  # noqa: F401
@@ -48,7 +49,7 @@ CARRIERS = 8
 BLOCK_BEATS = 64
 ID_VALUE = 0x464F4501
 # ID register of each release, 2.0 being the 1.25 GHz grade
-RELEASES = {"1.1": 0x464F4501, "1.2": 0x464F4502, "1.3": 0x464F4503, "2.0": 0x464F4520}
+RELEASES = {"1.1": 0x464F4501, "1.2": 0x464F4502, "1.3": 0x464F4503, "2.0": 0x464F4520, "3.0": 0x464F4530}
 
 # Packet types in tuser[4:3]
 SYMBOLS = 0
@@ -288,7 +289,7 @@ class FoeModel:
             self.fit_spacing = fit_spacing
             self.nco_events.append([wrap24(-(fit_origin + fit_spacing * c)) & 0xFFFFFF
                                     for c in range(CARRIERS)])
-            # Releases 1.2 and 1.3 and the grade send no request for a fit of one carrier, whose
+            # Releases 1.2, 1.3 and 3.0 and the grade send no request for a fit of one carrier, whose
             # spacing is an earlier fit's
             if count >= 2 or self.release == "1.1":
                 self.laser_requests.append(((fit_origin - target_origin) & MASK32,

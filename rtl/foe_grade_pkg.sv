@@ -1,4 +1,5 @@
-// Builds: FOE_FAST selects the 1.25 GHz grade and FOE_R13 release 1.3 of the 1.0625 GHz part
+// Builds: FOE_FAST selects the 1.25 GHz grade, FOE_R13 release 1.3 of the 1.0625 GHz part and
+// FOE_COMPACT release 3.0, release 1.3's function in the compact outline
 package foe_grade_pkg;
 
     // A unit reads only its own choices, so a unit linted alone leaves the others unused
@@ -10,15 +11,22 @@ package foe_grade_pkg;
     localparam bit FastGrade = 1'b0;
 `endif
 
+`ifdef FOE_COMPACT
+    localparam bit Compact = 1'b1;
+`else
+    localparam bit Compact = 1'b0;
+`endif
+
+    // Release 3.0 has release 1.3's function
 `ifdef FOE_R13
     localparam bit Release13 = 1'b1;
 `else
-    localparam bit Release13 = 1'b0;
+    localparam bit Release13 = Compact;
 `endif
 
-    // ID register of the 1.25 GHz grade and of release 1.3
+    // ID register of the 1.25 GHz grade, release 1.3 and release 3.0
     localparam bit OwnId = FastGrade || Release13;
-    localparam logic [31:0] OwnIdValue = FastGrade ? 32'h464F_4520 : 32'h464F_4503;
+    localparam logic [31:0] OwnIdValue = FastGrade ? 32'h464F_4520 : Compact ? 32'h464F_4530 : 32'h464F_4503;
 
     // Fourth power
     localparam bit SquareProductStage = FastGrade;

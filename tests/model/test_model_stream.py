@@ -411,9 +411,12 @@ def test_release_1_2_sequence_of_fit_sizes():
 RELEASE_1_2_ID = 0x464F4502
 GRADE_ID = 0x464F4520
 RELEASE_1_3_ID = 0x464F4503
+RELEASE_3_0_ID = 0x464F4530
 
-# Builds with release 1.2's function and an ID of their own: the 1.25 GHz grade and release 1.3
-OWN_ID_RELEASES = pytest.mark.parametrize("release, own_id", [("2.0", GRADE_ID), ("1.3", RELEASE_1_3_ID)])
+# Builds with release 1.2's function and an ID of their own: the 1.25 GHz grade and releases 1.3
+# and 3.0
+OWN_ID_RELEASES = pytest.mark.parametrize("release, own_id", [("2.0", GRADE_ID), ("1.3", RELEASE_1_3_ID),
+                                                              ("3.0", RELEASE_3_0_ID)])
 
 
 def load_generator():
@@ -497,11 +500,13 @@ def test_identity_scenario_differs_from_release_1_2_in_the_id_only(release, own_
     assert id_replies == 16
 
 
-def test_grade_cases_are_release_1_2s_with_the_grade_id():
-    """The committed scenarios of the grade are release 1.2's with the ID replies changed."""
+@pytest.mark.parametrize("folder, own_id", [("fast", GRADE_ID), ("r13", RELEASE_1_3_ID), ("compact", RELEASE_3_0_ID)])
+def test_own_id_cases_are_release_1_2s_with_their_id(folder, own_id):
+    """The committed scenarios of the grade and of releases 1.3 and 3.0 are release 1.2's with the
+    ID replies changed."""
     root = pathlib.Path(__file__).resolve().parents[2]
     base = root / "eco" / "cases"
-    grade = root / "tests" / "cases" / "fast"
+    grade = root / "tests" / "cases" / folder
     files = sorted(path.relative_to(base) for path in base.rglob("*.hex"))
     assert files
     assert sorted(path.relative_to(grade) for path in grade.rglob("*.hex")) == files
@@ -511,7 +516,7 @@ def test_grade_cases_are_release_1_2s_with_the_grade_id():
         old = (base / name).read_text().splitlines()
         new = (grade / name).read_text().splitlines()
         if name.name == "ret.hex":
-            id_lines += new.count("%08x" % GRADE_ID)
-            new = ["%08x" % RELEASE_1_2_ID if line == "%08x" % GRADE_ID else line for line in new]
+            id_lines += new.count("%08x" % own_id)
+            new = ["%08x" % RELEASE_1_2_ID if line == "%08x" % own_id else line for line in new]
         assert new == old, str(name)
     assert id_lines == 20
