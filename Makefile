@@ -6,8 +6,9 @@ DESIGN := rebab_foe
 # GRADE=fast builds the 1.25 GHz grade in build/fast: release 1.2's patched copy of the RTL with
 # FOE_FAST defined, the constraints at 800 ps and its own sign-off configuration. GRADE=r13
 # builds release 1.3, the power and area recovery of the 1.0625 GHz part, in build/r13 from the
-# same patched copy with FOE_R13 defined. The grade is exported, so that the constraints and the
-# layout scripts pick its values.
+# same patched copy with FOE_R13 defined. GRADE=compact builds release 3.0, release 1.3's
+# function in the compact outline, in build/compact with FOE_COMPACT defined. The grade is
+# exported, so that the constraints and the layout scripts pick its values.
 GRADE ?= base
 export GRADE
 
@@ -35,6 +36,18 @@ VIEWS_DIR := build/views/r13
 VIEWS_SIGNOFF := build/signoff/$(DESIGN)_r13
 SYNTH_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(sort $(wildcard rtl/*.sv)))
 SYNTH_DEFINES := FOE_R13
+else ifeq ($(GRADE),compact)
+CONFIG := signoff/$(DESIGN)_compact.toml
+CHECK_SUFFIX := _compact
+SYNTH_NETLIST := build/compact/synth/$(DESIGN).v
+PLACED_DEF := build/compact/layout/$(DESIGN).placed.def
+LAYOUT_WORK := build/compact/layout/flow
+EQ_DIR := build/compact/eqcheck
+CHECK_DIR := build/compact/checks
+VIEWS_DIR := build/views/compact
+VIEWS_SIGNOFF := build/signoff/$(DESIGN)_compact
+SYNTH_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(sort $(wildcard rtl/*.sv)))
+SYNTH_DEFINES := FOE_COMPACT
 else ifeq ($(GRADE),base)
 CONFIG := signoff/$(DESIGN).toml
 CHECK_SUFFIX :=
@@ -104,8 +117,21 @@ spare-cells: $(PLACED_DEF)
 	python3 scripts/spare_cells.py --self-test
 	python3 scripts/spare_cells.py $(PLACED_DEF) --slices $(PLACED_DEF:.placed.def=.slices.txt)
 
+# Cell density by field at placement, and at global route with the router's guides and its last
+# congestion report
+.PHONY: field-report
+field-report: $(PLACED_DEF) $(LAYOUT_RESULTS)/5_1_grt.def
+	@mkdir -p $(LAYOUT_WORK_DIR)/check
+	python3 scripts/field_report.py --self-test > $(LAYOUT_WORK_DIR)/check/fields_selftest.log \
+		|| { cat $(LAYOUT_WORK_DIR)/check/fields_selftest.log; exit 1; }
+	python3 scripts/field_report.py $(PLACED_DEF) --slices $(LAYOUT_HANDOVER).slices.txt \
+		--out $(LAYOUT_WORK_DIR)/check/fields_place.tsv
+	python3 scripts/field_report.py $(LAYOUT_RESULTS)/5_1_grt.def --slices $(LAYOUT_HANDOVER).slices.txt \
+		--guides $(LAYOUT_RESULTS)/route.guide --congestion $(LAYOUT_REPORTS)/congestion_post_recover_power.rpt \
+		--out $(LAYOUT_WORK_DIR)/check/fields_grt.tsv
+
 floorplan-check: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --self-test $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --self-test --grade $(GRADE) $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --grade $(GRADE) $(PLACED_DEF)
 
 # Whole flow to GDS, then every sign-off check: release 1.1's layout, then release 1.2's change
@@ -120,6 +146,7 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-fast
 	$(MAKE) --no-print-directory signoff-r13
+	$(MAKE) --no-print-directory signoff-compact
 
 # Release 1.2: the change on the base's routed database, its sign-off and the own checks
 ECO_SIGNOFF := build/signoff/$(DESIGN)-eco
@@ -137,12 +164,13 @@ eco-checks:
 		SCAN_CHAINS=build/layout/$(DESIGN).scan_chains.txt
 	$(MAKE) --no-print-directory $(ECO_HANDOVER).spares.csv $(ECO_HANDOVER).png
 
-# The base's views, and with them those of the grade and of release 1.3
+# The base's views, and with them those of the grade and of releases 1.3 and 3.0
 views:
 	$(MAKE) --no-print-directory layout-views
 ifeq ($(GRADE),base)
 	$(MAKE) --no-print-directory views-fast
 	$(MAKE) --no-print-directory views-r13
+	$(MAKE) --no-print-directory views-compact
 endif
 
 # The views of the grade and of release 1.3, with their LEF supply pins held to the base's
@@ -150,6 +178,11 @@ endif
 views-fast views-r13: eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=$(@:views-%=%) layout-views
 	python3 scripts/supply_pins.py --reference build/views/$(DESIGN).lef build/views/$(@:views-%=%)/$(DESIGN).lef
+
+# Release 3.0's views, whose supply pins are its own
+.PHONY: views-compact
+views-compact: eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=compact layout-views
 
 # Release 1.2's views, from the changed layout
 views-eco:
@@ -160,16 +193,18 @@ views-eco:
 # each even when an earlier one failed, and a step whose input is missing fails. Each step's log
 # is kept in build/ci. The closing table gives each step's time and average cores, to hold a
 # change of lanes to the machine's 15 cores. Release 1.3's placement in lane 7 ends long before
-# lane 3 reaches supply-pins, which compares its M9 straps with the base's.
+# lane 3 reaches supply-pins, which compares its M9 straps with the base's. Release 3.0 follows
+# release 1.3 in lane 7, since its supply pins are its own.
 CI_LANE_1 := function model
 CI_LANE_2 := laser-bridge formal
 CI_LANE_3 := synth place placed-check equiv-placed early floorplan-check spare-cells grid-deck \
 	checks-selftest scan-shift reset-xcheck vt-share \
 	synth-fast place-fast placed-check-fast equiv-placed-fast early-fast floorplan-check-fast supply-pins
 CI_LANE_4 := function-eco
-CI_LANE_5 := function-fast
+CI_LANE_5 := function-fast function-compact
 CI_LANE_6 := function-r13
-CI_LANE_7 := synth-r13 place-r13 placed-check-r13 equiv-placed-r13 early-r13 floorplan-check-r13
+CI_LANE_7 := synth-r13 place-r13 placed-check-r13 equiv-placed-r13 early-r13 floorplan-check-r13 \
+	synth-compact place-compact placed-check-compact equiv-placed-compact early-compact floorplan-check-compact
 
 test ci:
 	@python3 scripts/ci_lanes.py --make "$(MAKE)" --logs build/ci "$(CI_LANE_1)" "$(CI_LANE_2)" "$(CI_LANE_3)" \
@@ -216,16 +251,22 @@ $(FAST_TARGETS:%=%-fast): eco-rtl eco-tb
 signoff-fast: eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=fast signoff-grade
 
-# Release 1.3
-# The same targets with GRADE=r13, also on release 1.2's patched copies
+# Releases 1.3 and 3.0
+# The same targets with GRADE=r13 or GRADE=compact, also on release 1.2's patched copies
 R13_TARGETS := synth place placed-check equiv-placed early floorplan-check spare-cells grid-deck function
-.PHONY: $(R13_TARGETS:%=%-r13) signoff-r13
+.PHONY: $(R13_TARGETS:%=%-r13) signoff-r13 $(R13_TARGETS:%=%-compact) signoff-compact
 
 $(R13_TARGETS:%=%-r13): eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=r13 $(@:%-r13=%)
 
 signoff-r13: eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=r13 signoff-grade
+
+$(R13_TARGETS:%=%-compact): eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=compact $(@:%-compact=%)
+
+signoff-compact: eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=compact signoff-grade
 
 # The whole flow to GDS of the grade or of release 1.3, its sign-off and the own checks on its
 # layout
@@ -237,7 +278,9 @@ signoff-grade: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_HANDOVER).def CHECK_RTL=$(ECO_DIR)/rtl
 	$(MAKE) --no-print-directory $(LAYOUT_HANDOVER).spares.csv
 	$(MAKE) --no-print-directory grid-deck
+ifneq ($(GRADE),compact)
 	python3 scripts/supply_pins.py --reference build/layout/$(DESIGN).def $(LAYOUT_HANDOVER).def
+endif
 
 # The grade's M9 supply straps, which are the chip's supply pins, against the base's, in the
 # placed designs of both

@@ -46,16 +46,22 @@ export POST_PDN_TCL = $(LAYOUT_DIR)/m8_straps.tcl
 # The 1.25 GHz grade keeps the base's macro places. The base sizes the fourth power's strip from
 # that unit's cell area, which puts the delay macros' column 31.914 um into the core, and the
 # grade's larger fourth power would move it east, so the grade fixes the column there.
+# Its grid below M9 has six V5 cuts a stack, the stacks at the macro halos restored and M8 fingers
+# in the strap gaps (flow/m8_fingers.tcl).
 ifeq ($(GRADE),fast)
 export DELAY_MACRO_X = 31.914
+export M8_FINGERS = 1
 endif
 
 # Release 1.3 is a new layout of the 1.0625 GHz part on release 1.1's macro places, so it fixes
 # the same column. Its scan flops are RVT, whose clock pins draw 4% less than LVT's on the
 # workload, and its chains run through one clock-gating group after another (design plan,
-# section Release 1.3).
+# section Release 1.3). Release 3.0 in the compact outline keeps these settings and the delay
+# cells below, and takes its outline and places from flow/compact.mk.
 ifeq ($(GRADE),r13)
 export DELAY_MACRO_X = 31.914
+endif
+ifneq ($(filter $(GRADE),r13 compact),)
 export SCAN_FLOP_VT = R
 export SCAN_ORDER = group
 
@@ -89,3 +95,8 @@ export SLICE_BOTTOM_MARGIN = 12
 
 # Clock tree, repair, routing and the final stages
 include $(LAYOUT_DIR)/route.mk
+
+# Release 3.0: the compact outline's own settings over those above
+ifeq ($(GRADE),compact)
+include $(LAYOUT_DIR)/compact.mk
+endif

@@ -126,7 +126,7 @@ if {$drawn == 0} {
   error "M8 straps: none drawn"
 }
 
-# M8 fingers of the 1.25 GHz grade, in a scope of their own
-if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
+# M8 fingers, in a scope of their own
+if {[info exists ::env(M8_FINGERS)] && $::env(M8_FINGERS)} {
   apply {{script} {source $script}} [file join [file dirname [info script]] m8_fingers.tcl]
 }

@@ -112,11 +112,15 @@ proc free_spot {x y} {
 }
 
 # Cluster sites
-# A grid of 8 columns and 3 rows over the core (28 by 29.8 um), each point moved to the
-# nearest free spot. Points that land in the memories are dropped. Then one more cluster
-# at the centre of each unit where late fixes are most likely.
+# A grid of 8 columns and 3 rows over the core (28 by 29.8 um in the 5:2 outline), each point
+# moved to the nearest free spot. Points that land in the memories are dropped. Then one more
+# cluster at the centre of each unit where late fixes are most likely. An outline with less
+# room between the memories takes a finer grid from SPARE_GRID (columns and rows).
 set columns 8
 set rows 3
+if {[info exists ::env(SPARE_GRID)]} {
+  lassign $::env(SPARE_GRID) columns rows
+}
 set pitch_x [expr {($::spares::core_x1 - $::spares::core_x0) / $columns}]
 set pitch_y [expr {($::spares::core_y1 - $::spares::core_y0) / $rows}]
 for {set row 0} {$row < $rows} {incr row} {

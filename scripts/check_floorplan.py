@@ -13,6 +13,8 @@ RAIL_LAYERS = ("M1", "M2")
 UTILIZATION_TARGET = 54.0
 UTILIZATION_TOLERANCE = 3.0
 GRADE_UTILIZATION_LIMIT = 66.0
+COMPACT_DIE = (0.0, 0.0, 194.40, 91.80)
+COMPACT_CORE = (192.24, 89.37)
 SLICE_TOLERANCE = 1.0
 CHANNEL = 10.0
 CAPTURE_X = 18.0
@@ -235,9 +237,20 @@ def check_outline(ctx, errors):
         errors.append("rows span %s, CORE_AREA is %s" % (" ".join("%.3f" % v for v in core), settings["CORE_AREA"]))
     width, height = core[2] - core[0], core[3] - core[1]
     ctx["figures"]["core_um"] = "%.2f x %.2f" % (width, height)
-    # 5:2 less the top row, so that the core ends on a VDD rail with the M8 strap above it
     rows = round(height / ROW_HEIGHT)
-    if rows % 2 != 1 or abs(width / (height + ROW_HEIGHT) - 2.5) > 0.005:
+
+    # Release 3.0 fills the chip's slot, with the base's margins and an odd number of rows
+    if ctx["grade"] == "compact":
+        die = ctx["placed"]["die"]
+        if max(abs(a - b) for a, b in zip(die, COMPACT_DIE)) > 0.01:
+            errors.append("die %s, the slot is %s" % (" ".join("%.2f" % v for v in die),
+                                                        " ".join("%.2f" % v for v in COMPACT_DIE)))
+        if rows % 2 != 1 or abs(width - COMPACT_CORE[0]) > 0.01 or abs(height - COMPACT_CORE[1]) > 0.01:
+            errors.append("core %.3f x %.3f um, expected %.2f x %.2f with an odd number of rows"
+                          % ((width, height) + COMPACT_CORE))
+
+    # 5:2 less the top row, so that the core ends on a VDD rail with the M8 strap above it
+    elif rows % 2 != 1 or abs(width / (height + ROW_HEIGHT) - 2.5) > 0.005:
         errors.append("core %.3f x %.3f um is not 5:2 less one row" % (width, height))
     area = 0.0
     for component in start["components"].values():
@@ -248,8 +261,10 @@ def check_outline(ctx, errors):
     utilization = 100.0 * area / (width * height)
     ctx["figures"]["utilization_start_pct"] = utilization
     # The 1.25 GHz grade takes the base's outline as it stands, so its start is not sized to 54%.
-    # It must leave room to stay below 66% routed (design plan, section The 1.25 GHz grade).
-    if ctx["grade"] == "fast":
+    # It must leave room to stay below 66% routed (design plan, section The 1.25 GHz grade). Release
+    # 3.0's outline is the slot's, and its start must stay below the same 66% (design plan, section
+    # The compact outline).
+    if ctx["grade"] in ("fast", "compact"):
         if utilization > GRADE_UTILIZATION_LIMIT:
             errors.append("utilization at the start %.1f%%, the grade's limit %.0f%%"
                           % (utilization, GRADE_UTILIZATION_LIMIT))
@@ -651,6 +666,8 @@ def load(args):
     floorplan = args.floorplan or floorplan
     slices = args.slices or slices
     settings = read_make_settings(args.config)
+    if args.grade == "compact":
+        settings.update(read_make_settings(os.path.join(os.path.dirname(args.config), "compact.mk")))
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
     lefs += [os.path.join(platform, "%s.lef" % m) for m in MACRO_MASTERS]
@@ -731,6 +748,15 @@ def self_test(ctx):
         c["grade"] = "fast"
         c["masters"] = {name: dict(master, width=master["width"] * 1.25) for name, master in c["masters"].items()}
 
+    def five_two_as_compact(c):
+        c["grade"] = "compact"
+        scale = 224.10 / 192.24
+        edit(c, "placed", die=(0.0, 0.0, 226.26, 91.80))
+        edit(c, "start", die=(0.0, 0.0, 226.26, 91.80),
+             rows=[(1.08 + (x0 - 1.08) * scale, y0, 1.08 + (x1 - 1.08) * scale, site)
+                   for x0, y0, x1, site in c["start"]["rows"]])
+        edit(c, "settings", CORE_AREA="1.08 1.08 225.18 90.45")
+
     cases = (
         ("pins", "two monitor pins swapped in the pin order file", swapped_pins),
         ("macros", "bank 1 moved 5 um west", moved_bank),
@@ -741,6 +767,7 @@ def self_test(ctx):
         ("layers", "signals allowed up to M9", wrong_layer),
         ("outline", "core shrunk to 80%", shrunk_core),
         ("outline", "the grade's cells 25% wider", overfull_grade),
+        ("outline", "a 5:2 die given as release 3.0", five_two_as_compact),
     )
     passed = failed = 0
     check_of = dict(CHECKS)
@@ -770,9 +797,9 @@ def main():
     parser.add_argument("--slices", help="slice sites written by the slice script (default: beside the placed DEF)")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pins", default="flow/rebab_foe.pins")
-    parser.add_argument("--grade", choices=("base", "fast", "r13"), default="base",
+    parser.add_argument("--grade", choices=("base", "fast", "r13", "compact"), default="base",
                         help="fast: the 1.25 GHz grade on the base's outline; r13: release 1.3, "
-                        "held to the base's floorplan")
+                        "held to the base's floorplan; compact: release 3.0 in the chip's slot")
     parser.add_argument("--self-test", action="store_true", help="break each target on purpose and expect a failure")
     args = parser.parse_args()
     try:
