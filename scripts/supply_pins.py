@@ -531,13 +531,34 @@ def self_test(reference_path):
     return True
 
 
+def list_pins(path):
+    try:
+        layout = read(path)
+    except Unreadable as error:
+        print("supply_pins: %s" % error)
+        return 1
+    print(layout.summary())
+    print("net  x from   x to     width  y from  y to")
+    shapes = [(box, net) for (net, layer, box) in layout.shapes if layer == LAYER]
+    for (x1, y1, x2, y2), net in sorted(shapes):
+        print("%-4s %-8s %-8s %-6s %-7s %s" % (net, um(x1), um(x2), um(x2 - x1), um(y1), um(y2)))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", nargs="?", help="LEF abstract or DEF of the grade")
-    parser.add_argument("--reference", required=True, help="LEF abstract or DEF of the reference part")
+    parser.add_argument("--reference", help="LEF abstract or DEF of the reference part")
     parser.add_argument("--self-test", action="store_true",
                         help="check copies of the reference, one of them with a VSS strap moved")
+    parser.add_argument("--list", action="store_true", help="list the layout's supply pins west to east")
     args = parser.parse_args()
+    if args.list:
+        if not args.layout:
+            parser.error("give the LEF or DEF to list")
+        return list_pins(args.layout)
+    if not args.reference:
+        parser.error("give the reference")
     if args.self_test:
         return 0 if self_test(args.reference) else 1
     if not args.layout:
