@@ -495,6 +495,86 @@ the plan or a check of their own. Rows P9 to P16 are advice, each taken or answe
      - The plan lists them.
      - Design plan, section Release 1.3
 
+The compact outline
+-------------------
+
+Release 3.0's plan (design plan, section Release 3.0) puts the 1.0625 GHz part into the chip's
+194.40 by 91.80 um slot. It was reviewed once against the requirements, the plan and release 1.3's
+landed figures and scripts, hunting faults in ordinary operation, at the limits and against the
+budgets (rows C1 to C4). Rows C5 to C8 were found while the scripts were carried to the new outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - high
+     - The grade's M8 fingers cost about 20 ps in its twiddle rows, and release 1.3's worst path
+       is a twiddle product at +38.5 ps, so the grid alone could take setup below the +20 ps
+       target. Repair buys it back only with power, and release 1.3 has 0.43 mW in hand.
+     - Setup may worsen. Fingers stay off the twiddle rows where the drop map allows, and the
+       first routed layout with the grid is judged on setup, drop and power together.
+     - The first routed runs with and without the fingers (c0, c2): sign-off ``slack``, ``ir``
+       and ``power``, worst paths beside release 1.3's in ``runs/compact.rst``
+   * - C2
+     - medium
+     - Scaling release 1.3's drop by die area understates it. The strap script gives 5 VDD and
+       4 VSS logic straps, the FFT columns are 37% narrower and the span between straps of one
+       net grows from about 27 to 30 um, so release 1.3's grid would drop near 4% on VDD.
+     - The grade's grid below M9, with a finger in every strap gap over the FFT and
+       accumulator fields.
+     - Sign-off ``ir`` against the locked 2.31%, and the drop maps with and without the
+       fingers in ``runs/compact.rst``
+   * - C3
+     - medium
+     - The floorplan check holds every part but the grade to the 5:2 rule and the 54% start, so
+       the compact core (192.24 by 89.37 um) and its start near 63% would fail it.
+     - The compact part's outline targets are the slot's die and a start below 66%, and the
+       check takes them for this part from ``flow/compact.mk``.
+     - ``make floorplan-check-compact`` on its layout, and its self-test failing on a 5:2 die
+       given as release 3.0
+   * - C4
+     - medium
+     - With the present scripts all 31.86 um come out of the FFT field, whose column pitch falls
+       from 2.70 to 1.67 um and whose cells would fill about 65% of it.
+     - The plan states the pitch and the field densities, and the density and stage bands are
+       set from the densest field.
+     - ``make field-report`` at placement and global route, in ``runs/compact.rst``, and the
+       slices within 1 um in the floorplan check
+   * - C5
+     - medium
+     - The spare grid of 8 by 3 points leaves only 14 points clear of the memories in the
+       narrower core, so the first compact placement had 19 clusters (380 spares) against 480.
+     - The compact part takes a grid of 10 by 3 points (``SPARE_GRID``), which leaves 19 grid
+       clusters and, with the five unit clusters, 480 spares.
+     - ``make spare-cells-compact`` and the spare list of the routed layout
+   * - C6
+     - medium
+     - The floorplan check reads the outline from ``flow/config.mk`` alone, which gives the 5:2
+       core, so it would compare the compact rows with the wrong ``CORE_AREA``.
+     - For the compact part it reads ``flow/compact.mk`` over ``flow/config.mk``, as the flow
+       does.
+     - ``make floorplan-check-compact``
+   * - C7
+     - low
+     - The supply-pin check holds every part's M9 straps to release 1.1's, and release 3.0's are
+       its own (42 shapes against 45).
+     - Release 3.0 skips that comparison. Its LEF pins are held to the pin-order file and the
+       DEF by the views check, and the integration notes give its supply pins.
+     - ``make views-compact``
+   * - C8
+     - low
+     - The fingers were chosen by grade name in the strap script, so no run could lay out the
+       compact part without them to measure what they buy.
+     - A layout setting, ``M8_FINGERS``, turns them on for the grade and release 3.0 and can be
+       set to 0 for a run.
+     - Run c0 in ``runs/compact.rst``
+
 The first review also recomputed, and found consistent, the macro area and core
 size, the south pin count, the bank slot parity and the pairing of bins *k* and
 *k* + 128, the four-cycle turnaround, the 300-cycle fit budget, and the port

@@ -603,6 +603,70 @@ needs its own change list, and its spare list is
 ``build/r13/layout/rebab_foe.spares.csv``. ``make views`` writes its views
 into ``build/views/r13``.
 
+Release 3.0
+===========
+
+Release 3.0 is the 1.0625 GHz part for the chip whose floorplan leaves the
+block a slot of 194.40 by 91.80 um. It has release 1.3's function and register
+map with its own ID, and the 1.0625 GHz part's clocks, modes and port budgets,
+but its outline, pin positions and supply pins are its own, so it is no
+drop-in for release 1.x. The figures are from run c2, release 3.0's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.3
+     - Release 3.0
+   * - Die
+     - 226.26 x 91.80 um
+     - 194.40 x 91.80 um (17,845.9 um\ :sup:`2`)
+   * - South pins (364, pin-order file)
+     - 1.69 um to 224.56 um, 0.614 um apart
+     - 1.60 um to 192.78 um, 0.527 um apart
+   * - West pins (55)
+     - unchanged
+     - unchanged, 3.73 um to 89.29 um
+   * - M9 supply pins
+     - 45 shapes (22 VDD, 23 VSS)
+     - 42 shapes (21 VDD, 21 VSS), below
+   * - Power (workload, TT)
+     - 65.4 mW, 17.7 mW of it in the cells
+     - 65.3 mW, 17.5 mW of it in the cells
+   * - Block's drop VDD / VSS
+     - 2.12% / 1.98%
+     - 1.09% / 1.16%
+   * - Mean clock arrival at the ``clk`` port registers
+     - 233.7 ps (SS), 138.5 ps (FF)
+     - 246.5 ps (SS), 141.8 ps (FF), our clock report
+   * - ID register
+     - 0x464F4503
+     - 0x464F4530
+
+The supply pins are full-height M9 straps, from y = 1.04 or 1.07 um to
+y = 90.46 or 90.49 um. Over the macro columns they are 0.9 um wide and
+alternate every 2 um (VDD at 1.99 to 15.99 um over the capture buffer, 33.62
+to 39.62 um over the delay pair, 150.81 to 164.81 um and 177.51 to 191.51 um
+over the banks, with a pair at 168.71 and 173.61 um in the bank channel and a
+VSS strap at 19.75 um beside the capture buffer, from y = 26.96 to 86.98 um).
+Over the logic they are 1.6 um wide, VDD at x = 23.12, 46.57, 67.09, 96.94,
+126.78 and 147.30 um and VSS at x = 30.29, 52.17, 82.01, 111.86 and 141.70 um
+(west edges). ``python3 scripts/supply_pins.py --list`` prints them from the
+LEF or DEF.
+
+The block keeps 2.31% of the 3% static drop on each rail, and the chip grid
+must bring each rail to the block's M9 pins within the other 0.69% at
+65.3 mW, about 93 mA. The current is release 1.3's, but it enters through
+fewer and narrower pins, so the chip's bumps or straps should reach every
+logic strap. The block's drop is its own grid's, with every M9 pin held at
+the supply (sign-off's ideal feed over the 21 pins of each net).
+
+Software tells release 3.0 apart by its ID. Its spare list is
+``build/compact/layout/rebab_foe.spares.csv`` (480 spares in 24 clusters at
+places of its own), and ``make views`` writes its views into
+``build/views/compact``.
+
 What the block needs around it
 ==============================
 

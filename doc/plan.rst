@@ -1228,3 +1228,115 @@ accumulator saves little on this workload. Holding datapath registers still
 while unused applies to none of the busy units. Power recovery by the
 router's own option after global route stops on its power report when two
 corners are loaded, and the release does without it.
+
+Release 3.0
+===========
+
+Release 3.0 is the 1.0625 GHz part laid out anew for a second chip, whose
+floorplan leaves the block a slot 194.40 um wide at the same 91.80 um height.
+It has release 1.3's function (release 1.2's with the peak unit's running
+gate) and its own ID, 0x464F4530. It keeps the 1.0625 GHz part's clocks,
+modes, port budgets, corners, scan, layers, slices and pin order, and release
+1.3's power and area goals. It is a new part with its own outline, pin
+positions and supply pins, not a drop-in for release 1.x. It is signed off as
+``rebab_foe_compact`` with ``signoff/rebab_foe_compact.toml`` on the locked
+limits of the compact outline, which keep 2.31% of the static drop per rail in
+the block and cap the die at 17,846 um\ :sup:`2`.
+
+Build
+-----
+
+``make GRADE=compact`` synthesizes release 1.2's patched RTL with the define
+``FOE_COMPACT`` (``design_compact.json``) into ``build/compact``. The define
+sets ``Compact`` in ``foe_grade_pkg``, which turns on ``Release13`` and gives
+the ID, so release 1.3's netlist stays byte for byte. The layout runs the same
+scripts as release 1.3 with release 1.3's settings (RVT scan flops, chains by
+gating group, the kit's delay cells for hold, a setup aim of 10 ps and a hold
+margin of 14 ps), and ``flow/compact.mk`` gives what the outline changes: the
+die, the spare grid and the grid below M9.
+
+Outline
+-------
+
+The height stays because the capture buffer is 84 um tall and the banks stand
+two high, so only the width can go. The die is 3,600 sites by 340 rows,
+17,845.9 um\ :sup:`2`, 14.1% less than the 5:2 outline. With the base's
+margins (1.08 um, and 1.35 um at the north edge for the M8 VDD strap) the core
+is 192.24 by 89.37 um, 3,560 sites by 331 rows, and still ends on a VDD rail.
+The synthesized cells, the scan swap and the macros fill 63.7% of it at the
+start (floorplan check), against 54% in the 5:2 outline, and the routed layout
+66.3% (sign-off's placement check, run c2), against 56.8% in release 1.3. The
+floorplan check holds release 3.0 to the slot's die, the base's margins and a
+start below 66%, in place of the 5:2 rule and the 54% start.
+
+Fields
+------
+
+The macro columns keep their order and orientation, and the scripts place
+them from the outline: the capture buffer in the south-west corner, the delay
+pair east of the fourth-power strip (31.81 um, from that unit's cell area), and
+the banks in two facing columns at the east edge with their 10 um channel.
+Between the delay pair's pin strip and the west bank column the slices take
+what is left.
+
+=======================  ===============  ==========  ==============  ==============
+Field                    From, to (um)    Pitch (um)  Release 1.3     Release 3.0
+=======================  ===============  ==========  ==============  ==============
+Capture, fourth power    0, 30.7          --          25.0%           40.1%
+FFT                      30.7, 99.7       1.674       55.1%           62.7%
+Accumulator, peak, fit   99.7, 147.7      1.404       42.8%           58.8%
+Southern strip (12 um)   0, 192.2         --          29.3%           48.5%
+=======================  ===============  ==========  ==============  ==============
+
+The table gives each field's cell density at placement (``make field-report``,
+cells over the rows left free of the macros and their halos; the strip runs
+under the other fields, which start above it). The FFT columns stand 1.674 um
+apart against 2.70 um in release 1.3, one register wide with room for a tap,
+and the accumulator's 32 columns keep their 1.404 um pitch against the bank
+halo, so the 31.86 um all come out of the FFT's fixed registers. The logic
+between them is placed freely, though, and the cut is shared there: the global
+placer spreads the FFT's logic east into the accumulator, peak and fit field,
+which rises from 42.8% to 58.8% while the FFT field rises only from 55.1% to
+62.7%. The placement density of 0.62 matches the densest field, and the stage
+bands follow each stage's cell area as before. At global route the FFT field
+holds 36 of the 46 gcells that the router flags, all with free tracks, and the
+tightest area reaches 87% of what detailed routing can fill. The southern
+strip, where the 364 south pins enter 0.527 um apart, rises to 48.5% but holds
+only 4 flagged gcells. Detailed routing closes with no violation (runs c0 to
+c2 in ``runs/compact.rst``).
+
+Power grid
+----------
+
+The M9 straps come from the same script on the new macro columns: 42 shapes,
+21 of each net, with 5 VDD and 4 VSS straps over the logic. Release 1.3's grid
+below M9 would drop far too much here, because the FFT columns are 37%
+narrower, so the current per rail length rises about 1.6 times, and the span
+between straps of one net grows from about 27 to 30 um. Run c0, the compact
+layout on release 1.3's grid, dropped 4.18% on VDD and 3.15% on VSS, against
+the block's 2.31% share.
+
+Release 3.0 therefore takes the grade's grid below M9 (``M8_FINGERS``): six V5
+cuts in every stack (5,214 single cuts replaced), the stacks that pdngen leaves
+out beside the macro halos restored (274), and an M8 finger in every strap gap
+clear of the macros, nine in all, each with a stack on every rail of its net
+that it crosses. That cuts the worst rail's drop to about a third, 1.21% on VDD
+and 1.16% on VSS in run c1.
+
+The grade's fingers cost about 20 ps in its twiddle rows, and release 1.3's
+worst path is a twiddle product, so the plan was to keep fingers off the
+twiddle rows where the drop map allowed. Runs c0 and c2 differ only in the
+grid, and their setup at SS is +25.8 and +26.0 ps, so the fingers cost no
+setup in this layout, while the drop map without them peaks at 29.3 mV in the
+FFT rows, where they are needed most. The fingers stay in every gap.
+
+Timing and power
+----------------
+
+Timing starts from release 1.3's settings, and the hold margin of 14 ps holds:
+run c2 signed off +13.6 ps at FF against the +8 ps target. Setup is +26.0 ps at
+SS against +20 ps, and its worst path is no longer a twiddle product but the
+fourth power's window product (``weight`` to ``window_real_low``), whose strip
+is narrower in cells than the FFT field. The standard cells draw 17.55 mW on
+the workload at TT (run c2) against the goal of 18.091 mW, and the cell area
+is 6,536 um\ :sup:`2` against 6,726.3 um\ :sup:`2`.
