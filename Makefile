@@ -189,7 +189,7 @@ views-eco:
 	$(MAKE) --no-print-directory layout-views VIEWS_LAYOUT=$(abspath $(ECO_HANDOVER)) VIEWS_DIR=build/views/eco \
 		VIEWS_SIGNOFF=$(ECO_SIGNOFF)
 
-# What CI runs on every landing, in seven lanes side by side. The steps of a lane run in turn,
+# What CI runs on every landing, in eight lanes side by side. The steps of a lane run in turn,
 # each even when an earlier one failed, and a step whose input is missing fails. Each step's log
 # is kept in build/ci. The closing table gives each step's time and average cores, to hold a
 # change of lanes to the machine's 15 cores. Release 1.3's placement in lane 7 ends long before
@@ -201,14 +201,15 @@ CI_LANE_3 := synth place placed-check equiv-placed early floorplan-check spare-c
 	checks-selftest scan-shift reset-xcheck vt-share \
 	synth-fast place-fast placed-check-fast equiv-placed-fast early-fast floorplan-check-fast supply-pins
 CI_LANE_4 := function-eco
-CI_LANE_5 := function-fast function-compact
+CI_LANE_5 := function-fast
 CI_LANE_6 := function-r13
 CI_LANE_7 := synth-r13 place-r13 placed-check-r13 equiv-placed-r13 early-r13 floorplan-check-r13 \
 	synth-compact place-compact placed-check-compact equiv-placed-compact early-compact floorplan-check-compact
+CI_LANE_8 := function-compact
 
 test ci:
 	@python3 scripts/ci_lanes.py --make "$(MAKE)" --logs build/ci "$(CI_LANE_1)" "$(CI_LANE_2)" "$(CI_LANE_3)" \
-		"$(CI_LANE_4)" "$(CI_LANE_5)" "$(CI_LANE_6)" "$(CI_LANE_7)"
+		"$(CI_LANE_4)" "$(CI_LANE_5)" "$(CI_LANE_6)" "$(CI_LANE_7)" "$(CI_LANE_8)"
 
 # Release 1.2
 # The RTL and testbench of release 1.1 stay as they are. Their changes are patches in eco/,
