@@ -1265,7 +1265,7 @@ margins (1.08 um, and 1.35 um at the north edge for the M8 VDD strap) the core
 is 192.24 by 89.37 um, 3,560 sites by 331 rows, and still ends on a VDD rail.
 The synthesized cells, the scan swap and the macros fill 63.7% of it at the
 start (floorplan check), against 54% in the 5:2 outline, and the routed layout
-66.3% (sign-off's placement check, run c2), against 56.8% in release 1.3. The
+66.0% (sign-off's placement check, runs c2 and full13), against 56.8% in release 1.3. The
 floorplan check holds release 3.0 to the slot's die, the base's margins and a
 start below 66%, in place of the 5:2 rule and the 54% start.
 

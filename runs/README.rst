@@ -57,6 +57,10 @@ r13e     placement, power, slack   +38.5     0       +10.5     0 (7)      0, -- 
 r13f     placement, power, slack   +41.2     0       +12.8     0 (4)      0, --           11,349 (57.1%)   sign-off
 r13g     whole sign-off            +38.5     0       +10.5     0 (7)      0, 0            11,307 (56.8%)   sign-off
 full12   whole sign-off, PASS      +38.5     0       +10.5     0 (7)      0, 0            11,307 (56.8%)   sign-off
+c1       timing, power, drop       +36.7     0       +13.2     0 (48)     0, --           --               sign-off
+c0       placement, power, slack   +25.8     0       +12.3     0 (12)     0, --           11,319 (65.9%)   sign-off
+c2       whole sign-off            +26.0     0       +13.6     0 (46)     0, 0            11,264 (66.0%)   sign-off
+full13   whole sign-off, PASS      +26.0     0       +13.6     0 (46)     0, 0            11,264 (66.0%)   sign-off
 =======  ========================  ========  ======  ========  =========  ==============  ===============  ===========
 
 What each run decided:
@@ -126,6 +130,15 @@ What each run decided:
   releases 1.1, 1.2 and 2.0 rebuilt byte for byte and signed off again, then release 1.3 built
   and signed off, SIGNOFF PASS for all four, with release 1.3's release bars and views
   (``full12.rst``). The table's row is release 1.3's.
+- c0 to c2: release 3.0 in the compact outline, each judged by sign-off (``compact.rst``). c1 met
+  every target but held only 380 spares; c2, with a finer spare grid, is the release's layout;
+  c0 is c2 without the M8 fingers, which would drop 4.18% on VDD. c2 failed only the record
+  check, since ``runs/signoff.csv`` had no row for release 3.0 yet.
+- full13: releases 1.1 to 3.0, ``make signoff --record`` in a fresh clone with an empty build
+  folder: releases 1.1, 1.2, 2.0 and 1.3 rebuilt byte for byte and signed off again, then release
+  3.0 built and signed off, SIGNOFF PASS for all five, with release 3.0's release bars and views
+  (``full13.rst``). The table's row is release 3.0's.
+- draws13: four more deck draws on releases 1.3 and 3.0 (``draws13.rst``).
 - grade_draws: four more deck draws on release 2.0's layout (``grade_draws.rst``).
 - rtl_freeze: the RTL freeze and the outline.
 - pdn_m8: M8 straps, first left out, then built between the rails (full6), then in the margins
@@ -138,7 +151,8 @@ from spare1 on were built in scratch folders (``LAYOUT_WORK``) at four or eight 
 
 ``runs/signoff.csv`` holds the figures of the whole sign-offs of full10, release 1.1 under
 ``rebab_foe`` and release 1.2 under ``rebab_foe-eco``, of full11's grade under
-``rebab_foe_fast`` and of full12's release 1.3 under ``rebab_foe_r13``, written by
+``rebab_foe_fast``, of full12's release 1.3 under ``rebab_foe_r13`` and of full13's release 3.0
+under ``rebab_foe_compact``, written by
 ``make signoff SIGNOFF_FLAGS=--record``. ``full9/layout.png`` is the routed layout with the spare
 clusters outlined, drawn by ``make layout-route-image``, and ``full10/layout.png`` the changed
 layout with the spares in service ringed, drawn by ``make eco-checks``. ``full11/layout.png`` is

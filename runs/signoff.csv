@@ -29,6 +29,22 @@ rebab_foe-eco,setup_slack_ns,0.062358
 rebab_foe-eco,synth_cells,39745
 rebab_foe-eco,timed_endpoints,32616
 rebab_foe-eco,wire_length_um,267585
+rebab_foe_compact,bench_nco_latency_cycles,111
+rebab_foe_compact,bench_round_cycles,4096
+rebab_foe_compact,cell_area_um2,6535.92
+rebab_foe_compact,core_area_um2,17180.5
+rebab_foe_compact,die_area_um2,17845.9
+rebab_foe_compact,excepted_endpoints,304
+rebab_foe_compact,exceptions,8
+rebab_foe_compact,hold_slack_ns,0.013577
+rebab_foe_compact,max_delays_ns,0.941
+rebab_foe_compact,period_ns,0.941
+rebab_foe_compact,power_mw,65.2778
+rebab_foe_compact,setup_slack_ns,0.025973
+rebab_foe_compact,standard_cell_power_mw,17.546
+rebab_foe_compact,synth_cells,39657
+rebab_foe_compact,timed_endpoints,32618
+rebab_foe_compact,wire_length_um,248693
 rebab_foe_fast,bench_nco_latency_cycles,117
 rebab_foe_fast,bench_round_cycles,4096
 rebab_foe_fast,cell_area_um2,7792.51
