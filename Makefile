@@ -12,42 +12,23 @@ DESIGN := rebab_foe
 GRADE ?= base
 export GRADE
 
-ifeq ($(GRADE),fast)
-CONFIG := signoff/$(DESIGN)_fast.toml
-CHECK_SUFFIX := _fast
-SYNTH_NETLIST := build/fast/synth/$(DESIGN).v
-PLACED_DEF := build/fast/layout/$(DESIGN).placed.def
-LAYOUT_WORK := build/fast/layout/flow
-EQ_DIR := build/fast/eqcheck
-CHECK_DIR := build/fast/checks
-VIEWS_DIR := build/views/fast
-VIEWS_SIGNOFF := build/signoff/$(DESIGN)_fast
+# Defines of the grades built from release 1.2's patched copies
+GRADE_DEFINE_fast := FOE_FAST
+GRADE_DEFINE_r13 := FOE_R13
+GRADE_DEFINE_compact := FOE_COMPACT
+
+ifneq ($(GRADE_DEFINE_$(GRADE)),)
+CONFIG := signoff/$(DESIGN)_$(GRADE).toml
+CHECK_SUFFIX := _$(GRADE)
+SYNTH_NETLIST := build/$(GRADE)/synth/$(DESIGN).v
+PLACED_DEF := build/$(GRADE)/layout/$(DESIGN).placed.def
+LAYOUT_WORK := build/$(GRADE)/layout/flow
+EQ_DIR := build/$(GRADE)/eqcheck
+CHECK_DIR := build/$(GRADE)/checks
+VIEWS_DIR := build/views/$(GRADE)
+VIEWS_SIGNOFF := build/signoff/$(DESIGN)_$(GRADE)
 SYNTH_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(sort $(wildcard rtl/*.sv)))
-SYNTH_DEFINES := FOE_FAST
-else ifeq ($(GRADE),r13)
-CONFIG := signoff/$(DESIGN)_r13.toml
-CHECK_SUFFIX := _r13
-SYNTH_NETLIST := build/r13/synth/$(DESIGN).v
-PLACED_DEF := build/r13/layout/$(DESIGN).placed.def
-LAYOUT_WORK := build/r13/layout/flow
-EQ_DIR := build/r13/eqcheck
-CHECK_DIR := build/r13/checks
-VIEWS_DIR := build/views/r13
-VIEWS_SIGNOFF := build/signoff/$(DESIGN)_r13
-SYNTH_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(sort $(wildcard rtl/*.sv)))
-SYNTH_DEFINES := FOE_R13
-else ifeq ($(GRADE),compact)
-CONFIG := signoff/$(DESIGN)_compact.toml
-CHECK_SUFFIX := _compact
-SYNTH_NETLIST := build/compact/synth/$(DESIGN).v
-PLACED_DEF := build/compact/layout/$(DESIGN).placed.def
-LAYOUT_WORK := build/compact/layout/flow
-EQ_DIR := build/compact/eqcheck
-CHECK_DIR := build/compact/checks
-VIEWS_DIR := build/views/compact
-VIEWS_SIGNOFF := build/signoff/$(DESIGN)_compact
-SYNTH_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(sort $(wildcard rtl/*.sv)))
-SYNTH_DEFINES := FOE_COMPACT
+SYNTH_DEFINES := $(GRADE_DEFINE_$(GRADE))
 else ifeq ($(GRADE),base)
 CONFIG := signoff/$(DESIGN).toml
 CHECK_SUFFIX :=
