@@ -633,6 +633,31 @@ G11     the fourth-power and FFT unit bench passes on the grade, every symbol an
 G12     covered by G4
 ======  ==========================================================================
 
+For release 3.0's rows, runs c0 to c2 and full13 give:
+
+======  ==========================================================================
+Row     Result
+======  ==========================================================================
+C1      setup +26.0 ps at SS with the fingers (c2, full13) and +25.8 ps without
+        them (c0); the worst path is the fourth power's window product, not a
+        twiddle product, and the standard cells draw 17.546 mW against 18.091
+C2      drop 4.18% VDD and 3.15% VSS without the fingers (c0), 1.09% and 1.16%
+        with them (full13), against 2.31%; drop maps in ``runs/compact.rst``
+C3      floorplan check 7 of 7 on the compact layout (die 194.40 x 91.80 um,
+        start 63.7%); its self-test fails on a 5:2 die given as release 3.0
+C4      FFT field 62.7% and accumulator, peak and fit field 58.8% at placement,
+        36 of the router's 46 flagged gcells in the FFT field, all with free
+        tracks; 2,752 slice registers at 0.00 um
+C5      480 spares in 24 clusters, spare check 0 problems (full13)
+C6      covered by C3
+C7      views check on release 3.0's views (run full13)
+C8      run c0 built with ``M8_FINGERS=0``
+======  ==========================================================================
+
+The fix planned for C1, fingers kept off the twiddle rows, was not needed: without the fingers the
+twiddle rows drop most, and with them setup loses nothing measurable, so every gap keeps its
+finger.
+
 Two limits remain. The top-level testbench cannot make one synchronizer resolve a cycle later
 than its partner, so S1 rests on the laser bridge's unit bench, whose synchronizer model lets
 each bit settle a cycle late, and on the argument in the interface specification. The M8 straps

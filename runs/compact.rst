@@ -112,3 +112,62 @@ tightest area at 87% of what detailed routing can fill (89% in release 1.3, also
 none of the die above 100%. Detailed routing then closed with no violation.
 
 Not checked. c1's placement and c0's grid were judged once each; no other spare grid was routed.
+
+Release run
+-----------
+
+Run full13 (``full13.rst``) rebuilt c2's routed DEF byte for byte (``5e878c9a...f5fad0``) from a
+fresh clone and an empty build folder and signed it off with SIGNOFF PASS. Beside release 1.3 in
+the same run:
+
+=====================================  ==================  ==================
+Figure                                 Release 1.3         Release 3.0
+=====================================  ==================  ==================
+Setup at SS, worst path                +38.5 ps, FFT       +26.0 ps, fourth
+                                       stage 2 twiddle     power window
+                                       product             product
+Hold at FF, worst path                 +10.5 ps, scan hop  +13.6 ps, scan hop
+                                       FFT stage 1 bf1 to  inside FFT stage 1
+                                       bf2                 bf1's delay line
+Hold at SS                             +40.0 ps            +39.6 ps
+Drop VDD, VSS                          2.12%, 1.98%        1.09%, 1.16%
+Standard cells (workload, TT)          17.665 mW           17.546 mW
+Cell area                              6,578.9 um2         6,535.9 um2
+Placed cells (cell-area set)           44,047              43,400
+Utilization (cells and macros)         56.8%               66.0%
+SLVT share                             7.93%               7.25%
+Hold buffers                           1,282, 82.9 um2,    928, 60.1 um2,
+                                       0.129 mW            0.106 mW
+Clock tree at SS (our clock report)    239.5 ps mean,      247.4 ps mean,
+                                       16.4 ps skew        22.8 ps skew
+Port skew (sign-off)                   9.7 ps              16.0 ps
+Wire length (sign-off)                 --                  248,693 um
+=====================================  ==================  ==================
+
+Power and area by kind of cell (``scripts/power_breakdown.py``; release 1.3 from
+``r13/breakdown.rst``, release 3.0 from ``compact/breakdown.rst``):
+
+==================  ======================  ======================
+Kind                Release 1.3             Release 3.0
+                    cells, um2, mW          cells, um2, mW
+==================  ======================  ======================
+Clock buffers       237, 49.7, 2.384        221, 48.9, 2.397
+Clock gates         9, 2.5, 0.010           9, 2.5, 0.011
+Registers           7,755, 2,829.1, 8.566   7,755, 2,829.1, 8.556
+Hold buffers        1,282, 82.9, 0.129      928, 60.1, 0.106
+Other repair cells  2,616, 213.2, 1.161     2,119, 169.6, 1.030
+Datapath logic      31,469, 3,339.5, 5.415  31,689, 3,363.8, 5.445
+Spares and ties     679, 61.9, 0.001        679, 61.9, 0.001
+Total               44,047, 6,578.9,        43,400, 6,535.9,
+                    17.665                  17.546
+==================  ======================  ======================
+
+By unit, in mW: the FFT 12.299 and 12.220, the fourth power 2.319 and 2.333, the accumulator
+1.692 and 1.674, the laser bridge 0.477 and 0.457, the capture unit 0.444 and 0.427, the peak unit
+0.153 and 0.151, and the fit 0.049 and 0.053. Shorter wires in the narrower core took 500 repair
+cells and 354 hold buffers off release 1.3's counts, and the power moved by 0.12 mW, so release
+3.0 keeps 0.55 mW under the power goal and 190 um2 under the area goal.
+
+The five worst ``clk`` setup paths of release 3.0 all end in the fourth power's window registers,
+which sit in the west field beside the capture buffer (40% dense at placement against 25% in
+release 1.3). The twiddle products, release 1.3's worst, are not among them.

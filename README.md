@@ -1,8 +1,9 @@
 # rebab-FOE
 
 rebab-FOE is the frequency-offset and carrier-spacing estimator of a coherent line DSP, built as one
-flat hard macro on ASAP7 at 1.0625 GHz, and as a second part, the 1.25 GHz grade, on the same
-outline and pins. One instance serves the eight carriers of a comb-sourced
+flat hard macro on ASAP7 at 1.0625 GHz, as a second part, the 1.25 GHz grade, on the same
+outline and pins, and as a third, release 3.0, the 1.0625 GHz part in a narrower slot of another
+chip. One instance serves the eight carriers of a comb-sourced
 superchannel. The equalizer hands it 256-symbol blocks of both polarizations, one carrier at a time,
 on a 128-bit AXI4-Stream. The block raises each symbol to the fourth power, applies a Hann window,
 takes a 256-point radix-2² FFT of X and then Y, sums |X|² + |Y|² into 32-bit bins, finds each
@@ -11,7 +12,7 @@ ambiguity and fits a weighted least-squares line through the eight offsets. It r
 NCO words every round and, for a fit of two or more carriers, sends the comb's origin and spacing
 errors to the laser controller.
 
-![Routed layout of release 1.3, the power and area recovery of the 1.0625 GHz part, run r13e (the same routed DEF as run full12), spare clusters outlined in red](runs/r13/layout.png)
+![Routed layout of release 3.0, the 1.0625 GHz part in the 194.40 x 91.80 um slot, run c2 (the same routed DEF as run full13), spare clusters outlined in red](runs/compact/layout.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip
@@ -28,11 +29,13 @@ and its routed DEF byte for byte full9's, and release 1.2's change on it differs
 Release 1.2 section says. Run full11 rebuilt both again, byte for byte, beside the 1.25 GHz
 grade, whose targets and figures are in the section Release 2.0. Run full12, at commit 0348898,
 rebuilt all three byte for byte once more and signed them off beside release 1.3, whose targets
-and figures are in the section Release 1.3.
+and figures are in the section Release 1.3. Run full13, at commit 721c4ad, rebuilt all four byte
+for byte and signed them off beside release 3.0, whose targets and figures are in the section
+Release 3.0.
 
-Closed: releases 1.1, 1.2, 2.0 and 1.3 each end SIGNOFF PASS in one `make signoff` (run
-full12), with their release bars and views. Open: the items listed under each release below,
-each with its figure; none of them fails sign-off.
+Closed: releases 1.1, 1.2, 2.0, 1.3 and 3.0 each end SIGNOFF PASS in one `make signoff` (run
+full13), releases 1.3 and 3.0 with their release bars, and every release has its views. Open:
+the items listed under each release below, each with its figure; none of them fails sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,6 +59,86 @@ each with its figure; none of them fails sign-off.
 | DRC, LVS | clean | 0 router violations, 0 judged deck markers in 5 draws of 46 windows, LVS clean | full9 |
 | Power (workload, TT) | | 67.8 mW | full9 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | full9 |
+
+## Release 3.0: the 1.0625 GHz part in the compact outline
+
+Release 3.0 is the 1.0625 GHz part laid out anew for a chip whose floorplan leaves the block a
+slot 194.40 um wide at the same 91.80 um height, 14.1% less die than the 5:2 outline. It has
+release 1.3's function (release 1.2's with the peak unit's running gate) and its own ID,
+0x464F4530, and keeps release 1.3's power and area goals. It is a new part with its own outline,
+pin positions and supply pins, not a drop-in for 1.x. It is built from the same RTL and scripts
+with the define `FOE_COMPACT` in [design_compact.json](design_compact.json), in `build/compact`
+(`make GRADE=compact ...`), with the outline's own settings in
+[flow/compact.mk](flow/compact.mk), and is signed off as `rebab_foe_compact` with
+[signoff/rebab_foe_compact.toml](signoff/rebab_foe_compact.toml), which includes the locked limits
+of the compact outline (2.31% of static drop per rail, die at most 17,846 um², the two goals of
+release 1.3). The plan is the design plan's section Release 3.0, its review rows are C1 to C8,
+and the integration notes give the chip the outline, pins, supply pins, current and drop.
+
+What changed from release 1.3 ([runs/compact.rst](runs/compact.rst)):
+
+- The die is 3,600 sites by 340 rows with the base's margins. The macro, pin, slice and strap
+  scripts place everything from the outline: the 364 south pins spread 0.527 um apart, the FFT
+  columns stand 1.674 um apart (2.70 um in 1.3), and the global placer shares the cut between the
+  FFT field (62.7% dense) and the accumulator, peak and fit field (58.8%, from 42.8%).
+- The spare grid takes 10 by 3 points, since 8 by 3 left 380 spares (run c1).
+- The grid below M9 is the grade's (six V5 cuts a stack, restored halo stacks, nine M8 fingers).
+  Without it the same layout dropped 4.18% on VDD (run c0); with it 1.09%. The fingers cost
+  0.2 ps of setup, so they stay in every gap, over the twiddle rows too.
+- The floorplan check holds release 3.0 to the slot and a start below 66% (63.7%), and its
+  self-test fails on a 5:2 die given as release 3.0. `make field-report` gives each field's
+  density and global-route demand.
+
+The figures come from run full13 ([runs/full13.rst](runs/full13.rst)): `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 721c4ad with an empty build folder, which
+rebuilt and signed off releases 1.1, 1.2, 2.0 and 1.3 with routed DEFs byte for byte full12's,
+then built and signed off release 3.0 with its own checks, all five SIGNOFF PASS, in 2 h 3 min on
+a machine shared with the deck draws. In the same build folder at commit eeb9973, which adds
+release 3.0's recorded figures, `signoff run signoff/rebab_foe_compact.toml --release` ended
+SIGNOFF PASS with 29 checks (lock, goals and record among them), and `make views` wrote release
+3.0's views in `build/views/compact`, whose views check (LEF pins against the DEF and the
+pin-order file, models against sign-off) passes. Four more deck draws each on releases 1.3 and 3.0
+([runs/draws13.rst](runs/draws13.rst)) found no judged marker.
+
+| Target | Specification | Release 3.0, full13 | Release 1.3, full13 |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 941 ps, at least +20 ps | +26.0 ps, TNS 0 | +38.5 ps |
+| Hold | at least +8 ps at FF, met at SS | +13.6 ps (FF), +39.6 ps (SS) | +10.5 ps (FF), +40.0 ps (SS) |
+| Outline | the slot, die at most 17,846 um², start below 66% | die 194.40 x 91.80 um (17,845.9 um²), core 192.24 x 89.37 um, 63.7% at the start, 66.0% routed | 226.26 x 91.80 um, 56.8% routed |
+| Static IR drop per rail | at most 2.31% | VDD 1.09%, VSS 1.16% | 2.12%, 1.98% (limit 3%) |
+| Standard-cell power (workload, TT) | at most 18.091 mW | 17.546 mW | 17.665 mW |
+| Cell area | at most 6,726.3 um² | 6,535.9 um² | 6,578.9 um² |
+| Block power (workload, TT) | | 65.3 mW | 65.4 mW |
+| Pins | pin-order file, south and west edges, signal M1 to M7 | side and order checked, south pins 0.527 um apart | 0.614 um apart |
+| M9 supply pins | own | 42 shapes (21 VDD, 21 VSS) | 45 |
+| Macros | 1.1's columns and orientation | checked | equal to 1.1's |
+| Slices | within 1 um, in pin order | 2,752 registers at 0.00 um | the same |
+| SLVT share | at most 25% | 7.25% | 7.93% |
+| Scan, gating, reset | 8 chains, shift and capture | 7,755 flops, chains shift, four-state reset check passes | the same |
+| Spares | 480 in clusters | 480 in 24 clusters, spare check passes | the same |
+| Hold buffers | | 928 (60.1 um², 0.106 mW) | 1,282 (82.9 um², 0.129 mW) |
+| Port skew, clock tree (SS) | within 47.1 ps | 16.0 ps; 247.4 ps mean insertion, 22.8 ps skew | 9.7 ps; 239.5 ps, 16.4 ps |
+| Grid deck check, router | clean | no M8 or M9 spacing marker; 0 router violations | the same |
+| Deck draws | five | no judged marker in 5 draws, 118 of 200 windows | 5 draws, 128 of 230 windows |
+| Round, NCO latency, bank turnaround | 4,096, 1,024, 4 cycles | 4,096, 111, 4 | 4,096, 111, 4 |
+| Mutants caught, all / control | at least 85% / 70% | 93.3% / 95.0% | 93.3% / 95.0% |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars pass | SIGNOFF PASS |
+
+Release 1.3's slack is its sign-off in run full13; its port skew, clock tree and hold buffers are
+those of its layout (byte for byte run full12's) from run full12. Release 3.0's clock tree and
+SLVT share are from the project's own checks in run full13.
+
+Open for release 3.0:
+
+- Setup is 6.0 ps over its +20 ps target, on the fourth power's window product, whose strip
+  beside the capture buffer is denser than in release 1.3. Hold at FF is 5.6 ps over +8 ps.
+- The five deck draws covered 118 of the 200 windows; 82 were drawn by none.
+- The mutant draw leaves the same three survivors as every release (22, 24 and 98), in
+  `signoff/pending`.
+- The power is sign-off's simulation of the workload at TT without cell delays, so glitch power
+  is not counted.
+- The drop is the block's own grid with every M9 pin held at the supply; the chip's grid must
+  bring each rail to those pins within the other 0.69% at about 93 mA.
 
 ## Release 1.3: power and area recovery of the 1.0625 GHz part
 
@@ -139,6 +222,8 @@ Open for release 1.3:
   the other formal checks do.
 - The power is sign-off's simulation of the workload at TT without cell delays, so glitch power
   is not counted, in either release.
+- Four more deck draws on its layout (run draws13, [runs/draws13.rst](runs/draws13.rst)) found
+  no judged marker; the five draws covered 128 of the 230 windows, and 102 were drawn by none.
 
 ## Release 2.0: the 1.25 GHz grade
 
@@ -427,7 +512,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs in seven lanes side by side, each step with its own log in `build/ci` and its time in a
+It runs in eight lanes side by side, each step with its own log in `build/ci` and its time in a
 closing table. The first lane runs the sign-off checks that need only the sources (lock, design,
 bench, coverage, mutants) and the model's tests. The second runs the laser bridge's unit bench
 with synchronizers that may settle a cycle late (and its mutants) and the formal checks
@@ -443,21 +528,24 @@ base's (`make supply-pins`). The fourth runs the source checks again on release 
 RTL and testbench (`make function-eco`), the fifth on the grade's (`make function-fast`) and the
 sixth on release 1.3's (`make function-r13`). The seventh takes release 1.3 through synthesis,
 placement, equivalence of the placed netlist, the early sign-off and the floorplan check
-(`synth-r13` to `floorplan-check-r13`). It ends with a line "N passed, N failed". On a clean
-clone of commit a1745d1, as root with an empty HOME, `.ci/run` took 10 min 9 s with 32 passed
-and 0 failed.
+(`synth-r13` to `floorplan-check-r13`), and then release 3.0 the same way, through its
+floorplan check with the slot's targets (`synth-compact` to `floorplan-check-compact`). The
+eighth runs the source checks on release 3.0's RTL and cases (`make function-compact`). It ends
+with a line "N passed, N failed". CI_TIME_PLACEHOLDER
 
 `make signoff` takes release 1.1 through every stage to GDS and runs the whole sign-off and the
 own checks on it, then makes release 1.2's change on that routed database (`make eco`, change
 list `eco/release_1_2.txt`) and runs the whole sign-off of the `eco` variant
 (`signoff run signoff/rebab_foe.toml -D variant=eco`) and the own checks on the changed layout
 (`make eco-checks`), then builds and signs off the 1.25 GHz grade with its own checks
-(`make signoff-fast`), and last release 1.3 with its own checks and its supply pins against the
-base's (`make signoff-r13`). The RTL and testbench changes of release 1.2 are patches in `eco/`, which
+(`make signoff-fast`), then release 1.3 with its own checks and its supply pins against the
+base's (`make signoff-r13`), and last release 3.0 with its own checks (`make signoff-compact`). The RTL and testbench changes of release 1.2 are patches in `eco/`, which
 `make eco-rtl eco-tb` applies to copies under `build/eco`, and the grade is built from those
-copies with `FOE_FAST`, release 1.3 with `FOE_R13`. `make views` writes the hand-off views of
-release 1.1, of the grade (`build/views/fast`) and of release 1.3 (`build/views/r13`), and
-`make views-eco` those of release 1.2.
+copies with `FOE_FAST`, release 1.3 with `FOE_R13` and release 3.0 with `FOE_COMPACT`.
+`make views` writes the hand-off views of release 1.1, of the grade (`build/views/fast`), of
+release 1.3 (`build/views/r13`) and of release 3.0 (`build/views/compact`), and `make views-eco`
+those of release 1.2. `make GRADE=compact field-report` gives the cell density and global-route
+demand of each field of a layout.
 
 One flat level is signed off, so no script for flat timing across levels is needed: sign-off's
 own timing is already flat.
