@@ -1337,6 +1337,20 @@ Timing starts from release 1.3's settings, and the hold margin of 14 ps holds:
 run c2 signed off +13.6 ps at FF against the +8 ps target. Setup is +26.0 ps at
 SS against +20 ps, and its worst path is no longer a twiddle product but the
 fourth power's window product (``weight`` to ``window_real_low``), whose strip
-is narrower in cells than the FFT field. The standard cells draw 17.55 mW on
-the workload at TT (run c2) against the goal of 18.091 mW, and the cell area
-is 6,536 um\ :sup:`2` against 6,726.3 um\ :sup:`2`.
+beside the capture buffer is denser than in release 1.3 (40% against 25% at
+placement). The standard cells draw 17.55 mW on the workload at TT (runs c2
+and full13) against the goal of 18.091 mW, and the cell area is
+6,536 um\ :sup:`2` against 6,726.3 um\ :sup:`2`.
+
+Verification
+------------
+
+Release 3.0 passes, besides its sign-off and release bars: its testbench runs,
+coverage and mutants on its own cases (``make function-compact``) and the
+model's tests for its ID; synthesis and placement with their equivalence
+checks, the early sign-off and the floorplan check in CI; on the routed
+layout, the floorplan and slice check, scan shift through all eight chains,
+the four-state reset check, the SLVT share, the clock report, the spare check
+and the grid deck check; five deck draws; and its views with their check.
+Releases 1.1, 1.2, 2.0 and 1.3 rebuild byte for byte in the same
+``make signoff`` (run full13).
