@@ -531,7 +531,8 @@ placement, equivalence of the placed netlist, the early sign-off and the floorpl
 (`synth-r13` to `floorplan-check-r13`), and then release 3.0 the same way, through its
 floorplan check with the slot's targets (`synth-compact` to `floorplan-check-compact`). The
 eighth runs the source checks on release 3.0's RTL and cases (`make function-compact`). It ends
-with a line "N passed, N failed". CI_TIME_PLACEHOLDER
+with a line "N passed, N failed". On a clean clone of commit 4840718, as root with an empty HOME,
+`.ci/run` took 13 min 36 s with 39 passed and 0 failed.
 
 `make signoff` takes release 1.1 through every stage to GDS and runs the whole sign-off and the
 own checks on it, then makes release 1.2's change on that routed database (`make eco`, change
