@@ -4,10 +4,14 @@
 // the delayed sample meets its partner, the halved sum leaves and the halved
 // difference goes back into the delay line. With ROTATE the partner is turned by -j
 // in the upper half of each span of 4*DEPTH samples (BF2II).
+//
+// With SHARED_DELAY the delay line is outside the butterfly (release 3.1's stage 0, whose two
+// delays share one memory): delay_out leaves for it and delay_back returns.
 module foe_fft_butterfly #(
-    parameter int DEPTH  = 32,
-    parameter bit ROTATE = 1'b0,
-    parameter int OFFSET = 0
+    parameter int DEPTH        = 32,
+    parameter bit ROTATE       = 1'b0,
+    parameter int OFFSET       = 0,
+    parameter bit SHARED_DELAY = 1'b0
 ) (
     // clk, rst and run serve only the register-file delay
     /* verilator lint_off UNUSEDSIGNAL */
@@ -20,7 +24,14 @@ module foe_fft_butterfly #(
     input  logic [15:0] in_re,
     input  logic [15:0] in_im,
     output logic [15:0] out_re,
-    output logic [15:0] out_im
+    output logic [15:0] out_im,
+    // The shared delay line, used only with SHARED_DELAY
+    output logic [15:0] delay_out_re,
+    output logic [15:0] delay_out_im,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [15:0] delay_back_re,
+    input  logic [15:0] delay_back_im
+    /* verilator lint_on UNUSEDSIGNAL */
 );
 
     localparam int HalfBit = $clog2(DEPTH);
@@ -63,7 +74,10 @@ module foe_fft_butterfly #(
     logic [15:0] delay_in_im;
 
     generate
-        if (DEPTH >= 64) begin : g_ram
+        if (SHARED_DELAY) begin : g_shared
+            assign feedback_re = delay_back_re;
+            assign feedback_im = delay_back_im;
+        end else if (DEPTH >= 64) begin : g_ram
             foe_fft_delay_ram #(
                 .DEPTH (DEPTH)
             ) u_delay (
@@ -93,6 +107,9 @@ module foe_fft_butterfly #(
             assign feedback_im = delay_im[DEPTH-1];
         end
     endgenerate
+
+    assign delay_out_re = SHARED_DELAY ? delay_in_re : 16'd0;
+    assign delay_out_im = SHARED_DELAY ? delay_in_im : 16'd0;
 
     // Halved sum and difference; -j swaps the partner's parts and negates its real part.
     // A halved result of 32768 wraps to -32768, as in the model.

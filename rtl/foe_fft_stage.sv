@@ -28,10 +28,52 @@ module foe_fft_stage #(
     logic [15:0] second_re;
     logic [15:0] second_im;
 
+    // Release 3.1 keeps both delay lines of stage 0 in one memory
+    localparam bit PairedDelays = STAGE == 0 && foe_grade_pkg::SixMacro;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] first_delay_re;
+    logic [15:0] first_delay_im;
+    logic [15:0] second_delay_re;
+    logic [15:0] second_delay_im;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0] first_back_re;
+    logic [15:0] first_back_im;
+    logic [15:0] second_back_re;
+    logic [15:0] second_back_im;
+
+    generate
+        if (PairedDelays) begin : g_pair
+            foe_fft_delay_pair #(
+                .FIRST_DEPTH  (Span / 2),
+                .SECOND_DEPTH (Span / 4)
+            ) u_delays (
+                .clk                (clk),
+                .gclk               (gclk),
+                .rst                (rst),
+                .run                (run),
+                .first_in_re        (first_delay_re),
+                .first_in_im        (first_delay_im),
+                .second_in_re       (second_delay_re),
+                .second_in_im       (second_delay_im),
+                .first_feedback_re  (first_back_re),
+                .first_feedback_im  (first_back_im),
+                .second_feedback_re (second_back_re),
+                .second_feedback_im (second_back_im)
+            );
+        end else begin : g_apart
+            assign first_back_re = 16'd0;
+            assign first_back_im = 16'd0;
+            assign second_back_re = 16'd0;
+            assign second_back_im = 16'd0;
+        end
+    endgenerate
+
     foe_fft_butterfly #(
-        .DEPTH  (Span / 2),
-        .ROTATE (1'b0),
-        .OFFSET (OFFSET)
+        .DEPTH        (Span / 2),
+        .ROTATE       (1'b0),
+        .OFFSET       (OFFSET),
+        .SHARED_DELAY (PairedDelays)
     ) u_bf1 (
         .clk    (clk),
         .gclk   (gclk),
@@ -41,13 +83,18 @@ module foe_fft_stage #(
         .in_re  (in_re),
         .in_im  (in_im),
         .out_re (first_re),
-        .out_im (first_im)
+        .out_im (first_im),
+        .delay_out_re (first_delay_re),
+        .delay_out_im (first_delay_im),
+        .delay_back_re (first_back_re),
+        .delay_back_im (first_back_im)
     );
 
     foe_fft_butterfly #(
-        .DEPTH  (Span / 4),
-        .ROTATE (1'b1),
-        .OFFSET (SecondOffset)
+        .DEPTH        (Span / 4),
+        .ROTATE       (1'b1),
+        .OFFSET       (SecondOffset),
+        .SHARED_DELAY (PairedDelays)
     ) u_bf2 (
         .clk    (clk),
         .gclk   (gclk),
@@ -57,7 +104,11 @@ module foe_fft_stage #(
         .in_re  (first_re),
         .in_im  (first_im),
         .out_re (second_re),
-        .out_im (second_im)
+        .out_im (second_im),
+        .delay_out_re (second_delay_re),
+        .delay_out_im (second_delay_im),
+        .delay_back_re (second_back_re),
+        .delay_back_im (second_back_im)
     );
 
     generate

@@ -1,5 +1,6 @@
-// Builds: FOE_FAST selects the 1.25 GHz grade, FOE_R13 release 1.3 of the 1.0625 GHz part and
-// FOE_COMPACT release 3.0, release 1.3's function in the compact outline
+// Builds: FOE_FAST selects the 1.25 GHz grade, FOE_R13 release 1.3 of the 1.0625 GHz part,
+// FOE_COMPACT release 3.0, release 1.3's function in the compact outline, and FOE_SIXMACRO
+// release 3.1, release 3.0 with both FFT stage-0 delays in one memory
 package foe_grade_pkg;
 
     // A unit reads only its own choices, so a unit linted alone leaves the others unused
@@ -11,10 +12,17 @@ package foe_grade_pkg;
     localparam bit FastGrade = 1'b0;
 `endif
 
+`ifdef FOE_SIXMACRO
+    localparam bit SixMacro = 1'b1;
+`else
+    localparam bit SixMacro = 1'b0;
+`endif
+
+    // Release 3.1 has release 3.0's function
 `ifdef FOE_COMPACT
     localparam bit Compact = 1'b1;
 `else
-    localparam bit Compact = 1'b0;
+    localparam bit Compact = SixMacro;
 `endif
 
     // Release 3.0 has release 1.3's function
@@ -24,9 +32,10 @@ package foe_grade_pkg;
     localparam bit Release13 = Compact;
 `endif
 
-    // ID register of the 1.25 GHz grade, release 1.3 and release 3.0
+    // ID register of the 1.25 GHz grade and releases 1.3, 3.0 and 3.1
     localparam bit OwnId = FastGrade || Release13;
-    localparam logic [31:0] OwnIdValue = FastGrade ? 32'h464F_4520 : Compact ? 32'h464F_4530 : 32'h464F_4503;
+    localparam logic [31:0] OwnIdValue = FastGrade ? 32'h464F_4520 : SixMacro ? 32'h464F_4531 :
+                                         Compact ? 32'h464F_4530 : 32'h464F_4503;
 
     // Fourth power
     localparam bit SquareProductStage = FastGrade;
