@@ -36,9 +36,10 @@ The model computes release 1.1 by default. FoeModel(release="1.2") computes
 release 1.2, which reads its own ID and makes no laser request for a fit of
 one carrier (interface specification, sections Results and Laser port).
 FoeModel(release="2.0") computes the 1.25 GHz grade, FoeModel(release="1.3")
-release 1.3 of the 1.0625 GHz part and FoeModel(release="3.0") release 3.0, the
-1.0625 GHz part in the compact outline. Each has release 1.2's function and an
-ID of its own.
+release 1.3 of the 1.0625 GHz part, FoeModel(release="3.0") release 3.0, the
+1.0625 GHz part in the compact outline, and FoeModel(release="3.1") release 3.1,
+release 3.0 on six memories. Each has release 1.2's function and an ID of its
+own.
 """
 
 from .kernels import (BIN_MAX, POINTS, bitrev8, div_trunc, fft, fit, fourth_power,  # noqa: F401
@@ -49,7 +50,8 @@ CARRIERS = 8
 BLOCK_BEATS = 64
 ID_VALUE = 0x464F4501
 # ID register of each release, 2.0 being the 1.25 GHz grade
-RELEASES = {"1.1": 0x464F4501, "1.2": 0x464F4502, "1.3": 0x464F4503, "2.0": 0x464F4520, "3.0": 0x464F4530}
+RELEASES = {"1.1": 0x464F4501, "1.2": 0x464F4502, "1.3": 0x464F4503, "2.0": 0x464F4520, "3.0": 0x464F4530,
+            "3.1": 0x464F4531}
 
 # Packet types in tuser[4:3]
 SYMBOLS = 0

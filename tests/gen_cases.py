@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Writes the top-level testbench scenarios from the reference model, release 1.1 into tests/cases,
 release 1.2 into eco/cases, release 1.3 into tests/cases/r13, release 2.0, the 1.25 GHz grade,
-into tests/cases/fast and release 3.0, the compact outline, into tests/cases/compact."""
+into tests/cases/fast, release 3.0, the compact outline, into tests/cases/compact and release 3.1,
+release 3.0 on six memories, into tests/cases/sixmacro."""
 
 import argparse
 import pathlib
@@ -20,7 +21,7 @@ from model.signals import (Carrier, bin_offset, block_beats, frequency_units,  #
 
 FOLDERS = {"1.1": ROOT / "tests" / "cases", "1.2": ROOT / "eco" / "cases",
            "1.3": ROOT / "tests" / "cases" / "r13", "2.0": ROOT / "tests" / "cases" / "fast",
-           "3.0": ROOT / "tests" / "cases" / "compact"}
+           "3.0": ROOT / "tests" / "cases" / "compact", "3.1": ROOT / "tests" / "cases" / "sixmacro"}
 
 # Entry kinds in stim.hex bits [135:134]
 BEAT = 0
@@ -1031,8 +1032,8 @@ SCENARIOS = {
     "stalls": stalls,
 }
 
-# Release 1.2 adds its own runs to those of release 1.1, and releases 1.3 and 3.0 and the grade
-# run release 1.2's
+# Release 1.2 adds its own runs to those of release 1.1, and releases 1.3, 3.0 and 3.1 and the
+# grade run release 1.2's
 RELEASE_SCENARIOS = {
     "1.1": SCENARIOS,
     "1.2": dict(SCENARIOS, single_fit=single_fit, fit_sizes=fit_sizes, single_fit_drops=single_fit_drops,
@@ -1041,6 +1042,7 @@ RELEASE_SCENARIOS = {
 RELEASE_SCENARIOS["1.3"] = RELEASE_SCENARIOS["1.2"]
 RELEASE_SCENARIOS["2.0"] = RELEASE_SCENARIOS["1.2"]
 RELEASE_SCENARIOS["3.0"] = RELEASE_SCENARIOS["1.2"]
+RELEASE_SCENARIOS["3.1"] = RELEASE_SCENARIOS["1.2"]
 
 
 def main():
@@ -1050,7 +1052,8 @@ def main():
                         help="release of the model (default 1.1)")
     parser.add_argument("--out", type=pathlib.Path,
                         help="folder to write into (default tests/cases for 1.1, eco/cases for 1.2, "
-                             "tests/cases/r13 for 1.3, tests/cases/fast for 2.0, tests/cases/compact for 3.0)")
+                             "tests/cases/r13 for 1.3, tests/cases/fast for 2.0, tests/cases/compact for 3.0, "
+                             "tests/cases/sixmacro for 3.1)")
     args = parser.parse_args()
     scenarios = RELEASE_SCENARIOS[args.release]
     cases = args.out or FOLDERS[args.release]

@@ -412,11 +412,12 @@ RELEASE_1_2_ID = 0x464F4502
 GRADE_ID = 0x464F4520
 RELEASE_1_3_ID = 0x464F4503
 RELEASE_3_0_ID = 0x464F4530
+RELEASE_3_1_ID = 0x464F4531
 
-# Builds with release 1.2's function and an ID of their own: the 1.25 GHz grade and releases 1.3
-# and 3.0
+# Builds with release 1.2's function and an ID of their own: the 1.25 GHz grade and releases 1.3,
+# 3.0 and 3.1
 OWN_ID_RELEASES = pytest.mark.parametrize("release, own_id", [("2.0", GRADE_ID), ("1.3", RELEASE_1_3_ID),
-                                                              ("3.0", RELEASE_3_0_ID)])
+                                                              ("3.0", RELEASE_3_0_ID), ("3.1", RELEASE_3_1_ID)])
 
 
 def load_generator():
@@ -500,10 +501,11 @@ def test_identity_scenario_differs_from_release_1_2_in_the_id_only(release, own_
     assert id_replies == 16
 
 
-@pytest.mark.parametrize("folder, own_id", [("fast", GRADE_ID), ("r13", RELEASE_1_3_ID), ("compact", RELEASE_3_0_ID)])
+@pytest.mark.parametrize("folder, own_id", [("fast", GRADE_ID), ("r13", RELEASE_1_3_ID), ("compact", RELEASE_3_0_ID),
+                                            ("sixmacro", RELEASE_3_1_ID)])
 def test_own_id_cases_are_release_1_2s_with_their_id(folder, own_id):
-    """The committed scenarios of the grade and of releases 1.3 and 3.0 are release 1.2's with the
-    ID replies changed."""
+    """The committed scenarios of the grade and of releases 1.3, 3.0 and 3.1 are release 1.2's with
+    the ID replies changed."""
     root = pathlib.Path(__file__).resolve().parents[2]
     base = root / "eco" / "cases"
     grade = root / "tests" / "cases" / folder
