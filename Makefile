@@ -7,8 +7,9 @@ DESIGN := rebab_foe
 # FOE_FAST defined, the constraints at 800 ps and its own sign-off configuration. GRADE=r13
 # builds release 1.3, the power and area recovery of the 1.0625 GHz part, in build/r13 from the
 # same patched copy with FOE_R13 defined. GRADE=compact builds release 3.0, release 1.3's
-# function in the compact outline, in build/compact with FOE_COMPACT defined. The grade is
-# exported, so that the constraints and the layout scripts pick its values.
+# function in the compact outline, in build/compact with FOE_COMPACT defined, and GRADE=sixmacro
+# release 3.1, release 3.0 on six memories, in build/sixmacro with FOE_SIXMACRO defined. The
+# grade is exported, so that the constraints and the layout scripts pick its values.
 GRADE ?= base
 export GRADE
 
@@ -16,6 +17,7 @@ export GRADE
 GRADE_DEFINE_fast := FOE_FAST
 GRADE_DEFINE_r13 := FOE_R13
 GRADE_DEFINE_compact := FOE_COMPACT
+GRADE_DEFINE_sixmacro := FOE_SIXMACRO
 
 ifneq ($(GRADE_DEFINE_$(GRADE)),)
 CONFIG := signoff/$(DESIGN)_$(GRADE).toml
@@ -38,6 +40,8 @@ else
 $(error unknown grade $(GRADE))
 endif
 
+# The part's memories, for the scripts that list them
+include flow/memories.mk
 include tools/tools.mk
 
 # Release 1.2's patched copies of the frozen RTL and testbench
@@ -76,6 +80,11 @@ model:
 # The laser bridge alone, with synchronizers that may settle a cycle late, and its mutants
 laser-bridge:
 	python3 tests/unit/front/run.py --bench laser --bench laser_jitter
+
+# Release 3.1's delay pair against two plain delays, and its self-tests
+.PHONY: delay-pair
+delay-pair:
+	python3 tests/unit/delay_pair/run.py
 
 # The peak's est_zero mutant (97, and 98 since release 1.3) changes no output, and release 1.3's
 # second peak gate changes no output of the unit (tests/formal/README.rst)
@@ -128,6 +137,7 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory signoff-fast
 	$(MAKE) --no-print-directory signoff-r13
 	$(MAKE) --no-print-directory signoff-compact
+	$(MAKE) --no-print-directory signoff-sixmacro
 
 # Release 1.2: the change on the base's routed database, its sign-off and the own checks
 ECO_SIGNOFF := build/signoff/$(DESIGN)-eco
@@ -145,13 +155,15 @@ eco-checks:
 		SCAN_CHAINS=build/layout/$(DESIGN).scan_chains.txt
 	$(MAKE) --no-print-directory $(ECO_HANDOVER).spares.csv $(ECO_HANDOVER).png
 
-# The base's views, and with them those of the grade and of releases 1.3 and 3.0
+# The base's views, and with them those of the grade and of releases 1.2, 1.3, 3.0 and 3.1
 views:
 	$(MAKE) --no-print-directory layout-views
 ifeq ($(GRADE),base)
+	$(MAKE) --no-print-directory views-eco
 	$(MAKE) --no-print-directory views-fast
 	$(MAKE) --no-print-directory views-r13
 	$(MAKE) --no-print-directory views-compact
+	$(MAKE) --no-print-directory views-sixmacro
 endif
 
 # The views of the grade and of release 1.3, with their LEF supply pins held to the base's
@@ -165,18 +177,26 @@ views-fast views-r13: eco-rtl eco-tb
 views-compact: eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=compact layout-views
 
+# Release 3.1's views, whose supply pins are release 3.0's
+.PHONY: views-sixmacro
+views-sixmacro: eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=sixmacro layout-views
+	python3 scripts/supply_pins.py --self-test --reference build/views/compact/$(DESIGN).lef
+	python3 scripts/supply_pins.py --reference build/views/compact/$(DESIGN).lef build/views/sixmacro/$(DESIGN).lef
+
 # Release 1.2's views, from the changed layout
 views-eco:
 	$(MAKE) --no-print-directory layout-views VIEWS_LAYOUT=$(abspath $(ECO_HANDOVER)) VIEWS_DIR=build/views/eco \
 		VIEWS_SIGNOFF=$(ECO_SIGNOFF)
 
-# What CI runs on every landing, in eight lanes side by side. The steps of a lane run in turn,
+# What CI runs on every landing, in nine lanes side by side. The steps of a lane run in turn,
 # each even when an earlier one failed, and a step whose input is missing fails. Each step's log
 # is kept in build/ci. The closing table gives each step's time and average cores, to hold a
 # change of lanes to the machine's 15 cores. Release 1.3's placement in lane 7 ends long before
 # lane 3 reaches supply-pins, which compares its M9 straps with the base's. Release 3.0 follows
-# release 1.3 in lane 7, since its supply pins are its own.
-CI_LANE_1 := function model
+# release 1.3 in lane 7, since its supply pins are its own, and release 3.1, whose straps are
+# release 3.0's, follows release 3.0 there.
+CI_LANE_1 := function model delay-pair
 CI_LANE_2 := laser-bridge formal
 CI_LANE_3 := synth place placed-check equiv-placed early floorplan-check spare-cells grid-deck \
 	checks-selftest scan-shift reset-xcheck vt-share \
@@ -185,12 +205,15 @@ CI_LANE_4 := function-eco
 CI_LANE_5 := function-fast
 CI_LANE_6 := function-r13
 CI_LANE_7 := synth-r13 place-r13 placed-check-r13 equiv-placed-r13 early-r13 floorplan-check-r13 \
-	synth-compact place-compact placed-check-compact equiv-placed-compact early-compact floorplan-check-compact
+	synth-compact place-compact placed-check-compact equiv-placed-compact early-compact floorplan-check-compact \
+	synth-sixmacro place-sixmacro placed-check-sixmacro equiv-placed-sixmacro early-sixmacro \
+	floorplan-check-sixmacro supply-pins-sixmacro
 CI_LANE_8 := function-compact
+CI_LANE_9 := function-sixmacro
 
 test ci:
 	@python3 scripts/ci_lanes.py --make "$(MAKE)" --logs build/ci "$(CI_LANE_1)" "$(CI_LANE_2)" "$(CI_LANE_3)" \
-		"$(CI_LANE_4)" "$(CI_LANE_5)" "$(CI_LANE_6)" "$(CI_LANE_7)" "$(CI_LANE_8)"
+		"$(CI_LANE_4)" "$(CI_LANE_5)" "$(CI_LANE_6)" "$(CI_LANE_7)" "$(CI_LANE_8)" "$(CI_LANE_9)"
 
 # Release 1.2
 # The RTL and testbench of release 1.1 stay as they are. Their changes are patches in eco/,
@@ -233,10 +256,12 @@ $(FAST_TARGETS:%=%-fast): eco-rtl eco-tb
 signoff-fast: eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=fast signoff-grade
 
-# Releases 1.3 and 3.0
-# The same targets with GRADE=r13 or GRADE=compact, also on release 1.2's patched copies
-R13_TARGETS := synth place placed-check equiv-placed early floorplan-check spare-cells grid-deck function
-.PHONY: $(R13_TARGETS:%=%-r13) signoff-r13 $(R13_TARGETS:%=%-compact) signoff-compact
+# Releases 1.3, 3.0 and 3.1
+# The same targets with GRADE=r13, compact or sixmacro, also on release 1.2's patched copies
+R13_TARGETS := synth place placed-check equiv-placed early floorplan-check spare-cells grid-deck function \
+	field-report
+.PHONY: $(R13_TARGETS:%=%-r13) signoff-r13 $(R13_TARGETS:%=%-compact) signoff-compact \
+	$(R13_TARGETS:%=%-sixmacro) signoff-sixmacro
 
 $(R13_TARGETS:%=%-r13): eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=r13 $(@:%-r13=%)
@@ -250,6 +275,12 @@ $(R13_TARGETS:%=%-compact): eco-rtl eco-tb
 signoff-compact: eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=compact signoff-grade
 
+$(R13_TARGETS:%=%-sixmacro): eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=sixmacro $(@:%-sixmacro=%)
+
+signoff-sixmacro: eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=sixmacro signoff-grade
+
 # The whole flow to GDS of the grade or of release 1.3, its sign-off and the own checks on its
 # layout
 signoff-grade: $(SYNTH_NETLIST)
@@ -260,7 +291,9 @@ signoff-grade: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_HANDOVER).def CHECK_RTL=$(ECO_DIR)/rtl
 	$(MAKE) --no-print-directory $(LAYOUT_HANDOVER).spares.csv
 	$(MAKE) --no-print-directory grid-deck
-ifneq ($(GRADE),compact)
+ifeq ($(GRADE),sixmacro)
+	python3 scripts/supply_pins.py --reference build/compact/layout/$(DESIGN).def $(LAYOUT_HANDOVER).def
+else ifneq ($(GRADE),compact)
 	python3 scripts/supply_pins.py --reference build/layout/$(DESIGN).def $(LAYOUT_HANDOVER).def
 endif
 
@@ -271,3 +304,11 @@ supply-pins:
 	python3 scripts/supply_pins.py --self-test --reference build/layout/$(DESIGN).floorplan.def
 	python3 scripts/supply_pins.py --reference build/layout/$(DESIGN).floorplan.def build/fast/layout/$(DESIGN).floorplan.def
 	python3 scripts/supply_pins.py --reference build/layout/$(DESIGN).floorplan.def build/r13/layout/$(DESIGN).floorplan.def
+
+# Release 3.1's M9 supply straps against release 3.0's, in the placed designs of both, and the
+# comparison seen to fail on a moved strap
+.PHONY: supply-pins-sixmacro
+supply-pins-sixmacro:
+	python3 scripts/supply_pins.py --self-test --reference build/compact/layout/$(DESIGN).floorplan.def
+	python3 scripts/supply_pins.py --reference build/compact/layout/$(DESIGN).floorplan.def \
+		build/sixmacro/layout/$(DESIGN).floorplan.def

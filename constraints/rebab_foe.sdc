@@ -13,9 +13,9 @@ if {$mode ni {func shift flow}} {
 
 # Grade
 # GRADE set to fast gives the 1.25 GHz grade: an 800 ps core clock, with the port budgets kept at
-# 40% and 45% of the period and the crossings bounded at one core period. Release 1.3 (r13) and
-# release 3.0 in the compact outline (compact) are layouts of the 1.0625 GHz part and take the
-# base's values.
+# 40% and 45% of the period and the crossings bounded at one core period. Release 1.3 (r13),
+# release 3.0 in the compact outline (compact) and release 3.1 on six memories (sixmacro) are
+# layouts of the 1.0625 GHz part and take the base's values.
 set grade base
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
     set grade $::env(GRADE)
@@ -24,7 +24,7 @@ if {$grade eq "fast"} {
     set functional_period 800
     set core_in 320
     set core_out 360
-} elseif {$grade in {base r13 compact}} {
+} elseif {$grade in {base r13 compact sixmacro}} {
     set functional_period 941
     set core_in 376
     set core_out 423

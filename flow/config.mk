@@ -16,7 +16,7 @@ export VERILOG_FILES =
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+include $(LAYOUT_DIR)/memories.mk
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -56,12 +56,12 @@ endif
 # Release 1.3 is a new layout of the 1.0625 GHz part on release 1.1's macro places, so it fixes
 # the same column. Its scan flops are RVT, whose clock pins draw 4% less than LVT's on the
 # workload, and its chains run through one clock-gating group after another (design plan,
-# section Release 1.3). Release 3.0 in the compact outline keeps these settings and the delay
-# cells below, and takes its outline and places from flow/compact.mk.
+# section Release 1.3). Releases 3.0 and 3.1 in the compact outline keep these settings and the
+# delay cells below, and take their outline and places from flow/compact.mk and flow/sixmacro.mk.
 ifeq ($(GRADE),r13)
 export DELAY_MACRO_X = 31.914
 endif
-ifneq ($(filter $(GRADE),r13 compact),)
+ifneq ($(filter $(GRADE),r13 compact sixmacro),)
 export SCAN_FLOP_VT = R
 export SCAN_ORDER = group
 
@@ -96,7 +96,10 @@ export SLICE_BOTTOM_MARGIN = 12
 # Clock tree, repair, routing and the final stages
 include $(LAYOUT_DIR)/route.mk
 
-# Release 3.0: the compact outline's own settings over those above
+# Releases 3.0 and 3.1: the compact outline's own settings over those above
 ifeq ($(GRADE),compact)
 include $(LAYOUT_DIR)/compact.mk
+endif
+ifeq ($(GRADE),sixmacro)
+include $(LAYOUT_DIR)/sixmacro.mk
 endif

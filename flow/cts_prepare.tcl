@@ -69,8 +69,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $::memory_clock_pins] != 9} {
-  error "expected 9 memory clock pins, found [llength $::memory_clock_pins]: $::memory_clock_pins"
+
+# One clock pin on each fakeram, a read and a write clock on each fakeregfile, four banks
+set expected 0
+foreach master $::env(MACRO_NAMES) {
+  set instances [expr {$master eq "fakeram_256x64" ? 4 : 1}]
+  set pins [expr {[string match "fakeregfile_*" $master] ? 2 : 1}]
+  incr expected [expr {$instances * $pins}]
+}
+if {[llength $::memory_clock_pins] != $expected} {
+  error "expected $expected memory clock pins, found [llength $::memory_clock_pins]: $::memory_clock_pins"
 }
 puts "Memory clock pins taken off the clock: [llength $::memory_clock_pins]"
 

@@ -14,9 +14,16 @@ foreach inst [$block getInsts] {
     dict lappend macros [[$inst getMaster] getName] $inst
   }
 }
-foreach {master count} {fakeram_256x128 1 fakeregfile_128x64 1 fakeregfile_64x64 1 fakeram_256x64 4} {
+# The part's memories: four banks, one of every other master
+foreach master $::env(MACRO_NAMES) {
+  set count [expr {$master eq "fakeram_256x64" ? 4 : 1}]
   if {![dict exists $macros $master] || [llength [dict get $macros $master]] != $count} {
     error "expected $count instances of $master"
+  }
+}
+foreach master [dict keys $macros] {
+  if {$master ni $::env(MACRO_NAMES)} {
+    error "$master is not among the part's memories"
   }
 }
 
@@ -140,11 +147,15 @@ if {[info exists ::env(DELAY_MACRO_X)]} {
   set delay_x $::env(DELAY_MACRO_X)
 }
 set delay_128 [dict get $macros fakeregfile_128x64]
-set delay_64 [dict get $macros fakeregfile_64x64]
 lassign [macro_size $delay_128] delay_width delay_128_height
-lassign [macro_size $delay_64] - delay_64_height
 set delay_128_y [put_macro $delay_128 $delay_x [expr {$core_height - $delay_128_height}] MY $core_height]
-put_macro $delay_64 $delay_x [expr {$delay_128_y - $delay_64_height}] MY $delay_128_y
+
+# Release 3.1 keeps both delays in the 128x64 and has no 64x64
+if {[dict exists $macros fakeregfile_64x64]} {
+  set delay_64 [dict get $macros fakeregfile_64x64]
+  lassign [macro_size $delay_64] - delay_64_height
+  put_macro $delay_64 $delay_x [expr {$delay_128_y - $delay_64_height}] MY $delay_128_y
+}
 
 # Accumulator banks
 # Two columns against the east edge, pins facing each other across the channel: banks 0 and 2

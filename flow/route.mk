@@ -33,8 +33,9 @@ endif
 # the +8 ps target plus that 3.9 ps and 2 ps for the spread between layouts makes 14 ps. Setup
 # signed off 15 ps past global route on release 1.3's first layout (run r13b), so an aim of 10 ps
 # leaves 5 ps over the +20 ps target for layouts that gain less. Release 3.0 in the compact
-# outline starts from release 1.3's margins (design plan, section The compact outline).
-ifneq ($(filter $(GRADE),r13 compact),)
+# outline starts from release 1.3's margins (design plan, section The compact outline), and
+# release 3.1 from release 3.0's.
+ifneq ($(filter $(GRADE),r13 compact sixmacro),)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 14
 endif
