@@ -58,7 +58,7 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1
 # The flow reads route.mk from the first stage on, and the floorplan's repair already uses its
 # margins, so a change there redoes the whole layout.
 $(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(call stamped,flow/config.mk) $(call stamped,flow/route.mk) \
-		$(call stamped,flow/compact.mk) \
+		$(call stamped,flow/compact.mk) $(call stamped,flow/sixmacro.mk) $(call stamped,flow/memories.mk) \
 		$(call stamped,flow/pins.tcl) $(call stamped,flow/rebab_foe.pins) $(call stamped,flow/scan_swap.tcl)
 	$(LAYOUT_ORFS) do-2_1_floorplan
 

@@ -2,7 +2,7 @@
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-MEMORIES := fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+MEMORIES := $(MACRO_NAMES)
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/rebab_foe.sdc
 
