@@ -5,7 +5,10 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+if {![info exists ::env(MACRO_NAMES)] || ![llength $::env(MACRO_NAMES)]} {
+  error "layout_image: no memory list, MACRO_NAMES is not set"
+}
+foreach macro $::env(MACRO_NAMES) {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF_FILE)

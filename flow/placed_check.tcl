@@ -1,6 +1,9 @@
 # Checks on the placed design: legal placement, connected supplies, constrained endpoints
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+if {![info exists ::env(MACRO_NAMES)] || ![llength $::env(MACRO_NAMES)]} {
+  error "placed_check: no memory list, MACRO_NAMES is not set"
+}
 foreach vt {L R SL} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
@@ -8,7 +11,7 @@ foreach vt {L R SL} {
     }
   }
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro $::env(MACRO_NAMES) {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $::env(ODB_FILE)

@@ -4,7 +4,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views $::env(VIEWS_DIR)
 set step $::env(VIEW_STEP)
-set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+if {![info exists ::env(MACRO_NAMES)] || ![llength $::env(MACRO_NAMES)]} {
+  error "views.tcl: no memory list, MACRO_NAMES is not set"
+}
+set macros $::env(MACRO_NAMES)
 if {$step ni {parasitics func shift func_fast shift_fast slow fast}} {
   error "views.tcl: unknown step $step"
 }

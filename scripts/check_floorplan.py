@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-MACRO_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 POWER_LAYERS = ("M8", "M9")
 RAIL_LAYERS = ("M1", "M2")
@@ -15,12 +15,29 @@ UTILIZATION_TOLERANCE = 3.0
 GRADE_UTILIZATION_LIMIT = 66.0
 COMPACT_DIE = (0.0, 0.0, 194.40, 91.80)
 COMPACT_CORE = (192.24, 89.37)
+PLACE_TOLERANCE = 0.001
 SLICE_TOLERANCE = 1.0
 CHANNEL = 10.0
 CAPTURE_X = 18.0
 LOW_CORE = 90.0
 STRIP_FREE = 0.5
 ROW_HEIGHT = 0.27
+
+# Release 3.1's memories, at the places and orientations of release 3.0's routed layout (run
+# full13): lower left corner in um, banks by index
+SIXMACRO_MEMORIES = ("fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64")
+SIXMACRO_PLACES = {
+    ("fakeram_256x128", 0): (1.080, 1.104, "FN"),
+    ("fakeregfile_128x64", 0): (32.886, 56.832, "FN"),
+    ("fakeram_256x64", 0): (149.904, 48.432, "FN"),
+    ("fakeram_256x64", 1): (176.600, 48.432, "N"),
+    ("fakeram_256x64", 2): (149.904, 6.240, "FN"),
+    ("fakeram_256x64", 3): (176.600, 6.240, "N"),
+}
+
+# The 64x64 that release 3.1 drops, at release 3.0's place
+DROPPED_MEMORY = "fakeregfile_64x64"
+DROPPED_PLACE = (32.886, 28.800, "FN")
 
 
 class CheckError(Exception):
@@ -239,8 +256,8 @@ def check_outline(ctx, errors):
     ctx["figures"]["core_um"] = "%.2f x %.2f" % (width, height)
     rows = round(height / ROW_HEIGHT)
 
-    # Release 3.0 fills the chip's slot, with the base's margins and an odd number of rows
-    if ctx["grade"] == "compact":
+    # Releases 3.0 and 3.1 fill the chip's slot, with the base's margins and an odd number of rows
+    if ctx["grade"] in ("compact", "sixmacro"):
         die = ctx["placed"]["die"]
         if max(abs(a - b) for a, b in zip(die, COMPACT_DIE)) > 0.01:
             errors.append("die %s, the slot is %s" % (" ".join("%.2f" % v for v in die),
@@ -263,8 +280,8 @@ def check_outline(ctx, errors):
     # The 1.25 GHz grade takes the base's outline as it stands, so its start is not sized to 54%.
     # It must leave room to stay below 66% routed (design plan, section The 1.25 GHz grade). Release
     # 3.0's outline is the slot's, and its start must stay below the same 66% (design plan, section
-    # The compact outline).
-    if ctx["grade"] in ("fast", "compact"):
+    # The compact outline), as must release 3.1's in the same slot.
+    if ctx["grade"] in ("fast", "compact", "sixmacro"):
         if utilization > GRADE_UTILIZATION_LIMIT:
             errors.append("utilization at the start %.1f%%, the grade's limit %.0f%%"
                           % (utilization, GRADE_UTILIZATION_LIMIT))
@@ -273,8 +290,8 @@ def check_outline(ctx, errors):
                       % (utilization, UTILIZATION_TARGET, UTILIZATION_TOLERANCE))
 
 
-def macros_by_master(design):
-    found = {m: [] for m in MACRO_MASTERS}
+def macros_by_master(design, memories):
+    found = {m: [] for m in memories}
     for name, component in design["components"].items():
         if component["master"] in found:
             found[component["master"]].append(name)
@@ -284,9 +301,24 @@ def macros_by_master(design):
 def check_macros(ctx, errors):
     design, masters = ctx["placed"], ctx["masters"]
     core = core_of(design)
-    found = macros_by_master(design)
-    for master, count in (("fakeram_256x128", 1), ("fakeram_256x64", 4),
-                          ("fakeregfile_128x64", 1), ("fakeregfile_64x64", 1)):
+    memories = ctx["memories"]
+    if ctx["grade"] == "sixmacro" and sorted(memories) != sorted(SIXMACRO_MEMORIES):
+        errors.append("the memory list %s is not release 3.1's %s" % (" ".join(memories), " ".join(SIXMACRO_MEMORIES)))
+        return
+    for name, component in sorted(design["components"].items()):
+        master = masters.get(component["master"])
+        if master is None:
+            errors.append("%s is a %s, which is in no LEF" % (name, component["master"]))
+        elif component["master"] not in memories and master["class"].startswith("BLOCK"):
+            errors.append("%s is a %s, which is not one of the part's memories (%s)"
+                          % (name, component["master"], " ".join(memories)))
+    lacking = [m for m in ("fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64") if m not in memories]
+    if lacking:
+        errors.append("the memory list %s lacks %s" % (" ".join(memories), " ".join(lacking)))
+        return
+    found = macros_by_master(design, memories)
+    for master in memories:
+        count = 4 if master == "fakeram_256x64" else 1
         if len(found[master]) != count:
             errors.append("%d instances of %s, expected %d" % (len(found[master]), master, count))
             return
@@ -321,8 +353,9 @@ def check_macros(ctx, errors):
                           % (box[0], box[1], CAPTURE_X))
     elif abs(box[0] - core[0]) > 0.1 or abs(box[1] - core[1]) > 0.1:
         errors.append("capture ring at %.2f %.2f, expected in the south-west corner" % (box[0], box[1]))
-    for master in ("fakeregfile_128x64", "fakeregfile_64x64"):
-        expect(found[master][0], "FN", "east")
+    for master in memories:
+        if master.startswith("fakeregfile_"):
+            expect(found[master][0], "FN", "east")
     delay_box = boxes[found["fakeregfile_128x64"][0]]
     if abs(delay_box[3] - core[3]) > 0.1 or delay_box[0] < box[2]:
         errors.append("the 128x64 delay macro is not flush north east of the capture ring")
@@ -341,6 +374,17 @@ def check_macros(ctx, errors):
             errors.append("channel between banks %d and %d is %.2f um, expected %.0f" % (west, east, channel, CHANNEL))
     if b[2][3] > b[0][1] + 1e-3 or abs(b[2][0] - b[0][0]) > 1e-3:
         errors.append("bank 2 is not below bank 0")
+
+    # Release 3.1 takes release 3.0's place in the chip, so every memory stays where 3.0 put it
+    if ctx["grade"] == "sixmacro":
+        placed = {("fakeram_256x128", 0): capture, ("fakeregfile_128x64", 0): found["fakeregfile_128x64"][0]}
+        placed.update({("fakeram_256x64", index): name for index, name in banks.items()})
+        for key, (x, y, orient) in sorted(SIXMACRO_PLACES.items()):
+            component = design["components"][placed[key]]
+            if (abs(component["x"] - x) > PLACE_TOLERANCE or abs(component["y"] - y) > PLACE_TOLERANCE
+                    or component["orient"] != orient):
+                errors.append("%s at %.3f %.3f %s, release 3.0 has it at %.3f %.3f %s"
+                              % (placed[key], component["x"], component["y"], component["orient"], x, y, orient))
     ctx["macro_boxes"] = boxes
 
 
@@ -349,7 +393,8 @@ def check_keepouts(ctx, errors):
     halo = float(settings["MACRO_HALO"])
     strip = float(settings["MACRO_PIN_STRIP"])
     rows = row_boxes(design)
-    boxes = ctx.get("macro_boxes") or {n: box_of(design, masters, n) for names in macros_by_master(design).values() for n in names}
+    boxes = ctx.get("macro_boxes") or {n: box_of(design, masters, n)
+                                       for names in macros_by_master(design, ctx["memories"]).values() for n in names}
     cell_boxes = []
     for name, component in design["components"].items():
         master = masters[component["master"]]
@@ -666,20 +711,31 @@ def load(args):
     floorplan = args.floorplan or floorplan
     slices = args.slices or slices
     settings = read_make_settings(args.config)
-    if args.grade == "compact":
+    if args.grade in ("compact", "sixmacro"):
         settings.update(read_make_settings(os.path.join(os.path.dirname(args.config), "compact.mk")))
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    lefs = [os.path.join(platform, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
-    lefs += [os.path.join(platform, "%s.lef" % m) for m in MACRO_MASTERS]
+    if args.grade == "sixmacro":
+        settings.update(read_make_settings(os.path.join(os.path.dirname(args.config), "sixmacro.mk")))
+    lefs = [os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
+    lefs += [os.path.join(PLATFORM, "lef", "%s.lef" % m) for m in args.memories]
     for path in lefs + [args.config, args.pins, args.placed, floorplan]:
         if not os.path.exists(path):
             raise CheckError("%s is missing" % path)
+    masters = read_lef(lefs)
+    start, placed = read_def(floorplan), read_def(args.placed)
+
+    # A macro left out of the memory list still gets its LEF, so that the macro check can name it
+    for design in (start, placed):
+        for component in design["components"].values():
+            extra = os.path.join(PLATFORM, "lef", "%s.lef" % component["master"])
+            if component["master"] not in masters and os.path.exists(extra):
+                masters.update(read_lef([extra]))
     return {
         "grade": args.grade,
+        "memories": list(args.memories),
         "settings": settings,
-        "masters": read_lef(lefs),
-        "start": read_def(floorplan),
-        "placed": read_def(args.placed),
+        "masters": masters,
+        "start": start,
+        "placed": placed,
         "pin_order": read_pin_order(args.pins),
         "slices": slices,
         "figures": {},
@@ -716,11 +772,11 @@ def self_test(ctx):
         c["pin_order"] = order
 
     def moved_bank(c):
-        banks = bank_indexes(macros_by_master(c["placed"])["fakeram_256x64"])
+        banks = bank_indexes(macros_by_master(c["placed"], c["memories"])["fakeram_256x64"])
         edit_component(c, banks[1], x=c["placed"]["components"][banks[1]]["x"] - 5.0)
 
     def turned_bank(c):
-        banks = bank_indexes(macros_by_master(c["placed"])["fakeram_256x64"])
+        banks = bank_indexes(macros_by_master(c["placed"], c["memories"])["fakeram_256x64"])
         edit_component(c, banks[0], orient="N")
 
     def filled_strip(c):
@@ -757,6 +813,29 @@ def self_test(ctx):
                    for x0, y0, x1, site in c["start"]["rows"]])
         edit(c, "settings", CORE_AREA="1.08 1.08 225.18 90.45")
 
+    def as_sixmacro(c, keep_dropped):
+        c["grade"] = "sixmacro"
+        c["memories"] = list(SIXMACRO_MEMORIES)
+        components = {n: comp for n, comp in c["placed"]["components"].items()
+                      if keep_dropped or comp["master"] != DROPPED_MEMORY}
+        if keep_dropped and not any(comp["master"] == DROPPED_MEMORY for comp in components.values()):
+            x, y, orient = DROPPED_PLACE
+            components["u_fft.u_stage0.u_bf2.g_ram.u_delay.g_64.u_memory.u_macro"] = {
+                "master": DROPPED_MEMORY, "status": "FIXED", "x": x, "y": y, "orient": orient}
+            c["masters"] = dict(c["masters"], **read_lef([os.path.join(PLATFORM, "lef", DROPPED_MEMORY + ".lef")]))
+        edit(c, "placed", components=components)
+
+    def dropped_memory_kept(c):
+        as_sixmacro(c, True)
+
+    # Absolute place, so that the error to look for is the same on every layout
+    moved_delay = (SIXMACRO_PLACES[("fakeregfile_128x64", 0)][0] - 0.54, SIXMACRO_PLACES[("fakeregfile_128x64", 0)][1])
+
+    def moved_delay_macro(c):
+        as_sixmacro(c, False)
+        name = macros_by_master(c["placed"], c["memories"])["fakeregfile_128x64"][0]
+        edit_component(c, name, x=moved_delay[0], y=moved_delay[1])
+
     cases = (
         ("pins", "two monitor pins swapped in the pin order file", swapped_pins),
         ("macros", "bank 1 moved 5 um west", moved_bank),
@@ -768,10 +847,13 @@ def self_test(ctx):
         ("outline", "core shrunk to 80%", shrunk_core),
         ("outline", "the grade's cells 25% wider", overfull_grade),
         ("outline", "a 5:2 die given as release 3.0", five_two_as_compact),
+        ("macros", "release 3.1 with the 64x64 still placed", dropped_memory_kept),
+        ("macros", "release 3.1 with the 128x64 0.54 um west of release 3.0's place", moved_delay_macro,
+         "at %.3f %.3f FN," % moved_delay),
     )
     passed = failed = 0
     check_of = dict(CHECKS)
-    for check, description, mutate in cases:
+    for check, description, mutate, *needle in cases:
         broken = dict(ctx, figures={})
         mutate(broken)
         errors = []
@@ -779,7 +861,7 @@ def self_test(ctx):
             check_of[check](broken, errors)
         except (KeyError, ValueError, TypeError, CheckError) as error:
             errors.append("check could not run: %r" % (error,))
-        caught = [e for e in errors if not e.startswith("check could not run")]
+        caught = [e for e in errors if not e.startswith("check could not run") and all(n in e for n in needle)]
         if caught:
             passed += 1
             print("caught  %-9s %s: %s" % (check, description, caught[0]))
@@ -797,11 +879,18 @@ def main():
     parser.add_argument("--slices", help="slice sites written by the slice script (default: beside the placed DEF)")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pins", default="flow/rebab_foe.pins")
-    parser.add_argument("--grade", choices=("base", "fast", "r13", "compact"), default="base",
+    parser.add_argument("--grade", choices=("base", "fast", "r13", "compact", "sixmacro"), default="base",
                         help="fast: the 1.25 GHz grade on the base's outline; r13: release 1.3, "
-                        "held to the base's floorplan; compact: release 3.0 in the chip's slot")
+                        "held to the base's floorplan; compact: release 3.0 in the chip's slot; "
+                        "sixmacro: release 3.1, release 3.0 on six memories")
+    parser.add_argument("--memories", default=os.environ.get("MACRO_NAMES"),
+                        help="memory masters of the part (default: MACRO_NAMES from the environment)")
     parser.add_argument("--self-test", action="store_true", help="break each target on purpose and expect a failure")
     args = parser.parse_args()
+    args.memories = (args.memories or "").split()
+    if not args.memories:
+        print("check_floorplan: can't run: no memory list, give --memories or set MACRO_NAMES")
+        return 1
     try:
         ctx = load(args)
     except (CheckError, OSError, AttributeError) as error:

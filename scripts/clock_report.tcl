@@ -2,7 +2,10 @@
 # openroad -exit -no_init scripts/clock_report.tcl, with CLOCK_DEF, CLOCK_REPORT and optionally
 # CLOCK_SPEF set; without a SPEF a routed DEF is extracted and a placed one estimated.
 set platform $::env(FLOW_HOME)/platforms/asap7
-set macro_names {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+if {![info exists ::env(MACRO_NAMES)] || ![llength $::env(MACRO_NAMES)]} {
+  error "clock_report: no memory list, MACRO_NAMES is not set"
+}
+set macro_names $::env(MACRO_NAMES)
 set def_file $::env(CLOCK_DEF)
 set report_file $::env(CLOCK_REPORT)
 if {![file readable $def_file]} {

@@ -11,14 +11,10 @@ from array import array
 
 SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 FIELDS = ("west", "fft", "accumulator", "banks", "south")
-PLATFORM_LEFS = (
+CELL_LEFS = (
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram_256x128.lef",
-    "fakeram_256x64.lef",
-    "fakeregfile_128x64.lef",
-    "fakeregfile_64x64.lef",
 )
 ROTATED = ("E", "W", "FE", "FW")
 PERCENTILE = 95.0
@@ -28,9 +24,10 @@ class ReportError(Exception):
     pass
 
 
-def default_lefs():
+def default_lefs(memories):
     home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    return [os.path.join(home, "platforms", "asap7", "lef", name) for name in PLATFORM_LEFS]
+    names = list(CELL_LEFS) + ["%s.lef" % memory for memory in memories]
+    return [os.path.join(home, "platforms", "asap7", "lef", name) for name in names]
 
 
 # Inputs
@@ -718,7 +715,11 @@ def self_test():
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path", nargs="?", help="placed or routed DEF")
-    parser.add_argument("--lef", action="append", help="LEF with the masters (repeatable)")
+    parser.add_argument("--lef", action="append", help="LEF with the masters (repeatable, default: the kit's "
+                        "cells and the part's memories)")
+    parser.add_argument("--memories", default=os.environ.get("MACRO_NAMES"),
+                        help="memory masters of the part, for the default LEFs (default: MACRO_NAMES from the "
+                        "environment)")
     parser.add_argument("--slices", help="slice sites: instance group column x y")
     parser.add_argument("--guides", help="global-route guides")
     parser.add_argument("--congestion", help="global-route congestion report")
@@ -731,8 +732,12 @@ def main(argv=None):
         return self_test()
     if not args.def_path or not args.slices:
         parser.error("a DEF and --slices are needed")
+    memories = (args.memories or "").split()
+    if not args.lef and not memories:
+        print("field_report: no memory list, give --memories or set MACRO_NAMES", file=sys.stderr)
+        return 1
     try:
-        result = measure(args.def_path, args.lef or default_lefs(), args.slices, args.strip, args.halo,
+        result = measure(args.def_path, args.lef or default_lefs(memories), args.slices, args.strip, args.halo,
                          args.guides, args.congestion)
         print_report(result, args.def_path, args.strip, args.halo, args.out)
     except (ReportError, OSError, ValueError) as error:

@@ -3,7 +3,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
 set out_file $::env(PORTS_OUT)
-set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 if {$corner ni {SS FF}} {
   error "port_timing: unknown corner $corner"
 }
@@ -11,6 +10,10 @@ set layout [expr {![info exists ::env(MODEL_LIB)] || $::env(MODEL_LIB) eq ""}]
 
 # Routed block, or the model in a wrapper of one instance
 if {$layout} {
+  if {![info exists ::env(MACRO_NAMES)] || ![llength $::env(MACRO_NAMES)]} {
+    error "port_timing: no memory list, MACRO_NAMES is not set"
+  }
+  set macros $::env(MACRO_NAMES)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -2,6 +2,7 @@
 """Four-state reset check: from all X, both resets, then no output may be unknown."""
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -10,7 +11,6 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/xcheck/reset_xcheck_tb.sv"
 RUNNER = ROOT / "tools/check_sim.sh"
-MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"]
 CONTROL = ["mon_tready", "nco_valid", "ret_tvalid", "ret_tlast", "las_valid"]
 DATA = ["nco_word", "ret_tdata", "las_data"]
 INJECTED = CONTROL + ["nco_word"]
@@ -20,8 +20,8 @@ def fail(message):
     sys.exit(f"reset_xcheck: FAIL: {message}")
 
 
-def sources(design, out):
-    macros = [ROOT / f"macros/{macro}.v" for macro in MACROS]
+def sources(design, out, memories):
+    macros = [ROOT / f"macros/{macro}.v" for macro in memories]
     if design == "rtl" or Path(design).is_dir():
         folder = ROOT / "rtl" if design == "rtl" else Path(design)
         icg = out / "icg_lvt.v"
@@ -62,9 +62,14 @@ def main():
                         help="a define of the RTL, FOE_FAST for the 1.25 GHz grade (repeatable)")
     parser.add_argument("--self-test", action="store_true",
                         help="force X on each control output and nco_word in turn and require the check to fail")
+    parser.add_argument("--memories", default=os.environ.get("MACRO_NAMES"),
+                        help="memory masters of the part (default: MACRO_NAMES from the environment)")
     args = parser.parse_args()
 
-    for path in (BENCH, RUNNER):
+    memories = (args.memories or "").split()
+    if not memories:
+        fail("no memory list, give --memories or set MACRO_NAMES")
+    for path in [BENCH, RUNNER] + [ROOT / f"macros/{macro}.v" for macro in memories]:
         if not path.is_file():
             fail(f"{path} is missing")
     if args.design != "rtl" and not Path(args.design).exists():
@@ -72,7 +77,7 @@ def main():
     name = "rtl" if args.design == "rtl" else f"{Path(args.design).parent.name}_{Path(args.design).stem}"
     out = Path(args.out) / name
     out.mkdir(parents=True, exist_ok=True)
-    kind, files = sources(args.design, out)
+    kind, files = sources(args.design, out, memories)
     defines = args.define if kind == "rtl" else []
 
     counts, passed, summary = run(kind, files, out / "sim.log", defines=defines)

@@ -11,7 +11,6 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/scan/scan_shift_tb.sv"
 RUNNER = ROOT / "tools/check_sim.sh"
-MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"]
 CHAIN_CLOCKS = {0: "clk", 1: "clk", 2: "clk", 3: "clk", 4: "clk", 5: "clk", 6: "clk", 7: "fab_clk"}
 
 
@@ -153,7 +152,7 @@ def simulate(netlist_text, chains, flops, out, args):
     write_if_changed(cells, Path(f"{cells}.new").read_text())
     Path(f"{cells}.new").unlink()
 
-    sources = [cells] + [ROOT / f"macros/{macro}.v" for macro in MACROS] + [netlist, BENCH]
+    sources = [cells] + [ROOT / f"macros/{macro}.v" for macro in args.memories] + [netlist, BENCH]
     log = out / "sim.log"
     try:
         if args.simulator == "verilator":
@@ -198,9 +197,15 @@ def main():
     parser.add_argument("--self-test", action="store_true",
                         help="break one chain in a copy of the netlist and require the check to fail")
     parser.add_argument("--break-chain", type=int, default=3)
+    parser.add_argument("--memories", default=os.environ.get("MACRO_NAMES"),
+                        help="memory masters of the part (default: MACRO_NAMES from the environment)")
     args = parser.parse_args()
 
-    for path in (args.netlist, args.chains, BENCH, RUNNER):
+    args.memories = (args.memories or "").split()
+    if not args.memories:
+        fail("no memory list, give --memories or set MACRO_NAMES")
+    models = [ROOT / f"macros/{macro}.v" for macro in args.memories]
+    for path in [args.netlist, args.chains, BENCH, RUNNER] + models:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     chains = read_chains(args.chains)

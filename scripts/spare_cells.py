@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import os
 import re
 import sys
 import tempfile
@@ -12,10 +13,14 @@ from pathlib import Path
 MIX = {"dff": 2, "xor2": 1, "aoi21": 1, "oai21": 1, "nand2": 2, "nor2": 2, "and2": 2, "or2": 2,
        "buf": 3, "inv": 3, "tielo": 1}
 OUTPUTS = {"Y", "QN", "L", "H"}
-MACROS = {"fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"}
 MACRO_SIZE_UM = {"fakeram_256x128": (16.72, 84.0), "fakeram_256x64": (16.72, 42.0),
                  "fakeregfile_128x64": (8.36, 33.6), "fakeregfile_64x64": (8.36, 28.0)}
 MACRO_MARGIN_UM = 1.08 + 4.32
+
+# 24 clusters of 20 in every part. Release 3.1 may have a 25th where release 3.0 had the 64x64's
+# keep-out, so more are allowed.
+MINIMUM_SPARES = 480
+
 NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(PLACED|FIXED|FIRM|COVER|UNPLACED)"
                        r"(?:\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?")
@@ -90,7 +95,7 @@ def read_changes(path):
     return used
 
 
-def check(path, slices_path=None, listing=None, in_service=frozenset()):
+def check(path, memories, slices_path=None, listing=None, in_service=frozenset(), minimum=MINIMUM_SPARES):
     units, components, connections = read_def(path)
     problems = []
     clusters = defaultdict(Counter)
@@ -110,6 +115,8 @@ def check(path, slices_path=None, listing=None, in_service=frozenset()):
 
     if not spares:
         raise Unreadable(f"{path}: no spare cells")
+    if len(spares) < minimum:
+        problems.append(f"{len(spares)} spare cells, at least {minimum} are needed")
     for cluster, mix in sorted(clusters.items()):
         if dict(mix) != MIX:
             problems.append(f"cluster {cluster}: mix {dict(mix)} differs from the plan's {MIX}")
@@ -145,7 +152,7 @@ def check(path, slices_path=None, listing=None, in_service=frozenset()):
     # Off the macros and their pin strips, and off the slice bands
     keepouts = []
     for name, (master, status, x, y, orient) in components.items():
-        if master in MACROS:
+        if master in memories:
             width, height = MACRO_SIZE_UM[master]
             x0, y0 = int(x) / units, int(y) / units
             keepouts.append((f"macro {name}", x0 - MACRO_MARGIN_UM, y0 - MACRO_MARGIN_UM,
@@ -198,25 +205,28 @@ END DESIGN
 """
 
 
-def sample_def(folder, name, fault=None):
+def sample_def(folder, name, fault=None, clusters=1):
     components = ["    - ram fakeregfile_64x64 + FIXED ( 0 0 ) N ;\n"]
-    pins = []
-    for function, count in MIX.items():
-        for index in range(count):
-            instance = f"spare_00_{function}_{index}"
-            status = "PLACED" if fault == "placed" and function == "inv" else "FIXED"
-            x = 10000 if fault == "keepout" and function == "buf" else 30000
-            components.append(f"    - {instance} CELL + {status} ( {x} 20000 ) N ;\n")
-            if function == "tielo":
-                pins.append(f"( {instance} L )")
-            elif function == "nand2":
-                pins.append(f"( {instance} A ) ( {instance} B )")
-            else:
-                pins.append(f"( {instance} A )")
-    if fault in ("used", "listed"):
-        pins = [pin for pin in pins if "spare_00_buf_0" not in pin]
-        pins.append("( spare_00_buf_1 A )")
-    nets = [f"    - spare_00_low {' '.join(pins[:5])}\n      {' '.join(pins[5:])}\n      + USE SIGNAL ;\n"]
+    nets = []
+    for cluster in range(clusters):
+        pins = []
+        for function, count in MIX.items():
+            for index in range(count):
+                instance = f"spare_{cluster:02d}_{function}_{index}"
+                status = "PLACED" if fault == "placed" and function == "inv" and cluster == 0 else "FIXED"
+                x = 10000 if fault == "keepout" and function == "buf" and cluster == 0 else 30000
+                components.append(f"    - {instance} CELL + {status} ( {x} 20000 ) N ;\n")
+                if function == "tielo":
+                    pins.append(f"( {instance} L )")
+                elif function == "nand2":
+                    pins.append(f"( {instance} A ) ( {instance} B )")
+                else:
+                    pins.append(f"( {instance} A )")
+        if fault in ("used", "listed") and cluster == 0:
+            pins = [pin for pin in pins if "spare_00_buf_0" not in pin]
+            pins.append("( spare_00_buf_1 A )")
+        nets.append(f"    - spare_{cluster:02d}_low {' '.join(pins[:5])}\n      {' '.join(pins[5:])}\n"
+                    "      + USE SIGNAL ;\n")
     if fault in ("used", "listed"):
         nets.append("    - data ( spare_00_buf_0 Y ) ( u_logic A ) + USE SIGNAL ;\n")
         nets.append("    - logic ( u_other Y ) ( spare_00_buf_0 A ) + USE SIGNAL ;\n")
@@ -229,21 +239,26 @@ def sample_def(folder, name, fault=None):
 def self_test():
     """Cases whose verdict is known: the check must pass and fail exactly on them."""
     failures = []
+    memories = {"fakeregfile_64x64"}
     with tempfile.TemporaryDirectory() as folder:
-        cases = ((None, set(), True), ("placed", set(), False), ("keepout", set(), False),
-                 ("used", set(), False), ("listed", {"spare_00_buf_0"}, True),
-                 (None, {"spare_00_buf_0"}, False), ("listed", {"spare_00_buf_0", "spare_00_and2_0"}, False))
-        for fault, listed, expected in cases:
-            path = sample_def(folder, f"{fault}.def", fault)
-            result = check(path, in_service=frozenset(listed))
+        cases = ((None, set(), 1, True), ("placed", set(), 1, False), ("keepout", set(), 1, False),
+                 ("used", set(), 1, False), ("listed", {"spare_00_buf_0"}, 1, True),
+                 (None, {"spare_00_buf_0"}, 1, False), ("listed", {"spare_00_buf_0", "spare_00_and2_0"}, 1, False),
+                 (None, set(), 24, True), (None, set(), 25, True), (None, set(), 23, False))
+        for fault, listed, clusters, expected in cases:
+            path = sample_def(folder, f"{fault}.def", fault, clusters)
+            # A sample of one cluster is held to one cluster's spares
+            minimum = sum(MIX.values()) if clusters == 1 else MINIMUM_SPARES
+            result = check(path, memories, in_service=frozenset(listed), minimum=minimum)
             fault = f"{fault} with {sorted(listed)} in service" if listed else fault
+            fault = f"{fault} in {clusters} clusters" if clusters > 1 else fault
             if result != expected:
                 failures.append(str(fault))
             print(f"spare_cells: self-test {fault}: {'as expected' if result == expected else 'WRONG'}")
     if failures:
         sys.exit("spare_cells: FAIL: self-test gave the wrong verdict on " + ", ".join(failures))
     print("spare_cells: self-test passed, a moved, unfixed or unlisted used spare fails the check, "
-          "and so does a listed spare left idle")
+          "and so do a listed spare left idle and fewer than 480 spares")
 
 
 def main():
@@ -252,6 +267,8 @@ def main():
     parser.add_argument("--slices", help="slice sites of the layout")
     parser.add_argument("--list", help="CSV of the spare cells to write")
     parser.add_argument("--changes", help="change list whose use lines name the spares in service")
+    parser.add_argument("--memories", default=os.environ.get("MACRO_NAMES"),
+                        help="memory masters of the part (default: MACRO_NAMES from the environment)")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
@@ -259,9 +276,15 @@ def main():
         return
     if not args.design or not Path(args.design).is_file():
         sys.exit(f"spare_cells: FAIL: {args.design} is missing")
+    memories = set((args.memories or "").split())
+    if not memories:
+        sys.exit("spare_cells: FAIL: no memory list, give --memories or set MACRO_NAMES")
+    unknown = sorted(memories - set(MACRO_SIZE_UM))
+    if unknown:
+        sys.exit(f"spare_cells: FAIL: no size for the memory {', '.join(unknown)}")
     try:
         in_service = frozenset(read_changes(args.changes)) if args.changes else frozenset()
-        passed = check(args.design, args.slices, args.list, in_service)
+        passed = check(args.design, memories, args.slices, args.list, in_service)
     except Unreadable as error:
         sys.exit(f"spare_cells: FAIL: {error}")
     sys.exit(0 if passed else 1)

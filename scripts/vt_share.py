@@ -2,6 +2,7 @@
 """Share of SLVT cells among the standard cells of a DEF or a flat netlist."""
 
 import argparse
+import os
 import re
 import sys
 import tempfile
@@ -11,7 +12,6 @@ from pathlib import Path
 LIMIT_PCT = 25.0
 CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP\w*)_ASAP7_75t_")
-MACROS = {"fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"}
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
 
@@ -57,13 +57,13 @@ def netlist_masters(path):
     return masters
 
 
-def share(path):
+def share(path, memories):
     masters = def_masters(path) if str(path).endswith(".def") else netlist_masters(path)
     flavours = Counter()
     physical = 0
     macros = 0
     for master in masters:
-        if master in MACROS:
+        if master in memories:
             macros += 1
             continue
         match = CELL.match(master)
@@ -79,8 +79,8 @@ def share(path):
     return flavours, cells, physical, macros
 
 
-def report(path, limit):
-    flavours, cells, physical, macros = share(path)
+def report(path, limit, memories=()):
+    flavours, cells, physical, macros = share(path, memories)
     pct = 100.0 * flavours["SL"] / cells
     print(f"vt_share: {path}: {cells} logic cells, without {physical} tap, fill and decap cells and {macros} macros")
     for flavour, name in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT"), ("SRAM", "SRAM")):
@@ -115,18 +115,21 @@ def sample_def(folder, name, flavours, taps=0, extra=""):
 def self_test(limit):
     """Cases whose verdict is known: the check must pass and fail exactly on them."""
     failures = []
+    memory = "    - u_ram fakeregfile_64x64 + FIXED ( 0 0 ) N ;\n"
     with tempfile.TemporaryDirectory() as folder:
         cases = [
-            ("at_limit.def", {"L": 6, "R": 3, "SL": 3}, 0, "", True),
-            ("over_limit.def", {"L": 6, "R": 3, "SL": 4}, 0, "", False),
+            ("at_limit.def", {"L": 6, "R": 3, "SL": 3}, 0, "", True, ()),
+            ("over_limit.def", {"L": 6, "R": 3, "SL": 4}, 0, "", False, ()),
             # Taps must not dilute the share: 4 of 12 logic cells is over, though 4 of 40 cells is not
-            ("over_with_taps.def", {"L": 8, "SL": 4}, 28, "", False),
-            ("unknown_cell.def", {"L": 8}, 0, "    - u_odd foo_cell + PLACED ( 0 0 ) N ;\n", None),
+            ("over_with_taps.def", {"L": 8, "SL": 4}, 28, "", False, ()),
+            ("unknown_cell.def", {"L": 8}, 0, "    - u_odd foo_cell + PLACED ( 0 0 ) N ;\n", None, ()),
+            ("listed_memory.def", {"L": 8}, 0, memory, True, ("fakeregfile_64x64",)),
+            ("unlisted_memory.def", {"L": 8}, 0, memory, None, ("fakeregfile_128x64",)),
         ]
-        for name, flavours, taps, extra, expected in cases:
+        for name, flavours, taps, extra, expected, memories in cases:
             path = sample_def(folder, name, flavours, taps, extra)
             try:
-                result = report(path, limit)
+                result = report(path, limit, memories)
             except Unreadable as error:
                 print(f"vt_share: {error}")
                 result = None
@@ -135,13 +138,15 @@ def self_test(limit):
             print(f"vt_share: self-test {name}: {'as expected' if result == expected else 'WRONG'}")
     if failures:
         sys.exit("vt_share: FAIL: self-test gave the wrong verdict on " + ", ".join(failures))
-    print("vt_share: self-test passed, the over-limit cell lists fail the check")
+    print("vt_share: self-test passed, the over-limit cell lists and a memory outside the part's list fail the check")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", nargs="?", help="DEF (.def) or flat netlist")
     parser.add_argument("--limit-pct", type=float, default=LIMIT_PCT)
+    parser.add_argument("--memories", default=os.environ.get("MACRO_NAMES"),
+                        help="memory masters of the part (default: MACRO_NAMES from the environment)")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
@@ -149,8 +154,11 @@ def main():
         return
     if not args.design or not Path(args.design).is_file():
         sys.exit(f"vt_share: FAIL: {args.design} is missing")
+    memories = set((args.memories or "").split())
+    if not memories:
+        sys.exit("vt_share: FAIL: no memory list, give --memories or set MACRO_NAMES")
     try:
-        passed = report(args.design, args.limit_pct)
+        passed = report(args.design, args.limit_pct, memories)
     except Unreadable as error:
         sys.exit(f"vt_share: FAIL: {error}")
     sys.exit(0 if passed else 1)
