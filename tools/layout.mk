@@ -69,7 +69,7 @@ $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_RESULTS)/2_2_floorplan_mac
 	$(LAYOUT_ORFS) do-2_3_floorplan_tapcell
 
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb $(call stamped,flow/pdn.tcl) \
-		$(call stamped,flow/m8_straps.tcl) $(call stamped,flow/m8_fingers.tcl)
+		$(call stamped,flow/m8_straps.tcl) $(call stamped,flow/m8_fingers.tcl) $(call stamped,flow/m9_keep.tcl)
 	$(LAYOUT_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # Placement: slices, global placement with scan stitching, repair, detailed placement
