@@ -248,7 +248,7 @@ def locate(bounds, x, y):
 
 # Measurement
 
-def measure(def_path, lef_paths, slices_path, strip, halo, guides_path=None, congestion_path=None):
+def measure(def_path, lef_paths, slices_path, strip, halo, guides_path=None, congestion_path=None, pin_strip=4.32):
     masters, sites = read_lef(lef_paths)
     layout = read_def(def_path)
     units = layout["units"]
@@ -320,6 +320,25 @@ def measure(def_path, lef_paths, slices_path, strip, halo, guides_path=None, con
     names = FIELDS + ("core",)
     rows = [{"field": name, "frame": frame} for name, frame in zip(names, frames)]
 
+    # Pin strips of the delay macros
+    # Rows in front of each pin edge, which overlap the fields above and are counted in them too.
+    # The pins stand on the west edge of the master, so a mirrored macro has them on the east.
+    strip_units = round(pin_strip * units)
+    strips = []
+    for master, box in sorted(macros, key=lambda item: (item[1][0], -item[1][1])):
+        if not master.startswith("fakeregfile_"):
+            continue
+        orient = next(c[5] for c in layout["components"] if c[1] == master and c[3] == box[0] and c[4] == box[1])
+        if orient in ("FN", "S"):
+            frame = (box[2], box[1], box[2] + strip_units, box[3])
+        else:
+            frame = (box[0] - strip_units, box[1], box[0], box[3])
+        strips.append({"field": "pins " + master.split("_", 1)[1], "frame": frame})
+    rows[-1:-1] = strips
+
+    def strips_at(x, y):
+        return [row for row in strips if row["frame"][0] <= x < row["frame"][2] and row["frame"][1] <= y < row["frame"][3]]
+
     # Free area
     keepouts = [(b[0] - halo_units, b[1] - halo_units, b[2] + halo_units, b[3] + halo_units) for _, b in macros]
     for row in rows:
@@ -338,7 +357,7 @@ def measure(def_path, lef_paths, slices_path, strip, halo, guides_path=None, con
             outside += 1
             continue
         area = (box[2] - box[0]) * (box[3] - box[1]) / units ** 2
-        for row in (rows[index], rows[-1]):
+        for row in [rows[index], rows[-1]] + strips_at((box[0] + box[2]) / 2, (box[1] + box[3]) / 2):
             if filler:
                 row["filler_area"] += area
             else:
@@ -351,7 +370,7 @@ def measure(def_path, lef_paths, slices_path, strip, halo, guides_path=None, con
     if outside:
         notes.append("%d cells have their centre outside the core and are in no field" % outside)
     if guides_path:
-        notes.extend(guide_demand(layout, bounds, rows, guides_path))
+        notes.extend(guide_demand(layout, bounds, rows, guides_path, strips_at))
     if congestion_path:
         for row in rows:
             row["congested"] = {"H": 0, "V": 0}
@@ -363,12 +382,12 @@ def measure(def_path, lef_paths, slices_path, strip, halo, guides_path=None, con
             if index is None:
                 notes.append("a congested gcell at %.2f %.2f um lies outside the core" % (x / units, y / units))
                 continue
-            rows[index]["congested"][direction] += 1
-            rows[-1]["congested"][direction] += 1
+            for row in [rows[index], rows[-1]] + strips_at(x, y):
+                row["congested"][direction] += 1
     return {"units": units, "core": core, "rows": rows, "notes": notes}
 
 
-def guide_demand(layout, bounds, rows, guides_path):
+def guide_demand(layout, bounds, rows, guides_path, strips_at):
     boxes, smallest, net_count = read_guides(guides_path)
     die = layout["die"]
     # The router stretches the last gcell row and column to the die edge.
@@ -442,6 +461,7 @@ def guide_demand(layout, bounds, rows, guides_path):
             if index is None:
                 continue
             cell = gy * count_x + gx
+            counted = [rows[index], rows[-1]] + strips_at((left + right) / 2, (low + high) / 2)
             used = available = overflow = 0
             for layer in SIGNAL_LAYERS:
                 nets = demand[layer][cell]
@@ -449,10 +469,10 @@ def guide_demand(layout, bounds, rows, guides_path):
                 used += nets
                 available += tracks
                 overflow += nets > tracks
-                for row in (rows[index], rows[-1]):
+                for row in counted:
                     row["demand"][layer] += nets
                     row["capacity"][layer] += tracks
-            for row in (rows[index], rows[-1]):
+            for row in counted:
                 row["overflow"] += overflow
                 if available:
                     row["ratios"].append(100.0 * used / available)
@@ -612,6 +632,8 @@ TEST_EXPECTED = {
     "accumulator": (165.0, 1, 0.4, 0.0, 0.0, "M2", 0.0, 0, 0.0, 0, 0),
     "banks": (50.0, 1, 0.4, 0.0, 8 / 3000 * 100, "M6", 2 / 240 * 100, 0, 0.0, 0, 1),
     "south": (114.0, 2, 0.8, 0.0, 0.0, "M2", 0.0, 0, 0.0, 0, 0),
+    "pins 128x64": (13.28, 0, 0.0, 0.0, 0.0, "M2", 0.0, 0, 0.0, 0, 0),
+    "pins 64x64": (19.92, 0, 0.0, 0.0, 1 / 600 * 100, "M3", 1 / 48 * 100, 0, 0.0, 0, 0),
     "core": (542.0, 9, 3.4, 0.6, 20 / 17100 * 100, "M3", 7 / 1368 * 100, 1, 0.0, 1, 1),
 }
 
@@ -725,6 +747,8 @@ def main(argv=None):
     parser.add_argument("--congestion", help="global-route congestion report")
     parser.add_argument("--strip", type=float, default=12.0, help="south strip height, um")
     parser.add_argument("--halo", type=float, default=1.08, help="macro halo, um")
+    parser.add_argument("--pin-strip", type=float, default=4.32, help="depth of the rows in front of a delay "
+                        "macro's pin edge, um")
     parser.add_argument("--out", help="TSV copy of the table")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args(argv)
@@ -738,7 +762,7 @@ def main(argv=None):
         return 1
     try:
         result = measure(args.def_path, args.lef or default_lefs(memories), args.slices, args.strip, args.halo,
-                         args.guides, args.congestion)
+                         args.guides, args.congestion, args.pin_strip)
         print_report(result, args.def_path, args.strip, args.halo, args.out)
     except (ReportError, OSError, ValueError) as error:
         print("field_report: %s" % error, file=sys.stderr)
