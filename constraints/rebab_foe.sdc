@@ -123,6 +123,14 @@ set_output_delay {*}$core -min 0 $core_scan_out
 set_output_delay {*}$fabric -max $scan_out_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
+# Release 3.1's layouts lost 8 to 12 ps of hold at FF on the monitor inputs between global
+# routing and sign-off, against about 4 ps elsewhere, and signed off at +5.9 and +6.3 ps with
+# the repair margin at 14 and 18 ps (runs s1 and s3). So the layout repairs those inputs as if
+# they could change 10 ps before the clock; sign-off's modes keep them at 0.
+if {$mode eq "flow" && $grade eq "sixmacro"} {
+    set_input_delay {*}$core -min -10 $core_inputs
+}
+
 if {$mode eq "flow"} {
     set_input_delay {*}$core -max $scan_in_delay [get_ports scan_en]
     set_input_delay {*}$core -min 0 [get_ports scan_en]

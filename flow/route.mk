@@ -40,13 +40,6 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 14
 endif
 
-# Release 3.1's first layout (run s1) lost 8.2 ps of hold at FF between global routing and the
-# final report on the paths from mon_tdata into the capture ring's input registers, and signed
-# off at +5.9 ps. The +8 ps target plus that shift and 2 ps of spread makes 18 ps.
-ifeq ($(GRADE),sixmacro)
-export HOLD_SLACK_MARGIN = 18
-endif
-
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route_prepare.tcl
 
