@@ -177,12 +177,14 @@ views-fast views-r13: eco-rtl eco-tb
 views-compact: eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=compact layout-views
 
-# Release 3.1's views, whose supply pins are release 3.0's
+# Release 3.1's views, whose signal and supply pins are release 3.0's
 .PHONY: views-sixmacro
 views-sixmacro: eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=sixmacro layout-views
 	python3 scripts/supply_pins.py --self-test --reference build/views/compact/$(DESIGN).lef
 	python3 scripts/supply_pins.py --reference build/views/compact/$(DESIGN).lef build/views/sixmacro/$(DESIGN).lef
+	python3 scripts/signal_pins.py --self-test --reference build/views/compact/$(DESIGN).lef
+	python3 scripts/signal_pins.py --reference build/views/compact/$(DESIGN).lef build/views/sixmacro/$(DESIGN).lef
 
 # Release 1.2's views, from the changed layout
 views-eco:
@@ -293,6 +295,7 @@ signoff-grade: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory grid-deck
 ifeq ($(GRADE),sixmacro)
 	python3 scripts/supply_pins.py --reference build/compact/layout/$(DESIGN).def $(LAYOUT_HANDOVER).def
+	python3 scripts/signal_pins.py --reference build/compact/layout/$(DESIGN).def $(LAYOUT_HANDOVER).def
 else ifneq ($(GRADE),compact)
 	python3 scripts/supply_pins.py --reference build/layout/$(DESIGN).def $(LAYOUT_HANDOVER).def
 endif
@@ -305,10 +308,13 @@ supply-pins:
 	python3 scripts/supply_pins.py --reference build/layout/$(DESIGN).floorplan.def build/fast/layout/$(DESIGN).floorplan.def
 	python3 scripts/supply_pins.py --reference build/layout/$(DESIGN).floorplan.def build/r13/layout/$(DESIGN).floorplan.def
 
-# Release 3.1's M9 supply straps against release 3.0's, in the placed designs of both, and the
-# comparison seen to fail on a moved strap
+# Release 3.1's M9 supply straps and signal pins against release 3.0's, in the placed designs of
+# both, and each comparison seen to fail on a moved strap or pin
 .PHONY: supply-pins-sixmacro
 supply-pins-sixmacro:
 	python3 scripts/supply_pins.py --self-test --reference build/compact/layout/$(DESIGN).floorplan.def
 	python3 scripts/supply_pins.py --reference build/compact/layout/$(DESIGN).floorplan.def \
+		build/sixmacro/layout/$(DESIGN).floorplan.def
+	python3 scripts/signal_pins.py --self-test --reference build/compact/layout/$(DESIGN).floorplan.def
+	python3 scripts/signal_pins.py --reference build/compact/layout/$(DESIGN).floorplan.def \
 		build/sixmacro/layout/$(DESIGN).floorplan.def
