@@ -65,8 +65,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The memories have one typical Liberty view only, so their delays take 10% each way.
-set memories [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}]
+# The memories have one typical Liberty view only, so their delays take 10% each way. Release
+# 3.1 has no 64x64.
+set memory_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}
+if {$grade eq "sixmacro"} {
+    set memory_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}
+}
+set memories [get_lib_cells $memory_cells]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
