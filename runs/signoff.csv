@@ -76,3 +76,19 @@ rebab_foe_r13,standard_cell_power_mw,17.6654
 rebab_foe_r13,synth_cells,39640
 rebab_foe_r13,timed_endpoints,32618
 rebab_foe_r13,wire_length_um,257586
+rebab_foe_sixmacro,bench_nco_latency_cycles,111
+rebab_foe_sixmacro,bench_round_cycles,4096
+rebab_foe_sixmacro,cell_area_um2,6598.79
+rebab_foe_sixmacro,core_area_um2,17180.5
+rebab_foe_sixmacro,die_area_um2,17845.9
+rebab_foe_sixmacro,excepted_endpoints,304
+rebab_foe_sixmacro,exceptions,8
+rebab_foe_sixmacro,hold_slack_ns,0.013123
+rebab_foe_sixmacro,max_delays_ns,0.941
+rebab_foe_sixmacro,period_ns,0.941
+rebab_foe_sixmacro,power_mw,57.8871
+rebab_foe_sixmacro,setup_slack_ns,0.035191
+rebab_foe_sixmacro,standard_cell_power_mw,17.9946
+rebab_foe_sixmacro,synth_cells,40042
+rebab_foe_sixmacro,timed_endpoints,32834
+rebab_foe_sixmacro,wire_length_um,249443
