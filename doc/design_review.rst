@@ -580,6 +580,122 @@ size, the south pin count, the bank slot parity and the pairing of bins *k* and
 *k* + 128, the four-cycle turnaround, the 300-cycle fit budget, and the port
 budgets against the macros' 218 ps clock-to-output and 50 ps setup.
 
+The six-macro derivative
+------------------------
+
+Release 3.1's plan (design plan, section Release 3.1) keeps both delays of FFT stage 0 in the
+128x64 and drops the 64x64. It was reviewed once against the requirements, the plan, the locked
+limits and release 3.0's landed RTL, scripts and figures, hunting faults in ordinary operation, at
+limits and mode changes, and against the budgets (rows D1 to D5). The fixes are in the plan and in
+the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - medium
+     - The draft gave the rings 64 and 32 words and let one delay's pairing take an extra cycle to
+       change its parity. A pair is written two cycles after its first sample enters and read two
+       cycles before that sample must leave, so a word waits about *D* − 4 cycles. Rings of 64 and
+       32 words then delay by 130 and 66 cycles, and a cycle added on one side makes the wait odd,
+       which a word of two samples cannot give.
+     - Rings of *D*/2 − 1 words (63 and 31), set from the RTL's register latencies. The 129-cycle
+       offset between BF2I and BF2II already puts the delays on opposite parities, so no cycle is
+       added. An RTL assertion fires if both delays ask for the ports in one cycle.
+     - ``make delay-pair`` (``python3 tests/unit/delay_pair/run.py``), the pair against two plain
+       delays of 128 and 64 under random run gaps and resets, whose self-test must fail on a ring
+       one word long. Sign-off ``bench`` and ``gatesim`` of release 3.1 (bit-exact runs on its
+       RTL, synthesized and final netlists)
+   * - D2
+     - medium
+     - The draft put the pairing at 130 to 200 flops and 0.25 mW. In release 3.0's FFT a flop with
+       its share of the clock tree draws about 2.3 µW, so 200 flops and their multiplexers cost
+       0.5 to 0.55 mW against 0.545 mW in hand, and the standard cells would reach about
+       18.10 mW, over the 18.091 mW goal.
+     - The delays share the pairing registers, which each uses in its own cycles: one 32-bit
+       gather, the 64-bit write and read registers and one 32-bit hold, 192 flops against 128 in
+       release 3.0.
+     - Sign-off ``power`` and ``goals`` on the workload against the locked goals, and the
+       breakdown by kind and unit beside release 3.0's in ``runs/sixmacro.rst``
+   * - D3
+     - medium
+     - Macro placement stops when a master is missing, since it expects an instance of each of
+       the four, the floorplan check asks for the 64x64, and release 3.0 sizes the delay column
+       from the fourth power's cell area. A build of release 3.1 from the same scripts fails, and
+       a column that moved would move the M9 supply shapes the chip joins.
+     - Each part's memory list stands in ``flow/memories.mk`` (``MACRO_NAMES``), read by every
+       script that lists the memories. The delay column is fixed at release 3.0's x
+       (``DELAY_MACRO_X``, 31.806 um in the core), from release 3.0's routed DEF.
+     - Releases 1.1 to 3.0 rebuilt byte for byte in ``make signoff``.
+       ``scripts/supply_pins.py --self-test --reference`` with release 3.0's LEF, and release
+       3.1's LEF against it (``make views-sixmacro``).
+       ``scripts/check_floorplan.py --grade sixmacro``, whose self-test must fail on a layout
+       that still holds the 64x64
+   * - D4
+     - low
+     - The first limits took the two-port that holds both delays at 4 mW for the drop, against
+       the requirements' 2 mW per two-port. The kit's memory model charges the clock pins per edge whatever the
+       word width, so the macro draws no more for holding two delays, and the extra 2 mW would
+       have inflated the drop, the block power and the current given to the chip.
+     - The locked limits take 2 mW, and the power goal is set on that basis. 65.278 mW less
+       5.716, 0.129 and 2 mW, plus about 0.3 mW, gives about 57.7 mW against the goal of
+       60.0 mW.
+     - Sign-off ``power``, ``goals`` and ``ir`` against the locked limits, and the current in
+       the integration notes (section Release 3.1)
+   * - D5
+     - low
+     - The spare grid's point at (30.3, 45.8) um lies in the 64x64's keep-out in release 3.0 and
+       is free in release 3.1, which gives a 25th cluster (500 spares), and the routed
+       utilization comes to about 65.0%, where the draft said 64.8%.
+     - The plan accepts 480 or 500 spares and gives about 65.0%.
+     - The spare check on release 3.1's layout (``make spare-cells-sixmacro`` and the spare
+       list), and the floorplan check's utilization
+   * - D6
+     - medium
+     - Found on release 3.1's first layout (run s1), not by the review. The M9 straps do not
+       depend on the delay column's x alone. pdngen adds a VSS strap at x = 19.746 um over the
+       rail pieces between the capture ring and the delay macros, and it runs as far south as
+       the delay column does, so without the 64x64 it ended at y = 55.04 um instead of 26.96 um.
+       One of the chip's 42 supply pins would have been shorter.
+     - The part's post-grid step (``flow/m9_keep.tcl``) draws that strap down to release 3.0's
+       end again, in the wire and in the pin.
+     - ``make supply-pins-sixmacro`` on the placed designs in CI, the supply pin check in
+       ``make signoff-sixmacro`` on the routed DEFs, and the LEF comparison in
+       ``make views-sixmacro``
+   * - D7
+     - medium
+     - Found on run s1. The paths from ``mon_tdata`` into the capture ring's input registers
+       lost 8.2 ps of hold at FF between global routing (+14.0 ps, the repair margin) and the
+       final report (+5.8 ps), against about 4 ps in release 1.2, and signed off at +5.9 ps,
+       under the +8 ps target.
+     - A repair margin of 18 ps everywhere (run s3) added 321 hold buffers and still signed off
+       at +6.3 ps. The layout instead repairs the monitor inputs as if they could change 10 ps
+       before the clock (minimum input delay of -10 ps in the constraints' flow mode, release 3.1
+       only) and keeps the 14 ps margin elsewhere.
+     - Sign-off ``slack`` at FF in both modes against the +8 ps target, and the hold buffers
+       and standard-cell power in ``runs/sixmacro.rst``
+
+The review also recomputed the following and found it consistent:
+
+* Both rings fit in the 128 words without sharing one.
+* With the pairing state on the run gate and the macro enabled only in run cycles, each delay
+  stays exact across any stop.
+* Reset clears the counters and the parity, and words not written since reach only the first
+  block's discarded half, as in release 3.0.
+* The stage-0 latency, *T*\ :sub:`FIRST`, *T*\ :sub:`LAST` and the drain run are unchanged.
+* The macro's 218 ps clock-to-output ends at a flop, and its 50 ps setup sits behind one
+  multiplexer.
+* The 64x64's clock pins draw 2 pins × 2 edges × 1.345 pJ × 1.0625 GHz = 5.716 mW.
+* The other limits equal release 3.0's, and the delay column's M9 shapes depend on its x alone
+  (row D6 found one strap that does not).
+* The 128x64's 210 pins already sit on one edge.
+
 Results
 =======
 
@@ -657,6 +773,32 @@ C8      run c0 built with ``M8_FINGERS=0``
 The fix planned for C1, fingers kept off the twiddle rows, was not needed: without the fingers the
 twiddle rows drop most, and with them setup loses nothing measurable, so every gap keeps its
 finger.
+
+For release 3.1's rows, runs s1 to s4 and full14 give:
+
+======  ==========================================================================
+Row     Result
+======  ==========================================================================
+D1      ``make delay-pair``: seven runs pass (about 19,000 compared samples a delay
+        and run, one run of 60,000 run cycles), and the runs with a 64-word first
+        ring, a 32-word second ring and both delays on one parity fail; the bench,
+        coverage, mutant and gate-simulation checks pass on release 3.1's RTL and
+        netlists (full14)
+D2      standard cells 17.995 mW against 18.091 mW; the pairing took 0.45 mW, not
+        0.25 to 0.3 mW (``runs/sixmacro.rst``)
+D3      releases 1.1 to 3.0 rebuilt byte for byte in full14; 42 M9 supply shapes
+        equal to release 3.0's in the placed and routed DEFs; the floorplan check
+        7 of 7 on release 3.1, and its self-test catches a layout with the 64x64
+        and a 128x64 moved west
+D4      block power 57.887 mW against 60.0 mW, drop 1.38% VDD and 1.33% VSS
+        against 2.31%
+D5      500 spares in 25 clusters; 65.0% routed, 62.6% at the start
+D6      fixed in s2; supply pins equal from s2 on
+D7      hold at FF +5.9 ps (s1), +6.3 ps (s3) and +13.1 ps (s4, full14)
+======  ==========================================================================
+
+The plan expected the drop at or below release 3.0's; it rose to 1.38% and 1.33%, at FFT clock
+leaf buffers as in release 3.0, and the cause was not isolated.
 
 Two limits remain. The top-level testbench cannot make one synchronizer resolve a cycle later
 than its partner, so S1 rests on the laser bridge's unit bench, whose synchronizer model lets

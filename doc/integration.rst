@@ -667,6 +667,54 @@ Software tells release 3.0 apart by its ID. Its spare list is
 places of its own), and ``make views`` writes its views into
 ``build/views/compact``.
 
+Release 3.1
+===========
+
+Release 3.1 drops into release 3.0's place. It is release 3.0 with both
+delays of FFT stage 0 in the 128x64, so the block holds six memories instead
+of seven. Its slot (194.40 by 91.80 um), signal pins and their positions, the
+pin-order file, the 42 M9 supply shapes listed under Release 3.0, the clocks,
+modes and port budgets are release 3.0's, and its LEF supply pins are checked
+against release 3.0's LEF when its views are written. It has release 3.0's
+function and register map. What differs for the chip follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 3.0
+     - Release 3.1
+   * - Memories
+     - seven: the 256x128, four 256x64, the 128x64 and the 64x64
+     - six: the 256x128, four 256x64 and the 128x64
+   * - FFT delay memory instances
+     - ``u_fft.u_stage0.u_bf1.g_ram.u_delay.g_128.u_memory.u_macro``
+       (128x64), ``u_fft.u_stage0.u_bf2.g_ram.u_delay.g_64.u_memory.u_macro``
+       (64x64)
+     - ``u_fft.u_stage0.g_pair.u_delays.u_memory.u_macro`` (128x64)
+   * - ID register
+     - 0x464F4530
+     - 0x464F4531
+
+The chip's memory test and repair count one instance fewer for this block,
+six instead of seven. The capture buffer and the four banks keep their
+instance names. The 128x64 holds the first delay in words 0 to 62 and the
+second in words 64 to 94, and it uses all 64 bits of a word, where release
+3.0 masked off the upper half.
+
+The block keeps 2.31% of the 3% static drop on each rail, and the chip grid
+must bring each rail to the block's M9 pins within the other 0.69% at release
+3.1's current. Sign-off's power check reads 57.9 mW on the workload at TT
+(run full14), about 83 mA at 0.7 V against release 3.0's 93 mA, since the
+64x64 and its two clock pins are gone. The block's own worst drop is 1.38% on
+VDD and 1.33% on VSS.
+
+Software tells release 3.1 apart by its ID. Its spare list is
+``build/sixmacro/layout/rebab_foe.spares.csv``, with its spares at places of
+its own (the plan allows 480 or 500), and ``make views`` writes its views into
+``build/views/sixmacro``.
+
 What the block needs around it
 ==============================
 

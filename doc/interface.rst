@@ -31,6 +31,8 @@ figure. Release 1.3 is a new layout of the 1.0625 GHz part with release 1.2's
 function, and differs from release 1.2 only in its ID. Release 3.0 is the
 1.0625 GHz part with release 1.3's function in the compact outline (194.40 by
 91.80 um), a new part with its own pin positions and supply pins, and differs
+from release 1.2 only in its ID. Release 3.1 is release 3.0 with both delays of
+FFT stage 0 in one memory (six memories instead of seven), and it too differs
 from release 1.2 only in its ID. Software tells the parts and releases apart by
 the ID register:
 
@@ -56,6 +58,9 @@ the ID register:
    * - 3.0
      - 1.0625 GHz, compact outline
      - 0x464F4530
+   * - 3.1
+     - 1.0625 GHz, compact outline, six memories
+     - 0x464F4531
 
 Conventions
 ===========

@@ -1354,3 +1354,334 @@ the four-state reset check, the SLVT share, the clock report, the spare check
 and the grid deck check; five deck draws; and its views with their check.
 Releases 1.1, 1.2, 2.0 and 1.3 rebuild byte for byte in the same
 ``make signoff`` (run full13).
+
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 on six memories instead of seven. The chip that
+takes release 3.0 tests and repairs every memory instance it holds, and each
+delay of FFT stage 0 fills only half of its two-port macro, since a delay word
+is one 32-bit sample in a 64-bit word with the upper half masked off. Release
+3.1 keeps both stage-0 delays in the 128x64 and drops the 64x64, which takes
+one instance off the chip's memory test and repair. It has release 3.0's
+function bit for bit and its own ID, 0x464F4531. Its outline, signal pins and
+their positions, clocks, modes, port budgets, corners, scan, layers, slices,
+SLVT share and M9 supply shapes are release 3.0's, so it takes release 3.0's
+place in the chip unchanged. It is signed off as ``rebab_foe_sixmacro`` with
+``signoff/rebab_foe_sixmacro.toml``. The specification's locked limits for it
+are release 3.0's, with the one two-port at the requirements' 2 mW of stated
+power, and they add a goal of at most 60.0 mW for the block, 8% under release
+3.0's 65.278 mW (run full13).
+
+Build
+-----
+
+``make GRADE=sixmacro`` synthesizes release 1.2's patched RTL with the define
+``FOE_SIXMACRO`` (``design_sixmacro.json``) into ``build/sixmacro``. The define
+sets ``SixMacro`` in ``foe_grade_pkg``, which turns on ``Compact`` and with it
+release 1.3's function, and gives the ID. In stage 0 of the FFT,
+``foe_fft_stage`` then instantiates ``foe_fft_delay_pair`` in the generate
+block ``g_pair``, and both butterflies are built with ``SHARED_DELAY``, which
+sends their delay input out and takes the delayed sample back in place of
+their own ``foe_fft_delay_ram``. Every other stage and every other release
+keeps its delays. The layout runs release 3.0's scripts and settings
+(``flow/compact.mk``), and ``flow/sixmacro.mk`` adds the delay column.
+``flow/memories.mk`` gives each part's memory masters (``MACRO_NAMES``). The
+flow's LEF and Liberty lists, macro placement, the clock-pin count before the
+tree, the floorplan, spare, scan, reset and Vt checks, the field report, the
+views and the layout picture read it, and each of them stops when it is not
+set.
+
+Delay pair
+----------
+
+Two samples go into one word, so a delay writes one word and reads one word
+every second run cycle. One macro can then serve both delays if each uses the
+ports only in the run cycles of its own parity. BF2I's delay of 128 (the first
+delay) takes the cycles of parity 0 and BF2II's delay of 64 (the second) those
+of parity 1, with the parity counted in run cycles from reset. Each delay has
+a ring of words of its own:
+
+=========================  =====  =====  ===============
+Delay                      Depth  Words  Macro words
+=========================  =====  =====  ===============
+First (BF2I)               128    63     0 to 62
+Second (BF2II)             64     31     64 to 94
+Unused                                   63, 95 to 127
+=========================  =====  =====  ===============
+
+The rings are one word shorter than *D*/2 because four of a delay's *D* run
+cycles are spent in registers. Take a sample that enters the first delay in
+run cycle *n* of parity 0. The gather register takes it at the end of *n*, the
+write register takes it with its partner from *n* + 1 at the end of *n* + 1,
+and the word is written at the end of *n* + 2. To leave in cycle *n* + *D*, the
+sample must stand in the read register in that cycle, so the memory output is
+registered at the end of *n* + *D* − 1 and the word is read at the end of
+*n* + *D* − 2. The word thus waits *D* − 4 cycles in the memory, in which its
+delay writes (*D* − 4)/2 more words. The read address runs one word ahead of
+the write address, as in release 3.0's delay, so the read finds the word when
+the write address has come round to the word before it, and a ring of
+(*D* − 4)/2 + 1 = *D*/2 − 1 words gives exactly *D*. A port never reads the
+word it writes in the same cycle. Rings of *D*/2 words, 64 and 32, would
+delay by 130 and 66 cycles (design review, row D1).
+
+Port schedule
+-------------
+
+The table follows four run cycles of the RTL. *a*\ (*n*) is the sample that
+enters the first delay in run cycle *n*, and *b*\ (*n*) the second delay's.
+Registers are shown as they stand during the cycle, pairs as (low half, high
+half), and words by their macro address, as the counters stand 200 run cycles
+after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 26 10 13 13 8 8 8
+
+   * - Cycle
+     - Parity
+     - Ports
+     - Gather
+     - Write
+     - Read
+     - Hold
+     - First out
+     - Second out
+   * - 200
+     - 0
+     - First delay writes word 37 and reads word 38
+     - *b*\ (199)
+     - *a*\ (198), *a*\ (199)
+     - *a*\ (72), *a*\ (73)
+     - *b*\ (136)
+     - *a*\ (72)
+     - *b*\ (136)
+   * - 201
+     - 1
+     - Second delay writes word 71 and reads word 72
+     - *a*\ (200)
+     - *b*\ (199), *b*\ (200)
+     - *b*\ (137), *b*\ (138)
+     - *a*\ (73)
+     - *a*\ (73)
+     - *b*\ (137)
+   * - 202
+     - 0
+     - First delay writes word 38 and reads word 39
+     - *b*\ (201)
+     - *a*\ (200), *a*\ (201)
+     - *a*\ (74), *a*\ (75)
+     - *b*\ (138)
+     - *a*\ (74)
+     - *b*\ (138)
+   * - 203
+     - 1
+     - Second delay writes word 72 and reads word 73
+     - *a*\ (202)
+     - *b*\ (201), *b*\ (202)
+     - *b*\ (139), *b*\ (140)
+     - *a*\ (75)
+     - *a*\ (75)
+     - *b*\ (139)
+
+Word 38, read in cycle 200, reaches the read register in cycle 202 and holds
+*a*\ (74) and *a*\ (75). The first delay gives *a*\ (74) from the read register
+in 202 and *a*\ (75) from the hold register in 203, while the read register
+already holds the second delay's word. Word 38 is written again in cycle 202
+with *a*\ (200) and *a*\ (201), which leave in cycles 328 and 329. In every
+cycle the first output is *a*\ (*n* − 128) and the second *b*\ (*n* − 64).
+
+BF2II's input trails BF2I's by 129 run cycles, an odd number. If each delay
+pairs its own even and odd positions, the two therefore fall on opposite
+parities without a cycle added on either side, and a cycle added on one side
+only would make a word's wait odd. The RTL counts the parity from reset
+rather than from the sample index. That is enough, because a delay stays
+exact whichever two consecutive samples it pairs. An RTL assertion fires when
+both delays ask for the ports in one cycle. With the two parities set apart
+as they are it cannot fire, so the delays' timing rests on the unit testbench
+(Verification, below).
+
+Pairing registers
+-----------------
+
+Each delay pairs samples in its own cycles only, so the two share one set of
+pairing registers:
+
+==========  ====  ==============================================================
+Register    Bits  Holds
+==========  ====  ==============================================================
+Gather      32    the first sample of a pair, of the delay whose cycle it is
+Write       64    the pair, gathered sample in the low half, written a cycle later
+Read        64    the word read two cycles before, one delay's and then the other's
+Hold        32    the second sample of the word in the read register a cycle before
+==========  ====  ==============================================================
+
+That is 192 flops against 128 in release 3.0, where each delay has a 32-bit
+write register and a 32-bit read register, so 64 more. Pairing registers of
+each delay's own would add 130 to 200 flops instead, which with their
+multiplexers cost 0.5 to 0.55 mW, about all of the 0.545 mW in hand under the
+standard-cell goal (design review, row D2). The address counters and the parity take 23 flops
+against 26 for release 3.0's two delays. The pair keeps registers on both
+sides of the memory, so the macro's 218 ps clock-to-output ends at the read
+register and its 50 ps setup sits behind one 2:1 multiplexer (the address).
+The butterflies see one more 2:1 multiplexer between the read or hold
+register and their feedback input. Release 3.0's worst paths are the fourth
+power's window products, and we expect no change in setup.
+
+All these registers are on the FFT's run gate and in the scan chains. They
+are 16-bit buses named ``*_re`` and ``*_im`` under ``u_fft``, so the slice script
+takes them into stage 0's band of the FFT columns, bit by bit, like the other
+delay-line registers.
+
+Stops and resets
+----------------
+
+The pairing registers, the parity and the address counters advance only in run
+cycles, and the macro's ports are enabled only in run cycles, so its read data
+holds across a stop. A stop of any length leaves the pair where it was, and
+each delay stays exactly 128 and 64 run cycles. A reset clears the parity and
+the four counters (each ring's write address to 0 and its read address to 1).
+The data registers have no reset, as in release 3.0's delays. In its first
+*D* run cycles after a reset a delay gives words that were not written since,
+which is where release 3.0's delays give theirs, and they reach only the first
+block's discarded half. The stage-0 latency, *T*\ :sub:`FIRST`,
+*T*\ :sub:`LAST` and the drain run are release 3.0's.
+
+Floorplan and grid
+------------------
+
+The 128x64 stands where release 3.0 puts it, flush with the north edge in MY
+with its pins facing east. Release 3.0 derives the delay column from the
+fourth power's cell area, and the M9 supply shapes follow the column, so
+release 3.1 fixes it by x, as the grade fixes its own column.
+``DELAY_MACRO_X`` in ``flow/sixmacro.mk`` is 31.806 um in the core (32.886 um
+on the die), taken from release 3.0's routed DEF (run full13).
+
+The 64x64's place and halo, about 8.4 by 28 um under the 128x64, become rows
+beside the fourth power. Release 3.0's cells, taps, end caps and macros take
+11,337 um\ :sup:`2` of the 17,180 um\ :sup:`2` core (66.0% routed). Taking out
+the 64x64's 234.1 um\ :sup:`2` and adding about 40 um\ :sup:`2` of pairing
+logic gives 64.9%, so we plan for about 65.0% routed and about 62.5% at the
+start of placement (estimates).
+
+The spare grid's point at (30.3, 45.8) um, second column and middle row of
+the compact outline's 10 by 3 points, lies in the 64x64's keep-out in release
+3.0 and finds no free spot. In release 3.1 the freed rows can take a 25th
+cluster there, which gives 500 spares. If the 128x64's keep-out and pin strip
+still leave no room, the part keeps 480, and either count is accepted.
+
+Release 3.0 spreads the 128 data pins in use (32 write and 32 read data pins
+of each delay) over two pin edges, 61.6 um of edge in all. In release 3.1 all
+128 reach the 128x64's one edge of 33.6 um, where its 210 pins already stand.
+The pin strip east of the macro and the wires from it to the first FFT stage
+are therefore denser than before, and this is the new risk. It is judged at
+placement and global route, with the field report and the router's congestion
+in the FFT field, before detailed routing.
+
+The M9 straps come from the macro columns, and the delay column keeps its x
+and width, so the strap script gives release 3.0's straps. One shape is not
+the script's own, though. pdngen adds a VSS strap at x = 19.746 um over the
+rail pieces between the capture ring and the delay macros, and in release 3.0
+it runs from y = 26.96 um, past the 64x64, to 86.98 um. Without the 64x64 it
+stops at the 128x64, at y = 55.04 um (run s1). The part's post-grid step
+(``flow/m9_keep.tcl``, ``M9_STRAP_EXTEND`` in ``flow/sixmacro.mk``) therefore
+draws that strap down to y = 26.96 um again, in the wire and in the pin, and
+the supply pin check then holds release 3.1's 42 shapes to release 3.0's. The
+lower part has no via stacks, since the rails under it are fed from the
+straps east of the old 64x64 place. The grid below M9 is release
+3.0's (``M8_FINGERS``). The 128x64 draws in release 3.1 what it drew in
+release 3.0, both in the memory model, which charges its clock pins per edge
+whatever the word width, and at the stated 2 mW. The 64x64's current leaves
+the column, and the pairing logic adds about 0.3 mW in stage 0's rows, far
+from release 3.0's worst spots (FFT clock buffers at (77.1, 59.1) and
+(90.0, 44.3) um). We therefore expect the drop at or below release 3.0's 1.09%
+on VDD and 1.16% on VSS (run full13), against the block's 2.31% share.
+
+Hold on the monitor inputs
+--------------------------
+
+Release 3.1 starts from release 3.0's margins (setup 10 ps, hold 14 ps), and its first layout
+(run s1) met setup with room but signed off +5.9 ps of hold at FF, under the +8 ps target, on
+the paths from ``mon_tdata`` into the capture ring's input registers. The repair had left them at
++14.0 ps at global routing, so they lost 8.1 ps on the way to sign-off, about twice what other
+paths lose. The input delay counts from the register at the mean clock arrival, and the capture
+ring's gated branch of the tree arrives about 20 ps after that register, so a few ps of change in
+either shows directly on these paths. A repair margin of 18 ps everywhere (run s3) took 321 more
+hold buffers and still signed off at +6.3 ps, since the flow's final report read those paths
+3.3 ps better than sign-off did. The layout therefore repairs the monitor inputs as if they could
+change 10 ps before the clock (a minimum input delay of -10 ps in the constraints' flow mode, for
+this part only) and keeps the 14 ps margin elsewhere. Sign-off's modes keep the minimum input
+delay at 0.
+
+Power and area
+--------------
+
+In release 3.0's FFT a flop with its share of the clock tree draws about
+2.3 µW (7.693 mW of registers and clock tree over 3,367 flops in the power
+breakdown of run full13). The 64 added flops then take about 0.15 mW, and
+their multiplexers, wires and repair bring the estimate to 0.25 to 0.3 mW.
+At about 0.37 um\ :sup:`2` a flop they take about 23 um\ :sup:`2` and the
+multiplexers the rest of about 40 um\ :sup:`2`. The block's estimate starts
+from release 3.0's power on the workload at TT:
+
+==========================================================  ==========
+Item                                                        mW
+==========================================================  ==========
+Release 3.0's block (run full13)                            65.278
+64x64 clock pins, 2 pins × 2 edges × 1.345 pJ × 1.0625 GHz  −5.716
+64x64 leakage                                               −0.129
+64x64 stated SRAM power                                     −2.000
+Pairing logic (estimate)                                    about +0.3
+Release 3.1 (estimate)                                      about 57.7
+==========================================================  ==========
+
+The goal is 60.0 mW. The standard cells rise from 17.546 mW to about 17.8 to
+17.85 mW against the goal of 18.091 mW, which had 0.545 mW in hand, and the cell area
+from 6,535.9 um\ :sup:`2` to about 6,576 um\ :sup:`2` against
+6,726.3 um\ :sup:`2`, which had 190 um\ :sup:`2` in hand. All release 3.1
+figures in this section are estimates until its sign-off run.
+
+Verification
+------------
+
+Release 3.1 must pass the tests and runs below, besides its sign-off and
+release bars. No result of them is given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Test or run
+     - What it covers
+   * - ``make delay-pair`` (``python3 tests/unit/delay_pair/run.py``)
+     - The pair against two plain delays of 128 and 64 under random run gaps
+       and resets, with a self-test that must fail on a ring one word long
+   * - ``make function-sixmacro``
+     - The testbench's runs, coverage and mutants on release 3.1's RTL and its
+       own cases (``tests/cases/sixmacro``), the ID in ``test=identity``
+   * - ``tests/model``
+     - The model's tests with release 3.1's ID
+   * - CI lanes 1, 7 and 9
+     - The delay pair's unit testbench, the function checks on release 3.1's
+       cases, synthesis, placement, the equivalence check of the placed
+       netlist, the early sign-off, the floorplan check, and the signal and
+       supply pins of the placed design against release 3.0's
+   * - ``make signoff-sixmacro``
+     - The whole sign-off, with the bit-exact bench on the RTL (``bench``) and
+       on the synthesized and final netlists (``gatesim``), ``power``, ``ir``
+       and ``goals``, then the floorplan check (``--grade sixmacro``), scan
+       shift, the four-state reset check, the SLVT share, the clock report,
+       the spare check, the grid deck check and the signal and supply pins
+       against release 3.0's routed DEF
+   * - ``make field-report-sixmacro``
+     - Field densities and congestion at placement and global route, the
+       delay macro's pin strip among them
+   * - ``scripts/power_breakdown.py``
+     - Power and area by kind of cell and by unit, beside release 3.0's, in
+       the run record
+   * - ``make views-sixmacro``
+     - The views and their check, and the LEF signal and supply pins against
+       release 3.0's LEF
+   * - ``make signoff``
+     - Releases 1.1, 1.2, 2.0, 1.3 and 3.0 rebuilt byte for byte before
+       release 3.1 is built
