@@ -61,6 +61,12 @@ c1       timing, power, drop       +36.7     0       +13.2     0 (48)     0, -- 
 c0       placement, power, slack   +25.8     0       +12.3     0 (12)     0, --           11,319 (65.9%)   sign-off
 c2       whole sign-off            +26.0     0       +13.6     0 (46)     0, 0            11,264 (66.0%)   sign-off
 full13   whole sign-off, PASS      +26.0     0       +13.6     0 (46)     0, 0            11,264 (66.0%)   sign-off
+s1       whole sign-off            +32.1     0       +5.9      0 (48)     0, 0            11,083 (64.9%)   sign-off
+s2       GDS                       +23.0     0       +5.8      0 (48)     0, 0            11,083 (64.9%)   final report
+s3       timing sign-off           +19.8     0       +6.3      0 (49)     0, --           --               final report, hold sign-off
+s4       placement, power, slack   +35.2     0       +13.1     0 (50)     0, --           11,093 (65.0%)   sign-off
+s5       GDS                       +24.7     0       --        0 (50)     0, --           11,093 (65.0%)   final report
+full14   whole sign-off, PASS      +35.2     0       +13.1     0 (50)     0, 0            11,093 (65.0%)   sign-off
 =======  ========================  ========  ======  ========  =========  ==============  ===============  ===========
 
 What each run decided:
@@ -139,6 +145,18 @@ What each run decided:
   3.0 built and signed off, SIGNOFF PASS for all five, with release 3.0's release bars and views
   (``full13.rst``). The table's row is release 3.0's.
 - draws13: four more deck draws on releases 1.3 and 3.0 (``draws13.rst``).
+- s1 to s4: release 3.1 on six memories (``sixmacro.rst``). s1 met every goal but one M9 supply
+  shape and hold at FF (+5.9 ps); s2 drew the VSS strap down to release 3.0's end; s3's 18 ps hold
+  margin did not help (+6.3 ps); s4 repairs the monitor inputs as if they changed 10 ps early and
+  is the release's layout. s1 failed only the record check, since ``runs/signoff.csv`` had no row
+  for release 3.1 yet.
+- s5: s4 rebuilt at commit 0dd9c66, whose constraints name only release 3.1's memories in the
+  memory derate; the routed DEF is s4's byte for byte.
+- full14: releases 1.1 to 3.1, ``make signoff --record`` in a fresh clone with an empty build
+  folder: releases 1.1, 1.2, 2.0, 1.3 and 3.0 rebuilt byte for byte and signed off again, then
+  release 3.1 built and signed off, SIGNOFF PASS for all six, with release 3.1's release bars and
+  views (``full14.rst``). The table's row is release 3.1's.
+- draws14: four more deck draws on release 3.1 (``draws14.rst``).
 - grade_draws: four more deck draws on release 2.0's layout (``grade_draws.rst``).
 - rtl_freeze: the RTL freeze and the outline.
 - pdn_m8: M8 straps, first left out, then built between the rails (full6), then in the margins
@@ -151,8 +169,8 @@ from spare1 on were built in scratch folders (``LAYOUT_WORK``) at four or eight 
 
 ``runs/signoff.csv`` holds the figures of the whole sign-offs of full10, release 1.1 under
 ``rebab_foe`` and release 1.2 under ``rebab_foe-eco``, of full11's grade under
-``rebab_foe_fast``, of full12's release 1.3 under ``rebab_foe_r13`` and of full13's release 3.0
-under ``rebab_foe_compact``, written by
+``rebab_foe_fast``, of full12's release 1.3 under ``rebab_foe_r13``, of full13's release 3.0
+under ``rebab_foe_compact`` and of full14's release 3.1 under ``rebab_foe_sixmacro``, written by
 ``make signoff SIGNOFF_FLAGS=--record``. ``full9/layout.png`` is the routed layout with the spare
 clusters outlined, drawn by ``make layout-route-image``, and ``full10/layout.png`` the changed
 layout with the spares in service ringed, drawn by ``make eco-checks``. ``full11/layout.png`` is

@@ -2,8 +2,9 @@
 
 rebab-FOE is the frequency-offset and carrier-spacing estimator of a coherent line DSP, built as one
 flat hard macro on ASAP7 at 1.0625 GHz, as a second part, the 1.25 GHz grade, on the same
-outline and pins, and as a third, release 3.0, the 1.0625 GHz part in a narrower slot of another
-chip. One instance serves the eight carriers of a comb-sourced
+outline and pins, as a third, release 3.0, the 1.0625 GHz part in a narrower slot of another
+chip, and as a fourth, release 3.1, a drop-in for release 3.0 on six memories instead of seven.
+One instance serves the eight carriers of a comb-sourced
 superchannel. The equalizer hands it 256-symbol blocks of both polarizations, one carrier at a time,
 on a 128-bit AXI4-Stream. The block raises each symbol to the fourth power, applies a Hann window,
 takes a 256-point radix-2² FFT of X and then Y, sums |X|² + |Y|² into 32-bit bins, finds each
@@ -12,7 +13,7 @@ ambiguity and fits a weighted least-squares line through the eight offsets. It r
 NCO words every round and, for a fit of two or more carriers, sends the comb's origin and spacing
 errors to the laser controller.
 
-![Routed layout of release 3.0, the 1.0625 GHz part in the 194.40 x 91.80 um slot, run c2 (the same routed DEF as run full13), spare clusters outlined in red](runs/compact/layout.png)
+![Routed layout of release 3.1, release 3.0 on six memories in the 194.40 x 91.80 um slot, run s5 (the same routed DEF as runs s4 and full14), spare clusters outlined in red](runs/sixmacro/layout.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip
@@ -31,10 +32,12 @@ grade, whose targets and figures are in the section Release 2.0. Run full12, at 
 rebuilt all three byte for byte once more and signed them off beside release 1.3, whose targets
 and figures are in the section Release 1.3. Run full13, at commit 721c4ad, rebuilt all four byte
 for byte and signed them off beside release 3.0, whose targets and figures are in the section
-Release 3.0.
+Release 3.0. Run full14, at commit 65e503b, rebuilt all five byte for byte and signed them off
+beside release 3.1, whose targets and figures are in the section Release 3.1.
 
-Closed: releases 1.1, 1.2, 2.0, 1.3 and 3.0 each end SIGNOFF PASS in one `make signoff` (run
-full13), releases 1.3 and 3.0 with their release bars, and every release has its views. Open:
+Closed: releases 1.1, 1.2, 2.0, 1.3, 3.0 and 3.1 each end SIGNOFF PASS in one `make signoff`
+(run full14), releases 1.3, 3.0 and 3.1 with their release bars, and every release has its views
+(run full14, release 3.1's at commit f631455). Open:
 the items listed under each release below, each with its figure; none of them fails sign-off.
 
 | Target | Specification | Measured | Run |
@@ -59,6 +62,92 @@ the items listed under each release below, each with its figure; none of them fa
 | DRC, LVS | clean | 0 router violations, 0 judged deck markers in 5 draws of 46 windows, LVS clean | full9 |
 | Power (workload, TT) | | 67.8 mW | full9 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | full9 |
+
+## Release 3.1: release 3.0 on six memories
+
+Release 3.1 is a drop-in for release 3.0 with one memory instance fewer, for the chip that takes
+release 3.0 and counts every memory in its test and repair budget. Both delays of FFT stage 0
+share the 128x64 two-port, two 32-bit samples to a word, each delay on the ports in the run
+cycles of its own parity, and the 64x64 is gone. Its function is release 3.0's bit for bit with
+its own ID, 0x464F4531, and its slot, signal pins, clocks and 42 M9 supply shapes are release
+3.0's. It is built from the same RTL and scripts with the define `FOE_SIXMACRO` in
+[design_sixmacro.json](design_sixmacro.json), in `build/sixmacro` (`make GRADE=sixmacro ...`),
+with [flow/sixmacro.mk](flow/sixmacro.mk) over release 3.0's settings, and is signed off as
+`rebab_foe_sixmacro` with [signoff/rebab_foe_sixmacro.toml](signoff/rebab_foe_sixmacro.toml),
+which includes the locked limits (release 3.0's, with six memories' stated power and block power
+at most 60.0 mW). The plan is the design plan's section Release 3.1, its review rows are D1 to
+D7, and the integration notes say what differs for the chip (memory list, ID, current).
+
+What changed from release 3.0 ([runs/sixmacro.rst](runs/sixmacro.rst)):
+
+- `rtl/foe_fft_delay_pair.sv` holds both stage-0 delays, with rings of 63 and 31 words set from
+  its register latencies and one gather, write, read and hold register shared by the two
+  delays (64 flops more). An assertion in every bench run holds that no memory port is asked for
+  by both delays in one cycle. `make delay-pair` compares it with two plain delays of 128 and 64
+  run cycles under random run gaps and resets, and fails on a ring one word long.
+- [flow/memories.mk](flow/memories.mk) gives each part's memory list, which macro placement, the
+  clock-pin count, the floorplan, spare, scan, reset and Vt checks, the field report, the views
+  and the layout picture read.
+- The 128x64 stays at release 3.0's column (31.806 um into the core), and
+  [flow/m9_keep.tcl](flow/m9_keep.tcl) draws one VSS strap, which pdngen ran down past the
+  64x64 in release 3.0, down to the same end again (run s1 found it shorter).
+- The monitor inputs lost about 8 ps more hold than other paths between global routing and
+  sign-off (runs s1 and s3), so the layout repairs them as if they could change 10 ps early
+  (run s4).
+
+The figures come from run full14 ([runs/full14.rst](runs/full14.rst)): `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 65e503b with an empty build folder, which
+rebuilt and signed off releases 1.1, 1.2, 2.0, 1.3 and 3.0 with routed DEFs byte for byte
+full13's, then built and signed off release 3.1 with its own checks, all six SIGNOFF PASS, in
+2 h 15 min on a machine shared with CI, deck draws and views. Release 3.1's routed DEF is run
+s4's and s5's byte for byte; s5 rebuilt it at commit 0dd9c66, whose constraints name only 3.1's
+memories in the memory derate (the same derate on the same cells; CI's placed-design check had
+refused the unmatched 64x64 pattern). In the same build folder at commit f631455, which adds release 3.1's recorded figures,
+`signoff run signoff/rebab_foe_sixmacro.toml --release` ended SIGNOFF PASS with 29 checks (lock,
+goals and record among them). `make views` in the full14 clone wrote and checked the views of
+releases 1.1, 1.2, 2.0, 1.3 and 3.0; release 3.1's views failed that check there on the 64x64
+derate that 0dd9c66 removes, and at f631455 they were written again and pass it, with LEF signal
+and supply pins equal to release 3.0's. Four more deck draws
+([runs/draws14.rst](runs/draws14.rst)) found no judged marker.
+
+| Target | Specification | Release 3.1, full14 | Release 3.0, full13 |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 941 ps, at least +20 ps | +35.2 ps, TNS 0 | +26.0 ps |
+| Hold | at least +8 ps at FF, met at SS | +13.1 ps (FF), +41.9 ps (SS) | +13.6 ps (FF), +39.6 ps (SS) |
+| Outline | release 3.0's slot, die at most 17,846 um², start below 66% | die 194.40 x 91.80 um (17,845.9 um²), 62.6% at the start, 65.0% routed | the same die, 63.7%, 66.0% |
+| Pins | release 3.0's signal pins | positions equal (pin-order file, floorplan check) | |
+| M9 supply pins | release 3.0's 42 shapes | equal, `scripts/supply_pins.py` | 42 shapes |
+| Macros | six, at release 3.0's places | capture buffer, four banks and the 128x64 at 3.0's places, checked | seven |
+| Static IR drop per rail | at most 2.31% | VDD 1.38%, VSS 1.33% | 1.09%, 1.16% |
+| Block power (workload, TT) | at most 60.0 mW | 57.887 mW | 65.278 mW |
+| Standard-cell power | at most 18.091 mW | 17.995 mW | 17.546 mW |
+| Cell area | at most 6,726.3 um² | 6,598.8 um² | 6,535.9 um² |
+| Slices | within 1 um, in pin order | 2,816 registers at 0.00 um | 2,752 |
+| Spares | at least 480 in clusters | 500 in 25 clusters | 480 in 24 |
+| Hold buffers | | 901 (60.5 um², 0.119 mW) | 928 (60.1 um², 0.106 mW) |
+| Function | release 3.0's bit for bit, ID 0x464F4531 | bench, gate simulation and identity run pass on its own cases | |
+| Port skew, clock tree (SS) | within 47.1 ps | 13.3 ps; 256.5 ps mean insertion, 19.5 ps skew | 16.0 ps; 247.4 ps, 22.8 ps |
+| SLVT share | at most 25% | 7.44% | 7.25% |
+| Scan, gating, reset | 8 chains, shift and capture | 7,816 flops, chains shift, four-state reset check passes | 7,755 flops |
+| Grid deck check, router | clean | no M8 or M9 spacing marker; 0 router violations | the same |
+| Deck draws | five | no judged marker in 5 draws, 117 of 200 windows | 118 of 200 |
+| Round, NCO latency, bank turnaround | 4,096, 1,024, 4 cycles | 4,096, 111, 4 | the same |
+| Mutants caught, all / control | at least 85% / 70% | 96.7% / 95.0% | 93.3% / 95.0% |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars pass | SIGNOFF PASS, release bars pass |
+
+Open for release 3.1:
+
+- The drop rose from release 3.0's 1.09% and 1.16% to 1.38% and 1.33%, against the plan's
+  expectation of no rise. The worst points are FFT clock leaf buffers in the FFT's middle rows,
+  as in release 3.0; the cause was not isolated.
+- The pairing took 0.45 mW of standard cells, against the plan's 0.25 to 0.3 mW, which leaves
+  0.096 mW under the 18.091 mW goal.
+- The mutant draw leaves survivors 22 and 98, as in every release (24 was in the 64x64's
+  write clock, which release 3.1 doesn't have), in `signoff/pending`.
+- The five deck draws covered 117 of the 200 windows; 83 were drawn by none.
+- Run full14 ran at commit 65e503b. The later commits change build inputs only in release 3.1's
+  memory derate (constraints) and in the signal pin comparison added to `make`; release 3.1 was
+  rebuilt at 0dd9c66 with the same routed DEF, and releases 1.1 to 3.0 were not rebuilt there.
 
 ## Release 3.0: the 1.0625 GHz part in the compact outline
 
