@@ -102,7 +102,9 @@ full13's, then built and signed off release 3.1 with its own checks, all six SIG
 2 h 15 min on a machine shared with CI, deck draws and views. Release 3.1's routed DEF is run
 s4's and s5's byte for byte; s5 rebuilt it at commit 0dd9c66, whose constraints name only 3.1's
 memories in the memory derate (the same derate on the same cells; CI's placed-design check had
-refused the unmatched 64x64 pattern). In the same build folder at commit f631455, which adds release 3.1's recorded figures,
+refused the unmatched 64x64 pattern).
+
+In the same build folder at commit f631455, which adds release 3.1's recorded figures,
 `signoff run signoff/rebab_foe_sixmacro.toml --release` ended SIGNOFF PASS with 29 checks (lock,
 goals and record among them). `make views` in the full14 clone wrote and checked the views of
 releases 1.1, 1.2, 2.0, 1.3 and 3.0; release 3.1's views failed that check there on the 64x64
@@ -115,7 +117,7 @@ and supply pins equal to release 3.0's. Four more deck draws
 | Core clock, setup at SS with 5% OCV | 941 ps, at least +20 ps | +35.2 ps, TNS 0 | +26.0 ps |
 | Hold | at least +8 ps at FF, met at SS | +13.1 ps (FF), +41.9 ps (SS) | +13.6 ps (FF), +39.6 ps (SS) |
 | Outline | release 3.0's slot, die at most 17,846 um², start below 66% | die 194.40 x 91.80 um (17,845.9 um²), 62.6% at the start, 65.0% routed | the same die, 63.7%, 66.0% |
-| Pins | release 3.0's signal pins | positions equal (pin-order file, floorplan check) | |
+| Pins | release 3.0's signal pins, positions, layers and edges | 419 signal pins equal in the routed DEF and the LEF, `scripts/signal_pins.py`; order and sides by the floorplan check | 419 pins |
 | M9 supply pins | release 3.0's 42 shapes | equal, `scripts/supply_pins.py` | 42 shapes |
 | Macros | six, at release 3.0's places | capture buffer, four banks and the 128x64 at 3.0's places, checked | seven |
 | Static IR drop per rail | at most 2.31% | VDD 1.38%, VSS 1.33% | 1.09%, 1.16% |
