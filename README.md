@@ -603,9 +603,10 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs in eight lanes side by side, each step with its own log in `build/ci` and its time in a
+It runs in nine lanes side by side, each step with its own log in `build/ci` and its time in a
 closing table. The first lane runs the sign-off checks that need only the sources (lock, design,
-bench, coverage, mutants) and the model's tests. The second runs the laser bridge's unit bench
+bench, coverage, mutants), the model's tests and release 3.1's delay pair unit bench
+(`make delay-pair`). The second runs the laser bridge's unit bench
 with synchronizers that may settle a cycle late (and its mutants) and the formal checks
 (`make formal`): the proof about the est_zero mutant and the proof that release 1.3's peak unit
 gives release 1.2's outputs. The third runs synthesis, the flow through detailed placement, the
@@ -620,10 +621,14 @@ RTL and testbench (`make function-eco`), the fifth on the grade's (`make functio
 sixth on release 1.3's (`make function-r13`). The seventh takes release 1.3 through synthesis,
 placement, equivalence of the placed netlist, the early sign-off and the floorplan check
 (`synth-r13` to `floorplan-check-r13`), and then release 3.0 the same way, through its
-floorplan check with the slot's targets (`synth-compact` to `floorplan-check-compact`). The
-eighth runs the source checks on release 3.0's RTL and cases (`make function-compact`). It ends
-with a line "N passed, N failed". On a clean clone of commit 4840718, as root with an empty HOME,
-`.ci/run` took 13 min 36 s with 39 passed and 0 failed.
+floorplan check with the slot's targets (`synth-compact` to `floorplan-check-compact`), and
+release 3.1 the same way (`synth-sixmacro` to `floorplan-check-sixmacro`), ending with its M9
+supply straps and signal pins against release 3.0's (`make supply-pins-sixmacro`). The eighth
+and ninth run the source checks on release 3.0's and release 3.1's RTL and cases
+(`make function-compact`, `make function-sixmacro`). It ends with a line "N passed, N failed".
+On a clean clone of commit 4a71a75, as root with an empty HOME, `.ci/run` took 24 min 5 s with
+48 passed and 0 failed; with nine lanes on 15 cores the source checks of each lane take about
+17 minutes.
 
 `make signoff` takes release 1.1 through every stage to GDS and runs the whole sign-off and the
 own checks on it, then makes release 1.2's change on that routed database (`make eco`, change
@@ -631,13 +636,16 @@ list `eco/release_1_2.txt`) and runs the whole sign-off of the `eco` variant
 (`signoff run signoff/rebab_foe.toml -D variant=eco`) and the own checks on the changed layout
 (`make eco-checks`), then builds and signs off the 1.25 GHz grade with its own checks
 (`make signoff-fast`), then release 1.3 with its own checks and its supply pins against the
-base's (`make signoff-r13`), and last release 3.0 with its own checks (`make signoff-compact`). The RTL and testbench changes of release 1.2 are patches in `eco/`, which
+base's (`make signoff-r13`), then release 3.0 with its own checks (`make signoff-compact`), and
+last release 3.1 with its own checks and its signal and supply pins against release 3.0's
+(`make signoff-sixmacro`). The RTL and testbench changes of release 1.2 are patches in `eco/`, which
 `make eco-rtl eco-tb` applies to copies under `build/eco`, and the grade is built from those
-copies with `FOE_FAST`, release 1.3 with `FOE_R13` and release 3.0 with `FOE_COMPACT`.
-`make views` writes the hand-off views of release 1.1, of the grade (`build/views/fast`), of
-release 1.3 (`build/views/r13`) and of release 3.0 (`build/views/compact`), and `make views-eco`
-those of release 1.2. `make GRADE=compact field-report` gives the cell density and global-route
-demand of each field of a layout.
+copies with `FOE_FAST`, release 1.3 with `FOE_R13`, release 3.0 with `FOE_COMPACT` and release
+3.1 with `FOE_SIXMACRO`. `make views` writes the hand-off views of release 1.1, of release 1.2
+(`build/views/eco`), of the grade (`build/views/fast`), of release 1.3 (`build/views/r13`), of
+release 3.0 (`build/views/compact`) and of release 3.1 (`build/views/sixmacro`).
+`make GRADE=compact field-report` gives the cell density and global-route
+demand of each field of a layout, and the rows in front of each delay macro's pin edge.
 
 One flat level is signed off, so no script for flat timing across levels is needed: sign-off's
 own timing is already flat.
