@@ -1,10 +1,15 @@
-# Metal-only change: eco/metal_change.tcl run by laypnr on the base's routed database, as the
-# ORFS flow variant eco, then ORFS's final report and GDS merge in that variant
+# Metal-only change: eco/metal_change.tcl run by laypnr on a part's routed database, as the
+# ORFS flow variant eco in the part's own layout folder, then ORFS's final report and GDS merge in
+# that variant. The part is GRADE: base takes release 1.2's change on release 1.1, and every grade
+# takes its own change list, ECO_CHANGES, with its own spares.
 
-ECO_CHANGES ?= eco/release_1_2.txt
+ECO_CHANGES_base := eco/release_1_2.txt
+ECO_CHANGES_sixmacro := eco/rehearsal_sixmacro.txt
+ECO_CHANGES ?= $(ECO_CHANGES_$(GRADE))
 ECO_THREADS ?= 4
 ECO_WORK ?= $(LAYOUT_WORK)
-ECO_HANDOVER ?= build/layout/eco/rebab_foe
+ECO_HANDOVER ?= $(dir $(LAYOUT_HANDOVER))eco/rebab_foe
+ECO_CHECK_DIR = $(CHECK_DIR)/eco
 
 # The base is named by a relative path, which no layout rule matches, so that the change
 # never redoes a base stage. Its routed database and constraints are taken as they stand.
@@ -26,6 +31,13 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco: $(ECO_HANDOVER).def $(ECO_HANDOVER).gds $(ECO_HANDOVER).v $(ECO_HANDOVER).synth.v
 
+ifeq ($(ECO_CHANGES),)
+$(ECO_HANDOVER).def $(ECO_HANDOVER).gds $(ECO_HANDOVER).v: eco-no-changes
+.PHONY: eco-no-changes
+eco-no-changes:
+	@echo "eco: no change list for part $(GRADE): give ECO_CHANGES=FILE"; exit 1
+endif
+
 # Edits and the route of the touched nets, written as the variant's fill stage
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(call stamped,eco/metal_change.tcl) \
 		$(call stamped,$(ECO_CHANGES))
@@ -44,12 +56,18 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(call stamped,flow/fina
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
-# The patched RTL synthesized again, the reference of the change's equivalence
+# The reference of the change's equivalence. Release 1.2 changes the function of release 1.1, so
+# its reference is the patched RTL synthesized again. A change on a grade keeps the part's
+# function, so its reference is the netlist that the part's layout was built from.
+ifeq ($(GRADE),base)
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH := $(ECO_SYNTH_DIR)/$(DESIGN).v
 
 $(ECO_SYNTH): $(call stamped,tools/synth.tcl) $(call stamped,$(ECO_RTL)) $(call stamped,$(SDC))
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL))
+else
+ECO_SYNTH := $(ECO_BASE)/1_2_yosys.v
+endif
 
 # Hand-over beside the base's, with the patched RTL's netlist
 $(ECO_HANDOVER).def: $(ECO_RESULTS)/6_final.odb
