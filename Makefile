@@ -25,7 +25,7 @@ CHECK_SUFFIX := _$(GRADE)
 SYNTH_NETLIST := build/$(GRADE)/synth/$(DESIGN).v
 PLACED_DEF := build/$(GRADE)/layout/$(DESIGN).placed.def
 LAYOUT_WORK := build/$(GRADE)/layout/flow
-EQ_DIR := build/$(GRADE)/eqcheck
+EQ_DIR := build/$(GRADE)/equiv
 CHECK_DIR := build/$(GRADE)/checks
 VIEWS_DIR := build/views/$(GRADE)
 VIEWS_SIGNOFF := build/signoff/$(DESIGN)_$(GRADE)
@@ -139,21 +139,41 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory signoff-compact
 	$(MAKE) --no-print-directory signoff-sixmacro
 
-# Release 1.2: the change on the base's routed database, its sign-off and the own checks
-ECO_SIGNOFF := build/signoff/$(DESIGN)-eco
+# Metal-only changes
+# make GRADE=PART eco applies a change list to the part's routed database and writes the changed
+# layout beside the part's own (tools/eco.mk). change-signoff signs it off with the change
+# variant of the part's configuration, under its own folder, and runs the project's own checks
+# on it. Release 1.2 is the change on the base; the rehearsal on release 3.1 is not released.
+ECO_SIGNOFF = build/signoff/$(DESIGN)$(CHECK_SUFFIX)-eco
+ECO_VIEWS_DIR = $(VIEWS_DIR)/eco
 
-signoff-eco: eco-rtl eco-tb
+.PHONY: change-signoff rehearsal-sixmacro
+
+change-signoff:
 	$(MAKE) --no-print-directory eco
-	signoff run $(CONFIG) -D variant=eco $(SIGNOFF_FLAGS)
+	signoff run $(CONFIG) -D variant=eco --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-checks
 
+signoff-eco: eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=base change-signoff
+
+rehearsal-sixmacro: eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=sixmacro change-signoff
+
+# The own checks on the changed layout: floorplan and slices, scan shift through the part's
+# chains, the four-state reset check, SLVT share, clock tree, the spare list with the spares in
+# service, the picture, and for release 3.1 its pins against release 3.0's
 eco-checks:
-	python3 scripts/check_floorplan.py $(ECO_HANDOVER).def \
-		--floorplan build/layout/$(DESIGN).floorplan.def --slices build/layout/$(DESIGN).slices.txt
-	$(MAKE) --no-print-directory checks CHECK_DIR=build/checks/eco CHECK_DEF=$(ECO_HANDOVER).def \
+	python3 scripts/check_floorplan.py --grade $(GRADE) $(ECO_HANDOVER).def \
+		--floorplan $(LAYOUT_HANDOVER).floorplan.def --slices $(LAYOUT_HANDOVER).slices.txt
+	$(MAKE) --no-print-directory checks CHECK_DIR=$(ECO_CHECK_DIR) CHECK_DEF=$(ECO_HANDOVER).def \
 		ROUTED_DEF=$(ECO_HANDOVER).def CHECK_RTL=$(ECO_DIR)/rtl CHECK_SYNTH=$(ECO_SYNTH) \
-		SCAN_CHAINS=build/layout/$(DESIGN).scan_chains.txt
+		SCAN_CHAINS=$(LAYOUT_HANDOVER).scan_chains.txt
 	$(MAKE) --no-print-directory $(ECO_HANDOVER).spares.csv $(ECO_HANDOVER).png
+ifeq ($(GRADE),sixmacro)
+	python3 scripts/supply_pins.py --reference build/compact/layout/$(DESIGN).def $(ECO_HANDOVER).def
+	python3 scripts/signal_pins.py --reference build/compact/layout/$(DESIGN).def $(ECO_HANDOVER).def
+endif
 
 # The base's views, and with them those of the grade and of releases 1.2, 1.3, 3.0 and 3.1
 views:
@@ -188,34 +208,37 @@ views-sixmacro: eco-rtl eco-tb
 
 # Release 1.2's views, from the changed layout
 views-eco:
-	$(MAKE) --no-print-directory layout-views VIEWS_LAYOUT=$(abspath $(ECO_HANDOVER)) VIEWS_DIR=build/views/eco \
+	$(MAKE) --no-print-directory layout-views VIEWS_LAYOUT=$(abspath $(ECO_HANDOVER)) VIEWS_DIR=$(ECO_VIEWS_DIR) \
 		VIEWS_SIGNOFF=$(ECO_SIGNOFF)
 
-# What CI runs on every landing, in nine lanes side by side. The steps of a lane run in turn,
-# each even when an earlier one failed, and a step whose input is missing fails. Each step's log
-# is kept in build/ci. The closing table gives each step's time and average cores, to hold a
-# change of lanes to the machine's 15 cores. Release 1.3's placement in lane 7 ends long before
-# lane 3 reaches supply-pins, which compares its M9 straps with the base's. Release 3.0 follows
-# release 1.3 in lane 7, since its supply pins are its own, and release 3.1, whose straps are
-# release 3.0's, follows release 3.0 there.
-CI_LANE_1 := function model delay-pair
-CI_LANE_2 := laser-bridge formal
-CI_LANE_3 := synth place placed-check equiv-placed early floorplan-check spare-cells grid-deck \
-	checks-selftest scan-shift reset-xcheck vt-share \
-	synth-fast place-fast placed-check-fast equiv-placed-fast early-fast floorplan-check-fast supply-pins
-CI_LANE_4 := function-eco
-CI_LANE_5 := function-fast
-CI_LANE_6 := function-r13
-CI_LANE_7 := synth-r13 place-r13 placed-check-r13 equiv-placed-r13 early-r13 floorplan-check-r13 \
-	synth-compact place-compact placed-check-compact equiv-placed-compact early-compact floorplan-check-compact \
-	synth-sixmacro place-sixmacro placed-check-sixmacro equiv-placed-sixmacro early-sixmacro \
-	floorplan-check-sixmacro supply-pins-sixmacro
-CI_LANE_8 := function-compact
-CI_LANE_9 := function-sixmacro
+# What CI runs on every landing, in lanes side by side: the function checks of each of the six
+# parts, the unit benches and the formal proofs, and the flow of each of the five layouts to
+# global placement with its checks. The steps of a lane run in turn, each even when an earlier
+# one failed, and a step whose input is missing fails. A step written STEP@OTHER waits until the
+# step OTHER of another lane has ended: the supply-pin comparisons read the placed designs of
+# other parts. Each step's log is kept in build/ci. The closing table gives each step's time and
+# average cores, and the work of the whole run in core-minutes.
+CI_LANE_1 := function
+CI_LANE_2 := function-eco
+CI_LANE_3 := function-fast
+CI_LANE_4 := function-r13
+CI_LANE_5 := function-compact
+CI_LANE_6 := function-sixmacro
+CI_LANE_7 := formal
+CI_LANE_8 := model delay-pair laser-bridge
+CI_LANE_9 := synth place placed-check equiv-placed early floorplan-check spare-cells grid-deck \
+	checks-selftest scan-shift reset-xcheck vt-share
+CI_LANE_10 := synth-fast place-fast placed-check-fast equiv-placed-fast early-fast floorplan-check-fast \
+	supply-pins@place+place-r13
+CI_LANE_11 := synth-r13 place-r13 placed-check-r13 equiv-placed-r13 early-r13 floorplan-check-r13
+CI_LANE_12 := synth-compact place-compact placed-check-compact equiv-placed-compact early-compact \
+	floorplan-check-compact
+CI_LANE_13 := synth-sixmacro place-sixmacro placed-check-sixmacro equiv-placed-sixmacro early-sixmacro \
+	floorplan-check-sixmacro supply-pins-sixmacro@place-compact
+CI_LANES := $(foreach lane,1 2 3 4 5 6 7 8 9 10 11 12 13,"$(CI_LANE_$(lane))")
 
 test ci:
-	@python3 scripts/ci_lanes.py --make "$(MAKE)" --logs build/ci "$(CI_LANE_1)" "$(CI_LANE_2)" "$(CI_LANE_3)" \
-		"$(CI_LANE_4)" "$(CI_LANE_5)" "$(CI_LANE_6)" "$(CI_LANE_7)" "$(CI_LANE_8)" "$(CI_LANE_9)"
+	@python3 scripts/ci_lanes.py --make "$(MAKE)" --logs build/ci $(CI_LANES)
 
 # Release 1.2
 # The RTL and testbench of release 1.1 stay as they are. Their changes are patches in eco/,

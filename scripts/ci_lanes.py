@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Runs make steps in lanes side by side, each lane in turn, and prints each step's log when it ends."""
+"""Runs make steps in lanes side by side, each lane in turn, and prints each step's log when it ends.
+
+A step written STEP@FIRST+SECOND starts only once the steps FIRST and SECOND of other lanes have
+ended, passed or failed, since it reads what they write. A step that waits for a step no lane
+holds fails without running."""
 
 import argparse
 import os
@@ -32,29 +36,43 @@ class Lanes:
         self.print_lock = threading.Lock()
         self.results = []
         self.running = {}
+        self.ended = {}
+        self.known = set()
+
+    def ended_event(self, step):
+        return self.ended.setdefault(step, threading.Event())
 
     def say(self, text):
         with self.print_lock:
             sys.stdout.write(text)
             sys.stdout.flush()
 
-    def run_step(self, lane, step):
+    def run_step(self, lane, entry):
+        step, _, waits = entry.partition("@")
+        waits = [name for name in waits.split("+") if name]
         log = self.logs / f"{step}.log"
+        unknown = [name for name in waits if name not in self.known]
+        if waits and not unknown:
+            self.say(f"--- {step} in lane {lane} waits for {', '.join(waits)}\n")
+            for name in waits:
+                self.ended_event(name).wait()
         self.say(f"--- {step} started in lane {lane}\n")
         start = time.monotonic()
         cpu = 0.0
+        passed = False
         with open(log, "wb") as handle:
-            try:
-                process = subprocess.Popen(self.make + ["--no-print-directory", step], stdout=handle,
-                                           stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
-                self.running[step] = log
-                _, status, usage = os.wait4(process.pid, 0)
-                process.returncode = os.waitstatus_to_exitcode(status)
-                passed = process.returncode == 0
-                cpu = usage.ru_utime + usage.ru_stime
-            except OSError as error:
-                handle.write(f"could not start make: {error}\n".encode())
-                passed = False
+            if unknown:
+                handle.write(f"no lane holds the step {', '.join(unknown)} that {step} waits for\n".encode())
+            else:
+                try:
+                    process = subprocess.Popen(self.make + ["--no-print-directory", step], stdout=handle,
+                                               stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
+                    self.running[step] = log
+                    _, status, usage = os.wait4(process.pid, 0)
+                    passed = os.waitstatus_to_exitcode(status) == 0
+                    cpu = usage.ru_utime + usage.ru_stime
+                except OSError as error:
+                    handle.write(f"could not start make: {error}\n".encode())
         self.running.pop(step, None)
         wall = time.monotonic() - start
         result = "passed" if passed else "failed"
@@ -64,6 +82,7 @@ class Lanes:
             show(log)
             sys.stdout.write(f"=== {step} {result} in {minutes(wall)}\n")
             sys.stdout.flush()
+        self.ended_event(step).set()
 
     def run_lane(self, lane, steps):
         for step in steps:
@@ -103,7 +122,8 @@ def main():
     expected = []
     for number, text in enumerate(args.lanes, 1):
         steps = text.split()
-        expected += [(step, number) for step in steps]
+        expected += [(step.partition("@")[0], number) for step in steps]
+        lanes.known.update(step.partition("@")[0] for step in steps)
         print(f"--- lane {number}: {' '.join(steps)}")
         threads.append(threading.Thread(target=lanes.run_lane, args=(number, steps), daemon=True))
     sys.stdout.flush()
@@ -116,9 +136,11 @@ def main():
     # Times, and a step that never ran counts as failed
     finished = {row[0] for row in lanes.results}
     results = lanes.results + [(step, lane, "not run", 0, 0) for step, lane in expected if step not in finished]
-    print(f"{'step':<18}{'lane':>5}  {'result':<8}{'time':>7}{'cores':>7}")
+    print(f"{'step':<26}{'lane':>5}  {'result':<8}{'time':>7}{'cores':>7}")
     for step, lane, result, wall, cpu in sorted(results, key=lambda row: row[1]):
-        print(f"{step:<18}{lane:>5}  {result:<8}{minutes(wall):>7}{cpu / max(wall, 1):>7.1f}")
+        print(f"{step:<26}{lane:>5}  {result:<8}{minutes(wall):>7}{cpu / max(wall, 1):>7.1f}")
+    work = sum(row[4] for row in results)
+    print(f"work {work / 60:.0f} core-minutes, {work / 60 / (os.cpu_count() or 1):.1f} minutes on {os.cpu_count()} cores")
     print(f"wall time {minutes(time.monotonic() - start)}")
     passed = sum(1 for row in results if row[2] == "passed")
     failed = len(expected) - passed

@@ -1,18 +1,18 @@
 # rebab_foe sign-off configuration of release 3.0, the 1.0625 GHz part in the compact outline
 
-include = ["signoff/rebab_foe_compact.limits.toml", "signoff/rebab_foe.common.toml"]
+include = ["signoff/rebab_foe_compact.limits.toml", "signoff/rebab_foe.common.toml", "signoff/rebab_foe.part_$variant.toml"]
 design = "design_compact.json"
 
 # Release 3.0 is release 1.2's patched RTL and testbench with FOE_COMPACT defined, which gives
 # release 1.3's function with its own ID, laid out in the 194.40 x 91.80 um outline in
 # build/compact. -D layout=PREFIX points the checks at another routed layout of it.
+# Variants: base, the routed layout, and eco, a metal-only change on it that keeps the function
+# (-D variant=eco, make GRADE=compact eco). -D eco=PREFIX points the change variant at another change.
 [vars]
+variant = "base"
+part = "rebab_foe_compact"
 layout = "build/compact/layout/rebab_foe"
-
-[files]
-synth = "$layout.synth.v"
-def = "$layout.def"
-gds = "$layout.gds"
+eco = "build/compact/layout/eco/rebab_foe"
 
 [timing]
 max_delay_ns = 0.941

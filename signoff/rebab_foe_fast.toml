@@ -1,17 +1,17 @@
 # rebab_foe sign-off configuration of the 1.25 GHz grade
 
-include = ["signoff/rebab_foe_fast.limits.toml", "signoff/rebab_foe.common.toml"]
+include = ["signoff/rebab_foe_fast.limits.toml", "signoff/rebab_foe.common.toml", "signoff/rebab_foe.part_$variant.toml"]
 design = "design_fast.json"
 
 # The grade is release 1.2's patched RTL and testbench with FOE_FAST defined, laid out on its own
 # in build/fast. -D layout=PREFIX points the checks at another routed layout of the grade.
+# Variants: base, the routed layout, and eco, a metal-only change on it that keeps the function
+# (-D variant=eco, make GRADE=fast eco). -D eco=PREFIX points the change variant at another change.
 [vars]
+variant = "base"
+part = "rebab_foe_fast"
 layout = "build/fast/layout/rebab_foe"
-
-[files]
-synth = "$layout.synth.v"
-def = "$layout.def"
-gds = "$layout.gds"
+eco = "build/fast/layout/eco/rebab_foe"
 
 [timing]
 max_delay_ns = 0.800

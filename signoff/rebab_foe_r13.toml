@@ -1,17 +1,17 @@
 # rebab_foe sign-off configuration of release 1.3
 
-include = ["signoff/rebab_foe.limits.toml", "signoff/rebab_foe.common.toml"]
+include = ["signoff/rebab_foe.limits.toml", "signoff/rebab_foe.common.toml", "signoff/rebab_foe.part_$variant.toml"]
 design = "design_r13.json"
 
 # Release 1.3 is release 1.2's patched RTL and testbench with FOE_R13 defined, laid out anew in
 # build/r13. -D layout=PREFIX points the checks at another routed layout of it.
+# Variants: base, the routed layout, and eco, a metal-only change on it that keeps the function
+# (-D variant=eco, make GRADE=r13 eco). -D eco=PREFIX points the change variant at another change.
 [vars]
+variant = "base"
+part = "rebab_foe_r13"
 layout = "build/r13/layout/rebab_foe"
-
-[files]
-synth = "$layout.synth.v"
-def = "$layout.def"
-gds = "$layout.gds"
+eco = "build/r13/layout/eco/rebab_foe"
 
 [timing]
 max_delay_ns = 0.941
