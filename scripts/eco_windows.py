@@ -32,7 +32,7 @@ def windows(folder):
     return boxes
 
 
-def read_change(def_path, instances, nets):
+def read_change(def_path, instances, nets, require=True):
     """Origins of the instances and wire segments of the nets, in um."""
     units = None
     places = {}
@@ -80,9 +80,15 @@ def read_change(def_path, instances, nets):
                 if stripped.endswith(";"):
                     current = None
     missing = sorted(set(instances) - set(places)) + sorted(net for net in nets if not segments[net])
-    if missing:
+    if missing and require:
         sys.exit(f"eco_windows: FAIL: not found in {def_path}: {', '.join(missing)}")
     return places, segments
+
+
+def read_start(def_path, nets):
+    """Wire segments of the nets before the change, as sets; a net the start lacks has none."""
+    _, segments = read_change(def_path, set(), nets, require=False)
+    return {net: set(found) for net, found in segments.items()}
 
 
 def inside(box, x, y):
@@ -104,6 +110,9 @@ def main():
     parser.add_argument("design", help="DEF of the changed layout")
     parser.add_argument("changes", help="change list")
     parser.add_argument("draws", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("--net", action="append", default=[],
+                        help="a further net that the router rewired, such as a neighbour it moved")
+    parser.add_argument("--start", help="DEF before the change: also count the wire segments that it lacks")
     args = parser.parse_args()
 
     instances, nets = set(), set()
@@ -118,7 +127,12 @@ def main():
         elif words[0] == "connect":
             instances.add(words[1])
             nets.add(words[3])
+    nets.update(args.net)
     places, segments = read_change(args.design, instances, nets)
+    new = {}
+    if args.start:
+        old = read_start(args.start, nets)
+        new = {net: [segment for segment in segments[net] if segment not in old[net]] for net in nets}
 
     every = []
     for folder in args.draws + (["all draws together"] if len(args.draws) > 1 else []):
@@ -136,7 +150,15 @@ def main():
                 length, inner = covered_length(boxes, segment)
                 total += length
                 part += inner
-            print(f"  {net:<32} {part:7.2f} of {total:7.2f} um of wire inside")
+            line = f"  {net:<32} {part:7.2f} of {total:7.2f} um of wire inside"
+            if args.start:
+                new_total = new_part = 0.0
+                for segment in new[net]:
+                    length, inner = covered_length(boxes, segment)
+                    new_total += length
+                    new_part += inner
+                line += f", {new_part:7.2f} of {new_total:7.2f} um of the wire new since the start"
+            print(line)
 
 
 if __name__ == "__main__":
