@@ -157,7 +157,9 @@ change-signoff:
 signoff-eco: eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=base change-signoff
 
+# The rehearsal on release 3.1, from its routed layout, which is built first where it is missing
 rehearsal-sixmacro: eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=sixmacro layout-final
 	$(MAKE) --no-print-directory GRADE=sixmacro change-signoff
 
 # The own checks on the changed layout: floorplan and slices, scan shift through the part's
