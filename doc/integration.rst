@@ -455,21 +455,55 @@ Metal-only changes
 
 A change list names the spares taken into service, the nets to create and the
 pins to take off a net and put on another (``eco/release_1_2.txt``, the change
-of release 1.2, shows the format). ``make eco`` applies it to the routed
-database of the base, routes only the touched nets again and writes the result
-as a flow variant of its own, with its DEF, GDS and netlist in
-``build/layout/eco``. The base's build is left as it is. A change of function
-comes with its RTL and testbench changes as patches in ``eco/``, which make
-applies to copies under ``build/eco``, so that the frozen sources still build
-the base. The change is signed off with the ``eco`` variant of the
-configuration, ``signoff run signoff/rebab_foe.toml -D variant=eco``, which
-reads the patched RTL and testbench, proves the changed netlist against the
-patched RTL synthesized again, freezes the base layers, the pins, their order,
-the outline and the clock tree, and allows no added, removed, moved or resized
-cell. ``make signoff`` runs it after the base's sign-off, with the project's
-own checks on the changed layout. Sign-off's deck checks a draw of windows, so
-draws with other seeds (``--only drc --seed N``) are run until windows cover
-the change, and the record of the change says which did.
+of release 1.2, shows the format). ``make GRADE=PART eco`` applies a change
+list to the routed database of that part, routes only the touched nets again
+and writes the result as a flow variant of its own, with its DEF, GDS and
+netlist in ``eco/`` beside the part's layout (``build/layout/eco`` for
+release 1.1, ``build/PART/layout/eco`` for the others). The part's own build
+is left as it is. PART is ``base`` (release 1.1), ``fast`` (2.0), ``r13``
+(1.3), ``compact`` (3.0) or ``sixmacro`` (3.1), and ``ECO_CHANGES=FILE`` names
+the change list: release 1.1 takes release 1.2's list and release 3.1 the
+rehearsal's by default, and the other parts have none until a change is made.
+
+Each part's sign-off configuration has the change variant
+(``signoff run signoff/CONFIG.toml -D variant=eco``): the part's own limits
+and targets, a frozen check on the part's routed layout (base layers, pins,
+their order, the outline and the clock tree), and no added, removed, moved or
+resized cell. ``make GRADE=PART change-signoff`` runs the change, its whole
+sign-off with its own output folder and the project's own checks on the
+changed layout: floorplan and slices, scan shift through the eight chains,
+the four-state reset check, SLVT share, clock tree, the spare list with the
+spares in service marked, the picture, and for release 3.1 its signal and
+supply pins against release 3.0's.
+
+Release 1.2 changes the function of release 1.1. Its RTL and testbench
+changes are patches in ``eco/``, which make applies to copies under
+``build/eco``, so that the frozen sources still build the base; its variant
+reads the patched RTL and testbench and proves the changed netlist against the
+patched RTL synthesized again, and leaves the logic out of the frozen check.
+The change variant of the other parts is for a change that keeps the
+function, such as a buffer or an inverter pair in a net: it also freezes the
+logic, and proves the changed netlist against the netlist the part was built
+from. A change of function on one of them needs its own patch, its
+resynthesized reference and a variant without the frozen logic, as release
+1.2 has; none is written yet.
+
+Sign-off's deck checks a draw of windows, so draws with other seeds
+(``--only drc --seed N``) are run until windows cover every changed cell and
+every rerouted net, and the record of the change says which did.
+
+Where the stage has run:
+
+* Release 1.1: release 1.2's change, signed off and released (``make
+  signoff`` runs it after release 1.1's sign-off).
+* Release 3.1: a rehearsal that keeps the function, with a buffer of a
+  cluster in the FFT field and an inverter pair of the peak's cluster taken
+  into service (``eco/rehearsal_sixmacro.txt``, ``make rehearsal-sixmacro``,
+  record ``runs/rehearsal31.rst``). It is not released.
+* Releases 2.0, 1.3 and 3.0: not run. The stage and the change variant are
+  the same, but each needs its own change list written against its own spare
+  list and routed netlist, since its cells and spares stand at places of
+  their own.
 
 A spare flip-flop taken into service gets its clock from the nearest leaf net
 of the register tree, which adds a sink to the tree, so that change must list

@@ -92,3 +92,19 @@ rebab_foe_sixmacro,standard_cell_power_mw,17.9946
 rebab_foe_sixmacro,synth_cells,40042
 rebab_foe_sixmacro,timed_endpoints,32834
 rebab_foe_sixmacro,wire_length_um,249443
+rebab_foe_sixmacro-eco,bench_nco_latency_cycles,111
+rebab_foe_sixmacro-eco,bench_round_cycles,4096
+rebab_foe_sixmacro-eco,cell_area_um2,6598.79
+rebab_foe_sixmacro-eco,core_area_um2,17180.5
+rebab_foe_sixmacro-eco,die_area_um2,17845.9
+rebab_foe_sixmacro-eco,excepted_endpoints,304
+rebab_foe_sixmacro-eco,exceptions,8
+rebab_foe_sixmacro-eco,hold_slack_ns,0.013123
+rebab_foe_sixmacro-eco,max_delays_ns,0.941
+rebab_foe_sixmacro-eco,period_ns,0.941
+rebab_foe_sixmacro-eco,power_mw,57.8875
+rebab_foe_sixmacro-eco,setup_slack_ns,0.035191
+rebab_foe_sixmacro-eco,standard_cell_power_mw,17.995
+rebab_foe_sixmacro-eco,synth_cells,40042
+rebab_foe_sixmacro-eco,timed_endpoints,32834
+rebab_foe_sixmacro-eco,wire_length_um,249454
