@@ -157,14 +157,16 @@ change-signoff:
 signoff-eco: eco-rtl eco-tb
 	$(MAKE) --no-print-directory GRADE=base change-signoff
 
-# The rehearsal on release 3.1, from its routed layout, which is built first where it is missing
+# The rehearsal on release 3.1, from its routed layout, which is built first where it is missing,
+# as is release 3.0's placed design, which holds the reference of its pins
 rehearsal-sixmacro: eco-rtl eco-tb
+	$(MAKE) --no-print-directory GRADE=compact place
 	$(MAKE) --no-print-directory GRADE=sixmacro layout-final
 	$(MAKE) --no-print-directory GRADE=sixmacro change-signoff
 
 # The own checks on the changed layout: floorplan and slices, scan shift through the part's
 # chains, the four-state reset check, SLVT share, clock tree, the spare list with the spares in
-# service, the picture, and for release 3.1 its pins against release 3.0's
+# service, the picture, and for release 3.1 its pins against release 3.0's placed design
 eco-checks:
 	python3 scripts/check_floorplan.py --grade $(GRADE) $(ECO_HANDOVER).def \
 		--floorplan $(LAYOUT_HANDOVER).floorplan.def --slices $(LAYOUT_HANDOVER).slices.txt
@@ -173,8 +175,8 @@ eco-checks:
 		SCAN_CHAINS=$(LAYOUT_HANDOVER).scan_chains.txt
 	$(MAKE) --no-print-directory $(ECO_HANDOVER).spares.csv $(ECO_HANDOVER).png
 ifeq ($(GRADE),sixmacro)
-	python3 scripts/supply_pins.py --reference build/compact/layout/$(DESIGN).def $(ECO_HANDOVER).def
-	python3 scripts/signal_pins.py --reference build/compact/layout/$(DESIGN).def $(ECO_HANDOVER).def
+	python3 scripts/supply_pins.py --reference build/compact/layout/$(DESIGN).floorplan.def $(ECO_HANDOVER).def
+	python3 scripts/signal_pins.py --reference build/compact/layout/$(DESIGN).floorplan.def $(ECO_HANDOVER).def
 endif
 
 # The base's views, and with them those of the grade and of releases 1.2, 1.3, 3.0 and 3.1
