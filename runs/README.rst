@@ -67,6 +67,8 @@ s3       timing sign-off           +19.8     0       +6.3      0 (49)     0, -- 
 s4       placement, power, slack   +35.2     0       +13.1     0 (50)     0, --           11,093 (65.0%)   sign-off
 s5       GDS                       +24.7     0       --        0 (50)     0, --           11,093 (65.0%)   final report
 full14   whole sign-off, PASS      +35.2     0       +13.1     0 (50)     0, 0            11,093 (65.0%)   sign-off
+reh31    whole sign-off, PASS      +35.2     0       +13.1     --         0, 0            11,093 (65.0%)   sign-off
+full15   whole sign-off, PASS      +35.2     0       +13.1     0 (50)     0, 0            11,093 (65.0%)   sign-off
 =======  ========================  ========  ======  ========  =========  ==============  ===============  ===========
 
 What each run decided:
@@ -157,6 +159,12 @@ What each run decided:
   release 3.1 built and signed off, SIGNOFF PASS for all six, with release 3.1's release bars and
   views (``full14.rst``). The table's row is release 3.1's.
 - draws14: four more deck draws on release 3.1 (``draws14.rst``).
+- reh31: the rehearsal of a metal-only change on release 3.1 that keeps the function, three
+  spares of two clusters in two fields, SIGNOFF PASS with release 3.1's change variant and its
+  frozen base (``rehearsal31.rst``). Not released.
+- full15: the hand-off run, ``make signoff --record`` at commit f4911e0 in a fresh clone with an
+  empty build folder: all six parts rebuilt byte for byte and signed off with the same figures,
+  then one ``make views`` of all six (``full15.rst``). The table's row is release 3.1's.
 - grade_draws: four more deck draws on release 2.0's layout (``grade_draws.rst``).
 - rtl_freeze: the RTL freeze and the outline.
 - pdn_m8: M8 straps, first left out, then built between the rails (full6), then in the margins
@@ -170,8 +178,9 @@ from spare1 on were built in scratch folders (``LAYOUT_WORK``) at four or eight 
 ``runs/signoff.csv`` holds the figures of the whole sign-offs of full10, release 1.1 under
 ``rebab_foe`` and release 1.2 under ``rebab_foe-eco``, of full11's grade under
 ``rebab_foe_fast``, of full12's release 1.3 under ``rebab_foe_r13``, of full13's release 3.0
-under ``rebab_foe_compact`` and of full14's release 3.1 under ``rebab_foe_sixmacro``, written by
-``make signoff SIGNOFF_FLAGS=--record``. ``full9/layout.png`` is the routed layout with the spare
+under ``rebab_foe_compact``, of full14's release 3.1 under ``rebab_foe_sixmacro`` and of the
+rehearsal on release 3.1 under ``rebab_foe_sixmacro-eco``, written by ``make signoff
+SIGNOFF_FLAGS=--record`` (the rehearsal's by ``make rehearsal-sixmacro SIGNOFF_FLAGS=--record``). ``full9/layout.png`` is the routed layout with the spare
 clusters outlined, drawn by ``make layout-route-image``, and ``full10/layout.png`` the changed
 layout with the spares in service ringed, drawn by ``make eco-checks``. ``full11/layout.png`` is
 the grade's routed layout, drawn by ``make GRADE=fast layout-route-image``.

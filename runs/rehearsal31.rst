@@ -178,8 +178,18 @@ clusters with spares in service ringed.
 Not run or not shown
 --------------------
 
-- The rehearsal ran on a copy of run full14's build at commit f4911e0, not in a fresh clone.
-  ``make rehearsal-sixmacro`` in a fresh clone builds release 3.1 first; that was not run.
+- The record above ran on a copy of run full14's build at commit f4911e0. ``make
+  rehearsal-sixmacro`` then ran in a fresh clone of commit 6f0f708 with an empty build folder:
+  it built release 3.1 with full14's routed DEF (``808983d2...dbfd73``), made the change with
+  the same changed DEF (``6e1df9ea...563dbf2``) and ended ``SIGNOFF PASS
+  rebab_foe_sixmacro-eco: 30 passed`` (its record check compared the committed rows and passed),
+  in 37 min 29 s beside run full15. Its own checks then stopped at the pin comparison, since a
+  fresh clone had no routed DEF of release 3.0 to compare with. Commit dd8d14f compares with
+  release 3.0's placed design, which the target now builds where it is missing; in the same
+  clone at dd8d14f, ``make GRADE=compact place`` and ``make GRADE=sixmacro eco-checks`` passed
+  every own check (floorplan 7 of 7, scan shift on 7,816 flops, reset X check 3 of 3, SLVT
+  7.44%, 42 supply shapes and 419 signal pins equal to release 3.0's). The whole target was not
+  run again at dd8d14f.
 - No views were written of the changed layout, since it is not released.
 - Of the draws, 119 of the 200 windows were drawn; the markers that are not judged were not
   read one by one.

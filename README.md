@@ -13,7 +13,7 @@ ambiguity and fits a weighted least-squares line through the eight offsets. It r
 NCO words every round and, for a fit of two or more carriers, sends the comb's origin and spacing
 errors to the laser controller.
 
-![Routed layout of release 3.1, release 3.0 on six memories in the 194.40 x 91.80 um slot, run s5 (the same routed DEF as runs s4 and full14), spare clusters outlined in red](runs/sixmacro/layout.png)
+![Routed layout of release 3.1, release 3.0 on six memories in the 194.40 x 91.80 um slot, run s5 (the same routed DEF as runs s4, full14 and full15), spare clusters outlined in red](runs/sixmacro/layout.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for chip
@@ -33,12 +33,22 @@ rebuilt all three byte for byte once more and signed them off beside release 1.3
 and figures are in the section Release 1.3. Run full13, at commit 721c4ad, rebuilt all four byte
 for byte and signed them off beside release 3.0, whose targets and figures are in the section
 Release 3.0. Run full14, at commit 65e503b, rebuilt all five byte for byte and signed them off
-beside release 3.1, whose targets and figures are in the section Release 3.1.
+beside release 3.1, whose targets and figures are in the section Release 3.1. Run full15, at
+commit f4911e0, is the hand-off run: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with
+an empty build folder rebuilt all six parts with their routed DEFs byte for byte full14's and
+signed each off with its own checks, with every recorded figure of `runs/signoff.csv` unchanged,
+so every figure of the sections below, whichever run first gave it, is also run full15's; and
+one `make views` in the same clone wrote and checked every part's views
+([runs/full15.rst](runs/full15.rst)).
 
-Closed: releases 1.1, 1.2, 2.0, 1.3, 3.0 and 3.1 each end SIGNOFF PASS in one `make signoff`
-(run full14), releases 1.3, 3.0 and 3.1 with their release bars, and every release has its views
-(run full14, release 3.1's at commit f631455). Open:
-the items listed under each release below, each with its figure; none of them fails sign-off.
+Closed: releases 1.1, 1.2, 2.0, 1.3, 3.0 and 3.1 each end SIGNOFF PASS in one `make signoff` at
+commit f4911e0 (run full15), releases 1.3, 3.0 and 3.1 with their release bars (runs full12,
+full13 and full14, on the same routed DEFs), and every release's views pass their checks in one
+`make views` of the same clone (run full15). The metal-only change stage runs on any part
+(`make GRADE=PART eco`), release 1.2's change made by it gives the same routed DEF, and its
+rehearsal on release 3.1 ends SIGNOFF PASS with a frozen base (section Metal-only changes on
+every part). Open: the items listed under each release below, each with its figure; none of
+them fails sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,6 +72,50 @@ the items listed under each release below, each with its figure; none of them fa
 | DRC, LVS | clean | 0 router violations, 0 judged deck markers in 5 draws of 46 windows, LVS clean | full9 |
 | Power (workload, TT) | | 67.8 mW | full9 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | full9 |
+
+## Metal-only changes on every part
+
+Releases 1.3, 2.0, 3.0 and 3.1 carry spare clusters like release 1.1, and the change stage that
+made release 1.2 now runs on any of them. `make GRADE=PART eco` (PART `base`, `fast`, `r13`,
+`compact` or `sixmacro`) applies a change list (`ECO_CHANGES`) to that part's routed database,
+routes only the touched nets and writes the changed layout as a flow variant of its own, with
+DEF, GDS and netlist under `build/PART/layout/eco`, leaving the part's build as it is. Each
+part's sign-off configuration has the change variant (`-D variant=eco`): the part's locked
+limits and targets, a frozen check on the part's routed layout (base layers, logic, pins and
+their order, outline, clock tree) and no added, removed, moved or resized cell. `make
+GRADE=PART change-signoff` runs the change, its whole sign-off with its own output folder and
+the project's own checks on the changed layout. Release 1.2's variant differs in one point: it
+changes the function, so it proves the change against its patched RTL and does not freeze the
+logic. The integration notes, section Metal-only changes, say how to write a change.
+
+Where it has run:
+
+- Release 1.1: release 1.2's change. Made by the generalised stage, it gave full14's routed DEF
+  (`de6e0cdf...66e2f1`) byte for byte, in a working copy of full14's build and again in run
+  full15, whose sign-off of it passed.
+- Release 3.1: a rehearsal that keeps the function ([runs/rehearsal31.rst](runs/rehearsal31.rst),
+  change list [eco/rehearsal_sixmacro.txt](eco/rehearsal_sixmacro.txt), `make
+  rehearsal-sixmacro`). A spare buffer of grid cluster 02 in the FFT field, the densest, goes
+  into the D net of an FFT stage-3 register, and an inverter pair of the peak's cluster 21 into
+  the D net of a divider register. Its whole sign-off with release 3.1's change variant ended
+  SIGNOFF PASS (29 checks): frozen base with 0 changes in each of the six items, 0 cells
+  added, removed, moved or resized, 8 nets rerouted (the 7 touched and one neighbour the router
+  jogged by 0.18 um), equivalence with release 3.1's netlist, bench and gate simulation, goals
+  and drop as release 3.1's (setup +35.2 ps, hold +13.1 ps, 57.888 mW, 1.38% and 1.33%). The
+  default draw and seeds 4 and 1 of the deck put every changed cell and all new wire of the
+  eight nets under the deck, with no judged marker. The own checks pass on it: floorplan and
+  slices, scan shift through all eight chains, the four-state reset check, SLVT share 7.44%,
+  the spare check (3 in service, marked), and signal and supply pins equal to release 3.0's.
+  The change is not released.
+- Releases 2.0, 1.3 and 3.0: not run. The stage and the variant are the same, but each needs a
+  change list written against its own spares and routed netlist.
+
+`make rehearsal-sixmacro` also ran in a fresh clone of commit 6f0f708 (SIGNOFF PASS, the same
+routed and changed DEFs); its own checks there stopped on the missing release 3.0 reference and
+passed once commit dd8d14f compared with release 3.0's placed design, which the target now
+builds; the whole target was not run again at dd8d14f. Not run: a change of function on any
+part but release 1.1, for which a part would need its own patch, resynthesized reference and a
+variant without the frozen logic.
 
 ## Release 3.1: release 3.0 on six memories
 
@@ -147,9 +201,9 @@ Open for release 3.1:
 - The mutant draw leaves survivors 22 and 98, as in every release (24 was in the 64x64's
   write clock, which release 3.1 doesn't have), in `signoff/pending`.
 - The five deck draws covered 117 of the 200 windows; 83 were drawn by none.
-- Run full14 ran at commit 65e503b. The later commits change build inputs only in release 3.1's
-  memory derate (constraints) and in the signal pin comparison added to `make`; release 3.1 was
-  rebuilt at 0dd9c66 with the same routed DEF, and releases 1.1 to 3.0 were not rebuilt there.
+- Run full14 ran at commit 65e503b, before the memory derate named only release 3.1's memories;
+  run full15 rebuilt all six parts at commit f4911e0, after that fix, with the same routed DEFs
+  and figures, and its `make views` checked release 3.1's views beside the others'.
 
 ## Release 3.0: the 1.0625 GHz part in the compact outline
 
@@ -603,38 +657,52 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs in nine lanes side by side, each step with its own log in `build/ci` and its time in a
-closing table. The first lane runs the sign-off checks that need only the sources (lock, design,
-bench, coverage, mutants), the model's tests and release 3.1's delay pair unit bench
-(`make delay-pair`). The second runs the laser bridge's unit bench
-with synchronizers that may settle a cycle late (and its mutants) and the formal checks
+It runs in thirteen lanes side by side, each step with its own log in `build/ci` and its time
+in a closing table, with the whole run's work in core-minutes. Lanes 1 to 6 run the sign-off
+checks that need only the sources (lock, design, bench, coverage, mutants) on each part: release
+1.1 (`make function`), release 1.2's patched RTL and testbench (`make function-eco`), the grade's
+(`make function-fast`), release 1.3's (`make function-r13`), release 3.0's (`make
+function-compact`) and release 3.1's (`make function-sixmacro`). Lane 7 runs the formal checks
 (`make formal`): the proof about the est_zero mutant and the proof that release 1.3's peak unit
-gives release 1.2's outputs. The third runs synthesis, the flow through detailed placement, the
-placed-design checks, equivalence of the placed netlist with the RTL, the early sign-off on the
-placed DEF, the floorplan check with its self-test, the spare check with its self-test, the
-whole-die check of the grid's M8 and M9 spacing, and the project's own checks (scan shift
-through all eight chains, the four-state reset check, the SLVT share, and their self-tests).
-It then does the same for the 1.25 GHz grade through its floorplan check (`synth-fast` to
-`floorplan-check-fast`) and holds the M9 supply straps of the grade and of release 1.3 to the
-base's (`make supply-pins`). The fourth runs the source checks again on release 1.2's patched
-RTL and testbench (`make function-eco`), the fifth on the grade's (`make function-fast`) and the
-sixth on release 1.3's (`make function-r13`). The seventh takes release 1.3 through synthesis,
-placement, equivalence of the placed netlist, the early sign-off and the floorplan check
-(`synth-r13` to `floorplan-check-r13`), and then release 3.0 the same way, through its
-floorplan check with the slot's targets (`synth-compact` to `floorplan-check-compact`), and
-release 3.1 the same way (`synth-sixmacro` to `floorplan-check-sixmacro`), ending with its M9
-supply straps and signal pins against release 3.0's (`make supply-pins-sixmacro`). The eighth
-and ninth run the source checks on release 3.0's and release 3.1's RTL and cases
-(`make function-compact`, `make function-sixmacro`). It ends with a line "N passed, N failed".
-On a clean clone of commit 4a71a75, as root with an empty HOME, `.ci/run` took 24 min 5 s with
-48 passed and 0 failed; with nine lanes on 15 cores the source checks of each lane take about
-17 minutes.
+gives release 1.2's outputs. Lane 8 runs the model's tests, release 3.1's delay pair unit bench
+(`make delay-pair`) and the laser bridge's unit bench with synchronizers that may settle a cycle
+late (and its mutants). Lanes 9 to 13 take each of the five layouts through synthesis, the flow
+through detailed placement, the placed-design checks, equivalence of the placed netlist with
+the RTL, the early sign-off on the placed DEF and the floorplan check with its self-test: release
+1.1 in lane 9 (`synth` to `floorplan-check`, then the spare check with its self-test, the
+whole-die check of the grid's M8 and M9 spacing, and the project's own checks: scan shift through
+all eight chains, the four-state reset check, the SLVT share, and their self-tests), the grade in
+lane 10 (`synth-fast` to `floorplan-check-fast`), release 1.3 in lane 11, release 3.0 in lane 12
+with the slot's targets and release 3.1 in lane 13 (`-r13`, `-compact`, `-sixmacro`). Two steps
+wait for another lane's placement: lane 10 ends by holding the M9 supply straps of the grade and
+of release 1.3 to the base's (`make supply-pins`), and lane 13 by holding release 3.1's M9 supply
+straps and signal pins to release 3.0's (`make supply-pins-sixmacro`). It ends with a line "N
+passed, N failed". On a clean clone of commit dd8d14f, as
+root with an empty HOME and nothing else running, `.ci/run` took 20 min 5 s (`make ci` 20 min
+1 s) with 48 passed and 0 failed. The run is bound by the cores: its steps did 283 core-minutes
+of work, 18.9 minutes of all 15 cores, and every lane ended between 19 min 13 s and 20 min 1 s.
+The six source-check lanes (sign-off's bench, coverage and mutant runs, about 30 core-minutes
+each) are two thirds of the work and the five early sign-offs about a fifth. Nothing was thinned
+to fit, so 20 minutes, 5 s over the aim, is the best figure measured here. The nine lanes before
+took 24 min 5 s at commit 4a71a75, with releases 1.3, 3.0 and 3.1 one after another in one lane.
+
+| Lane | Steps | Time of its steps (dd8d14f) | Average cores |
+|---|---|---|---|
+| 1 to 6 | source checks of releases 1.1, 1.2, 2.0, 1.3, 3.0, 3.1 | 19:30, 19:36, 20:01, 19:27, 19:13, 19:25 | 1.5 to 1.6 |
+| 7 | formal proofs | 19:29 | 0.7 |
+| 8 | model, delay pair, laser bridge | 6:57 | 0.6 to 1.1 |
+| 9 | release 1.1 to its floorplan check, spares, grid deck, own checks | 17:59 (early sign-off 8:05) | 0.5 to 1.3 |
+| 10 | release 2.0 to its floorplan check, supply pins | 15:28 (early 8:08) | 0.4 to 1.3 |
+| 11 | release 1.3 to its floorplan check | 13:22 (early 7:48) | 0.4 to 1.3 |
+| 12 | release 3.0 to its floorplan check | 13:36 (early 7:48) | 0.3 to 1.3 |
+| 13 | release 3.1 to its floorplan check, pins against 3.0's | 14:50 (early 8:10) | 0.4 to 1.3 |
 
 `make signoff` takes release 1.1 through every stage to GDS and runs the whole sign-off and the
 own checks on it, then makes release 1.2's change on that routed database (`make eco`, change
 list `eco/release_1_2.txt`) and runs the whole sign-off of the `eco` variant
-(`signoff run signoff/rebab_foe.toml -D variant=eco`) and the own checks on the changed layout
-(`make eco-checks`), then builds and signs off the 1.25 GHz grade with its own checks
+(`signoff run signoff/rebab_foe.toml -D variant=eco`, into `build/signoff/rebab_foe-eco`) and
+the own checks on the changed layout (`make eco-checks`), which `make signoff-eco` and `make
+GRADE=base change-signoff` also run alone, then builds and signs off the 1.25 GHz grade with its own checks
 (`make signoff-fast`), then release 1.3 with its own checks and its supply pins against the
 base's (`make signoff-r13`), then release 3.0 with its own checks (`make signoff-compact`), and
 last release 3.1 with its own checks and its signal and supply pins against release 3.0's
@@ -644,6 +712,9 @@ copies with `FOE_FAST`, release 1.3 with `FOE_R13`, release 3.0 with `FOE_COMPAC
 3.1 with `FOE_SIXMACRO`. `make views` writes the hand-off views of release 1.1, of release 1.2
 (`build/views/eco`), of the grade (`build/views/fast`), of release 1.3 (`build/views/r13`), of
 release 3.0 (`build/views/compact`) and of release 3.1 (`build/views/sixmacro`).
+`make rehearsal-sixmacro` builds release 3.1's routed layout where it is missing and makes and
+signs off the rehearsal's change on it, with the own checks (`build/sixmacro/layout/eco`,
+`build/signoff/rebab_foe_sixmacro-eco`).
 `make GRADE=compact field-report` gives the cell density and global-route
 demand of each field of a layout, and the rows in front of each delay macro's pin edge.
 
