@@ -677,25 +677,27 @@ with the slot's targets and release 3.1 in lane 13 (`-r13`, `-compact`, `-sixmac
 wait for another lane's placement: lane 10 ends by holding the M9 supply straps of the grade and
 of release 1.3 to the base's (`make supply-pins`), and lane 13 by holding release 3.1's M9 supply
 straps and signal pins to release 3.0's (`make supply-pins-sixmacro`). It ends with a line "N
-passed, N failed". On a clean clone of commit dd8d14f, as
-root with an empty HOME and nothing else running, `.ci/run` took 20 min 5 s (`make ci` 20 min
-1 s) with 48 passed and 0 failed. The run is bound by the cores: its steps did 283 core-minutes
-of work, 18.9 minutes of all 15 cores, and every lane ended between 19 min 13 s and 20 min 1 s.
-The six source-check lanes (sign-off's bench, coverage and mutant runs, about 30 core-minutes
-each) are two thirds of the work and the five early sign-offs about a fifth. Nothing was thinned
-to fit, so 20 minutes, 5 s over the aim, is the best figure measured here. The nine lanes before
-took 24 min 5 s at commit 4a71a75, with releases 1.3, 3.0 and 3.1 one after another in one lane.
+passed, N failed". On a clean clone of commit e31ee1f, as
+root with an empty HOME and nothing else running, `.ci/run` took 19 min 24 s (`make ci` 19 min
+19 s) with 48 passed and 0 failed; on a clean clone of dd8d14f, whose build inputs and lanes are
+the same, it took 20 min 5 s. The run is bound by the cores: its steps did 271 core-minutes of
+work at e31ee1f (283 at dd8d14f), 18.1 minutes of all 15 cores, and the seven longest lanes
+ended between 18 min 11 s and 19 min 19 s. The six source-check lanes (sign-off's bench,
+coverage and mutant runs, about 29 core-minutes each) are two thirds of the work and the five
+early sign-offs about a fifth. Nothing was thinned to fit, so the run sits just under the
+20-minute aim and can go a little over it from run to run. The nine lanes before took 24 min 5 s
+at commit 4a71a75, with releases 1.3, 3.0 and 3.1 one after another in one lane.
 
-| Lane | Steps | Time of its steps (dd8d14f) | Average cores |
+| Lane | Steps | Time of its steps (e31ee1f) | Average cores |
 |---|---|---|---|
-| 1 to 6 | source checks of releases 1.1, 1.2, 2.0, 1.3, 3.0, 3.1 | 19:30, 19:36, 20:01, 19:27, 19:13, 19:25 | 1.5 to 1.6 |
-| 7 | formal proofs | 19:29 | 0.7 |
-| 8 | model, delay pair, laser bridge | 6:57 | 0.6 to 1.1 |
-| 9 | release 1.1 to its floorplan check, spares, grid deck, own checks | 17:59 (early sign-off 8:05) | 0.5 to 1.3 |
-| 10 | release 2.0 to its floorplan check, supply pins | 15:28 (early 8:08) | 0.4 to 1.3 |
-| 11 | release 1.3 to its floorplan check | 13:22 (early 7:48) | 0.4 to 1.3 |
-| 12 | release 3.0 to its floorplan check | 13:36 (early 7:48) | 0.3 to 1.3 |
-| 13 | release 3.1 to its floorplan check, pins against 3.0's | 14:50 (early 8:10) | 0.4 to 1.3 |
+| 1 to 6 | source checks of releases 1.1, 1.2, 2.0, 1.3, 3.0, 3.1 | 18:33, 18:11, 19:19, 18:15, 18:40, 18:18 | 1.5 to 1.6 |
+| 7 | formal proofs | 18:40 | 0.9 |
+| 8 | model, delay pair, laser bridge | 7:07 | 0.6 to 1.1 |
+| 9 | release 1.1 to its floorplan check, spares, grid deck, own checks | 17:15 (early sign-off 7:20) | 0.3 to 1.3 |
+| 10 | release 2.0 to its floorplan check, supply pins | 14:40 (early 7:21) | 0.5 to 1.3 |
+| 11 | release 1.3 to its floorplan check | 13:01 (early 7:36) | 0.3 to 1.3 |
+| 12 | release 3.0 to its floorplan check | 13:06 (early 7:24) | 0.3 to 1.3 |
+| 13 | release 3.1 to its floorplan check, pins against 3.0's | 14:16 (early 7:25) | 0.3 to 1.3 |
 
 `make signoff` takes release 1.1 through every stage to GDS and runs the whole sign-off and the
 own checks on it, then makes release 1.2's change on that routed database (`make eco`, change
