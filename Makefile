@@ -215,6 +215,42 @@ views-eco:
 	$(MAKE) --no-print-directory layout-views VIEWS_LAYOUT=$(abspath $(ECO_HANDOVER)) VIEWS_DIR=$(ECO_VIEWS_DIR) \
 		VIEWS_SIGNOFF=$(ECO_SIGNOFF)
 
+# Deck draws over the whole die
+# Sign-off's deck runs on a fifth of the die's 10 um windows, chosen by its seed. make GRADE=PART
+# deck-draws runs the drc check alone on the part's released layout, built first where it is
+# missing, once for each seed in deck/PART.seeds (default is the unseeded draw of a whole
+# sign-off), each in a folder of its own, and counts the windows drawn by all of them. Release
+# 1.2 is deck-draws-eco, on the base's changed layout. Draws run side by side under make -j.
+DRAW_PART ?= $(GRADE)
+DRAW_THREADS ?= 4
+DRAW_DIR = build/draws/$(DRAW_PART)
+DRAW_LIST = deck/$(DRAW_PART).seeds
+DRAW_SEEDS = $(if $(wildcard $(DRAW_LIST)),$(shell sed 's/\#.*//' $(DRAW_LIST)))
+DRAW_LAYOUT = $(if $(filter eco,$(DRAW_PART)),$(ECO_HANDOVER),$(LAYOUT_HANDOVER))
+DRAW_VARIANT = $(if $(filter eco,$(DRAW_PART)),-D variant=eco)
+
+.PHONY: deck-draws deck-draws-eco deck-draw-runs
+
+deck-draws:
+	@test -f $(DRAW_LIST) || { echo "deck-draws: $(DRAW_LIST) is missing"; exit 1; }
+ifeq ($(DRAW_PART),eco)
+	$(MAKE) --no-print-directory eco-rtl eco-tb
+	$(MAKE) --no-print-directory eco
+else
+	$(MAKE) --no-print-directory layout-final
+endif
+	$(MAKE) --no-print-directory deck-draw-runs
+	python3 scripts/deck_windows.py --table $(DRAW_DIR)/windows.csv $(DRAW_SEEDS:%=$(DRAW_DIR)/seed_%)
+
+deck-draws-eco:
+	$(MAKE) --no-print-directory GRADE=base DRAW_PART=eco deck-draws
+
+deck-draw-runs: $(DRAW_SEEDS:%=$(DRAW_DIR)/seed_%/report.json)
+
+$(DRAW_DIR)/seed_%/report.json: $(call stamped,$(DRAW_LAYOUT).def $(DRAW_LAYOUT).gds)
+	signoff run $(CONFIG) $(DRAW_VARIANT) --only drc $(if $(filter default,$*),,--seed $*) -j $(DRAW_THREADS) \
+		--out $(@D) > $(@D).log 2>&1
+
 # What CI runs on every landing, in lanes side by side: the function checks of each of the six
 # parts, the unit benches and the formal proofs, and the flow of each of the five layouts to
 # global placement with its checks. The steps of a lane run in turn, each even when an earlier
