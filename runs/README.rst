@@ -166,6 +166,9 @@ What each run decided:
   empty build folder: all six parts rebuilt byte for byte and signed off with the same figures,
   then one ``make views`` of all six (``full15.rst``). The table's row is release 3.1's.
 - grade_draws: four more deck draws on release 2.0's layout (``grade_draws.rst``).
+- drop31: why release 3.1's worst static drop rose above release 3.0's, from run full15's
+  reports: the rebuilt clock tree's FFT leaves stand three to a rail span in the field
+  (``drop31.rst``). No layout was run.
 - rtl_freeze: the RTL freeze and the outline.
 - pdn_m8: M8 straps, first left out, then built between the rails (full6), then in the margins
   outside the rows (m8f, full8).
