@@ -12,6 +12,7 @@ from collections import Counter
 import klayout.db as db
 
 WINDOW_UM = 10.0
+FILL_MASTER = re.compile(r"(FILLER|DECAP|TAPCELL)")
 WINDOW_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
 
@@ -104,7 +105,7 @@ def read_macro_sizes(lef_files):
 
 
 def read_die_contents(def_file, sizes, grid):
-    """Macro area and standard cells of each window of a DEF."""
+    """Macro share, logic cells and fill cells of each window of a DEF."""
     text = pathlib.Path(def_file).read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -113,7 +114,8 @@ def read_die_contents(def_file, sizes, grid):
     start = text.index("\nCOMPONENTS ")
     end = text.index("END COMPONENTS", start)
     placed = re.compile(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)")
-    cells = Counter()
+    logic = Counter()
+    fill = Counter()
     macro_area = Counter()
     for found in placed.finditer(text, start, end):
         master = found.group(2)
@@ -130,29 +132,34 @@ def read_die_contents(def_file, sizes, grid):
                     overlap_y = min(y + height, bottom + pitch_y) - max(y, bottom)
                     if overlap_x > 0 and overlap_y > 0:
                         macro_area[(column, row)] += overlap_x * overlap_y / (pitch_x * pitch_y)
+            continue
+        place = (min(int((x - die[0]) / pitch_x), grid[0] - 1), min(int((y - die[1]) / pitch_y), grid[1] - 1))
+        if FILL_MASTER.match(master):
+            fill[place] += 1
         else:
-            cells[(min(int((x - die[0]) / pitch_x), grid[0] - 1), min(int((y - die[1]) / pitch_y), grid[1] - 1))] += 1
-    if not cells:
+            logic[place] += 1
+    if not logic:
         raise SystemExit(f"deck_windows: {def_file} has no placed cells")
-    return macro_area, cells
+    return macro_area, logic, fill
 
 
-def print_contents(places, grid, macro_area, cells, runs):
-    print("windows by the share of their area under macros:")
-    print("  macro share   windows  drawn  draws per window and run")
-    for label, low, high in (("none", 0.0, 0.001), ("up to half", 0.001, 0.5), ("over half", 0.5, 2.0)):
+def print_contents(places, grid, macro_area, logic, fill, runs):
+    print("windows by their logic cells (fill, decap and tap cells left out):")
+    print("  logic cells   windows  drawn  draws per window and run")
+    for label, low, high in (("none", 0, 1), ("1 to 99", 1, 100), ("100 to 299", 100, 300), ("300 and more", 300, 10**9)):
         group = [(column, row) for column in range(grid[0]) for row in range(grid[1])
-                 if low <= macro_area.get((column, row), 0.0) < high]
+                 if low <= logic.get((column, row), 0) < high]
         if not group:
             continue
         drawn = sum(1 for place in group if places.get(place))
         rate = sum(places.get(place, 0) for place in group) / (len(group) * runs)
         print(f"  {label:12s} {len(group):8d} {drawn:6d} {rate:10.3f}")
-    print("undrawn windows, with their macro share and placed cells (fill and taps included):")
+    print("undrawn windows:")
     for row in range(grid[1]):
         for column in range(grid[0]):
             if not places.get((column, row)):
-                print(f"  {column},{row}: {macro_area.get((column, row), 0.0):.2f} under macros, {cells.get((column, row), 0)} cells")
+                print(f"  {column},{row}: {macro_area.get((column, row), 0.0):.2f} under macros,"
+                      f" {logic.get((column, row), 0)} logic cells, {fill.get((column, row), 0)} fill, decap and tap cells")
 
 
 def print_map(places, grid, total_runs):
@@ -219,8 +226,8 @@ def main():
         sizes = read_macro_sizes(args.lef)
         if not sizes:
             raise SystemExit("deck_windows: --def needs --lef with the macros' sizes")
-        macro_area, cells = read_die_contents(args.def_file, sizes, grid)
-        print_contents(places, grid, macro_area, cells, len(args.runs))
+        macro_area, logic, fill = read_die_contents(args.def_file, sizes, grid)
+        print_contents(places, grid, macro_area, logic, fill, len(args.runs))
     undrawn = [(column, row) for row in range(grid[1]) for column in range(grid[0]) if (column, row) not in places]
     print(f"undrawn windows (column, row from the south-west corner): {' '.join(f'{c},{r}' for c, r in undrawn) or 'none'}")
 
