@@ -169,6 +169,9 @@ What each run decided:
 - drop31: why release 3.1's worst static drop rose above release 3.0's, from run full15's
   reports: the rebuilt clock tree's FFT leaves stand three to a rail span in the field
   (``drop31.rst``). No layout was run.
+- deck31: deck draws over release 3.1's die, the unseeded draw and seeds 1 to 24, 160 of 200
+  windows drawn, no judged marker, every window with 100 logic cells or more among them
+  (``deck31.rst``).
 - rtl_freeze: the RTL freeze and the outline.
 - pdn_m8: M8 straps, first left out, then built between the rails (full6), then in the margins
   outside the rows (m8f, full8).

@@ -47,7 +47,9 @@ full13 and full14, on the same routed DEFs), and every release's views pass thei
 `make views` of the same clone (run full15). The metal-only change stage runs on any part
 (`make GRADE=PART eco`), release 1.2's change made by it gives the same routed DEF, and its
 rehearsal on release 3.1 ends SIGNOFF PASS with a frozen base (section Metal-only changes on
-every part). Open: the items listed under each release below, each with its figure; none of
+every part). Deck draws over the whole die found no judged marker on release 3.1 in 25 draws,
+which covered 160 of its 200 windows (run deck31, section Deck draws over the whole die). Open:
+the windows of each part that no draw has reached yet, listed in that section, and the items listed under each release below, each with its figure; none of
 them fails sign-off.
 
 | Target | Specification | Measured | Run |
@@ -116,6 +118,39 @@ passed once commit dd8d14f compared with release 3.0's placed design, which the 
 builds; the whole target was not run again at dd8d14f. Not run: a change of function on any
 part but release 1.1, for which a part would need its own patch, resynthesized reference and a
 variant without the frozen logic.
+
+## Deck draws over the whole die
+
+Sign-off's drc check runs the kit's deck on a fifth of the die's windows of 10 um (40 of 200 on
+the compact die of releases 3.0 and 3.1, 46 of 230 on the 5:2 die of the others), chosen by its
+seed. To bring each released layout's whole die under the deck, `make GRADE=PART deck-draws`
+runs the drc check alone on the part's released layout, built first where it is missing, once
+for each seed of the part's committed list (`deck/PART.seeds`, where `default` is a whole
+sign-off's unseeded draw), each in its own folder under `build/draws/PART`, and
+[scripts/deck_windows.py](scripts/deck_windows.py) counts the windows drawn by all of them, maps
+them, and lists each undrawn window with its share under the memories and its logic cells.
+Release 1.2 is `make deck-draws-eco`, on the base's changed layout. The target fails while a
+window is undrawn or a draw has a judged marker.
+
+The draws favour windows with logic. On release 3.1 a window with 300 logic cells or more was
+drawn in about one run of three, and one with none in about one run of eighty, so the windows
+over the memories and along the die's edges come last. The parts are taken in the order 3.1,
+1.2, 3.0, 1.3, 2.0, 1.1.
+
+| Part | Windows drawn | Draws | Judged markers | Undrawn | Record |
+|---|---|---|---|---|---|
+| Release 3.1 | 160 of 200 | default and seeds 1 to 24, on run full15's routed DEF | 0 | 40, all with fewer than 100 logic cells (64 at most): 29 mostly under the memories, 11 along the north and south edges with fill and decap | [runs/deck31.rst](runs/deck31.rst) |
+| Release 1.2 | in progress | | | | |
+| Release 3.0 | 118 of 200 (run draws13, whose window files are gone) | not started | | | |
+| Release 1.3 | 128 of 230 (run draws13) | not started | | | |
+| Release 2.0 | 134 of 230 (run grade_draws) | not started | | | |
+| Release 1.1 | 124 of 230 (run full9) | not started | | | |
+
+No draw has found a judged marker. The markers in the rules that stock blocks break too were not
+read, and stay counted as sign-off counts them. On release 3.1 every window with 100 logic cells
+or more has been drawn. Drawing the 27 windows without logic would take about 300 more draws,
+some 20 hours of this machine, so those draws stopped at 25 and the 40 windows stay listed in the
+record as undrawn, with no check standing in for them.
 
 ## Release 3.1: release 3.0 on six memories
 
@@ -186,7 +221,7 @@ and supply pins equal to release 3.0's. Four more deck draws
 | SLVT share | at most 25% | 7.44% | 7.25% |
 | Scan, gating, reset | 8 chains, shift and capture | 7,816 flops, chains shift, four-state reset check passes | 7,755 flops |
 | Grid deck check, router | clean | no M8 or M9 spacing marker; 0 router violations | the same |
-| Deck draws | five | no judged marker in 5 draws, 117 of 200 windows | 118 of 200 |
+| Deck draws | five | no judged marker in 25 draws, 160 of 200 windows (run deck31) | 118 of 200 |
 | Round, NCO latency, bank turnaround | 4,096, 1,024, 4 cycles | 4,096, 111, 4 | the same |
 | Mutants caught, all / control | at least 85% / 70% | 96.7% / 95.0% | 93.3% / 95.0% |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars pass | SIGNOFF PASS, release bars pass |
@@ -194,13 +229,20 @@ and supply pins equal to release 3.0's. Four more deck draws
 Open for release 3.1:
 
 - The drop rose from release 3.0's 1.09% and 1.16% to 1.38% and 1.33%, against the plan's
-  expectation of no rise. The worst points are FFT clock leaf buffers in the FFT's middle rows,
-  as in release 3.0; the cause was not isolated.
+  expectation of no rise. Run drop31 ([runs/drop31.rst](runs/drop31.rst)) read run full15's
+  reports and found the cause in the rebuilt clock tree. The FFT's gated clock now has 94 smaller
+  leaves (91 BUFx8) in place of 66 BUFx12, with the same current. Three of them now stand in the
+  middle of one 16.75 um rail span between stacks, at both worst points, and most of the drop builds
+  up along that rail. The grid, the total current, the density, the pairing logic and the
+  64x64's old place were ruled out. Why the tree builder chose smaller clusters was not traced.
+  A fix (moving the FFT leaves off the middle of spans after the tree is built, for release 3.1
+  only) is described there as a next job and was not made.
 - The pairing took 0.45 mW of standard cells, against the plan's 0.25 to 0.3 mW, which leaves
   0.096 mW under the 18.091 mW goal.
 - The mutant draw leaves survivors 22 and 98, as in every release (24 was in the 64x64's
   write clock, which release 3.1 doesn't have), in `signoff/pending`.
-- The five deck draws covered 117 of the 200 windows; 83 were drawn by none.
+- The deck draws (run deck31) covered 160 of the 200 windows; the 40 undrawn windows are listed
+  in section Deck draws over the whole die.
 - Run full14 ran at commit 65e503b, before the memory derate named only release 3.1's memories;
   run full15 rebuilt all six parts at commit f4911e0, after that fix, with the same routed DEFs
   and figures, and its `make views` checked release 3.1's views beside the others'.
