@@ -47,8 +47,9 @@ full13 and full14, on the same routed DEFs), and every release's views pass thei
 `make views` of the same clone (run full15). The metal-only change stage runs on any part
 (`make GRADE=PART eco`), release 1.2's change made by it gives the same routed DEF, and its
 rehearsal on release 3.1 ends SIGNOFF PASS with a frozen base (section Metal-only changes on
-every part). Deck draws over the whole die found no judged marker on release 3.1 in 25 draws,
-which covered 160 of its 200 windows (run deck31, section Deck draws over the whole die). Open:
+every part). Deck draws over the whole die found no judged marker on releases 3.1 and 1.2 in 25
+draws each, which covered 160 of 200 and 170 of 230 windows (runs deck31 and deck12, section Deck
+draws over the whole die). Open:
 the windows of each part that no draw has reached yet, listed in that section, and the items listed under each release below, each with its figure; none of
 them fails sign-off.
 
@@ -140,17 +141,18 @@ over the memories and along the die's edges come last. The parts are taken in th
 | Part | Windows drawn | Draws | Judged markers | Undrawn | Record |
 |---|---|---|---|---|---|
 | Release 3.1 | 160 of 200 | default and seeds 1 to 24, on run full15's routed DEF | 0 | 40, all with fewer than 100 logic cells (64 at most): 29 mostly under the memories, 11 along the north and south edges with fill and decap | [runs/deck31.rst](runs/deck31.rst) |
-| Release 1.2 | in progress | | | | |
-| Release 3.0 | 118 of 200 (run draws13, whose window files are gone) | not started | | | |
+| Release 1.2 | 170 of 230 | default and seeds 1 to 24, on run full15's changed routed DEF | 0 | 60: 37 half or more under the memories, 23 along the edges or beside the memories, all but one (104 logic cells, beside the FFT delay memories) with fewer than 100 logic cells | [runs/deck12.rst](runs/deck12.rst) |
+| Release 3.0 | 118 of 200 (run draws13, whose window files are gone) | in progress | | | |
 | Release 1.3 | 128 of 230 (run draws13) | not started | | | |
 | Release 2.0 | 134 of 230 (run grade_draws) | not started | | | |
 | Release 1.1 | 124 of 230 (run full9) | not started | | | |
 
 No draw has found a judged marker. The markers in the rules that stock blocks break too were not
 read, and stay counted as sign-off counts them. On release 3.1 every window with 100 logic cells
-or more has been drawn. Drawing the 27 windows without logic would take about 300 more draws,
-some 20 hours of this machine, so those draws stopped at 25 and the 40 windows stay listed in the
-record as undrawn, with no check standing in for them.
+or more has been drawn, and on release 1.2 all but one. Drawing the windows without logic (27 on
+release 3.1, 37 on release 1.2) would take some 300 and 400 more draws, about 20 and 30 hours of
+this machine, so each part's draws stopped at 25 and its undrawn windows stay listed in its
+record, with no check standing in for them.
 
 ## Release 3.1: release 3.0 on six memories
 
