@@ -174,6 +174,8 @@ What each run decided:
   (``deck31.rst``).
 - deck12: deck draws over release 1.2's die, the unseeded draw and seeds 1 to 24, 170 of 230
   windows drawn, no judged marker (``deck12.rst``).
+- deck30: deck draws over release 3.0's die, not finished: the unseeded draw and seeds 1 to 9,
+  141 of 200 windows drawn, no judged marker (``deck30.rst``).
 - rtl_freeze: the RTL freeze and the outline.
 - pdn_m8: M8 straps, first left out, then built between the rails (full6), then in the margins
   outside the rows (m8f, full8).

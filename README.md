@@ -142,7 +142,7 @@ over the memories and along the die's edges come last. The parts are taken in th
 |---|---|---|---|---|---|
 | Release 3.1 | 160 of 200 | default and seeds 1 to 24, on run full15's routed DEF | 0 | 40, all with fewer than 100 logic cells (64 at most): 29 mostly under the memories, 11 along the north and south edges with fill and decap | [runs/deck31.rst](runs/deck31.rst) |
 | Release 1.2 | 170 of 230 | default and seeds 1 to 24, on run full15's changed routed DEF | 0 | 60: 37 half or more under the memories, 23 along the edges or beside the memories, all but one (104 logic cells, beside the FFT delay memories) with fewer than 100 logic cells | [runs/deck12.rst](runs/deck12.rst) |
-| Release 3.0 | 118 of 200 (run draws13, whose window files are gone) | in progress | | | |
+| Release 3.0 | 141 of 200, not finished | default and seeds 1 to 9, on run full15's routed DEF | 0 | 59, among them 2 windows with 300 logic cells or more and 4 with 100 to 299; the draws stopped for time | [runs/deck30.rst](runs/deck30.rst) |
 | Release 1.3 | 128 of 230 (run draws13) | not started | | | |
 | Release 2.0 | 134 of 230 (run grade_draws) | not started | | | |
 | Release 1.1 | 124 of 230 (run full9) | not started | | | |
