@@ -396,7 +396,7 @@ counting from the first clock edge that samples the pin:
   3, and every other register of the domain takes its reset value at edge 4.
 * Release: the domain leaves reset after edge 3. The monitor stream can take a
   beat from cycle 6.
-* Each pin must stay low for at least two cycles of its domain's clock.
+* Each pin must stay low for at least three cycles of its domain's clock.
 
 Assert both resets at power-up, with both clocks running. The laser FIFO's
 reset handshake starts from either side, and until each side has been reset

@@ -195,8 +195,8 @@ tied low in the RTL and becomes the chain outputs after stitching.
      - Chain outputs
 
 The monitor stream and the return stream follow AXI4-Stream. The only
-departure is under reset, where ``ret_tvalid`` can fall without a transfer
-(see Resets).
+departures are under reset, where ``ret_tvalid`` can stay high up to edge 3
+after ``rst_n`` falls and can fall without a transfer (see Resets).
 
 Monitor stream formats
 ======================
@@ -268,6 +268,8 @@ rule is accepted beat by beat and discarded whole, and it is counted once:
      - Dropped
      - BAD_PACKETS
 
+OUT_OF_TURN and BAD_PACKETS count a dropped packet at the edge after the one
+that transfers its last beat, in time for a read in the very next packet.
 A dropped packet leaves the expected carrier unchanged. As an example, take a
 round in which carrier 3's block arrives with 63 beats. BAD_PACKETS counts it,
 and the expected carrier stays 3. The equalizer goes on with carriers 4 to 7
@@ -293,7 +295,9 @@ cycle when any of these holds:
   512-cycle drain run described below, in which no block is read,
 * four committed blocks hold ring slots, counting a block committed in the
   cycle before. The slot of a block is freed after its last read, in phase
-  508 of its run.
+  508 of its run,
+
+and high in every other cycle.
 
 ``mon_tready`` does not depend on the packet type. Configuration packets wait
 behind a full ring like symbol blocks. No transfer ever falls in a read slot.
@@ -491,13 +495,15 @@ reply is placed in the single reply register at edge *t* + 1, and
 ``ret_tvalid`` is high from cycle *t* + 2 until the reply is transferred. The
 reply is dropped, and READ_DROPS counts it, when the reply register still holds
 a reply in cycle *t* + 1 that is not transferred in that cycle (``ret_tvalid``
-high and ``ret_tready`` low). A reply transferred in cycle *t* + 1 makes room
-for the next one. Back-to-back reads with ``ret_tready`` held high therefore
-lose nothing. Replies leave in the order of their reads.
+high and ``ret_tready`` low). READ_DROPS counts the drop at edge *t* + 2, so a
+read executed in cycle *t* + 2 returns the count without it, and later reads
+include it. A reply transferred in cycle *t* + 1 makes room for the next one.
+Back-to-back reads with ``ret_tready`` held high therefore lose nothing.
+Replies leave in the order of their reads.
 
 The result registers STATUS, ROUNDS, FIT_ORIGIN, FIT_SPACING and ESTIMATE 0 to
-7 change together, in one cycle per round, within a few cycles of the round's
-``nco_valid`` (or of the point where it would come, in a round without a fit).
+7 change together once per round, at the edge that raises the round's
+``nco_valid`` or, in a round without a fit, at edge *L*\ :sub:`r` + 43.
 
 Period and power shift
 ======================
@@ -575,9 +581,10 @@ Accuracy
 --------
 
 The estimate is checked against the true offset by a tone sweep of the
-reference model: noise-free QPSK at an amplitude of 90 on both polarizations,
-a period of one round and eight offsets per round, taken from −127, −37, 0 and 127
-bins plus or minus a fraction of 0 to 0.45 bin in steps of 0.01. Over the
+reference model: noise-free QPSK with ±90 on each of I and Q (a magnitude of
+about 127) and random symbols and phases on both polarizations, a period of
+one round and eight offsets per round, taken from −127, −37, 0 and 127 bins
+plus or minus a fraction of 0 to 0.45 bin in steps of 0.01. Over the
 sweep, the error of each estimate against the true offset must stay within the
 limit below. The testbench's ``test=tone_sweep`` run then checks the RTL
 against the model bit for bit.
@@ -618,12 +625,14 @@ count stays even across them. Release 1.1 (ID 0x464F4501) sends a request for
 each fit with *n* ≥ 1, with the repeated spacing error in word 1 when *n* = 1.
 
 Requests cross to ``fab_clk`` through a FIFO of four whole requests, followed
-by an output stage that holds the request being sent. The fit does not wait for
-the laser port. A request that finds the FIFO full, or the FIFO's core side in
-reset or in its reset handshake, is dropped whole and counted in LASER_DROPS,
-and the NCO words of that round are updated as usual. With ``las_ready`` held
-low from reset, the first five requests are kept (one in the output stage, four
-in the FIFO), and later ones are dropped until ``las_ready`` rises.
+by an output stage that holds the request being sent. A fit makes its request
+at the edge that raises its ``nco_valid``, and the request enters the FIFO at
+that edge. The fit does not wait for the laser port. A request that finds the
+FIFO full, or the FIFO's core side in reset or in its reset handshake, is
+dropped whole at that edge and counted in LASER_DROPS at the next, and the NCO
+words of that round are updated as usual. With ``las_ready`` held low from
+reset, the first five requests are kept (one in the output stage, four in the
+FIFO), and later ones are dropped until ``las_ready`` rises.
 
 Resets
 ======
@@ -636,9 +645,11 @@ opens while its domain is in reset. The ready and valid registers of the ports
 (``mon_tready``, ``ret_tvalid``, ``las_valid``) take the synchronizer's output
 directly, so they fall one cycle before the logic behind them enters reset.
 
-Minimum widths: ``rst_n`` must be low for at least two ``clk`` cycles and
-``fab_rst_n`` for at least two ``fab_clk`` cycles. A shorter pulse either has
-no effect or acts as a complete reset of its domain, not as part of one.
+Minimum widths: ``rst_n`` must be low for at least three ``clk`` cycles and
+``fab_rst_n`` for at least three ``fab_clk`` cycles, so that edge 3 still
+samples the pin low and a neighbour reset by the same pin takes no transfer
+after it rises. A shorter pulse either has no effect or acts as a complete
+reset of its domain, not as part of one.
 
 Counting edges from the first edge of the domain clock at which the pin is
 sampled (edge 1):
@@ -711,10 +722,9 @@ not make. The handshake avoids this, and it is the same in both directions:
    as zero through the pointer synchronizer. Both sides then resume.
 
 Clearing a pointer only turns bits off, and a synchronized copy therefore reads
-zero only when all its bits have arrived. The simulations (``test=short_resets``
-and the unit bench of the bridge) give all synchronizers the same two-cycle
-delay. The case where one crossing resolves a cycle later than another rests on
-the argument above and is not simulated.
+zero only when all its bits have arrived. ``test=short_resets`` and the
+bridge's plain unit bench give all synchronizers the same two-cycle delay. The
+bridge's late-settling unit bench lets crossings settle up to two cycles apart.
 
 Where requests meet
 ===================
