@@ -754,8 +754,9 @@ Where requests meet
      - The read returns the written value, since packets are executed in
        stream order.
    * - Read against the round's result update
-     - The read returns the old or the new value. The order is free, and no
-       register returns a mix of two rounds.
+     - A read executed in or before the cycle that ends at the update edge
+       (see Readback) returns the old value, and a later one returns the new
+       value. No register returns a mix of two rounds.
    * - Read while ``ret_tready`` is low
      - The first reply waits. Reads executed while it waits are dropped and
        counted in READ_DROPS (see Readback).
